@@ -1,0 +1,44 @@
+{
+  "top": "rxbf_part",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sram_2p_256x16.sv",
+    "rtl/part_interp.sv",
+    "rtl/part_channel.sv",
+    "rtl/part_sum.sv",
+    "rtl/rxbf_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.14, "target_ns": 7.14}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "rxbf_tb",
+    "files": [
+      "rtl/sync_2ff.sv",
+      "rtl/reset_sync.sv",
+      "rtl/sram_1p_256x64.sv",
+      "rtl/law_seq.sv",
+      "rtl/law_load.sv",
+      "rtl/apb_bridge.sv",
+      "rtl/reg_file.sv",
+      "rtl/coherence.sv",
+      "rtl/rxbf_top.sv",
+      "model/rxbf_model.sv",
+      "tb/rxbf_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_part0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rxbf_model.sv",
+  "macros": ["RM_IHPSG13_2P_256x16_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/rxbf_part/config.mk", "sdc": ["constraints/rxbf_part/func.sdc"]},
+  "goal": {"figure": "bench_pixels_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,42 @@
+{
+  "top": "rxbf_top",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_2p_256x16.sv",
+    "rtl/sram_1p_256x64.sv",
+    "rtl/part_interp.sv",
+    "rtl/part_channel.sv",
+    "rtl/part_sum.sv",
+    "rtl/rxbf_part.sv",
+    "rtl/law_seq.sv",
+    "rtl/law_load.sv",
+    "rtl/apb_bridge.sv",
+    "rtl/reg_file.sv",
+    "rtl/coherence.sv",
+    "rtl/rxbf_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.14, "target_ns": 7.14},
+    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "rxbf_tb",
+    "files": ["model/rxbf_model.sv", "tb/rxbf_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rxbf_model.sv",
+  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist", "rxbf_part"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/rxbf_top/config.mk", "sdc": ["constraints/rxbf_top/func.sdc"]},
+  "goal": {"figure": "bench_pixels_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
