@@ -1,0 +1,91 @@
+.. ==========================================================================
+.. design_review.rst : review findings of the plan and their fixes
+.. ==========================================================================
+
+=========================
+Margay-RXBF Design Review
+=========================
+
+1 Findings of the first review
+==============================
+
+The first plan was reviewed against the requirements by reading, in three
+passes: ordinary operation, limits with errors and mode changes, and budgets.
+Each finding below gives the failing case, its severity, the fix that the
+specification now carries, and the testbench run or flow run that covers it.
+The testbench runs are named by their plusargs.
+
+.. table:: First review
+
+   =====  ===========================================  ========  ==============================================  ==============================
+   Item   Failing case                                 Severity  Fix                                             Covered by
+   =====  ===========================================  ========  ==============================================  ==============================
+   DR-1   ``law_ready`` depended on ``law_beam`` of    serious   one input holding register; ``law_ready`` is    run ``test=laws``; ``func``
+          the same transfer: -0.21 ns with both port             a register that falls while the held word       setup of ``law_ready``
+          budgets at 50%                                         waits for a complete bank
+   DR-2   a line 10 samples after reset with coarse    serious   a tap older than the line's first sample        run ``test=limits``; gate
+          200 reads about 190 entries never written              enters the window as zero                       simulation from random starts
+   DR-3   coarse 0 or 1 makes beam 1 read the address  serious   delay limits ``I_MIN``, ``I_MAX`` by ``TAPS``,  run ``test=limits``; SRAM
+          that port A writes; 8-bit coarse exceeds the           clamp at load with a sticky bit, SRAM wrapper   wrapper assertion in every run
+          largest delay                                          assertion
+   DR-4   ``presetn`` during a request gave a write to  serious   held registers without reset, loaded only       run ``test=apb_resets``
+          address 0; ``rst_n`` during a read returned            while request and acknowledge are low; the
+          zero; a stale acknowledge completed the next           ``clk`` side never acknowledges from reset;
+          access                                                 minimum reset lengths
+   DR-5   ``rst_n`` at word 100 made the last 156      serious   laws framed by ``law_first`` and ``law_last``;  run ``test=laws``
+          words a complete law                                   words outside a framed law are dropped
+   DR-6   TopMetal2 straps alone reach one Metal1      serious   vertical TopMetal1 straps over strip, columns    ``signoff`` grid and ir at the
+          rail in ten in the strip and columns                   and channels; Metal5 straps over law SRAMs      top (first full pass)
+   DR-7   ``cells`` read as a count to be met within   not       estimates count placed cells; ``TAPS`` is set   cell counts in the run records
+          1.5 times                                    adopted   against the placed partition
+   DR-8   the longest receive latency is beam 1's, 17  minor     the latency table is for beam 1                 ``FIGURE rx_latency_cycles``
+          cycles, not 16
+   DR-9   90 + 4 x 1,000 + 3 x 40 + 130 um exceeded    minor     outline about 4,450 um by 1,400 um              floorplan check in CI
+          4,300 um
+   DR-10  1,000 by 960 um gives 53.1% utilization      minor     outline derived from the placed area            utilization in the floorplan
+                                                                                                                 check
+   DR-11  ``adc_start`` is not a port, and a strobe    minor     lines framed by gaps in ``adc_valid``; each     run ``test=gaps``
+          to ``u_part3`` needed 3.7 mm in one cycle              partition frames its own lines
+   DR-12  ``adc_valid`` in consecutive cycles owes     minor     valid qualified once in the west column, the    run ``test=gaps``
+          two reads in one cycle                                 second sample dropped, ``VALID_ERR`` set
+   DR-13  coarse writes straddling a line start mix    minor     pending and active copies, committed between    run ``test=commit``
+          delays in one line                                     lines with the pipeline empty
+   DR-14  SRAM clock pins hung on tree nets exceed     minor     SRAM clock pins are register-tree sinks         ``signoff`` electrical at both
+          the fanout limit of 8                                                                                  levels (first full pass)
+   =====  ===========================================  ========  ==============================================  ==============================
+
+2 Findings of the second review
+===============================
+
+A second reading of the plan raised five cases. Each held for the plan, and
+each is fixed in the specification.
+
+.. table:: Second review
+
+   =====  ===========================================  ========  ==============================================  ==============================
+   Item   Failing case                                 Severity  Fix                                             Covered by
+   =====  ===========================================  ========  ==============================================  ==============================
+   DR-15  a complete law swapped in at a line start    serious   complete shadow banks swap only at a commit,    run ``test=commit``
+          while its coarse values waited for a commit,           together with the configuration; a law-only
+          so one line used the new law on old delays             update also uses a commit
+   DR-16  writes made while a commit waits for a gap   serious   pending writes are refused with                 run ``test=commit``
+          were copied half-way, mixing two sets                  ``apb_pslverr`` while ``COMMIT_BUSY`` is set
+   DR-17  the transmit bus had no behaviour during     minor     the six transmit registers have no reset and    every run compares ``tx_out``;
+          ``rst_n`` or at power-up                               pass ``tx_in`` during either reset; the pulser  run ``test=resets``
+                                                                 drivers stay off for six edges after power-up
+   DR-18  257-word, restarted and interleaved laws     serious   ``law_beam`` read at ``law_first``; a           run ``test=laws``
+          had no defined outcome                                 ``law_first`` discards an open law; a 257th
+                                                                 word discards it; both set ``LAW_ERR``
+   DR-19  a focusing bit could act at the start or     minor     bit ``s`` acts at the end of step ``s`` and     run ``test=limits``
+          the end of its step, and the start did not             first affects sample ``4s + 4``
+          fit the pipeline
+   =====  ===========================================  ========  ==============================================  ==============================
+
+3 Corrections to the plan
+=========================
+
+The plan gave the smallest delay as ``TAPS/2`` samples. With the tap
+alignment of the specification, in which the interpolation point lies between
+the two middle taps, the newest tap of a delay ``I`` is ``x(n - I + A)`` with
+``A = TAPS/2 - 1``. The newest tap is the sample just written when ``I = A``,
+so the smallest delay is ``TAPS/2 - 1`` samples (1 for ``TAPS`` = 4).
