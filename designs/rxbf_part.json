@@ -32,7 +32,16 @@
     "data": [],
     "seconds": 40,
     "instance": "dut.u_part0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=laws +seed=2",
+      "+test=limits +seed=3",
+      "+test=framing +seed=4",
+      "+test=apb_rst +seed=5",
+      "+test=apb_prst +seed=6",
+      "+test=resets +seed=7",
+      "+test=random +seed=8"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rxbf_model.sv",

@@ -30,7 +30,16 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=laws +seed=2",
+      "+test=limits +seed=3",
+      "+test=framing +seed=4",
+      "+test=apb_rst +seed=5",
+      "+test=apb_prst +seed=6",
+      "+test=resets +seed=7",
+      "+test=random +seed=8"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rxbf_model.sv",

@@ -1,0 +1,1252 @@
+// ============================================================================
+// rxbf_tb.sv : self-checking top-level testbench of rxbf_top
+// ============================================================================
+
+module rxbf_tb;
+
+  // --------------------------------------------------------------------------
+  // Run options and random numbers
+  // --------------------------------------------------------------------------
+
+  string           test = "workload";
+  int              seed = 1;
+  real             period_ns = 7.14;
+  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  localparam realtime PCLK_HALF_NS = 10.0;
+  localparam realtime RST_MIN_NS   = 80.0;
+  localparam realtime PRESET_MIN_NS = 40.0;
+
+  localparam logic [11:0] ID_ADDR        = 12'h000;
+  localparam logic [11:0] CONTROL_ADDR   = 12'h004;
+  localparam logic [11:0] STATUS_ADDR    = 12'h008;
+  localparam logic [11:0] COARSE_ADDR    = 12'h100;
+  localparam logic [11:0] APOD_ADDR      = 12'h200;
+  localparam logic [11:0] COHERENCE_ADDR = 12'h300;
+
+  function automatic int unsigned rnd();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[31:0] ^ random_state[63:32];
+  endfunction
+
+  function automatic int pick(int low, int high);
+    return low + int'(rnd() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return pick(0, 99) < percent;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+
+  logic    clk  = 1'b0;
+  logic    pclk = 1'b0;
+  realtime clk_half;
+  realtime pclk_phase;
+  longint  grid_ps;
+  longint  quiet_ps;
+
+  function automatic longint gcd(longint a, longint b);
+    while (b != 0) begin
+      longint r = a % b;
+      a = b;
+      b = r;
+    end
+    return a;
+  endfunction
+
+  // Resets change only between the edges of both clocks. The pclk phase is a
+  // random multiple of the common time grid plus half a grid step, so the
+  // edges of the two clocks never coincide either.
+  task automatic start_clocks();
+    longint half_ps = longint'(period_ns * 500.0);
+    longint phase_ps;
+    grid_ps  = gcd(half_ps, 10000);
+    quiet_ps = grid_ps / 4;
+    phase_ps = grid_ps * pick(0, int'(20000 / grid_ps) - 1) + grid_ps / 2;
+    clk_half   = half_ps / 1000.0;
+    pclk_phase = phase_ps / 1000.0;
+    fork
+      forever begin
+        #(clk_half);
+        clk = ~clk;
+      end
+      begin
+        #(pclk_phase);
+        forever begin
+          pclk = ~pclk;
+          #(PCLK_HALF_NS);
+        end
+      end
+    join_none
+  endtask
+
+  task automatic to_quiet_time();
+    longint now_ps = longint'($realtime * 1000.0 + 0.5);
+    longint step_ps = (quiet_ps - now_ps % grid_ps + 2 * grid_ps) % grid_ps;
+    #(step_ps / 1000.0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Design and model
+  // --------------------------------------------------------------------------
+
+  logic         rst_n = 1'b1;
+  logic         presetn = 1'b1;
+  logic [191:0] adc_data = '0;
+  logic         adc_valid = 1'b0;
+  logic [127:0] tx_in = '0;
+  logic [63:0]  law_data = '0;
+  logic         law_beam = 1'b0;
+  logic         law_first = 1'b0;
+  logic         law_last = 1'b0;
+  logic         law_valid = 1'b0;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [11:0]  apb_paddr = '0;
+  logic [31:0]  apb_pwdata = '0;
+
+  logic [127:0] tx_out;
+  logic [15:0]  pix_data;
+  logic         pix_beam;
+  logic         pix_valid;
+  logic         law_ready;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic [16:0]  scan_out;
+
+  logic [127:0] ref_tx_out;
+  logic [15:0]  ref_pix_data;
+  logic         ref_pix_beam;
+  logic         ref_pix_valid;
+  logic         ref_law_ready;
+
+  rxbf_top dut (
+    .adc_data    (adc_data),
+    .adc_valid   (adc_valid),
+    .tx_in       (tx_in),
+    .tx_out      (tx_out),
+    .pix_data    (pix_data),
+    .pix_beam    (pix_beam),
+    .pix_valid   (pix_valid),
+    .law_data    (law_data),
+    .law_beam    (law_beam),
+    .law_first   (law_first),
+    .law_last    (law_last),
+    .law_valid   (law_valid),
+    .law_ready   (law_ready),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .clk         (clk),
+    .pclk        (pclk),
+    .rst_n       (rst_n),
+    .presetn     (presetn),
+    .scan_en     (1'b0),
+    .test_mode   (1'b0),
+    .scan_in     (17'd0),
+    .scan_out    (scan_out)
+  );
+
+  rxbf_model model (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .presetn   (presetn),
+    .adc_data  (adc_data),
+    .adc_valid (adc_valid),
+    .tx_in     (tx_in),
+    .law_data  (law_data),
+    .law_beam  (law_beam),
+    .law_first (law_first),
+    .law_last  (law_last),
+    .law_valid (law_valid),
+    .tx_out    (ref_tx_out),
+    .pix_data  (ref_pix_data),
+    .pix_beam  (ref_pix_beam),
+    .pix_valid (ref_pix_valid),
+    .law_ready (ref_law_ready)
+  );
+
+  // --------------------------------------------------------------------------
+  // Verdict
+  // --------------------------------------------------------------------------
+
+  int errors = 0;
+  int pixels_seen = 0;
+  int pixels_nonzero = 0;
+  int accesses = 0;
+  int access_errors = 0;
+
+  function automatic void mismatch(string message);
+    errors++;
+    if (errors <= 20)
+      $display("[%0t ns] MISMATCH %s", $realtime, message);
+  endfunction
+
+  task automatic finish_run();
+    $display("checked %0d pixels (%0d not 0) and %0d APB accesses (%0d with pslverr)",
+             pixels_seen, pixels_nonzero, accesses, access_errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d mismatches in test %s", errors, test);
+    end
+    $finish;
+  endtask
+
+  always @(posedge clk) begin
+    if (errors >= 20) begin
+      $display("BENCH FAIL stopped after %0d mismatches in test %s", errors, test);
+      $finish;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Cycle checks and measurements
+  // --------------------------------------------------------------------------
+
+  int  cycle = 0;
+  bit  armed = 1'b0;
+  bit  apb_armed = 1'b0;
+
+  bit  measuring = 1'b0;
+  int  long_line_count = 0;
+  int  last_sample_cycle = -100;
+  int  line_index = 0;
+  int  sample_queue [2][$];
+  int  rx_latency [2] = '{0, 0};
+  int  tx_latency_low = 1000;
+  int  tx_latency_high = 0;
+  int  window_start = -1;
+  int  window_end = -1;
+  int  window_cycles = 0;
+  int  window_pixels = 0;
+  int  latency;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    tx_in <= {rnd(), rnd(), rnd(), 32'(cycle + 1)};
+
+    if (armed) begin
+      if ({pix_valid, pix_beam, pix_data} !== {ref_pix_valid, ref_pix_beam, ref_pix_data})
+        mismatch($sformatf("cycle %0d pixel: expected valid %0b beam %0b data %0d, seen valid %0b beam %0b data %0d",
+                           cycle, ref_pix_valid, ref_pix_beam, $signed(ref_pix_data),
+                           pix_valid, pix_beam, $signed(pix_data)));
+      if (law_ready !== ref_law_ready)
+        mismatch($sformatf("cycle %0d law_ready: expected %0b, seen %0b", cycle, ref_law_ready, law_ready));
+      if (pix_valid === 1'b1)
+        pixels_seen++;
+      if (pix_valid === 1'b1 && pix_data !== 16'd0)
+        pixels_nonzero++;
+    end
+
+    if (cycle >= 6) begin
+      if (tx_out !== ref_tx_out)
+        mismatch($sformatf("cycle %0d tx_out: expected %h, seen %h", cycle, ref_tx_out, tx_out));
+      if (cycle - int'(tx_out[31:0]) < tx_latency_low)
+        tx_latency_low = cycle - int'(tx_out[31:0]);
+      if (cycle - int'(tx_out[31:0]) > tx_latency_high)
+        tx_latency_high = cycle - int'(tx_out[31:0]);
+    end
+
+    // latency and throughput, from the ports alone
+    if (measuring) begin
+      if (adc_valid === 1'b1 && cycle - last_sample_cycle != 1) begin
+        line_index = (cycle - last_sample_cycle >= 3) ? 0 : line_index + 1;
+        last_sample_cycle = cycle;
+        sample_queue[0].push_back(cycle);
+        sample_queue[1].push_back(cycle);
+        if (long_line_count > 0 && line_index == 200)
+          window_start = cycle + 16;
+        if (long_line_count > 0 && line_index == long_line_count - 200)
+          window_end = cycle + 17;
+      end
+      if (pix_valid === 1'b1 && sample_queue[pix_beam].size() > 0) begin
+        latency = cycle - sample_queue[pix_beam].pop_front();
+        if (latency > rx_latency[pix_beam])
+          rx_latency[pix_beam] = latency;
+      end
+      if (window_start >= 0 && cycle >= window_start && (window_end < 0 || cycle <= window_end)) begin
+        window_cycles++;
+        if (pix_valid === 1'b1)
+          window_pixels++;
+      end
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (apb_armed) begin
+      if (apb_pready !== 1'b1 && (apb_prdata !== 32'd0 || apb_pslverr !== 1'b0))
+        mismatch($sformatf("apb_prdata 0x%08h, apb_pslverr %0b outside the cycle of apb_pready", apb_prdata, apb_pslverr));
+      if (apb_pready === 1'b1 && !(apb_psel && apb_penable))
+        mismatch("apb_pready high outside an access phase");
+      if (apb_pready !== 1'b0 && apb_pready !== 1'b1)
+        mismatch("apb_pready unknown");
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Resets
+  // --------------------------------------------------------------------------
+
+  task automatic pulse_reset(bit core, bit apb, realtime length);
+    to_quiet_time();
+    if (core)
+      rst_n = 1'b0;
+    if (apb)
+      presetn = 1'b0;
+    #(length);
+    if (core)
+      rst_n = 1'b1;
+    if (apb)
+      presetn = 1'b1;
+  endtask
+
+  task automatic power_up();
+    #(1.0);
+    to_quiet_time();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    @(posedge clk);
+    armed = 1'b1;
+    @(posedge pclk);
+    apb_armed = 1'b1;
+    #(pick(100, 140) * 1.0);
+    to_quiet_time();
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    #(200.0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // APB master
+  // --------------------------------------------------------------------------
+
+  // Inputs change on the falling edges, so the design and the model sample
+  // them at rising edges without a race. A presetn abandons the access at
+  // once, as a master in the same reset domain would.
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output bit error, output logic [31:0] rdata, output bit abandoned,
+                            input bit check = 1'b1);
+    realtime start_time;
+    int      start_cycle;
+    int      waited = 0;
+    bit      done = 1'b0;
+    bit      dead;
+    bit      fell;
+    string   message;
+
+    error = 1'b0;
+    rdata = '0;
+    abandoned = 1'b0;
+
+    // setup phase
+    @(negedge pclk);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = write;
+    apb_paddr   = addr;
+    apb_pwdata  = write ? wdata : rnd();
+    start_time  = $realtime;
+    start_cycle = int'(model.cycle);
+
+    // access phase, apb_pready seen in access cycle number waited
+    while (!done && !abandoned && waited <= 10) begin
+      @(negedge pclk or negedge presetn);
+      if (presetn !== 1'b1) begin
+        abandoned = 1'b1;
+      end else begin
+        apb_penable = 1'b1;
+        if (apb_pready === 1'b1) begin
+          error = apb_pslverr;
+          rdata = apb_prdata;
+          done = 1'b1;
+        end else begin
+          waited++;
+        end
+      end
+    end
+    if (done) begin
+      @(posedge pclk or negedge presetn);
+      abandoned = presetn !== 1'b1;
+    end
+    if (!abandoned)
+      @(negedge pclk or negedge presetn);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwdata  = rnd();
+    if (abandoned)
+      return;
+
+    accesses++;
+    if (error)
+      access_errors++;
+    if (!done) begin
+      mismatch($sformatf("APB access to 0x%03h got no apb_pready within 10 cycles", addr));
+      return;
+    end
+
+    dead = !rst_n && model.rst_fall_time <= start_time - 6.0 * PCLK_HALF_NS;
+    fell = model.rst_fall_time > start_time - 6.0 * PCLK_HALF_NS;
+    if (dead && waited != 1)
+      mismatch($sformatf("APB access to 0x%03h during rst_n completed in access cycle %0d, not 1", addr, waited));
+    else if (!dead && waited > 8 && !(fell && $realtime <= model.rst_fall_time + 8.0 * PCLK_HALF_NS))
+      mismatch($sformatf("APB access to 0x%03h completed in access cycle %0d", addr, waited));
+
+    if (check) begin
+      message = model.apb_check(write, addr, wdata, start_time, start_cycle, error, rdata);
+      if (message != "")
+        mismatch(message);
+    end
+  endtask
+
+  // A write abandoned by presetn may or may not have taken effect, so the
+  // register is read back and the model takes what it shows.
+  // Accesses from the first allowed cycle after a reset, until one completes
+  // without pslverr.
+  task automatic read_until_normal(logic [11:0] addr, output logic [31:0] data, input bit check = 1'b1);
+    bit error = 1'b1;
+    bit abandoned;
+    for (int tries = 0; tries < 12 && error; tries++)
+      apb_access(1'b0, addr, '0, error, data, abandoned, check);
+    if (error)
+      mismatch($sformatf("no read of 0x%03h completed without pslverr after a reset", addr));
+  endtask
+
+  task automatic apb_write(logic [11:0] addr, logic [31:0] data);
+    bit          error;
+    logic [31:0] rdata;
+    bit          abandoned;
+    int          start_cycle = int'(model.cycle);
+    string       message;
+    apb_access(1'b1, addr, data, error, rdata, abandoned);
+    if (!abandoned)
+      return;
+    wait (presetn === 1'b1);
+    repeat (2)
+      @(posedge pclk);
+    if (addr[11:2] == STATUS_ADDR[11:2]) begin
+      model.abandon_status(data);
+      return;
+    end
+    if (addr[11:8] == 4'h0)
+      return;
+    read_until_normal(addr, rdata, 1'b0);
+    message = model.settle_abandoned(addr, data, start_cycle, rdata);
+    if (message != "")
+      mismatch(message);
+  endtask
+
+  task automatic apb_read(logic [11:0] addr, output logic [31:0] data, output bit error);
+    bit abandoned;
+    apb_access(1'b0, addr, '0, error, data, abandoned);
+  endtask
+
+  task automatic apb_read_only(logic [11:0] addr);
+    logic [31:0] data;
+    bit          error;
+    apb_read(addr, data, error);
+  endtask
+
+  function automatic logic [11:0] config_addr(int number);
+    if (number < 8)
+      return COARSE_ADDR + 12'(4 * number);
+    if (number < 12)
+      return APOD_ADDR + 12'(4 * (number - 8));
+    return COHERENCE_ADDR + 12'(4 * (number - 12));
+  endfunction
+
+  function automatic logic [31:0] random_bytes(int low, int high);
+    logic [31:0] value;
+    for (int j = 0; j < 4; j++)
+      value[8*j +: 8] = 8'(pick(low, high));
+    return value;
+  endfunction
+
+  task automatic write_config(int coarse_low, int coarse_high);
+    for (int i = 0; i < 8; i++)
+      apb_write(config_addr(i), random_bytes(coarse_low, coarse_high));
+    for (int i = 8; i < 12; i++)
+      apb_write(config_addr(i), random_bytes(0, 255));
+    for (int i = 12; i < 17; i++)
+      apb_write(config_addr(i), random_bytes(16, 255));
+  endtask
+
+  // one random access that keeps the model's predictions exact
+  task automatic random_access();
+    int choice = pick(0, 99);
+    if (choice < 35)
+      apb_write(config_addr(pick(0, 16)) | 12'(pick(0, 3)), rnd());
+    else if (choice < 70)
+      apb_read_only(config_addr(pick(0, 16)));
+    else if (choice < 82)
+      apb_read_only(STATUS_ADDR);
+    else if (choice < 88)
+      apb_write(STATUS_ADDR, rnd());
+    else if (choice < 92)
+      apb_read_only(CONTROL_ADDR);
+    else if (choice < 95)
+      apb_read_only(ID_ADDR);
+    else if (choice < 97)
+      apb_write(ID_ADDR, rnd());
+    else
+      apb_read_only(12'(pick(0, 4095)));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Sample stream
+  // --------------------------------------------------------------------------
+
+  bit keep_line = 1'b0;
+  bit line_open = 1'b0;
+  int extreme_percent = 5;
+
+  function automatic logic [191:0] random_samples();
+    logic [191:0] value;
+    for (int c = 0; c < 16; c++) begin
+      if (chance(extreme_percent))
+        value[12*c +: 12] = rnd() % 2 ? 12'h7FF : 12'h800;
+      else
+        value[12*c +: 12] = 12'(rnd());
+    end
+    return value;
+  endfunction
+
+  task automatic drive_sample(bit valid);
+    @(negedge clk);
+    adc_valid = valid;
+    adc_data  = random_samples();
+  endtask
+
+  // A line whose first sample follows the previous one by gap cycles. The
+  // line runs on while keep_line is set.
+  task automatic line(int count, int gap);
+    repeat (gap - 2)
+      drive_sample(1'b0);
+    for (int i = 0; i < count || keep_line; i++) begin
+      drive_sample(1'b1);
+      drive_sample(1'b0);
+      line_open = 1'b1;
+    end
+    line_open = 1'b0;
+  endtask
+
+  task automatic idle_cycles(int count);
+    repeat (count)
+      drive_sample(1'b0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Law stream
+  // --------------------------------------------------------------------------
+
+  bit stop_laws = 1'b0;
+
+  function automatic logic [63:0] law_bits(int percent);
+    logic [63:0] value;
+    for (int i = 0; i < 64; i++)
+      value[i] = chance(percent);
+    return value;
+  endfunction
+
+  // One word, offered from the falling edge after the previous transfer. The
+  // word is taken at the next rising edge once law_ready is seen high.
+  task automatic law_word(logic [63:0] data, bit beam, bit first, bit last, int idle, output bit sent);
+    @(negedge clk);
+    repeat (idle) begin
+      law_valid = 1'b0;
+      law_data  = {rnd(), rnd()};
+      law_first = 1'(rnd());
+      law_last  = 1'(rnd());
+      law_beam  = 1'(rnd());
+      @(negedge clk);
+    end
+    law_valid = 1'b1;
+    law_data  = data;
+    law_beam  = first ? beam : 1'(rnd());
+    law_first = first;
+    law_last  = last;
+    while (law_ready !== 1'b1 && !stop_laws)
+      @(negedge clk);
+    sent = law_ready === 1'b1;
+  endtask
+
+  task automatic law_idle();
+    @(negedge clk);
+    law_valid = 1'b0;
+  endtask
+
+  task automatic send_law(bit beam, int length, int percent, bit last = 1'b1, int idle_max = 2);
+    bit sent;
+    for (int w = 0; w < length && !stop_laws; w++)
+      law_word(law_bits(percent), beam, w == 0, last && w == length - 1, pick(0, idle_max), sent);
+    law_idle();
+  endtask
+
+  task automatic stray_words(int count);
+    bit sent;
+    for (int w = 0; w < count && !stop_laws; w++)
+      law_word(law_bits(50), 1'b0, 1'b0, 1'(rnd()), pick(0, 2), sent);
+    law_idle();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Commits
+  // --------------------------------------------------------------------------
+
+  // The commit is requested while a line runs and the line goes on until the
+  // request has completed, so the commit takes effect at the first gap of 17
+  // cycles after it. Every later outcome is then exact.
+  task automatic request_commit_in_line();
+    keep_line = 1'b1;
+    wait (line_open);
+    apb_write(CONTROL_ADDR, 32'd1);
+    keep_line = 1'b0;
+  endtask
+
+  task automatic commit_in_line(int count);
+    fork
+      line(count, 40);
+      request_commit_in_line();
+    join
+    idle_cycles(20);
+  endtask
+
+  // Only with both streams idle. The held law word must be processed before
+  // the request, or the commit could come before or after it.
+  task automatic commit_idle();
+    while (model.law_waiting())
+      @(posedge clk);
+    repeat (4)
+      @(posedge clk);
+    apb_write(CONTROL_ADDR, 32'd1);
+    while (model.commit_waiting())
+      @(posedge clk);
+  endtask
+
+  task automatic expect_status(logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+    bit          error;
+    apb_read(STATUS_ADDR, data, error);
+    if ((data & mask) !== value)
+      mismatch($sformatf("%s: STATUS 0x%08h, expected 0x%08h under mask 0x%08h", what, data, value, mask));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Workload
+  // --------------------------------------------------------------------------
+
+  bit stop_traffic = 1'b0;
+
+  task automatic law_traffic(int percent);
+    while (!stop_traffic) begin
+      int choice = pick(0, 99);
+      if (choice < 80)
+        send_law(1'(rnd()), pick(1, 48), percent, 1'b1, 3);
+      else if (choice < 86)
+        send_law(1'(rnd()), pick(200, 256), percent, 1'b1, 0);
+      else if (choice < 92)
+        send_law(1'(rnd()), pick(2, 20), percent, 1'b0, 3);
+      else if (choice < 96)
+        stray_words(pick(1, 3));
+      else
+        repeat (pick(10, 200)) @(posedge clk);
+    end
+  endtask
+
+  task automatic apb_traffic(int commit_percent);
+    while (!stop_traffic) begin
+      if (chance(commit_percent) && !model.commit_waiting()) begin
+        keep_line = 1'b1;
+        wait (line_open || stop_traffic);
+        if (!stop_traffic)
+          apb_write(CONTROL_ADDR, 32'd1);
+        keep_line = 1'b0;
+      end else begin
+        random_access();
+      end
+      repeat (pick(0, 6)) @(posedge pclk);
+    end
+  endtask
+
+  task automatic test_workload(int lines, int long_count);
+    power_up();
+    write_config(1, 160);
+    commit_idle();
+    idle_cycles(20);
+    measuring = 1'b1;
+    fork
+      begin
+        line(pick(100, 400), 40);
+        line(pick(100, 400), 20);
+        long_line_count = long_count;
+        line(long_count, 40);
+        long_line_count = 0;
+        for (int i = 0; i < lines; i++)
+          line(pick(20, 700), chance(50) ? pick(3, 16) : pick(17, 60));
+        idle_cycles(40);
+        stop_traffic = 1'b1;
+        stop_laws = 1'b1;
+      end
+      law_traffic(20);
+      apb_traffic(15);
+    join
+    idle_cycles(40);
+    measuring = 1'b0;
+    if (long_count > 0) begin
+      if (window_cycles == 0)
+        mismatch("no pixels were counted in the long line");
+      else
+        $display("FIGURE pixels_per_cycle %0.4f", real'(window_pixels) / real'(window_cycles));
+      $display("FIGURE rx_latency_cycles %0d", rx_latency[0] > rx_latency[1] ? rx_latency[0] : rx_latency[1]);
+      $display("FIGURE tx_latency_cycles %0d", tx_latency_high);
+      $display("measured rx latency beam 0 %0d, beam 1 %0d; tx latency %0d to %0d",
+               rx_latency[0], rx_latency[1], tx_latency_low, tx_latency_high);
+    end
+    if (tx_latency_low != tx_latency_high)
+      mismatch($sformatf("tx latency varied from %0d to %0d", tx_latency_low, tx_latency_high));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Laws
+  // --------------------------------------------------------------------------
+
+  task automatic test_laws();
+    bit sent;
+
+    power_up();
+    write_config(10, 60);
+    commit_idle();
+
+    // a complete law waits for a commit
+    send_law(1'b0, 24, 50);
+    idle_cycles(4);
+    expect_status(32'h300, 32'h100, "beam 0 law complete");
+    line(300, 40);
+    idle_cycles(20);
+
+    // beam 1 loads while beam 0 is complete, then a beam 0 word waits
+    send_law(1'b1, 30, 50, 1'b1, 0);
+    expect_status(32'h300, 32'h300, "both laws complete");
+    write_config(30, 90);
+    fork
+      send_law(1'b0, 12, 50, 1'b1, 0);
+      begin
+        repeat (30) @(posedge clk);
+        commit_in_line(60);
+      end
+    join
+
+    // the new laws and coarse values act from the same line
+    line(500, 40);
+    idle_cycles(20);
+    expect_status(32'h300, 32'h100, "beam 0 law loaded after the commit");
+
+    // 257 words, then an exact 256
+    apb_write(STATUS_ADDR, 32'hF);
+    send_law(1'b1, 257, 30, 1'b1, 0);
+    expect_status(32'h302, 32'h102, "law of 257 words");
+    apb_write(STATUS_ADDR, 32'h2);
+    send_law(1'b1, 256, 30, 1'b1, 0);
+    expect_status(32'h302, 32'h300, "law of 256 words");
+
+    // restarted law, and a law_first for the other beam inside an open law
+    commit_in_line(40);
+    send_law(1'b0, 10, 50, 1'b0);
+    send_law(1'b0, 5, 50);
+    expect_status(32'h302, 32'h102, "restarted law");
+    apb_write(STATUS_ADDR, 32'h2);
+    send_law(1'b1, 7, 50, 1'b0);
+    fork
+      send_law(1'b0, 9, 50);
+      begin
+        repeat (60) @(posedge clk);
+        commit_in_line(30);
+      end
+    join
+    expect_status(32'h302, 32'h102, "law_first for the other beam");
+
+    // words outside a law
+    apb_write(STATUS_ADDR, 32'h2);
+    stray_words(3);
+    idle_cycles(4);
+    expect_status(32'h2, 32'h2, "words outside a law");
+    send_law(1'b1, 16, 50);
+    commit_in_line(40);
+    line(1100, 40);
+    idle_cycles(20);
+    apb_write(STATUS_ADDR, 32'h2);
+    send_law(1'b0, 6, 50, 1'b0);
+    send_law(1'b1, 8, 50);
+    expect_status(32'h302, 32'h202, "law_first for the other beam, no wait");
+
+    // words back to back with the line, and a commit that waits on a word
+    fork
+      send_law(1'b0, 40, 40, 1'b1, 0);
+      line(800, 20);
+    join
+    fork
+      begin
+        send_law(1'b0, 3, 40, 1'b1, 0);
+        law_word(law_bits(40), 1'b1, 1'b1, 1'b1, 0, sent);
+        law_idle();
+      end
+      begin
+        repeat (200) @(posedge clk);
+        commit_in_line(50);
+      end
+    join
+    line(300, 40);
+    idle_cycles(20);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Delay limits and focusing steps
+  // --------------------------------------------------------------------------
+
+  task automatic set_coarse(logic [7:0] values [2][16]);
+    for (int i = 0; i < 8; i++)
+      apb_write(config_addr(i), {values[i / 4][4 * (i % 4) + 3], values[i / 4][4 * (i % 4) + 2],
+                                 values[i / 4][4 * (i % 4) + 1], values[i / 4][4 * (i % 4)]});
+  endtask
+
+  task automatic test_limits();
+    logic [7:0] coarse [2][16];
+    logic [7:0] edge_values [16] = '{0, 1, 2, 3, 248, 249, 250, 251, 252, 253, 254, 255, 0, 1, 252, 253};
+    bit         sent;
+
+    power_up();
+
+    // smallest, largest and out-of-range coarse values, all bits set
+    for (int c = 0; c < 16; c++) begin
+      coarse[0][c] = edge_values[c];
+      coarse[1][c] = edge_values[15 - c];
+    end
+    write_config(1, 1);
+    set_coarse(coarse);
+    send_law(1'b0, 64, 100);
+    send_law(1'b1, 64, 100);
+    commit_idle();
+    line(400, 40);
+    idle_cycles(20);
+    expect_status(32'hC, 32'hC, "clamped coarse values");
+
+    // in range, growing up to the largest delay and beyond
+    apb_write(STATUS_ADDR, 32'hF);
+    for (int c = 0; c < 16; c++) begin
+      coarse[0][c] = 8'(240 + c % 13);
+      coarse[1][c] = 8'(1 + 12 * c);
+    end
+    set_coarse(coarse);
+    send_law(1'b0, 64, 100);
+    send_law(1'b1, 64, 60);
+    commit_idle();
+    expect_status(32'hC, 32'h0, "coarse values in range");
+    line(700, 40);
+    idle_cycles(20);
+    expect_status(32'hC, 32'h4, "beam 0 delay held at its largest");
+
+    // one bit of one step at a time, with one weighted channel
+    apb_write(STATUS_ADDR, 32'hF);
+    for (int c = 0; c < 16; c++) begin
+      coarse[0][c] = 8'(1 + c);
+      coarse[1][c] = 8'(20 + c);
+    end
+    set_coarse(coarse);
+    apb_write(APOD_ADDR, 32'h0000_00FF);
+    apb_write(APOD_ADDR + 4, 32'h0000_0000);
+    apb_write(APOD_ADDR + 8, 32'h00FF_0000);
+    apb_write(APOD_ADDR + 12, 32'h0000_0000);
+    for (int i = 0; i < 5; i++)
+      apb_write(COHERENCE_ADDR + 12'(4 * i), 32'hFFFF_FFFF);
+    law_word({63'd0, 1'b1}, 1'b0, 1'b1, 1'b0, 0, sent);
+    law_word(64'd1 << 16 * 1 + 10, 1'b0, 1'b0, 1'b0, 0, sent);
+    law_word(64'd1 << 16 * 3, 1'b0, 1'b0, 1'b1, 0, sent);
+    law_word(64'h0001_0001_0001_0001, 1'b1, 1'b1, 1'b0, 0, sent);
+    law_word(64'h0400_0000_0400_0000, 1'b1, 1'b0, 1'b1, 0, sent);
+    law_idle();
+    commit_idle();
+    line(80, 40);
+    idle_cycles(20);
+    extreme_percent = 50;
+    line(80, 40);
+    idle_cycles(20);
+    extreme_percent = 5;
+    expect_status(32'hC, 32'h0, "single focusing bits");
+
+    // the same bits with coarse values at the clamps
+    for (int c = 0; c < 16; c++) begin
+      coarse[0][c] = c % 2 ? 8'd255 : 8'd0;
+      coarse[1][c] = c % 2 ? 8'd0 : 8'd255;
+    end
+    set_coarse(coarse);
+    commit_idle();
+    line(120, 40);
+    idle_cycles(20);
+    expect_status(32'hC, 32'hC, "clamps with single bits");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Line framing, stream errors and commits in a line
+  // --------------------------------------------------------------------------
+
+  task automatic burst(int count);
+    repeat (count)
+      drive_sample(1'b1);
+    drive_sample(1'b0);
+  endtask
+
+  task automatic test_framing();
+    logic [31:0] data;
+    bit          error;
+
+    power_up();
+    write_config(1, 100);
+    send_law(1'b0, 20, 40);
+    send_law(1'b1, 20, 40);
+    commit_idle();
+
+    // gaps of 2, 3 and more
+    line(60, 40);
+    line(30, 3);
+    line(30, 2);
+    line(30, 4);
+    line(30, 16);
+    line(30, 17);
+    line(30, 3);
+    line(30, 200);
+    idle_cycles(20);
+    expect_status(32'h1, 32'h0, "no stream error yet");
+
+    // samples in consecutive cycles
+    line(20, 40);
+    burst(2);
+    drive_sample(1'b0);
+    line(20, 2);
+    burst(3);
+    line(20, 3);
+    burst(5);
+    line(10, 2);
+    idle_cycles(30);
+    burst(2);
+    idle_cycles(30);
+    expect_status(32'h1, 32'h1, "samples in consecutive cycles");
+    apb_write(STATUS_ADDR, 32'h1);
+    expect_status(32'h1, 32'h0, "VALID_ERR cleared");
+
+    // commit requested in a line: refused writes, COMMIT_BUSY, gaps below 17
+    write_config(20, 120);
+    fork
+      begin
+        keep_line = 1'b1;
+        line(40, 40);
+      end
+      begin
+        wait (line_open);
+        apb_write(CONTROL_ADDR, 32'd1);
+        apb_read(CONTROL_ADDR, data, error);
+        if (data !== 32'd1)
+          mismatch($sformatf("CONTROL read 0x%08h while a commit waits", data));
+        apb_write(COARSE_ADDR, 32'h0505_0505);
+        apb_write(APOD_ADDR + 4, 32'h0101_0101);
+        apb_write(COHERENCE_ADDR + 16, 32'h0000_0001);
+        apb_read_only(COARSE_ADDR);
+        apb_write(CONTROL_ADDR, 32'd1);
+        apb_write(STATUS_ADDR, 32'hF);
+        keep_line = 1'b0;
+      end
+    join
+    line(20, 10);
+    line(20, 16);
+    line(20, 17);
+    idle_cycles(30);
+    apb_read(CONTROL_ADDR, data, error);
+    if (data !== 32'd0)
+      mismatch($sformatf("CONTROL read 0x%08h after the commit", data));
+    apb_write(COARSE_ADDR, 32'h0505_0505);
+
+    // commit with the stream idle, then the next line at once
+    write_config(1, 200);
+    commit_idle();
+    line(100, 3);
+    idle_cycles(20);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reset of one domain during an APB access
+  // --------------------------------------------------------------------------
+
+  bit stop_background = 1'b0;
+
+  task automatic background_lines();
+    while (!stop_background)
+      line(pick(10, 120), pick(2, 30));
+  endtask
+
+  task automatic test_apb_rst_n();
+    logic [31:0] data;
+    bit          error;
+    bit          abandoned;
+
+    power_up();
+    write_config(1, 120);
+    commit_idle();
+    fork
+      background_lines();
+      begin
+        for (int write = 0; write < 2; write++) begin
+          for (int offset = 0; offset < 26; offset++) begin
+            repeat (3)
+              apb_write(config_addr(pick(0, 16)), rnd());
+            @(posedge pclk);
+            fork
+              if (write)
+                apb_write(config_addr(pick(0, 16)), rnd());
+              else
+                apb_read_only(config_addr(pick(0, 16)));
+              begin
+                #(offset * 2.0 * clk_half + 1.0 + pick(0, 5) * 0.1);
+                pulse_reset(1'b1, 1'b0, RST_MIN_NS);
+              end
+            join
+            // accesses from the first cycle after the reset
+            read_until_normal(config_addr(pick(0, 16)), data);
+          end
+        end
+        stop_background = 1'b1;
+      end
+    join
+    idle_cycles(40);
+  endtask
+
+  task automatic test_apb_presetn();
+    logic [31:0] data;
+    logic [31:0] wdata;
+    logic [11:0] target;
+    logic [11:0] other;
+    int          number;
+    bit          error;
+    bit          abandoned;
+    int          start_cycle;
+    string       message;
+
+    power_up();
+    write_config(1, 120);
+    commit_idle();
+    fork
+      background_lines();
+      begin
+        for (int write = 0; write < 2; write++) begin
+          for (int offset = 0; offset < 26; offset++) begin
+            number = pick(0, 16);
+            target = config_addr(number);
+            other = config_addr((number + pick(1, 16)) % 17);
+            wdata = rnd();
+            start_cycle = int'(model.cycle);
+            fork
+              apb_access(write[0], target, wdata, error, data, abandoned);
+              begin
+                @(posedge pclk);
+                #(offset * 2.0 * clk_half + 1.0 + pick(0, 5) * 0.1);
+                pulse_reset(1'b0, 1'b1, PRESET_MIN_NS);
+              end
+            join
+            wait (presetn === 1'b1);
+            // the first access may start at the third edge after presetn
+            repeat (2)
+              @(posedge pclk);
+            read_until_normal(other, data);
+            if (write && abandoned) begin
+              read_until_normal(target, data, 1'b0);
+              message = model.settle_abandoned(target, wdata, start_cycle, data);
+              if (message != "")
+                mismatch(message);
+            end
+          end
+        end
+        stop_background = 1'b1;
+      end
+    join
+    idle_cycles(40);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets in traffic, both resets together
+  // --------------------------------------------------------------------------
+
+  bit control_in_flight = 1'b0;
+  bit resetting = 1'b0;
+
+  task automatic test_resets();
+    logic [31:0] data;
+    bit          error;
+    bit          abandoned;
+    bit          sent;
+
+    power_up();
+    write_config(1, 200);
+    send_law(1'b0, 30, 30);
+    send_law(1'b1, 30, 30);
+    commit_idle();
+
+    // random traffic, then both resets together
+    fork
+      begin
+        repeat (3)
+          line(pick(50, 200), pick(3, 40));
+        stop_traffic = 1'b1;
+        stop_laws = 1'b1;
+      end
+      law_traffic(30);
+      apb_traffic(20);
+    join
+    stop_traffic = 1'b0;
+    stop_laws = 1'b0;
+
+    // laws wait for ready through the reset, and a line starts at the third edge
+    fork
+      send_law(1'b1, 5, 50, 1'b1, 0);
+      begin
+        pulse_reset(1'b1, 1'b1, RST_MIN_NS);
+        repeat (2)
+          @(posedge clk);
+        line(60, 2);
+        idle_cycles(20);
+      end
+      begin
+        wait (rst_n === 1'b0);
+        wait (presetn === 1'b1);
+        repeat (2)
+          @(posedge pclk);
+        read_until_normal(STATUS_ADDR, data);
+      end
+    join
+    expect_status(32'hC, 32'hC, "coarse 0 after rst_n is clamped");
+
+    // coarse values near the largest from the first commit after the reset,
+    // with a line at the commit edge, so every tap before it is masked
+    pulse_reset(1'b1, 1'b0, RST_MIN_NS);
+    #(120.0);
+    write_config(240, 255);
+    fork
+      begin
+        keep_line = 1'b1;
+        line(4, 40);
+      end
+      begin
+        wait (line_open);
+        apb_write(CONTROL_ADDR, 32'd1);
+        keep_line = 1'b0;
+      end
+    join
+    line(600, 17);
+    idle_cycles(20);
+
+    // rst_n in the middle of a law: its tail is dropped
+    apb_write(STATUS_ADDR, 32'hF);
+    fork
+      begin
+        send_law(1'b0, 200, 40, 1'b1, 0);
+        send_law(1'b0, 20, 40);
+      end
+      begin
+        wait (model.law_count == 100);
+        pulse_reset(1'b1, 1'b0, RST_MIN_NS);
+      end
+    join
+    expect_status(32'h302, 32'h102, "tail of a law after rst_n");
+    write_config(1, 160);
+    commit_in_line(30);
+    line(400, 40);
+    idle_cycles(20);
+
+    // each reset alone in traffic
+    fork
+      begin
+        for (int i = 0; i < 6; i++)
+          line(pick(100, 300), pick(3, 40));
+        stop_traffic = 1'b1;
+        stop_laws = 1'b1;
+      end
+      law_traffic(30);
+      begin
+        while (!stop_traffic) begin
+          write_config(1, 160);
+          wait (!resetting);
+          control_in_flight = 1'b1;
+          keep_line = 1'b1;
+          wait (line_open || stop_traffic);
+          if (!stop_traffic)
+            apb_write(CONTROL_ADDR, 32'd1);
+          keep_line = 1'b0;
+          control_in_flight = 1'b0;
+          repeat (4)
+            random_access();
+        end
+      end
+      begin
+        for (int i = 0; i < 4 && !stop_traffic; i++) begin
+          #(pick(600, 2000) * 1.0);
+          wait (!control_in_flight);
+          resetting = 1'b1;
+          pulse_reset(i % 2 == 0, i % 2 == 1, i % 2 == 0 ? RST_MIN_NS : PRESET_MIN_NS);
+          #(300.0);
+          resetting = 1'b0;
+        end
+      end
+    join
+    idle_cycles(40);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Main
+  // --------------------------------------------------------------------------
+
+  initial begin
+    realtime limit = 2.0e6;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    random_state ^= 64'(seed) * 64'hBF58_476D_1CE4_E5B9;
+    repeat (4)
+      void'(rnd());
+    start_clocks();
+    $display("test %s, seed %0d, clk %0.3f ns, pclk phase %0.3f ns", test, seed, 2.0 * clk_half, pclk_phase);
+
+    fork
+      begin
+        #(limit);
+        $display("BENCH FAIL watchdog: test %s still running after %0.0f ns", test, limit);
+        $finish;
+      end
+    join_none
+
+    case (test)
+      "workload": test_workload(6, 4200);
+      "random":   test_workload(12, 0);
+      "laws":     test_laws();
+      "limits":   test_limits();
+      "framing":  test_framing();
+      "apb_rst":  test_apb_rst_n();
+      "apb_prst": test_apb_presetn();
+      "resets":   test_resets();
+      default: begin
+        $display("BENCH FAIL unknown test %s", test);
+        $finish;
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
