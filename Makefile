@@ -1,0 +1,156 @@
+# ==============================================================================
+# Makefile : Margay-RXBF build targets
+# ==============================================================================
+
+SHELL     := /bin/bash
+NUM_CORES := 8
+BUILD     ?= build
+RTL_DIR   ?= rtl
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD  ?= openroad
+
+# Yosys's abc can hang when TMPDIR is long and no terminal is set.
+export TMPDIR := /tmp
+
+STAGE := flow/scripts/run_stage.sh
+ORFS  := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) RTL_DIR=$(abspath $(RTL_DIR))
+
+.PHONY: all
+all: part-repair top-repair
+
+# ==============================================================================
+# Partition rxbf_part
+# ==============================================================================
+PART        := $(abspath $(BUILD))/rxbf_part
+PART_DB     := $(PART)/results/ihp-sg13g2/rxbf_part/base
+PART_CONFIG := flow/rxbf_part/config.mk
+PART_SDC    := constraints/rxbf_part/func.sdc constraints/rxbf_part/scan.sdc
+PART_RTL    := $(addprefix $(RTL_DIR)/, clock_gate.sv \
+               sram_2p_256x16.sv part_channel.sv part_interp.sv part_sum.sv rxbf_part.sv)
+PART_ORFS   := $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(PART_CONFIG) WORK_HOME=$(PART)
+
+PART_FLOORPLAN_TCL := $(addprefix flow/scripts/, make_tracks.tcl fastroute.tcl pins.tcl \
+                      part_floorplan.tcl scan_swap.tcl part_macros.tcl rows.tcl part_pdn.tcl)
+PLACE_TCL          := $(addprefix flow/scripts/, scan_stitch.tcl connect_supplies.tcl)
+
+.PHONY: part-synth part-floorplan part-place part-repair part-views
+part-synth:
+	@$(STAGE) $(PART)/synth.stamp $(PART_RTL) $(PART_SDC) $(PART_CONFIG) -- \
+	  bash -c 'mkdir -p $(PART) && flow/scripts/flow_sdc.sh $(PART_SDC) > $(PART)/flow.sdc && \
+	           $(PART_ORFS) do-yosys-canonicalize do-yosys do-1_synth'
+
+part-floorplan: part-synth
+	@$(STAGE) $(PART)/floorplan.stamp $(PART)/synth.stamp $(PART_FLOORPLAN_TCL) $(PART_CONFIG) -- \
+	  $(PART_ORFS) do-floorplan
+
+part-place: part-floorplan
+	@$(STAGE) $(PART)/place.stamp $(PART)/floorplan.stamp $(PLACE_TCL) $(PART_CONFIG) -- \
+	  $(PART_ORFS) do-place
+
+part-repair: part-place
+	@$(STAGE) $(PART)/repair.stamp $(PART)/place.stamp flow/scripts/post_repair.tcl $(PART_CONFIG) -- \
+	  $(PART_ORFS) do-3_6_place_repair_timing
+
+# Timing views and abstract of the placed partition, one corner a session.
+part-views: part-repair
+	@$(STAGE) $(PART)/views.stamp $(PART)/repair.stamp flow/scripts/write_views.tcl $(PART_SDC) -- \
+	  bash -c 'mkdir -p $(PART)/views && for corner in slow fast typ; do \
+	             VIEW_CORNER=$$corner VIEW_DB=$(PART_DB)/3_6_place_repair_timing.odb VIEW_DIR=$(PART)/views \
+	             RXBF_MODE=views $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
+	             -log $(PART)/views/$$corner.log flow/scripts/write_views.tcl || exit 1; \
+	           done'
+
+# ==============================================================================
+# Top level rxbf_top
+# ==============================================================================
+TOP        := $(abspath $(BUILD))/rxbf_top
+TOP_DB     := $(TOP)/results/ihp-sg13g2/rxbf_top/base
+TOP_CONFIG := flow/rxbf_top/config.mk
+TOP_SDC    := constraints/rxbf_top/func.sdc constraints/rxbf_top/scan.sdc
+TOP_RTL    := $(addprefix $(RTL_DIR)/, clock_gate.sv sync_2ff.sv reset_sync.sv \
+              sram_1p_256x64.sv law_seq.sv law_load.sv apb_bridge.sv reg_file.sv \
+              coherence.sv rxbf_top.sv)
+TOP_ORFS   := $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP) PART_VIEWS=$(PART)/views
+
+TOP_FLOORPLAN_TCL := $(addprefix flow/scripts/, make_tracks.tcl fastroute.tcl pins.tcl \
+                     top_floorplan.tcl scan_swap.tcl top_macros.tcl rows.tcl top_pdn.tcl)
+
+.PHONY: top-synth top-floorplan top-place top-repair
+top-synth: part-views
+	@$(STAGE) $(TOP)/synth.stamp $(TOP_RTL) $(TOP_SDC) $(TOP_CONFIG) $(PART)/views.stamp -- \
+	  bash -c 'mkdir -p $(TOP) && flow/scripts/flow_sdc.sh $(TOP_SDC) > $(TOP)/flow.sdc && \
+	           $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth'
+
+top-floorplan: top-synth
+	@$(STAGE) $(TOP)/floorplan.stamp $(TOP)/synth.stamp $(TOP_FLOORPLAN_TCL) $(TOP_CONFIG) -- \
+	  $(TOP_ORFS) do-floorplan
+
+top-place: top-floorplan
+	@$(STAGE) $(TOP)/place.stamp $(TOP)/floorplan.stamp $(PLACE_TCL) $(TOP_CONFIG) -- \
+	  $(TOP_ORFS) do-place
+
+top-repair: top-place
+	@$(STAGE) $(TOP)/repair.stamp $(TOP)/place.stamp flow/scripts/post_repair.tcl $(TOP_CONFIG) -- \
+	  $(TOP_ORFS) do-3_6_place_repair_timing
+
+# ==============================================================================
+# Reports and checks
+# ==============================================================================
+KIT_LIB  := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+PART_SLOW := $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(SRAM_LIB)/RM_IHPSG13_2P_256x16_c2_bm_bist_slow_1p08V_125C.lib
+PART_FAST := $(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $(SRAM_LIB)/RM_IHPSG13_2P_256x16_c2_bm_bist_fast_1p32V_m55C.lib
+TOP_SLOW  := $(KIT_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(SRAM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib $(PART)/views/rxbf_part_slow.lib
+TOP_FAST  := $(KIT_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $(SRAM_LIB)/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib $(PART)/views/rxbf_part_fast.lib
+
+PART_PLACED := $(PART_DB)/3_6_place_repair_timing.odb
+TOP_PLACED  := $(TOP_DB)/3_6_place_repair_timing.odb
+RUN_OPENROAD := RXBF_MODE=flow RXBF_ROOT=$(CURDIR) $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
+
+# Cells, slack, worst paths and congestion of the placed and repaired level.
+.PHONY: part-report top-report
+part-report: part-repair
+	REPORT_DB=$(PART_PLACED) REPORT_SDC="$(PART_SDC)" REPORT_SLOW="$(PART_SLOW)" REPORT_FAST="$(PART_FAST)" \
+	REPORT_CONGESTION=$(PART)/congestion.rpt MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
+	  $(RUN_OPENROAD) flow/scripts/report_placed.tcl > $(PART)/placed_report.txt
+	grep -E "^(cells|logic|buffers|flops|clock|macros|cell area|setup|hold)" $(PART)/placed_report.txt
+	grep -A9 "GRT-0096" $(PART)/placed_report.txt
+
+top-report: top-repair
+	REPORT_DB=$(TOP_PLACED) REPORT_SDC="$(TOP_SDC)" REPORT_SLOW="$(TOP_SLOW)" REPORT_FAST="$(TOP_FAST)" \
+	REPORT_CONGESTION=$(TOP)/congestion.rpt MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=TopMetal1 \
+	  $(RUN_OPENROAD) flow/scripts/report_placed.tcl > $(TOP)/placed_report.txt
+	grep -E "^(cells|logic|buffers|flops|clock|macros|cell area|setup|hold)" $(TOP)/placed_report.txt
+	grep -A10 "GRT-0096" $(TOP)/placed_report.txt
+
+# CI: the partition through placement and timing repair, then its
+# constraints, macros and supplies, and the floorplan and scan targets.
+.PHONY: ci-flow part-check-placed check-floorplan check-floorplan-bad top-check-floorplan
+ci-flow: part-check-placed check-floorplan check-floorplan-bad
+
+part-check-placed: part-repair
+	CHECK_DB=$(PART_PLACED) CHECK_SDC="$(PART_SDC)" CHECK_LIBS="$(PART_SLOW)" \
+	  $(RUN_OPENROAD) flow/scripts/check_placed.tcl | tee $(PART)/check_placed.txt
+
+check-floorplan: part-repair
+	CHECK_DB=$(PART_PLACED) CHECK_CONFIG=$(PART_CONFIG) \
+	  $(RUN_OPENROAD) scripts/check_floorplan.tcl | tee $(PART)/check_floorplan.txt
+
+top-check-floorplan: top-repair
+	CHECK_DB=$(TOP_PLACED) CHECK_CONFIG=$(TOP_CONFIG) \
+	  $(RUN_OPENROAD) scripts/check_floorplan.tcl | tee $(TOP)/check_floorplan.txt
+
+# The damaged floorplan of tests/cases must fail, at least on the items that
+# it damages.
+check-floorplan-bad: part-repair
+	CHECK_DB=$(PART_PLACED) CHECK_CONFIG=$(PART_CONFIG) CHECK_EDIT=tests/cases/floorplan_bad.tcl \
+	  $(RUN_OPENROAD) scripts/check_floorplan.tcl > $(PART)/check_floorplan_bad.txt; \
+	  status=$$?; cat $(PART)/check_floorplan_bad.txt; test $$status -ne 0
+	grep -q "^FAIL macro orientation" $(PART)/check_floorplan_bad.txt
+	grep -q "^FAIL pin side" $(PART)/check_floorplan_bad.txt
+	grep -q "^FAIL scan chains" $(PART)/check_floorplan_bad.txt

@@ -1,0 +1,25 @@
+# ==============================================================================
+# scan.sdc : Partition scan port budgets
+# ==============================================================================
+
+source /opt/signoff/sdc.tcl
+set core        [at_mean_arrival clk]
+set scan_budget [expr {0.5 * [get_property [get_clocks clk] period]}]
+
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$core -max $scan_budget $scan_inputs
+set_input_delay  {*}$core -min 0.0 $scan_inputs
+
+# test_mode is set before a test and then held, so it has no external delay.
+set_input_delay  {*}$core -max 0.0 [get_ports test_mode]
+set_input_delay  {*}$core -min 0.0 [get_ports test_mode]
+set_output_delay {*}$core -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+
+# The flow times the scan controls at the core period. scan_en settles within
+# a shift period (40 ns, five core periods), so its paths take five cycles
+# there; sign-off holds it by case analysis in func and at 40 ns in shift.
+if {[info exists ::env(RXBF_MODE)] && $::env(RXBF_MODE) eq "flow"} {
+    set_multicycle_path 5 -setup -from [get_ports scan_en]
+    set_multicycle_path 4 -hold  -from [get_ports scan_en]
+}

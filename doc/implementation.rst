@@ -1,0 +1,370 @@
+.. ==========================================================================
+.. implementation.rst : Margay-RXBF implementation notes
+.. ==========================================================================
+
+=====================================
+Margay-RXBF Implementation Notes
+=====================================
+
+The partition ``rxbf_part`` is hardened once and placed four times in the top
+level ``rxbf_top``. Both levels run OpenROAD-flow-scripts on IHP SG13G2 with
+the team's own floorplan, pin, power grid, scan and repair hooks in
+``flow/scripts``. The constraints are in ``constraints/LEVEL``, one file for
+each mode, and ``make`` rebuilds each stage from them (section 8). Every
+figure in this document names the run that produced it.
+
+1 Partition floorplan
+=====================
+
+1.1 Outline
+-----------
+
+The partition is 1,000 um by 980 um. Its core is inset by 4.8 um and 3.78 um
+(one site and one row), which leaves room for the edge pins. The outline
+follows from the first synthesis of the RTL, as shown below.
+
+.. table:: Partition area
+
+   ==============================================  ==============
+   Quantity                                        Area
+   ==============================================  ==============
+   standard cells after synthesis                  206,000 um2
+   standard cells after placement and repair       244,000 um2
+   expected after the clock tree and hold repair   268,000 um2
+   four RM_IHPSG13_2P_256x16_c2_bm_bist            230,000 um2
+   core, 990.2 um by 971.5 um                      962,000 um2
+   ==============================================  ==============
+
+Placement and repair add 18% to the synthesized cell area, mostly scan flops
+(64 um2 in place of 49 um2) and buffers. The clock tree and hold repair are
+expected to add another 10%. The core therefore gives 49% utilization after
+placement and 52% after the clock tree. The utilization check accepts 52%
+within 4 points.
+
+1.2 SRAMs and middle band
+-------------------------
+
+Each channel's SRAM sits in a corner of the core, flush with its edges. The
+macro pins lie along one long edge, so the southern pair is mirrored and the
+northern pair upright, and all pins face the middle band. The placement is
+listed below (in um).
+
+.. table:: Partition SRAM placement
+
+   =========================  ===========  ====================  ===================
+   Instance                   Orientation  Lower left            Upper right
+   =========================  ===========  ====================  ===================
+   ``u_ch0.u_sram.u_macro``   MX           (4.80, 3.78)          (424.75, 140.75)
+   ``u_ch1.u_sram.u_macro``   R0           (4.80, 838.27)        (424.75, 975.24)
+   ``u_ch2.u_sram.u_macro``   MX           (575.09, 3.78)        (995.04, 140.75)
+   ``u_ch3.u_sram.u_macro``   R0           (575.09, 838.27)      (995.04, 975.24)
+   =========================  ===========  ====================  ===================
+
+The rows are cut 20 um around every SRAM, so no cell stands in the halo and
+the routes into the macro pins have room. The read data registers are placed
+by the placer at the halo's edge in front of the pins. The middle band between the halos runs from y = 160.75 um to
+y = 818.27 um and holds the channel logic and every east-west bus. The two
+gaps between the SRAMs of one row, 150 um wide, also take cells.
+
+2 Top floorplan
+===============
+
+The top die is 4,450 um by 1,400 um with its core inset by about 15 um. The
+four partitions stand upright in one row along the north edge of the core,
+and the strip below them holds the law SRAMs and the top logic. The widths
+across the die add up as follows.
+
+.. table:: Top outline across the die
+
+   =====================================  ===========
+   Region                                 Width
+   =====================================  ===========
+   core margins                           29.68 um
+   west column                            90 um
+   four partitions                        4,000 um
+   channels (39.6, 3 x 39.68, 40 um)      198.64 um
+   east column                            131.68 um
+   =====================================  ===========
+
+The partition origins are placed on the routing grid (0.48 um across,
+0.42 um up), so that each top pin lines up with the partition pin that it
+faces, and each channel is up to 0.48 um narrower than 40 um. The partitions
+occupy y = 406.98 um to 1,386.98 um. The strip below holds the four
+RM_IHPSG13_1P_256x64_c2_bm_bist macros along the south edge of the core, in
+MX with their pins facing north, with equal gaps of 256.48 um between them and
+beside the core edges, and the 273 um between the strip's macros and the
+partitions holds the strip logic. ``u_law_sram0`` and ``u_law_sram1`` (beam 0) lie in
+the west half, ``u_law_sram2`` and ``u_law_sram3`` (beam 1) in the east half.
+The rows are cut 20 um around every macro, so the channels between
+partitions carry wires and straps but no cells.
+
+Two inclusive placement regions keep the column logic at its edge. The west
+column region holds ``west_samples``, ``sample_valid`` and ``tx_west``. The
+east column region holds ``tx_out`` and every cell of ``u_coherence``. Both
+span the height of the partition row.
+
+3 Pins
+======
+
+3.1 Partition
+-------------
+
+Every west pin has an east pin at exactly its height where one drives the
+other in the next instance, so the buses cross each channel straight. The
+pins are placed by edge as listed below.
+
+.. table:: Partition pins
+
+   ======  ===========  =======================================================
+   Edge    Layer        Pins, in order from south or west
+   ======  ===========  =======================================================
+   West    Metal3       ``smp_w_data`` interleaved by group (bit ``i``, then
+                        ``i+48``, ``i+96``, ``i+144``), ``smp_w_valid`` in the
+                        middle, 193 pins at a 3.36 um pitch
+   West    Metal5       ``tx_w[63:0]``, ``sum_w``, ``cnt_w``, ``tx_w[127:64]``,
+                        157 pins at a 3.78 um pitch
+   East    Metal3       ``smp_e_data[i]`` level with ``smp_w_data[i]``,
+                        ``smp_e_valid`` level with ``smp_w_valid``
+   East    Metal5       ``tx_e``, ``sum_e`` and ``cnt_e`` level with their
+                        west counterparts
+   South   Metal2, 4    120 pins, alternating layers at a 0.96 um pitch, in the
+                        gap between the southern SRAMs, ``clk`` and ``rst_n``
+                        in the middle
+   ======  ===========  =======================================================
+
+The interleaving puts ``smp_w_data[i+48]`` one slot above ``smp_e_data[i]``,
+so each sample feedthrough jogs by one pin pitch only.
+
+3.2 Top
+-------
+
+``adc_data[i]`` and ``adc_valid`` sit on Metal3 at the height of the
+``u_part0`` pin that their west column register drives, and ``tx_in[i]`` on
+Metal5 at the height of ``tx_w[i]``. ``tx_out[i]`` sits at the height of
+``u_part3``'s ``tx_e[i]``, and the pixel stream around the height of its
+``sum_e`` and ``cnt_e``. The south pins sit in the gaps between the law
+SRAMs: APB with ``pclk`` and ``presetn`` in the western gap, ``clk``,
+``rst_n`` and the law stream in the middle gap, and scan in the eastern gap.
+
+4 Power grid
+============
+
+Each level has one domain with the nets ``VDD`` and ``VSS``. The SRAM pins
+``VDD!`` and ``VDDARRAY!`` join ``VDD``, and ``VSS!`` joins ``VSS``. The
+straps of each grid are listed below.
+
+.. table:: Power grid straps
+
+   =========  ==========================  =========  ========  =======  =======
+   Level      Region                      Layer      Width     Pitch    Offset
+   =========  ==========================  =========  ========  =======  =======
+   partition  rows                        Metal1     0.44 um   rails
+   partition  whole partition, pins       TopMetal1  4.0 um    60 um    15 um
+   partition  over each SRAM              Metal5     2.0 um    10 um    4 um
+   top        rows                        Metal1     0.44 um   rails
+   top        strip, columns, channels    TopMetal1  2.0 um    20 um    5 um
+   top        whole die, pins             TopMetal2  4.0 um    40 um    10 um
+   top        over each law SRAM          Metal5     2.0 um    10 um    4 um
+   =========  ==========================  =========  ========  =======  =======
+
+The SRAM supply pins run upright on Metal4, so the Metal5 straps of the macro
+grids cross them and are joined down to Metal4 and up to TopMetal1. The
+partition's TopMetal1 straps are its supply pins. At the top they are joined
+to the TopMetal2 straps by a macro grid with connections only, and the top's
+own TopMetal1 straps stop at the partition outlines. The IR-drop limit is
+1.5% for each level, as the specification states. No drop analysis has been
+run yet.
+
+5 Clock tree
+============
+
+The clock tree is not built yet. The settings are in place for it: clusters
+of at most 8 sinks and a buffer distance of 100 um, because the kit's
+fanout limit of 8 also binds the tree, and SRAM clock pins are sinks of the
+register tree. Port budgets count from the mean clock arrival, so the flow
+must source the SDC again after the tree is built.
+
+6 Scan
+======
+
+Every flop is swapped for its scan equivalent after the floorplan, before
+the power grid is built, because the scan swap fails once the grid exists.
+The scan enables join ``scan_en`` at the swap. After global placement the
+chains are stitched by location: the flops of each clock are shared out in
+order of x, each chain taking the share nearest its end, and each chain is
+then ordered nearest-neighbour from its ``scan_in`` pin. A flop whose data
+comes from a tie cell or from a register of another clock is a
+synchronizer's first stage, and no chain ends on one. The chains are listed
+below.
+
+.. table:: Scan chains
+
+   =========  ===========  =====  =================================================
+   Level      Chains       Clock  Path
+   =========  ===========  =====  =================================================
+   partition  0 to 3       clk    ``scan_in[j]`` to ``scan_out[j]``
+   top        4p+j         clk    ``scan_in[4p+j]``, top segment, ``u_part<p>``
+                                  chain j, ``scan_out[4p+j]``
+   top        16           pclk   ``scan_in[16]`` to ``scan_out[16]``
+   =========  ===========  =====  =================================================
+
+In the flow the SDC leaves ``scan_en`` and ``test_mode`` free, so that shift
+paths get hold repair with the functional ones. Sign-off holds them by case
+analysis in each mode.
+
+7 Port budgets
+==============
+
+7.1 Partition
+-------------
+
+The partition budgets hold in all four positions. They split the 6.925 ns
+left after the 0.215 ns setup uncertainty, and the internal share of each
+segment is what the partition's own paths may take, derate and setup
+included. The sample bus follows the specification, section 8: a crossing
+takes 0.85 ns pin to pin and the path from ``smp_w_data`` to the sample
+register 2.6 ns. Group ``k`` of 48 sample bits (``smp_w_data[48k+47:48k]``)
+has ``k`` instances to cross before its own sample register, so it may arrive
+``k`` crossings earlier than group 0 in the worst position. The budgets are
+listed below, as maximum delays against the mean clock arrival.
+
+.. table:: Partition port budgets (func)
+
+   ==========================  =========  ==============  =====================
+   Ports                       Delay      Inside budget   Derivation
+   ==========================  =========  ==============  =====================
+   ``smp_w_data`` group k      input      2.6 + 0.85k     4.325 - 0.85k
+   ``smp_e_data`` group k      output     see crossing    2.6 + 0.85k
+   ``smp_w_valid``             input      2.6             4.325
+   ``smp_e_valid``             output     0.85 crossing   1.75
+   ``tx_w``                    input      3.3             3.3 + 0.325 channel
+   ``tx_e``                    output     3.3             6.925 - 3.3
+   ``sum_w``, ``cnt_w``        input      5.1             1.5 + 0.325 channel
+   ``sum_e``, ``cnt_e``        output     1.5             6.925 - 1.5
+   ``coarse``, ``apod``        input      4.425           2.5 from the strip
+   ``rst_n``                   input      4.425           2.5 from the strip
+   ``foc_bits``                input      5.425           1.5 from the register
+                                                          below the partition
+   ``pos``                     input      6.925           0, tied at the top
+   ``delay_sat``               output     2.5             6.925 - 2.5
+   scan ports                  both       3.57            50% of the period
+   ==========================  =========  ==============  =====================
+
+The valid feeds this instance's sample logic and, unregistered, the next
+instance. It therefore takes group 0's input delay, and its output delay
+leaves exactly one crossing between its pins. Every minimum delay is 0, which
+checks hold against the earliest arrival. In shift mode the functional ports
+take 45% of the 40 ns period each, which leaves the sample feedthrough a
+tenth of it. The inputs are driven by ``sg13g2_buf_2`` and the outputs load
+15 fF, as at the top, but the timing views are written without drivers.
+
+7.2 Top
+-------
+
+The top budgets are the specification's: ADC input 40%, transmit input and
+output 50%, pixel output 45%, law stream 50%, APB 50% of the ``pclk``
+period, and scan 50% of the period of the clock of each chain. In shift mode
+every port takes 50% of 40 ns. ``rst_n`` and ``presetn`` are asynchronous and
+keep only a bound of 7.14 ns with no hold check. So do the paths between
+``clk`` and ``pclk``, which cross only through the APB handshake's two-stage
+synchronizers with held data.
+
+8 Flow and checks
+=================
+
+Each stage runs again only when the content of one of its inputs changes.
+``flow/scripts/run_stage.sh`` keeps a hash of the committed inputs and of
+the previous stage's stamp in ``build/LEVEL/STAGE.stamp``. The targets are
+listed below.
+
+.. table:: Make targets
+
+   ==========================  ================================================
+   Target                      Result in ``build/LEVEL``
+   ==========================  ================================================
+   ``part-synth``              synthesized netlist and database
+   ``part-floorplan``          pins, scan swap, SRAMs, rows and power grid
+   ``part-place``              placement and scan stitching
+   ``part-repair``             timing repair after placement
+   ``part-views``              abstract and slow, fast and typical timing
+                               views of the placed partition, one corner a
+                               session, in ``build/rxbf_part/views``
+   ``top-synth`` to            the same stages for the top, which reads the
+   ``top-repair``              partition views
+   ``part-report``,            cells, slack, worst paths and a global route
+   ``top-report``              as the congestion estimate
+   ``ci-flow``                 the partition through repair, then
+                               ``part-check-placed``, ``check-floorplan`` and
+                               ``check-floorplan-bad``
+   ==========================  ================================================
+
+``part-check-placed`` fails on a constraint that matches nothing, on what
+``check_setup`` reports (unconstrained endpoints, unclocked registers,
+missing input delays, loops), on a macro outside the core, off the
+manufacturing grid or overlapping another, on an illegal cell placement and
+on a supply pin that reaches no grid. ``scripts/check_floorplan.tcl`` holds
+the placed design and the flow settings to the targets of sections 1 to 6:
+routing and supply pin layers against the locked limits, utilization,
+keep-outs, pin sides and heights, macro orientation, the chain count and
+every scan flop on a chain. ``check-floorplan-bad`` applies
+``tests/cases/floorplan_bad.tcl`` to the placed partition in memory and
+expects the check to fail.
+
+9 Placement results
+===================
+
+The figures below come from ``make part-report`` and ``make top-report`` on
+the placed and repaired databases (``3_6_place_repair_timing.odb``), at the
+slow corner for setup and the fast corner for hold, with 5% derates, the
+specified uncertainty and placement parasitics. The top figures rest on the
+partition's timing views from placement, and the SRAMs on their Liberty
+models, so they are estimates.
+
+.. table:: Placement results
+
+   ===============================  ===============  ===============
+   Figure                           ``rxbf_part``    ``rxbf_top``
+   ===============================  ===============  ===============
+   cells after synthesis            16,332           6,996
+   logic cells after synthesis      15,607           6,624
+   cells after placement            18,924           10,977
+   buffers after placement          1,556            2,473
+   flops, all with scan             1,306            2,097
+   clock gates                      8                37
+   setup WNS, slow                  -0.584 ns        -1.146 ns
+   setup TNS, slow                  -5.20 ns         -30.3 ns
+   hold WNS, fast                   +0.009 ns        +0.003 ns
+   global route usage               20.8%            20.3%
+   global route overflow            0                51
+   utilization of the core          49.3%            74.3%
+   ===============================  ===============  ===============
+
+Logic cells leave buffers and ties aside, and the top's counts leave the
+partitions' cells out. The top's utilization counts the partitions as
+macros.
+
+The partition's worst paths start at ``apod`` and end at the apodization
+product (``u_ch2.u_interp.weighted[18]``, -0.58 ns): the port feeds the
+multiplier directly, so the path holds the 2.5 ns strip budget and the whole
+product. The worst path between registers runs from ``valid_pipe[5]``
+through the tap selection of all four channels into the tap products
+(``u_ch0.u_interp.product[71]``, -0.08 ns). The SRAM read data registers
+keep 1.2 ns of slack.
+
+At the top the worst path is the APB read between the clocks, from
+``u_apb_bridge.reg_addr`` (``pclk``) through the read multiplexer of
+``u_reg_file`` to ``u_apb_bridge.read_data`` (``clk``), 1.15 ns over its
+7.14 ns bound. The next are ``adc_valid`` through the valid qualification
+into ``u_law_seq.foc_bits`` (-0.89 ns) and the recovery of the core reset at
+``u_reg_file`` (-0.42 ns). The overflow of 51 lies at the west edge of
+``u_part0``, where west column nets are routed into the abstract's
+obstruction.
+
+A repair pass of the flow first strung up to 20 rebuffer cells along one
+input path of the partition (-0.83 ns). Removing every rebuffer fed by
+another rebuffer alone after repair took it to -0.63 ns, and the flow now
+does so in each run (``flow/scripts/post_repair.tcl``).
+
+No clock tree, routing, extraction, IR-drop analysis or sign-off run has been
+made yet. ``signoff run --early`` passed its lock, sdc, constrained and
+exceptions checks at both levels on these databases.

@@ -1,0 +1,85 @@
+# ==============================================================================
+# config.mk : Partition flow settings
+# ==============================================================================
+
+RXBF_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+SRAM_DIR  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM      := RM_IHPSG13_2P_256x16_c2_bm_bist
+
+export DESIGN_NAME     = rxbf_part
+export DESIGN_NICKNAME = rxbf_part
+export PLATFORM        = ihp-sg13g2
+
+# ------------------------------------------------------------------------------
+# Design and views
+# ------------------------------------------------------------------------------
+RTL_DIR ?= $(RXBF_ROOT)/rtl
+export VERILOG_FILES = $(addprefix $(RTL_DIR)/, \
+  clock_gate.sv sram_2p_256x16.sv part_channel.sv part_interp.sv \
+  part_sum.sv rxbf_part.sv)
+export SYNTH_HDL_FRONTEND = slang
+
+export RXBF_ROOT
+export RXBF_MODE = flow
+export SDC_FILE  = $(WORK_HOME)/flow.sdc
+
+export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_LIBS      = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS  = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+export CORNERS  = slow fast
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export OPENROAD_HIERARCHICAL   = 0
+export ABC_AREA                = 1
+export ABC_CLOCK_PERIOD_IN_PS  = 7140
+export REMOVE_ABC_BUFFERS      = 1
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+export DIE_AREA  = 0 0 1000 980
+export CORE_AREA = 4.8 3.78 995.2 976.22
+
+export MAKE_TRACKS       = $(RXBF_ROOT)/flow/scripts/make_tracks.tcl
+export FASTROUTE_TCL     = $(RXBF_ROOT)/flow/scripts/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+export POST_FLOORPLAN_TCL  = $(RXBF_ROOT)/flow/scripts/part_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(RXBF_ROOT)/flow/scripts/part_macros.tcl
+export MACRO_PLACE_HALO    = 20 20
+export TAPCELL_TCL         = $(RXBF_ROOT)/flow/scripts/rows.tcl
+export PDN_TCL             = $(RXBF_ROOT)/flow/scripts/part_pdn.tcl
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export SCAN_CHAINS            = clk:0 clk:1 clk:2 clk:3
+export POST_GLOBAL_PLACE_TCL  = $(RXBF_ROOT)/flow/scripts/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(RXBF_ROOT)/flow/scripts/connect_supplies.tcl
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+export TNS_END_PERCENT    = 100
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN  = 0.03
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(RXBF_ROOT)/flow/scripts/post_repair.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100

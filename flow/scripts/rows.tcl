@@ -1,0 +1,7 @@
+# ==============================================================================
+# rows.tcl : Rows cut around macros
+# ==============================================================================
+
+# Cutting the rows keeps cells out of each macro's halo.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y

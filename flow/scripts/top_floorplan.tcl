@@ -1,0 +1,128 @@
+# ==============================================================================
+# top_floorplan.tcl : Top-level pins and scan flop swap
+# ==============================================================================
+
+source $::env(RXBF_ROOT)/flow/scripts/pins.tcl
+source $::env(RXBF_ROOT)/flow/scripts/top_layout.tcl
+
+set layout [::top_layout]
+lassign [dict get $layout u_part0] part0_x part_y
+lassign [dict get $layout core] core_x0 core_y0 core_x1 core_y1
+
+# ------------------------------------------------------------------------------
+# West pins
+# ------------------------------------------------------------------------------
+# Each input sits at the height of the u_part0 pin that its west column
+# register drives.
+for {set i 0} {$i < 192} {incr i} {
+    place_edge_pin "adc_data\[$i\]" Metal3 west [expr {$part_y + [::part_pin_height "smp_w_data\[$i\]"]}]
+}
+place_edge_pin adc_valid Metal3 west [expr {$part_y + [::part_pin_height smp_w_valid]}]
+for {set i 0} {$i < 128} {incr i} {
+    place_edge_pin "tx_in\[$i\]" Metal5 west [expr {$part_y + [::part_pin_height "tx_w\[$i\]"]}]
+}
+
+# ------------------------------------------------------------------------------
+# East pins
+# ------------------------------------------------------------------------------
+for {set i 0} {$i < 128} {incr i} {
+    place_edge_pin "tx_out\[$i\]" Metal5 east [expr {$part_y + [::part_pin_height "tx_e\[$i\]"]}]
+}
+
+# The pixel stream leaves beside the partial sum that the east column weights.
+set sum_low  [expr {$part_y + [::part_pin_height {sum_e[0]}]}]
+set sum_high [expr {$part_y + [::part_pin_height {cnt_e[4]}]}]
+spread_pins [concat [bus_names pix_data 0 15] pix_beam pix_valid] Metal3 east \
+    [expr {$sum_low - 20.0}] [expr {$sum_high + 20.0}] 0.42
+
+# ------------------------------------------------------------------------------
+# South pins
+# ------------------------------------------------------------------------------
+# Pins sit in the gaps between the law SRAMs: APB and its clock in the
+# western gap, the core clock and law stream in the middle, scan in the east.
+set gap        [dict get $layout law_gap]
+set sram_width [dict get $layout sram_width]
+proc gap_span {layout k} {
+    lassign [dict get $layout u_law_sram$k] x y
+    set end [expr {$x + [dict get $layout sram_width]}]
+    return [list [expr {$end + 10.0}] [expr {$end + [dict get $layout law_gap] - 10.0}]]
+}
+
+proc place_south_pins {names span} {
+    lassign $span low high
+    set slot [expr {floor(($high - $low) / [llength $names] / 0.48) * 0.48}]
+    if {$slot < 0.96} {
+        error "[llength $names] pins do not fit between $low and $high um"
+    }
+    set x [expr {round(($low + ($high - $low - $slot * ([llength $names] - 1)) / 2.0) / 0.48) * 0.48}]
+    set index 0
+    foreach name $names {
+        place_edge_pin $name [lindex {Metal2 Metal4} [expr {$index % 2}]] south $x
+        set x [expr {$x + $slot}]
+        incr index
+    }
+}
+
+set apb_pins [concat pclk presetn apb_psel apb_penable apb_pwrite apb_pready apb_pslverr \
+    [bus_names apb_paddr 0 11] [bus_names apb_pwdata 0 31] [bus_names apb_prdata 0 31]]
+set law_pins [concat [bus_names law_data 0 31] law_beam law_first clk rst_n \
+    law_last law_valid law_ready [bus_names law_data 32 63]]
+set scan_pins [concat scan_en test_mode [bus_names scan_in 0 16] [bus_names scan_out 0 16]]
+
+place_south_pins $apb_pins  [gap_span $layout 0]
+place_south_pins $law_pins  [gap_span $layout 1]
+place_south_pins $scan_pins [gap_span $layout 2]
+
+# ------------------------------------------------------------------------------
+# Columns
+# ------------------------------------------------------------------------------
+# The west column holds the sample and transmit input registers, the east
+# column the transmit output register and the coherence weighting, each
+# fenced beside the partition row so that the placer keeps them at the edge
+# they serve.
+proc fence {name box patterns} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    # Region edges on site and row boundaries, inward, or the placement check
+    # finds cells astride them.
+    lassign $box x0 y0 x1 y1
+    set core [$block getCoreArea]
+    set site_x [expr {[$core xMin] / double($dbu)}]
+    set row_y  [expr {[$core yMin] / double($dbu)}]
+    set x0 [expr {$site_x + ceil(($x0 - $site_x) / 0.48 - 1e-6) * 0.48}]
+    set x1 [expr {$site_x + floor(($x1 - $site_x) / 0.48 + 1e-6) * 0.48}]
+    set y0 [expr {$row_y + ceil(($y0 - $row_y) / 3.78 - 1e-6) * 3.78}]
+    set y1 [expr {$row_y + floor(($y1 - $row_y) / 3.78 + 1e-6) * 3.78}]
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                $group addInst $inst
+                incr members
+                break
+            }
+        }
+    }
+    if {$members == 0} {
+        error "fence $name: no instance matches $patterns"
+    }
+    puts "fence $name: $members instances"
+}
+
+set part_height [dict get $layout part_height]
+set part3_x     [lindex [dict get $layout u_part3] 0]
+set part_end    [expr {$part3_x + [dict get $layout part_width]}]
+fence west_column [list $core_x0 $part_y [expr {$part0_x - 40.0}] [expr {$part_y + $part_height}]] \
+    {west_samples* tx_west* sample_valid*}
+fence east_column [list [expr {$part_end + 40.0}] $part_y $core_x1 [expr {$part_y + $part_height}]] \
+    {tx_out* u_coherence/*}
+
+# ------------------------------------------------------------------------------
+# Scan flop swap
+# ------------------------------------------------------------------------------
+source $::env(RXBF_ROOT)/flow/scripts/scan_swap.tcl

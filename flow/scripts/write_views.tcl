@@ -1,0 +1,35 @@
+# ==============================================================================
+# write_views.tcl : Partition abstract and timing view
+# ==============================================================================
+
+# One corner a session, because with several corners loaded every view takes
+# the slow corner's clock-to-output and hides hold misses at the top.
+set corner $::env(VIEW_CORNER)
+set views  $::env(VIEW_DIR)
+set kit    $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set srams  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+switch $corner {
+    slow { set cells slow_1p08V_125C; set memory slow_1p08V_125C }
+    fast { set cells fast_1p32V_m40C; set memory fast_1p32V_m55C }
+    typ  { set cells typ_1p20V_25C;   set memory typ_1p20V_25C }
+    default { error "VIEW_CORNER is $corner, expected slow, fast or typ" }
+}
+
+read_liberty $kit/lib/sg13g2_stdcell_$cells.lib
+read_liberty $srams/RM_IHPSG13_2P_256x16_c2_bm_bist_$memory.lib
+read_db $::env(VIEW_DB)
+
+read_sdc constraints/rxbf_part/func.sdc
+read_sdc constraints/rxbf_part/scan.sdc
+source $kit/setRC.tcl
+estimate_parasitics -placement
+
+# The view carries no source latency, the top's tree supplies it.
+set_clock_latency -source 0 [all_clocks]
+
+file mkdir $views
+write_timing_model -library_name rxbf_part_$corner $views/rxbf_part_$corner.lib
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $views/rxbf_part.lef
+}

@@ -1,0 +1,21 @@
+# ==============================================================================
+# floorplan_bad.tcl : Damaged partition floorplan for check_floorplan
+# ==============================================================================
+
+# Applied to a good placed partition in memory only: one southern SRAM turned
+# upright, one sample pin moved to the south edge and one scan chain cut.
+set block [ord::get_db_block]
+set sram  [$block findInst u_ch0/u_sram/u_macro]
+set x0    [[$sram getBBox] xMin]
+set y0    [[$sram getBBox] yMin]
+$sram setPlacementStatus PLACED
+$sram setOrient R0
+lassign [$sram getLocation] x y
+$sram setLocation [expr {$x + $x0 - [[$sram getBBox] xMin]}] [expr {$y + $y0 - [[$sram getBBox] yMin]}]
+
+place_pin -pin_name {smp_w_data[0]} -layer Metal2 -location {500.16 0} -pin_size {0.2 1.0} \
+    -force_to_die_boundary
+
+foreach iterm [[[$block findBTerm {scan_in[2]}] getNet] getITerms] {
+    $iterm disconnect
+}
