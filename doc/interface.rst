@@ -94,7 +94,9 @@ count for beam 0 of that sample are at ``sum_e`` and ``cnt_e`` in cycle
 ``k`` takes the sums of instance ``k - 1`` in step with its own. ``tx_e`` in
 cycle ``c + 1`` equals ``tx_w`` in cycle ``c``. ``foc_bits`` is sampled at the
 end of the cycle in which ``smp_w_valid`` is high for a sample ``n = 4m`` of
-the line, ``m >= 1``.
+the line, ``m >= 1``. ``coarse`` and ``apod`` are registered at the
+partition's pins, so a change at the end of cycle ``c`` is used from cycle
+``c + 1`` on. They change only at a commit, with the pipeline empty.
 
 3 Sample and pixel streams
 ==========================
@@ -243,8 +245,9 @@ length of ``presetn`` lets the ``clk`` side see the request fall and lower its
 acknowledge (3 ``clk`` edges, 21.4 ns) before the ``pclk`` side leaves reset,
 so no acknowledge from before the reset completes an access after it.
 
-The first rising edge of ``clk`` at which a sample or a law word can be taken
-is the third after ``rst_n`` rises; ``law_ready`` rises at that edge. The
+The first rising edge of ``clk`` at which a sample can be accepted is the
+third after ``rst_n`` rises. ``law_ready`` rises at that edge, so the first
+law word can be transferred at the fourth. The
 first access that completes normally after ``rst_n`` rises waits until the
 synchronized ``alive`` is 1 in ``pclk``; until then accesses complete with
 ``apb_pslverr``. The first ``pclk`` edge at which an access can start after

@@ -257,14 +257,17 @@ The sequencer in the top counts the accepted samples of each line. For sample
 or beyond the bank's length. For sample ``n`` with ``n mod 4 = 2`` it loads
 the focusing bits of step ``n / 4`` (rounded down) for each partition into a
 register below that partition, which drives the partition's ``foc_bits``.
+The load takes place at the clock edge after the one at which the top accepts
+that sample, so the load enable starts from the qualified valid register.
 Bit ``4b + j`` of ``foc_bits`` of partition ``k`` is the bit of beam ``b`` and
 channel ``4k + j``.
 
 A partition samples ``foc_bits`` at the clock edge after the one at which the
 top accepts sample ``n = 4m`` (``m >= 1``), and applies the bits to sample
-``n``. The top changes ``foc_bits`` only at the edges at which it accepts
-samples with ``n mod 4 = 2``. Within a line the value is therefore stable from
-4 cycles before the partition's sampling edge until 2 cycles after it. The
+``n``. The top changes ``foc_bits`` only at the edges after those at which it
+accepts samples with ``n mod 4 = 2``. Within a line the value is therefore
+stable from 3 cycles before the partition's sampling edge until 3 cycles after
+it. The
 partition asserts in simulation that ``foc_bits`` does not change in the
 2 cycles before and the 2 cycles after each sampling edge.
 

@@ -98,7 +98,11 @@ module apb_bridge (
   // clk side
   // ------------------------------------------------------------------------
 
-  logic request_seen;
+  logic        request_seen;
+  logic        taken;
+  logic        core_write;
+  logic [9:0]  core_addr;
+  logic [31:0] core_wdata;
 
   sync_2ff u_req_sync (
     .clk   (clk),
@@ -107,18 +111,31 @@ module apb_bridge (
     .q     (request_seen)
   );
 
-  assign reg_access = request_seen & ~acknowledge;
-  assign reg_write  = held_write;
-  assign reg_addr   = held_addr;
-  assign reg_wdata  = held_wdata;
+  // The held access is copied into clk registers one cycle before it is
+  // performed, so the register decode and read mux start in the clk domain
+  // and only the copy crosses from pclk.
+  always_ff @(posedge clk) begin
+    if (request_seen && !taken) begin
+      core_write <= held_write;
+      core_addr  <= held_addr;
+      core_wdata <= held_wdata;
+    end
+  end
+
+  assign reg_access = taken & ~acknowledge;
+  assign reg_write  = core_write;
+  assign reg_addr   = core_addr;
+  assign reg_wdata  = core_wdata;
 
   // acknowledge and alive
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      taken       <= 1'b0;
       acknowledge <= 1'b0;
       alive       <= 1'b0;
     end else begin
-      acknowledge <= request_seen;
+      taken       <= request_seen;
+      acknowledge <= request_seen & taken;
       alive       <= 1'b1;
     end
   end

@@ -7,7 +7,6 @@ module law_seq (
   input  logic         rst_n,
   input  logic         scan_en,
 
-  input  logic         sample_accept,
   input  logic         sample_valid,
   input  logic [1:0]   active_bank,
   input  logic [17:0]  active_length,
@@ -114,13 +113,13 @@ module law_seq (
   // Focusing bits
   // ------------------------------------------------------------------------
 
-  // The bits of step n / 4 load at the edge that accepts sample n with
-  // n mod 4 = 2. The load enable therefore runs from adc_valid to the
-  // registers below every partition within that cycle.
+  // The bits of step n / 4 load at the edge after the one that accepts
+  // sample n with n mod 4 = 2, so the load enable starts from the
+  // qualified valid register and has a whole cycle to reach every partition.
   logic        foc_load;
   logic [31:0] foc_next;
 
-  assign foc_load = sample_accept & valid_late & (sample_index[1:0] == 2'd1);
+  assign foc_load = sample_valid & valid_later & (sample_index[1:0] == 2'd1);
 
   for (genvar k = 0; k < 4; k++) begin : g_foc
     assign foc_next[8*k +: 4]     = step_bits[0][4*k +: 4];

@@ -108,6 +108,22 @@ module rxbf_part #(
   end
 
   // ------------------------------------------------------------------------
+  // Configuration registers
+  // ------------------------------------------------------------------------
+
+  // The active configuration comes from the strip, up to about 0.5 mm away,
+  // so it is registered at the south pins before the channels use it. It
+  // changes only at a commit with the pipeline empty, which leaves time for
+  // this extra cycle.
+  logic [63:0] coarse_q;
+  logic [31:0] apod_q;
+
+  always_ff @(posedge clk) begin
+    coarse_q <= coarse;
+    apod_q   <= apod;
+  end
+
+  // ------------------------------------------------------------------------
   // Channels
   // ------------------------------------------------------------------------
 
@@ -131,8 +147,8 @@ module rxbf_part #(
     .read_valid   (valid_pipe[3:2]),
     .window_valid (valid_pipe[5:4]),
     .window_start (start_pipe[5:4]),
-    .coarse       ({coarse[39:32], coarse[7:0]}),
-    .apod         (apod[7:0]),
+    .coarse       ({coarse_q[39:32], coarse_q[7:0]}),
+    .apod         (apod_q[7:0]),
     .weighted     (weighted[0]),
     .positive     (positive[0]),
     .saturated    (saturated[0])
@@ -154,8 +170,8 @@ module rxbf_part #(
     .read_valid   (valid_pipe[3:2]),
     .window_valid (valid_pipe[5:4]),
     .window_start (start_pipe[5:4]),
-    .coarse       ({coarse[47:40], coarse[15:8]}),
-    .apod         (apod[15:8]),
+    .coarse       ({coarse_q[47:40], coarse_q[15:8]}),
+    .apod         (apod_q[15:8]),
     .weighted     (weighted[1]),
     .positive     (positive[1]),
     .saturated    (saturated[1])
@@ -177,8 +193,8 @@ module rxbf_part #(
     .read_valid   (valid_pipe[3:2]),
     .window_valid (valid_pipe[5:4]),
     .window_start (start_pipe[5:4]),
-    .coarse       ({coarse[55:48], coarse[23:16]}),
-    .apod         (apod[23:16]),
+    .coarse       ({coarse_q[55:48], coarse_q[23:16]}),
+    .apod         (apod_q[23:16]),
     .weighted     (weighted[2]),
     .positive     (positive[2]),
     .saturated    (saturated[2])
@@ -200,8 +216,8 @@ module rxbf_part #(
     .read_valid   (valid_pipe[3:2]),
     .window_valid (valid_pipe[5:4]),
     .window_start (start_pipe[5:4]),
-    .coarse       ({coarse[63:56], coarse[31:24]}),
-    .apod         (apod[31:24]),
+    .coarse       ({coarse_q[63:56], coarse_q[31:24]}),
+    .apod         (apod_q[31:24]),
     .weighted     (weighted[3]),
     .positive     (positive[3]),
     .saturated    (saturated[3])

@@ -70,13 +70,16 @@ module rxbf_top (
   logic [127:0] tx_west;
 
   assign sample_accept = adc_valid & ~sample_valid;
-  assign valid_error   = adc_valid & sample_valid;
 
+  // The stream error is registered beside the port, so the status bit in
+  // the strip is set from a register and not from the west pin.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       sample_valid <= 1'b0;
+      valid_error  <= 1'b0;
     end else begin
       sample_valid <= sample_accept;
+      valid_error  <= adc_valid & sample_valid;
     end
   end
 
@@ -247,7 +250,6 @@ module rxbf_top (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .sample_accept (sample_accept),
     .sample_valid  (sample_valid),
     .active_bank   (active_bank),
     .active_length (active_length),
