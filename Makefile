@@ -154,3 +154,11 @@ check-floorplan-bad: part-repair
 	grep -q "^FAIL macro orientation" $(PART)/check_floorplan_bad.txt
 	grep -q "^FAIL pin side" $(PART)/check_floorplan_bad.txt
 	grep -q "^FAIL scan chains" $(PART)/check_floorplan_bad.txt
+
+# ==============================================================================
+# Continuous integration
+# ==============================================================================
+# The README names this as the test command; .ci/run calls it.
+.PHONY: ci
+ci:
+	scripts/ci.sh

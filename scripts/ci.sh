@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# ci.sh : continuous integration steps and their summary
+# ==========================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+CORES=${CI_CORES:-12}
+OUT=build/signoff
+PART_PLACED=build/rxbf_part/results/ihp-sg13g2/rxbf_part/base/3_6_place_repair_timing.odb
+TOP_SYNTH=build/rxbf_top/results/ihp-sg13g2/rxbf_top/base/1_2_yosys.v
+
+passed=0
+failed=0
+failures=()
+
+# A step passes only on exit status 0; signoff's PARTIAL verdict exits 0 and
+# its FAIL and ERROR verdicts do not.
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  echo "=== ci step $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== ci step $name passed in $((SECONDS - started)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== ci step $name FAILED in $((SECONDS - started)) s"
+  fi
+}
+
+# Function: bench and mutants at both levels
+step top-function signoff run signoff/rxbf_top.toml --only lock,design,bench,mutants \
+  --out $OUT/ci-top -j "$CORES"
+step part-function signoff run signoff/rxbf_part.toml --only lock,design,bench,mutants \
+  --out $OUT/ci-part -j "$CORES"
+
+# Flow: the partition through global placement and timing repair
+step part-flow make ci-flow
+
+# Constraints before routing, on the placed partition and the synthesized top
+step part-early signoff run signoff/rxbf_part.toml --early "$PART_PLACED" \
+  --out $OUT/ci-part-early -j "$CORES"
+step top-synth make top-synth
+step top-early signoff run signoff/rxbf_top.toml --early "$TOP_SYNTH" \
+  --out $OUT/ci-top-early -j "$CORES"
+
+if [ "$failed" -ne 0 ]; then
+  echo "ci: failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+test "$failed" -eq 0
