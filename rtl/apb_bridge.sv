@@ -100,6 +100,7 @@ module apb_bridge (
 
   logic        request_seen;
   logic        taken;
+  logic        performed;
   logic        core_write;
   logic [9:0]  core_addr;
   logic [31:0] core_wdata;
@@ -122,7 +123,7 @@ module apb_bridge (
     end
   end
 
-  assign reg_access = taken & ~acknowledge;
+  assign reg_access = taken & ~performed;
   assign reg_write  = core_write;
   assign reg_addr   = core_addr;
   assign reg_wdata  = core_wdata;
@@ -131,11 +132,13 @@ module apb_bridge (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       taken       <= 1'b0;
+      performed   <= 1'b0;
       acknowledge <= 1'b0;
       alive       <= 1'b0;
     end else begin
       taken       <= request_seen;
-      acknowledge <= request_seen & taken;
+      performed   <= request_seen & taken;
+      acknowledge <= request_seen & performed;
       alive       <= 1'b1;
     end
   end
@@ -144,7 +147,7 @@ module apb_bridge (
   // the pclk synchronizer when rst_n arrives still completes its access, and
   // it must return that access's own result.
   always_ff @(posedge clk) begin
-    if (reg_access) begin
+    if (performed && !acknowledge) begin
       read_data  <= reg_rdata;
       read_error <= reg_error;
     end

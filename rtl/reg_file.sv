@@ -208,30 +208,64 @@ module reg_file (
   // Read data and error
   // ------------------------------------------------------------------------
 
-  logic [31:0] read_value;
-  logic [3:0]  slot_index;
+  // The read takes two cycles. In the access cycle each group register takes
+  // the registers that lie beside it in the strip (the slots of one
+  // partition, the coherence table, the control and status words), and in
+  // the next cycle the groups are combined. A single read mux spanning the
+  // whole strip missed the period by 1.5 ns at placement.
+  logic [5:0][31:0] group_next;
+  logic [5:0][31:0] group_value;
+  logic             error_value;
 
-  assign slot_index = addr[7] ? {addr[7:6], addr[1:0]} : {1'b0, addr[2:0]};
-
-  always_comb begin
-    case (addr)
-      10'h000:
-        read_value = ID_VALUE;
-      10'h001:
-        read_value = {31'd0, commit_busy};
-      10'h002:
-        read_value = {22'd0, shadow_full, 4'd0, sticky};
-      10'h040, 10'h041, 10'h042, 10'h043, 10'h044, 10'h045, 10'h046, 10'h047,
-      10'h080, 10'h081, 10'h082, 10'h083, 10'h0c0, 10'h0c1, 10'h0c2, 10'h0c3:
-        read_value = pending[slot_index];
-      10'h0c4:
-        read_value = {24'd0, pending_last};
-      default:
-        read_value = 32'd0;
-    endcase
+  for (genvar k = 0; k < 4; k++) begin : g_group
+    always_comb begin
+      if (slot_hit[k]) begin
+        group_next[k] = pending[k];
+      end else if (slot_hit[4 + k]) begin
+        group_next[k] = pending[4 + k];
+      end else if (slot_hit[8 + k]) begin
+        group_next[k] = pending[8 + k];
+      end else begin
+        group_next[k] = 32'd0;
+      end
+    end
   end
 
-  assign rdata = {32{~write}} & read_value;
-  assign error = ~mapped | (write & id_hit) | (write & config_hit & commit_busy);
+  always_comb begin
+    group_next[4] = 32'd0;
+    for (int i = 0; i < 4; i++) begin
+      if (slot_hit[12 + i]) begin
+        group_next[4] = pending[12 + i];
+      end
+    end
+    if (slot_hit[16]) begin
+      group_next[4] = {24'd0, pending_last};
+    end
+  end
+
+  always_comb begin
+    if (id_hit) begin
+      group_next[5] = ID_VALUE;
+    end else if (control_hit) begin
+      group_next[5] = {31'd0, commit_busy};
+    end else if (status_hit) begin
+      group_next[5] = {22'd0, shadow_full, 4'd0, sticky};
+    end else begin
+      group_next[5] = 32'd0;
+    end
+  end
+
+  // Result registers have no reset, like the read data they feed.
+  always_ff @(posedge clk) begin
+    if (access) begin
+      for (int g = 0; g < 6; g++) begin
+        group_value[g] <= {32{~write}} & group_next[g];
+      end
+      error_value <= ~mapped | (write & id_hit) | (write & config_hit & commit_busy);
+    end
+  end
+
+  assign rdata = group_value[0] | group_value[1] | group_value[2] | group_value[3] | group_value[4] | group_value[5];
+  assign error = error_value;
 
 endmodule
