@@ -21,24 +21,27 @@ module coherence (
   // ------------------------------------------------------------------------
 
   logic        [7:0]  weight;
-  logic signed [31:0] sum_wide;
-  logic signed [31:0] weight_wide;
-  logic        [16:0] product;
+  logic signed [27:0] low_product;
+  logic signed [27:0] high_product;
+  logic        [31:0] full_product;
   logic        [15:0] rounded;
 
   // The count never exceeds 16.
-  assign weight      = count[4] ? weights[135:128] : weights[8*count[3:0] +: 8];
-  assign sum_wide    = {{8{sum[23]}}, sum};
-  assign weight_wide = {24'd0, weight};
+  assign weight = count[4] ? weights[135:128] : weights[8*count[3:0] +: 8];
 
-  // Only bits 31:15 of the product are kept. Adding bit 15 to bits 31:16
-  // rounds like adding 2^15 before the shift. No clamp is needed, because
-  // the product lies within +-255 * 2^23 and the pixel within +-32640.
+  // The 24 x 8 product is formed as two 24 x 4 products in the first cycle
+  // and added in the second, because the table look-up and the whole
+  // multiply missed the period by 0.7 ns at placement.
   always_ff @(posedge clk) begin
-    product <= 17'((sum_wide * weight_wide) >>> 15);
+    low_product  <= $signed(sum) * $signed({1'b0, weight[3:0]});
+    high_product <= $signed(sum) * $signed({1'b0, weight[7:4]});
   end
 
-  assign rounded = product[16:1] + {15'd0, product[0]};
+  // Adding 2^15 before taking bits 31:16 rounds the pixel. No clamp is
+  // needed, because the product lies within +-255 * 2^23 and the pixel
+  // within +-32640.
+  assign full_product = {{4{low_product[27]}}, low_product} + {high_product, 4'd0} + 32'h0000_8000;
+  assign rounded      = full_product[31:16];
 
   // ------------------------------------------------------------------------
   // Pixel
