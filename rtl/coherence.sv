@@ -20,27 +20,59 @@ module coherence (
   // Product
   // ------------------------------------------------------------------------
 
-  logic        [7:0]  weight;
-  logic signed [27:0] low_product;
-  logic signed [27:0] high_product;
-  logic        [31:0] full_product;
-  logic        [15:0] rounded;
+  logic [7:0]       weight;
+  logic [31:0]      sum_wide;
+  logic [8:0][31:0] rows;
+  logic [31:0]      partial_sum;
+  logic [31:0]      partial_carry;
+  logic [31:0]      full_product;
+  logic [15:0]      rounded;
 
   // The count never exceeds 16.
-  assign weight = count[4] ? weights[135:128] : weights[8*count[3:0] +: 8];
+  assign weight   = count[4] ? weights[135:128] : weights[8*count[3:0] +: 8];
+  assign sum_wide = {{8{sum[23]}}, sum};
 
-  // The 24 x 8 product is formed as two 24 x 4 products in the first cycle
-  // and added in the second, because the table look-up and the whole
-  // multiply missed the period by 0.7 ns at placement.
-  always_ff @(posedge clk) begin
-    low_product  <= $signed(sum) * $signed({1'b0, weight[3:0]});
-    high_product <= $signed(sum) * $signed({1'b0, weight[7:4]});
+  // Partial products of the unsigned weight, and the rounding constant 2^15
+  // as a ninth row
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      rows[i] = weight[i] ? (sum_wide << i) : 32'd0;
+    end
+    rows[8] = 32'h0000_8000;
   end
 
-  // Adding 2^15 before taking bits 31:16 rounds the pixel. No clamp is
-  // needed, because the product lies within +-255 * 2^23 and the pixel
-  // within +-32640.
-  assign full_product = {{4{low_product[27]}}, low_product} + {high_product, 4'd0} + 32'h0000_8000;
+  // Full adders on every bit, returning the sum row and the shifted carry row
+  function automatic logic [63:0] compress(logic [31:0] a, logic [31:0] b, logic [31:0] c);
+    logic [31:0] carry;
+    carry    = (a & b) | (a & c) | (b & c);
+    compress = {carry << 1, a ^ b ^ c};
+  endfunction
+
+  // The look-up and a carry-save tree from nine rows to two fill the first
+  // cycle, and one carry-propagate add fills the second. The look-up with a
+  // whole 24 x 8 multiply missed the period by 0.7 ns at placement.
+  logic [5:0][31:0] level1;
+  logic [3:0][31:0] level2;
+  logic [2:0][31:0] level3;
+  logic [1:0][31:0] level4;
+
+  assign level1[1:0] = compress(rows[0], rows[1], rows[2]);
+  assign level1[3:2] = compress(rows[3], rows[4], rows[5]);
+  assign level1[5:4] = compress(rows[6], rows[7], rows[8]);
+  assign level2[1:0] = compress(level1[0], level1[1], level1[2]);
+  assign level2[3:2] = compress(level1[3], level1[4], level1[5]);
+  assign level3[1:0] = compress(level2[0], level2[1], level2[2]);
+  assign level3[2]   = level2[3];
+  assign level4      = compress(level3[0], level3[1], level3[2]);
+
+  always_ff @(posedge clk) begin
+    partial_sum   <= level4[0];
+    partial_carry <= level4[1];
+  end
+
+  // Bits 31:16 of the rounded product. No clamp is needed, because the
+  // product lies within +-255 * 2^23 and the pixel within +-32640.
+  assign full_product = partial_sum + partial_carry;
   assign rounded      = full_product[31:16];
 
   // ------------------------------------------------------------------------
