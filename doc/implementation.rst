@@ -313,52 +313,35 @@ expects the check to fail.
 9 Placement results
 ===================
 
-The figures below come from ``make part-report`` and ``make top-report`` on
-the placed and repaired databases (``3_6_place_repair_timing.odb``), at the
-slow corner for setup and the fast corner for hold, with 5% derates, the
-specified uncertainty and placement parasitics. The top figures rest on the
-partition's timing views from placement, and the SRAMs on their Liberty
-models, so they are estimates.
+The placement results of each run, with their worst paths and the RTL
+changes that followed, are kept in the run records. The latest placement of
+both levels (runs P2 and T5) is listed below. The figures come from
+``make part-report`` and ``make top-report`` on the placed and repaired
+databases (``3_6_place_repair_timing.odb``), at the slow corner for setup
+and the fast corner for hold, with 5% derates, the specified uncertainty and
+placement parasitics. The top figures rest on the partition's timing views
+from placement, and the SRAMs on their Liberty models, so they are
+estimates.
 
 .. table:: Placement results
 
    ===============================  ===============  ===============
    Figure                           ``rxbf_part``    ``rxbf_top``
    ===============================  ===============  ===============
-   cells after synthesis            16,332           6,996
-   logic cells after synthesis      15,607           6,624
-   cells after placement            18,924           10,977
-   buffers after placement          1,556            2,473
-   flops, all with scan             1,306            2,097
+   cells after placement            18,982           11,807
+   logic cells after placement      15,701           7,118
+   flops, all with scan             1,402            2,348
    clock gates                      8                37
-   setup WNS, slow                  -0.584 ns        -1.146 ns
-   setup TNS, slow                  -5.20 ns         -30.3 ns
-   hold WNS, fast                   +0.009 ns        +0.003 ns
-   global route usage               20.8%            20.3%
-   global route overflow            0                51
-   utilization of the core          49.3%            74.3%
+   setup WNS, slow                  -0.037 ns        -0.045 ns
+   setup TNS, slow                  -0.071 ns        -0.192 ns
+   hold WNS, fast                   +0.011 ns        +0.001 ns
+   global route usage               20.9%            17.8%
+   global route overflow            0                0
+   utilization of the core          49.3%            not measured
    ===============================  ===============  ===============
 
 Logic cells leave buffers and ties aside, and the top's counts leave the
-partitions' cells out. The top's utilization counts the partitions as
-macros.
-
-The partition's worst paths start at ``apod`` and end at the apodization
-product (``u_ch2.u_interp.weighted[18]``, -0.58 ns): the port feeds the
-multiplier directly, so the path holds the 2.5 ns strip budget and the whole
-product. The worst path between registers runs from ``valid_pipe[5]``
-through the tap selection of all four channels into the tap products
-(``u_ch0.u_interp.product[71]``, -0.08 ns). The SRAM read data registers
-keep 1.2 ns of slack.
-
-At the top the worst path is the APB read between the clocks, from
-``u_apb_bridge.reg_addr`` (``pclk``) through the read multiplexer of
-``u_reg_file`` to ``u_apb_bridge.read_data`` (``clk``), 1.15 ns over its
-7.14 ns bound. The next are ``adc_valid`` through the valid qualification
-into ``u_law_seq.foc_bits`` (-0.89 ns) and the recovery of the core reset at
-``u_reg_file`` (-0.42 ns). The overflow of 51 lies at the west edge of
-``u_part0``, where west column nets are routed into the abstract's
-obstruction.
+partitions' cells out.
 
 A repair pass of the flow first strung up to 20 rebuffer cells along one
 input path of the partition (-0.83 ns). Removing every rebuffer fed by
@@ -366,5 +349,4 @@ another rebuffer alone after repair took it to -0.63 ns, and the flow now
 does so in each run (``flow/scripts/post_repair.tcl``).
 
 No clock tree, routing, extraction, IR-drop analysis or sign-off run has been
-made yet. ``signoff run --early`` passed its lock, sdc, constrained and
-exceptions checks at both levels on these databases.
+made yet.

@@ -1,0 +1,72 @@
+.. ==========================================================================
+.. README.rst : table of flow runs and their records
+.. ==========================================================================
+
+================
+Margay-RXBF Runs
+================
+
+1 Flow runs
+===========
+
+Each run below was made with ``make part-report`` or ``make top-report`` on
+8 threads, at the commit named, and judged at global placement and timing
+repair (ORFS stage 3_6) with an ideal clock, the slow corner for setup and
+the fast corner for hold. Slack includes the 3% setup uncertainty and 5%
+derates. Overflow is the global-route estimate of the report. Cell counts
+are placed cells, partitions and SRAMs counted as one each. Cell area is the
+placed area of all instances, macros included. No run has reached the clock
+tree, so the DRC count is not yet known.
+
+.. table:: Runs
+
+   =====  ======  =======  ===========  ======  ========  ========  ========  =========  ===========  =====
+   Run    Level   Commit   Stage        Cells   WNS (ns)  TNS (ns)  Hold (ns) Overflow   Area (um2)   DRC
+   =====  ======  =======  ===========  ======  ========  ========  ========  =========  ===========  =====
+   P1     part    73ef4ae  3_6 placed   18,924  -0.584    -5.20     +0.009    0          not kept     none
+   T1     top     73ef4ae  3_6 placed   10,977  -1.146    -30.3     +0.003    51         not kept     none
+   P2     part    bf855cf  3_6 placed   18,982  -0.037    -0.071    +0.011    0          478,495      none
+   T2     top     bf855cf  3_6 placed   11,168  -1.493    -8.395    +0.004    10         4,510,777    none
+   T3     top     91aceff  3_6 placed   11,508  -0.694    -4.864    +0.004    0          4,525,974    none
+   T4     top     d24a585  3_6 placed   11,708  -0.894    -3.408    +0.003    0          4,527,651    none
+   T5     top     0ebd4ce  3_6 placed   11,807  -0.045    -0.192    +0.001    0          4,527,910    none
+   =====  ======  =======  ===========  ======  ========  ========  ========  =========  ===========  =====
+
+The records of the runs that decided something are:
+
+- ``p1-first-placement.rst``: runs P1 and T1, the first placement of both
+  levels and the RTL paths it found.
+- ``p2-rtl-fixes.rst``: runs P2 to T5, the RTL changes and their effect.
+- ``taps-sizing.rst``: the cell counts behind the choice of ``TAPS``.
+
+The placed layouts are ``rxbf_part_placed.png`` (run P2) and
+``rxbf_top_placed.png`` (run T5). Short report excerpts of P2 and T5 (worst
+endpoints and global-route congestion) are in ``excerpts/``.
+
+2 Testbench and mutants
+=======================
+
+``signoff run --only lock,design,bench`` passes at both levels on every RTL
+commit from bf855cf on. The figures are 1.0 pixels per cycle, a receive
+latency of 17 cycles (beam 1) and a transmit latency of 6 cycles.
+
+``signoff run signoff/rxbf_top.toml --only coverage,mutants`` at bf855cf
+passed both checks. Three mutants survived, within the bars, and are listed
+below. Each is answered by a test, or is shown to change no output.
+
+.. table:: Mutant survivors at bf855cf
+
+   ====  =========================================================  ========================================================
+   No.   Mutant                                                     Answer
+   ====  =========================================================  ========================================================
+   18    ``rtl/part_channel.sv:55``, ``u_part2.u_ch1``, beam 1      needs a run with a coarse value above ``I_MAX`` on every
+         ``above`` stuck at 0 (no clamp from above)                 channel of both beams; open
+   103   ``rtl/sram_2p_256x16.sv:20``, ``u_part3.u_ch2``, read      no output changes: the extra reads load the read data
+         enable stuck at 1                                          register, which only a due read passes into a window
+   109   ``rtl/sram_2p_256x16.sv:19``, ``u_part1.u_ch1``, write     no output changes: the extra writes go to the slot after
+         enable stuck at 1                                          the newest sample, which holds a sample older than any
+                                                                    tap and is written again by the next sample
+   ====  =========================================================  ========================================================
+
+The answers for 103 and 109 are reasoning from the RTL, not a proof that
+``signoff`` accepted.
