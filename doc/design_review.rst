@@ -23,16 +23,16 @@ The testbench runs are named by their plusargs.
    DR-1   ``law_ready`` depended on ``law_beam`` of    serious   one input holding register; ``law_ready`` is    run ``test=laws``; ``func``
           the same transfer: -0.21 ns with both port             a register that falls while the held word       setup of ``law_ready``
           budgets at 50%                                         waits for a complete bank
-   DR-2   a line 10 samples after reset with coarse    serious   a tap older than the line's first sample        run ``test=limits``; gate
+   DR-2   a line 10 samples after reset with coarse    serious   a tap older than the line's first sample        run ``test=resets``; gate
           200 reads about 190 entries never written              enters the window as zero                       simulation from random starts
    DR-3   coarse 0 or 1 makes beam 1 read the address  serious   delay limits ``I_MIN``, ``I_MAX`` by ``TAPS``,  run ``test=limits``; SRAM
-          that port A writes; 8-bit coarse exceeds the           clamp at load with a sticky bit, SRAM wrapper   wrapper assertion in every run
-          largest delay                                          assertion
-   DR-4   ``presetn`` during a request gave a write to  serious   held registers without reset, loaded only       run ``test=apb_resets``
-          address 0; ``rst_n`` during a read returned            while request and acknowledge are low; the
-          zero; a stale acknowledge completed the next           ``clk`` side never acknowledges from reset;
-          access                                                 minimum reset lengths
-   DR-5   ``rst_n`` at word 100 made the last 156      serious   laws framed by ``law_first`` and ``law_last``;  run ``test=laws``
+          that port A writes; 8-bit coarse exceeds               clamp at load with a sticky bit, SRAM wrapper   wrapper assertion in every run
+          the largest delay                                      assertion
+   DR-4   ``presetn`` during a request gave a write    serious   held registers without reset, loaded only       runs ``test=apb_rst`` and
+          to address 0; ``rst_n`` during a read                  while request and acknowledge are low; the      ``test=apb_prst``
+          returned zero; a stale acknowledge                     ``clk`` side never acknowledges from reset;
+          completed the next access                              minimum reset lengths
+   DR-5   ``rst_n`` at word 100 made the last 156      serious   laws framed by ``law_first`` and ``law_last``;  run ``test=resets``
           words a complete law                                   words outside a framed law are dropped
    DR-6   TopMetal2 straps alone reach one Metal1      serious   vertical TopMetal1 straps over strip, columns    ``signoff`` grid and ir at the
           rail in ten in the strip and columns                   and channels; Metal5 straps over law SRAMs      top (first full pass)
@@ -44,11 +44,11 @@ The testbench runs are named by their plusargs.
           4,300 um
    DR-10  1,000 by 960 um gives 53.1% utilization      minor     outline derived from the placed area            utilization in the floorplan
                                                                                                                  check
-   DR-11  ``adc_start`` is not a port, and a strobe    minor     lines framed by gaps in ``adc_valid``; each     run ``test=gaps``
+   DR-11  ``adc_start`` is not a port, and a strobe    minor     lines framed by gaps in ``adc_valid``; each     run ``test=framing``
           to ``u_part3`` needed 3.7 mm in one cycle              partition frames its own lines
-   DR-12  ``adc_valid`` in consecutive cycles owes     minor     valid qualified once in the west column, the    run ``test=gaps``
+   DR-12  ``adc_valid`` in consecutive cycles owes     minor     valid qualified once in the west column, the    run ``test=framing``
           two reads in one cycle                                 second sample dropped, ``VALID_ERR`` set
-   DR-13  coarse writes straddling a line start mix    minor     pending and active copies, committed between    run ``test=commit``
+   DR-13  coarse writes straddling a line start mix    minor     pending and active copies, committed between    run ``test=framing``
           delays in one line                                     lines with the pipeline empty
    DR-14  SRAM clock pins hung on tree nets exceed     minor     SRAM clock pins are register-tree sinks         ``signoff`` electrical at both
           the fanout limit of 8                                                                                  levels (first full pass)
@@ -65,10 +65,11 @@ each is fixed in the specification.
    =====  ===========================================  ========  ==============================================  ==============================
    Item   Failing case                                 Severity  Fix                                             Covered by
    =====  ===========================================  ========  ==============================================  ==============================
-   DR-15  a complete law swapped in at a line start    serious   complete shadow banks swap only at a commit,    run ``test=commit``
-          while its coarse values waited for a commit,           together with the configuration; a law-only
-          so one line used the new law on old delays             update also uses a commit
-   DR-16  writes made while a commit waits for a gap   serious   pending writes are refused with                 run ``test=commit``
+   DR-15  a complete law swapped in at a line start    serious   complete shadow banks swap only at a commit,    run ``test=laws``
+          while its coarse values waited for a                   together with the configuration; a law-only
+          commit, so a line used the new law on old              update also uses a commit
+          delays
+   DR-16  writes made while a commit waits for a gap   serious   pending writes are refused with                 run ``test=framing``
           were copied half-way, mixing two sets                  ``apb_pslverr`` while ``COMMIT_BUSY`` is set
    DR-17  the transmit bus had no behaviour during     minor     the six transmit registers have no reset and    every run compares ``tx_out``;
           ``rst_n`` or at power-up                               pass ``tx_in`` during either reset; the pulser  run ``test=resets``

@@ -293,24 +293,24 @@ the first rising edge of ``clk`` after the sample is at ``adc_data``.
 
 .. table:: Receive pipeline, beam 1, ``u_part3``
 
-   =======  =====================================================
-   Edge     Register
-   =======  =====================================================
-   1        top west-column sample register, qualified valid
-   2        partition sample register, after the feedthroughs
-   3        SRAM write, port A; beam delay states
-   5        SRAM read, port B, beam 1's newest tap
-   6        read data register beside the SRAM
-   7        tap window
-   8        tap products
-   9        tap sum, rounded and saturated
-   10       apodization product
-   11       four-channel sum and count
-   12 to 14 alignment, ``pos`` = 3
-   15       partial sum, east output of ``u_part3``
-   16       coherence product, top east column
-   17       pixel output register
-   =======  =====================================================
+   =========  =====================================================
+   Edge       Register
+   =========  =====================================================
+   1          top west-column sample register, qualified valid
+   2          partition sample register, after the feedthroughs
+   3          SRAM write, port A; beam delay states
+   5          SRAM read, port B, beam 1's newest tap
+   6          read data register beside the SRAM
+   7          tap window
+   8          tap products
+   9          tap sum, rounded and saturated
+   10         apodization product
+   11         four-channel sum and count
+   12 to 14   alignment, ``pos`` = 3
+   15         partial sum, east output of ``u_part3``
+   16         coherence product, top east column
+   17         pixel output register
+   =========  =====================================================
 
 Beam 0 passes the same stages one cycle earlier. A sample at ``adc_data`` in
 cycle ``t`` gives its beam 0 pixel at ``pix_data`` in cycle ``t + 16`` and its
@@ -380,7 +380,7 @@ positions.
    Segment                                         Budget
    ==============================================  ===========================
    clock to output and west column to ``u_part0``  0.6 ns
-   one partition crossing, pin to pin, with channel 0.85 ns
+   one partition crossing with its channel          0.85 ns
    ``smp_w_data`` pin to sample register            2.6 ns, setup included
    total for ``u_part3``                           5.75 ns of 6.7 ns available
    ==============================================  ===========================

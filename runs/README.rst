@@ -20,17 +20,17 @@ tree, so the DRC count is not yet known.
 
 .. table:: Runs
 
-   =====  ======  =======  ===========  ======  ========  ========  ========  =========  ===========  =====
-   Run    Level   Commit   Stage        Cells   WNS (ns)  TNS (ns)  Hold (ns) Overflow   Area (um2)   DRC
-   =====  ======  =======  ===========  ======  ========  ========  ========  =========  ===========  =====
-   P1     part    73ef4ae  3_6 placed   18,924  -0.584    -5.20     +0.009    0          not kept     none
-   T1     top     73ef4ae  3_6 placed   10,977  -1.146    -30.3     +0.003    51         not kept     none
-   P2     part    bf855cf  3_6 placed   18,982  -0.037    -0.071    +0.011    0          478,495      none
-   T2     top     bf855cf  3_6 placed   11,168  -1.493    -8.395    +0.004    10         4,510,777    none
-   T3     top     91aceff  3_6 placed   11,508  -0.694    -4.864    +0.004    0          4,525,974    none
-   T4     top     d24a585  3_6 placed   11,708  -0.894    -3.408    +0.003    0          4,527,651    none
-   T5     top     0ebd4ce  3_6 placed   11,807  -0.045    -0.192    +0.001    0          4,527,910    none
-   =====  ======  =======  ===========  ======  ========  ========  ========  =========  ===========  =====
+   =====  ======  =======  ===========  ======  ========  ========  =========  =========  ===========  =====
+   Run    Level   Commit   Stage        Cells   WNS (ns)  TNS (ns)  Hold (ns)  Overflow   Area (um2)   DRC
+   =====  ======  =======  ===========  ======  ========  ========  =========  =========  ===========  =====
+   P1     part    73ef4ae  3_6 placed   18,924  -0.584    -5.20     +0.009     0          not kept     none
+   T1     top     73ef4ae  3_6 placed   10,977  -1.146    -30.3     +0.003     51         not kept     none
+   P2     part    bf855cf  3_6 placed   18,982  -0.037    -0.071    +0.011     0          478,495      none
+   T2     top     bf855cf  3_6 placed   11,168  -1.493    -8.395    +0.004     10         4,510,777    none
+   T3     top     91aceff  3_6 placed   11,508  -0.694    -4.864    +0.004     0          4,525,974    none
+   T4     top     d24a585  3_6 placed   11,708  -0.894    -3.408    +0.003     0          4,527,651    none
+   T5     top     0ebd4ce  3_6 placed   11,807  -0.045    -0.192    +0.001     0          4,527,910    none
+   =====  ======  =======  ===========  ======  ========  ========  =========  =========  ===========  =====
 
 The records of the runs that decided something are:
 
