@@ -253,7 +253,10 @@ law word can be transferred at the fourth. The
 first access that completes normally after ``rst_n`` rises waits until the
 synchronized ``alive`` is 1 in ``pclk``; until then accesses complete with
 ``apb_pslverr``. The first ``pclk`` edge at which an access can start after
-``presetn`` rises is the third.
+``presetn`` rises is the third. The synchronizer of ``alive`` is cleared by
+``presetn`` too, so accesses in the first two cycles after that edge complete
+with ``apb_pslverr``, and ``apb_prdata`` is 0 in every access that completes
+with ``apb_pslverr``.
 
 5.4 Requests that meet
 ----------------------

@@ -70,3 +70,11 @@ below. Each is answered by a test, or is shown to change no output.
 
 The answers for 103 and 109 are reasoning from the RTL, not a proof that
 ``signoff`` accepted.
+
+``signoff run signoff/rxbf_part.toml --only lock,design,bench,mutants`` in the
+CI trial of commit 2499b55 passed, with one survivor: mutant 5,
+``rtl/sram_2p_256x16.sv:20``, ``test_mode`` stuck at 0 in the read enable of
+``u_ch2.u_sram``. No bench run raises ``test_mode``, and the model does not
+describe the block in test mode, so this survivor is open. A run in test mode
+with the SRAM enables held off needs the behaviour in test mode specified
+first.

@@ -411,8 +411,6 @@ module rxbf_tb;
     end
   endtask
 
-  // A write abandoned by presetn may or may not have taken effect, so the
-  // register is read back and the model takes what it shows.
   // Accesses from the first allowed cycle after a reset, until one completes
   // without pslverr.
   task automatic read_until_normal(logic [11:0] addr, output logic [31:0] data, input bit check = 1'b1);
@@ -424,6 +422,8 @@ module rxbf_tb;
       mismatch($sformatf("no read of 0x%03h completed without pslverr after a reset", addr));
   endtask
 
+  // A write abandoned by presetn may or may not have taken effect, so the
+  // register is read back and the model takes what it shows.
   task automatic apb_write(logic [11:0] addr, logic [31:0] data);
     bit          error;
     logic [31:0] rdata;
@@ -681,18 +681,27 @@ module rxbf_tb;
   endtask
 
   task automatic test_workload(int lines, int long_count);
+    bit sent;
+
     power_up();
     write_config(1, 160);
+
+    // full laws whose last word has every bit set, so the long line reaches
+    // step 1023 at sample 4096 and no step after it
+    for (int beam = 0; beam < 2; beam++) begin
+      send_law(1'(beam), 255, 6, 1'b0, 0);
+      law_word('1, 1'b0, 1'b0, 1'b1, 0, sent);
+      law_idle();
+    end
     commit_idle();
     idle_cycles(20);
     measuring = 1'b1;
     fork
       begin
-        line(pick(100, 400), 40);
-        line(pick(100, 400), 20);
         long_line_count = long_count;
-        line(long_count, 40);
+        line(long_count > 0 ? long_count : pick(100, 400), 40);
         long_line_count = 0;
+        line(pick(100, 400), 20);
         for (int i = 0; i < lines; i++)
           line(pick(20, 700), chance(50) ? pick(3, 16) : pick(17, 60));
         idle_cycles(40);
