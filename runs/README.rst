@@ -52,15 +52,16 @@ latency of 17 cycles (beam 1) and a transmit latency of 6 cycles.
 
 ``signoff run signoff/rxbf_top.toml --only coverage,mutants`` at bf855cf
 passed both checks. Three mutants survived, within the bars, and are listed
-below. Each is answered by a test, or is shown to change no output.
+below. Mutant 18 is answered by a better test: the rerun of the same check
+after it left only 103 and 109. Those two change no output.
 
 .. table:: Mutant survivors at bf855cf
 
    ====  =========================================================  ========================================================
    No.   Mutant                                                     Answer
    ====  =========================================================  ========================================================
-   18    ``rtl/part_channel.sv:55``, ``u_part2.u_ch1``, beam 1      needs a run with a coarse value above ``I_MAX`` on every
-         ``above`` stuck at 0 (no clamp from above)                 channel of both beams; open
+   18    ``rtl/part_channel.sv:55``, ``u_part2.u_ch1``, beam 1      run ``test=limits`` now sets every coarse value of both
+         ``above`` stuck at 0 (no clamp from above)                 beams above ``I_MAX``, then below ``I_MIN``; caught since
    103   ``rtl/sram_2p_256x16.sv:20``, ``u_part3.u_ch2``, read      no output changes: the extra reads load the read data
          enable stuck at 1                                          register, which only a due read passes into a window
    109   ``rtl/sram_2p_256x16.sv:19``, ``u_part1.u_ch1``, write     no output changes: the extra writes go to the slot after

@@ -851,6 +851,22 @@ module rxbf_tb;
     idle_cycles(20);
     expect_status(32'hC, 32'hC, "clamped coarse values");
 
+    // every channel and beam above the largest, then below the smallest
+    for (int pass = 0; pass < 2; pass++) begin
+      apb_write(STATUS_ADDR, 32'hF);
+      for (int c = 0; c < 16; c++) begin
+        coarse[0][c] = pass == 0 ? 8'(253 + c % 3) : 8'd0;
+        coarse[1][c] = pass == 0 ? 8'(255 - c % 3) : 8'd0;
+      end
+      set_coarse(coarse);
+      send_law(1'b0, 64, 100);
+      send_law(1'b1, 64, 100);
+      commit_idle();
+      line(400, 40);
+      idle_cycles(20);
+      expect_status(32'hC, 32'hC, "every coarse value clamped");
+    end
+
     // in range, growing up to the largest delay and beyond
     apb_write(STATUS_ADDR, 32'hF);
     for (int c = 0; c < 16; c++) begin
