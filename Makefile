@@ -60,6 +60,25 @@ part-views: part-repair
 	             -log $(PART)/views/$$corner.log flow/scripts/write_views.tcl || exit 1; \
 	           done'
 
+# Clock tree, routing and finishing of the repaired placement. The stock tree
+# stage reads 3_place.odb, so the repaired database is copied over it first.
+PART_CTS_TCL   := $(addprefix flow/scripts/, pre_cts.tcl post_cts.tcl)
+PART_ROUTE_TCL := flow/scripts/grt_layers.tcl
+
+.PHONY: part-cts part-route part-final
+part-cts: part-repair
+	@$(STAGE) $(PART)/cts.stamp $(PART)/repair.stamp $(PART_CTS_TCL) $(PART_CONFIG) -- \
+	  bash -c 'cp $(PART_DB)/3_6_place_repair_timing.odb $(PART_DB)/3_place.odb && \
+	           $(PART_ORFS) do-cts'
+
+part-route: part-cts
+	@$(STAGE) $(PART)/route.stamp $(PART)/cts.stamp $(PART_ROUTE_TCL) $(PART_CONFIG) -- \
+	  $(PART_ORFS) do-route
+
+part-final: part-route
+	@$(STAGE) $(PART)/final.stamp $(PART)/route.stamp $(PART_CONFIG) -- \
+	  $(PART_ORFS) do-final do-gds
+
 # ==============================================================================
 # Top level rxbf_top
 # ==============================================================================

@@ -11,7 +11,7 @@ Margay-RXBF Runs
 
 Each run below was made with ``make part-report`` or ``make top-report`` on
 8 threads, at the commit named, and judged at global placement and timing
-repair (ORFS stage 3_6) with an ideal clock, the slow corner for setup and
+repair (ORFS stage 3_6) with an ideal clock, except run C1, the slow corner for setup and
 the fast corner for hold. Slack includes the 3% setup uncertainty and 5%
 derates. Overflow is the global-route estimate of the report. Cell counts
 are placed cells, partitions and SRAMs counted as one each. Cell area is the
@@ -30,6 +30,7 @@ tree, so the DRC count is not yet known.
    T3     top     91aceff  3_6 placed   11,508  -0.694    -4.864    +0.004     0          4,525,974    none
    T4     top     d24a585  3_6 placed   11,708  -0.894    -3.408    +0.003     0          4,527,651    none
    T5     top     0ebd4ce  3_6 placed   11,807  -0.045    -0.192    +0.001     0          4,527,910    none
+   C1     part    2499b55  6 final      see C1  +0.212    0         -0.018     0          see C1       0
    =====  ======  =======  ===========  ======  ========  ========  =========  =========  ===========  =====
 
 The records of the runs that decided something are:
@@ -38,6 +39,10 @@ The records of the runs that decided something are:
   levels and the RTL paths it found.
 - ``p2-rtl-fixes.rst``: runs P2 to T5, the RTL changes and their effect.
 - ``taps-sizing.rst``: the cell counts behind the choice of ``TAPS``.
+- ``c1-partition-route.rst``: run C1, the partition's clock tree, routing,
+  GDS and first whole ``signoff`` run (SIGNOFF FAIL: gatesim, slack,
+  electrical and record fail; C1's slack is signoff's, from extracted
+  parasitics).
 
 The placed layouts are ``rxbf_part_placed.png`` (run P2) and
 ``rxbf_top_placed.png`` (run T5). Short report excerpts of P2 and T5 (worst
@@ -61,7 +66,7 @@ after it left only 103 and 109. Those two change no output.
    No.   Mutant                                                     Answer
    ====  =========================================================  ========================================================
    18    ``rtl/part_channel.sv:55``, ``u_part2.u_ch1``, beam 1      run ``test=limits`` now sets every coarse value of both
-         ``above`` stuck at 0 (no clamp from above)                 beams above ``I_MAX``, then below ``I_MIN``; caught since
+         ``above`` stuck at 0 (no clamp from above)                 beams above ``I_MAX``, then below ``I_MIN``; caught at cf44b7f
    103   ``rtl/sram_2p_256x16.sv:20``, ``u_part3.u_ch2``, read      no output changes: the extra reads load the read data
          enable stuck at 1                                          register, which only a due read passes into a window
    109   ``rtl/sram_2p_256x16.sv:19``, ``u_part1.u_ch1``, write     no output changes: the extra writes go to the slot after

@@ -75,11 +75,32 @@ export POST_DETAIL_PLACE_TCL  = $(RXBF_ROOT)/flow/scripts/connect_supplies.tcl
 # ------------------------------------------------------------------------------
 export TNS_END_PERCENT    = 100
 export SETUP_SLACK_MARGIN = 0.0
-export HOLD_SLACK_MARGIN  = 0.03
+export HOLD_SLACK_MARGIN  = 0.10
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(RXBF_ROOT)/flow/scripts/post_repair.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export PRE_CTS_TCL            = $(RXBF_ROOT)/flow/scripts/pre_cts.tcl
+export POST_CTS_TCL           = $(RXBF_ROOT)/flow/scripts/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# The flow clears SDC_FILE before the tree stage, and post_cts.tcl reads the
+# constraints again once the tree is built.
+export RXBF_SDC = $(SDC_FILE)
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL         = $(RXBF_ROOT)/flow/scripts/grt_layers.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Decap cells break the kit's Metal1 spacing rule, so only fill cells are used.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+export USE_FILL = 1
