@@ -20,8 +20,11 @@ The specification is `doc/specification.rst`, the ports and registers are in
 ## Status
 
 The RTL, reference model and testbench are complete at full size, and both
-levels are placed on their designed floorplans. Nothing is routed yet, so the
-design is **not signed off**. The figures below come from commit
+levels are placed on their designed floorplans. The partition has been taken
+once through clock tree, routing and GDS, and its first whole `signoff` run
+(run C1) gave SIGNOFF FAIL on gate-level simulation, a hold miss of 18 ps,
+unbuffered feedthrough ports and the missing record. The top is not routed.
+The design is **not signed off**. The figures below come from commit
 `0ebd4ce` and the runs named in `runs/README.rst`.
 
 | Target | Specification | Measured | Run |
@@ -35,17 +38,18 @@ design is **not signed off**. The figures below come from commit
 | Partition utilization | 52% | 49.3% before the clock tree | P2 |
 | Channels between instances | at most 40 um | 39.6 to 40 um | T5 |
 | Top outline | about 3:1 | 4,450 um x 1,400 um (3.2:1) | T5 |
-| Static IR drop | 1.5% per level | not yet analysed | none |
+| Static IR drop | 1.5% per level | partition passed in signoff, top not analysed | C1 |
 | Hold, fast corner | 50 ps uncertainty | +0.011 ns (partition), +0.001 ns (top) at placement | P2, T5 |
 
 Closed: specification and interface, reference model, full RTL, testbench
 with the review cases, `signoff --only lock,design,bench` at both levels,
-coverage and mutants at the top, `TAPS` = 4 from the measured cell counts, both
+coverage at the top, mutants at both levels, `TAPS` = 4 from the measured cell counts, both
 levels placed with scan chains, clock gates, 5% OCV and the specified
 uncertainty.
 
-Open: clock tree, routing, GDS, the whole sign-off run, flat timing, scan
-shift and four-state simulations, IR drop, and the mutant survivors listed in
+Open: the partition's sign-off misses of run C1, the top's clock tree,
+routing and GDS, the whole sign-off run of the top, flat timing, scan shift
+and four-state simulations, and the mutant survivors listed in
 `runs/README.rst`.
 
 ## Tools
