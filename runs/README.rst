@@ -77,6 +77,14 @@ after it left only 103 and 109. Those two change no output.
 The answers for 103 and 109 are reasoning from the RTL, not a proof that
 ``signoff`` accepted.
 
+In the CI trial of commit e8fe8a4 the partition's mutant check passed with
+four survivors, which are open. Mutant 23 (``rtl/part_channel.sv:99``, the
+clamp pulse of ``u_ch3`` stuck at 0) needs a run in which one channel alone
+is out of range, because the status bit is shared by all channels of a beam.
+Mutant 27 (``write_ptr`` never reset) moves only the ring's start, which no
+output shows. Mutants 5 and 95 hold the SRAM enables' ``test_mode`` gating,
+discussed below.
+
 ``signoff run signoff/rxbf_part.toml --only lock,design,bench,mutants`` in the
 CI trial of commit 2499b55 passed, with one survivor: mutant 5,
 ``rtl/sram_2p_256x16.sv:20``, ``test_mode`` stuck at 0 in the read enable of
