@@ -318,9 +318,13 @@ module rxbf_tb;
     to_quiet_time();
     rst_n = 1'b0;
     presetn = 1'b0;
-    @(posedge clk);
+
+    // From a random start, a register behind the reset synchronizer is
+    // cleared only by the first clock edge in reset, so checking starts at
+    // the second edge of each clock.
+    repeat (2) @(posedge clk);
     armed = 1'b1;
-    @(posedge pclk);
+    repeat (2) @(posedge pclk);
     apb_armed = 1'b1;
     #(pick(100, 140) * 1.0);
     to_quiet_time();
