@@ -31,7 +31,8 @@ PART_ORFS   := $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(PART_CONFIG) WORK_HOME=$(PART)
 
 PART_FLOORPLAN_TCL := $(addprefix flow/scripts/, make_tracks.tcl fastroute.tcl pins.tcl \
                       part_floorplan.tcl scan_swap.tcl part_macros.tcl rows.tcl part_pdn.tcl)
-PLACE_TCL          := $(addprefix flow/scripts/, scan_stitch.tcl connect_supplies.tcl)
+PLACE_TCL          := $(addprefix flow/scripts/, post_global_place.tcl scan_stitch.tcl \
+                      port_buffers.tcl connect_supplies.tcl)
 
 .PHONY: part-synth part-floorplan part-place part-repair part-views
 part-synth:
@@ -51,14 +52,15 @@ part-repair: part-place
 	@$(STAGE) $(PART)/repair.stamp $(PART)/place.stamp flow/scripts/post_repair.tcl $(PART_CONFIG) -- \
 	  $(PART_ORFS) do-3_6_place_repair_timing
 
-# Timing views and abstract of the placed partition, one corner a session.
-part-views: part-repair
-	@$(STAGE) $(PART)/views.stamp $(PART)/repair.stamp flow/scripts/write_views.tcl $(PART_SDC) -- \
+# Timing views and abstract of the routed partition, one corner a session,
+# with the flow's extracted parasitics.
+part-views: part-final
+	@$(STAGE) $(PART)/views.stamp $(PART)/final.stamp flow/scripts/write_views.tcl $(PART_SDC) -- \
 	  bash -c 'mkdir -p $(PART)/views && for corner in slow fast typ; do \
-	             VIEW_CORNER=$$corner VIEW_DB=$(PART_DB)/3_6_place_repair_timing.odb VIEW_DIR=$(PART)/views \
-	             RXBF_MODE=views $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
+	             VIEW_CORNER=$$corner VIEW_DB=$(PART_DB)/6_final.odb VIEW_SPEF=$(PART_DB)/6_final.spef \
+	             VIEW_DIR=$(PART)/views RXBF_MODE=views $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
 	             -log $(PART)/views/$$corner.log flow/scripts/write_views.tcl || exit 1; \
-	           done'
+	           done && cp $(PART_DB)/6_final.gds $(PART)/views/rxbf_part.gds'
 
 # Clock tree, routing and finishing of the repaired placement. The stock tree
 # stage reads 3_place.odb, so the repaired database is copied over it first.
@@ -111,6 +113,23 @@ top-place: top-floorplan
 top-repair: top-place
 	@$(STAGE) $(TOP)/repair.stamp $(TOP)/place.stamp flow/scripts/post_repair.tcl $(TOP_CONFIG) -- \
 	  $(TOP_ORFS) do-3_6_place_repair_timing
+
+TOP_CTS_TCL   := $(PART_CTS_TCL)
+TOP_ROUTE_TCL := $(addprefix flow/scripts/, block_diodes.tcl grt_layers.tcl)
+
+.PHONY: top-cts top-route top-final
+top-cts: top-repair
+	@$(STAGE) $(TOP)/cts.stamp $(TOP)/repair.stamp $(TOP_CTS_TCL) $(TOP_CONFIG) -- \
+	  bash -c 'cp $(TOP_DB)/3_6_place_repair_timing.odb $(TOP_DB)/3_place.odb && \
+	           $(TOP_ORFS) do-cts'
+
+top-route: top-cts
+	@$(STAGE) $(TOP)/route.stamp $(TOP)/cts.stamp $(TOP_ROUTE_TCL) $(TOP_CONFIG) -- \
+	  $(TOP_ORFS) do-route
+
+top-final: top-route
+	@$(STAGE) $(TOP)/final.stamp $(TOP)/route.stamp $(TOP_CONFIG) -- \
+	  $(TOP_ORFS) do-final do-gds
 
 # ==============================================================================
 # Reports and checks

@@ -31,10 +31,10 @@ step() {
   fi
 }
 
-# Function: bench and mutants at both levels
-step top-function signoff run signoff/rxbf_top.toml --only lock,design,bench,mutants \
+# Function: bench, mutants and coverage at both levels
+step top-function signoff run signoff/rxbf_top.toml --only lock,design,bench,mutants,coverage \
   --out $OUT/ci-top -j "$CORES"
-step part-function signoff run signoff/rxbf_part.toml --only lock,design,bench,mutants \
+step part-function signoff run signoff/rxbf_part.toml --only lock,design,bench,mutants,coverage \
   --out $OUT/ci-part -j "$CORES"
 
 # Flow: the partition through global placement and timing repair

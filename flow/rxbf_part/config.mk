@@ -67,7 +67,7 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS            = clk:0 clk:1 clk:2 clk:3
-export POST_GLOBAL_PLACE_TCL  = $(RXBF_ROOT)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(RXBF_ROOT)/flow/scripts/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(RXBF_ROOT)/flow/scripts/connect_supplies.tcl
 
 # ------------------------------------------------------------------------------

@@ -27,7 +27,7 @@ export RXBF_MODE = flow
 export SDC_FILE  = $(WORK_HOME)/flow.sdc
 
 export ADDITIONAL_LEFS      = $(SRAM_DIR)/lef/$(SRAM).lef $(PART_VIEWS)/rxbf_part.lef
-export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_GDS       = $(SRAM_DIR)/gds/$(SRAM).gds $(PART_VIEWS)/rxbf_part.gds
 export ADDITIONAL_LIBS      = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(PART_VIEWS)/rxbf_part_typ.lib
 export ADDITIONAL_TYP_LIBS  = $(ADDITIONAL_LIBS)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(PART_VIEWS)/rxbf_part_slow.lib
@@ -71,7 +71,7 @@ export GPL_TIMING_DRIVEN      = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export SCAN_CHAINS            = clk:0 clk:1 clk:2 clk:3 clk:4 clk:5 clk:6 clk:7 \
                                 clk:8 clk:9 clk:10 clk:11 clk:12 clk:13 clk:14 clk:15 pclk:16
-export POST_GLOBAL_PLACE_TCL  = $(RXBF_ROOT)/flow/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(RXBF_ROOT)/flow/scripts/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(RXBF_ROOT)/flow/scripts/connect_supplies.tcl
 
 # ------------------------------------------------------------------------------
@@ -79,11 +79,34 @@ export POST_DETAIL_PLACE_TCL  = $(RXBF_ROOT)/flow/scripts/connect_supplies.tcl
 # ------------------------------------------------------------------------------
 export TNS_END_PERCENT    = 100
 export SETUP_SLACK_MARGIN = 0.0
-export HOLD_SLACK_MARGIN  = 0.03
+export HOLD_SLACK_MARGIN  = 0.10
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(RXBF_ROOT)/flow/scripts/post_repair.tcl
 
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export PRE_CTS_TCL            = $(RXBF_ROOT)/flow/scripts/pre_cts.tcl
+export POST_CTS_TCL           = $(RXBF_ROOT)/flow/scripts/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# The flow clears SDC_FILE before the tree stage, and post_cts.tcl reads the
+# constraints again once the tree is built.
+export RXBF_SDC = $(SDC_FILE)
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# block_diodes.tcl puts an antenna diode beside each gate that a partition
+# drives, then hands over to grt_layers.tcl.
+export PRE_GLOBAL_ROUTE_TCL         = $(RXBF_ROOT)/flow/scripts/block_diodes.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Decap cells break the kit's Metal1 spacing rule, so only fill cells are used.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+export USE_FILL = 1

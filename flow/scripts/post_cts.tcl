@@ -49,10 +49,26 @@ proc leaf_nets {root} {
 }
 
 # SRAM clock pins
-# Each pin joins the nearest leaf net with fewer than 8 sinks, because the
-# kit's fanout limit of 8 binds the tree too.
+# Each pin joins a leaf net with fewer than 8 sinks, because the kit's fanout
+# limit of 8 binds the tree too. Among the leaves within reach of the pin the
+# earliest one is taken: an early SRAM clock gives the read path more time
+# and the SRAM's input pins more hold margin, and the inputs have setup slack
+# to spare. Leaves were first chosen by distance alone, and one SRAM then
+# missed hold at its data pins by 0.018 ns at sign-off.
 set fanout_limit 8
+set reach        200000
 set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc leaf_arrival {driver} {
+    set pin [get_pins -quiet [$driver getName]/X]
+    if {$pin eq ""} {
+        return 1e9
+    }
+    return [get_property $pin arrival_max_rise]
+}
+
 foreach entry $::sram_clock_pins {
     lassign $entry iterm root_name
     set root [$block findNet $root_name]
@@ -60,8 +76,9 @@ foreach entry $::sram_clock_pins {
         set leaves($root_name) [leaf_nets $root]
     }
     lassign [$iterm getAvgXY] found pin_x pin_y
-    set best -1
-    set best_distance 0
+
+    # leaves with room, by distance from the pin
+    set candidates {}
     set index 0
     foreach leaf $leaves($root_name) {
         lassign $leaf net driver sinks
@@ -70,23 +87,48 @@ foreach entry $::sram_clock_pins {
             set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
             set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
             set distance [expr {abs($center_x - $pin_x) + abs($center_y - $pin_y)}]
-            if {$best < 0 || $distance < $best_distance} {
-                set best $index
-                set best_distance $distance
-            }
+            lappend candidates [list $index $distance [leaf_arrival $driver]]
         }
         incr index
     }
-    if {$best < 0} {
+    if {[llength $candidates] == 0} {
         utl::error FLW 500 "post_cts: no leaf net of $root_name has room for an SRAM clock pin"
     }
-    lassign [lindex $leaves($root_name) $best] net driver sinks
+    set candidates [lsort -real -index 1 $candidates]
+    set best [lindex $candidates 0]
+    foreach candidate $candidates {
+        if {[lindex $candidate 1] > $reach} break
+        if {[lindex $candidate 2] < [lindex $best 2]} {
+            set best $candidate
+        }
+    }
+
+    lassign $best index best_distance arrival
+    lassign [lindex $leaves($root_name) $index] net driver sinks
     $iterm connect $net
-    lset leaves($root_name) $best 2 [expr {$sinks + 1}]
-    puts [format "post_cts: %s/%s on %s, %d sinks, %.1f um from its driver" \
+    lset leaves($root_name) $index 2 [expr {$sinks + 1}]
+    puts [format "post_cts: %s/%s on %s, %d sinks, %.1f um from its driver, driver arrival %.3f ns" \
               [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] \
-              [expr {$sinks + 1}] [expr {$best_distance / 1000.0}]]
+              [expr {$sinks + 1}] [expr {$best_distance / 1000.0}] $arrival]
 }
+
+# Clock port diodes
+# port_buffers.tcl leaves the clock ports out, because the tree builder
+# stops on a diode in the clock net.
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set bterm [$block findBTerm [get_full_name $source]]
+        if {$bterm eq "NULL"} continue
+        set cell [odb::dbInst_create $block $diode "port_diode_[$bterm getName]"]
+        [$cell findITerm A] connect [$bterm getNet]
+        set box [$bterm getBBox]
+        $cell setLocation [$box xMin] [$box yMin]
+        $cell setPlacementStatus PLACED
+        puts "post_cts: diode on clock port [$bterm getName]"
+    }
+}
+global_connect
 
 # Constraints against the built tree
 # Port budgets count from the mean clock arrival, which the SDC measures

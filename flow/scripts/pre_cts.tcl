@@ -5,6 +5,8 @@
 # The tree builder gives macro clock pins a tree of their own, balanced apart
 # from the registers. The SRAM clock pins are therefore taken off their clock
 # net here, and post_cts.tcl joins them to leaf nets of the register tree.
+# A partition's clock pin stays a macro sink, balanced against the insertion
+# delay that its timing view gives.
 set block [ord::get_db_block]
 set ::sram_clock_pins {}
 foreach clock [all_clocks] {
@@ -13,7 +15,8 @@ foreach clock [all_clocks] {
         if {$bterm eq "NULL"} continue
         set net [$bterm getNet]
         foreach iterm [$net getITerms] {
-            if {![[[$iterm getInst] getMaster] isBlock]} continue
+            set master [[$iterm getInst] getMaster]
+            if {![$master isBlock] || ![string match RM_IHPSG13_* [$master getName]]} continue
             lappend ::sram_clock_pins [list $iterm [$net getName]]
             $iterm disconnect
         }

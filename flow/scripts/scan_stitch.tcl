@@ -181,9 +181,19 @@ dict for {clock ends} $chains {
         if {$kind eq "pin"} {
             $sink connect $net
         } else {
+            # The last flop drives its own loads too, so scan_out gets a
+            # buffer of its own.
             set old [$sink getNet]
             $sink disconnect
-            $sink connect $net
+            set master [[ord::get_db] findMaster sg13g2_buf_2]
+            set buffer [odb::dbInst_create $block $master "scan_out_buffer_$index"]
+            set driven [odb::dbNet_create $block "scan_out_$index"]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $driven
+            $sink connect $driven
+            lassign [::scan_center $sink] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
             if {$old ne "NULL" && [llength [$old getITerms]] <= 1 && [llength [$old getBTerms]] == 0} {
                 foreach iterm [$old getITerms] {
                     odb::dbInst_destroy [$iterm getInst]

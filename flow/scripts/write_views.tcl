@@ -20,10 +20,24 @@ read_liberty $kit/lib/sg13g2_stdcell_$cells.lib
 read_liberty $srams/RM_IHPSG13_2P_256x16_c2_bm_bist_$memory.lib
 read_db $::env(VIEW_DB)
 
+# The tree is built, so the view's arcs carry the partition's insertion
+# delay and its clock pin gets min_clock_tree_path and max_clock_tree_path,
+# which the top's tree builder balances against.
+set ::clock_tree_built 1
 read_sdc constraints/rxbf_part/func.sdc
 read_sdc constraints/rxbf_part/scan.sdc
-source $kit/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# The top derates the view's arcs as cell delays, so they are written
+# without the partition's own derates.
+unset_timing_derate
+
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+    read_spef $::env(VIEW_SPEF)
+} else {
+    source $kit/setRC.tcl
+    estimate_parasitics -placement
+}
 
 # The view carries no source latency, the top's tree supplies it.
 set_clock_latency -source 0 [all_clocks]

@@ -1,0 +1,36 @@
+# ==============================================================================
+# block_diodes.tcl : Antenna diodes beside gates that partitions drive
+# ==============================================================================
+
+# The partition's abstract carries no antenna values, so the router sees no
+# diffusion at its output pins and a top wire from such a pin can charge the
+# gates at its far end. Each of those gates gets a diode beside it.
+set block [ord::get_db_block]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+set count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rxbf_part"} continue
+    foreach pin [$inst getITerms] {
+        if {![$pin isOutputSignal]} continue
+        set net [$pin getNet]
+        if {$net eq "NULL"} continue
+        foreach sink [$net getITerms] {
+            if {![$sink isInputSignal]} continue
+            set gate [$sink getInst]
+            if {[[$gate getMaster] isBlock]} continue
+            set cell [odb::dbInst_create $block $diode "block_diode_$count"]
+            [$cell findITerm A] connect $net
+            lassign [$gate getLocation] x y
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+            incr count
+        }
+    }
+}
+puts "block_diodes: $count diodes beside gates that partitions drive"
+
+global_connect
+detailed_placement
+check_placement
+
+source $::env(RXBF_ROOT)/flow/scripts/grt_layers.tcl

@@ -1,0 +1,8 @@
+# ==============================================================================
+# post_global_place.tcl : Scan stitching and port cells after placement
+# ==============================================================================
+
+# Both run after buffer_ports, which would otherwise put its own input
+# buffer ahead of the feedthrough buffers and the diodes.
+source $::env(RXBF_ROOT)/flow/scripts/scan_stitch.tcl
+source $::env(RXBF_ROOT)/flow/scripts/port_buffers.tcl
