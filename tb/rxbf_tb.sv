@@ -828,10 +828,14 @@ module rxbf_tb;
   // Delay limits and focusing steps
   // --------------------------------------------------------------------------
 
+  function automatic logic [31:0] coarse_word(logic [7:0] values [2][16], int i);
+    return {values[i / 4][4 * (i % 4) + 3], values[i / 4][4 * (i % 4) + 2],
+            values[i / 4][4 * (i % 4) + 1], values[i / 4][4 * (i % 4)]};
+  endfunction
+
   task automatic set_coarse(logic [7:0] values [2][16]);
     for (int i = 0; i < 8; i++)
-      apb_write(config_addr(i), {values[i / 4][4 * (i % 4) + 3], values[i / 4][4 * (i % 4) + 2],
-                                 values[i / 4][4 * (i % 4) + 1], values[i / 4][4 * (i % 4)]});
+      apb_write(config_addr(i), coarse_word(values, i));
   endtask
 
   task automatic test_limits();
@@ -924,6 +928,48 @@ module rxbf_tb;
     line(120, 40);
     idle_cycles(20);
     expect_status(32'hC, 32'hC, "clamps with single bits");
+
+    // one coarse value out of range at a time, below and then above
+    for (int i = 8; i < 17; i++)
+      apb_write(config_addr(i), random_bytes(128, 255));
+    for (int c = 0; c < 16; c++) begin
+      coarse[0][c] = 8'(pick(1, 240));
+      coarse[1][c] = 8'(pick(1, 240));
+    end
+    set_coarse(coarse);
+    apb_write(STATUS_ADDR, 32'hF);
+    for (int b = 0; b < 2; b++) begin
+      for (int c = 0; c < 16; c++) begin
+        logic [7:0] kept = coarse[b][c];
+        int         word = 4 * b + c / 4;
+        for (int above = 0; above < 2; above++) begin
+          coarse[b][c] = above ? 8'(pick(253, 255)) : 8'd0;
+          apb_write(config_addr(word), coarse_word(coarse, word));
+          commit_idle();
+          line(pick(4, 12), 3);
+          idle_cycles(20);
+          expect_status(32'hC, 32'h4 << b, $sformatf("coarse %0d of beam %0d channel %0d clamped alone",
+                                                     coarse[b][c], b, c));
+          apb_write(STATUS_ADDR, 32'hF);
+        end
+        coarse[b][c] = kept;
+        apb_write(config_addr(word), coarse_word(coarse, word));
+      end
+    end
+
+    // Coarse values of one set bit, plus 0 or 1, with the ring full of older
+    // samples. A read taken before k(n) = 0 would put one of them in a pixel.
+    for (int line_number = 0; line_number < 7; line_number++) begin
+      for (int c = 0; c < 16; c++) begin
+        coarse[0][c] = 8'((2 << (line_number + c) % 7) + pick(0, 1));
+        coarse[1][c] = 8'((2 << (line_number + c + 3) % 7) + pick(0, 1));
+      end
+      set_coarse(coarse);
+      commit_idle();
+      line(140, 3);
+      idle_cycles(20);
+    end
+    expect_status(32'hC, 32'h0, "coarse values of one set bit");
   endtask
 
   // --------------------------------------------------------------------------
