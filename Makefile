@@ -53,14 +53,29 @@ part-repair: part-place
 	  $(PART_ORFS) do-3_6_place_repair_timing
 
 # Timing views and abstract of the routed partition, one corner a session,
-# with the flow's extracted parasitics.
-part-views: part-final
-	@$(STAGE) $(PART)/views.stamp $(PART)/final.stamp flow/scripts/write_views.tcl $(PART_SDC) -- \
+# with the flow's extracted parasitics. CI, which stops at placement, writes
+# them from the repaired placement instead (PART_VIEWS_FROM=placed), which
+# serves the top's synthesis.
+PART_VIEWS_FROM ?= final
+ifeq ($(PART_VIEWS_FROM),placed)
+VIEWS_STAGE := repair
+VIEWS_DB    := $(PART_DB)/3_6_place_repair_timing.odb
+VIEWS_SPEF  :=
+VIEWS_GDS   := true
+else
+VIEWS_STAGE := final
+VIEWS_DB    := $(PART_DB)/6_final.odb
+VIEWS_SPEF  := $(PART_DB)/6_final.spef
+VIEWS_GDS   := cp $(PART_DB)/6_final.gds $(PART)/views/rxbf_part.gds
+endif
+
+part-views: part-$(VIEWS_STAGE)
+	@$(STAGE) $(PART)/views.stamp $(PART)/$(VIEWS_STAGE).stamp flow/scripts/write_views.tcl $(PART_SDC) -- \
 	  bash -c 'mkdir -p $(PART)/views && for corner in slow fast typ; do \
-	             VIEW_CORNER=$$corner VIEW_DB=$(PART_DB)/6_final.odb VIEW_SPEF=$(PART_DB)/6_final.spef \
+	             VIEW_CORNER=$$corner VIEW_DB=$(VIEWS_DB) VIEW_SPEF=$(VIEWS_SPEF) \
 	             VIEW_DIR=$(PART)/views RXBF_MODE=views $(OPENROAD) -exit -no_init -threads $(NUM_CORES) \
 	             -log $(PART)/views/$$corner.log flow/scripts/write_views.tcl || exit 1; \
-	           done && cp $(PART_DB)/6_final.gds $(PART)/views/rxbf_part.gds'
+	           done && $(VIEWS_GDS)'
 
 # Clock tree, routing and finishing of the repaired placement. The stock tree
 # stage reads 3_place.odb, so the repaired database is copied over it first.
@@ -192,6 +207,21 @@ check-floorplan-bad: part-repair
 	grep -q "^FAIL macro orientation" $(PART)/check_floorplan_bad.txt
 	grep -q "^FAIL pin side" $(PART)/check_floorplan_bad.txt
 	grep -q "^FAIL scan chains" $(PART)/check_floorplan_bad.txt
+
+# ==============================================================================
+# Own checks: simulations, flat timing and measurements
+# ==============================================================================
+include scripts/sim_checks.mk
+
+# CI runs the simulations on what it builds: the placed partition and the
+# synthesized netlists.
+PLACED_SCAN_NETLIST := $(abspath $(BUILD))/simchecks/netlists/rxbf_part_3_place.v
+
+.PHONY: ci-sim
+ci-sim:
+	$(MAKE) --no-print-directory reset-xcheck-rtl reset-xcheck-bad latency-count-bad
+	$(MAKE) --no-print-directory reset-xcheck-netlist latency-count
+	$(MAKE) --no-print-directory part-scan-shift scan-shift-bad PART_SCAN_NETLIST=$(PLACED_SCAN_NETLIST)
 
 # ==============================================================================
 # Continuous integration

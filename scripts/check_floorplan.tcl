@@ -116,11 +116,19 @@ if {$design eq "rxbf_part"} {
 }
 
 lassign [dict get $settings MACRO_PLACE_HALO] halo_x halo_y
+set channel_halo $halo_x
+if {[dict exists $settings RXBF_CHANNEL_HALO]} {
+    set channel_halo [dict get $settings RXBF_CHANNEL_HALO]
+}
 set intruders 0
 foreach macro $macros {
     set box [$macro getBBox]
-    set x0 [expr {[um [$box xMin]] - $halo_x}]
-    set x1 [expr {[um [$box xMax]] + $halo_x}]
+    set keep_x $halo_x
+    if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} {
+        set keep_x $channel_halo
+    }
+    set x0 [expr {[um [$box xMin]] - $keep_x}]
+    set x1 [expr {[um [$box xMax]] + $keep_x}]
     set y0 [expr {[um [$box yMin]] - $halo_y}]
     set y1 [expr {[um [$box yMax]] + $halo_y}]
     foreach inst $cells {

@@ -43,7 +43,8 @@ step part-flow make ci-flow
 # Constraints before routing, on the placed partition and the synthesized top
 step part-early signoff run signoff/rxbf_part.toml --early "$PART_PLACED" \
   --out $OUT/ci-part-early -j "$CORES"
-step top-synth make top-synth
+step top-synth make top-synth PART_VIEWS_FROM=placed
+step own-sims make ci-sim
 step top-early signoff run signoff/rxbf_top.toml --early "$TOP_SYNTH" \
   --out $OUT/ci-top-early -j "$CORES"
 

@@ -75,7 +75,9 @@ export POST_DETAIL_PLACE_TCL  = $(RXBF_ROOT)/flow/scripts/connect_supplies.tcl
 # ------------------------------------------------------------------------------
 export TNS_END_PERCENT    = 100
 export SETUP_SLACK_MARGIN = 0.0
-export HOLD_SLACK_MARGIN  = 0.10
+# Sign-off's extraction read hold into the SRAM data pins 0.016 to 0.025 ns
+# worse than the flow's, which a margin of 0.10 ns did not cover.
+export HOLD_SLACK_MARGIN  = 0.15
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(RXBF_ROOT)/flow/scripts/post_repair.tcl
 
 # ------------------------------------------------------------------------------

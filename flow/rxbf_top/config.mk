@@ -59,7 +59,10 @@ export MAX_ROUTING_LAYER = TopMetal1
 
 export POST_FLOORPLAN_TCL  = $(RXBF_ROOT)/flow/scripts/top_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(RXBF_ROOT)/flow/scripts/top_macros.tcl
+# rows.tcl gives the 40 um channels beside the partitions rows back from
+# 5 um out, which the clock tree needs at the partitions' edges.
 export MACRO_PLACE_HALO    = 20 20
+export RXBF_CHANNEL_HALO   = 5
 export TAPCELL_TCL         = $(RXBF_ROOT)/flow/scripts/rows.tcl
 export PDN_TCL             = $(RXBF_ROOT)/flow/scripts/top_pdn.tcl
 

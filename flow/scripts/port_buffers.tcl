@@ -4,10 +4,13 @@
 
 # buffer_ports leaves nets that join two ports alone, so each feedthrough
 # gets a buffer behind its input port and another ahead of its output port.
+# The first drives the whole width of the partition, about 280 fF, and a
+# buf_4 there left the crossing 5 ps over its budget at sign-off.
 # Every input port also gets an antenna diode, because the top's wires reach
 # the gates inside through the abstract, which carries no antenna values.
 set block   [ord::get_db_block]
 set db      [ord::get_db]
+set driver  [$db findMaster sg13g2_buf_8]
 set buffer  [$db findMaster sg13g2_buf_4]
 set diode   [$db findMaster sg13g2_antennanp]
 
@@ -53,7 +56,7 @@ foreach net [$block getNets] {
     set middle [odb::dbNet_create $block "${name}_through"]
     set driven [odb::dbNet_create $block "${name}_east"]
     $sink connect $driven
-    ::port_cell $buffer "through_in_$feedthroughs"  $net    $middle [::port_center $source]
+    ::port_cell $driver "through_in_$feedthroughs"  $net    $middle [::port_center $source]
     ::port_cell $buffer "through_out_$feedthroughs" $middle $driven [::port_center $sink]
     incr feedthroughs
 }

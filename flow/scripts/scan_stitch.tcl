@@ -43,6 +43,15 @@ proc ::scan_clock_root {iterm} {
     return ""
 }
 
+proc ::output_net_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    error "scan_stitch: [$inst getName] drives no net"
+}
+
 proc ::scan_center {object} {
     set box [$object getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -92,7 +101,17 @@ foreach entry $::env(SCAN_CHAINS) {
     if {$source eq "NULL"} {
         error "scan_stitch: no port scan_in\[$index\]"
     }
+    # buffer_ports has put an input buffer behind the port, so the chain
+    # starts at that buffer's output.
     set source_net [$source getNet]
+    set loads [$source_net getITerms]
+    if {[llength $loads] == 1} {
+        set load [lindex $loads 0]
+        set cell [lindex [get_lib_cells -quiet [[[$load getInst] getMaster] getName]] 0]
+        if {$cell ne "" && [get_property $cell is_buffer]} {
+            set source_net [output_net_of [$load getInst]]
+        }
+    }
     set sink ""
     set kind pin
     foreach iterm [$source_net getITerms] {
@@ -104,7 +123,7 @@ foreach entry $::env(SCAN_CHAINS) {
         set sink [$block findBTerm "scan_out\[$index\]"]
         set kind port
     }
-    dict lappend chains $clock [list $index $source $sink $kind]
+    dict lappend chains $clock [list $index $source $source_net $sink $kind]
 }
 
 # ------------------------------------------------------------------------------
@@ -123,14 +142,14 @@ dict for {clock ends} $chains {
     set members [lsort -integer -index 0 $members]
     set ranked {}
     foreach end $ends {
-        lappend ranked [list [lindex [::scan_center [lindex $end 2]] 0] $end]
+        lappend ranked [list [lindex [::scan_center [lindex $end 3]] 0] $end]
     }
     set ranked [lsort -integer -index 0 $ranked]
     set count [llength $ranked]
     set total [llength $members]
 
     for {set n 0} {$n < $count} {incr n} {
-        lassign [lindex $ranked $n 1] index source sink kind
+        lassign [lindex $ranked $n 1] index source source_net sink kind
         set share [lrange $members [expr {$n * $total / $count}] [expr {($n + 1) * $total / $count - 1}]]
         set left {}
         foreach member $share {
@@ -169,7 +188,7 @@ dict for {clock ends} $chains {
             set order [linsert [lreplace $order $tail $tail] end $keep]
         }
 
-        set net [$source getNet]
+        set net $source_net
         if {$kind eq "pin"} {
             $sink disconnect
         }

@@ -1,0 +1,156 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# latency_count.py : Receive and transmit latency of rxbf_top
+# ==============================================================================
+
+import argparse
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
+CELLS = os.path.join(PDK_ROOT, "ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog")
+SRAMS = os.path.join(PDK_ROOT, "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
+SRAM_MODELS = ["RM_IHPSG13_2P_256x16_c2_bm_bist.v", "RM_IHPSG13_1P_256x64_c2_bm_bist.v",
+               "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v", "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+
+# The specification's bounds
+RX_LIMIT = 20
+TX_EXACT = 6
+
+
+def stop(name, message):
+    print(f"FAIL {message}")
+    print(f"latency_count {name}: FAIL")
+    sys.exit(1)
+
+
+def run(name, command, log, timeout):
+    with open(log, "w") as out:
+        try:
+            status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=timeout).returncode
+        except subprocess.TimeoutExpired:
+            stop(name, f"{command[0]} ran past {timeout} s, see {log}")
+        except OSError as error:
+            stop(name, f"{command[0]} cannot run: {error}")
+    if status != 0:
+        stop(name, f"{command[0]} ended with status {status}, see {log}")
+
+
+# The kit's flops change Q in the same time step as their clock, so a flop
+# behind a deeper clock buffer can take the new value of its neighbour. A
+# run-time copy of the models gives Q and Q_N a delay of 0.1 ns.
+def cell_models(name, out):
+    source = os.path.join(CELLS, "sg13g2_stdcell.v")
+    if not os.path.isfile(source):
+        stop(name, f"model {source} does not exist")
+    text, count = re.subn(r"^(\s*)buf \((Q|Q_N),", r"\1buf #(0.1) (\2,", open(source).read(), flags=re.M)
+    if count == 0:
+        stop(name, f"no flop output found in {source}")
+    copy = os.path.join(out, "sg13g2_stdcell_qdelay.v")
+    with open(copy, "w") as handle:
+        handle.write(text)
+    return [copy, os.path.join(CELLS, "sg13g2_udp.v")]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--name", required=True)
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--design", help="design description whose RTL files are simulated")
+    parser.add_argument("--netlist", nargs="*", default=[], help="gate-level netlists instead of RTL")
+    parser.add_argument("--extra", nargs="*", default=[], help="more sources, such as a wrapper")
+    parser.add_argument("--dut", default="rxbf_top")
+    parser.add_argument("--timeout", type=int, default=1200)
+    args = parser.parse_args()
+
+    name = args.name
+    out = os.path.abspath(args.out)
+    os.makedirs(out, exist_ok=True)
+    for tool in ("iverilog", "vvp"):
+        if shutil.which(tool) is None:
+            stop(name, f"tool {tool} is not installed")
+
+    # Icarus 12 cannot compile or run these testbenches correctly.
+    version = subprocess.run(["iverilog", "-V"], capture_output=True, text=True).stdout
+    match = re.search(r"Icarus Verilog version (\d+)", version)
+    if not match or int(match.group(1)) < 13:
+        found = match.group(0) if match else "no version"
+        stop(name, f"Icarus Verilog 13 or later is needed, {shutil.which('iverilog')} gives {found}")
+    started = time.time()
+
+    # Sources
+    if bool(args.design) == bool(args.netlist):
+        stop(name, "give either --design or --netlist")
+    if args.design:
+        with open(os.path.join(ROOT, args.design)) as handle:
+            design = [os.path.join(ROOT, path) for path in json.load(handle)["files"]]
+    else:
+        design = [os.path.abspath(path) for path in args.netlist]
+    sources = [os.path.join(ROOT, "tests/latency_tb.sv")] + [os.path.abspath(path) for path in args.extra]
+    sources += design + cell_models(name, out) + [os.path.join(SRAMS, model) for model in SRAM_MODELS]
+    for path in sources:
+        if not os.path.isfile(path):
+            stop(name, f"source {path} does not exist")
+
+    # Simulation
+    simulation = os.path.join(out, "latency.vvp")
+    run(name, ["iverilog", "-g2012", "-DFUNCTIONAL", f"-DDUT={args.dut}", "-s", "latency_tb",
+               "-o", simulation, *sources], os.path.join(out, "compile.log"), args.timeout)
+    log = os.path.join(out, "simulation.log")
+    run(name, ["vvp", "-n", simulation], log, args.timeout)
+
+    # Verdict
+    figures = {}
+    finished = False
+    failed = 0
+    for line in open(log):
+        line = line.rstrip()
+        match = re.match(r"^(rx_latency_cycles|tx_latency_cycles|errors) (-?\d+)$", line)
+        if match:
+            figures[match.group(1)] = int(match.group(2))
+            print(line)
+        elif line.startswith(("beam ", "transmit: ")):
+            print(line)
+        elif line.startswith("ERROR"):
+            print(f"FAIL simulation: {line[6:]}")
+            failed += 1
+        elif line == "latency_tb finished":
+            finished = True
+    if not finished:
+        stop(name, f"the simulation did not finish, see {log}")
+    if figures.get("errors", -1) != 0 and failed == 0:
+        print(f"FAIL simulation: {figures.get('errors', 'no')} errors reported, see {log}")
+        failed += 1
+
+    rx = figures.get("rx_latency_cycles")
+    if rx is None:
+        print("FAIL rx_latency: not measured")
+        failed += 1
+    elif rx > RX_LIMIT:
+        print(f"FAIL rx_latency: {rx} cycles, more than {RX_LIMIT}")
+        failed += 1
+    else:
+        print(f"PASS rx_latency: {rx} cycles, at most {RX_LIMIT}")
+    tx = figures.get("tx_latency_cycles")
+    if tx is None:
+        print("FAIL tx_latency: not measured")
+        failed += 1
+    elif tx != TX_EXACT:
+        print(f"FAIL tx_latency: {tx} cycles, not {TX_EXACT}")
+        failed += 1
+    else:
+        print(f"PASS tx_latency: {tx} cycles, exactly {TX_EXACT}")
+
+    verdict = "FAIL" if failed else "PASS"
+    print(f"latency_count {name}: {verdict}, {failed} failures, {time.time() - started:.0f} s")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
