@@ -212,6 +212,7 @@ check-floorplan-bad: part-repair
 # Own checks: simulations, flat timing and measurements
 # ==============================================================================
 include scripts/sim_checks.mk
+include scripts/sta_checks.mk
 
 # CI runs the simulations on what it builds: the placed partition and the
 # synthesized netlists.
@@ -222,6 +223,16 @@ ci-sim:
 	$(MAKE) --no-print-directory reset-xcheck-rtl reset-xcheck-bad latency-count-bad
 	$(MAKE) --no-print-directory reset-xcheck-netlist latency-count
 	$(MAKE) --no-print-directory part-scan-shift scan-shift-bad PART_SCAN_NETLIST=$(PLACED_SCAN_NETLIST)
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+# Both levels to GDS, the sign-off command at each level, then the own
+# checks on the final netlists and databases. It takes hours and runs
+# outside CI.
+.PHONY: signoff
+signoff: part-views top-final
+	scripts/signoff.sh
 
 # ==============================================================================
 # Continuous integration

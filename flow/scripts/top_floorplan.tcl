@@ -117,9 +117,11 @@ proc fence {name box patterns} {
 set part_height [dict get $layout part_height]
 set part3_x     [lindex [dict get $layout u_part3] 0]
 set part_end    [expr {$part3_x + [dict get $layout part_width]}]
-fence west_column [list $core_x0 $part_y [expr {$part0_x - 40.0}] [expr {$part_y + $part_height}]] \
+# The fence proc rounds inward to the site grid, so the inner edges start one
+# site closer to the partitions and the channels stay within 40 um.
+fence west_column [list $core_x0 $part_y [expr {$part0_x - 40.0 + 0.48}] [expr {$part_y + $part_height}]] \
     {west_samples* tx_west* sample_valid*}
-fence east_column [list [expr {$part_end + 40.0}] $part_y $core_x1 [expr {$part_y + $part_height}]] \
+fence east_column [list [expr {$part_end + 40.0 - 0.48}] $part_y $core_x1 [expr {$part_y + $part_height}]] \
     {tx_out* u_coherence/*}
 
 # ------------------------------------------------------------------------------

@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# signoff.sh : Sign-off of both levels and the own checks
+# ==============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+CORES=${SIGNOFF_CORES:-8}
+OUT=build/signoff
+PART_DB=build/rxbf_part/results/ihp-sg13g2/rxbf_part/base
+TOP_DB=build/rxbf_top/results/ihp-sg13g2/rxbf_top/base
+FINAL_NETLISTS="$PWD/$TOP_DB/6_final.v $PWD/$PART_DB/6_final.v"
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local started=$SECONDS
+  echo "=== signoff step $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== signoff step $name passed in $((SECONDS - started)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== signoff step $name FAILED in $((SECONDS - started)) s"
+  fi
+}
+
+# The partition first, since the top's levels check reads its verdict.
+step rxbf_part signoff run signoff/rxbf_part.toml --out $OUT/rxbf_part -j "$CORES"
+step rxbf_top  signoff run signoff/rxbf_top.toml --out $OUT/rxbf_top -j "$CORES"
+
+# Own checks on the final netlists
+step part-scan    make part-scan-shift
+step top-scan     make top-scan-shift
+step reset        make reset-xcheck RESET_NETLISTS="$FINAL_NETLISTS"
+step latency      make latency-count LATENCY_NETLISTS="$FINAL_NETLISTS"
+step flat-timing  make flat-timing
+step bus-plan     make bus-plan
+step part-measure make part-measure
+step top-measure  make top-measure
+
+if [ "$failed" -ne 0 ]; then
+  echo "signoff: failed steps: ${failures[*]}"
+fi
+echo "signoff: $passed passed, $failed failed"
+test "$failed" -eq 0
