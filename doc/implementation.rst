@@ -95,8 +95,15 @@ MX with their pins facing north, with equal gaps of 256.48 um between them and
 beside the core edges, and the 273 um between the strip's macros and the
 partitions holds the strip logic. ``u_law_sram0`` and ``u_law_sram1`` (beam 0) lie in
 the west half, ``u_law_sram2`` and ``u_law_sram3`` (beam 1) in the east half.
-The rows are cut 20 um around every macro, so the channels between
-partitions carry wires and straps but no cells.
+The rows are cut 20 um around every macro. The channels beside the
+partitions then get rows back from 5 um out to the halo, 30 um of each
+40 um channel, because the clock tree places buffers at the partitions'
+edges and the detailed placer could not legalize them with no row within
+reach (DPL-0036). Placement blockages around the law SRAMs in place of the
+wider halo made the global placer diverge (GPL-0305), because it counts
+their area into every fence region. The column fences are rounded to the
+site grid toward the partitions, so that both column channels stay within
+40 um.
 
 Two inclusive placement regions keep the column logic at its edge. The west
 column region holds ``west_samples``, ``sample_valid`` and ``tx_west``. The
@@ -178,11 +185,24 @@ run yet.
 5 Clock tree
 ============
 
-The clock tree is not built yet. The settings are in place for it: clusters
-of at most 8 sinks and a buffer distance of 100 um, because the kit's
-fanout limit of 8 also binds the tree, and SRAM clock pins are sinks of the
-register tree. Port budgets count from the mean clock arrival, so the flow
-must source the SDC again after the tree is built.
+Each level's tree is built by the flow's tree builder with clusters of at
+most 8 sinks and a buffer distance of 100 um, because the kit's fanout limit
+of 8 also binds the tree. The builder puts macro clock pins on a tree of
+their own, so ``flow/scripts/pre_cts.tcl`` takes the SRAM clock pins off the
+clock net first, and ``flow/scripts/post_cts.tcl`` joins each one to a leaf
+net of the register tree that has fewer than 8 sinks. Among the leaves
+within 200 um of the pin the earliest is taken, because an early SRAM clock
+gives the read path more time and the SRAM inputs more hold margin, and the
+inputs have setup slack to spare. At the top, the partitions' clock pins
+stay on the tree as macro sinks, and the builder balances them against the
+``min_clock_tree_path`` and ``max_clock_tree_path`` of the partition's
+timing views.
+
+After the tree, the hook reads the SDC again with the tree marked as built,
+so that the port budgets count from the mean clock arrival, and repairs setup
+and hold with the hold margin of each level (0.15 ns in the partition, where
+sign-off's extraction read the SRAM data pins up to 0.025 ns worse than the
+flow's, and 0.10 ns at the top).
 
 6 Scan
 ======
@@ -211,6 +231,26 @@ below.
 In the flow the SDC leaves ``scan_en`` and ``test_mode`` free, so that shift
 paths get hold repair with the functional ones. Sign-off holds them by case
 analysis in each mode.
+
+The flow's port buffering runs before the stitching. A chain therefore
+starts at the output of the buffer behind its ``scan_in`` port, and each
+``scan_out`` port that a chain ends on gets a buffer of its own, because the
+last flop also drives its functional loads.
+
+6.1 Port cells
+--------------
+
+The flow buffers every port that meets logic, but leaves nets that join two
+ports alone. After global placement ``flow/scripts/port_buffers.tcl`` gives
+each of the 144 sample feedthroughs of the partition a buf_8 behind its west
+pin, which drives the whole width of the partition (about 280 fF), and a
+buf_4 ahead of its east pin. The same script puts an antenna diode
+(``sg13g2_antennanp``) on every input port, because the top's wires reach
+the gates inside through an abstract that carries no antenna values. The
+clock ports get their diodes after the tree is built, since the tree builder
+stops on a diode in the clock net. At the top, ``flow/scripts/block_diodes.tcl``
+puts a diode beside each gate that a partition output drives, before global
+routing, for the same reason.
 
 7 Port budgets
 ==============

@@ -39,4 +39,9 @@ set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[16]}]
 if {[info exists ::env(RXBF_MODE)] && $::env(RXBF_MODE) eq "flow"} {
     set_multicycle_path 5 -setup -from [get_ports scan_en]
     set_multicycle_path 4 -hold  -from [get_ports scan_en]
+
+    # Into the pclk chain the bound between the clocks would take over, so
+    # the same five core periods are given there as a bound of their own.
+    set_max_delay [expr {5.0 * [get_property [get_clocks clk] period]}] -ignore_clock_latency \
+        -from [get_ports scan_en] -to [get_clocks pclk]
 }

@@ -96,7 +96,9 @@ export RXBF_SDC = $(SDC_FILE)
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
-export PRE_GLOBAL_ROUTE_TCL         = $(RXBF_ROOT)/flow/scripts/grt_layers.tcl
+# sram_hold.tcl puts delay cells at SRAM inputs short of hold, then hands
+# over to grt_layers.tcl.
+export PRE_GLOBAL_ROUTE_TCL         = $(RXBF_ROOT)/flow/scripts/sram_hold.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Decap cells break the kit's Metal1 spacing rule, so only fill cells are used.

@@ -88,8 +88,12 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(RXBF_ROOT)/flow/scripts/post_repair
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
+# Buffers every 100 um gave a register tree 18 deep with 4 mm of average sink
+# wire and up to 4.3 ns of insertion at the slow corner; at 300 um the
+# insertion fell by 0.7 ns and the partition pins came out about one view's
+# insertion delay ahead of the registers.
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_DISTANCE       = 300
 export PRE_CTS_TCL            = $(RXBF_ROOT)/flow/scripts/pre_cts.tcl
 export POST_CTS_TCL           = $(RXBF_ROOT)/flow/scripts/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -141,6 +141,23 @@ report_worst_slack -min
 
 # Timing repair
 repair_timing_helper
+
+# Repair buffers join no fence group, so those that landed inside a fence
+# join its group, or the detailed placer can find no room for them there.
+foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {[llength $groups] == 0} continue
+    set group [lindex $groups 0]
+    foreach box [$region getBoundaries] {
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+            lassign [$inst getLocation] x y
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                $group addInst $inst
+            }
+        }
+    }
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
