@@ -181,6 +181,14 @@ top-report: top-repair
 	grep -E "^(cells|logic|buffers|flops|clock|macros|cell area|setup|hold)" $(TOP)/placed_report.txt
 	grep -A10 "GRT-0096" $(TOP)/placed_report.txt
 
+# Routed pictures for runs/, from the flow's own final routing image
+.PHONY: pictures
+pictures: part-final top-final
+	convert $(PART)/reports/ihp-sg13g2/rxbf_part/base/final_routing.webp.png \
+	  -resize 700x700 -colors 128 runs/rxbf_part_routed.png
+	convert $(TOP)/reports/ihp-sg13g2/rxbf_top/base/final_routing.webp.png \
+	  -resize 1400x1400 -colors 128 runs/rxbf_top_routed.png
+
 # CI: the partition through placement and timing repair, then its
 # constraints, macros and supplies, and the floorplan and scan targets.
 .PHONY: ci-flow part-check-placed check-floorplan check-floorplan-bad top-check-floorplan

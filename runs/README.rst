@@ -77,18 +77,20 @@ after it left only 103 and 109. Those two change no output.
 The answers for 103 and 109 are reasoning from the RTL, not a proof that
 ``signoff`` accepted.
 
-In the CI trial of commit e8fe8a4 the partition's mutant check passed with
-four survivors, which are open. Mutant 23 (``rtl/part_channel.sv:99``, the
-clamp pulse of ``u_ch3`` stuck at 0) needs a run in which one channel alone
-is out of range, because the status bit is shared by all channels of a beam.
-Mutant 27 (``write_ptr`` never reset) moves only the ring's start, which no
-output shows. Mutants 5 and 95 hold the SRAM enables' ``test_mode`` gating,
-discussed below.
+The partition's mutant check then fell to 25 of 30 (FAIL, bar 85%) after the
+bench changes of 6b06e20, with survivors 5, 14, 21, 23, 27 and 95. Run
+``test=limits`` now clamps each channel alone on each beam, below and above
+the range, which catches 23 (``rtl/part_channel.sv:99``, one channel's clamp
+pulse lost, hidden while other channels of the beam were also out of range),
+and runs lines with coarse values of one set bit over a full ring, which
+catches 14 and 21 (``rtl/part_channel.sv:84``, one bit of the first-read
+comparison stuck, so that a sample older than the line reaches a pixel). The
+check then passed with 28 of 30 and 19 of 20 in control logic (commit
+9d97eb8, ``--only mutants``).
 
-``signoff run signoff/rxbf_part.toml --only lock,design,bench,mutants`` in the
-CI trial of commit 2499b55 passed, with one survivor: mutant 5,
-``rtl/sram_2p_256x16.sv:20``, ``test_mode`` stuck at 0 in the read enable of
-``u_ch2.u_sram``. No bench run raises ``test_mode``, and the model does not
-describe the block in test mode, so this survivor is open. A run in test mode
-with the SRAM enables held off needs the behaviour in test mode specified
-first.
+Three partition survivors stay open. Mutant 27 (``write_ptr`` never reset)
+moves only the ring's start, and every tap older than the line is forced to
+zero, so no output shows it; this is reasoning, not a proof. Mutants 5 and 95
+hold the ``test_mode`` gating of the SRAM enables. No bench run raises
+``test_mode``, and the specification does not describe the block in test
+mode, so a run that catches them needs that behaviour specified first.

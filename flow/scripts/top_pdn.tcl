@@ -42,6 +42,9 @@ add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 # ------------------------------------------------------------------------------
 define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_256x64_c2_bm_bist \
     -voltage_domains CORE -grid_over_boundary -halo {2.0 2.0 2.0 2.0}
-add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 10.0 -offset 4.0
+# The Metal5 straps are 4 um wide, because pdngen placed no TopVia1 in the
+# 2 um by 2 um crossings of 2 um straps with the 2 um TopMetal1 straps, and the
+# law SRAMs were then left off the grid (PSM-0069).
+add_pdn_stripe -grid sram -layer Metal5 -width 4.0 -pitch 20.0 -offset 4.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
