@@ -266,8 +266,10 @@ module rxbf_part #(
   end
 
   // The bits must hold in the two cycles before and after each sampling edge.
+  // The check waits for reset, because from a random start the step state is
+  // unknown until the first edge in reset.
   always @(posedge clk) begin
-    if (step_due || due_pipe[1] || due_pipe[2]) begin
+    if (rst_n && (step_due || due_pipe[1] || due_pipe[2])) begin
       assert (foc_bits == foc_last)
         else $error("rxbf_part: foc_bits changed next to a sampling edge");
     end
