@@ -129,7 +129,7 @@ top-repair: top-place
 	@$(STAGE) $(TOP)/repair.stamp $(TOP)/place.stamp flow/scripts/post_repair.tcl $(TOP_CONFIG) -- \
 	  $(TOP_ORFS) do-3_6_place_repair_timing
 
-TOP_CTS_TCL   := $(PART_CTS_TCL)
+TOP_CTS_TCL   := $(PART_CTS_TCL) $(addprefix flow/scripts/, top_pre_cts.tcl top_post_cts.tcl)
 TOP_ROUTE_TCL := $(addprefix flow/scripts/, block_diodes.tcl grt_layers.tcl)
 
 .PHONY: top-cts top-route top-final

@@ -20,10 +20,44 @@ vars = { RXBF_MODE = "shift" }
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped at the floorplan and stitched by location after global placement, each clk chain ahead of a partition chain; the scan ports stand in the RTL with scan_out[16] tied low"
+reason = "scan flops are swapped at the floorplan and stitched by location after global placement, each clk chain ahead of a partition chain, so each partition's scan_in is driven by the last flop of a top segment; the scan ports stand in the RTL with scan_out[16] tied low"
 
 [[macro]]
 name = "rxbf_part"
 lef = "build/rxbf_part/views/rxbf_part.lef"
 gds = "build/rxbf_part/results/ihp-sg13g2/rxbf_part/base/6_final.gds"
 lib = { slow = "build/rxbf_part/views/rxbf_part_slow.lib", typical = "build/rxbf_part/views/rxbf_part_typ.lib", fast = "build/rxbf_part/views/rxbf_part_fast.lib" }
+
+# The interface ignores the byte offset of the word-aligned registers.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at word-aligned byte addresses, and apb_paddr[1:0] is ignored as the interface specifies"
+
+# Crossings between clk and pclk, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_apb_bridge.acknowledge", "u_apb_bridge.alive"]
+reason = "four-phase request and acknowledge of the APB bridge, and the clk side's out-of-reset flag, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "rst_n is asserted asynchronously and released through the two-stage reset synchronizer of clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+reason = "presetn is asserted asynchronously and released through the two-stage reset synchronizer of pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_addr", "u_apb_bridge.held_wdata", "u_apb_bridge.held_write"]
+reason = "the access is held in pclk registers that load only while request and acknowledge are low, and the clk side takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.read_data", "u_apb_bridge.read_error"]
+reason = "read data and error are held in clk registers until the acknowledge falls, and the pclk side takes them on the synchronized acknowledge"

@@ -94,8 +94,11 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(RXBF_ROOT)/flow/scripts/post_repair
 # insertion delay ahead of the registers.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 300
-export PRE_CTS_TCL            = $(RXBF_ROOT)/flow/scripts/pre_cts.tcl
-export POST_CTS_TCL           = $(RXBF_ROOT)/flow/scripts/post_cts.tcl
+export PRE_CTS_TCL            = $(RXBF_ROOT)/flow/scripts/top_pre_cts.tcl
+export POST_CTS_TCL           = $(RXBF_ROOT)/flow/scripts/top_post_cts.tcl
+
+# top_post_cts.tcl reads the partition's insertion delay from its slow view.
+export PART_VIEWS
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # The flow clears SDC_FILE before the tree stage, and post_cts.tcl reads the
@@ -111,8 +114,9 @@ export PRE_GLOBAL_ROUTE_TCL         = $(RXBF_ROOT)/flow/scripts/block_diodes.tcl
 
 # Repair at global route found hold misses in the coherence weighting that
 # detailed routing did not confirm, and its delay cells (0.8 ns each at the
-# slow corner) took the pixel path to -1.57 ns. The top is repaired after the
-# tree only.
+# slow corner) took the pixel path to -1.57 ns. The top's timing is repaired
+# after the tree only, and block_diodes.tcl repairs slew, capacitance and
+# fanout before global routing.
 export SKIP_INCREMENTAL_REPAIR      = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 

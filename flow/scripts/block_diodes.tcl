@@ -30,7 +30,16 @@ foreach inst [$block getInsts] {
 puts "block_diodes: $count diodes beside gates that partitions drive"
 
 global_connect
+
+# With no repair at global route, slew, capacitance and fanout are repaired
+# here, on placement parasitics.
+estimate_parasitics -placement
+repair_design
 detailed_placement
 check_placement
 
 source $::env(RXBF_ROOT)/flow/scripts/grt_layers.tcl
+
+# Clock nets route on Metal4 and above, where the tree's estimate put them
+# (top_pre_cts.tcl), so that the routed arrivals keep the tree's balance.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-TopMetal1
