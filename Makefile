@@ -130,7 +130,7 @@ top-repair: top-place
 	  $(TOP_ORFS) do-3_6_place_repair_timing
 
 TOP_CTS_TCL   := $(PART_CTS_TCL) $(addprefix flow/scripts/, top_pre_cts.tcl top_post_cts.tcl)
-TOP_ROUTE_TCL := $(addprefix flow/scripts/, block_diodes.tcl grt_layers.tcl)
+TOP_ROUTE_TCL := $(addprefix flow/scripts/, block_diodes.tcl sram_hold.tcl grt_layers.tcl)
 
 .PHONY: top-cts top-route top-final
 top-cts: top-repair

@@ -171,7 +171,7 @@ straps of each grid are listed below.
    top        rows                        Metal1     0.44 um   rails
    top        strip, columns, channels    TopMetal1  2.0 um    20 um    5 um
    top        whole die, pins             TopMetal2  4.0 um    40 um    10 um
-   top        over each law SRAM          Metal5     2.0 um    10 um    4 um
+   top        over each law SRAM          Metal5     4.0 um    20 um    4 um
    =========  ==========================  =========  ========  =======  =======
 
 The SRAM supply pins run upright on Metal4, so the Metal5 straps of the macro
@@ -179,8 +179,10 @@ grids cross them and are joined down to Metal4 and up to TopMetal1. The
 partition's TopMetal1 straps are its supply pins. At the top they are joined
 to the TopMetal2 straps by a macro grid with connections only, and the top's
 own TopMetal1 straps stop at the partition outlines. The IR-drop limit is
-1.5% for each level, as the specification states. No drop analysis has been
-run yet.
+1.5% for each level, as the specification states, and sign-off's static
+analysis passed it at both levels (runs C4 and T7). The law SRAMs' Metal5
+straps are 4 um wide at a 20 um pitch, because pdngen placed no TopVia1 in
+the 2 um by 2 um crossings of 2 um straps with the top's TopMetal1 straps.
 
 5 Clock tree
 ============
@@ -198,11 +200,26 @@ stay on the tree as macro sinks, and the builder balances them against the
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of the partition's
 timing views.
 
+The top's clock nets run for millimetres. The platform estimates clock
+wires at 2.5 ohm/um, and with that figure the arrivals after placement were
+1.1 ns later than after routing (run T7). The top therefore estimates clock
+wires as Metal4 before and after its tree (``top_pre_cts.tcl``,
+``top_post_cts.tcl``) and routes clock nets on Metal4 to TopMetal1, places
+tree buffers every 300 um, splits any tree net that the builder left with
+more than 8 sinks, and delays the east column's leaf nets with buf_16 stages
+if the column is clocked before the registers of ``u_part3`` that feed it.
+
 After the tree, the hook reads the SDC again with the tree marked as built,
 so that the port budgets count from the mean clock arrival, and repairs setup
 and hold with the hold margin of each level (0.15 ns in the partition, where
 sign-off's extraction read the SRAM data pins up to 0.025 ns worse than the
-flow's, and 0.10 ns at the top).
+flow's, and 0.10 ns at the top). In the partition, ``sram_hold.tcl`` then
+puts a delay cell at each SRAM input with less than 0.30 ns of estimated
+hold slack before global routing, because the flow's repair could not reach
+those pins after routing (RSZ-0064). The top skips the repair at global
+route, whose delay cells for hold misses that routing did not confirm cost
+the pixel path 1.5 ns, and repairs slew, capacitance and fanout before
+global routing instead (``block_diodes.tcl``).
 
 6 Scan
 ======
@@ -326,11 +343,13 @@ listed below.
    ``part-floorplan``          pins, scan swap, SRAMs, rows and power grid
    ``part-place``              placement and scan stitching
    ``part-repair``             timing repair after placement
-   ``part-views``              abstract and slow, fast and typical timing
-                               views of the placed partition, one corner a
-                               session, in ``build/rxbf_part/views``
+   ``part-cts`` to             clock tree, routing, fill, metal fill and GDS
+   ``part-final``
+   ``part-views``              abstract, GDS and slow, fast and typical
+                               timing views of the routed partition, one
+                               corner a session, in ``build/rxbf_part/views``
    ``top-synth`` to            the same stages for the top, which reads the
-   ``top-repair``              partition views
+   ``top-final``               partition views
    ``part-report``,            cells, slack, worst paths and a global route
    ``top-report``              as the congestion estimate
    ``ci-flow``                 the partition through repair, then
@@ -350,43 +369,12 @@ every scan flop on a chain. ``check-floorplan-bad`` applies
 ``tests/cases/floorplan_bad.tcl`` to the placed partition in memory and
 expects the check to fail.
 
-9 Placement results
-===================
+9 Results
+=========
 
-The placement results of each run, with their worst paths and the RTL
-changes that followed, are kept in the run records. The latest placement of
-both levels (runs P2 and T5) is listed below. The figures come from
-``make part-report`` and ``make top-report`` on the placed and repaired
-databases (``3_6_place_repair_timing.odb``), at the slow corner for setup
-and the fast corner for hold, with 5% derates, the specified uncertainty and
-placement parasitics. The top figures rest on the partition's timing views
-from placement, and the SRAMs on their Liberty models, so they are
-estimates.
-
-.. table:: Placement results
-
-   ===============================  ===============  ===============
-   Figure                           ``rxbf_part``    ``rxbf_top``
-   ===============================  ===============  ===============
-   cells after placement            18,982           11,807
-   logic cells after placement      15,701           7,118
-   flops, all with scan             1,402            2,348
-   clock gates                      8                37
-   setup WNS, slow                  -0.037 ns        -0.045 ns
-   setup TNS, slow                  -0.071 ns        -0.192 ns
-   hold WNS, fast                   +0.011 ns        +0.001 ns
-   global route usage               20.9%            17.8%
-   global route overflow            0                0
-   utilization of the core          49.3%            not measured
-   ===============================  ===============  ===============
-
-Logic cells leave buffers and ties aside, and the top's counts leave the
-partitions' cells out.
-
-A repair pass of the flow first strung up to 20 rebuffer cells along one
-input path of the partition (-0.83 ns). Removing every rebuffer fed by
-another rebuffer alone after repair took it to -0.63 ns, and the flow now
-does so in each run (``flow/scripts/post_repair.tcl``).
-
-No clock tree, routing, extraction, IR-drop analysis or sign-off run has been
-made yet.
+The results of each run, with their worst paths and the changes that
+followed, are kept in the run records. The latest routed runs of both levels
+are listed in the run table and the README. The partition's figures are
+sign-off's. The top's timing rests on the partition's Liberty views, which
+leave out paths inside the partition, so flat timing across both final
+netlists (``make flat-timing``) is reported beside it.

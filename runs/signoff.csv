@@ -2,15 +2,31 @@ name,figure,value
 rxbf_part,bench_pixels_per_cycle,1
 rxbf_part,bench_rx_latency_cycles,17
 rxbf_part,bench_tx_latency_cycles,6
-rxbf_part,cell_area_um2,284839
+rxbf_part,cell_area_um2,287806
 rxbf_part,core_area_um2,961979
 rxbf_part,die_area_um2,980000
 rxbf_part,excepted_endpoints,0
 rxbf_part,exceptions,2
-rxbf_part,hold_slack_ns,0.090361
+rxbf_part,hold_slack_ns,0.047669
 rxbf_part,period_ns,7.14
-rxbf_part,power_mw,36.1866
-rxbf_part,setup_slack_ns,0.067698
+rxbf_part,power_mw,38.03
+rxbf_part,setup_slack_ns,0.120981
 rxbf_part,synth_cells,16416
 rxbf_part,timed_endpoints,6634
-rxbf_part,wire_length_um,900141
+rxbf_part,wire_length_um,903296
+rxbf_top,bench_pixels_per_cycle,1
+rxbf_top,bench_rx_latency_cycles,17
+rxbf_top,bench_tx_latency_cycles,6
+rxbf_top,cell_area_um2,295526
+rxbf_top,core_area_um2,6.0653e+06
+rxbf_top,die_area_um2,6.23e+06
+rxbf_top,excepted_endpoints,2816
+rxbf_top,exceptions,14
+rxbf_top,hold_slack_ns,-0.22663
+rxbf_top,max_delays_ns,7.14
+rxbf_top,period_ns,7.14
+rxbf_top,power_mw,167.611
+rxbf_top,setup_slack_ns,-1.05171
+rxbf_top,synth_cells,7509
+rxbf_top,timed_endpoints,15096
+rxbf_top,wire_length_um,1.76952e+06

@@ -82,3 +82,18 @@ were held to the 7.14 ns bound between the clocks rather than the five core
 periods that ``scan_en`` is given into ``clk`` registers, which made them
 -3.3 ns. The flow now gives them the same five periods. Sign-off holds
 ``scan_en`` by case analysis in both modes and does not see these paths.
+
+5 First route
+=============
+
+With these changes the top was routed for the first time. The final report
+then stopped on the grid (PSM-0069): the law SRAMs' Metal5 straps, 2 um
+wide, crossed the 2 um TopMetal1 straps in squares where pdngen placed no
+TopVia1, so the SRAMs were off the grid. Their straps are now 4 um wide.
+Flat timing of the final netlists read -1.57 ns for setup. The repair at
+global route had put up to seven delay cells (``dlygate4sd3``, 0.8 ns each
+at the slow corner, 0.3 ns at the fast) into paths of the coherence
+weighting for hold misses that the global-route parasitics showed, and that
+routing did not confirm: one such path had 0.64 ns of hold slack with its
+delay cells after routing, and 0.33 ns without. Run T7 then went without the
+repair at global route.

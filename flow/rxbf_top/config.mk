@@ -112,12 +112,6 @@ export RXBF_SDC = $(SDC_FILE)
 # drives, then hands over to grt_layers.tcl.
 export PRE_GLOBAL_ROUTE_TCL         = $(RXBF_ROOT)/flow/scripts/block_diodes.tcl
 
-# Repair at global route found hold misses in the coherence weighting that
-# detailed routing did not confirm, and its delay cells (0.8 ns each at the
-# slow corner) took the pixel path to -1.57 ns. The top's timing is repaired
-# after the tree only, and block_diodes.tcl repairs slew, capacitance and
-# fanout before global routing.
-export SKIP_INCREMENTAL_REPAIR      = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Decap cells break the kit's Metal1 spacing rule, so only fill cells are used.

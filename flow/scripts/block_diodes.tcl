@@ -31,14 +31,21 @@ puts "block_diodes: $count diodes beside gates that partitions drive"
 
 global_connect
 
-# With no repair at global route, slew, capacitance and fanout are repaired
-# here, on placement parasitics.
+# Slew, capacitance and fanout once more on placement parasitics, since the
+# tree's timing repair can leave long nets behind.
 estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement
 
-source $::env(RXBF_ROOT)/flow/scripts/grt_layers.tcl
+# The repair at global route keeps its setup and electrical work, but fixes
+# hold only below zero. With the 0.10 ns margin it put delay cells of 0.8 ns
+# (slow corner) into the pixel path for hold misses that routing did not
+# confirm, and that path missed setup by 1.57 ns (run T6).
+set ::env(HOLD_SLACK_MARGIN) 0.0
+
+# Delay cells at the law SRAMs' inputs short of hold, as in the partition
+source $::env(RXBF_ROOT)/flow/scripts/sram_hold.tcl
 
 # Clock nets route on Metal4 and above, where the tree's estimate put them
 # (top_pre_cts.tcl), so that the routed arrivals keep the tree's balance.
