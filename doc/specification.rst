@@ -339,10 +339,10 @@ pins lie in the gap between the southern SRAMs. Each channel's read data
 register is placed at its SRAM's pins, because the SRAM's clock-to-output
 delay is 5.15 ns at the slow corner.
 
-The routed partition holds 284,839 um2 of standard cells and four SRAMs of
-57,520 um2 each (419.95 um by 136.97 um), 514,921 um2 in all (run C4). At
-52% utilization that needs a core of 990,233 um2. The outline is 1,000 um by
-980 um (980,000 um2 of die), and its core of 961,979 um2 is filled to 53.5%.
+The routed partition holds 287,810 um2 of standard cells and four SRAMs of
+57,520 um2 each (419.95 um by 136.97 um), 517,892 um2 in all (run C5). At
+52% utilization that needs a core of 995,946 um2. The outline is 1,000 um by
+980 um (980,000 um2 of die), and its core of 961,979 um2 is filled to 53.8%.
 
 The top outline is about 4,450 um by 1,400 um, close to 3:1. The four
 partitions stand in one row with 40 um channels between them and beside both

@@ -9,29 +9,41 @@ Margay-RXBF Runs
 1 Flow runs
 ===========
 
-Each run below was made with ``make part-report`` or ``make top-report`` on
+Runs P1 to T5 were made with ``make part-report`` or ``make top-report`` on
 8 threads, at the commit named, and judged at global placement and timing
-repair (ORFS stage 3_6) with an ideal clock, except run C1, the slow corner for setup and
-the fast corner for hold. Slack includes the 3% setup uncertainty and 5%
-derates. Overflow is the global-route estimate of the report. Cell counts
-are placed cells, partitions and SRAMs counted as one each. Cell area is the
-placed area of all instances, macros included. No run has reached the clock
-tree, so the DRC count is not yet known.
+repair (ORFS stage 3_6) with an ideal clock. Later runs went to GDS with
+``make part-final`` or ``make top-final`` on 8 threads, and their slack is
+sign-off's (``signoff run``, extracted parasitics, slow corner for setup and
+fast corner for hold) where a sign-off run was made. Slack includes the 3%
+setup uncertainty and 5% derates. Overflow is the global-route figure. Cell
+counts are placed cells, partitions and SRAMs counted as one each, and
+synthesized cells where so marked (syn). Area is the placed area of all
+instances, macros included, for runs P1 to T5, and sign-off's standard-cell
+area for the routed runs. DRC is the count of sign-off's DRC check (KLayout,
+the kit's deck), or of the detailed router where no sign-off ran.
 
 .. table:: Runs
 
-   =====  ======  =======  ===========  ======  ========  ========  =========  =========  ===========  =====
-   Run    Level   Commit   Stage        Cells   WNS (ns)  TNS (ns)  Hold (ns)  Overflow   Area (um2)   DRC
-   =====  ======  =======  ===========  ======  ========  ========  =========  =========  ===========  =====
-   P1     part    73ef4ae  3_6 placed   18,924  -0.584    -5.20     +0.009     0          not kept     none
-   T1     top     73ef4ae  3_6 placed   10,977  -1.146    -30.3     +0.003     51         not kept     none
-   P2     part    bf855cf  3_6 placed   18,982  -0.037    -0.071    +0.011     0          478,495      none
-   T2     top     bf855cf  3_6 placed   11,168  -1.493    -8.395    +0.004     10         4,510,777    none
-   T3     top     91aceff  3_6 placed   11,508  -0.694    -4.864    +0.004     0          4,525,974    none
-   T4     top     d24a585  3_6 placed   11,708  -0.894    -3.408    +0.003     0          4,527,651    none
-   T5     top     0ebd4ce  3_6 placed   11,807  -0.045    -0.192    +0.001     0          4,527,910    none
-   C1     part    2499b55  6 final      see C1  +0.212    0         -0.018     0          see C1       0
-   =====  ======  =======  ===========  ======  ========  ========  =========  =========  ===========  =====
+   =====  ======  =======  ===========  ==========  ========  ========  =========  =========  ===========  ==========
+   Run    Level   Commit   Stage        Cells       WNS (ns)  TNS (ns)  Hold (ns)  Overflow   Area (um2)   DRC
+   =====  ======  =======  ===========  ==========  ========  ========  =========  =========  ===========  ==========
+   P1     part    73ef4ae  3_6 placed   18,924      -0.584    -5.20     +0.009     0          not kept     none
+   T1     top     73ef4ae  3_6 placed   10,977      -1.146    -30.3     +0.003     51         not kept     none
+   P2     part    bf855cf  3_6 placed   18,982      -0.037    -0.071    +0.011     0          478,495      none
+   T2     top     bf855cf  3_6 placed   11,168      -1.493    -8.395    +0.004     10         4,510,777    none
+   T3     top     91aceff  3_6 placed   11,508      -0.694    -4.864    +0.004     0          4,525,974    none
+   T4     top     d24a585  3_6 placed   11,708      -0.894    -3.408    +0.003     0          4,527,651    none
+   T5     top     0ebd4ce  3_6 placed   11,807      -0.045    -0.192    +0.001     0          4,527,910    none
+   C1     part    2499b55  6 final      see C1      +0.212    0         -0.018     0          see C1       0 (router)
+   C2     part    68187a7  6 final      16,416 syn  -0.005    -0.005    -0.006     0          278,538      0
+   C3     part    d63977a  6 final      16,416 syn  pass      not read  -0.033     0          not kept     not run
+   C4     part    47ed84e  6 final      16,416 syn  +0.068    0         +0.090     0          284,839      0
+   C5     part    288a5a6  6 final      16,416 syn  +0.121    0         +0.048     0          287,810      0
+   T6     top     47ed84e  4 tree       not kept    -3.73     not kept  not kept   not run    not kept     not run
+   T7     top     0dfa650  6 final      7,509 syn   -1.052    -59.95    -0.227     0          295,526      0
+   T8     top     7000485  6 final      7,509 syn   -1.398    -50.52    -0.040     0          287,050      0
+   T9     top     16bdb46  6 final      7,509 syn   -1.002    -21.77    +0.025     0          290,160      0
+   =====  ======  =======  ===========  ==========  ========  ========  =========  =========  ===========  ==========
 
 The records of the runs that decided something are:
 
@@ -43,9 +55,19 @@ The records of the runs that decided something are:
   GDS and first whole ``signoff`` run (SIGNOFF FAIL: gatesim, slack,
   electrical and record fail; C1's slack is signoff's, from extracted
   parasitics).
+- ``c2-partition-signoff.rst``: runs C2 to C5, the partition's last misses
+  and its SIGNOFF PASS.
+- ``t6-top-clock-tree.rst``: run T6, the top's first clock trees and first
+  route.
+- ``t7-top-route.rst``: run T7, the first routed top and its whole sign-off
+  run.
+- ``t8-top-signoff.rst``: runs T8 and T9, the top's clock estimate, repairs
+  and sign-off runs.
 
 The placed layouts are ``rxbf_part_placed.png`` (run P2) and
-``rxbf_top_placed.png`` (run T5). Short report excerpts of P2 and T5 (worst
+``rxbf_top_placed.png`` (run T5), and the routed ones
+``rxbf_part_routed.png`` (run C5) and ``rxbf_top_routed.png`` (run T9), from
+the flow's final routing images (``make pictures``). Short report excerpts of P2 and T5 (worst
 endpoints and global-route congestion) are in ``excerpts/``.
 
 2 Testbench and mutants

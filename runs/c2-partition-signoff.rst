@@ -1,10 +1,10 @@
 .. ==========================================================================
-.. c2-partition-signoff.rst : Partition sign-off runs C2 and C3
+.. c2-partition-signoff.rst : Partition sign-off runs C2 to C5
 .. ==========================================================================
 
-=========================================
-Runs C2 and C3: Partition Sign-off Misses
-=========================================
+==============================================
+Runs C2 to C5: Partition Sign-off Misses, PASS
+==============================================
 
 Run C1 left four failing checks at the partition: gatesim, slack,
 electrical and record. Run C2 (flow of commit 68187a7, bench of 9d97eb8)
@@ -87,8 +87,30 @@ recorded in ``runs/signoff.csv`` and are replaced by the next whole run.
 The C3 sign-off run was stopped when both levels were started again with
 the SRAM hold cells.
 
-4 Not checked
-=============
+4 Runs C4 and C5
+================
+
+Run C4 (commit 47ed84e) put 70 delay cells at SRAM inputs before global
+routing, and its sign-off run gave SIGNOFF PASS on all 28 checks that
+apply, with setup +0.068 ns and hold +0.090 ns. The top's gate-level
+simulation then found the partition's ``foc_bits`` assertion evaluated
+before reset (run T7), and the assertion now waits for reset. Run C5
+(commit 288a5a6) rebuilt the partition with it and gave SIGNOFF PASS again,
+recorded in ``runs/signoff.csv``::
+
+   SIGNOFF PASS rxbf_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+.. table:: Partition runs C4 and C5 at sign-off
+
+   ====  ==========  =========  ============  ==========  ========
+   Run   Setup (ns)  Hold (ns)  Cells (um2)   Wire (um)   Power
+   ====  ==========  =========  ============  ==========  ========
+   C4    +0.068      +0.090     284,839       900,141     36.2 mW
+   C5    +0.121      +0.048     287,810       903,300     38.0 mW
+   ====  ==========  =========  ============  ==========  ========
+
+5 Not checked
+==============
 
 DRC in these runs did not check density, and the SRAMs are black boxes to
 DRC and LVS. Mutant survivors 5, 27 and 95 are listed in the run table's
