@@ -216,10 +216,12 @@ sign-off's extraction read the SRAM data pins up to 0.025 ns worse than the
 flow's, and 0.10 ns at the top). In the partition, ``sram_hold.tcl`` then
 puts a delay cell at each SRAM input with less than 0.30 ns of estimated
 hold slack before global routing, because the flow's repair could not reach
-those pins after routing (RSZ-0064). The top skips the repair at global
-route, whose delay cells for hold misses that routing did not confirm cost
-the pixel path 1.5 ns, and repairs slew, capacitance and fanout before
-global routing instead (``block_diodes.tcl``).
+those pins after routing (RSZ-0064). At the top the repair at global route
+fixes hold only below zero, because with the 0.10 ns margin its delay cells
+for hold misses that routing did not confirm cost the pixel path 1.5 ns
+(run T6), and ``block_diodes.tcl`` repairs slew, capacitance and fanout once
+more before global routing and puts delay cells at the law SRAMs' inputs
+short of hold.
 
 6 Scan
 ======
