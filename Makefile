@@ -104,7 +104,7 @@ TOP_DB     := $(TOP)/results/ihp-sg13g2/rxbf_top/base
 TOP_CONFIG := flow/rxbf_top/config.mk
 TOP_SDC    := constraints/rxbf_top/func.sdc constraints/rxbf_top/scan.sdc
 TOP_RTL    := $(addprefix $(RTL_DIR)/, clock_gate.sv sync_2ff.sv reset_sync.sv \
-              sram_1p_256x64.sv law_seq.sv law_load.sv apb_bridge.sv reg_file.sv \
+              sram_1p_256x64.sv law_seq.sv law_load.sv apb_bridge.sv reg_group.sv reg_file.sv \
               coherence.sv rxbf_top.sv)
 TOP_ORFS   := $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP) PART_VIEWS=$(PART)/views
 

@@ -22,7 +22,8 @@
       "rtl/law_seq.sv",
       "rtl/law_load.sv",
       "rtl/apb_bridge.sv",
-      "rtl/reg_file.sv",
+      "rtl/reg_group.sv",
+    "rtl/reg_file.sv",
       "rtl/coherence.sv",
       "rtl/rxbf_top.sv",
       "model/rxbf_model.sv",

@@ -13,6 +13,7 @@
     "rtl/law_seq.sv",
     "rtl/law_load.sv",
     "rtl/apb_bridge.sv",
+    "rtl/reg_group.sv",
     "rtl/reg_file.sv",
     "rtl/coherence.sv",
     "rtl/rxbf_top.sv"

@@ -205,12 +205,12 @@ request and acknowledge handshake. Each of the two signals crosses through a
 two-stage synchronizer. The held address, write data and direction registers
 have no reset and load only in the ``pclk`` edge at which the request rises,
 while request and synchronized acknowledge are both low. When the ``clk``
-side sees the synchronized request rise, it copies the held access into
-registers of its own. It performs the access in the next cycle, in which a
-write takes effect and the register values are read. In the cycle after that
-it loads the read data and error registers (which have no reset) and raises
-the acknowledge. When the ``pclk`` side sees the
-synchronized acknowledge, it completes the access and lowers the request.
+side sees the synchronized request rise, each register group copies the held
+access into registers of its own, all in the same cycle. It performs the
+access in the next cycle, in which a write takes effect and the register
+values are read. In the cycle after that it loads the read data and error
+registers (which have no reset) and raises the acknowledge. When the ``pclk``
+side sees the synchronized acknowledge, it completes the access and lowers the request.
 The ``clk`` side lowers the acknowledge once it sees the request low. A new
 request rises only while the synchronized acknowledge is low. A register
 ``alive`` in the ``clk`` domain, cleared by the core reset and set in every

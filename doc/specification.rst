@@ -414,7 +414,8 @@ file.
    ``law_seq``             top        sample and step counters, law reads, ``foc_bits`` registers
    ``law_load``            top        law stream into shadow banks, bank state, swap at commit
    ``apb_bridge``          top        APB slave in ``pclk``, four-phase handshake, reset error
-   ``reg_file``            top        pending and active registers, commit, sticky status
+   ``reg_file``            top        control and status words, commit, sticky status, read combine
+   ``reg_group``           top        one group of pending and active registers with its access copy
    ``coherence``           top        table look-up, product, pixel rounding and saturation
    ``rxbf_top``            top        port registers, valid qualification, resets, partitions, memories
    wrappers                both       ``sram_2p_256x16``, ``sram_1p_256x64``, ``clock_gate``,
@@ -425,7 +426,20 @@ file.
 ===============
 
 The RTL is frozen at commit 0ebd4ce. A later change to ``rtl/`` needs a reason
-from a report, a review finding or a failing test, named in its commit.
+from a report, a review finding or a failing test, named in its commit. The
+changes after the freeze are listed in the table below.
+
+.. table:: Changes after the RTL freeze
+
+   ========================================  ==============================================  ==========================================
+   Change                                    Reason                                          Effect at the ports and registers
+   ========================================  ==============================================  ==========================================
+   The ``foc_bits`` hold assertion waits     gate-level simulation of run C4 stopped on the  none, simulation only
+   for reset                                 assertion before reset had acted
+   Each register group takes its own copy    sign-off of run T9: setup -1.00 ns from the     none, the access is copied, performed and
+   of the held APB access (``reg_group``)    central copy of the address through one         read in the same ``clk`` cycles as before
+                                             decode to the group registers across the strip
+   ========================================  ==============================================  ==========================================
 
 A cycle-accurate reference model in SystemVerilog, written from this
 specification and the interface specification, predicts every pixel,

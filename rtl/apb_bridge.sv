@@ -16,6 +16,7 @@ module apb_bridge (
 
   input  logic        clk,
   input  logic        rst_n,
+  output logic        reg_copy,
   output logic        reg_access,
   output logic        reg_write,
   output logic [9:0]  reg_addr,
@@ -101,9 +102,6 @@ module apb_bridge (
   logic        request_seen;
   logic        taken;
   logic        performed;
-  logic        core_write;
-  logic [9:0]  core_addr;
-  logic [31:0] core_wdata;
 
   sync_2ff u_req_sync (
     .clk   (clk),
@@ -112,21 +110,15 @@ module apb_bridge (
     .q     (request_seen)
   );
 
-  // The held access is copied into clk registers one cycle before it is
-  // performed, so the register decode and read mux start in the clk domain
-  // and only the copy crosses from pclk.
-  always_ff @(posedge clk) begin
-    if (request_seen && !taken) begin
-      core_write <= held_write;
-      core_addr  <= held_addr;
-      core_wdata <= held_wdata;
-    end
-  end
-
+  // The register file copies the held access into stations beside its
+  // register groups one cycle before the access is performed, so the decode
+  // and read mux start in the clk domain and only the copy crosses from
+  // pclk.
+  assign reg_copy   = request_seen & ~taken;
   assign reg_access = taken & ~performed;
-  assign reg_write  = core_write;
-  assign reg_addr   = core_addr;
-  assign reg_wdata  = core_wdata;
+  assign reg_write  = held_write;
+  assign reg_addr   = held_addr;
+  assign reg_wdata  = held_wdata;
 
   // acknowledge and alive
   always_ff @(posedge clk or negedge rst_n) begin

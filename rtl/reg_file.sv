@@ -7,10 +7,11 @@ module reg_file (
   input  logic         rst_n,
   input  logic         scan_en,
 
+  input  logic         copy,
+  input  logic         held_write,
+  input  logic [9:0]   held_addr,
+  input  logic [31:0]  held_wdata,
   input  logic         access,
-  input  logic         write,
-  input  logic [9:0]   addr,
-  input  logic [31:0]  wdata,
   output logic [31:0]  rdata,
   output logic         error,
 
@@ -29,35 +30,39 @@ module reg_file (
   localparam logic [31:0] ID_VALUE = 32'h5258_4246;
 
   // ------------------------------------------------------------------------
-  // Address decode
+  // Control station and decode
   // ------------------------------------------------------------------------
 
-  // configuration slots: COARSE 0 to 7, APOD 8 to 11, COHERENCE 12 to 16
-  logic [16:0] slot_hit;
-  logic        id_hit;
-  logic        control_hit;
-  logic        status_hit;
-  logic        config_hit;
-  logic        mapped;
+  // The control and status words have a station of their own, like each
+  // group of configuration slots, and decode the whole map for the error.
+  logic       write;
+  logic [9:0] addr;
+  logic [3:0] wdata;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (copy) begin
+      write <= held_write;
+      addr  <= held_addr;
+      wdata <= held_wdata[3:0];
+    end
+  end
+
+  // configuration slots: COARSE 0x040 to 0x047, APOD 0x080 to 0x083,
+  // COHERENCE 0x0c0 to 0x0c4
+  logic id_hit;
+  logic control_hit;
+  logic status_hit;
+  logic config_hit;
+  logic mapped;
 
   assign id_hit      = addr == 10'h000;
   assign control_hit = addr == 10'h001;
   assign status_hit  = addr == 10'h002;
-
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      slot_hit[i] = addr == 10'h040 + 10'(i);
-    end
-    for (int i = 0; i < 4; i++) begin
-      slot_hit[8 + i] = addr == 10'h080 + 10'(i);
-    end
-    for (int i = 0; i < 5; i++) begin
-      slot_hit[12 + i] = addr == 10'h0c0 + 10'(i);
-    end
-  end
-
-  assign config_hit = |slot_hit;
-  assign mapped     = id_hit | control_hit | status_hit | config_hit;
+  assign config_hit  = (addr >= 10'h040 && addr <= 10'h047) ||
+                       (addr >= 10'h080 && addr <= 10'h083) ||
+                       (addr >= 10'h0c0 && addr <= 10'h0c4);
+  assign mapped      = id_hit | control_hit | status_hit | config_hit;
 
   // ------------------------------------------------------------------------
   // Commit
@@ -87,100 +92,61 @@ module reg_file (
   end
 
   // ------------------------------------------------------------------------
-  // Pending and active copies
+  // Configuration groups
   // ------------------------------------------------------------------------
 
-  logic        config_write;
-  logic [16:0] slot_write;
-  logic [31:0] pending [16];
-  logic [31:0] active [16];
-  logic [7:0]  pending_last;
-  logic [7:0]  active_last;
+  // One group beside each partition's configuration pins holds its COARSE
+  // pair and its APOD word, and one beside the coherence weighting holds
+  // the COHERENCE table.
+  logic [4:0][31:0] group_value;
 
-  assign config_write = access & write & ~commit_busy;
-  assign slot_write   = slot_hit & {17{config_write}};
-
-  for (genvar i = 0; i < 16; i++) begin : g_slot
-    logic        pending_clk;
-    logic        active_clk;
-    logic [31:0] pending_value;
-    logic [31:0] active_value;
-
-    clock_gate u_pending_gate (
-      .clk         (clk),
-      .enable      (slot_write[i]),
-      .test_enable (scan_en),
-      .gclk        (pending_clk)
-    );
-
-    clock_gate u_active_gate (
-      .clk         (clk),
-      .enable      (commit),
-      .test_enable (scan_en),
-      .gclk        (active_clk)
-    );
-
-    always_ff @(posedge pending_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        pending_value <= 32'd0;
-      end else begin
-        pending_value <= wdata;
-      end
-    end
-
-    always_ff @(posedge active_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        active_value <= 32'd0;
-      end else begin
-        active_value <= pending_value;
-      end
-    end
-
-    assign pending[i] = pending_value;
-    assign active[i]  = active_value;
-  end
-
-  // COHERENCE[4], entry 16 only
-  logic last_pending_clk;
-  logic last_active_clk;
-
-  clock_gate u_last_pending_gate (
-    .clk         (clk),
-    .enable      (slot_write[16]),
-    .test_enable (scan_en),
-    .gclk        (last_pending_clk)
-  );
-
-  clock_gate u_last_active_gate (
-    .clk         (clk),
-    .enable      (commit),
-    .test_enable (scan_en),
-    .gclk        (last_active_clk)
-  );
-
-  always_ff @(posedge last_pending_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pending_last <= 8'd0;
-    end else begin
-      pending_last <= wdata[7:0];
-    end
-  end
-
-  always_ff @(posedge last_active_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      active_last <= 8'd0;
-    end else begin
-      active_last <= pending_last;
-    end
-  end
-
-  // per-partition configuration
   for (genvar k = 0; k < 4; k++) begin : g_part
-    assign coarse[64*k +: 64] = {active[4 + k], active[k]};
-    assign apod[32*k +: 32]   = active[8 + k];
+    logic [95:0] active;
+
+    reg_group #(
+      .SLOTS     (3),
+      .ADDRESSES ({10'h080 + 10'(k), 10'h044 + 10'(k), 10'h040 + 10'(k)})
+    ) u_group (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (scan_en),
+      .copy        (copy),
+      .held_write  (held_write),
+      .held_addr   (held_addr),
+      .held_wdata  (held_wdata),
+      .access      (access),
+      .commit_busy (commit_busy),
+      .commit      (commit),
+      .active      (active),
+      .read_value  (group_value[k])
+    );
+
+    assign coarse[64*k +: 64] = active[63:0];
+    assign apod[32*k +: 32]   = active[95:64];
   end
 
-  assign weights = {active_last, active[15], active[14], active[13], active[12]};
+  logic [135:0] coherence_active;
+
+  reg_group #(
+    .SLOTS      (5),
+    .ADDRESSES  ({10'h0c4, 10'h0c3, 10'h0c2, 10'h0c1, 10'h0c0}),
+    .LAST_WIDTH (8)
+  ) u_coherence_group (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .copy        (copy),
+    .held_write  (held_write),
+    .held_addr   (held_addr),
+    .held_wdata  (held_wdata),
+    .access      (access),
+    .commit_busy (commit_busy),
+    .commit      (commit),
+    .active      (coherence_active),
+    .read_value  (group_value[4])
+  );
+
+  assign weights = coherence_active;
 
   // ------------------------------------------------------------------------
   // Status
@@ -208,64 +174,35 @@ module reg_file (
   // Read data and error
   // ------------------------------------------------------------------------
 
-  // The read takes two cycles. In the access cycle each group register takes
-  // the registers that lie beside it in the strip (the slots of one
-  // partition, the coherence table, the control and status words), and in
-  // the next cycle the groups are combined. A single read mux spanning the
-  // whole strip missed the period by 1.5 ns at placement.
-  logic [5:0][31:0] group_next;
-  logic [5:0][31:0] group_value;
-  logic             error_value;
-
-  for (genvar k = 0; k < 4; k++) begin : g_group
-    always_comb begin
-      if (slot_hit[k]) begin
-        group_next[k] = pending[k];
-      end else if (slot_hit[4 + k]) begin
-        group_next[k] = pending[4 + k];
-      end else if (slot_hit[8 + k]) begin
-        group_next[k] = pending[8 + k];
-      end else begin
-        group_next[k] = 32'd0;
-      end
-    end
-  end
-
-  always_comb begin
-    group_next[4] = 32'd0;
-    for (int i = 0; i < 4; i++) begin
-      if (slot_hit[12 + i]) begin
-        group_next[4] = pending[12 + i];
-      end
-    end
-    if (slot_hit[16]) begin
-      group_next[4] = {24'd0, pending_last};
-    end
-  end
+  // The read takes two cycles. In the access cycle each group registers
+  // the value of its own slots, and in the next cycle the groups are
+  // combined. A single read mux spanning the whole strip missed the period
+  // by 1.5 ns at placement.
+  logic [31:0] control_next;
+  logic [31:0] control_value;
+  logic        error_value;
 
   always_comb begin
     if (id_hit) begin
-      group_next[5] = ID_VALUE;
+      control_next = ID_VALUE;
     end else if (control_hit) begin
-      group_next[5] = {31'd0, commit_busy};
+      control_next = {31'd0, commit_busy};
     end else if (status_hit) begin
-      group_next[5] = {22'd0, shadow_full, 4'd0, sticky};
+      control_next = {22'd0, shadow_full, 4'd0, sticky};
     end else begin
-      group_next[5] = 32'd0;
+      control_next = 32'd0;
     end
   end
 
   // Result registers have no reset, like the read data they feed.
   always_ff @(posedge clk) begin
     if (access) begin
-      for (int g = 0; g < 6; g++) begin
-        group_value[g] <= {32{~write}} & group_next[g];
-      end
-      error_value <= ~mapped | (write & id_hit) | (write & config_hit & commit_busy);
+      control_value <= {32{~write}} & control_next;
+      error_value    <= ~mapped | (write & id_hit) | (write & config_hit & commit_busy);
     end
   end
 
-  assign rdata = group_value[0] | group_value[1] | group_value[2] | group_value[3] | group_value[4] | group_value[5];
+  assign rdata = group_value[0] | group_value[1] | group_value[2] | group_value[3] | group_value[4] | control_value;
   assign error = error_value;
 
 endmodule

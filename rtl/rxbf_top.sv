@@ -326,6 +326,7 @@ module rxbf_top (
   // Registers
   // ------------------------------------------------------------------------
 
+  logic        reg_copy;
   logic        reg_access;
   logic        reg_write;
   logic [9:0]  reg_addr;
@@ -346,6 +347,7 @@ module rxbf_top (
     .apb_pslverr (apb_pslverr),
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .reg_copy    (reg_copy),
     .reg_access  (reg_access),
     .reg_write   (reg_write),
     .reg_addr    (reg_addr),
@@ -358,10 +360,11 @@ module rxbf_top (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
+    .copy         (reg_copy),
+    .held_write   (reg_write),
+    .held_addr    (reg_addr),
+    .held_wdata   (reg_wdata),
     .access       (reg_access),
-    .write        (reg_write),
-    .addr         (reg_addr),
-    .wdata        (reg_wdata),
     .rdata        (reg_rdata),
     .error        (reg_error),
     .sample_valid (sample_valid),

@@ -19,7 +19,7 @@ export PLATFORM        = ihp-sg13g2
 RTL_DIR ?= $(RXBF_ROOT)/rtl
 export VERILOG_FILES = $(addprefix $(RTL_DIR)/, \
   clock_gate.sv sync_2ff.sv reset_sync.sv sram_1p_256x64.sv \
-  law_seq.sv law_load.sv apb_bridge.sv reg_file.sv coherence.sv rxbf_top.sv)
+  law_seq.sv law_load.sv apb_bridge.sv reg_group.sv reg_file.sv coherence.sv rxbf_top.sv)
 export SYNTH_HDL_FRONTEND = slang
 
 export RXBF_ROOT
