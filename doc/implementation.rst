@@ -19,27 +19,31 @@ figure in this document names the run that produced it.
 1.1 Outline
 -----------
 
-The partition is 1,000 um by 980 um. Its core is inset by 4.8 um and 3.78 um
-(one site and one row), which leaves room for the edge pins. The outline
-follows from the first synthesis of the RTL, as shown below.
+The partition is 1,000 um by 1,013.04 um. Its core is inset by 4.8 um and
+3.78 um (one site and one row), which leaves room for the edge pins, and
+holds 266 rows. The outline follows from the specification's 52%
+utilization and the cell area at the RTL freeze, as shown below.
 
 .. table:: Partition area
 
    ==============================================  ==============
    Quantity                                        Area
    ==============================================  ==============
-   standard cells after synthesis                  206,000 um2
-   standard cells after placement and repair       244,000 um2
-   expected after the clock tree and hold repair   268,000 um2
-   four RM_IHPSG13_2P_256x16_c2_bm_bist            230,000 um2
-   core, 990.2 um by 971.5 um                      962,000 um2
+   standard cells after routing (run C5)           287,810 um2
+   four RM_IHPSG13_2P_256x16_c2_bm_bist            230,084 um2
+   cells and SRAMs                                 517,894 um2
+   core, 990.4 um by 1,005.48 um                   995,827 um2
    ==============================================  ==============
 
-Placement and repair add 18% to the synthesized cell area, mostly scan flops
-(64 um2 in place of 49 um2) and buffers. The clock tree and hold repair are
-expected to add another 10%. The core therefore gives 49% utilization after
-placement and 52% after the clock tree. The utilization check accepts 52%
-within 4 points.
+The outline of runs C1 to C5 (1,000 um by 980 um) gave 53.8% after routing,
+so the partition grew by 33.04 um in height, which brings the same cells to
+52.0%. Height was chosen over width. A taller partition widens the middle
+band, which carries every east-west bus (144 sample feedthroughs, the
+128-bit transmit bus, the partial sum and count) and their pins, while a
+wider one would lengthen every sample, transmit and sum crossing of the
+partition against its port budget, and the sample bus to ``u_part3`` crosses
+three partitions. The top grows by the same 34 um in height and keeps its
+width, so the channels between partitions are unchanged.
 
 1.2 SRAMs and middle band
 -------------------------
@@ -108,7 +112,19 @@ site grid toward the partitions, so that both column channels stay within
 Two inclusive placement regions keep the column logic at its edge. The west
 column region holds ``west_samples``, ``sample_valid`` and ``tx_west``. The
 east column region holds ``tx_out`` and every cell of ``u_coherence``. Both
-span the height of the partition row.
+span the height of the partition row. Four more regions hold the register
+groups of the partitions (``u_reg_file/g_part[k].u_group``), each under the
+span of its partition's ``coarse`` and ``apod`` pins, 40 um wider on each
+side and 195 um deep below the partition's channel edge. A group's 96
+outputs then run straight up into its partition, and only the copy of the
+APB access, the commit and the read value cross the strip.
+
+The flow estimates wire parasitics with the platform's layer figures, except
+for the capacitance of Metal2 to Metal5 at the top, which
+``flow/scripts/layer_rc.tcl`` sets from a fit to sign-off's extraction of
+run T9 (runs/rc-correlation.rst). The platform's figure for Metal5 was 0.40
+times the extraction, so the strip's long Metal5 nets were repaired to a
+fraction of their load and missed slew and capacitance at sign-off.
 
 3 Pins
 ======
@@ -208,6 +224,15 @@ wires as Metal4 before and after its tree (``top_pre_cts.tcl``,
 tree buffers every 300 um, splits any tree net that the builder left with
 more than 8 sinks, and delays the east column's leaf nets with buf_16 stages
 if the column is clocked before the registers of ``u_part3`` that feed it.
+Before those steps ``top_post_cts.tcl`` moves every register that the
+builder left on a branch net among leaf buffers to the nearest leaf of its
+own tree with room (``tx_out[66]`` hung 560 um from its driver in run T9 and
+saw 241 ps of clock slew), and gives each clock sink farther than 400 um
+from its driver a buf_16 beside it (the macro tree's leaves for the
+partitions and the law word clock gates stood up to 1.2 mm away). The flow
+reports the worst clock-pin slew of each routed level at the slow, typical
+and fast corners (``make part-clock-slew``, ``make top-clock-slew``) before
+sign-off, against sign-off's 150 ps.
 
 After the tree, the hook reads the SDC again with the tree marked as built,
 so that the port budgets count from the mean clock arrival, and repairs setup
@@ -230,8 +255,11 @@ Every flop is swapped for its scan equivalent after the floorplan, before
 the power grid is built, because the scan swap fails once the grid exists.
 The scan enables join ``scan_en`` at the swap. After global placement the
 chains are stitched by location: the flops of each clock are shared out in
-order of x, each chain taking the share nearest its end, and each chain is
-then ordered nearest-neighbour from its ``scan_in`` pin. A flop whose data
+order of x, each chain taking the share nearest the point where its segment
+starts, and each chain is then ordered nearest-neighbour from there. At the
+top, each ``scan_in[4p+j]`` port drives chain j of ``u_part<p>`` as the RTL
+connects them, and the top segment follows the partition's ``scan_out[j]``
+pin, so that every partition input keeps its RTL connection. A flop whose data
 comes from a tie cell or from a register of another clock is a
 synchronizer's first stage, and no chain ends on one. The chains are listed
 below.
@@ -242,8 +270,8 @@ below.
    Level      Chains       Clock  Path
    =========  ===========  =====  =================================================
    partition  0 to 3       clk    ``scan_in[j]`` to ``scan_out[j]``
-   top        4p+j         clk    ``scan_in[4p+j]``, top segment, ``u_part<p>``
-                                  chain j, ``scan_out[4p+j]``
+   top        4p+j         clk    ``scan_in[4p+j]``, ``u_part<p>`` chain j, top
+                                  segment, ``scan_out[4p+j]``
    top        16           pclk   ``scan_in[16]`` to ``scan_out[16]``
    =========  ===========  =====  =================================================
 
@@ -253,8 +281,10 @@ analysis in each mode.
 
 The flow's port buffering runs before the stitching. A chain therefore
 starts at the output of the buffer behind its ``scan_in`` port, and each
-``scan_out`` port that a chain ends on gets a buffer of its own, because the
-last flop also drives its functional loads.
+``scan_out`` port gets a buffer of its own, because the last flop also
+drives its functional loads. A ``scan_in`` port that the RTL leaves unread
+(``scan_in[16]`` at the top) gets no buffer from the flow, and the stitching
+puts one behind it.
 
 6.1 Port cells
 --------------

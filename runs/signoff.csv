@@ -2,18 +2,18 @@ name,figure,value
 rxbf_part,bench_pixels_per_cycle,1
 rxbf_part,bench_rx_latency_cycles,17
 rxbf_part,bench_tx_latency_cycles,6
-rxbf_part,cell_area_um2,287806
-rxbf_part,core_area_um2,961979
-rxbf_part,die_area_um2,980000
+rxbf_part,cell_area_um2,288092
+rxbf_part,core_area_um2,995667
+rxbf_part,die_area_um2,1.01304e+06
 rxbf_part,excepted_endpoints,0
 rxbf_part,exceptions,2
-rxbf_part,hold_slack_ns,0.047669
+rxbf_part,hold_slack_ns,0.084184
 rxbf_part,period_ns,7.14
-rxbf_part,power_mw,38.03
-rxbf_part,setup_slack_ns,0.120981
+rxbf_part,power_mw,37.7972
+rxbf_part,setup_slack_ns,0.209169
 rxbf_part,synth_cells,16416
 rxbf_part,timed_endpoints,6634
-rxbf_part,wire_length_um,903296
+rxbf_part,wire_length_um,905117
 rxbf_top,bench_pixels_per_cycle,1
 rxbf_top,bench_rx_latency_cycles,17
 rxbf_top,bench_tx_latency_cycles,6

@@ -38,10 +38,22 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 
-# The specification's layers, from the level's locked limits.
+# The specification's layers and outline, from the level's locked limits.
 set limits [dict create]
+set goals  {}
+set in_goal 0
 set file [open signoff/$design.limits.toml]
 foreach line [split [read $file] "\n"] {
+    if {[regexp {^\[} $line]} {
+        set in_goal [expr {[string trim $line] eq "\[\[goal\]\]"}]
+        if {$in_goal} {
+            lappend goals [dict create]
+        }
+    } elseif {$in_goal && [regexp {^(figure|min|max)\s*=\s*"?([\w.]+)"?\s*$} $line -> key value]} {
+        set goal [lindex $goals end]
+        dict set goal $key $value
+        lset goals end $goal
+    }
     if {[regexp {^(top_layer|top_supply_layer)\s*=\s*"(\w+)"} $line -> key value]} {
         dict set limits $key $value
     }
@@ -108,6 +120,31 @@ foreach inst [concat $macros $cells] {
     set area [expr {$area + [um [$box getDX]] * [um [$box getDY]]}]
 }
 set utilization [expr {100.0 * $area / (($core_x1 - $core_x0) * ($core_y1 - $core_y0))}]
+
+# The partition's outline is fixed by the specification's utilization.
+set die [$block getDieArea]
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+set outline ""
+foreach entry $goals {
+    if {[dict exists $entry figure] && [dict get $entry figure] eq "die_area_um2"} {
+        set outline $entry
+    }
+}
+if {$outline ne ""} {
+    if {![dict exists $outline min] || ![dict exists $outline max]} {
+        check 0 "outline" "the die_area_um2 goal lacks min or max"
+    } else {
+        set low  [dict get $outline min]
+        set high [dict get $outline max]
+        check [expr {$die_area >= $low && $die_area <= $high}] "outline" \
+            [format "die %.2f x %.2f um, %.0f um2, goal %s to %s um2" \
+                 [um [$die dx]] [um [$die dy]] $die_area $low $high]
+    }
+} elseif {$design eq "rxbf_part"} {
+    check 0 "outline" "signoff/$design.limits.toml has no die_area_um2 goal"
+} else {
+    puts [format "INFO outline: die %.2f x %.2f um" [um [$die dx]] [um [$die dy]]]
+}
 if {$design eq "rxbf_part"} {
     check [expr {abs($utilization - 52.0) <= 4.0}] "utilization" \
         [format "%.1f%% of the core, target 52%% within 4 points" $utilization]

@@ -46,8 +46,12 @@ export REMOVE_ABC_BUFFERS      = 1
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-export DIE_AREA  = 0 0 1000 980
-export CORE_AREA = 4.8 3.78 995.2 976.22
+# The outline gives 52% utilization (doc/implementation.rst, section 2). It
+# grew in height from 980 um, which widens the middle band that carries the
+# east-west buses and leaves every sample, transmit and sum crossing as long.
+# The core is 266 rows of 3.78 um.
+export DIE_AREA  = 0 0 1000 1013.04
+export CORE_AREA = 4.8 3.78 995.2 1009.26
 
 export MAKE_TRACKS       = $(RXBF_ROOT)/flow/scripts/make_tracks.tcl
 export FASTROUTE_TCL     = $(RXBF_ROOT)/flow/scripts/fastroute.tcl

@@ -3,7 +3,8 @@
 # ==============================================================================
 
 # Applied to a good placed partition in memory only: one southern SRAM turned
-# upright, one sample pin moved to the south edge and one scan chain cut.
+# upright, one sample pin moved to the south edge, one scan chain cut and
+# the die put back to the outline of run C5.
 set block [ord::get_db_block]
 set sram  [$block findInst u_ch0/u_sram/u_macro]
 set x0    [[$sram getBBox] xMin]
@@ -19,3 +20,8 @@ place_pin -pin_name {smp_w_data[0]} -layer Metal2 -location {500.16 0} -pin_size
 foreach iterm [[[$block findBTerm {scan_in[2]}] getNet] getITerms] {
     $iterm disconnect
 }
+
+set die [$block getDieArea]
+set outline [odb::Rect]
+$outline init [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + 980000}]
+$block setDieArea $outline
