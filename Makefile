@@ -108,7 +108,7 @@ TOP_RTL    := $(addprefix $(RTL_DIR)/, clock_gate.sv sync_2ff.sv reset_sync.sv \
               coherence.sv rxbf_top.sv)
 TOP_ORFS   := $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP) PART_VIEWS=$(PART)/views
 
-TOP_FLOORPLAN_TCL := $(addprefix flow/scripts/, make_tracks.tcl fastroute.tcl pins.tcl \
+TOP_FLOORPLAN_TCL := $(addprefix flow/scripts/, make_tracks.tcl layer_rc.tcl fastroute.tcl pins.tcl \
                      top_floorplan.tcl scan_swap.tcl top_macros.tcl rows.tcl top_pdn.tcl)
 
 .PHONY: top-synth top-floorplan top-place top-repair
@@ -132,18 +132,32 @@ top-repair: top-place
 TOP_CTS_TCL   := $(PART_CTS_TCL) $(addprefix flow/scripts/, top_pre_cts.tcl top_post_cts.tcl)
 TOP_ROUTE_TCL := $(addprefix flow/scripts/, block_diodes.tcl sram_hold.tcl grt_layers.tcl)
 
-.PHONY: top-cts top-route top-final
+.PHONY: top-cts top-route top-eco top-final
 top-cts: top-repair
 	@$(STAGE) $(TOP)/cts.stamp $(TOP)/repair.stamp $(TOP_CTS_TCL) $(TOP_CONFIG) -- \
 	  bash -c 'cp $(TOP_DB)/3_6_place_repair_timing.odb $(TOP_DB)/3_place.odb && \
 	           $(TOP_ORFS) do-cts'
 
+# The routed database is kept as 5_route_routed.odb, which the ECO stage
+# reads, so that the ECO can run again without routing again.
 top-route: top-cts
 	@$(STAGE) $(TOP)/route.stamp $(TOP)/cts.stamp $(TOP_ROUTE_TCL) $(TOP_CONFIG) -- \
-	  $(TOP_ORFS) do-route
+	  bash -c '$(TOP_ORFS) do-route && cp $(TOP_DB)/5_route.odb $(TOP_DB)/5_route_routed.odb && \
+	           cp $(TOP_DB)/5_route.sdc $(TOP_DB)/5_route_routed.sdc'
 
-top-final: top-route
-	@$(STAGE) $(TOP)/final.stamp $(TOP)/route.stamp $(TOP_CONFIG) -- \
+# Electrical, setup and hold repair on the routed database with extracted
+# parasitics, then incremental routing, written as 5_route.odb for the
+# finishing stage.
+top-eco: top-route
+	@$(STAGE) $(TOP)/eco.stamp $(TOP)/route.stamp flow/scripts/eco.tcl $(TOP_CONFIG) $(PART)/views.stamp -- \
+	  bash -c 'ECO_DB_IN=$(TOP_DB)/5_route_routed.odb ECO_DB_OUT=$(TOP_DB)/5_route.odb \
+	           ECO_SDC=$(TOP_DB)/5_route_routed.sdc ECO_SLOW_LIBS="$(TOP_SLOW)" ECO_FAST_LIBS="$(TOP_FAST)" \
+	           ECO_THREADS=$(NUM_CORES) RXBF_ROOT=$(CURDIR) RXBF_MODE=flow \
+	           $(OPENROAD) -exit -no_init flow/scripts/eco.tcl > $(TOP)/eco.log 2>&1; status=$$?; \
+	           grep "^eco:" $(TOP)/eco.log; exit $$status'
+
+top-final: top-eco
+	@$(STAGE) $(TOP)/final.stamp $(TOP)/eco.stamp $(TOP_CONFIG) -- \
 	  $(TOP_ORFS) do-final do-gds
 
 # ==============================================================================
@@ -181,6 +195,23 @@ top-report: top-repair
 	grep -E "^(cells|logic|buffers|flops|clock|macros|cell area|setup|hold)" $(TOP)/placed_report.txt
 	grep -A10 "GRT-0096" $(TOP)/placed_report.txt
 
+# Worst clock-pin slew of each routed level at the slow, typical and fast
+# corners, one session a corner, with the flow's extraction
+define clock_slew
+	@set -o pipefail; for corner in slow typ fast; do \
+	  SLEW_CORNER=$$corner SLEW_MACROS="$(2)" SLEW_VIEWS=$(3) SLEW_DB=$(1)/6_final.odb \
+	  SLEW_SDC=$(1)/6_final.sdc SLEW_SPEF=$(1)/6_final.spef \
+	    $(RUN_OPENROAD) flow/scripts/clock_slew.tcl | grep "^clock_slew" || exit 1; \
+	done | tee $(4)
+endef
+
+.PHONY: part-clock-slew top-clock-slew
+part-clock-slew: part-final
+	$(call clock_slew,$(PART_DB),RM_IHPSG13_2P_256x16_c2_bm_bist,,$(PART)/clock_slew.txt)
+
+top-clock-slew: top-final
+	$(call clock_slew,$(TOP_DB),RM_IHPSG13_1P_256x64_c2_bm_bist,$(PART)/views,$(TOP)/clock_slew.txt)
+
 # Routed pictures for runs/, from the flow's own final routing image
 .PHONY: pictures
 pictures: part-final top-final
@@ -215,12 +246,14 @@ check-floorplan-bad: part-repair
 	grep -q "^FAIL macro orientation" $(PART)/check_floorplan_bad.txt
 	grep -q "^FAIL pin side" $(PART)/check_floorplan_bad.txt
 	grep -q "^FAIL scan chains" $(PART)/check_floorplan_bad.txt
+	grep -q "^FAIL outline" $(PART)/check_floorplan_bad.txt
 
 # ==============================================================================
 # Own checks: simulations, flat timing and measurements
 # ==============================================================================
 include scripts/sim_checks.mk
 include scripts/sta_checks.mk
+include scripts/handoff.mk
 
 # CI runs the simulations on what it builds: the placed partition and the
 # synthesized netlists.

@@ -212,8 +212,8 @@ if {$missed > 0} {
 # ------------------------------------------------------------------------------
 # Partition chains at the top
 # ------------------------------------------------------------------------------
-# Chain 4p+j must run through the top's own flops and then through exactly
-# chain j of u_part<p>, flop for flop.
+# Chain 4p+j must run through exactly chain j of u_part<p>, flop for flop,
+# and then through the top's own flops.
 set segments [dict create]
 if {[info exists ::env(SCAN_PART_ORDER)] && $::env(SCAN_PART_ORDER) ne ""} {
     set part_order [dict create]
@@ -228,7 +228,7 @@ if {[info exists ::env(SCAN_PART_ORDER)] && $::env(SCAN_PART_ORDER) ne ""} {
         lassign $item index clock length
         set flops [dict get $order $index]
         set top_flops [lsearch -all -inline -not -regexp $flops {^u_part[0-3]/}]
-        set inner [lrange $flops [llength $top_flops] end]
+        set inner [lsearch -all -inline -regexp $flops {^u_part[0-3]/}]
         if {$index >= 16} {
             if {[llength $inner] > 0} {
                 fail "chain $index: passes through a partition"
@@ -239,13 +239,13 @@ if {[info exists ::env(SCAN_PART_ORDER)] && $::env(SCAN_PART_ORDER) ne ""} {
         set part  [expr {$index / 4}]
         set local [expr {$index % 4}]
         set stripped [lmap name $inner {regsub "^u_part$part/" $name ""}]
-        if {[lrange $flops 0 [expr {[llength $top_flops] - 1}]] ne $top_flops} {
-            fail "chain $index: top flops after the partition segment"
+        if {[lrange $flops 0 [expr {[llength $inner] - 1}]] ne $inner} {
+            fail "chain $index: top flops ahead of the partition segment"
         } elseif {![dict exists $part_order $local] || $stripped ne [dict get $part_order $local]} {
             fail "chain $index: the partition segment is not chain $local of u_part$part"
         }
         dict set segments $index \
-            "[llength $top_flops] top flops, then u_part$part chain $local with [llength $inner] flops"
+            "u_part$part chain $local with [llength $inner] flops, then [llength $top_flops] top flops"
     }
 }
 

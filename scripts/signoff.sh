@@ -30,7 +30,13 @@ step() {
   fi
 }
 
-# The partition first, since the top's levels check reads its verdict.
+# The flow's clock-pin slew at each corner
+step part-clock-slew make part-clock-slew
+step top-clock-slew  make top-clock-slew
+
+# The partition's whole sign-off runs to its end before the top's starts,
+# because the top's levels check reads the partition's verdict when it starts.
+echo "signoff: rxbf_part first, rxbf_top once it has finished"
 step rxbf_part signoff run signoff/rxbf_part.toml --out $OUT/rxbf_part -j "$CORES"
 step rxbf_top  signoff run signoff/rxbf_top.toml --out $OUT/rxbf_top -j "$CORES"
 
@@ -39,8 +45,15 @@ step part-scan    make part-scan-shift
 step top-scan     make top-scan-shift
 step reset        make reset-xcheck RESET_NETLISTS="$FINAL_NETLISTS"
 step latency      make latency-count LATENCY_NETLISTS="$FINAL_NETLISTS"
-step flat-timing  make flat-timing
-step bus-plan     make bus-plan
+# Flat timing reads sign-off's extraction of each level at each corner.
+SPEF=build/stachecks/signoff_spef
+mkdir -p $SPEF
+for level in rxbf_part rxbf_top; do
+  ln -sfn "$PWD/$OUT/$level/parasitics/slow_1p08V_125C.spef" $SPEF/${level}_slow.spef
+  ln -sfn "$PWD/$OUT/$level/parasitics/fast_1p32V_m40C.spef" $SPEF/${level}_fast.spef
+done
+step flat-timing  make flat-timing TOP_SPEF=$SPEF/rxbf_top_CORNER.spef PART_SPEF=$SPEF/rxbf_part_CORNER.spef
+step bus-plan     make bus-plan TOP_SPEF=$SPEF/rxbf_top_CORNER.spef PART_SPEF=$SPEF/rxbf_part_CORNER.spef
 step part-measure make part-measure
 step top-measure  make top-measure
 

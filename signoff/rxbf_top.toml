@@ -20,7 +20,7 @@ vars = { RXBF_MODE = "shift" }
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped at the floorplan and stitched by location after global placement, each clk chain ahead of a partition chain, so each partition's scan_in is driven by the last flop of a top segment; the scan ports stand in the RTL with scan_out[16] tied low"
+reason = "scan flops are swapped at the floorplan and stitched by location after global placement; each clk chain runs from its scan_in port through a partition chain, as the RTL connects them, and then through a top segment to its scan_out port, so the scan_out ports are driven by the stitching; the scan ports stand in the RTL with scan_out[16] tied low and scan_in[16] unread"
 
 [[macro]]
 name = "rxbf_part"
@@ -54,8 +54,8 @@ reason = "presetn is asserted asynchronously and released through the two-stage 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb_bridge.held_addr", "u_apb_bridge.held_wdata", "u_apb_bridge.held_write"]
-reason = "the access is held in pclk registers that load only while request and acknowledge are low, and the clk side takes it on the synchronized request"
+from = ["u_apb_bridge.reg_addr", "u_apb_bridge.reg_wdata", "u_apb_bridge.reg_write"]
+reason = "the access is held in pclk registers (held_addr, held_wdata and held_write, which synthesis names after the bridge outputs that they drive) that load only while request and acknowledge are low, and each register group's copy in the clk domain takes it on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"

@@ -49,13 +49,14 @@ export REMOVE_ABC_BUFFERS      = 1
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-export DIE_AREA  = 0 0 4450 1400
-export CORE_AREA = 14.88 15.12 4435.2 1387.26
+export DIE_AREA  = 0 0 4450 1434
+export CORE_AREA = 14.88 15.12 4435.2 1421.28
 
-export MAKE_TRACKS       = $(RXBF_ROOT)/flow/scripts/make_tracks.tcl
-export FASTROUTE_TCL     = $(RXBF_ROOT)/flow/scripts/fastroute.tcl
-export MIN_ROUTING_LAYER = Metal2
-export MAX_ROUTING_LAYER = TopMetal1
+export MAKE_TRACKS           = $(RXBF_ROOT)/flow/scripts/make_tracks.tcl
+export LAYER_PARASITICS_FILE = $(RXBF_ROOT)/flow/scripts/layer_rc.tcl
+export FASTROUTE_TCL         = $(RXBF_ROOT)/flow/scripts/fastroute.tcl
+export MIN_ROUTING_LAYER     = Metal2
+export MAX_ROUTING_LAYER     = TopMetal1
 
 export POST_FLOORPLAN_TCL  = $(RXBF_ROOT)/flow/scripts/top_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(RXBF_ROOT)/flow/scripts/top_macros.tcl

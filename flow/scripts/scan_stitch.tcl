@@ -3,8 +3,9 @@
 # ==============================================================================
 
 # SCAN_CHAINS lists CLOCK:INDEX for each chain. A chain starts at
-# scan_in[INDEX] and ends at whatever that port drove before stitching (a
-# hardened block's scan_in pin at the top), or else at scan_out[INDEX].
+# scan_in[INDEX] and ends at scan_out[INDEX]. At the top, where scan_in[INDEX]
+# drives a hardened block's scan_in pin, that connection is kept as the RTL
+# has it, and the top's own segment follows the block's scan_out pin.
 
 set block [ord::get_db_block]
 
@@ -78,6 +79,36 @@ proc ::scan_first_stage {inst clock} {
     return 0
 }
 
+# Removes a buffer or tie cell left driving nothing but the old net of a
+# scan_out port, and a tie cell behind such a buffer.
+proc ::scan_drop_driver {net keep} {
+    while {$net ne "NULL" && $net ne $keep && [llength [$net getBTerms]] == 0} {
+        set iterms [$net getITerms]
+        if {[llength $iterms] > 1} {
+            return
+        }
+        if {[llength $iterms] == 0} {
+            odb::dbNet_destroy $net
+            return
+        }
+        set inst   [[lindex $iterms 0] getInst]
+        set master [[$inst getMaster] getName]
+        set cell   [lindex [get_lib_cells -quiet $master] 0]
+        if {[string match *tie* $master]} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            return
+        }
+        if {$cell eq "" || ![get_property $cell is_buffer]} {
+            return
+        }
+        set input [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Scan flops by clock
 # ------------------------------------------------------------------------------
@@ -94,16 +125,24 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # Chain ends
 # ------------------------------------------------------------------------------
+# Each entry holds the chain index, the object that the segment starts at,
+# the net that feeds its first flop and the scan_out port that it ends at.
 set chains [dict create]
 foreach entry $::env(SCAN_CHAINS) {
     lassign [split $entry :] clock index
     set source [$block findBTerm "scan_in\[$index\]"]
-    if {$source eq "NULL"} {
-        error "scan_stitch: no port scan_in\[$index\]"
+    set sink   [$block findBTerm "scan_out\[$index\]"]
+    if {$source eq "NULL" || $sink eq "NULL"} {
+        error "scan_stitch: no port scan_in\[$index\] or scan_out\[$index\]"
     }
     # buffer_ports has put an input buffer behind the port, so the chain
-    # starts at that buffer's output.
+    # starts at that buffer's output. A port that the RTL leaves unread has
+    # no buffer, and gets one here.
     set source_net [$source getNet]
+    if {$source_net eq "NULL"} {
+        set source_net [odb::dbNet_create $block "scan_in_$index"]
+        $source connect $source_net
+    }
     set loads [$source_net getITerms]
     if {[llength $loads] == 1} {
         set load [lindex $loads 0]
@@ -111,26 +150,42 @@ foreach entry $::env(SCAN_CHAINS) {
         if {$cell ne "" && [get_property $cell is_buffer]} {
             set source_net [output_net_of [$load getInst]]
         }
+    } elseif {[llength $loads] == 0} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] "scan_in_buffer_$index"]
+        set driven [odb::dbNet_create $block "scan_in_${index}_buffered"]
+        [$buffer findITerm A] connect $source_net
+        [$buffer findITerm X] connect $driven
+        lassign [::scan_center $source] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set source_net $driven
     }
-    set sink ""
-    set kind pin
+    set block_pin ""
     foreach iterm [$source_net getITerms] {
         if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} {
-            set sink $iterm
+            set block_pin $iterm
         }
     }
-    if {$sink eq ""} {
-        set sink [$block findBTerm "scan_out\[$index\]"]
-        set kind port
+    if {$block_pin ne ""} {
+        set pin [[$block_pin getMTerm] getName]
+        if {![regsub {^scan_in} $pin scan_out pin]} {
+            error "scan_stitch: scan_in\[$index\] drives [[$block_pin getInst] getName]/$pin"
+        }
+        set source [[$block_pin getInst] findITerm $pin]
+        set source_net [$source getNet]
+        if {$source_net eq "NULL"} {
+            error "scan_stitch: [[$block_pin getInst] getName]/$pin drives no net"
+        }
     }
-    dict lappend chains $clock [list $index $source $source_net $sink $kind]
+    dict lappend chains $clock [list $index $source $source_net $sink]
 }
 
 # ------------------------------------------------------------------------------
 # Stitching
 # ------------------------------------------------------------------------------
-# Flops are shared out in order of x, each chain taking the share nearest its
-# sink, then each chain is ordered nearest-neighbour from its scan_in pin.
+# Flops are shared out in order of x, each chain taking the share nearest the
+# point where its segment starts, then each chain is ordered nearest-neighbour
+# from there.
 dict for {clock ends} $chains {
     if {![dict exists $flops $clock]} {
         error "scan_stitch: no scan flop on clock $clock"
@@ -142,14 +197,14 @@ dict for {clock ends} $chains {
     set members [lsort -integer -index 0 $members]
     set ranked {}
     foreach end $ends {
-        lappend ranked [list [lindex [::scan_center [lindex $end 3]] 0] $end]
+        lappend ranked [list [lindex [::scan_center [lindex $end 1]] 0] $end]
     }
     set ranked [lsort -integer -index 0 $ranked]
     set count [llength $ranked]
     set total [llength $members]
 
     for {set n 0} {$n < $count} {incr n} {
-        lassign [lindex $ranked $n 1] index source source_net sink kind
+        lassign [lindex $ranked $n 1] index source source_net sink
         set share [lrange $members [expr {$n * $total / $count}] [expr {($n + 1) * $total / $count - 1}]]
         set left {}
         foreach member $share {
@@ -189,37 +244,26 @@ dict for {clock ends} $chains {
         }
 
         set net $source_net
-        if {$kind eq "pin"} {
-            $sink disconnect
-        }
         foreach inst $order {
             [$inst findITerm SCD] connect $net
             set output [$inst findITerm Q]
             set net [::scan_net_of $output]
         }
-        if {$kind eq "pin"} {
-            $sink connect $net
-        } else {
-            # The last flop drives its own loads too, so scan_out gets a
-            # buffer of its own.
-            set old [$sink getNet]
-            $sink disconnect
-            set master [[ord::get_db] findMaster sg13g2_buf_2]
-            set buffer [odb::dbInst_create $block $master "scan_out_buffer_$index"]
-            set driven [odb::dbNet_create $block "scan_out_$index"]
-            [$buffer findITerm A] connect $net
-            [$buffer findITerm X] connect $driven
-            $sink connect $driven
-            lassign [::scan_center $sink] x y
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            if {$old ne "NULL" && [llength [$old getITerms]] <= 1 && [llength [$old getBTerms]] == 0} {
-                foreach iterm [$old getITerms] {
-                    odb::dbInst_destroy [$iterm getInst]
-                }
-                odb::dbNet_destroy $old
-            }
-        }
+
+        # The last flop drives its own loads too, so scan_out gets a buffer
+        # of its own. An output buffer that drove the port before goes.
+        set old [$sink getNet]
+        $sink disconnect
+        set master [[ord::get_db] findMaster sg13g2_buf_2]
+        set buffer [odb::dbInst_create $block $master "scan_out_buffer_$index"]
+        set driven [odb::dbNet_create $block "scan_out_$index"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $driven
+        $sink connect $driven
+        lassign [::scan_center $sink] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        ::scan_drop_driver $old $source_net
         puts "scan_stitch: chain $index on $clock has [llength $order] flops"
     }
 }

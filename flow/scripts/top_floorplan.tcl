@@ -124,6 +124,52 @@ fence west_column [list $core_x0 $part_y [expr {$part0_x - 40.0 + 0.48}] [expr {
 fence east_column [list [expr {$part_end + 40.0 - 0.48}] $part_y $core_x1 [expr {$part_y + $part_height}]] \
     {tx_out* u_coherence/*}
 
+# Each partition's configuration group sits below the partition, under the
+# span of its coarse and apod pins, so that the group's 96 outputs stay short
+# and only the access copy and the commit cross the strip.
+set master [[ord::get_db] findMaster rxbf_part]
+set dbu    [dict get $layout dbu]
+set pins_x0 1e9
+set pins_x1 -1e9
+foreach mterm [$master getMTerms] {
+    if {![string match coarse* [$mterm getName]] && ![string match apod* [$mterm getName]]} continue
+    set box [$mterm getBBox]
+    set pins_x0 [expr {min($pins_x0, [$box xMin] / double($dbu))}]
+    set pins_x1 [expr {max($pins_x1, [$box xMax] / double($dbu))}]
+}
+if {$pins_x1 < $pins_x0} {
+    error "top_floorplan: the partition has no coarse or apod pins"
+}
+# The partition's eight focusing-bit registers join its group there, because
+# each drives a partition pin and only its load enable and next value come
+# from the law sequencer. Placed by the sequencer's logic, foc_bits[14] drove
+# 1.3 mm of wire from a _1 flop in run T11 and missed the capacitance limit.
+for {set k 0} {$k < 4} {incr k} {
+    set part_x [lindex [dict get $layout u_part$k] 0]
+    set members [list "u_reg_file/g_part*${k}*.u_group/*"]
+    for {set bit [expr {8 * $k}]} {$bit < 8 * $k + 8} {incr bit} {
+        lappend members "u_law_seq/foc_bits??${bit}??\$_*"
+    }
+    fence register_group$k [list [expr {$part_x + $pins_x0 - 40.0}] [expr {$part_y - 200.0}] \
+                                 [expr {$part_x + $pins_x1 + 40.0}] [expr {$part_y - 5.0}]] $members
+}
+
+# Law words
+# Each law SRAM's read data goes straight into a word register of its own,
+# and a band above the SRAM's pin edge holds that register, so the read
+# data, which arrives late in the cycle, drives a short wire. The SRAM
+# output pins allow 64 fF, and in run T11 a word register 424 um from its
+# pin put 97 fF on it.
+set sram_height [expr {[[[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist] getHeight] / double($dbu)}]
+for {set beam 0} {$beam < 2} {incr beam} {
+    for {set bank 0} {$bank < 2} {incr bank} {
+        lassign [dict get $layout u_law_sram[expr {2 * $beam + $bank}]] sram_x sram_y
+        fence law_word$beam$bank [list $sram_x [expr {$sram_y + $sram_height + 20.0}] \
+                                       [expr {$sram_x + $sram_width}] [expr {$sram_y + $sram_height + 80.0}]] \
+            [list "u_law_seq/g_word??${beam}??.bank${bank}_word*"]
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Scan flop swap
 # ------------------------------------------------------------------------------

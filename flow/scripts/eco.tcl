@@ -1,0 +1,476 @@
+# ==============================================================================
+# eco.tcl : Electrical and timing repair on the routed top
+# ==============================================================================
+
+# Run as 'openroad -exit -no_init flow/scripts/eco.tcl' with the ECO_
+# settings below. Misses are found with the flow's own extraction scaled to
+# sign-off's corners, only their nets and paths are repaired, and the
+# touched nets are routed again.
+
+# extract_parasitics rewrites the block's wires (tx_out[63] went from 23
+# wire entries to 5), after which detailed_route stops with DRT-1010 on
+# non-orthogonal wires. The script therefore extracts in a second session
+# of its own, which ECO_EXTRACT_SPEF selects.
+set script [file normalize [info script]]
+if {[info exists ::env(ECO_EXTRACT_SPEF)]} {
+    read_db $::env(ECO_EXTRACT_DB)
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(ECO_RCX_RULES)
+    write_spef $::env(ECO_EXTRACT_SPEF)
+    exit
+}
+
+proc setting {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    if {$default eq ""} {
+        error "eco: $name is not set"
+    }
+    return $default
+}
+
+set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+set eco(db_in)      [setting ECO_DB_IN]
+set eco(db_out)     [setting ECO_DB_OUT]
+set eco(sdc)        [setting ECO_SDC]
+set eco(slow_libs)  [setting ECO_SLOW_LIBS]
+set eco(fast_libs)  [setting ECO_FAST_LIBS]
+set eco(spef)       [setting ECO_SPEF none]
+set eco(signoff)    [setting ECO_SIGNOFF_SPEF none]
+set eco(rules)      [setting ECO_RCX_RULES $kit/rcx_patterns.rules]
+set eco(slow_scale) [setting ECO_SLOW_CAP_SCALE 1.12]
+set eco(fast_scale) [setting ECO_FAST_CAP_SCALE 0.88]
+set eco(margin)     [setting ECO_MARGIN 10]
+set eco(setup_margin) [setting ECO_SETUP_MARGIN 0.02]
+set eco(hold_margin)  [setting ECO_HOLD_MARGIN 0.03]
+set eco(threads)    [setting ECO_THREADS 8]
+set eco(buffer)     [setting ECO_PORT_BUFFER sg13g2_buf_2]
+set eco(fill_cells) [setting ECO_FILL_CELLS "sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"]
+set eco(out)        [file rootname $eco(db_out)]_eco
+
+foreach file [concat $eco(db_in) $eco(sdc) $eco(slow_libs) $eco(fast_libs) $eco(rules) \
+                  [lsearch -all -inline -not -exact [list $eco(spef) $eco(signoff)] none]] {
+    if {![file exists $file]} {
+        error "eco: $file is missing"
+    }
+}
+file mkdir [file dirname $eco(db_out)] $eco(out)
+set_thread_count $eco(threads)
+set started [clock seconds]
+
+# ------------------------------------------------------------------------------
+# Design
+# ------------------------------------------------------------------------------
+define_corners slow fast
+foreach lib $eco(slow_libs) {
+    read_liberty -corner slow $lib
+}
+foreach lib $eco(fast_libs) {
+    read_liberty -corner fast $lib
+}
+read_db $eco(db_in)
+read_sdc $eco(sdc)
+set_propagated_clock [all_clocks]
+source $kit/setRC.tcl
+set block [ord::get_db_block]
+
+# The resizer sizes new wires with set_wire_rc, not with the SPEF. These
+# are the layer values fitted to sign-off's slow extraction (RC Correlation
+# of the Top, section 4): Metal5 for horizontal runs, Metal4 for vertical,
+# and the fast corner's capacitance at 0.88/1.12 of the slow one.
+set_wire_rc -signal -corner slow -h_resistance 4.50E-04 -h_capacitance 2.14E-04 \
+    -v_resistance 3.49E-04 -v_capacitance 9.57E-05
+set_wire_rc -signal -corner fast -h_resistance 4.50E-04 -h_capacitance 1.68E-04 \
+    -v_resistance 3.49E-04 -v_capacitance 7.52E-05
+
+# ------------------------------------------------------------------------------
+# Procedures for the checks before and after
+# ------------------------------------------------------------------------------
+# Extraction with the platform's rules, or the flow's own SPEF of the input
+# database (ECO_SPEF), read at each corner with its capacitance scaled in
+# *C_UNIT, which is how sign-off writes its SPEF.
+proc read_extracted {tag database} {
+    set spef $::eco(out)/$tag.spef
+    if {$tag eq "before" && $::eco(spef) ne "none"} {
+        set spef $::eco(spef)
+    } else {
+        exec env ECO_EXTRACT_DB=$database ECO_EXTRACT_SPEF=$spef ECO_RCX_RULES=$::eco(rules) \
+            openroad -exit -no_init -threads $::eco(threads) $::script >& $::eco(out)/$tag.extract.log
+    }
+    set channel [open $spef r]
+    set text [read $channel]
+    close $channel
+    foreach {corner scale} [list slow $::eco(slow_scale) fast $::eco(fast_scale)] {
+        if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" scaled] != 1} {
+            error "eco: $tag.spef has no '*C_UNIT 1 PF' line"
+        }
+        set channel [open $::eco(out)/${tag}_$corner.spef w]
+        puts -nonewline $channel $scaled
+        close $channel
+        read_spef -corner $corner $::eco(out)/${tag}_$corner.spef
+    }
+}
+
+# Sign-off's own SPEF names its divider '|' while its names use '/'.
+proc read_signoff_spef {} {
+    set divider [lindex [exec grep -m1 DIVIDER $::eco(signoff)] 1]
+    sta::set_path_divider $divider
+    read_spef -corner slow $::eco(signoff)
+    sta::set_path_divider /
+}
+
+# Pins over the slew and capacitance limits at the slow corner, and drivers
+# over the fanout limit with antenna diodes not counted, as sign-off counts.
+proc misses {} {
+    set found {max_slew {} max_capacitance {} max_fanout {}}
+    foreach kind {max_slew max_capacitance max_fanout} {
+        sta::redirect_string_begin
+        report_check_types -scenes slow -$kind -violators -max_count 100000 -no_line_splits -digits 4
+        set text [sta::redirect_string_end]
+        foreach line [split $text \n] {
+            if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\S*\s*\(VIOLATED\)$} $line -> pin limit value]} {
+                if {[string match *VIOLATED* $line]} {
+                    error "eco: cannot read '$line'"
+                }
+                continue
+            }
+            if {$kind eq "max_fanout"} {
+                set loads 0
+                foreach sink [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==input"] {
+                    set master [[sta::sta_to_db_inst [$sink instance]] getMaster]
+                    if {[$master getType] ne "CORE_ANTENNACELL"} {
+                        incr loads
+                    }
+                }
+                incr loads [llength [get_ports -quiet -of_objects [get_nets -of_objects [get_pins $pin]]]]
+                if {$loads <= $limit} continue
+            }
+            dict set found $kind $pin 1
+        }
+    }
+    return $found
+}
+
+proc miss_nets {found} {
+    set nets {}
+    foreach kind {max_slew max_capacitance max_fanout} {
+        foreach pin [dict keys [dict get $found $kind]] {
+            set object [get_pins -quiet $pin]
+            if {$object eq ""} {
+                set object [get_ports $pin]
+            }
+            dict set nets [get_full_name [get_nets -of_objects $object]] 1
+        }
+    }
+    return [dict keys $nets]
+}
+
+proc timing {} {
+    set slow [sta::find_scene slow]
+    set fast [sta::find_scene fast]
+    list \
+        [sta::worst_slack_scene $slow max] [sta::total_negative_slack_scene_cmd $slow max] \
+        [sta::worst_slack_scene $fast min] [sta::total_negative_slack_scene_cmd $fast min] \
+        [sta::worst_slack_scene $slow min] [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]
+}
+
+proc summary {tag source found times} {
+    set counts [lmap kind {max_slew max_capacitance max_fanout} { dict size [dict get $found $kind] }]
+    set line [format "eco: %-6s %-9s slew %3d  capacitance %3d  fanout %3d" $tag $source {*}$counts]
+    if {[llength $times]} {
+        lassign $times setup tns hold hold_tns slow_hold setup_ends hold_ends
+        append line [format "  setup %.3f ns (TNS %.2f, %d ends)  hold fast %.3f ns  hold slow %.3f ns (%d ends)" \
+            [expr {$setup * 1e9}] [expr {$tns * 1e9}] $setup_ends [expr {$hold * 1e9}] [expr {$slow_hold * 1e9}] $hold_ends]
+    }
+    puts $line
+    lappend ::eco(summary) $line
+}
+
+# ------------------------------------------------------------------------------
+# Misses before
+# ------------------------------------------------------------------------------
+set eco(summary) {}
+if {$eco(signoff) ne "none"} {
+    read_signoff_spef
+    summary before sign-off [misses] {}
+}
+
+read_extracted before $eco(db_in)
+report_parasitic_annotation
+set found [misses]
+set before_times [timing]
+summary before extracted $found $before_times
+report_check_types -scenes slow -max_slew -max_capacitance -max_fanout -violators -no_line_splits > $eco(out)/before_checks.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} > $eco(out)/before_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} > $eco(out)/before_hold.rpt
+set targets [miss_nets $found]
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+set placed {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Unbuffered input ports
+# ------------------------------------------------------------------------------
+# Each input port that meets a gate other than a buffer gets a buffer beside
+# it for those gates. The port's antenna diode stays on the port net.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+
+set microns [$block getDbUnitsPerMicron]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] in $clock_ports || [$bterm getNet] eq "NULL"} continue
+    set gates {}
+    foreach sink [[$bterm getNet] getITerms] {
+        set master [[$sink getInst] getMaster]
+        if {[$master isBlock] || [$master getType] eq "CORE_ANTENNACELL" || ![$sink isInputSignal]} continue
+        set view [[lindex [get_cells [[$sink getInst] getName]] 0] liberty_cell]
+        if {$view ne "NULL" && ([$view is_buffer] || [$view is_inverter])} continue
+        lappend gates [get_pins [$sink getName]]
+    }
+    if {![llength $gates]} continue
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]
+    insert_buffer -buffer_cell $eco(buffer) -load_pins $gates -location [list $x $y] \
+        -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
+    puts "eco: [$bterm getName] buffered for [llength $gates] gates"
+    incr port_buffers
+}
+
+# ------------------------------------------------------------------------------
+# Misses at SRAM pins
+# ------------------------------------------------------------------------------
+# repair_design leaves these alone. An address pin is driven by a hold
+# delay cell, whose own output slew is over the SRAM's limit, and a data
+# output cannot be resized, so each gets a buffer beside the pin.
+set macro_buffers 0
+foreach {kind direction} {max_slew INPUT max_capacitance OUTPUT} {
+    foreach name [dict keys [dict get $found $kind]] {
+        set pin [$block findITerm $name]
+        if {$pin eq "NULL" || ![[[$pin getInst] getMaster] isBlock] || [$pin getIoType] ne $direction} continue
+        set box [$pin getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}] \
+                          [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]]
+        if {$direction eq "INPUT"} {
+            insert_buffer -buffer_cell $eco(buffer) -load_pins [get_pins $name] -location $location \
+                -buffer_name eco_macro_buffer_$macro_buffers -net_name eco_macro_net_$macro_buffers
+        } else {
+            insert_buffer -buffer_cell $eco(buffer) -net [get_nets -of_objects [get_pins $name]] -location $location \
+                -buffer_name eco_macro_buffer_$macro_buffers -net_name eco_macro_net_$macro_buffers
+        }
+        puts "eco: $name buffered"
+        incr macro_buffers
+    }
+}
+
+# Every net but the misses is held, so that repair_design touches only
+# those. Their drivers are held too, because an upsized driver loads the
+# net ahead of it (six resized cells cost the worst setup path 19 ps in a
+# first trial). Loads cannot be held, or buffering stops with RSZ-3006.
+# A net just under its limit can still be pushed over by the coupling of
+# the new wires; repairing those as well broke hold by 22 ps on T9 (RC
+# Correlation of the Top, section 5).
+set wanted {}
+foreach net $targets {
+    dict set wanted $net 1
+}
+set held {}
+foreach net [get_nets -hierarchical *] {
+    if {![dict exists $wanted [get_full_name $net]]} {
+        lappend held $net
+    }
+}
+set cells {}
+foreach net $targets {
+    foreach pin [get_pins -quiet -of_objects [get_nets $net] -filter "direction==output"] {
+        lappend cells [get_cells -of_objects $pin]
+    }
+}
+set_dont_touch $held
+set_dont_touch $cells
+repair_design -slew_margin $eco(margin) -cap_margin $eco(margin) -verbose
+unset_dont_touch $held
+unset_dont_touch $cells
+
+# ------------------------------------------------------------------------------
+# Setup and hold
+# ------------------------------------------------------------------------------
+# Routing leaves small setup and hold misses that the estimate before it did
+# not show (in run T11 a partition's scan_out into a west column flop lost
+# 0.12 ns of hold once routed). They are repaired here against the same
+# scaled extraction, with the new wires estimated as above.
+repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $eco(hold_margin) -verbose
+
+# ------------------------------------------------------------------------------
+# Legalization
+# ------------------------------------------------------------------------------
+# Cells that kept their master are locked, so that only new and resized
+# cells move, and placed again afterwards.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name]} {
+        dict set changed $name new
+    } elseif {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
+        dict set changed $name resized
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $changed $name] || ![dict exists $placed $name]} continue
+    if {[lindex [dict get $placed $name] 1] ne [$inst getLocation]} {
+        incr moved
+    }
+}
+if {$moved} {
+    error "eco: $moved unchanged cells moved in legalization"
+}
+set counts {new 0 resized 0}
+dict for {name kind} $changed {
+    dict incr counts $kind
+}
+puts "eco: [dict get $counts new] new cells, [dict get $counts resized] resized, $port_buffers port buffers, $macro_buffers at SRAM pins"
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+# Wires of every net on a new or resized cell are destroyed, so that the
+# incremental global route and the detailed router build them again.
+set touched {}
+dict for {name kind} $changed {
+    foreach pin [[$block findInst $name] getITerms] {
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
+set destroyed 0
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "eco: [dict size $touched] nets touched, $destroyed wires destroyed"
+global_route -end_incremental
+
+set route_args [list -output_drc $eco(out)/route_drc.rpt -droute_end_iter 64 -verbose 1]
+
+# A pin without an access point (DRT-1231) can stop the router on a net
+# that was not touched. Its wires are destroyed too and the router runs
+# once more.
+proc route {arguments} {
+    if {![catch {detailed_route {*}$arguments} message]} {
+        return
+    }
+    if {![string match *DRT-1231* $message] || ![regexp {net (\S+)} $message -> name]} {
+        error "eco: detailed_route failed: $message"
+    }
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        error "eco: detailed_route failed: $message"
+    }
+    puts "eco: DRT-1231 on $name, its wires destroyed and routed again"
+    odb::dbWire_destroy [$net getWire]
+    detailed_route {*}$arguments
+}
+route $route_args
+
+# Rerouted long nets can break the antenna rules again.
+for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    route $route_args
+}
+set antennas [check_antennas -report_file $eco(out)/antennas.rpt]
+
+# ------------------------------------------------------------------------------
+# Fill and write
+# ------------------------------------------------------------------------------
+filler_placement $eco(fill_cells)
+global_connect
+check_placement
+write_db $eco(db_out)
+file copy -force $eco(sdc) [file rootname $eco(db_out)].sdc
+
+# ------------------------------------------------------------------------------
+# Misses after
+# ------------------------------------------------------------------------------
+read_extracted after $eco(db_out)
+report_parasitic_annotation
+set found [misses]
+set after_times [timing]
+summary after extracted $found $after_times
+report_check_types -scenes slow -max_slew -max_capacitance -max_fanout -violators -no_line_splits > $eco(out)/after_checks.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} > $eco(out)/after_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} > $eco(out)/after_hold.rpt
+
+# Sign-off's SPEF predates the reroute, so new nets have no parasitics in
+# it and rerouted ones keep their old wires.
+if {$eco(signoff) ne "none"} {
+    read_signoff_spef
+    summary after sign-off [misses] {}
+}
+
+set channel [open $eco(out)/summary.txt w]
+puts $channel [join $eco(summary) \n]
+puts $channel "eco: [expr {[clock seconds] - $started}] s"
+close $channel
+puts "eco: [expr {[clock seconds] - $started}] s"
+
+# ------------------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------------------
+set problems {}
+set drc 0
+if {[file exists $eco(out)/route_drc.rpt]} {
+    set channel [open $eco(out)/route_drc.rpt r]
+    set drc [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+}
+if {$drc} {
+    lappend problems "$drc routing violations"
+}
+if {$antennas} {
+    lappend problems "$antennas antenna violations"
+}
+# A slack may shrink while it stays met, but never fall below zero or below
+# a miss that was there before.
+lassign $before_times setup_before tns_before hold_before
+lassign $after_times setup_after tns_after hold_after
+if {$setup_after < min($setup_before, 0.0) - 1e-12 || $tns_after < $tns_before - 1e-12} {
+    lappend problems "setup worse"
+}
+if {$hold_after < min($hold_before, 0.0) - 1e-12} {
+    lappend problems "hold worse"
+}
+if {[llength $problems]} {
+    error "eco: [join $problems {, }]"
+}
