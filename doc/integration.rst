@@ -1,0 +1,321 @@
+.. ==========================================================================
+.. integration.rst : Margay-RXBF integration notes for the chip
+.. ==========================================================================
+
+===============================
+Margay-RXBF Integration Notes
+===============================
+
+1 Block
+=======
+
+Margay-RXBF is the 16-channel receive beamformer of the flaw-detector ASIC,
+delivered as one hard macro ``rxbf_top`` in IHP SG13G2 with a core clock of
+140 MHz. It contains four instances of the hardened partition ``rxbf_part``
+(``u_part0`` to ``u_part3``, west to east), the law memories and the top
+logic, and it is integrated as a single block with its own GDS, LEF and
+Liberty views. Its function is specified in the Margay-RXBF Receive
+Beamformer specification, and its ports and registers in the Margay-RXBF
+Interface. This document gives what the chip needs to place, connect, time
+and program the block.
+
+The outline is a rectangle of about 4,450 um by 1,400 um (specification,
+section 6). The final size is the ``SIZE`` of the LEF view, FIGURE um by
+FIGURE um in run RUN. The block is placed in R0, with its west edge facing
+the ADC interface block, its east edge facing the pulser drivers and the
+envelope detector, and its south edge facing the law source and the APB
+master. Every pin side below assumes that orientation.
+
+2 Pins
+======
+
+The pins lie on three edges, grouped by interface as listed below. The west
+and east pins of the sample and transmit buses are placed at the heights of
+the partition pins that they drive or are driven by (Margay-RXBF
+Implementation Notes, section 3.2), so their order along the edge follows the
+partition and not the bit index. The north edge has no pins.
+
+.. table:: Pin sides and layers
+
+   =====  ===============================================  ===================  ======================================
+   Edge   Ports                                            Layer                Placement
+   =====  ===============================================  ===================  ======================================
+   West   ``adc_data[191:0]``, ``adc_valid``               Metal3               level with the ``u_part0`` sample pins
+   West   ``tx_in[127:0]``                                 Metal5               level with the ``u_part0`` transmit pins
+   East   ``tx_out[127:0]``                                Metal5               level with the ``u_part3`` transmit pins
+   East   ``pix_data[15:0]``, ``pix_beam``, ``pix_valid``  Metal3               beside the ``u_part3`` partial-sum pins
+   South  APB, ``pclk``, ``presetn``                       Metal2 and Metal4    western gap between the law SRAMs
+   South  ``clk``, ``rst_n``, law stream                   Metal2 and Metal4    middle gap between the law SRAMs
+   South  ``scan_en``, ``test_mode``, ``scan_in``,         Metal2 and Metal4    eastern gap between the law SRAMs
+          ``scan_out``
+   =====  ===============================================  ===================  ======================================
+
+The exact pin shapes are in the LEF view.
+
+3 Routing and power
+===================
+
+3.1 Routing layers
+------------------
+
+The block routes its signals on Metal2 to TopMetal1, and the partitions inside
+it on Metal2 to Metal5. TopMetal2 carries only the block's supply straps. The
+LEF view obstructs every layer from Metal1 to TopMetal2 over the area that
+the block occupies, so chip signals must not cross the block. Chip power straps are
+joined to the block on TopMetal2.
+
+3.2 Power hookup
+----------------
+
+The block has one supply domain with the nets ``VDD`` and ``VSS`` at 1.2 V
+nominal (1.08 V at the slow corner). Its supply pins are horizontal TopMetal2
+straps across the whole die, 4.0 um wide at a 40 um pitch with a 10 um
+offset, ``VDD`` and ``VSS`` alternating 20 um apart. The LEF view gives each
+strap as a pin shape at the west and east edges of the outline and the rest
+of TopMetal2 as obstruction. The SRAM supplies ``VDD!`` and ``VDDARRAY!`` are
+joined to ``VDD`` and ``VSS!`` to ``VSS`` inside the block, so there is no
+other supply pin. The chip must connect every strap.
+
+The static IR-drop limit of the block is 3% of the supply on each rail. It is
+shared as 1.5% for the partition and 1.5% for the top level, and sign-off
+measures each level with its supply taken at nominal on its own pins, so the
+whole 3% is taken inside the block. Any drop in the chip's grid up to the
+TopMetal2 pins comes on top of it and must be budgeted by the chip. The
+power of the block is FIGURE mW at the typical corner in run RUN, an
+estimate, because the top level counts each partition with the power of its
+own run.
+
+4 Clocks
+========
+
+The block has two clocks, listed below. There is no divided or generated
+clock, and the block needs no phase relation between ``clk`` and ``pclk``.
+The only crossings are the APB request and acknowledge handshake and the
+core's reset state, each through a two-stage synchronizer (Margay-RXBF
+Interface, section 5.2).
+
+.. table:: Clocks
+
+   ========  ============================  =========  ==========  =================  ================
+   Clock     Function                      Mode func  Mode shift  Setup uncertainty  Hold uncertainty
+   ========  ============================  =========  ==========  =================  ================
+   ``clk``   core clock, scan chains 0     7.14 ns    40 ns       0.215 ns (3%)      0.05 ns
+             to 15
+   ``pclk``  APB clock, scan chain 16      20 ns      40 ns       0.6 ns             0.05 ns
+   ========  ============================  =========  ==========  =================  ================
+
+Both clocks are buffered inside the block. The Liberty view gives the
+insertion delay of each clock as ``min_clock_tree_path`` and
+``max_clock_tree_path`` on its clock pin, for ``clk`` FIGURE ns at the slow
+corner and FIGURE ns at the fast corner in run RUN, so that the chip's tree can balance
+the block against its neighbours. These figures are estimates, because the
+view counts each partition through its own Liberty view.
+
+5 Resets
+========
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer of its own clock inside the block. Each must stay low for at
+least the length given below (Margay-RXBF Interface, section 5.3), while
+both clocks run.
+
+.. table:: Resets
+
+   ===========  ====================  =================================================  ===========================================
+   Reset        Minimum length        Clears                                             Keeps
+   ===========  ====================  =================================================  ===========================================
+   ``rst_n``    4 ``pclk`` periods    every ``clk`` register except those kept:          transmit registers, SRAM contents, APB read
+                (80 ns)               configuration to 0, status, law banks empty,       data and error registers, the ``pclk`` side
+                                      framing, pipeline, ``law_ready`` to 0
+   ``presetn``  2 ``pclk`` periods    the ``pclk`` side: request, ``apb_pready``,        held APB address, data and direction, and
+                (40 ns)               ``apb_pslverr``, ``apb_prdata``, the               the whole ``clk`` side, which keeps
+                                      synchronizers in ``pclk``                          beamforming with its configuration
+   ===========  ====================  =================================================  ===========================================
+
+After ``rst_n`` rises, the first
+sample can be accepted at the third rising edge of ``clk``, and
+``law_ready`` rises at that edge. APB accesses complete with ``apb_pslverr``
+until the core's out-of-reset state has crossed into ``pclk``. After
+``presetn`` rises, the first access can start at the third ``pclk`` edge.
+
+6 Transmit bus at power-up
+==========================
+
+The transmit bus passes through six registers without reset, one in the top's
+west column, one in each partition and one in the east column. ``tx_out``
+equals ``tx_in`` of exactly 6 cycles before, also while either reset is
+asserted. After power-up ``tx_out`` is undefined until the sixth rising edge
+of ``clk``, so the pulser drivers must stay disabled until then (Margay-RXBF
+Interface, section 3.3).
+
+7 Scan
+======
+
+The block has 17 scan chains, listed below. Each chain of ``clk`` starts with
+a segment of top-level flops and continues through one chain of a partition.
+In functional operation ``scan_en`` and ``test_mode`` must be held at 0. For
+shift both are held at 1, and both clocks run at 25 MHz (40 ns). While
+``test_mode`` is high the reset synchronizers are bypassed, so ``rst_n`` and
+``presetn`` drive the registers directly, and every SRAM enable is held off.
+``test_mode`` is static during a test and has no timing of its own.
+
+.. table:: Scan chains
+
+   =========  ========  ================================================  ======
+   Chain      Clock     Path                                              Flops
+   =========  ========  ================================================  ======
+   0 to 15    ``clk``   ``scan_in[4p+j]``, top segment, chain j of        FIGURE
+                        ``u_part<p>``, ``scan_out[4p+j]`` (chain 4p + j)  to
+                                                                          FIGURE
+   16         ``pclk``  ``scan_in[16]`` to ``scan_out[16]``               FIGURE
+   =========  ========  ================================================  ======
+
+The chain lengths are those that ``make top-scan-shift`` traces and shifts
+through on the final netlists of run RUN.
+
+8 Programming
+=============
+
+The laws and the configuration are written into shadow and pending copies
+and take effect together at a commit, so that a beam's coarse delays and its
+law always change on the same line. The register map is given in the
+Margay-RXBF Interface, section 6, and the law stream in section 4. The
+sequence below loads a new setting.
+
+.. table:: Programming sequence
+
+   ====  ===========================================================================================
+   Step  Action
+   ====  ===========================================================================================
+   1     Read ``CONTROL``, and wait until ``COMMIT_BUSY`` (bit 0) reads 0. Writes to the pending
+         registers are refused with ``apb_pslverr`` while a commit waits.
+   2     Write ``COARSE[0]`` to ``COARSE[7]`` (0x100 to 0x11c), ``APOD[0]`` to ``APOD[3]``
+         (0x200 to 0x20c) and ``COHERENCE[0]`` to ``COHERENCE[4]`` (0x300 to 0x310) as needed.
+         Only the pending copies change.
+   3     Send each beam's law on the law stream, framed by ``law_first`` and ``law_last``, one word
+         per transfer at most every second cycle. ``law_beam`` is read with ``law_first``. A law
+         that ends with ``law_last`` completes the beam's shadow bank, and ``SHADOW_FULL0`` or
+         ``SHADOW_FULL1`` (``STATUS`` bits 8 and 9) reads 1.
+   4     Write 1 to ``CONTROL`` bit 0 to request the commit.
+   5     Leave a gap of at least 17 cycles of ``clk`` between two accepted samples. The commit
+         takes effect at the first edge at which it is pending and no sample has been accepted in
+         the 16 cycles before, and the sample accepted at that edge already uses the new setting.
+   6     Read ``CONTROL`` until ``COMMIT_BUSY`` reads 0. Each complete shadow bank is then active,
+         and the old active bank is an empty shadow bank.
+   ====  ===========================================================================================
+
+A law for one beam can be sent while the other beam's shadow bank is
+complete. A word for a complete shadow bank waits, with ``law_ready`` low,
+until the commit swaps that bank. After ``rst_n`` every configuration
+register and both copies are 0 and all banks are empty, so the first line
+needs a setting that has been programmed and committed. ``STATUS`` bits 0 to 3
+(``VALID_ERR``, ``LAW_ERR``, ``DELAY_SAT0``, ``DELAY_SAT1``) are sticky and
+cleared by writing 1.
+
+9 Port timing
+=============
+
+The block is timed with the budgets below at each edge, as maximum delays
+outside the block against the mean arrival of the clock at the block's own
+registers. The chip therefore times its side of each port against the
+block's clock insertion delay in the Liberty view. Every minimum delay is 0.
+Inputs are driven by ``sg13g2_buf_2`` and outputs load 15 fF, and a 5%
+derate applies to cells and wires.
+
+.. table:: Port budgets, mode func
+
+   =====  ===========================================================  ========  ======  ==============================
+   Edge   Ports                                                        Clock     Dir     Delay outside the block
+   =====  ===========================================================  ========  ======  ==============================
+   West   ``adc_data``, ``adc_valid``                                  ``clk``   in      2.856 ns (40%)
+   West   ``tx_in``                                                    ``clk``   in      3.57 ns (50%)
+   East   ``tx_out``                                                   ``clk``   out     3.57 ns (50%)
+   East   ``pix_data``, ``pix_beam``, ``pix_valid``                    ``clk``   out     3.213 ns (45%)
+   South  ``law_data``, ``law_beam``, ``law_first``, ``law_last``,     ``clk``   in      3.57 ns (50%)
+          ``law_valid``
+   South  ``law_ready``                                                ``clk``   out     3.57 ns (50%)
+   South  ``apb_psel``, ``apb_penable``, ``apb_pwrite``,               ``pclk``  in      10.0 ns (50%)
+          ``apb_paddr``, ``apb_pwdata``
+   South  ``apb_prdata``, ``apb_pready``, ``apb_pslverr``              ``pclk``  out     10.0 ns (50%)
+   South  ``scan_en``, ``scan_in[15:0]``                               ``clk``   in      3.57 ns (50%)
+   South  ``scan_out[15:0]``                                           ``clk``   out     3.57 ns (50%)
+   South  ``scan_in[16]``                                              ``pclk``  in      10.0 ns (50%)
+   South  ``scan_out[16]``                                             ``pclk``  out     10.0 ns (50%)
+   South  ``rst_n``, ``presetn``                                       none      in      7.14 ns to the synchronizers,
+                                                                                         no hold check
+   =====  ===========================================================  ========  ======  ==============================
+
+In mode shift every port takes 20 ns, half of the 40 ns period. The SDC of
+each mode is delivered with the views (section 10). The budgets of the
+partition's ports in each of its four positions are in the port budget table
+of the hand-off.
+
+10 Hand-off views
+=================
+
+The views are built from a clean checkout by ``make views``, which runs the
+flow of both levels to GDS first. Every Liberty view and SPEF file is written
+in a session of its own corner. The SPEF of the slow corner carries 1.12
+times the extracted capacitance and that of the fast corner 0.88 times, as
+sign-off times them. The netlists contain the antenna diodes, which the SPEF
+routes through, and leave out fill and decap cells. The views are listed
+below, in ``build/views/LEVEL``.
+
+.. table:: Hand-off views
+
+   ===============================  ===============================  ====================  =====
+   View                             Files                            Make target           Run
+   ===============================  ===============================  ====================  =====
+   Top GDS                          ``rxbf_top.gds``                 ``views``             RUN
+   Top LEF                          ``rxbf_top.lef``                 ``views``             RUN
+   Top Liberty, slow, typical and   ``rxbf_top_slow.lib``,           ``views``             RUN
+   fast (estimates)                 ``rxbf_top_typ.lib``,
+                                    ``rxbf_top_fast.lib``
+   Top netlist                      ``rxbf_top.v``                   ``views``             RUN
+   Top SPEF, slow, typical, fast    ``rxbf_top_CORNER.spef``         ``views``             RUN
+   Top SDC, modes func and shift    ``rxbf_top_func.sdc``,           ``views``             RUN
+                                    ``rxbf_top_shift.sdc``
+   Partition GDS                    ``rxbf_part.gds``                ``views``             RUN
+   Partition abstract (LEF)         ``rxbf_part.lef``                ``part-views``,       RUN
+                                                                     ``views``
+   Partition Liberty, slow,         ``rxbf_part_CORNER.lib``         ``part-views``,       RUN
+   typical and fast                                                  ``views``
+   Partition netlist                ``rxbf_part.v``                  ``views``             RUN
+   Partition SPEF, slow, typical,   ``rxbf_part_CORNER.spef``        ``views``             RUN
+   fast
+   Partition SDC, modes func and    ``rxbf_part_func.sdc``,          ``views``             RUN
+   shift                            ``rxbf_part_shift.sdc``
+   Partition port budgets           ``rxbf_part_budgets.rst``        ``budget-table``      RUN
+   Bus plan                         Margay-RXBF Bus Plan             ``bus-plan``          RUN
+   Latency counts                   section 11                       ``latency-count``     RUN
+   Stricter antenna check, top GDS  ``build/stachecks/antenna``      ``antenna-strict``    RUN
+   ===============================  ===============================  ====================  =====
+
+The top's Liberty views are estimates, because they count each partition
+through the partition's own Liberty view, and the top's SPEF holds the top
+level's nets only. Flat timing of both netlists with both SPEF files
+(``make flat-timing``) is the reference for paths that cross a partition.
+
+11 Latency
+==========
+
+The latencies below are counted in clock cycles of ``clk`` on the final
+netlists of both levels by ``make latency-count``, and by the testbench. The
+receive latency runs from the cycle in which a sample is at ``adc_data`` to
+the cycle in which the pixel of that sample index is at ``pix_data``, beyond
+the programmed focusing delay. The transmit latency runs from ``tx_in`` to
+``tx_out``.
+
+.. table:: Latency, run RUN
+
+   =====================================  ==================  ==================  ==================
+   Latency                                Bound               Top netlist count   Testbench
+   =====================================  ==================  ==================  ==================
+   Receive, beam 0                        at most 20 cycles   FIGURE              FIGURE
+   Receive, beam 1 (the worse beam)       at most 20 cycles   FIGURE              FIGURE
+   Transmit                               exactly 6 cycles    FIGURE              FIGURE
+   =====================================  ==================  ==================  ==================
+
+The pixel stream delivers one pixel per cycle during a line, beam 0 and beam
+1 alternating, with ``pix_valid``, ``pix_beam`` and ``pix_data`` at 0 in
+every other cycle.
