@@ -259,6 +259,41 @@ foreach bterm [$block getBTerms] {
 # repair_design leaves these alone. An address pin is driven by a hold
 # delay cell, whose own output slew is over the SRAM's limit, and a data
 # output cannot be resized, so each gets a buffer beside the pin.
+# An SRAM output within the repair margin of its limit gets a buffer too,
+# because the new wires beside it can add the last femtofarads (the ECO of
+# run T12 left u_law_sram0 A_DOUT[28] at 64.7 fF against 64 fF).
+proc sram_output_limit {master} {
+    foreach lib $::eco(slow_libs) {
+        if {![string match *$master* [file tail $lib]]} continue
+        set channel [open $lib r]
+        set text [read $channel]
+        close $channel
+        if {[regexp {max_capacitance\s*:\s*([0-9.]+)} $text -> value]} {
+            return [expr {$value * 1e-12}]
+        }
+    }
+    error "eco: no max_capacitance for $master in the slow Liberty files"
+}
+
+set slow_scene [sta::find_scene slow]
+set near 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match RM_IHPSG13_* $master]} continue
+    set limit [sram_output_limit $master]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set name [$inst getName]/[[$iterm getMTerm] getName]
+        if {[dict exists [dict get $found max_capacitance] $name]} continue
+        set load [[get_nets -of_objects [get_pins $name]] capacitance $slow_scene max]
+        if {$load >= $limit * (1.0 - $eco(margin) / 100.0)} {
+            dict set found max_capacitance $name 1
+            incr near
+        }
+    }
+}
+puts "eco: $near SRAM outputs within $eco(margin)% of their capacitance limit"
+
 set macro_buffers 0
 foreach {kind direction} {max_slew INPUT max_capacitance OUTPUT} {
     foreach name [dict keys [dict get $found $kind]] {

@@ -102,9 +102,8 @@ puts "post_cts: $moved registers moved from branch nets to leaf nets"
 # every other register (port register skew 0.62 ns against 0.5 ns). The
 # column's leaf buffers are therefore driven from a trunk of their own,
 # buf_16 stages every 300 um from the register tree's root buffer straight
-# to the column, with delay stages at its end that bring the column's mean
-# arrival to that of the other registers at the slow corner. The buffers
-# that fed the column before are removed once they drive nothing.
+# to the column. The buffers that fed the column before are removed once
+# they drive nothing.
 proc ::clock_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -227,27 +226,53 @@ while {[llength $pending]} {
 puts [format "post_cts: west column trunk of %d stages over %.0f um, %d leaves in %d groups, %d feed buffers removed" \
           $stages [expr {$length / 1000.0}] [llength $west_leaves] $groups $removed]
 
-# delay stages at the trunk's end
+# The column is aimed at the mean arrival at the partitions' registers
+# (pin arrival and the view's insertion delay), which take the column's
+# data and hold most of the block's registers. A column that is late taps
+# the trunk earlier in the register root's delay chain, one that is early
+# gets delay stages at the trunk's end.
+set view [open $::env(PART_VIEWS)/rxbf_part_slow.lib]
+set text [read $view]
+close $view
+if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text match insertion]} {
+    utl::error FLW 501 "post_cts: no max_clock_tree_path in the partition's slow view"
+}
+proc ::west_mean {pins} {
+    set total 0.0
+    dict for {name clock_pin} $pins {
+        set total [expr {$total + [get_property [get_pins $name/CLK] arrival_max_rise]}]
+    }
+    return [expr {$total / [dict size $pins]}]
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set west_total 0.0
-set others_total 0.0
-set others 0
-dict for {name clock_pin} $west_pins {
-    set west_total [expr {$west_total + [get_property [get_pins $name/CLK] arrival_max_rise]}]
+set target 0.0
+for {set p 0} {$p < 4} {incr p} {
+    set target [expr {$target + ([get_property [get_pins u_part$p/clk] arrival_max_rise] + $insertion) / 4.0}]
 }
-foreach pin [get_pins -hierarchical */CLK] {
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    if {[dict exists $west_pins [$inst getName]] || [$inst getMaster] eq "NULL"} continue
-    if {[[$inst getMaster] findMTerm D] eq "NULL" || [::tree_of [[$inst findITerm CLK] getNet]] ne $tree} continue
-    set others_total [expr {$others_total + [get_property $pin arrival_max_rise]}]
-    incr others
+set west_mean [::west_mean $west_pins]
+
+# the root and the single-load buffers ahead of it
+set chain [list $root]
+while {1} {
+    set upstream [[[lindex $chain end] findITerm A] getNet]
+    set driver [::clock_driver $upstream]
+    if {$upstream eq "NULL" || [llength [$upstream getITerms]] != 2 ||
+        $driver eq "" || [$driver findITerm A] eq "NULL"} break
+    lappend chain $driver
 }
-set west_mean   [expr {$west_total / [dict size $west_pins]}]
-set others_mean [expr {$others_total / max(1, $others)}]
-set delays [expr {min(12, max(0, int(round(($others_mean - $west_mean) / 0.11))))}]
-puts [format "post_cts: west column at %.3f ns, other registers at %.3f ns, %d buf_16 stages" \
-          $west_mean $others_mean $delays]
+set first [[$block findInst west_trunk_1] findITerm A]
+set skipped 0
+while {$west_mean - $target > 0.055 && $skipped < [llength $chain]} {
+    $first disconnect
+    $first connect [[[lindex $chain $skipped] findITerm A] getNet]
+    incr skipped
+    estimate_parasitics -placement
+    set west_mean [::west_mean $west_pins]
+}
+set delays [expr {min(12, max(0, int(round(($target - $west_mean) / 0.11))))}]
+puts [format "post_cts: west column at %.3f ns, partition registers at %.3f ns, trunk tapped %d stages early, %d buf_16 stages" \
+          $west_mean $target $skipped $delays]
 set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
 set current [$net getName]
 for {set stage 0} {$stage < $delays} {incr stage} {
@@ -359,12 +384,6 @@ puts "post_cts: $split buffers split clock nets over $fanout_limit sinks"
 # net that clocks only east column registers gets buf_16 stages in front of
 # its sinks, enough to bring the column's mean arrival to that of u_part3's
 # registers at the slow corner.
-set view [open $::env(PART_VIEWS)/rxbf_part_slow.lib]
-set text [read $view]
-close $view
-if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text match insertion]} {
-    utl::error FLW 501 "post_cts: no max_clock_tree_path in the partition's slow view"
-}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set partition [get_property [get_pins u_part3/clk] arrival_max_rise]

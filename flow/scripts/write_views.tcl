@@ -32,8 +32,24 @@ set_propagated_clock [all_clocks]
 # without the partition's own derates.
 unset_timing_derate
 
+# The flow extracts one nominal SPEF. Sign-off scales its capacitance by
+# 1.12 at the slow corner and 0.88 at the fast one, and the view does the
+# same, or the top would time a partition output 0.07 ns faster at the slow
+# corner than flat timing does (run T12).
 if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
-    read_spef $::env(VIEW_SPEF)
+    set scale [dict get {slow 1.12 typ 1.00 fast 0.88} $corner]
+    set channel [open $::env(VIEW_SPEF) r]
+    set text [read $channel]
+    close $channel
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text] != 1} {
+        error "write_views: $::env(VIEW_SPEF) has no '*C_UNIT 1 PF' line"
+    }
+    set scaled $views/rxbf_part_$corner.spef
+    file mkdir $views
+    set channel [open $scaled w]
+    puts -nonewline $channel $text
+    close $channel
+    read_spef $scaled
 } else {
     source $kit/setRC.tcl
     estimate_parasitics -placement
