@@ -39,7 +39,9 @@
       "+test=apb_rst +seed=5",
       "+test=apb_prst +seed=6",
       "+test=resets +seed=7",
-      "+test=random +seed=8"
+      "+test=random +seed=8",
+      "+test=testmode +seed=9",
+      "+test=abandon +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

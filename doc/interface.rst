@@ -49,6 +49,22 @@ table says signed. The ports are listed below by edge.
    South  ``scan_out[16:0]``      out     scan chain outputs
    =====  ======================  ======  ===================================================================
 
+While ``test_mode`` is high and ``scan_en`` is low, the block runs as in
+functional operation, except that the reset pins act without their
+synchronizers (specification, section 2) and every SRAM enable is held off.
+The delay lines and law memories then keep their contents. The write address
+still advances with every accepted sample, so a sample accepted in test mode
+leaves the older word at its address, and a later tap of the same line reads
+that word. An SRAM that is not read holds its last output word, so a tap or
+law word read in test mode takes the value of that SRAM's last read before it.
+A law word processed in test mode is not written, although framing and bank
+state change as usual. ``pix_valid`` and ``pix_beam`` keep their timing, and
+``pix_data`` is computed from these taps and focusing bits. Each access
+follows ``test_mode`` at its own clock edge, numbered as in the specification,
+section 4, from edge 1 at which the sample is accepted: the write at edge 3,
+the reads for beams 0 and 1 at edges 4 and 5, and the read of law word ``w``
+at edge 3 of sample ``16w``.
+
 2 Partition ports
 =================
 

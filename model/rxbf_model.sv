@@ -8,6 +8,7 @@ module rxbf_model #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         presetn,
+  input  logic         test_mode,
   input  logic [191:0] adc_data,
   input  logic         adc_valid,
   input  logic [127:0] tx_in,
@@ -43,8 +44,8 @@ module rxbf_model #(
   localparam int STATUS_LAG = 8;
 
   localparam real PCLK_NS  = 20.0;
-  localparam int  HISTORY  = 1024;
   localparam int  LOG_SIZE = 256;
+  localparam int  PIPE     = 8;
 
   typedef struct packed {
     logic [16:0][7:0]       coherence;
@@ -102,7 +103,8 @@ module rxbf_model #(
       reset_stages <= {reset_stages[0], 1'b1};
   end
 
-  wire core_rst_n = reset_stages[1];
+  // test_mode bypasses the synchronizer
+  wire core_rst_n = test_mode ? rst_n : reset_stages[1];
 
   realtime rst_fall_time = -1.0e9;
   realtime rst_rise_time = -1.0e9;
@@ -147,12 +149,34 @@ module rxbf_model #(
   // framing
   int          last_accept;
   int          sample_index;
-  int          history [16][HISTORY];
   int          delay_int [2][16];
   int          delay_phase [2][16];
 
+  // delay lines and tap windows
+  int          ring [16][256];
+  bit          ring_known [16][256];
+  int          write_address;
+  int          last_read [16];
+  bit          last_read_known [16];
+  int          window [2][16][TAPS];
+  int          unknown_reads = 0;
+
+  // accepted samples on their way to the SRAMs, indexed by the accepting edge
+  bit          stage_valid [PIPE];
+  int          stage_edge [PIPE];
+  bit          stage_start [PIPE];
+  int          stage_address [PIPE];
+  int          stage_data [PIPE][16];
+  bit          stage_shift [PIPE][2][16];
+  bit          stage_read [PIPE][2][16];
+  int          stage_read_address [PIPE][2][16];
+  int          stage_phase [PIPE][2][16];
+  bit          stage_law_read [PIPE][2];
+  int          stage_law_address [PIPE];
+
   // law banks
   logic [63:0] bank [2][2][256];
+  bit          bank_known [2][2][256];
   bit          active_sel [2];
   int          active_len [2];
   int          shadow_len [2];
@@ -166,6 +190,9 @@ module rxbf_model #(
   bit          hold_first;
   bit          hold_last;
   int          last_law_activity;
+  logic [63:0] law_output [2][2];
+  bit          law_output_known [2][2];
+  logic [63:0] law_word [2];
 
   // commit timing checks
   bit          quiet_at [LOG_SIZE];
@@ -289,6 +316,9 @@ module rxbf_model #(
     last_law_activity = -1000;
     for (int i = 0; i < 32; i++)
       slot_valid[i] = 1'b0;
+    for (int i = 0; i < PIPE; i++)
+      stage_valid[i] = 1'b0;
+    write_address = 0;
     note_status(cycle);
   endtask
 
@@ -296,17 +326,12 @@ module rxbf_model #(
   // Focusing bit of one step
   // --------------------------------------------------------------------------
 
+  // The word of the step was read at sample 16 * (step / 4) of the line.
   function automatic bit focus_bit(int beam, int channel, int step);
     int word = step / 4;
     if (step >= 1024 || word >= active_len[beam])
       return 1'b0;
-    return bank[beam][active_sel[beam]][word][16 * (step % 4) + channel];
-  endfunction
-
-  function automatic int tap(int channel, int index);
-    if (index < 0)
-      return 0;
-    return history[channel][index % HISTORY];
+    return law_word[beam][16 * (step % 4) + channel];
   endfunction
 
   // --------------------------------------------------------------------------
@@ -314,25 +339,25 @@ module rxbf_model #(
   // --------------------------------------------------------------------------
 
   task automatic take_sample(bit new_line, int stamp);
-    longint sum [2];
-    int     count [2];
+    int s = (stamp - 1) % PIPE;
 
     if (new_line)
       sample_index = 0;
     else
       sample_index++;
 
+    stage_valid[s]   = 1'b1;
+    stage_edge[s]    = stamp - 1;
+    stage_start[s]   = sample_index == 0;
+    stage_address[s] = write_address;
+    write_address    = (write_address + 1) % 256;
     for (int c = 0; c < 16; c++)
-      history[c][sample_index % HISTORY] = int'($signed(adc_data[12*c +: 12]));
+      stage_data[s][c] = int'($signed(adc_data[12*c +: 12]));
 
     for (int b = 0; b < 2; b++) begin
-      sum[b] = 0;
-      count[b] = 0;
       for (int c = 0; c < 16; c++) begin
-        int  newest;
-        int  accumulator;
-        int  interpolated;
-        int  weighted;
+        bit wrap = 1'b0;
+        int newest;
 
         // delay
         if (sample_index == 0) begin
@@ -353,31 +378,121 @@ module rxbf_model #(
           end else if (delay_int[b][c] < I_MAX) begin
             delay_phase[b][c] = 0;
             delay_int[b][c]++;
+            wrap = 1'b1;
           end else begin
             raise(DELAY_SAT0 + b, stamp);
           end
         end
 
-        // interpolation and apodization
+        // newest tap, read unless the phase wrapped or it precedes the line
         newest = sample_index - delay_int[b][c] + A;
-        accumulator = 0;
-        for (int j = 0; j < TAPS; j++)
-          accumulator += coefficient(delay_phase[b][c], j) * tap(c, newest - j);
-        interpolated = int'(saturate(longint'((accumulator + 64) >>> 7), 12));
-        weighted = interpolated * int'(active.apod[c]);
-        sum[b] += weighted;
-        if (weighted > 0)
-          count[b]++;
+        stage_shift[s][b][c]        = !wrap;
+        stage_read[s][b][c]         = !wrap && newest >= 0;
+        stage_read_address[s][b][c] = (stage_address[s] - delay_int[b][c] + A + 256) % 256;
+        stage_phase[s][b][c]        = delay_phase[b][c];
       end
     end
 
-    // coherence weighting and pixel schedule
+    // law words, read with the sample that starts each group of four steps
+    for (int b = 0; b < 2; b++)
+      stage_law_read[s][b] = sample_index % 16 == 0 && sample_index < 4096
+                             && sample_index / 16 < active_len[b];
+    stage_law_address[s] = sample_index / 16;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // SRAM accesses and pixels of the samples in flight
+  // --------------------------------------------------------------------------
+
+  // A sample accepted at edge t is written and its law word read at t + 2,
+  // beam 0 reads at t + 3 and beam 1 at t + 4. test_mode holds every SRAM
+  // enable off, and a macro that is not read keeps its last output word.
+  function automatic int stage_at(int edge_index, int age);
+    int s = ((edge_index - age) % PIPE + PIPE) % PIPE;
+    if (stage_valid[s] && stage_edge[s] == edge_index - age)
+      return s;
+    return -1;
+  endfunction
+
+  task automatic advance_stages(int edge_index);
+    int s;
+
+    // delay line writes and law reads
+    s = stage_at(edge_index, 2);
+    if (s >= 0) begin
+      for (int c = 0; c < 16; c++) begin
+        if (!test_mode) begin
+          ring[c][stage_address[s]]       = stage_data[s][c];
+          ring_known[c][stage_address[s]] = 1'b1;
+        end
+      end
+      for (int b = 0; b < 2; b++) begin
+        if (stage_law_read[s][b]) begin
+          bit sel = active_sel[b];
+          if (!test_mode) begin
+            law_output[b][sel]       = bank[b][sel][stage_law_address[s]];
+            law_output_known[b][sel] = bank_known[b][sel][stage_law_address[s]];
+          end
+          if (!law_output_known[b][sel])
+            unknown_reads++;
+          law_word[b] = law_output[b][sel];
+        end
+      end
+    end
+
+    // tap reads, beam 0 then beam 1
     for (int b = 0; b < 2; b++) begin
-      longint product = sum[b] * longint'(active.coherence[count[b]]);
-      int     slot = (stamp - 1 + 15 + b) % 32;
-      slot_valid[slot] = 1'b1;
-      slot_beam[slot]  = b[0];
-      slot_data[slot]  = 16'(saturate((product + 32768) >>> 16, 16));
+      s = stage_at(edge_index, 3 + b);
+      if (s >= 0) begin
+        for (int c = 0; c < 16; c++) begin
+          int value = 0;
+          if (stage_start[s])
+            for (int j = 0; j < TAPS; j++)
+              window[b][c][j] = 0;
+          if (stage_read[s][b][c]) begin
+            if (!test_mode) begin
+              last_read[c]       = ring[c][stage_read_address[s][b][c]];
+              last_read_known[c] = ring_known[c][stage_read_address[s][b][c]];
+            end
+            if (!last_read_known[c])
+              unknown_reads++;
+            value = last_read[c];
+          end
+          if (stage_shift[s][b][c]) begin
+            for (int j = TAPS - 1; j > 0; j--)
+              window[b][c][j] = window[b][c][j - 1];
+            window[b][c][0] = value;
+          end
+        end
+      end
+    end
+
+    // interpolation, apodization, sums and pixel schedule
+    s = stage_at(edge_index, 4);
+    if (s >= 0) begin
+      for (int b = 0; b < 2; b++) begin
+        longint sum = 0;
+        int     count = 0;
+        longint product;
+        int     slot = (stage_edge[s] + 15 + b) % 32;
+        for (int c = 0; c < 16; c++) begin
+          int accumulator = 0;
+          int interpolated;
+          int weighted;
+          for (int j = 0; j < TAPS; j++)
+            accumulator += coefficient(stage_phase[s][b][c], j) * window[b][c][j];
+          interpolated = int'(saturate(longint'((accumulator + 64) >>> 7), 12));
+          weighted = interpolated * int'(active.apod[c]);
+          sum += weighted;
+          if (weighted > 0)
+            count++;
+        end
+        product = sum * longint'(active.coherence[count]);
+        slot_valid[slot] = 1'b1;
+        slot_beam[slot]  = b[0];
+        slot_data[slot]  = 16'(saturate((product + 32768) >>> 16, 16));
+      end
+      stage_valid[s] = 1'b0;
     end
   endtask
 
@@ -414,6 +529,8 @@ module rxbf_model #(
       in_reset = 1'b0;
       quiet_at[edge_index % LOG_SIZE] = quiet;
 
+      advance_stages(edge_index);
+
       // law loader decision, from the state before the edge
       target_beam = hold_first ? hold_beam : open_beam;
       process = hold_valid && !((hold_first || law_open) && shadow_full[target_beam]);
@@ -443,11 +560,17 @@ module rxbf_model #(
             raise(LAW_ERR, stamp);
           law_open  = 1'b1;
           open_beam = hold_beam;
-          bank[open_beam][!active_sel[open_beam]][0] = hold_data;
+          if (!test_mode) begin
+            bank[open_beam][!active_sel[open_beam]][0] = hold_data;
+            bank_known[open_beam][!active_sel[open_beam]][0] = 1'b1;
+          end
           law_count = 1;
           written = 1'b1;
         end else if (law_open && law_count < 256) begin
-          bank[open_beam][!active_sel[open_beam]][law_count] = hold_data;
+          if (!test_mode) begin
+            bank[open_beam][!active_sel[open_beam]][law_count] = hold_data;
+            bank_known[open_beam][!active_sel[open_beam]][law_count] = 1'b1;
+          end
           law_count++;
           written = 1'b1;
         end else begin

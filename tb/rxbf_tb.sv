@@ -110,6 +110,7 @@ module rxbf_tb;
   logic         apb_pwrite = 1'b0;
   logic [11:0]  apb_paddr = '0;
   logic [31:0]  apb_pwdata = '0;
+  logic         test_mode = 1'b0;
 
   logic [127:0] tx_out;
   logic [15:0]  pix_data;
@@ -154,7 +155,7 @@ module rxbf_tb;
     .rst_n       (rst_n),
     .presetn     (presetn),
     .scan_en     (1'b0),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_in     (17'd0),
     .scan_out    (scan_out)
   );
@@ -163,6 +164,7 @@ module rxbf_tb;
     .clk       (clk),
     .rst_n     (rst_n),
     .presetn   (presetn),
+    .test_mode (test_mode),
     .adc_data  (adc_data),
     .adc_valid (adc_valid),
     .tx_in     (tx_in),
@@ -195,6 +197,9 @@ module rxbf_tb;
   endfunction
 
   task automatic finish_run();
+    if (model.unknown_reads != 0)
+      mismatch($sformatf("bench discipline: %0d SRAM reads of words not written since power-up",
+                         model.unknown_reads));
     $display("checked %0d pixels (%0d not 0) and %0d APB accesses (%0d with pslverr)",
              pixels_seen, pixels_nonzero, accesses, access_errors);
     if (errors == 0) begin
@@ -1156,6 +1161,48 @@ module rxbf_tb;
     idle_cycles(40);
   endtask
 
+  // presetn within one pclk cycle of the edge at which the request rises. The
+  // clk side may still copy the held access after the next pclk edge, by
+  // which time the master has moved on to other write data.
+  task automatic test_abandoned_writes();
+    logic [31:0] data;
+    logic [31:0] wdata;
+    logic [11:0] target;
+    int          number;
+    bit          error;
+    bit          abandoned;
+    int          start_cycle;
+    string       message;
+
+    power_up();
+    for (int i = 0; i < 80; i++) begin
+      number = pick(0, 16);
+      target = config_addr(number);
+      wdata = rnd();
+      start_cycle = int'(model.cycle);
+      fork
+        apb_access(1'b1, target, wdata, error, data, abandoned);
+        begin
+          wait (apb_penable === 1'b1);
+          @(posedge pclk);
+          #(pick(1, 190) * 0.1);
+          pulse_reset(1'b0, 1'b1, PRESET_MIN_NS);
+        end
+      join
+      wait (presetn === 1'b1);
+      repeat (2)
+        @(posedge pclk);
+      read_until_normal(target, data, 1'b0);
+      if (abandoned) begin
+        message = model.settle_abandoned(target, wdata, start_cycle, data);
+        if (message != "")
+          mismatch(message);
+      end
+      #(pick(0, 71) * 0.1);
+    end
+    idle_cycles(40);
+  endtask
+
   // --------------------------------------------------------------------------
   // Resets in traffic, both resets together
   // --------------------------------------------------------------------------
@@ -1285,6 +1332,83 @@ module rxbf_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test mode with scan_en low
+  // --------------------------------------------------------------------------
+
+  // test_mode changes at the first to fourth falling edge after the model
+  // accepts the named sample, so its edges fall between every pair of SRAM
+  // accesses.
+  task automatic test_mode_stretch(int first, int last);
+    wait (line_open && model.line_sample() >= first);
+    repeat (pick(1, 4))
+      @(negedge clk);
+    test_mode = 1'b1;
+    wait (model.line_sample() >= last || !line_open);
+    repeat (pick(1, 4))
+      @(negedge clk);
+    test_mode = 1'b0;
+  endtask
+
+  task automatic line_with_stretch(int count, int first, int last);
+    fork
+      line(count, 40);
+      test_mode_stretch(first, last);
+    join
+    idle_cycles(20);
+  endtask
+
+  task automatic test_mode_lines();
+    int first;
+
+    power_up();
+    for (int round = 0; round < 2; round++) begin
+      // The write address restarts at 0 after rst_n while the SRAMs keep
+      // their words, so the words that a stretch leaves behind show it.
+      if (round == 1) begin
+        if (model.write_address == 0)
+          line(3, 40);
+        pulse_reset(1'b1, 1'b0, RST_MIN_NS);
+        #(120.0);
+      end
+      write_config(10, 60);
+
+      // Each bank that test mode reads is written and read in normal
+      // operation first, so every word that it leaves behind is known. After
+      // rst_n the ring is only partly written again before the stretches.
+      for (int load = round; load < 2; load++) begin
+        for (int beam = 0; beam < 2; beam++)
+          send_law(1'(beam), 24, 40);
+        commit_idle();
+        line(round == 0 ? 300 : 60, 40);
+        idle_cycles(20);
+      end
+
+      // a whole line in test mode, then stretches inside lines
+      test_mode = 1'b1;
+      line(120, 40);
+      idle_cycles(20);
+      test_mode = 1'b0;
+      for (int i = 0; i < 6; i++) begin
+        first = pick(0, 150);
+        line_with_stretch(pick(200, 300), first, first + pick(0, 40));
+      end
+
+      // a law taken in test mode leaves its bank as it was
+      if (round == 0) begin
+        test_mode = 1'b1;
+        for (int beam = 0; beam < 2; beam++)
+          send_law(1'(beam), 20, 60);
+        idle_cycles(4);
+        test_mode = 1'b0;
+        expect_status(32'h300, 32'h300, "laws taken in test mode complete their banks");
+        commit_idle();
+        line(400, 40);
+        idle_cycles(20);
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
 
@@ -1316,6 +1440,8 @@ module rxbf_tb;
       "apb_rst":  test_apb_rst_n();
       "apb_prst": test_apb_presetn();
       "resets":   test_resets();
+      "testmode": test_mode_lines();
+      "abandon":  test_abandoned_writes();
       default: begin
         $display("BENCH FAIL unknown test %s", test);
         $finish;
