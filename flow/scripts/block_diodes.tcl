@@ -29,6 +29,25 @@ foreach inst [$block getInsts] {
 }
 puts "block_diodes: $count diodes beside gates that partitions drive"
 
+# The law SRAMs' abstract carries no antenna values either. The stricter
+# antenna deck found 24 gate shapes of their input pins over the limit in
+# run T12 (ratios up to 261), so each input pin gets a diode beside it.
+set sram_count 0
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} continue
+    foreach pin [$inst getITerms] {
+        if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+        if {[[$pin getNet] getSigType] in {POWER GROUND CLOCK}} continue
+        set cell [odb::dbInst_create $block $diode "sram_diode_$sram_count"]
+        [$cell findITerm A] connect [$pin getNet]
+        set box [$pin getBBox]
+        $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMax]
+        $cell setPlacementStatus PLACED
+        incr sram_count
+    }
+}
+puts "block_diodes: $sram_count diodes beside law SRAM inputs"
+
 global_connect
 
 # Slew, capacitance and fanout once more on placement parasitics, since the
@@ -43,6 +62,12 @@ check_placement
 # (slow corner) into the pixel path for hold misses that routing did not
 # confirm, and that path missed setup by 1.57 ns (run T6).
 set ::env(HOLD_SLACK_MARGIN) 0.0
+
+# Setup is repaired here to 0.3 ns, because the estimate at global route read
+# the path from u_part3's count into the coherence weighting 0.42 ns better
+# than the routed extraction (runs C7 and T13: -0.025 ns at global route,
+# -0.445 ns routed), and the ECO closed only part of that.
+set ::env(SETUP_SLACK_MARGIN) 0.3
 
 # Delay cells at the law SRAMs' inputs short of hold, as in the partition
 source $::env(RXBF_ROOT)/flow/scripts/sram_hold.tcl

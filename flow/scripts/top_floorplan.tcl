@@ -39,7 +39,8 @@ spread_pins [concat [bus_names pix_data 0 15] pix_beam pix_valid] Metal3 east \
 # South pins
 # ------------------------------------------------------------------------------
 # Pins sit in the gaps between the law SRAMs: APB and its clock in the
-# western gap, the core clock and law stream in the middle, scan in the east.
+# western gap, the core clock and law stream in the middle, the scan enables
+# in the east.
 set gap        [dict get $layout law_gap]
 set sram_width [dict get $layout sram_width]
 proc gap_span {layout k} {
@@ -67,11 +68,23 @@ set apb_pins [concat pclk presetn apb_psel apb_penable apb_pwrite apb_pready apb
     [bus_names apb_paddr 0 11] [bus_names apb_pwdata 0 31] [bus_names apb_prdata 0 31]]
 set law_pins [concat [bus_names law_data 0 31] law_beam law_first clk rst_n \
     law_last law_valid law_ready [bus_names law_data 32 63]]
-set scan_pins [concat scan_en test_mode [bus_names scan_in 0 16] [bus_names scan_out 0 16]]
+# Each partition's scan ports sit in the gap nearest its own scan pins,
+# because scan_in[4p+j] drives u_part<p> directly and its 50% input budget
+# left no time for a wire across the strip (run T14: scan_in[7] to u_part1
+# missed setup by 0.10 ns from the eastern gap). u_part0's ports take the
+# gap west of the first law SRAM.
+proc scan_pins {part} {
+    set low  [expr {4 * $part}]
+    set high [expr {4 * $part + 3}]
+    return [concat [bus_names scan_in $low $high] [bus_names scan_out $low $high]]
+}
+lassign [dict get $layout u_law_sram0] first_x first_y
+lassign [dict get $layout core] core_left
 
-place_south_pins $apb_pins  [gap_span $layout 0]
-place_south_pins $law_pins  [gap_span $layout 1]
-place_south_pins $scan_pins [gap_span $layout 2]
+place_south_pins [scan_pins 0] [list [expr {$core_left + 10.0}] [expr {$first_x - 10.0}]]
+place_south_pins [concat $apb_pins [scan_pins 1]] [gap_span $layout 0]
+place_south_pins [concat $law_pins [scan_pins 2]] [gap_span $layout 1]
+place_south_pins [concat scan_en test_mode [scan_pins 3] scan_in\[16\] scan_out\[16\]] [gap_span $layout 2]
 
 # ------------------------------------------------------------------------------
 # Columns
