@@ -59,21 +59,22 @@ listed below (in um).
    Instance                   Orientation  Lower left            Upper right
    =========================  ===========  ====================  ===================
    ``u_ch0.u_sram.u_macro``   MX           (4.80, 3.78)          (424.75, 140.75)
-   ``u_ch1.u_sram.u_macro``   R0           (4.80, 838.27)        (424.75, 975.24)
+   ``u_ch1.u_sram.u_macro``   R0           (4.80, 872.29)        (424.75, 1009.26)
    ``u_ch2.u_sram.u_macro``   MX           (575.09, 3.78)        (995.04, 140.75)
-   ``u_ch3.u_sram.u_macro``   R0           (575.09, 838.27)      (995.04, 975.24)
+   ``u_ch3.u_sram.u_macro``   R0           (575.09, 872.29)      (995.04, 1009.26)
    =========================  ===========  ====================  ===================
 
 The rows are cut 20 um around every SRAM, so no cell stands in the halo and
 the routes into the macro pins have room. The read data registers are placed
-by the placer at the halo's edge in front of the pins. The middle band between the halos runs from y = 160.75 um to
-y = 818.27 um and holds the channel logic and every east-west bus. The two
-gaps between the SRAMs of one row, 150 um wide, also take cells.
+by the placer at the halo's edge in front of the pins. The middle band
+between the halos runs from y = 160.75 um to y = 852.29 um and holds the
+channel logic and every east-west bus. The two gaps between the SRAMs of one
+row, 150 um wide, also take cells.
 
 2 Top floorplan
 ===============
 
-The top die is 4,450 um by 1,400 um with its core inset by about 15 um. The
+The top die is 4,450 um by 1,434 um with its core inset by about 15 um. The
 four partitions stand upright in one row along the north edge of the core,
 and the strip below them holds the law SRAMs and the top logic. The widths
 across the die add up as follows.
@@ -93,10 +94,10 @@ across the die add up as follows.
 The partition origins are placed on the routing grid (0.48 um across,
 0.42 um up), so that each top pin lines up with the partition pin that it
 faces, and each channel is up to 0.48 um narrower than 40 um. The partitions
-occupy y = 406.98 um to 1,386.98 um. The strip below holds the four
+occupy y = 408.24 um to 1,421.28 um. The strip below holds the four
 RM_IHPSG13_1P_256x64_c2_bm_bist macros along the south edge of the core, in
 MX with their pins facing north, with equal gaps of 256.48 um between them and
-beside the core edges, and the 273 um between the strip's macros and the
+beside the core edges, and the 274 um between the strip's macros and the
 partitions holds the strip logic. ``u_law_sram0`` and ``u_law_sram1`` (beam 0) lie in
 the west half, ``u_law_sram2`` and ``u_law_sram3`` (beam 1) in the east half.
 The rows are cut 20 um around every macro. The channels beside the

@@ -19,9 +19,8 @@ Beamformer specification, and its ports and registers in the Margay-RXBF
 Interface. This document gives what the chip needs to place, connect, time
 and program the block.
 
-The outline is a rectangle of about 4,450 um by 1,400 um (specification,
-section 6). The final size is the ``SIZE`` of the LEF view, FIGURE um by
-FIGURE um in run RUN. The block is placed in R0, with its west edge facing
+The outline is a rectangle of 4,450 um by 1,434 um (specification,
+section 6), the ``SIZE`` of the LEF view. The block is placed in R0, with its west edge facing
 the ADC interface block, its east edge facing the pulser drivers and the
 envelope detector, and its south edge facing the law source and the APB
 master. Every pin side below assumes that orientation.
@@ -151,8 +150,10 @@ Interface, section 3.3).
 7 Scan
 ======
 
-The block has 17 scan chains, listed below. Each chain of ``clk`` starts with
-a segment of top-level flops and continues through one chain of a partition.
+The block has 17 scan chains, listed below. Each chain of ``clk`` runs from
+its ``scan_in`` port through one chain of a partition, as the RTL connects
+them, and continues through a segment of top-level flops to its ``scan_out``
+port.
 In functional operation ``scan_en`` and ``test_mode`` must be held at 0. For
 shift both are held at 1, and both clocks run at 25 MHz (40 ns). While
 ``test_mode`` is high the reset synchronizers are bypassed, so ``rst_n`` and
@@ -164,8 +165,8 @@ shift both are held at 1, and both clocks run at 25 MHz (40 ns). While
    =========  ========  ================================================  ======
    Chain      Clock     Path                                              Flops
    =========  ========  ================================================  ======
-   0 to 15    ``clk``   ``scan_in[4p+j]``, top segment, chain j of        FIGURE
-                        ``u_part<p>``, ``scan_out[4p+j]`` (chain 4p + j)  to
+   0 to 15    ``clk``   ``scan_in[4p+j]``, chain j of ``u_part<p>``,      FIGURE
+                        top segment, ``scan_out[4p+j]`` (chain 4p + j)    to
                                                                           FIGURE
    16         ``pclk``  ``scan_in[16]`` to ``scan_out[16]``               FIGURE
    =========  ========  ================================================  ======

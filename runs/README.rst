@@ -43,7 +43,15 @@ the kit's deck), or of the detailed router where no sign-off ran.
    T7     top     0dfa650  6 final      7,509 syn   -1.052    -59.95    -0.227     0          295,526      0
    T8     top     7000485  6 final      7,509 syn   -1.398    -50.52    -0.040     0          287,050      0
    T9     top     16bdb46  6 final      7,509 syn   -1.002    -21.77    +0.025     0          290,160      0
+   T10    top     16bdb46  6 final      7,509 syn   -0.96     not read  5 misses   0          not kept     not run
+   C6     part    a67be69  6 final      16,416 syn  +0.209    0         +0.084     0          288,092      0
+   T11\*  top     a67be69  6 final      8,403 syn   -0.047    -0.089    -0.082     0          325,980      0
+   T12    top     a67be69  6 final      8,403 syn   +0.014    0         +0.042     0          312,430      0
    =====  ======  =======  ===========  ==========  ========  ========  =========  =========  ===========  ==========
+
+Run T11 (marked \*) ran the flow of a67be69 without the west column trunk,
+the fences of the focusing-bit and law word registers and the ECO stage,
+which that commit added after it.
 
 The records of the runs that decided something are:
 
@@ -62,7 +70,12 @@ The records of the runs that decided something are:
 - ``t7-top-route.rst``: run T7, the first routed top and its whole sign-off
   run.
 - ``t8-top-signoff.rst``: runs T8 and T9, the top's clock estimate, repairs
-  and sign-off runs.
+  and sign-off runs, and run T10, not adopted (its figures are the flow's).
+- ``rc-correlation.rst``: the flow's wire estimate and extraction against
+  sign-off's extraction on run T9, and the layer capacitance that followed.
+- ``c6-t12-closure.rst``: run C6, the partition at its 52% outline, and
+  runs T11 and T12, the top with the register stations, the new scan order,
+  the clock tree steps, the fences and the ECO stage.
 
 The placed layouts are ``rxbf_part_placed.png`` (run P2) and
 ``rxbf_top_placed.png`` (run T5), and the routed ones
@@ -110,9 +123,19 @@ comparison stuck, so that a sample older than the line reaches a pixel). The
 check then passed with 28 of 30 and 19 of 20 in control logic (commit
 9d97eb8, ``--only mutants``).
 
-Three partition survivors stay open. Mutant 27 (``write_ptr`` never reset)
-moves only the ring's start, and every tap older than the line is forced to
-zero, so no output shows it; this is reasoning, not a proof. Mutants 5 and 95
-hold the ``test_mode`` gating of the SRAM enables. No bench run raises
-``test_mode``, and the specification does not describe the block in test
-mode, so a run that catches them needs that behaviour specified first.
+Three partition survivors stayed open until the interface specification
+described the block in test mode (commit be767be). Run ``test=testmode``
+then caught partition mutants 5 and 95 (``test_mode`` dropped from the
+SRAM read and write enables) and 27 (``write_ptr`` never reset, which an
+``rst_n`` pulse followed by test mode makes visible in ``pix_data``). The
+register file change had meanwhile moved the top's draw, whose survivors
+were 91 (``launch`` inverted for ``held_wdata`` in ``rtl/apb_bridge.sv``),
+caught by run ``test=abandon``, and 107 (a delay-line read enable stuck at
+1), caught by ``test=testmode``. With both runs, ``signoff run --only
+lock,design,bench,mutants,coverage`` gave 30 of 30 mutants (20 of 20 in
+control logic) at both levels, and line coverage of 98.4% (partition) and
+99.4% (top). Run ``test=abandon`` catches mutant 91 by timing, each write
+with a chance of about 14%, which its 80 writes at seed 10 make near
+certain but not a proof. The draw holds no mutant of the law SRAM enables;
+one with the enable tied to 1 was tried by hand and fails ``test=testmode``,
+while in functional operation it changes no output, by reasoning only.
