@@ -43,8 +43,12 @@ set eco(rules)      [setting ECO_RCX_RULES $kit/rcx_patterns.rules]
 set eco(slow_scale) [setting ECO_SLOW_CAP_SCALE 1.12]
 set eco(fast_scale) [setting ECO_FAST_CAP_SCALE 0.88]
 set eco(margin)     [setting ECO_MARGIN 10]
-set eco(setup_margin) [setting ECO_SETUP_MARGIN 0.02]
-set eco(hold_margin)  [setting ECO_HOLD_MARGIN 0.03]
+# Flat timing of both netlists read setup 0.037 ns and hold 0.026 ns worse
+# than this repair's own figures on run T15 (the partitions' registers move
+# the mean clock arrival that the port budgets count from), so both margins
+# cover that.
+set eco(setup_margin) [setting ECO_SETUP_MARGIN 0.06]
+set eco(hold_margin)  [setting ECO_HOLD_MARGIN 0.06]
 set eco(threads)    [setting ECO_THREADS 8]
 set eco(buffer)     [setting ECO_PORT_BUFFER sg13g2_buf_2]
 set eco(fill_cells) [setting ECO_FILL_CELLS "sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"]

@@ -1,0 +1,71 @@
+.. ==========================================================================
+.. t13-t16-signoff.rst : Sign-off from clean checkouts, runs C7 to T16
+.. ==========================================================================
+
+=============================================
+Runs C7 to T16: Sign-off from Clean Checkouts
+=============================================
+
+Runs C7 and T13 are one ``make signoff`` from a clean clone of commit
+51f0e03 with an empty build folder, on 8 threads: both levels to GDS, the
+ECO stage, ``signoff run`` at each level (the partition's to its end first)
+and the own checks. Runs T14 and T15 are top runs in the working build that
+followed from it. Runs C8 and T16 are a second ``make signoff`` from a clean
+clone, of commit 67bf441.
+
+1 Runs C7 and T13
+=================
+
+The partition (C7) came out as run C6, figure for figure, and signed off::
+
+   SIGNOFF PASS rxbf_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The lock check does not apply in a clone outside the project's folder. The
+top (T13) passed DRC, LVS, IR, electrical, clocks, equiv, rtl, gatesim,
+crossings, levels and the rest, and failed on one path::
+
+   eco: before extracted slew   7  capacitance   5  fanout   0  setup -0.445 ns (TNS -12.15, 54 ends)  hold fast -0.038 ns
+   eco: after  extracted slew   0  capacitance   0  fanout   0  setup -0.153 ns (TNS -0.65, 9 ends)  hold fast 0.026 ns
+   FAIL  slack        setup/func/slow_1p08V_125C: -0.1526 ns (at least 0), u_part3/cnt_e[2] to u_coherence/partial_sum[7]$_DFF_P_/D; 9 of 6639 endpoints miss, by 0.6547 ns in all
+   FAIL  record       setup_slack_ns: -0.1526, recorded as 0.013835 (within 0.143)
+   SIGNOFF FAIL rxbf_top (not signed off): 28 passed; failed: slack, record
+
+The partition's timing views now carry the slow corner's 1.12 times
+capacitance, so the top saw ``u_part3``'s count 0.07 ns later than in run
+T12, and the ECO closed only part of the miss. The repair at global route
+had read this path at -0.025 ns, 0.42 ns better than the routed extraction.
+The partition's own checks, ``make top-scan-shift`` (17 chains), the
+four-state reset simulation and the latency count (receive 17, transmit 6
+cycles) passed on T13's final netlists.
+
+2 Runs T14 and T15
+==================
+
+Run T14 repaired setup to a margin of 0.3 ns at global route and put a
+diode beside each law SRAM input (the stricter antenna deck had found 24
+gate shapes over its limit at those pins on T12's GDS, up to a ratio of
+261). The path into the coherence weighting then came out of routing at
+-0.282 ns and left the ECO at +0.00 ns, but a new path appeared::
+
+   eco: before extracted slew   0  capacitance   5  fanout   0  setup -0.282 ns (TNS -1.41, 12 ends)  hold fast -0.037 ns
+   eco: after  extracted slew   0  capacitance   0  fanout   0  setup -0.099 ns (TNS -0.10, 2 ends)  hold fast 0.035 ns
+   -0.10 scan_in[7] (input port clocked by clk) to u_part1
+
+Since each chain now enters its partition straight from the ``scan_in``
+port, the port's 50% input budget left no time for the 2 mm from the
+eastern pin gap to ``u_part1``. Run T15 puts each partition's scan ports
+in the gap nearest its scan pins::
+
+   eco: before extracted slew   2  capacitance   4  fanout   0  setup -0.084 ns (TNS -0.19, 6 ends)  hold fast -0.029 ns
+   eco: after  extracted slew   0  capacitance   0  fanout   0  setup 0.019 ns (TNS 0.00, 0 ends)  hold fast 0.024 ns
+
+.. table:: Top, runs T12 to T15 (ECO figures on the scaled extraction)
+
+   ==============================  ==========  ==========  ==========  ==========
+   Figure                          T12         T13         T14         T15
+   ==============================  ==========  ==========  ==========  ==========
+   setup before the ECO            -0.401 ns   -0.445 ns   -0.282 ns   -0.084 ns
+   setup after the ECO             +0.014 ns   -0.153 ns   -0.099 ns   +0.019 ns
+   hold after the ECO              +0.033 ns   +0.026 ns   +0.035 ns   +0.024 ns
+   cells new in the ECO            192         37          12          71
+   ==============================  ==========  ==========  ==========  ==========
