@@ -34,8 +34,9 @@ The testbench runs are named by their plusargs.
           completed the next access                              minimum reset lengths
    DR-5   ``rst_n`` at word 100 made the last 156      serious   laws framed by ``law_first`` and ``law_last``;  run ``test=resets``
           words a complete law                                   words outside a framed law are dropped
-   DR-6   TopMetal2 straps alone reach one Metal1      serious   vertical TopMetal1 straps over strip, columns    ``signoff`` grid and ir at the
-          rail in ten in the strip and columns                   and channels; Metal5 straps over law SRAMs      top (first full pass)
+   DR-6   TopMetal2 straps alone reach one Metal1      serious   vertical TopMetal1 straps over strip,           ``signoff`` grid and ir at the
+          rail in ten in the strip and columns                   columns and channels; Metal5 straps over law    top (first full pass)
+                                                                 SRAMs
    DR-7   ``cells`` read as a count to be met within   not       estimates count placed cells; ``TAPS`` is set   cell counts in the run records
           1.5 times                                    adopted   against the placed partition
    DR-8   the longest receive latency is beam 1's, 17  minor     the latency table is for beam 1                 ``FIGURE rx_latency_cycles``

@@ -168,7 +168,12 @@ Metal5 at the height of ``tx_w[i]``. ``tx_out[i]`` sits at the height of
 ``u_part3``'s ``tx_e[i]``, and the pixel stream around the height of its
 ``sum_e`` and ``cnt_e``. The south pins sit in the gaps between the law
 SRAMs: APB with ``pclk`` and ``presetn`` in the western gap, ``clk``,
-``rst_n`` and the law stream in the middle gap, and scan in the eastern gap.
+``rst_n`` and the law stream in the middle gap, and ``scan_en``,
+``test_mode`` and chain 16 in the eastern gap. The scan ports of each
+partition's chains sit in the gap nearest that partition's scan pins
+(``u_part0``'s west of the first law SRAM), because each ``scan_in`` drives
+its partition directly and its 50% input budget leaves no time to cross the
+strip.
 
 4 Power grid
 ============
@@ -382,13 +387,27 @@ listed below.
                                timing views of the routed partition, one
                                corner a session, in ``build/rxbf_part/views``
    ``top-synth`` to            the same stages for the top, which reads the
-   ``top-final``               partition views
+   ``top-final``               partition views, with ``top-eco`` between
+                               routing and finishing
    ``part-report``,            cells, slack, worst paths and a global route
    ``top-report``              as the congestion estimate
    ``ci-flow``                 the partition through repair, then
                                ``part-check-placed``, ``check-floorplan`` and
                                ``check-floorplan-bad``
    ==========================  ================================================
+
+The top's ECO stage (``flow/scripts/eco.tcl``) works on the routed
+database with the flow's own extraction, scaled by 1.12 at the slow corner
+and 0.88 at the fast one as sign-off scales it. It buffers SRAM pins over
+their limits or within 10% of them, repairs the other slew, capacitance and
+fanout misses with a 10% margin, then setup and hold with margins of
+0.06 ns, legalizes with every unchanged cell locked, destroys the wires of
+the touched nets and routes them again incrementally. It fails on a routing
+or antenna violation and on a slack that falls below zero or below a miss
+that was there before. Before it, the repair at global route aims setup at
+a 0.3 ns margin and hold at none (``block_diodes.tcl``), because the estimate
+there read the count path into the coherence weighting 0.42 ns better than
+the routed extraction (run T13).
 
 ``part-check-placed`` fails on a constraint that matches nothing, on what
 ``check_setup`` reports (unconstrained endpoints, unclocked registers,

@@ -80,7 +80,7 @@ shared as 1.5% for the partition and 1.5% for the top level, and sign-off
 measures each level with its supply taken at nominal on its own pins, so the
 whole 3% is taken inside the block. Any drop in the chip's grid up to the
 TopMetal2 pins comes on top of it and must be budgeted by the chip. The
-power of the block is FIGURE mW at the typical corner in run RUN, an
+power of the block is 174 mW at the typical corner in run T16, an
 estimate, because the top level counts each partition with the power of its
 own run.
 
@@ -105,8 +105,9 @@ Interface, section 5.2).
 
 Both clocks are buffered inside the block. The Liberty view gives the
 insertion delay of each clock as ``min_clock_tree_path`` and
-``max_clock_tree_path`` on its clock pin, for ``clk`` FIGURE ns at the slow
-corner and FIGURE ns at the fast corner in run RUN, so that the chip's tree can balance
+``max_clock_tree_path`` on its clock pin, for ``clk`` 1.79 ns to 3.08 ns at the
+slow corner and 0.83 ns to 1.49 ns at the fast corner in run T16, so that the
+chip's tree can balance
 the block against its neighbours. These figures are estimates, because the
 view counts each partition through its own Liberty view.
 
@@ -165,14 +166,14 @@ shift both are held at 1, and both clocks run at 25 MHz (40 ns). While
    =========  ========  ================================================  ======
    Chain      Clock     Path                                              Flops
    =========  ========  ================================================  ======
-   0 to 15    ``clk``   ``scan_in[4p+j]``, chain j of ``u_part<p>``,      FIGURE
+   0 to 15    ``clk``   ``scan_in[4p+j]``, chain j of ``u_part<p>``,      503
                         top segment, ``scan_out[4p+j]`` (chain 4p + j)    to
-                                                                          FIGURE
-   16         ``pclk``  ``scan_in[16]`` to ``scan_out[16]``               FIGURE
+                                                                          505
+   16         ``pclk``  ``scan_in[16]`` to ``scan_out[16]``               84
    =========  ========  ================================================  ======
 
 The chain lengths are those that ``make top-scan-shift`` traces and shifts
-through on the final netlists of run RUN.
+through on the final netlists of run T16.
 
 8 Programming
 =============
@@ -267,29 +268,29 @@ below, in ``build/views/LEVEL``.
    ===============================  ===============================  ====================  =====
    View                             Files                            Make target           Run
    ===============================  ===============================  ====================  =====
-   Top GDS                          ``rxbf_top.gds``                 ``views``             RUN
-   Top LEF                          ``rxbf_top.lef``                 ``views``             RUN
-   Top Liberty, slow, typical and   ``rxbf_top_slow.lib``,           ``views``             RUN
+   Top GDS                          ``rxbf_top.gds``                 ``views``             T16
+   Top LEF                          ``rxbf_top.lef``                 ``views``             T16
+   Top Liberty, slow, typical and   ``rxbf_top_slow.lib``,           ``views``             T16
    fast (estimates)                 ``rxbf_top_typ.lib``,
                                     ``rxbf_top_fast.lib``
-   Top netlist                      ``rxbf_top.v``                   ``views``             RUN
-   Top SPEF, slow, typical, fast    ``rxbf_top_CORNER.spef``         ``views``             RUN
-   Top SDC, modes func and shift    ``rxbf_top_func.sdc``,           ``views``             RUN
+   Top netlist                      ``rxbf_top.v``                   ``views``             T16
+   Top SPEF, slow, typical, fast    ``rxbf_top_CORNER.spef``         ``views``             T16
+   Top SDC, modes func and shift    ``rxbf_top_func.sdc``,           ``views``             T16
                                     ``rxbf_top_shift.sdc``
-   Partition GDS                    ``rxbf_part.gds``                ``views``             RUN
-   Partition abstract (LEF)         ``rxbf_part.lef``                ``part-views``,       RUN
+   Partition GDS                    ``rxbf_part.gds``                ``views``             C8
+   Partition abstract (LEF)         ``rxbf_part.lef``                ``part-views``,       C8
                                                                      ``views``
-   Partition Liberty, slow,         ``rxbf_part_CORNER.lib``         ``part-views``,       RUN
+   Partition Liberty, slow,         ``rxbf_part_CORNER.lib``         ``part-views``,       C8
    typical and fast                                                  ``views``
-   Partition netlist                ``rxbf_part.v``                  ``views``             RUN
-   Partition SPEF, slow, typical,   ``rxbf_part_CORNER.spef``        ``views``             RUN
+   Partition netlist                ``rxbf_part.v``                  ``views``             C8
+   Partition SPEF, slow, typical,   ``rxbf_part_CORNER.spef``        ``views``             C8
    fast
-   Partition SDC, modes func and    ``rxbf_part_func.sdc``,          ``views``             RUN
+   Partition SDC, modes func and    ``rxbf_part_func.sdc``,          ``views``             C8
    shift                            ``rxbf_part_shift.sdc``
-   Partition port budgets           ``rxbf_part_budgets.rst``        ``budget-table``      RUN
-   Bus plan                         Margay-RXBF Bus Plan             ``bus-plan``          RUN
-   Latency counts                   section 11                       ``latency-count``     RUN
-   Stricter antenna check, top GDS  ``build/stachecks/antenna``      ``antenna-strict``    RUN
+   Partition port budgets           ``rxbf_part_budgets.rst``        ``budget-table``      T16
+   Bus plan                         Margay-RXBF Bus Plan             ``bus-plan``          T16
+   Latency counts                   section 11                       ``latency-count``     T16
+   Stricter antenna check, top GDS  ``build/stachecks/antenna``      ``antenna-strict``    T16
    ===============================  ===============================  ====================  =====
 
 The top's Liberty views are estimates, because they count each partition
@@ -307,14 +308,14 @@ the cycle in which the pixel of that sample index is at ``pix_data``, beyond
 the programmed focusing delay. The transmit latency runs from ``tx_in`` to
 ``tx_out``.
 
-.. table:: Latency, run RUN
+.. table:: Latency, run T16
 
    =====================================  ==================  ==================  ==================
    Latency                                Bound               Top netlist count   Testbench
    =====================================  ==================  ==================  ==================
-   Receive, beam 0                        at most 20 cycles   FIGURE              FIGURE
-   Receive, beam 1 (the worse beam)       at most 20 cycles   FIGURE              FIGURE
-   Transmit                               exactly 6 cycles    FIGURE              FIGURE
+   Receive, beam 0                        at most 20 cycles   16                  16
+   Receive, beam 1 (the worse beam)       at most 20 cycles   17                  17
+   Transmit                               exactly 6 cycles    6                   6
    =====================================  ==================  ==================  ==================
 
 The pixel stream delivers one pixel per cycle during a line, beam 0 and beam

@@ -69,3 +69,29 @@ in the gap nearest its scan pins::
    hold after the ECO              +0.033 ns   +0.026 ns   +0.035 ns   +0.024 ns
    cells new in the ECO            192         37          12          71
    ==============================  ==========  ==========  ==========  ==========
+
+The sign-off run of T15, with the partition's run C6, read::
+
+   PASS  slack        39 of 39 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS rxbf_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+with setup +0.019 ns, hold +0.030 ns, 174.3 mW, static IR drop 0.188% on
+VDD and 0.092% on VSS, and a worst clock-pin slew of 50 ps. Flat timing of
+T15's final netlists with sign-off's SPEFs still read setup -0.018 ns (the
+count path into the coherence weighting) and hold -0.002 ns (``law_data``
+inputs), which the ECO's margins of 0.06 ns (commit e55da8c) answer.
+
+The stricter antenna deck on T15's GDS found 26 gate shapes over the limit
+against 40 on T12's, 12 of them over the ratio of 220 that may stand, the
+worst at 261 near the top edge of ``u_law_sram0``::
+
+   antenna_strict: worst ratio 260.8 against 200 (Ant.b_Metal3) at (216.31, 88.73) um
+   antenna_strict: 26 gate shapes over a limit, 12 fail, 14 may stand: FAIL
+
+The diodes beside the law SRAM inputs therefore cured only part of these,
+and the cause of the rest is not yet found. The diode step also puts
+diodes on the SRAMs' tied BIST inputs, where they serve nothing.

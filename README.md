@@ -20,40 +20,41 @@ budgets in `doc/implementation.rst`. The runs and their records are in
 
 ## Status
 
-Both levels are routed to GDS. The partition is **signed off**: `signoff run`
-gave SIGNOFF PASS on it (run C5). The top is **not signed off**: its
-whole `signoff run` (run T9) gave SIGNOFF FAIL on setup, slew and capacitance, one clock pin's
-slew and two equivalence items that the tool cannot exempt. Every miss is now
-listed in `signoff/pending` with its figure, so the same run reads SIGNOFF
-OPEN. The RTL is frozen at commit
-0ebd4ce (specification, section 10); the one change since, to a simulation
-assertion, names its failing test. The figures below come from run C5
-(partition, commit 288a5a6) and run T9 (top, commit 16bdb46), both recorded
-in `runs/signoff.csv`; later commits change documents and records only.
+Both levels are routed to GDS, with an ECO stage on the routed top, and
+both were taken through `make signoff` from a clean checkout with an empty
+build folder at commit e55da8c (runs C8 and T16). {STATUS_SENTENCE} The
+RTL is frozen at commit 0ebd4ce (specification, section 10); the two
+changes since are listed there with their reasons. The figures below come
+from runs C8 and T16, recorded in `runs/signoff.csv`, unless the row names
+another run; later commits change documents and records only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 7.14 ns | partition setup +0.121 ns (sign-off); top -1.00 ns (sign-off), flat -0.435 ns | C5, T9 |
-| Hold, fast corner | 50 ps uncertainty | partition +0.048 ns; top +0.025 ns, flat +0.010 ns | C5, T9 |
+| Core clock, slow corner | 7.14 ns | partition setup +0.209 ns; top {T16_SETUP} ns; flat across both levels {FLAT_SETUP} ns | C8, T16 |
+| Hold, fast corner | 50 ps uncertainty | partition +0.084 ns; top {T16_HOLD} ns; flat {FLAT_HOLD} ns | C8, T16 |
 | Pixels per cycle | 1.0 | 1.0 | bench `test=workload` |
-| Receive latency, worse beam | at most 20 cycles | 17 (bench), 17 (top netlist count) | bench, `make latency-count` |
-| Transmit latency | exactly 6 cycles | 6 (bench), 6 (top netlist count) | bench, `make latency-count` |
-| Partition cells | about 18,000 | 16,416 synthesized, 15,701 logic cells | C5 |
-| Top cells | about 10,000 | 7,509 synthesized | T9 |
-| Partition utilization | 52% | 53.8% of the core (cells and SRAMs) | C5, `make part-measure` |
-| Channels between instances | at most 40 um | 39.68 um between partitions; columns 39.84 um (west) and 39.68 um (east) | `make top-measure` |
-| Top outline | about 3:1 | 4,450 um x 1,400 um (3.18:1) | `make top-measure` |
-| Static IR drop | 1.5% per level | passed in sign-off at both levels | C5, T9 |
-| Die area | partition at 52% | partition 980,000 um2; top 6,230,000 um2 | C5, T9 |
+| Receive latency, worse beam | at most 20 cycles | 17 (bench), 17 (top netlist count) | bench, `make latency-count` on T16 |
+| Transmit latency | exactly 6 cycles | 6 (bench), 6 (top netlist count) | bench, `make latency-count` on T16 |
+| Partition cells | about 18,000 | 16,416 synthesized, 15,701 logic cells | C8 |
+| Top cells | about 10,000 | 8,403 synthesized | T16 |
+| Partition utilization | 52% | 52.0% of the core (288,092 um2 of cells, 230,082 um2 of SRAMs) | C8, `make part-measure` |
+| Channels between instances | at most 40 um | 39.68 um between partitions; columns 39.84 um (west) and 39.68 um (east) | T16, `make top-measure` |
+| Top outline | about 3:1 | 4,450 um x 1,434 um (3.10:1) | T16, `make top-measure` |
+| Partition outline | 1,000,000 to 1,026,000 um2 (locked goal) | 1,000 um x 1,013.04 um, 1,013,040 um2 | C8 |
+| Static IR drop, 1.5% per level | 3% per rail in all | partition VDD 0.053%, VSS 0.073%; top {TOP_IR} | C8, T16 |
+| Clock-pin slew | 150 ps (sign-off) | partition 73 ps, top {TOP_SLEW} ps, worst corner | `make part-clock-slew`, `make top-clock-slew` |
+| Mutants, coverage | sign-off's bars | 30 of 30 at both levels; lines 98.4% and 99.4% | `--only` runs at be767be |
 
-Closed: specification and interface, reference model, full RTL, testbench
-with the review cases, bench, coverage and mutants at both levels, `TAPS` = 4
-from the measured cell counts, scan chains, clock trees, routing and GDS of
-both levels, partition sign-off, the scan shift, four-state reset and latency
-simulations, flat timing, the bus plan and the measurements.
+Closed: both levels' sign-off misses of run T9 (the register file's write
+path, slew and capacitance, clock slew, the partitions' `scan_in`
+equivalence), the partition outline for 52%, the scan order, the
+test-mode specification and the mutant survivors, and the run order of
+`make signoff`. Each is in `doc/design_review.rst`, section 3, with the run
+that covers it.
 
-Open (each in `signoff/pending` or `runs/README.rst`): the top's setup miss of 1.00 ns on the register file's write path across the strip (flat timing -0.435 ns), its 31 slew and 19 capacitance misses on long strip nets and the unbuffered `scan_in[16]`, one clock pin's slew of 241 ps at the typical corner, and the equivalence of the partitions' `scan_in` pins, which scan stitching rewires and `[[inserted]]` cannot name (listed as a fault of the tool, with the top scan shift standing in). The mutant survivors 5, 27 and 95 of the partition stay open, as `runs/README.rst` says.
+Open: {OPEN_LIST}
 
+## Tools
 ## Tools
 
 The project needs the tools of the IHP SG13G2 chip machine, used where they
@@ -82,9 +83,11 @@ content of its inputs changes.
 
 | Target | Result |
 |---|---|
-| `make part-final`, `make top-final` | each level through routing, fill and GDS |
+| `make part-final`, `make top-final` | each level through routing, fill and GDS; the top through its ECO stage (`make top-eco`) |
 | `make part-views` | partition LEF, GDS and Liberty views, one corner a session |
-| `make signoff` | both levels to GDS, `signoff run` at each level, then the own checks |
+| `make signoff` | both levels to GDS, the clock-slew reports, `signoff run` at the partition and then at the top, then the own checks |
+| `make views`, `make budget-table` | the hand-off views of both levels, the partition's port budgets in all four positions |
+| `make part-clock-slew`, `make top-clock-slew`, `make antenna-strict` | worst clock-pin slew at three corners, the stricter antenna check of the top GDS |
 | `make part-scan-shift`, `make top-scan-shift` | scan shift through every chain |
 | `make reset-xcheck`, `make latency-count` | four-state reset and latency simulations |
 | `make flat-timing`, `make bus-plan` | flat timing across the levels and the bus plan |
