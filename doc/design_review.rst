@@ -98,29 +98,29 @@ finding below gives its failing case and the run that covers it.
    =====  ===========================================  ========  ==============================================  ==============================
    Item   Failing case                                 Severity  Fix                                             Covered by
    =====  ===========================================  ========  ==============================================  ==============================
-   DR-20  the partition measured 53.8% of its core     serious   outline 1,000 um by 1,013.04 um, grown in       run C6 (``goals``,
+   DR-20  the partition measured 53.8% of its core     serious   outline 1,000 um by 1,013.04 um, grown in       runs C6, C8 (``goals``,
           in run C5, against the specification's                 height (implementation, section 1.1); the top   ``make part-measure``); CI
           52%                                                    grows by 34 um                                  floorplan check (outline)
-   DR-21  top setup -1.00 ns on 42 endpoints, from     serious   each register group takes its own copy of the   run T11 (``slack``, flat
-          the central copy of the APB address                    held access and decodes it beside its slots;    timing); bench, mutants,
+   DR-21  top setup -1.00 ns on 42 endpoints, from     serious   each register group takes its own copy of the   runs T11 to T16 (``slack``,
+          the central copy of the APB address                    held access and decodes it beside its slots;    flat timing); bench, mutants,
           through one decode across the strip                    groups fenced below their partitions            coverage, gatesim
-   DR-22  31 slew and 19 capacitance misses on long    serious   layer capacitance fitted to sign-off's          run T11 (``electrical``);
+   DR-22  31 slew and 19 capacitance misses on long    serious   layer capacitance fitted to sign-off's          runs T12 to T16 (``electrical``);
           strip nets at the slow corner, and                     extraction (Metal5 was 0.40 of it); ECO stage   runs/rc-correlation.rst
           ``scan_in[16]`` without a port buffer                  on the routed database; scan stitching buffers
                                                                  an unread scan input
-   DR-23  clock slew 241 ps at ``tx_out[66]``, a       serious   the tree script moves registers off branch      run T11 (``clocks``); the
+   DR-23  clock slew 241 ps at ``tx_out[66]``, a       serious   the tree script moves registers off branch      runs T11 to T16 (``clocks``); the
           register left on a branch net 560 um from              nets and buffers clock sinks over 400 um from   flow's clock-slew report at
           its driver                                             their driver                                    three corners
-   DR-24  16 partition ``scan_in`` pins differ from    serious   each chain runs through the partition first,    run T11 (``equiv``, ``rtl``);
+   DR-24  16 partition ``scan_in`` pins differ from    serious   each chain runs through the partition first,    runs T11 to T16 (``equiv``, ``rtl``);
           the RTL, because a top segment was                     as the RTL connects it, then through its top    ``make top-scan-shift``
           stitched ahead of each partition chain                 segment to ``scan_out``
-   DR-25  partition mutants 5 and 95 and top           minor     test-mode behaviour of the SRAM enables         bench run in test mode;
-          mutants 103 and 109 survive; partition                 specified (interface specification); checks     mutants at both levels
+   DR-25  partition mutants 5 and 95 and top           minor     test-mode behaviour of the SRAM enables         runs ``test=testmode`` and
+          mutants 103 and 109 survive; partition                 specified (interface specification); checks     ``test=abandon``; mutants 30 of 30
           mutant 27 has no check                                 where the behaviour is observable
-   DR-26  run T8's ``levels`` check failed because     minor     ``make signoff`` runs the partition's whole     ``scripts/signoff.sh``
+   DR-26  run T8's ``levels`` check failed because     minor     ``make signoff`` runs the partition's whole     runs C7 to T16, ``scripts/signoff.sh``
           the top's run started before the                       sign-off to its end before the top's starts
           partition's had finished
-   DR-27  synthesis merged the six alike copies of     serious   ``keep`` on the copy registers; 215 copy flops  top synthesis of run T11
+   DR-27  synthesis merged the six alike copies of     serious   ``keep`` on the copy registers; 215 copy flops  top synthesis of runs T11 to T16
           the held access into one register, which               counted after synthesis
           would again drive the whole strip
    =====  ===========================================  ========  ==============================================  ==============================

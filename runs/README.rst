@@ -47,6 +47,12 @@ the kit's deck), or of the detailed router where no sign-off ran.
    C6     part    a67be69  6 final      16,416 syn  +0.209    0         +0.084     0          288,092      0
    T11\*  top     a67be69  6 final      8,403 syn   -0.047    -0.089    -0.082     0          325,980      0
    T12    top     a67be69  6 final      8,403 syn   +0.014    0         +0.042     0          312,430      0
+   C7     part    51f0e03  6 final      16,416 syn  +0.209    0         +0.084     0          288,092      0
+   T13    top     51f0e03  6 final      8,403 syn   -0.153    -0.655    +0.026     0          307,170      0
+   T14    top     f942fe2  6 final      8,403 syn   -0.099    -0.10     +0.035     0          not read     not run
+   T15    top     f942fe2  6 final      8,403 syn   +0.019    0         +0.030     0          313,957      0
+   C8     part    e55da8c  6 final      16,416 syn  +0.209    0         +0.084     0          288,092      0
+   T16    top     e55da8c  6 final      8,403 syn   +0.019    0         +0.053     0          316,232      0
    =====  ======  =======  ===========  ==========  ========  ========  =========  =========  ===========  ==========
 
 Run T11 (marked \*) ran the flow of a67be69 without the west column trunk,
@@ -73,13 +79,16 @@ The records of the runs that decided something are:
   and sign-off runs, and run T10, not adopted (its figures are the flow's).
 - ``rc-correlation.rst``: the flow's wire estimate and extraction against
   sign-off's extraction on run T9, and the layer capacitance that followed.
+- ``t13-t16-signoff.rst``: runs C7 and T13 and runs C8 and T16, the two
+  ``make signoff`` runs from clean checkouts, and runs T14 and T15 between
+  them (T14's figures are the ECO's own, T13 to T16 sign-off's).
 - ``c6-t12-closure.rst``: run C6, the partition at its 52% outline, and
   runs T11 and T12, the top with the register stations, the new scan order,
   the clock tree steps, the fences and the ECO stage.
 
 The placed layouts are ``rxbf_part_placed.png`` (run P2) and
 ``rxbf_top_placed.png`` (run T5), and the routed ones
-``rxbf_part_routed.png`` (run C5) and ``rxbf_top_routed.png`` (run T9), from
+``rxbf_part_routed.png`` (run C8) and ``rxbf_top_routed.png`` (run T16), from
 the flow's final routing images (``make pictures``). Short report excerpts of P2 and T5 (worst
 endpoints and global-route congestion) are in ``excerpts/``.
 

@@ -95,3 +95,44 @@ worst at 261 near the top edge of ``u_law_sram0``::
 The diodes beside the law SRAM inputs therefore cured only part of these,
 and the cause of the rest is not yet found. The diode step also puts
 diodes on the SRAMs' tied BIST inputs, where they serve nothing.
+
+3 Runs C8 and T16
+=================
+
+Runs C8 and T16 are ``make signoff`` from a clean clone of commit e55da8c,
+which adds the ECO margins of 0.06 ns and the bench runs ``test=testmode``
+and ``test=abandon`` (commit be767be) to the flow of run T15. The ECO could
+not reach its setup margin::
+
+   eco: before extracted slew   2  capacitance   4  fanout   0  setup -0.084 ns (TNS -0.19, 6 ends)  hold fast -0.029 ns
+   eco: after  extracted slew   0  capacitance   0  fanout   0  setup 0.019 ns (TNS 0.00, 0 ends)  hold fast 0.053 ns
+
+The sign-off runs read::
+
+   FAIL  gatesim      synth/test=abandon,seed=10: fails from seed2: BENCH FAIL 3 mismatches in test abandon, after: [1424685 ns] MISMATCH abandoned write 0x100: read 0x0e00872b, neither 0x00000000 nor 0x58622ea4
+   SIGNOFF FAIL rxbf_part (not signed off): 28 passed; failed: gatesim
+   FAIL  levels       rxbf_part: build/signoff/rxbf_part/report.json says FAIL
+   SIGNOFF FAIL rxbf_top (not signed off): 29 passed; failed: levels
+
+The top passed slack (+0.019 ns setup, +0.053 ns hold), electrical, clocks,
+DRC, LVS, IR (VDD 0.188%, VSS 0.092%), gatesim and record. The partition's
+gate-level simulation of the new run ``test=abandon`` fails from a random
+start state on the synthesized and the final netlist alike, while the same
+run passes on RTL and in the top's gate-level simulation. An abandoned
+write there leaves a value that is neither the register's old value nor the
+written one. Its cause was not found in this session, and the run stays in
+as a listed miss.
+
+The own checks on T16's final netlists: scan shift through 4 and 17
+chains, the four-state reset simulation and the latency count (receive 17,
+transmit 6 cycles) passed, and so did the bus plan and both measurements.
+Flat timing read::
+
+   flat_timing func slow setup: worst -0.018 ns, crossing -0.018 ns, parasitics extracted: FAIL
+   flat_timing func fast hold: worst 0.045 ns, crossing 0.119 ns, parasitics extracted: PASS
+   flat_timing shift slow setup: worst 1.088 ns, crossing 1.088 ns, parasitics extracted: PASS
+
+The margins closed the hold gap but not the setup gap, since the ECO's
+repair stopped at +0.019 ns on the count path. The stricter antenna deck
+on T16's GDS gave the same 12 gate shapes over 220 as on T15, the worst at
+260.8. ``make views`` built all 22 hand-off files from these runs.

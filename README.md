@@ -22,7 +22,7 @@ budgets in `doc/implementation.rst`. The runs and their records are in
 
 Both levels are routed to GDS, with an ECO stage on the routed top, and
 both were taken through `make signoff` from a clean checkout with an empty
-build folder at commit e55da8c (runs C8 and T16). {STATUS_SENTENCE} The
+build folder at commit e55da8c (runs C8 and T16). Neither level is **signed off** in that run. The partition passed 28 of 29 checks and failed gate-level simulation of one new bench run (`test=abandon`, three abandoned APB writes read back wrong from a random start state), and the top's `levels` check fails on that verdict. The top passed every other check, DRC, LVS, slack, electrical and clocks included. Both levels had given SIGNOFF PASS before that bench run existed (partition run C6, top run T15, flow of f942fe2). The open items stand in `signoff/pending`. The
 RTL is frozen at commit 0ebd4ce (specification, section 10); the two
 changes since are listed there with their reasons. The figures below come
 from runs C8 and T16, recorded in `runs/signoff.csv`, unless the row names
@@ -30,8 +30,8 @@ another run; later commits change documents and records only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 7.14 ns | partition setup +0.209 ns; top {T16_SETUP} ns; flat across both levels {FLAT_SETUP} ns | C8, T16 |
-| Hold, fast corner | 50 ps uncertainty | partition +0.084 ns; top {T16_HOLD} ns; flat {FLAT_HOLD} ns | C8, T16 |
+| Core clock, slow corner | 7.14 ns | partition setup +0.209 ns; top +0.019 ns; flat across both levels -0.018 ns | C8, T16 |
+| Hold, fast corner | 50 ps uncertainty | partition +0.084 ns; top +0.053 ns; flat +0.045 ns | C8, T16 |
 | Pixels per cycle | 1.0 | 1.0 | bench `test=workload` |
 | Receive latency, worse beam | at most 20 cycles | 17 (bench), 17 (top netlist count) | bench, `make latency-count` on T16 |
 | Transmit latency | exactly 6 cycles | 6 (bench), 6 (top netlist count) | bench, `make latency-count` on T16 |
@@ -41,9 +41,9 @@ another run; later commits change documents and records only.
 | Channels between instances | at most 40 um | 39.68 um between partitions; columns 39.84 um (west) and 39.68 um (east) | T16, `make top-measure` |
 | Top outline | about 3:1 | 4,450 um x 1,434 um (3.10:1) | T16, `make top-measure` |
 | Partition outline | 1,000,000 to 1,026,000 um2 (locked goal) | 1,000 um x 1,013.04 um, 1,013,040 um2 | C8 |
-| Static IR drop, 1.5% per level | 3% per rail in all | partition VDD 0.053%, VSS 0.073%; top {TOP_IR} | C8, T16 |
-| Clock-pin slew | 150 ps (sign-off) | partition 73 ps, top {TOP_SLEW} ps, worst corner | `make part-clock-slew`, `make top-clock-slew` |
-| Mutants, coverage | sign-off's bars | 30 of 30 at both levels; lines 98.4% and 99.4% | `--only` runs at be767be |
+| Static IR drop, 1.5% per level | 3% per rail in all | partition VDD 0.053%, VSS 0.073%; top VDD 0.188%, VSS 0.092% | C8, T16 |
+| Clock-pin slew | 150 ps (sign-off) | partition 73 ps, top 80 ps, worst corner | `make part-clock-slew`, `make top-clock-slew` |
+| Mutants, coverage | sign-off's bars | 30 of 30 at both levels; lines 98.4% and 99.4% | C8, T16 |
 
 Closed: both levels' sign-off misses of run T9 (the register file's write
 path, slew and capacitance, clock slew, the partitions' `scan_in`
@@ -52,7 +52,7 @@ test-mode specification and the mutant survivors, and the run order of
 `make signoff`. Each is in `doc/design_review.rst`, section 3, with the run
 that covers it.
 
-Open: {OPEN_LIST}
+Open: the partition's gate-level simulation of run `test=abandon` from a random start state (cause not found); flat timing of both levels at -0.018 ns setup on the count path from `u_part3` into the coherence weighting, which the top's own sign-off reads at +0.019 ns; 12 gate shapes over the stricter antenna deck's ratio of 220 near the law SRAMs (worst 261), which `signoff` does not see; seven partition port-group checks over a budget in some position (`make budget-table`, run T16), of which the sample valid chain cannot hold a single budget pair in all four positions; `signoff run --release` and release 1.0, not yet run. The README's figures are from commit e55da8c; later commits change records and documents only.
 
 ## Tools
 ## Tools
