@@ -121,7 +121,14 @@ start state on the synthesized and the final netlist alike, while the same
 run passes on RTL and in the top's gate-level simulation. An abandoned
 write there leaves a value that is neither the register's old value nor the
 written one. Its cause was not found in this session, and the run stays in
-as a listed miss.
+as a listed miss. A cause that fits, by reasoning only and not checked in
+simulation: the read registers of the bridge have no reset, so a read that
+completes without being performed returns their start value, which is 0 in
+the RTL run (and so equal to the old value) and random from seed2. Such a
+read can follow a ``presetn`` of the minimum 2 ``pclk`` periods during an
+access, if the ``clk`` side still holds the acknowledge of the abandoned
+request when the next request rises, since ``presetn`` clears the
+synchronized acknowledge that keeps a new request back.
 
 The own checks on T16's final netlists: scan shift through 4 and 17
 chains, the four-state reset simulation and the latency count (receive 17,
