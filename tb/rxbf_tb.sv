@@ -160,9 +160,15 @@ module rxbf_tb;
     .scan_out    (scan_out)
   );
 
+  // The model is held in reset until rst_n is first asserted, because it
+  // predicts nothing from the random start and would carry its own random
+  // state through the reset.
+  bit  reset_applied = 1'b0;
+  wire model_rst_n = rst_n && reset_applied;
+
   rxbf_model model (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (model_rst_n),
     .presetn   (presetn),
     .test_mode (test_mode),
     .adc_data  (adc_data),
@@ -319,14 +325,21 @@ module rxbf_tb;
   endtask
 
   task automatic power_up();
-    #(1.0);
+    // Both resets are held high for two rising edges of each clock before
+    // they are asserted. From a 2-state random start a synchronizer output
+    // can start low and never fall, and registers whose clocks are gated off
+    // in reset would then keep their start values. The design's assertions
+    // are off until then, because they would judge the random start state.
+    $assertoff;
+    repeat (2) @(posedge clk);
+    repeat (2) @(posedge pclk);
     to_quiet_time();
     rst_n = 1'b0;
     presetn = 1'b0;
+    reset_applied = 1'b1;
+    $asserton;
 
-    // From a random start, a register behind the reset synchronizer is
-    // cleared only by the first clock edge in reset, so checking starts at
-    // the second edge of each clock.
+    // checks from the second edge in reset
     repeat (2) @(posedge clk);
     armed = 1'b1;
     repeat (2) @(posedge pclk);

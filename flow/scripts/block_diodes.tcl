@@ -29,25 +29,6 @@ foreach inst [$block getInsts] {
 }
 puts "block_diodes: $count diodes beside gates that partitions drive"
 
-# The law SRAMs' abstract carries no antenna values either. The stricter
-# antenna deck found 24 gate shapes of their input pins over the limit in
-# run T12 (ratios up to 261), so each input pin gets a diode beside it.
-set sram_count 0
-foreach inst [$block getInsts] {
-    if {![string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} continue
-    foreach pin [$inst getITerms] {
-        if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
-        if {[[$pin getNet] getSigType] in {POWER GROUND CLOCK}} continue
-        set cell [odb::dbInst_create $block $diode "sram_diode_$sram_count"]
-        [$cell findITerm A] connect [$pin getNet]
-        set box [$pin getBBox]
-        $cell setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMax]
-        $cell setPlacementStatus PLACED
-        incr sram_count
-    }
-}
-puts "block_diodes: $sram_count diodes beside law SRAM inputs"
-
 global_connect
 
 # Slew, capacitance and fanout once more on placement parasitics, since the
@@ -71,6 +52,63 @@ set ::env(SETUP_SLACK_MARGIN) 0.3
 
 # Delay cells at the law SRAMs' inputs short of hold, as in the partition
 source $::env(RXBF_ROOT)/flow/scripts/sram_hold.tcl
+
+# Law SRAM inputs
+# The law SRAMs' abstract carries no antenna values either. A diode at the
+# pin edge fell in the cut rows around the SRAM and was legalized up to
+# 230 um away, past the law word fence, so it met the pin only on Metal4 or
+# Metal5 (stricter antenna deck on run T16, ratios up to 247). Each diode now
+# joins the law word fence above its SRAM, at the pin's x on the fence's
+# bottom row. A tied pin gets its tie cell moved there instead, because the
+# tie cell's own diffusion protects the pin. This runs after sram_hold.tcl,
+# so that a diode sits on the net that finally reaches the pin.
+set sram_count 0
+set tie_count  0
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} continue
+    set box   [$inst getBBox]
+    set fence ""
+    foreach region [$block getRegions] {
+        foreach edge [$region getBoundaries] {
+            if {[$edge xMin] >= [$box xMax] || [$edge xMax] <= [$box xMin]} continue
+            if {[$edge yMin] < [$box yMax]} continue
+            if {$fence eq "" || [$edge yMin] < $fence_y} {
+                set fence   [lindex [$region getGroups] 0]
+                set fence_y [$edge yMin]
+            }
+        }
+    }
+    if {$fence eq ""} {
+        error "block_diodes: no fence above [$inst getName]"
+    }
+
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {![$pin isInputSignal] || $net eq "NULL"} continue
+        if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+        set cell ""
+        foreach other [$net getITerms] {
+            if {[[[$other getInst] getMaster] getName] in {sg13g2_tielo sg13g2_tiehi}} {
+                set cell [$other getInst]
+            }
+        }
+        if {$cell eq ""} {
+            set cell [odb::dbInst_create $block $diode "sram_diode_$sram_count"]
+            [$cell findITerm A] connect $net
+            incr sram_count
+        } else {
+            incr tie_count
+        }
+        set pin_box [$pin getBBox]
+        $cell setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $fence_y
+        $cell setPlacementStatus PLACED
+        $fence addInst $cell
+    }
+}
+puts "block_diodes: $sram_count diodes and $tie_count tie cells at law SRAM inputs"
+global_connect
+detailed_placement
+check_placement
 
 # Clock nets route on Metal4 and above, where the tree's estimate put them
 # (top_pre_cts.tcl), so that the routed arrivals keep the tree's balance.

@@ -55,7 +55,6 @@ that covers it.
 Open: the partition's gate-level simulation of run `test=abandon` from a random start state (cause not found); flat timing of both levels at -0.018 ns setup on the count path from `u_part3` into the coherence weighting, which the top's own sign-off reads at +0.019 ns; 12 gate shapes over the stricter antenna deck's ratio of 220 near the law SRAMs (worst 261), which `signoff` does not see; seven partition port-group checks over a budget in some position (`make budget-table`, run T16), of which the sample valid chain cannot hold a single budget pair in all four positions; `signoff run --release` and release 1.0, not yet run. The README's figures are from commit e55da8c; later commits change records and documents only.
 
 ## Tools
-## Tools
 
 The project needs the tools of the IHP SG13G2 chip machine, used where they
 are installed: the `signoff` command (the project's sign-off; only SIGNOFF
