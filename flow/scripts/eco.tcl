@@ -125,6 +125,31 @@ proc read_signoff_spef {} {
     sta::set_path_divider /
 }
 
+# Capacitance limits of the standard cells' outputs, from the slow Liberty
+proc cell_output_limits {} {
+    set limits [dict create]
+    foreach lib $::eco(slow_libs) {
+        if {![string match *stdcell* [file tail $lib]]} continue
+        set channel [open $lib r]
+        set cell ""
+        set pin ""
+        while {[gets $channel line] >= 0} {
+            if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> cell]} {
+                set pin ""
+            } elseif {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
+            } elseif {$pin ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+                dict set limits $cell/$pin [expr {$value * 1e-12}]
+            }
+        }
+        close $channel
+    }
+    if {[dict size $limits] == 0} {
+        error "eco: no output capacitance limits in the slow standard-cell Liberty"
+    }
+    return $limits
+}
+set eco(cell_limits) [cell_output_limits]
+
 # Pins over the slew and capacitance limits at the slow corner, and drivers
 # over the fanout limit with antenna diodes not counted, as sign-off counts.
 proc misses {} {
@@ -152,6 +177,25 @@ proc misses {} {
                 if {$loads <= $limit} continue
             }
             dict set found $kind $pin 1
+        }
+    }
+
+    # report_check_types compares the smaller of the rise and fall loads
+    # with the limit and sign-off the larger, so u_reg_file/_194_/Y of run
+    # T17 read 300.0 fF here and 300.2 fF at sign-off. Each standard-cell
+    # output is compared at its larger load too.
+    set scene [sta::find_scene slow]
+    set smallest [tcl::mathfunc::min {*}[dict values $::eco(cell_limits)]]
+    foreach net [get_nets -hierarchical *] {
+        set load [$net capacitance $scene max]
+        if {$load < $smallest} continue
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            set name [get_full_name $pin]
+            set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+            set key [$master getName]/[lindex [split $name /] end]
+            if {[dict exists $::eco(cell_limits) $key] && $load > [dict get $::eco(cell_limits) $key]} {
+                dict set found max_capacitance $name 1
+            }
         }
     }
     return $found
