@@ -125,7 +125,38 @@ finding below gives its failing case and the run that covers it.
           would again drive the whole strip
    =====  ===========================================  ========  ==============================================  ==============================
 
-4 Corrections to the plan
+4 Misses found in the closure runs
+==================================
+
+The clean-checkout runs of the closure work found the misses below, which
+no reading had shown. Each row gives the failing case and the run that
+covers its fix.
+
+.. table:: Misses of the closure runs
+
+   =====  ===========================================  ========  ==============================================  ==============================
+   Item   Failing case                                 Severity  Fix                                             Covered by
+   =====  ===========================================  ========  ==============================================  ==============================
+   DR-28  gate-level run ``test=abandon`` from a       minor     the testbench holds both resets high for two    RTL runs from 40 random start
+          random start (run C8) read unwritten                   edges of each clock before asserting them,      seeds; ``gatesim`` of runs C9
+          register slots back as random values,                  so each synchronizer output falls; the RTL is   and C10
+          because a synchronizer output that starts              unchanged, since a level-sensitive reset
+          low never falls and the gated slot                     clears these registers in silicon
+          registers kept their start state
+   DR-29  flat setup -0.018 ns (run T16) from          serious   one more ``buf_16`` stage ahead of the product  flat timing of runs T17 and T18
+          ``u_part3`` count into the coherence                   registers' clock pins (useful skew), since the
+          product registers                                      pixel adder after them kept 2.3 ns
+   DR-30  stricter antenna deck: law SRAM input        minor     each diode, or the tie cell of a tied pin, is   ``make antenna-strict`` on runs
+          diodes legalized up to 230 um away from                placed in the law word fence above its SRAM     T17 and T18
+          their pins, past the law word fence (run
+          T16)
+   DR-31  top capacitance 300.2 fF against 300 fF at   serious   the ECO compares each standard-cell output at   runs T18 (``electrical``)
+          ``u_reg_file/_194_/Y`` (run T17), which the            its larger load with its Liberty limit
+          ECO read at the smaller of its rise and
+          fall loads
+   =====  ===========================================  ========  ==============================================  ==============================
+
+5 Corrections to the plan
 =========================
 
 The plan gave the smallest delay as ``TAPS/2`` samples. With the tap

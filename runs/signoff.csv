@@ -17,16 +17,16 @@ rxbf_part,wire_length_um,905117
 rxbf_top,bench_pixels_per_cycle,1
 rxbf_top,bench_rx_latency_cycles,17
 rxbf_top,bench_tx_latency_cycles,6
-rxbf_top,cell_area_um2,316232
+rxbf_top,cell_area_um2,312828
 rxbf_top,core_area_um2,6.21568e+06
 rxbf_top,die_area_um2,6.3813e+06
 rxbf_top,excepted_endpoints,3564
 rxbf_top,exceptions,14
-rxbf_top,hold_slack_ns,0.052985
+rxbf_top,hold_slack_ns,0.059242
 rxbf_top,max_delays_ns,7.14
 rxbf_top,period_ns,7.14
-rxbf_top,power_mw,174.423
-rxbf_top,setup_slack_ns,0.019114
+rxbf_top,power_mw,175.051
+rxbf_top,setup_slack_ns,0.053692
 rxbf_top,synth_cells,8403
 rxbf_top,timed_endpoints,15844
-rxbf_top,wire_length_um,1.88818e+06
+rxbf_top,wire_length_um,1.77108e+06
