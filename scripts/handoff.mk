@@ -71,9 +71,9 @@ views-write:
 # ------------------------------------------------------------------------------
 # Flat timing of both final netlists as flat-timing reads them, one session
 # for setup at the slow corner and one for hold at the fast corner, then the
-# table in the partition's views.
+# table, which is committed as doc/port_budgets.rst.
 BUDGET_DIR   := $(STA_CHECKS)/budget
-BUDGET_TABLE := $(VIEWS)/rxbf_part/rxbf_part_budgets.rst
+BUDGET_TABLE := doc/port_budgets.rst
 
 .PHONY: budget-table
 budget-table: $(STA_CHECKS)/top/rxbf_top.v $(STA_CHECKS)/part/rxbf_part.v

@@ -184,8 +184,17 @@ proc misses {} {
     # with the limit and sign-off the larger, so u_reg_file/_194_/Y of run
     # T17 read 300.0 fF here and 300.2 fF at sign-off. Each standard-cell
     # output is compared at its larger load too.
+    foreach name [cell_outputs_over 1.0] {
+        dict set found max_capacitance $name 1
+    }
+    return $found
+}
+
+# Standard-cell outputs whose larger load is over a share of their limit
+proc cell_outputs_over {share} {
+    set pins {}
     set scene [sta::find_scene slow]
-    set smallest [tcl::mathfunc::min {*}[dict values $::eco(cell_limits)]]
+    set smallest [expr {[tcl::mathfunc::min {*}[dict values $::eco(cell_limits)]] * $share}]
     foreach net [get_nets -hierarchical *] {
         set load [$net capacitance $scene max]
         if {$load < $smallest} continue
@@ -193,12 +202,12 @@ proc misses {} {
             set name [get_full_name $pin]
             set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
             set key [$master getName]/[lindex [split $name /] end]
-            if {[dict exists $::eco(cell_limits) $key] && $load > [dict get $::eco(cell_limits) $key]} {
-                dict set found max_capacitance $name 1
+            if {[dict exists $::eco(cell_limits) $key] && $load > [dict get $::eco(cell_limits) $key] * $share} {
+                lappend pins $name
             }
         }
     }
-    return $found
+    return $pins
 }
 
 proc miss_nets {found} {
@@ -253,6 +262,17 @@ summary before extracted $found $before_times
 report_check_types -scenes slow -max_slew -max_capacitance -max_fanout -violators -no_line_splits > $eco(out)/before_checks.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} > $eco(out)/before_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} > $eco(out)/before_hold.rpt
+
+# A standard-cell output within 1% of its limit is repaired too, because the
+# reroute around it can add the last femtofarads (run T18's ECO took
+# u_reg_file/_194_/Y from 300.0 to 300.2 fF).
+set near_cells 0
+foreach name [cell_outputs_over 0.99] {
+    if {[dict exists [dict get $found max_capacitance] $name]} continue
+    dict set found max_capacitance $name 1
+    incr near_cells
+}
+puts "eco: $near_cells cell outputs within 1% of their capacitance limit"
 set targets [miss_nets $found]
 
 # ------------------------------------------------------------------------------
