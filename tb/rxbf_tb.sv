@@ -533,6 +533,7 @@ module rxbf_tb;
   bit keep_line = 1'b0;
   bit line_open = 1'b0;
   int extreme_percent = 5;
+  int forced_sign = 0;
 
   function automatic logic [191:0] random_samples();
     logic [191:0] value;
@@ -541,6 +542,10 @@ module rxbf_tb;
         value[12*c +: 12] = rnd() % 2 ? 12'h7FF : 12'h800;
       else
         value[12*c +: 12] = 12'(rnd());
+      // The upper half of one sign's range keeps the interpolated value on
+      // that sign, whatever the negative taps of the interpolator do.
+      if (forced_sign != 0)
+        value[12*c + 10 +: 2] = forced_sign > 0 ? 2'b01 : 2'b10;
     end
     return value;
   endfunction
@@ -859,6 +864,7 @@ module rxbf_tb;
   task automatic test_limits();
     logic [7:0] coarse [2][16];
     logic [7:0] edge_values [16] = '{0, 1, 2, 3, 248, 249, 250, 251, 252, 253, 254, 255, 0, 1, 252, 253};
+    logic [7:0] end_weights [3] = '{8'h55, 8'hAA, 8'hFF};
     bit         sent;
 
     power_up();
@@ -988,6 +994,27 @@ module rxbf_tb;
       idle_cycles(20);
     end
     expect_status(32'hC, 32'h0, "coarse values of one set bit");
+
+    // Lines with every channel of one sign, so the sign count is 16 or 0.
+    // Random samples almost never give either count with a nonzero sum.
+    for (int c = 0; c < 16; c++) begin
+      coarse[0][c] = 8'(pick(1, 30));
+      coarse[1][c] = 8'(pick(1, 30));
+    end
+    set_coarse(coarse);
+    for (int i = 8; i < 12; i++)
+      apb_write(config_addr(i), random_bytes(1, 255));
+    foreach (end_weights[k]) begin
+      apb_write(COHERENCE_ADDR, {4{end_weights[k]}});
+      apb_write(COHERENCE_ADDR + 16, 32'(end_weights[k]));
+      commit_idle();
+      for (int sign = -1; sign <= 1; sign += 2) begin
+        forced_sign = sign;
+        line(100, 40);
+      end
+      forced_sign = 0;
+      idle_cycles(20);
+    end
   endtask
 
   // --------------------------------------------------------------------------
