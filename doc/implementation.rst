@@ -354,8 +354,9 @@ tenth of it. The inputs are driven by ``sg13g2_buf_2`` and the outputs load
 15 fF, as at the top, but the timing views are written without drivers.
 
 The budgets were checked in all four positions by ``make budget-table``
-with flat timing of runs T12 and T16, which finds some of them missed while
-every crossing path meets hold and all but one meet setup. The sample valid
+with flat timing of runs T12, T16 and T19, which finds some of them missed
+while every crossing path meets setup and hold in run T19. The table it
+writes is the Margay-RXBF partition port budget table (``doc/port_budgets.rst``). The sample valid
 pin cannot hold one budget pair in every position: it enters each partition
 in turn and is used in each, so the output of ``u_part0`` must leave time for
 three more crossings that the output budget of 1.75 ns does not hold, while
