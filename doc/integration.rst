@@ -80,7 +80,7 @@ shared as 1.5% for the partition and 1.5% for the top level, and sign-off
 measures each level with its supply taken at nominal on its own pins, so the
 whole 3% is taken inside the block. Any drop in the chip's grid up to the
 TopMetal2 pins comes on top of it and must be budgeted by the chip. The
-power of the block is 174 mW at the typical corner in run T16, an
+power of the block is 175 mW at the typical corner in run T17, an
 estimate, because the top level counts each partition with the power of its
 own run.
 
@@ -105,8 +105,8 @@ Interface, section 5.2).
 
 Both clocks are buffered inside the block. The Liberty view gives the
 insertion delay of each clock as ``min_clock_tree_path`` and
-``max_clock_tree_path`` on its clock pin, for ``clk`` 1.79 ns to 3.08 ns at the
-slow corner and 0.83 ns to 1.49 ns at the fast corner in run T16, so that the
+``max_clock_tree_path`` on its clock pin, for ``clk`` 1.85 ns to 3.15 ns at the
+slow corner and 0.85 ns to 1.54 ns at the fast corner in run T18, so that the
 chip's tree can balance
 the block against its neighbours. These figures are estimates, because the
 view counts each partition through its own Liberty view.
@@ -173,7 +173,7 @@ shift both are held at 1, and both clocks run at 25 MHz (40 ns). While
    =========  ========  ================================================  ======
 
 The chain lengths are those that ``make top-scan-shift`` traces and shifts
-through on the final netlists of run T16.
+through on the final netlists of run T17.
 
 8 Programming
 =============
@@ -268,29 +268,29 @@ below, in ``build/views/LEVEL``.
    ===============================  ===============================  ====================  =====
    View                             Files                            Make target           Run
    ===============================  ===============================  ====================  =====
-   Top GDS                          ``rxbf_top.gds``                 ``views``             T16
-   Top LEF                          ``rxbf_top.lef``                 ``views``             T16
-   Top Liberty, slow, typical and   ``rxbf_top_slow.lib``,           ``views``             T16
+   Top GDS                          ``rxbf_top.gds``                 ``views``             T18
+   Top LEF                          ``rxbf_top.lef``                 ``views``             T18
+   Top Liberty, slow, typical and   ``rxbf_top_slow.lib``,           ``views``             T18
    fast (estimates)                 ``rxbf_top_typ.lib``,
                                     ``rxbf_top_fast.lib``
-   Top netlist                      ``rxbf_top.v``                   ``views``             T16
-   Top SPEF, slow, typical, fast    ``rxbf_top_CORNER.spef``         ``views``             T16
-   Top SDC, modes func and shift    ``rxbf_top_func.sdc``,           ``views``             T16
+   Top netlist                      ``rxbf_top.v``                   ``views``             T18
+   Top SPEF, slow, typical, fast    ``rxbf_top_CORNER.spef``         ``views``             T18
+   Top SDC, modes func and shift    ``rxbf_top_func.sdc``,           ``views``             T18
                                     ``rxbf_top_shift.sdc``
-   Partition GDS                    ``rxbf_part.gds``                ``views``             C8
-   Partition abstract (LEF)         ``rxbf_part.lef``                ``part-views``,       C8
+   Partition GDS                    ``rxbf_part.gds``                ``views``             C10
+   Partition abstract (LEF)         ``rxbf_part.lef``                ``part-views``,       C10
                                                                      ``views``
-   Partition Liberty, slow,         ``rxbf_part_CORNER.lib``         ``part-views``,       C8
+   Partition Liberty, slow,         ``rxbf_part_CORNER.lib``         ``part-views``,       C10
    typical and fast                                                  ``views``
-   Partition netlist                ``rxbf_part.v``                  ``views``             C8
-   Partition SPEF, slow, typical,   ``rxbf_part_CORNER.spef``        ``views``             C8
+   Partition netlist                ``rxbf_part.v``                  ``views``             C10
+   Partition SPEF, slow, typical,   ``rxbf_part_CORNER.spef``        ``views``             C10
    fast
-   Partition SDC, modes func and    ``rxbf_part_func.sdc``,          ``views``             C8
+   Partition SDC, modes func and    ``rxbf_part_func.sdc``,          ``views``             C10
    shift                            ``rxbf_part_shift.sdc``
-   Partition port budgets           ``rxbf_part_budgets.rst``        ``budget-table``      T16
-   Bus plan                         Margay-RXBF Bus Plan             ``bus-plan``          T16
-   Latency counts                   section 11                       ``latency-count``     T16
-   Stricter antenna check, top GDS  ``build/stachecks/antenna``      ``antenna-strict``    T16
+   Partition port budgets           ``doc/port_budgets.rst``         ``budget-table``      T19
+   Bus plan                         Margay-RXBF Bus Plan             ``bus-plan``          T19
+   Latency counts                   section 11                       ``latency-count``     T18
+   Stricter antenna check, top GDS  ``build/stachecks/antenna``      ``antenna-strict``    T17
    ===============================  ===============================  ====================  =====
 
 The top's Liberty views are estimates, because they count each partition
@@ -308,7 +308,7 @@ the cycle in which the pixel of that sample index is at ``pix_data``, beyond
 the programmed focusing delay. The transmit latency runs from ``tx_in`` to
 ``tx_out``.
 
-.. table:: Latency, run T16
+.. table:: Latency, run T17
 
    =====================================  ==================  ==================  ==================
    Latency                                Bound               Top netlist count   Testbench
