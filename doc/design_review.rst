@@ -146,8 +146,8 @@ covers its fix.
    DR-29  flat setup -0.018 ns (run T16) from          serious   one more ``buf_16`` stage ahead of the product  flat timing of runs T17 and T19
           ``u_part3`` count into the coherence                   registers' clock pins (useful skew), since the
           product registers                                      pixel adder after them kept 2.3 ns
-   DR-30  stricter antenna deck: law SRAM input        minor     each diode, or the tie cell of a tied pin, is   ``make antenna-strict`` on run
-          diodes legalized up to 230 um away from                placed in the law word fence above its SRAM     T17
+   DR-30  stricter antenna deck: law SRAM input        minor     each diode, or the tie cell of a tied pin, is   ``make antenna-strict`` on runs
+          diodes legalized up to 230 um away from                placed in the law word fence above its SRAM     T17 and T18
           their pins, past the law word fence (run
           T16)
    DR-31  top capacitance 300.2 fF against 300 fF at   serious   the ECO compares each standard-cell output at   runs T19 and T18

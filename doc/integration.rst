@@ -290,7 +290,7 @@ below, in ``build/views/LEVEL``.
    Partition port budgets           ``doc/port_budgets.rst``         ``budget-table``      T19
    Bus plan                         Margay-RXBF Bus Plan             ``bus-plan``          T19
    Latency counts                   section 11                       ``latency-count``     T18
-   Stricter antenna check, top GDS  ``build/stachecks/antenna``      ``antenna-strict``    T17
+   Stricter antenna check, top GDS  ``build/stachecks/antenna``      ``antenna-strict``    T18
    ===============================  ===============================  ====================  =====
 
 The top's Liberty views are estimates, because they count each partition
@@ -308,7 +308,7 @@ the cycle in which the pixel of that sample index is at ``pix_data``, beyond
 the programmed focusing delay. The transmit latency runs from ``tx_in`` to
 ``tx_out``.
 
-.. table:: Latency, run T17
+.. table:: Latency, run T18
 
    =====================================  ==================  ==================  ==================
    Latency                                Bound               Top netlist count   Testbench

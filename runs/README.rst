@@ -53,7 +53,15 @@ the kit's deck), or of the detailed router where no sign-off ran.
    T15    top     f942fe2  6 final      8,403 syn   +0.019    0         +0.030     0          313,957      0
    C8     part    e55da8c  6 final      16,416 syn  +0.209    0         +0.084     0          288,092      0
    T16    top     e55da8c  6 final      8,403 syn   +0.019    0         +0.053     0          316,232      0
+   C9     part    53888ad  6 final      16,416 syn  +0.209    0         +0.084     0          288,092      0
+   T17    top     53888ad  6 final      8,403 syn   +0.054    0         +0.059     0          312,828      0
+   T19    top     4b187c5  6 final      8,403 syn   +0.053    0         +0.059     0          not read     not run
+   C10    part    4b187c5  6 final      16,416 syn  +0.209    0         +0.084     0          288,092      0
+   T18    top     4b187c5  6 final      8,403 syn   +0.053    0         +0.059     0          312,872      0
    =====  ======  =======  ===========  ==========  ========  ========  =========  =========  ===========  ==========
+
+Run T19 is the ECO and final stages of 4b187c5 on T17's routed database in
+the working build, with ``signoff run --only electrical,slack,record``.
 
 Run T11 (marked \*) ran the flow of a67be69 without the west column trunk,
 the fences of the focusing-bit and law word registers and the ECO stage,
@@ -82,13 +90,17 @@ The records of the runs that decided something are:
 - ``t13-t16-signoff.rst``: runs C7 and T13 and runs C8 and T16, the two
   ``make signoff`` runs from clean checkouts, and runs T14 and T15 between
   them (T14's figures are the ECO's own, T13 to T16 sign-off's).
+- ``c9-t18-signoff.rst``: the cause of the gate-level ``test=abandon``
+  miss, runs C9, T17 and T19 in the working build (useful skew, law SRAM
+  diodes, the ECO's capacitance check, antennas across the partition edge)
+  and runs C10 and T18, ``make signoff`` from a clean clone.
 - ``c6-t12-closure.rst``: run C6, the partition at its 52% outline, and
   runs T11 and T12, the top with the register stations, the new scan order,
   the clock tree steps, the fences and the ECO stage.
 
 The placed layouts are ``rxbf_part_placed.png`` (run P2) and
 ``rxbf_top_placed.png`` (run T5), and the routed ones
-``rxbf_part_routed.png`` (run C8) and ``rxbf_top_routed.png`` (run T16), from
+``rxbf_part_routed.png`` (run C10) and ``rxbf_top_routed.png`` (run T18), from
 the flow's final routing images (``make pictures``). Short report excerpts of P2 and T5 (worst
 endpoints and global-route congestion) are in ``excerpts/``.
 
