@@ -275,6 +275,12 @@ ci-sim:
 signoff: part-views top-final
 	scripts/signoff.sh
 
+# The same, with the sign-off command's release bars at both levels: the
+# release run, from a clean clone with an empty build folder.
+.PHONY: release
+release: part-views top-final
+	SIGNOFF_RELEASE=1 scripts/signoff.sh
+
 # ==============================================================================
 # Continuous integration
 # ==============================================================================

@@ -7,6 +7,13 @@ cd "$(dirname "$0")/.."
 
 CORES=${SIGNOFF_CORES:-8}
 OUT=build/signoff
+# SIGNOFF_RELEASE=1 runs the sign-off command with its release bars at both
+# levels (make release), in place of the plain sign-off run.
+RELEASE=()
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+  RELEASE=(--release)
+  echo "signoff: release run, signoff run --release at both levels"
+fi
 PART_DB=build/rxbf_part/results/ihp-sg13g2/rxbf_part/base
 TOP_DB=build/rxbf_top/results/ihp-sg13g2/rxbf_top/base
 FINAL_NETLISTS="$PWD/$TOP_DB/6_final.v $PWD/$PART_DB/6_final.v"
@@ -37,8 +44,8 @@ step top-clock-slew  make top-clock-slew
 # The partition's whole sign-off runs to its end before the top's starts,
 # because the top's levels check reads the partition's verdict when it starts.
 echo "signoff: rxbf_part first, rxbf_top once it has finished"
-step rxbf_part signoff run signoff/rxbf_part.toml --out $OUT/rxbf_part -j "$CORES"
-step rxbf_top  signoff run signoff/rxbf_top.toml --out $OUT/rxbf_top -j "$CORES"
+step rxbf_part signoff run signoff/rxbf_part.toml "${RELEASE[@]}" --out $OUT/rxbf_part -j "$CORES"
+step rxbf_top  signoff run signoff/rxbf_top.toml "${RELEASE[@]}" --out $OUT/rxbf_top -j "$CORES"
 
 # Own checks on the final netlists
 step part-scan    make part-scan-shift
