@@ -106,7 +106,7 @@ Interface, section 5.2).
 Both clocks are buffered inside the block. The Liberty view gives the
 insertion delay of each clock as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on its clock pin, for ``clk`` 1.85 ns to 3.15 ns at the
-slow corner and 0.85 ns to 1.54 ns at the fast corner in run T18, so that the
+slow corner and 0.85 ns to 1.54 ns at the fast corner in runs T18 and T20, so that the
 chip's tree can balance
 the block against its neighbours. These figures are estimates, because the
 view counts each partition through its own Liberty view.
@@ -173,7 +173,7 @@ shift both are held at 1, and both clocks run at 25 MHz (40 ns). While
    =========  ========  ================================================  ======
 
 The chain lengths are those that ``make top-scan-shift`` traces and shifts
-through on the final netlists of run T17.
+through on the final netlists of runs T17 and T20.
 
 8 Programming
 =============
@@ -268,29 +268,29 @@ below, in ``build/views/LEVEL``.
    ===============================  ===============================  ====================  =====
    View                             Files                            Make target           Run
    ===============================  ===============================  ====================  =====
-   Top GDS                          ``rxbf_top.gds``                 ``views``             T18
-   Top LEF                          ``rxbf_top.lef``                 ``views``             T18
-   Top Liberty, slow, typical and   ``rxbf_top_slow.lib``,           ``views``             T18
+   Top GDS                          ``rxbf_top.gds``                 ``views``             T20
+   Top LEF                          ``rxbf_top.lef``                 ``views``             T20
+   Top Liberty, slow, typical and   ``rxbf_top_slow.lib``,           ``views``             T20
    fast (estimates)                 ``rxbf_top_typ.lib``,
                                     ``rxbf_top_fast.lib``
-   Top netlist                      ``rxbf_top.v``                   ``views``             T18
-   Top SPEF, slow, typical, fast    ``rxbf_top_CORNER.spef``         ``views``             T18
-   Top SDC, modes func and shift    ``rxbf_top_func.sdc``,           ``views``             T18
+   Top netlist                      ``rxbf_top.v``                   ``views``             T20
+   Top SPEF, slow, typical, fast    ``rxbf_top_CORNER.spef``         ``views``             T20
+   Top SDC, modes func and shift    ``rxbf_top_func.sdc``,           ``views``             T20
                                     ``rxbf_top_shift.sdc``
-   Partition GDS                    ``rxbf_part.gds``                ``views``             C10
-   Partition abstract (LEF)         ``rxbf_part.lef``                ``part-views``,       C10
+   Partition GDS                    ``rxbf_part.gds``                ``views``             C11
+   Partition abstract (LEF)         ``rxbf_part.lef``                ``part-views``,       C11
                                                                      ``views``
-   Partition Liberty, slow,         ``rxbf_part_CORNER.lib``         ``part-views``,       C10
+   Partition Liberty, slow,         ``rxbf_part_CORNER.lib``         ``part-views``,       C11
    typical and fast                                                  ``views``
-   Partition netlist                ``rxbf_part.v``                  ``views``             C10
-   Partition SPEF, slow, typical,   ``rxbf_part_CORNER.spef``        ``views``             C10
+   Partition netlist                ``rxbf_part.v``                  ``views``             C11
+   Partition SPEF, slow, typical,   ``rxbf_part_CORNER.spef``        ``views``             C11
    fast
-   Partition SDC, modes func and    ``rxbf_part_func.sdc``,          ``views``             C10
+   Partition SDC, modes func and    ``rxbf_part_func.sdc``,          ``views``             C11
    shift                            ``rxbf_part_shift.sdc``
-   Partition port budgets           ``doc/port_budgets.rst``         ``budget-table``      T19
-   Bus plan                         Margay-RXBF Bus Plan             ``bus-plan``          T19
-   Latency counts                   section 11                       ``latency-count``     T18
-   Stricter antenna check, top GDS  ``build/stachecks/antenna``      ``antenna-strict``    T18
+   Partition port budgets           ``doc/port_budgets.rst``         ``budget-table``      T20
+   Bus plan                         Margay-RXBF Bus Plan             ``bus-plan``          T20
+   Latency counts                   section 11                       ``latency-count``     T20
+   Stricter antenna check, top GDS  ``build/stachecks/antenna``      ``antenna-strict``    T20
    ===============================  ===============================  ====================  =====
 
 The top's Liberty views are estimates, because they count each partition
@@ -308,7 +308,7 @@ the cycle in which the pixel of that sample index is at ``pix_data``, beyond
 the programmed focusing delay. The transmit latency runs from ``tx_in`` to
 ``tx_out``.
 
-.. table:: Latency, run T18
+.. table:: Latency, run T20
 
    =====================================  ==================  ==================  ==================
    Latency                                Bound               Top netlist count   Testbench

@@ -58,10 +58,15 @@ the kit's deck), or of the detailed router where no sign-off ran.
    T19    top     4b187c5  6 final      8,403 syn   +0.053    0         +0.059     0          not read     not run
    C10    part    4b187c5  6 final      16,416 syn  +0.209    0         +0.084     0          288,092      0
    T18    top     4b187c5  6 final      8,403 syn   +0.053    0         +0.059     0          312,872      0
+   C11    part    03d4701  6 final      16,416 syn  +0.209    0         +0.084     0          288,092      0
+   T20    top     03d4701  6 final      8,403 syn   +0.053    0         +0.059     0          312,872      0
    =====  ======  =======  ===========  ==========  ========  ========  =========  =========  ===========  ==========
 
 Run T19 is the ECO and final stages of 4b187c5 on T17's routed database in
 the working build, with ``signoff run --only electrical,slack,record``.
+
+Runs C11 and T20 are the release run of release 1.0, ``make release`` in a
+clean clone of 03d4701, with ``signoff run --release`` at both levels.
 
 Run T11 (marked \*) ran the flow of a67be69 without the west column trunk,
 the fences of the focusing-bit and law word registers and the ECO stage,
@@ -94,13 +99,16 @@ The records of the runs that decided something are:
   miss, runs C9, T17 and T19 in the working build (useful skew, law SRAM
   diodes, the ECO's capacitance check, antennas across the partition edge)
   and runs C10 and T18, ``make signoff`` from a clean clone.
+- ``release-1.0.rst``: runs C11 and T20, the release run of release 1.0
+  (``make release`` from a clean clone), its verdicts, the hand-off views
+  and the stricter antenna check.
 - ``c6-t12-closure.rst``: run C6, the partition at its 52% outline, and
   runs T11 and T12, the top with the register stations, the new scan order,
   the clock tree steps, the fences and the ECO stage.
 
 The placed layouts are ``rxbf_part_placed.png`` (run P2) and
 ``rxbf_top_placed.png`` (run T5), and the routed ones
-``rxbf_part_routed.png`` (run C10) and ``rxbf_top_routed.png`` (run T18), from
+``rxbf_part_routed.png`` (run C10) and ``rxbf_top_routed.png`` (run T18, whose layout run T20 repeats), from
 the flow's final routing images (``make pictures``). Short report excerpts of P2 and T5 (worst
 endpoints and global-route congestion) are in ``excerpts/``.
 

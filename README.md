@@ -20,40 +20,44 @@ budgets in `doc/implementation.rst`. The runs and their records are in
 
 ## Status
 
-Both levels are routed to GDS, with an ECO stage on the routed top, and
-both are **signed off**: `make signoff` in a clean clone with an empty build
-folder gave SIGNOFF PASS for the partition (run C10) and for the top (run
-T18). The clone was fast-forwarded twice and `make signoff` started again
-during that run, which kept every stage whose inputs had not changed; the
-record of runs C9 to T18, section 4, gives the sequence. On T18's and C10's final netlists and databases the own checks passed:
-scan shift through 4 and 17 chains, the four-state reset simulation, the
-latency count and flat timing across both levels with sign-off's SPEFs
-(setup and hold +0.014 ns). So did the bus plan, whose table for T18 equals the committed one of run T19, and the measurements of utilization, channels and outline. Release 1.0 is not yet made: `signoff run --release` has not been
-run. The open items stand in `signoff/pending`; none of them is a row of
-the sign-off command.
+**Release 1.0** (tag `v1.0`) is signed off at both levels with the sign-off
+command's release bars: `make release` in a clean clone of commit 03d4701
+with an empty build folder gave SIGNOFF PASS for the partition (run C11)
+and for the top (run T20), and the own checks on their final netlists and
+databases passed (`signoff: 12 passed, 0 failed`): scan shift through 4 and
+17 chains, the four-state reset simulation, the latency count, flat timing
+across both levels with sign-off's SPEFs (setup and hold +0.014 ns), the
+bus plan and the measurements of utilization, channels and outline. The
+flow stages of that run were built in a first invocation whose top sign-off
+was stopped by a stray kill of its compile processes; a second invocation
+at the same commit kept every flow stage and ran both release sign-off runs
+and all own checks to their end (record of release 1.0, section 1). The
+release notes are below. The open items stand in `signoff/pending`; none of
+them is a row of the sign-off command.
 
 The RTL is frozen at commit 0ebd4ce (specification, section 10); the two
 changes since are listed there with their reasons. The figures below come
-from runs C10 and T18, recorded in `runs/signoff.csv`, unless the row names
-another run. Runs C10 and T18 are `make signoff` in a clean clone with an
-empty build folder, at commit 4b187c5 (record of runs C9 to T18, section 4).
+from runs C11 and T20, recorded in `runs/signoff.csv` (equal to those of
+runs C10 and T18), unless the row names another run. The databases of C11
+and T20 are built from commit 03d4701; the release commit after it changes
+records and documents only.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 7.14 ns | partition setup +0.209 ns; top +0.053 ns; flat across both levels +0.014 ns | C10, T18 |
-| Hold, fast corner | 50 ps uncertainty | partition +0.084 ns; top +0.059 ns; flat +0.014 ns | C10, T18 |
+| Core clock, slow corner | 7.14 ns | partition setup +0.209 ns; top +0.053 ns; flat across both levels +0.014 ns | C11, T20 |
+| Hold, fast corner | 50 ps uncertainty | partition +0.084 ns; top +0.059 ns; flat +0.014 ns | C11, T20 |
 | Pixels per cycle | 1.0 | 1.0 | bench `test=workload` |
-| Receive latency, worse beam | at most 20 cycles | 17 (bench), 17 (top netlist count) | bench, `make latency-count` on T18 |
-| Transmit latency | exactly 6 cycles | 6 (bench), 6 (top netlist count) | bench, `make latency-count` on T18 |
-| Partition cells | about 18,000 | 16,416 synthesized, 15,701 logic cells | C10 |
-| Top cells | about 10,000 | 8,403 synthesized | T18 |
-| Partition utilization | 52% | 52.0% of the core (288,092 um2 of cells, 230,082 um2 of SRAMs) | C10, `make part-measure` |
-| Channels between instances | at most 40 um | 39.68 um between partitions; columns 39.84 um (west) and 39.68 um (east) | T18, `make top-measure` |
-| Top outline | about 3:1 | 4,450 um x 1,434 um (3.10:1) | T18, `make top-measure` |
-| Partition outline | 1,000,000 to 1,026,000 um2 (locked goal) | 1,000 um x 1,013.04 um, 1,013,040 um2 | C10 |
-| Static IR drop, 1.5% per level | 3% per rail in all | partition VDD 0.053%, VSS 0.072%; top VDD 0.188%, VSS 0.092% | C10, T18 |
-| Clock-pin slew | 150 ps (sign-off) | partition 73 ps, top 83 ps, slow corner (worst) | C10, T18, `make part-clock-slew`, `make top-clock-slew` |
-| Mutants, coverage | sign-off's bars | partition 30 of 30; top 29 of 30 in run T18, whose survivor a later test catches (commit f90951c, `signoff run --only bench,mutants`: no survivors); lines 98.4% and 99.4% | C10, T18 |
+| Receive latency, worse beam | at most 20 cycles | 17 (bench), 17 (top netlist count) | bench, `make latency-count` on T20 |
+| Transmit latency | exactly 6 cycles | 6 (bench), 6 (top netlist count) | bench, `make latency-count` on T20 |
+| Partition cells | about 18,000 | 16,416 synthesized, 15,701 logic cells | C11 |
+| Top cells | about 10,000 | 8,403 synthesized | T20 |
+| Partition utilization | 52% | 52.0% of the core (288,092 um2 of cells, 230,082 um2 of SRAMs) | C11, `make part-measure` |
+| Channels between instances | at most 40 um | 39.68 um between partitions; columns 39.84 um (west) and 39.68 um (east) | T20, `make top-measure` |
+| Top outline | about 3:1 | 4,450 um x 1,434 um (3.10:1) | T20, `make top-measure` |
+| Partition outline | 1,000,000 to 1,026,000 um2 (locked goal) | 1,000 um x 1,013.04 um, 1,013,040 um2 | C11 |
+| Static IR drop, 1.5% per level | 3% per rail in all | partition VDD 0.053%, VSS 0.072%; top VDD 0.188%, VSS 0.092% | C11, T20 |
+| Clock-pin slew | 150 ps (sign-off) | partition 73 ps, top 83 ps, slow corner (worst) | C11, T20, `make part-clock-slew`, `make top-clock-slew` |
+| Mutants, coverage | sign-off's bars | partition 30 of 30 caught, top 30 of 30 caught; lines 98.4% and 99.4%, branches 98.1% and 99.3% | C11, T20 |
 
 Closed: both levels' sign-off misses of run T9, the partition outline for
 52%, the scan order, the test-mode specification, the mutant survivors, the
@@ -64,14 +68,37 @@ capacitance check (design review, section 4).
 
 Open: two gate shapes inside the partition over the stricter antenna
 deck's ratio of 220 (worst 260.8 at the address pins of two partition SRAMs,
-runs C9 and T17), which `signoff` does not see and whose fix changes the
+runs C9, T17 and T20), which `signoff` does not see and whose fix changes the
 partition; seven partition port-group checks over a budget in some position
-(`doc/port_budgets.rst`, run T19), of which the sample valid chain cannot
-hold a single budget pair in all four positions; `signoff run --release`
-and release 1.0. The coherence weights of sign counts 1, 2, 14 and 15 are
-reached only by random samples, a weakness of the bench that the mutant draw
-has not hit. The README's figures are from commit 4b187c5; later commits
-add a bench test, records and documents.
+(`doc/port_budgets.rst`, run T20), of which the sample valid chain cannot
+hold a single budget pair in all four positions. The coherence weights of
+sign counts 1, 2, 14 and 15 are reached only by random samples, a weakness
+of the bench that the mutant draw has not hit.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its databases and the verdicts of
+its release run (C11, T20) come from commit 03d4701; the commits between
+that and the tag add records and documents only.
+
+- Delivered: the RTL, testbench and model; the constraints of modes `func`
+  and `shift` for both levels; the flow with its hooks; `signoff/` with the
+  specification's locked limits; the integration notes (Margay-RXBF
+  Integration Notes), the port budget table, the bus plan, and the records
+  of every run in `runs/`. The views (GDS, LEF, Liberty at three corners,
+  netlist, SPEF at three corners and the SDC of both modes, for each level)
+  are built, not committed: `make views` gives the 22 files in
+  `build/views`.
+- How to build: with the tools below, `make release NUM_CORES=8` from a clean
+  clone builds both levels to GDS and runs the release sign-off and the own
+  checks (about 2 h 25 min on 8 threads: 69 min of flow, 75 min of checks);
+  then `make views`, and `make budget-table` with
+  `TOP_SPEF=build/stachecks/signoff_spef/rxbf_top_CORNER.spef` and
+  `PART_SPEF=build/stachecks/signoff_spef/rxbf_part_CORNER.spef`, the links
+  to sign-off's SPEFs that the release run leaves.
+- Open: the stricter antenna deck's two shapes inside the partition, the
+  seven partition port budgets that miss in some position, and the bench's
+  reach of sign counts 1, 2, 14 and 15, as listed above.
 
 ## Tools
 
@@ -104,6 +131,7 @@ content of its inputs changes.
 | `make part-final`, `make top-final` | each level through routing, fill and GDS; the top through its ECO stage (`make top-eco`) |
 | `make part-views` | partition LEF, GDS and Liberty views, one corner a session |
 | `make signoff` | both levels to GDS, the clock-slew reports, `signoff run` at the partition and then at the top, then the own checks |
+| `make release` | the same with `signoff run --release` at both levels |
 | `make views`, `make budget-table` | the hand-off views of both levels in `build/views`, the partition's port budgets in all four positions (`doc/port_budgets.rst`) |
 | `make part-clock-slew`, `make top-clock-slew`, `make antenna-strict` | worst clock-pin slew at three corners, the stricter antenna check of the top GDS |
 | `make part-scan-shift`, `make top-scan-shift` | scan shift through every chain |
