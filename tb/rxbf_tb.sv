@@ -534,6 +534,8 @@ module rxbf_tb;
   bit line_open = 1'b0;
   int extreme_percent = 5;
   int forced_sign = 0;
+  // Channels whose sign is forced_sign; the others take the opposite sign.
+  logic [15:0] forced_mask = 16'hFFFF;
 
   function automatic logic [191:0] random_samples();
     logic [191:0] value;
@@ -545,7 +547,7 @@ module rxbf_tb;
       // The upper half of one sign's range keeps the interpolated value on
       // that sign, whatever the negative taps of the interpolator do.
       if (forced_sign != 0)
-        value[12*c + 10 +: 2] = forced_sign > 0 ? 2'b01 : 2'b10;
+        value[12*c + 10 +: 2] = (forced_sign > 0) == forced_mask[c] ? 2'b01 : 2'b10;
     end
     return value;
   endfunction
@@ -865,6 +867,7 @@ module rxbf_tb;
     logic [7:0] coarse [2][16];
     logic [7:0] edge_values [16] = '{0, 1, 2, 3, 248, 249, 250, 251, 252, 253, 254, 255, 0, 1, 252, 253};
     logic [7:0] end_weights [3] = '{8'h55, 8'hAA, 8'hFF};
+    logic [15:0] near_masks [4] = '{16'hFFFE, 16'h7FFF, 16'hFDBF, 16'hEFF7};
     bit         sent;
 
     power_up();
@@ -1013,6 +1016,25 @@ module rxbf_tb;
         line(100, 40);
       end
       forced_sign = 0;
+      idle_cycles(20);
+    end
+
+    // Lines with one or two channels of the other sign, so the sign count is
+    // 1, 2, 14 or 15, each with every weight entry at one pattern.
+    foreach (end_weights[k]) begin
+      for (int i = 0; i < 4; i++)
+        apb_write(COHERENCE_ADDR + 12'(4 * i), {4{end_weights[k]}});
+      apb_write(COHERENCE_ADDR + 16, 32'(end_weights[k]));
+      commit_idle();
+      foreach (near_masks[m]) begin
+        forced_mask = near_masks[m];
+        for (int sign = -1; sign <= 1; sign += 2) begin
+          forced_sign = sign;
+          line(60, 40);
+        end
+      end
+      forced_sign = 0;
+      forced_mask = 16'hFFFF;
       idle_cycles(20);
     end
   endtask
