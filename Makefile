@@ -80,7 +80,7 @@ part-views: part-$(VIEWS_STAGE)
 # Clock tree, routing and finishing of the repaired placement. The stock tree
 # stage reads 3_place.odb, so the repaired database is copied over it first.
 PART_CTS_TCL   := $(addprefix flow/scripts/, pre_cts.tcl post_cts.tcl)
-PART_ROUTE_TCL := $(addprefix flow/scripts/, sram_hold.tcl grt_layers.tcl)
+PART_ROUTE_TCL := $(addprefix flow/scripts/, part_route.tcl sram_hold.tcl grt_layers.tcl)
 
 .PHONY: part-cts part-route part-final
 part-cts: part-repair
@@ -146,15 +146,15 @@ top-route: top-cts
 	           cp $(TOP_DB)/5_route.sdc $(TOP_DB)/5_route_routed.sdc'
 
 # Electrical, setup and hold repair on the routed database with extracted
-# parasitics, then incremental routing, written as 5_route.odb for the
-# finishing stage.
+# parasitics, then incremental routing, in two rounds (eco_rounds.sh),
+# written as 5_route.odb for the finishing stage.
 top-eco: top-route
-	@$(STAGE) $(TOP)/eco.stamp $(TOP)/route.stamp flow/scripts/eco.tcl $(TOP_CONFIG) $(PART)/views.stamp -- \
-	  bash -c 'ECO_DB_IN=$(TOP_DB)/5_route_routed.odb ECO_DB_OUT=$(TOP_DB)/5_route.odb \
-	           ECO_SDC=$(TOP_DB)/5_route_routed.sdc ECO_SLOW_LIBS="$(TOP_SLOW)" ECO_FAST_LIBS="$(TOP_FAST)" \
-	           ECO_THREADS=$(NUM_CORES) RXBF_ROOT=$(CURDIR) RXBF_MODE=flow \
-	           $(OPENROAD) -exit -no_init flow/scripts/eco.tcl > $(TOP)/eco.log 2>&1; status=$$?; \
-	           grep "^eco:" $(TOP)/eco.log; exit $$status'
+	@$(STAGE) $(TOP)/eco.stamp $(TOP)/route.stamp flow/scripts/eco.tcl flow/scripts/eco_rounds.sh \
+	  $(TOP_CONFIG) $(PART)/views.stamp -- \
+	  env ECO_SLOW_LIBS="$(TOP_SLOW)" ECO_FAST_LIBS="$(TOP_FAST)" ECO_THREADS=$(NUM_CORES) \
+	      RXBF_ROOT=$(CURDIR) RXBF_MODE=flow OPENROAD=$(OPENROAD) \
+	  flow/scripts/eco_rounds.sh $(TOP_DB)/5_route_routed.odb $(TOP_DB)/5_route_routed.sdc \
+	      $(TOP_DB)/5_route.odb $(TOP)/eco.log
 
 top-final: top-eco
 	@$(STAGE) $(TOP)/final.stamp $(TOP)/eco.stamp $(TOP_CONFIG) -- \

@@ -247,7 +247,11 @@ sign-off's extraction read the SRAM data pins up to 0.025 ns worse than the
 flow's, and 0.10 ns at the top). In the partition, ``sram_hold.tcl`` then
 puts a delay cell at each SRAM input with less than 0.30 ns of estimated
 hold slack before global routing, because the flow's repair could not reach
-those pins after routing (RSZ-0064). At the top the repair at global route
+those pins after routing (RSZ-0064), and ``part_route.tcl`` puts an
+antenna diode on each SRAM input net, or moves the net's tie cell, into the
+nearest row beyond the SRAM's pin edge, because the SRAM abstract carries no
+antenna values and the router therefore protects no SRAM pin (run C12). At
+the top the repair at global route
 fixes hold only below zero, because with the 0.10 ns margin its delay cells
 for hold misses that routing did not confirm cost the pixel path 1.5 ns
 (run T6), and ``block_diodes.tcl`` repairs slew, capacitance and fanout once
@@ -410,9 +414,13 @@ The top's ECO stage (``flow/scripts/eco.tcl``) works on the routed
 database with the flow's own extraction, scaled by 1.12 at the slow corner
 and 0.88 at the fast one as sign-off scales it. It buffers SRAM pins over
 their limits or within 10% of them, repairs the other slew, capacitance and
-fanout misses with a 10% margin, then setup and hold with margins of
-0.06 ns, legalizes with every unchanged cell locked, destroys the wires of
-the touched nets and routes them again incrementally. It fails on a routing
+fanout misses with a 10% margin, puts a buf_8 behind each standard-cell
+output on a path under the setup margin whose slow-corner slew exceeds
+0.8 ns, then repairs setup and hold with margins of 0.06 ns, legalizes with every unchanged cell locked, destroys the wires of
+the touched nets and routes them again incrementally. It runs in two rounds
+(``flow/scripts/eco_rounds.sh``), the second on the first round's routed
+database, because a rerouted net can slow a path that the round read as met
+(run T21). Each round fails on a routing
 or antenna violation and on a slack that falls below zero or below a miss
 that was there before. Before it, the repair at global route aims setup at
 a 0.3 ns margin and hold at none (``block_diodes.tcl``), because the estimate

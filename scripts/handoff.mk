@@ -100,3 +100,8 @@ budget-table: $(STA_CHECKS)/top/rxbf_top.v $(STA_CHECKS)/part/rxbf_part.v
 .PHONY: antenna-strict
 antenna-strict: $(TOP_DB)/6_final.gds
 	ANTENNA_THREADS=$(NUM_CORES) scripts/antenna_strict.sh $< rxbf_top $(STA_CHECKS)/antenna
+
+# The same deck on the partition's own GDS, where the nets into its SRAMs lie
+.PHONY: part-antenna-strict
+part-antenna-strict: $(PART_DB)/6_final.gds
+	ANTENNA_THREADS=$(NUM_CORES) scripts/antenna_strict.sh $< rxbf_part $(STA_CHECKS)/part_antenna

@@ -100,9 +100,10 @@ export RXBF_SDC = $(SDC_FILE)
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
-# sram_hold.tcl puts delay cells at SRAM inputs short of hold, then hands
-# over to grt_layers.tcl.
-export PRE_GLOBAL_ROUTE_TCL         = $(RXBF_ROOT)/flow/scripts/sram_hold.tcl
+# part_route.tcl puts delay cells at SRAM inputs short of hold (sram_hold.tcl),
+# sets the routing layers (grt_layers.tcl) and puts an antenna diode at each
+# SRAM input.
+export PRE_GLOBAL_ROUTE_TCL         = $(RXBF_ROOT)/flow/scripts/part_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Decap cells break the kit's Metal1 spacing rule, so only fill cells are used.

@@ -418,6 +418,42 @@ unset_dont_touch $cells
 # not show (in run T11 a partition's scan_out into a west column flop lost
 # 0.12 ns of hold once routed). They are repaired here against the same
 # scaled extraction, with the new wires estimated as above.
+
+# Slow drivers first. On a path under the setup margin, each standard-cell
+# output whose slow-corner slew exceeds ECO_SLOW_SLEW gets a buffer at the
+# driver for all its loads. repair_timing settles such a path by swapping
+# pins, which the reroute undoes: in run T21 an o21ai_1 in u_law_seq drove a
+# 543 um wire at a slew of 1.98 ns on the path into foc_bits[6], which two
+# rounds of repair_timing read at +0.066 and +0.064 ns and extraction after
+# the reroute at -0.108 and -0.100 ns.
+set eco(slow_slew) [setting ECO_SLOW_SLEW 0.8]
+set slow_nets {}
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                  -slack_max $eco(setup_margin) -sort_by_slack] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} continue
+        if {[get_property $pin slew_max] < $eco(slow_slew)} continue
+        set iterm [$block findITerm [get_full_name $pin]]
+        if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [dict exists $slow_nets [$net getName]]} continue
+        dict set slow_nets [$net getName] [list $iterm [get_property $pin slew_max]]
+    }
+}
+set slow_buffers 0
+dict for {name found} $slow_nets {
+    lassign $found iterm slew
+    set box [$iterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}] \
+                      [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [get_pins [$iterm getName]]] \
+        -location $location -buffer_name eco_slew_buffer_$slow_buffers -net_name eco_slew_net_$slow_buffers
+    puts [format "eco: %s (slew %.2f ns) buffered" [$iterm getName] $slew]
+    incr slow_buffers
+}
+puts "eco: $slow_buffers slow drivers on paths under the setup margin buffered"
+
 repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $eco(hold_margin) -verbose
 
