@@ -60,6 +60,9 @@ the kit's deck), or of the detailed router where no sign-off ran.
    T18    top     4b187c5  6 final      8,403 syn   +0.053    0         +0.059     0          312,872      0
    C11    part    03d4701  6 final      16,416 syn  +0.209    0         +0.084     0          288,092      0
    T20    top     03d4701  6 final      8,403 syn   +0.053    0         +0.059     0          312,872      0
+   C12    part    85180a3  6 final      16,416 syn  +0.209    0         +0.090     0          288,816      0
+   T21    top     85180a3  6 final      8,403 syn   -0.108    -0.11     +0.066     0          not read     not run
+   T22    top     85180a3  6 final      8,403 syn   +0.069    0         +0.065     0          313,822      0
    =====  ======  =======  ===========  ==========  ========  ========  =========  =========  ===========  ==========
 
 Run T19 is the ECO and final stages of 4b187c5 on T17's routed database in
@@ -67,6 +70,10 @@ the working build, with ``signoff run --only electrical,slack,record``.
 
 Runs C11 and T20 are the release run of release 1.0, ``make release`` in a
 clean clone of 03d4701, with ``signoff run --release`` at both levels.
+
+Runs C12, T21 and T22 were made in the working build after release 1.0,
+with the flow of commit 85180a3 before it was made
+(``c12-t22-diodes.rst``); T21's figures are the ECO's own.
 
 Run T11 (marked \*) ran the flow of a67be69 without the west column trunk,
 the fences of the focusing-bit and law word registers and the ECO stage,
@@ -102,6 +109,9 @@ The records of the runs that decided something are:
 - ``release-1.0.rst``: runs C11 and T20, the release run of release 1.0
   (``make release`` from a clean clone), its verdicts, the hand-off views
   and the stricter antenna check.
+- ``c12-t22-diodes.rst``: runs C12 to T22 after release 1.0, the diodes at
+  the partition SRAM inputs, the ECO's slow-driver buffers and two rounds,
+  and the bench lines for sign counts 1, 2, 14 and 15.
 - ``c6-t12-closure.rst``: run C6, the partition at its 52% outline, and
   runs T11 and T12, the top with the register stations, the new scan order,
   the clock tree steps, the fences and the ECO stage.

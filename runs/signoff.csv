@@ -2,31 +2,31 @@ name,figure,value
 rxbf_part,bench_pixels_per_cycle,1
 rxbf_part,bench_rx_latency_cycles,17
 rxbf_part,bench_tx_latency_cycles,6
-rxbf_part,cell_area_um2,288092
+rxbf_part,cell_area_um2,288816
 rxbf_part,core_area_um2,995667
 rxbf_part,die_area_um2,1.01304e+06
 rxbf_part,excepted_endpoints,0
 rxbf_part,exceptions,2
-rxbf_part,hold_slack_ns,0.084184
+rxbf_part,hold_slack_ns,0.090363
 rxbf_part,period_ns,7.14
-rxbf_part,power_mw,38.202
-rxbf_part,setup_slack_ns,0.209169
+rxbf_part,power_mw,38.2247
+rxbf_part,setup_slack_ns,0.209167
 rxbf_part,synth_cells,16416
 rxbf_part,timed_endpoints,6634
-rxbf_part,wire_length_um,905117
+rxbf_part,wire_length_um,899925
 rxbf_top,bench_pixels_per_cycle,1
 rxbf_top,bench_rx_latency_cycles,17
 rxbf_top,bench_tx_latency_cycles,6
-rxbf_top,cell_area_um2,312872
+rxbf_top,cell_area_um2,313822
 rxbf_top,core_area_um2,6.21568e+06
 rxbf_top,die_area_um2,6.3813e+06
-rxbf_top,excepted_endpoints,3564
+rxbf_top,excepted_endpoints,3576
 rxbf_top,exceptions,14
-rxbf_top,hold_slack_ns,0.059202
+rxbf_top,hold_slack_ns,0.065304
 rxbf_top,max_delays_ns,7.14
 rxbf_top,period_ns,7.14
-rxbf_top,power_mw,176.667
-rxbf_top,setup_slack_ns,0.053424
+rxbf_top,power_mw,176.712
+rxbf_top,setup_slack_ns,0.069388
 rxbf_top,synth_cells,8403
-rxbf_top,timed_endpoints,15844
-rxbf_top,wire_length_um,1.77108e+06
+rxbf_top,timed_endpoints,15850
+rxbf_top,wire_length_um,1.76215e+06

@@ -35,10 +35,21 @@ and all own checks to their end (record of release 1.0, section 1). The
 release notes are below. The open items stand in `signoff/pending`; none of
 them is a row of the sign-off command.
 
+**After release 1.0**, main also holds three changes, measured in the
+working build and not yet in a clean-clone run (record of runs C12 to T22):
+a diode at each input of the partition's SRAMs, which takes the stricter
+antenna deck from 2 failing shapes to none on the partition (run C12) and on
+the top (run T22); an ECO that buffers slow drivers on paths under its setup
+margin and runs in two rounds, since the top on C12's views missed setup by
+0.108 ns after a single round (run T21); and bench lines that reach the
+coherence weights of sign counts 1, 2, 14 and 15. Runs C12 and T22 pass
+`signoff run` except the record check of T22, which compared it with release 1.0's figures; their figures are now recorded in
+`runs/signoff.csv`.
+
 The RTL is frozen at commit 0ebd4ce (specification, section 10); the two
-changes since are listed there with their reasons. The figures below come
-from runs C11 and T20, recorded in `runs/signoff.csv` (equal to those of
-runs C10 and T18), unless the row names another run. The databases of C11
+changes since are listed there with their reasons. The figures below are release 1.0's and come
+from runs C11 and T20 (equal to those of runs C10 and T18), unless the row
+names another run. The databases of C11
 and T20 are built from commit 03d4701; the release commit after it changes
 records and documents only.
 
@@ -66,14 +77,16 @@ the closure runs: the gate-level `test=abandon` run from a random start,
 flat setup across the levels, the law SRAM antennas and the ECO's
 capacitance check (design review, section 4).
 
-Open: two gate shapes inside the partition over the stricter antenna
-deck's ratio of 220 (worst 260.8 at the address pins of two partition SRAMs,
-runs C9, T17 and T20), which `signoff` does not see and whose fix changes the
-partition; seven partition port-group checks over a budget in some position
+Open: in release 1.0, two gate shapes inside the partition over the
+stricter antenna deck's ratio of 220 (worst 260.8 at the address pins of two
+partition SRAMs, runs C9, T17 and T20), which `signoff` does not see; the
+fix after the release is measured in the working build only (runs C12 and
+T22). Seven partition port-group checks over a budget in some position
 (`doc/port_budgets.rst`, run T20), of which the sample valid chain cannot
-hold a single budget pair in all four positions. The coherence weights of
-sign counts 1, 2, 14 and 15 are reached only by random samples, a weakness
-of the bench that the mutant draw has not hit.
+hold a single budget pair in all four positions (run T20; not rerun on
+T22). In release 1.0 the coherence weights of sign counts 1, 2, 14 and 15
+are reached only by random samples; the bench after it reaches them by
+directed lines.
 
 ## Release 1.0
 
@@ -133,7 +146,7 @@ content of its inputs changes.
 | `make signoff` | both levels to GDS, the clock-slew reports, `signoff run` at the partition and then at the top, then the own checks |
 | `make release` | the same with `signoff run --release` at both levels |
 | `make views`, `make budget-table` | the hand-off views of both levels in `build/views`, the partition's port budgets in all four positions (`doc/port_budgets.rst`) |
-| `make part-clock-slew`, `make top-clock-slew`, `make antenna-strict` | worst clock-pin slew at three corners, the stricter antenna check of the top GDS |
+| `make part-clock-slew`, `make top-clock-slew`, `make antenna-strict`, `make part-antenna-strict` | worst clock-pin slew at three corners, the stricter antenna check of the top GDS and of the partition GDS |
 | `make part-scan-shift`, `make top-scan-shift` | scan shift through every chain |
 | `make reset-xcheck`, `make latency-count` | four-state reset and latency simulations |
 | `make flat-timing`, `make bus-plan` | flat timing across the levels and the bus plan |
