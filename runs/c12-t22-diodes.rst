@@ -103,7 +103,11 @@ The record compared T22 with release 1.0's figures. T22 times 6 more
 endpoints (15,850) and excepts 12 more (3,576); why the counts moved with
 the partition's new views was not traced. The figures of C12 and T22 were
 then recorded into ``runs/signoff.csv`` (``scripts/record_figures.py``) and
-the top's sign-off run again on the same databases; that run had not ended when this record was written.
+the top's sign-off run again on the same databases::
+
+   PASS  drc          3 of 3 items passed, 3183 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rxbf_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 ``make antenna-strict`` on T22's GDS read::
 

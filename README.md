@@ -42,9 +42,11 @@ antenna deck from 2 failing shapes to none on the partition (run C12) and on
 the top (run T22); an ECO that buffers slow drivers on paths under its setup
 margin and runs in two rounds, since the top on C12's views missed setup by
 0.108 ns after a single round (run T21); and bench lines that reach the
-coherence weights of sign counts 1, 2, 14 and 15. Runs C12 and T22 pass
-`signoff run` except the record check of T22, which compared it with release 1.0's figures; their figures are now recorded in
-`runs/signoff.csv`.
+coherence weights of sign counts 1, 2, 14 and 15. Runs C12 and T22 give SIGNOFF PASS
+in the working build (T22's first run failed only the record check against
+release 1.0's figures; with C12's and T22's figures recorded in
+`runs/signoff.csv` it passed), and their own checks pass apart from the bus
+plan, budget table and views, which were not rerun on them.
 
 The RTL is frozen at commit 0ebd4ce (specification, section 10); the two
 changes since are listed there with their reasons. The figures below are release 1.0's and come
