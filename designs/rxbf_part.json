@@ -18,6 +18,7 @@
     "files": [
       "rtl/sync_2ff.sv",
       "rtl/reset_sync.sv",
+      "rtl/reset_stage.sv",
       "rtl/sram_1p_256x64.sv",
       "rtl/law_seq.sv",
       "rtl/law_load.sv",

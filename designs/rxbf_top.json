@@ -4,6 +4,7 @@
     "rtl/clock_gate.sv",
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_stage.sv",
     "rtl/sram_2p_256x16.sv",
     "rtl/sram_1p_256x64.sv",
     "rtl/part_interp.sv",

@@ -78,9 +78,10 @@ drives in the next instance.
    Edge   Port                    Dir     Function
    =====  ======================  ======  ===================================================================
    West   ``smp_w_data[191:0]``   in      samples; bits 47:0 are this instance's four channels
-   West   ``smp_w_valid``         in      qualified sample valid
+   West   ``smp_w_valid[3:0]``    in      bit ``g``: qualified valid of sample bits ``48g + 47 : 48g``;
+                                          bit 0 is this instance's
    East   ``smp_e_data[143:0]``   out     ``smp_w_data[191:48]``, unregistered
-   East   ``smp_e_valid``         out     ``smp_w_valid``, unregistered
+   East   ``smp_e_valid[2:0]``    out     ``smp_w_valid[3:1]``, unregistered
    West   ``tx_w[127:0]``         in      transmit bus in
    East   ``tx_e[127:0]``         out     ``tx_w`` through one register without reset
    West   ``sum_w[23:0]``         in      partial sum from the west, signed
@@ -88,7 +89,7 @@ drives in the next instance.
    East   ``sum_e[23:0]``         out     partial sum to the east, registered
    East   ``cnt_e[4:0]``          out     positive count to the east, registered
    South  ``clk``                 in      core clock
-   South  ``rst_n``               in      synchronized core reset
+   South  ``rst_n``               in      core reset, synchronized and registered below the instance
    South  ``pos[1:0]``            in      position ``k`` of the instance, tied at the top
    South  ``foc_bits[7:0]``       in      bit ``4b + j``: focusing bit of beam ``b``, channel ``4k + j``
    South  ``coarse[63:0]``        in      bits ``8(4b + j) + 7 : 8(4b + j)``: coarse delay, beam ``b``,
@@ -102,14 +103,14 @@ drives in the next instance.
    =====  ======================  ======  ===================================================================
 
 The partition's timing at its ports is fixed, so that the top and the other
-instances can rely on it. If ``smp_w_valid`` is high in cycle ``c``, the
+instances can rely on it. If ``smp_w_valid[0]`` is high in cycle ``c``, the
 sample register captures the sample at the end of cycle ``c``. The sum and
 count for beam 0 of that sample are at ``sum_e`` and ``cnt_e`` in cycle
 ``c + 10 + pos``, and those for beam 1 in the cycle after. ``sum_w`` and
 ``cnt_w`` are added in the cycle before they leave at ``sum_e``, so instance
 ``k`` takes the sums of instance ``k - 1`` in step with its own. ``tx_e`` in
 cycle ``c + 1`` equals ``tx_w`` in cycle ``c``. ``foc_bits`` is sampled at the
-end of the cycle in which ``smp_w_valid`` is high for a sample ``n = 4m`` of
+end of the cycle in which ``smp_w_valid[0]`` is high for a sample ``n = 4m`` of
 the line, ``m >= 1``. ``coarse`` and ``apod`` are registered at the
 partition's pins, so a change at the end of cycle ``c`` is used from cycle
 ``c + 1`` on. They change only at a commit, with the pipeline empty.
@@ -131,7 +132,7 @@ on its length.
 ----------
 
 A sample accepted from ``adc_data`` in cycle ``t`` gives the beam 0 pixel at
-``pix_data`` in cycle ``t + 16`` and the beam 1 pixel in cycle ``t + 17``,
+``pix_data`` in cycle ``t + 17`` and the beam 1 pixel in cycle ``t + 18``,
 with ``pix_valid`` high and ``pix_beam`` equal to the beam. The pixel values
 are defined in the specification, sections 3.3 to 3.5. In every other cycle
 ``pix_valid``, ``pix_beam`` and ``pix_data`` are 0.
@@ -264,7 +265,9 @@ acknowledge (3 ``clk`` edges, 21.4 ns) before the ``pclk`` side leaves reset,
 so no acknowledge from before the reset completes an access after it.
 
 The first rising edge of ``clk`` at which a sample can be accepted is the
-third after ``rst_n`` rises. ``law_ready`` rises at that edge, so the first
+third after ``rst_n`` rises. The partitions leave reset at that edge, one
+edge after the rest of the ``clk`` logic, so the first accepted sample
+reaches them out of reset. ``law_ready`` rises at that edge, so the first
 law word can be transferred at the fourth. The
 first access that completes normally after ``rst_n`` rises waits until the
 synchronized ``alive`` is 1 in ``pclk``; until then accesses complete with

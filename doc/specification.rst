@@ -51,7 +51,11 @@ placement of the partition (section 10).
 
 The design has two clocks and two resets. Each reset is asserted
 asynchronously and released synchronously to its own clock by a two-stage
-reset synchronizer (``reset_sync``) in the top level.
+reset synchronizer (``reset_sync``) in the top level. Each partition takes
+the core reset through one more register of its own (``reset_stage``),
+placed below it, so the partitions leave reset one ``clk`` edge after the
+top's logic. That edge is the first at which the top can accept a sample, so
+the first accepted sample reaches every partition out of reset.
 
 .. table:: Clocks and resets
 
@@ -70,7 +74,7 @@ There is no divided or generated clock. In mode ``func`` case analysis holds
 drive the registers directly, and every SRAM enable is held off.
 
 Clock gates, synchronizers and SRAMs are instantiated only through the
-wrapper modules ``clock_gate``, ``sync_2ff``, ``reset_sync``,
+wrapper modules ``clock_gate``, ``sync_2ff``, ``reset_sync``, ``reset_stage``,
 ``sram_2p_256x16`` and ``sram_1p_256x64``. A clock gate is one
 ``sg13g2_slgcp_1`` with its test enable on ``scan_en``. Clock gates serve the
 configuration registers, the law word registers and the tap windows of each
@@ -98,7 +102,11 @@ that follows the previous accepted sample by exactly two cycles continues the
 line. One that follows by three or more cycles, or is the first after reset,
 starts a new line. The samples of a line are numbered ``n = 0, 1, 2, ...``.
 The top and every partition frame lines and count samples independently from
-the same qualified valid, so they agree.
+the same qualified valid, so they agree. The west column keeps one copy of
+the qualified valid for each group of 48 sample bits, registered from the
+same accept condition, and each copy travels east with its group through the
+same feedthroughs, so a partition's valid has crossed exactly the instances
+that its samples crossed.
 
 3.2 Delay line
 --------------
@@ -208,7 +216,9 @@ The top weights the final sum ``S`` (24 bits) by the entry ``T[N]`` of the
 
 where ``T[N]`` is unsigned. The product has 32 bits and the pixel is its bits
 31:16, rounded and saturated. Each accepted sample ``n`` gives two pixels,
-beam 0 first.
+beam 0 first. The east column registers ``S`` and ``N`` as they leave
+``u_part3``, looks ``T[N]`` up and forms the product as two carry-save rows in
+the next cycle, and adds the rows into the pixel register in the cycle after.
 
 3.6 Focusing laws
 -----------------
@@ -244,7 +254,10 @@ pipeline is empty: at the first clock edge at which a commit is pending and no
 sample has been accepted in the 16 previous cycles. A sample accepted at that
 edge already uses the new configuration. A commit therefore needs a gap of at
 least 17 cycles from one accepted sample to the next, and a commit requested
-during a line takes effect in the first such gap after it. While a commit is
+during a line takes effect in the first such gap after it. The last stage that
+reads the configuration is the look-up of ``T[N]`` at edge 17 of section 4,
+which for a sample accepted at edge 1 comes one edge before the earliest
+commit, 17 edges later. While a commit is
 pending, writes to the pending copies are refused with ``apb_pslverr``, so a
 commit never mixes two sets of writes, and the ``COMMIT_BUSY`` bit shows that
 it is still waiting.
@@ -308,14 +321,16 @@ the first rising edge of ``clk`` after the sample is at ``adc_data``.
    11         four-channel sum and count
    12 to 14   alignment, ``pos`` = 3
    15         partial sum, east output of ``u_part3``
-   16         coherence product, top east column
-   17         pixel output register
+   16         final sum and count, top east column
+   17         coherence product, top east column
+   18         pixel output register
    =========  =====================================================
 
 Beam 0 passes the same stages one cycle earlier. A sample at ``adc_data`` in
-cycle ``t`` gives its beam 0 pixel at ``pix_data`` in cycle ``t + 16`` and its
-beam 1 pixel in cycle ``t + 17``. The receive latency is 17 cycles for the
-worse beam, against the specification's bound of 20.
+cycle ``t`` gives its beam 0 pixel at ``pix_data`` in cycle ``t + 17`` and its
+beam 1 pixel in cycle ``t + 18``. The receive latency is 18 cycles for the
+worse beam, against the specification's bound of 20. Release 1.0 had no
+register at edge 16 and a latency of 17 cycles.
 
 The transmit latency is exactly 6 cycles (section 3.9).
 
@@ -421,7 +436,7 @@ file.
    ``coherence``           top        table look-up, product, pixel rounding and saturation
    ``rxbf_top``            top        port registers, valid qualification, resets, partitions, memories
    wrappers                both       ``sram_2p_256x16``, ``sram_1p_256x64``, ``clock_gate``,
-                                      ``sync_2ff``, ``reset_sync``
+                                      ``sync_2ff``, ``reset_sync``, ``reset_stage``
    ======================  =========  ==================================================================
 
 10 Verification
@@ -441,6 +456,15 @@ changes after the freeze are listed in the table below.
    Each register group takes its own copy    sign-off of run T9: setup -1.00 ns from the     none, the access is copied, performed and
    of the held APB access (``reg_group``)    central copy of the address through one         read in the same ``clk`` cycles as before
                                              decode to the group registers across the strip
+   One valid for each group of 48 sample     port budget table of run T20: the one valid     partition ports ``smp_w_valid[3:0]`` and
+   bits, passed east with its group          pin crossed every instance and took 3.06 ns     ``smp_e_valid[2:0]``; none at the top
+                                             outside at ``u_part0`` against 1.75 ns          ports
+   The east column registers the final sum   port budget table of run T20: the top took      receive latency 18 cycles, one more than
+   and count before the look-up and product  6.03 ns outside against 5.43 ns from            release 1.0; commit gap unchanged
+                                             ``u_part3``'s sum and count
+   Each partition's reset passes a register  port budget table of run T20: reset took        the partitions leave reset one ``clk``
+   of its own below it (``reset_stage``)     2.515 ns outside at ``u_part1`` against 2.5 ns  edge after the top's logic; none at the
+                                             on one net serving all four partitions          top ports
    ========================================  ==============================================  ==========================================
 
 A cycle-accurate reference model in SystemVerilog, written from this

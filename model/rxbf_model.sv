@@ -200,6 +200,8 @@ module rxbf_model #(
   // pixel schedule, indexed by the edge that loads the output register
   bit          slot_valid [32];
   bit          slot_beam [32];
+  longint      slot_sum [32];
+  int          slot_count [32];
   logic [15:0] slot_data [32];
 
   // status log for reads
@@ -405,8 +407,9 @@ module rxbf_model #(
   // --------------------------------------------------------------------------
 
   // A sample accepted at edge t is written and its law word read at t + 2,
-  // beam 0 reads at t + 3 and beam 1 at t + 4. test_mode holds every SRAM
-  // enable off, and a macro that is not read keeps its last output word.
+  // beam 0 reads at t + 3 and beam 1 at t + 4, and its pixels load the
+  // output register at t + 16 and t + 17. test_mode holds every SRAM enable
+  // off, and a macro that is not read keeps its last output word.
   function automatic int stage_at(int edge_index, int age);
     int s = ((edge_index - age) % PIPE + PIPE) % PIPE;
     if (stage_valid[s] && stage_edge[s] == edge_index - age)
@@ -473,8 +476,7 @@ module rxbf_model #(
       for (int b = 0; b < 2; b++) begin
         longint sum = 0;
         int     count = 0;
-        longint product;
-        int     slot = (stage_edge[s] + 15 + b) % 32;
+        int     slot = (stage_edge[s] + 16 + b) % 32;
         for (int c = 0; c < 16; c++) begin
           int accumulator = 0;
           int interpolated;
@@ -487,12 +489,25 @@ module rxbf_model #(
           if (weighted > 0)
             count++;
         end
-        product = sum * longint'(active.coherence[count]);
         slot_valid[slot] = 1'b1;
         slot_beam[slot]  = b[0];
-        slot_data[slot]  = 16'(saturate((product + 32768) >>> 16, 16));
+        slot_sum[slot]   = sum;
+        slot_count[slot] = count;
       end
       stage_valid[s] = 1'b0;
+    end
+  endtask
+
+  // The weight is looked up in the cycle before the product register loads,
+  // one edge ahead of the pixel register, so it comes from the table that is
+  // active before this edge's commit. For beam 1 of the last sample before
+  // a commit that edge is the one before the earliest commit.
+  task automatic weigh_pixel(int edge_index);
+    int     slot = (edge_index + 1) % 32;
+    longint product;
+    if (slot_valid[slot]) begin
+      product = slot_sum[slot] * longint'(active.coherence[slot_count[slot]]);
+      slot_data[slot] = 16'(saturate((product + 32768) >>> 16, 16));
     end
   endtask
 
@@ -530,6 +545,7 @@ module rxbf_model #(
       quiet_at[edge_index % LOG_SIZE] = quiet;
 
       advance_stages(edge_index);
+      weigh_pixel(edge_index);
 
       // law loader decision, from the state before the edge
       target_beam = hold_first ? hold_beam : open_beam;

@@ -17,6 +17,21 @@ module coherence (
 );
 
   // ------------------------------------------------------------------------
+  // Sum and count register
+  // ------------------------------------------------------------------------
+
+  // The sum and count of u_part3 are registered beside its east edge before
+  // the look-up and the product, which with the wire from the partition
+  // took more than the partition's output budget leaves the top.
+  logic [23:0] sum_q;
+  logic [4:0]  count_q;
+
+  always_ff @(posedge clk) begin
+    sum_q   <= sum;
+    count_q <= count;
+  end
+
+  // ------------------------------------------------------------------------
   // Product
   // ------------------------------------------------------------------------
 
@@ -29,8 +44,8 @@ module coherence (
   logic [15:0]      rounded;
 
   // The count never exceeds 16.
-  assign weight   = count[4] ? weights[135:128] : weights[8*count[3:0] +: 8];
-  assign sum_wide = {{8{sum[23]}}, sum};
+  assign weight   = count_q[4] ? weights[135:128] : weights[8*count_q[3:0] +: 8];
+  assign sum_wide = {{8{sum_q[23]}}, sum_q};
 
   // Partial products of the unsigned weight, and the rounding constant 2^15
   // as a ninth row
@@ -48,9 +63,9 @@ module coherence (
     compress = {carry << 1, a ^ b ^ c};
   endfunction
 
-  // The look-up and a carry-save tree from nine rows to two fill the first
-  // cycle, and one carry-propagate add fills the second. The look-up with a
-  // whole 24 x 8 multiply missed the period by 0.7 ns at placement.
+  // The look-up and a carry-save tree from nine rows to two fill one cycle,
+  // and one carry-propagate add fills the next. The look-up with a whole
+  // 24 x 8 multiply missed the period by 0.7 ns at placement.
   logic [5:0][31:0] level1;
   logic [3:0][31:0] level2;
   logic [2:0][31:0] level3;
@@ -79,20 +94,20 @@ module coherence (
   // Pixel
   // ------------------------------------------------------------------------
 
-  // valid_delay[13] marks the beam 0 sum in the product register.
-  logic [13:0] valid_delay;
+  // valid_delay[14] marks the beam 0 sum in the product register.
+  logic [14:0] valid_delay;
   logic        pixel_next;
 
-  assign pixel_next = valid_delay[13] | (pix_valid & ~pix_beam);
+  assign pixel_next = valid_delay[14] | (pix_valid & ~pix_beam);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_delay <= 14'd0;
+      valid_delay <= 15'd0;
       pix_valid   <= 1'b0;
       pix_beam    <= 1'b0;
       pix_data    <= 16'd0;
     end else begin
-      valid_delay <= {valid_delay[12:0], sample_valid};
+      valid_delay <= {valid_delay[13:0], sample_valid};
       pix_valid   <= pixel_next;
       pix_beam    <= pix_valid & ~pix_beam;
       pix_data    <= pixel_next ? rounded : 16'd0;

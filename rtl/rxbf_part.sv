@@ -6,9 +6,9 @@ module rxbf_part #(
   parameter int TAPS = 4
 ) (
   input  logic [191:0] smp_w_data,
-  input  logic         smp_w_valid,
+  input  logic [3:0]   smp_w_valid,
   output logic [143:0] smp_e_data,
-  output logic         smp_e_valid,
+  output logic [2:0]   smp_e_valid,
   input  logic [127:0] tx_w,
   output logic [127:0] tx_e,
   input  logic [23:0]  sum_w,
@@ -32,8 +32,11 @@ module rxbf_part #(
   // Feedthroughs and transmit register
   // ------------------------------------------------------------------------
 
+  // Each group of 48 sample bits travels with a valid of its own, so the
+  // valid of the group that a partition takes has crossed the same
+  // instances, through the same feedthrough positions, as its samples.
   assign smp_e_data  = smp_w_data[191:48];
-  assign smp_e_valid = smp_w_valid;
+  assign smp_e_valid = smp_w_valid[3:1];
 
   always_ff @(posedge clk) begin
     tx_e <= tx_w;
@@ -47,6 +50,7 @@ module rxbf_part #(
   // ------------------------------------------------------------------------
 
   logic [47:0] samples;
+  logic        sample_valid;
   logic [5:1]  valid_pipe;
   logic [5:1]  start_pipe;
   logic        line_start;
@@ -55,19 +59,21 @@ module rxbf_part #(
   logic [7:0]  grow;
   logic [7:0]  write_ptr;
 
+  assign sample_valid = smp_w_valid[0];
+
   always_ff @(posedge clk) begin
     samples <= smp_w_data[47:0];
   end
 
   // A sample continues the line only when the previous one came two cycles before.
-  assign line_start = smp_w_valid & ~(valid_pipe[2] & ~valid_pipe[1]);
+  assign line_start = sample_valid & ~(valid_pipe[2] & ~valid_pipe[1]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_pipe <= '0;
       start_pipe <= '0;
     end else begin
-      valid_pipe <= {valid_pipe[4:1], smp_w_valid};
+      valid_pipe <= {valid_pipe[4:1], sample_valid};
       start_pipe <= {start_pipe[4:1], line_start};
     end
   end
@@ -79,7 +85,7 @@ module rxbf_part #(
       sample_index <= '0;
     end else if (line_start) begin
       sample_index <= '0;
-    end else if (smp_w_valid) begin
+    end else if (sample_valid) begin
       sample_index[1:0] <= sample_index[1:0] + 2'd1;
       if (sample_index[1:0] == 2'd3 && sample_index[8:2] != 7'h7f) begin
         sample_index[8:2] <= sample_index[8:2] + 7'd1;
@@ -88,7 +94,7 @@ module rxbf_part #(
   end
 
   // Focusing bits of step m - 1 act on sample n = 4m
-  assign step_due = smp_w_valid & ~line_start & (sample_index[1:0] == 2'd3);
+  assign step_due = sample_valid & ~line_start & (sample_index[1:0] == 2'd3);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -52,6 +52,21 @@ module rxbf_top (
     .rst_n_sync (core_rst_n)
   );
 
+  // Each partition takes its reset from a register of its own below it,
+  // one cycle after the top's logic, so that no single net carries the
+  // reset across all four partitions within one cycle.
+  logic [3:0] part_rst_n;
+
+  for (genvar k = 0; k < 4; k++) begin : g_part_reset
+    reset_stage u_reset (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .rst_n_sync   (core_rst_n),
+      .test_mode    (test_mode),
+      .rst_n_branch (part_rst_n[k])
+    );
+  end
+
   reset_sync u_apb_reset (
     .clk        (pclk),
     .rst_n      (presetn),
@@ -73,6 +88,7 @@ module rxbf_top (
 
   // The stream error is registered beside the port, so the status bit in
   // the strip is set from a register and not from the west pin.
+  (* keep *)
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       sample_valid <= 1'b0;
@@ -80,6 +96,22 @@ module rxbf_top (
     end else begin
       sample_valid <= sample_accept;
       valid_error  <= adc_valid & sample_valid;
+    end
+  end
+
+  // One copy of the qualified valid for each group of 48 sample bits. Each
+  // copy travels east with its group. Keep, here and on sample_valid, stops
+  // synthesis from merging the copies with each other or with sample_valid.
+  logic [3:0] sample_valid_group;
+
+  for (genvar g = 0; g < 4; g++) begin : g_group_valid
+    (* keep *)
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        sample_valid_group[g] <= 1'b0;
+      end else begin
+        sample_valid_group[g] <= sample_accept;
+      end
     end
   end
 
@@ -100,7 +132,7 @@ module rxbf_top (
   // ------------------------------------------------------------------------
 
   logic [143:0] east_samples [3];
-  logic         east_valid [3];
+  logic [2:0]   east_valid [3];
   logic [127:0] tx_chain [4];
   logic [23:0]  sum_chain [4];
   logic [4:0]   count_chain [4];
@@ -111,7 +143,7 @@ module rxbf_top (
 
   rxbf_part u_part0 (
     .smp_w_data   (west_samples),
-    .smp_w_valid  (sample_valid),
+    .smp_w_valid  (sample_valid_group),
     .smp_e_data   (east_samples[0]),
     .smp_e_valid  (east_valid[0]),
     .tx_w         (tx_west),
@@ -121,7 +153,7 @@ module rxbf_top (
     .sum_e        (sum_chain[0]),
     .cnt_e        (count_chain[0]),
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (part_rst_n[0]),
     .pos          (2'd0),
     .foc_bits     (foc_bits[7:0]),
     .coarse       (coarse[63:0]),
@@ -135,7 +167,7 @@ module rxbf_top (
 
   rxbf_part u_part1 (
     .smp_w_data   ({48'd0, east_samples[0]}),
-    .smp_w_valid  (east_valid[0]),
+    .smp_w_valid  ({1'b0, east_valid[0]}),
     .smp_e_data   (east_samples[1]),
     .smp_e_valid  (east_valid[1]),
     .tx_w         (tx_chain[0]),
@@ -145,7 +177,7 @@ module rxbf_top (
     .sum_e        (sum_chain[1]),
     .cnt_e        (count_chain[1]),
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (part_rst_n[1]),
     .pos          (2'd1),
     .foc_bits     (foc_bits[15:8]),
     .coarse       (coarse[127:64]),
@@ -159,7 +191,7 @@ module rxbf_top (
 
   rxbf_part u_part2 (
     .smp_w_data   ({48'd0, east_samples[1]}),
-    .smp_w_valid  (east_valid[1]),
+    .smp_w_valid  ({1'b0, east_valid[1]}),
     .smp_e_data   (east_samples[2]),
     .smp_e_valid  (east_valid[2]),
     .tx_w         (tx_chain[1]),
@@ -169,7 +201,7 @@ module rxbf_top (
     .sum_e        (sum_chain[2]),
     .cnt_e        (count_chain[2]),
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (part_rst_n[2]),
     .pos          (2'd2),
     .foc_bits     (foc_bits[23:16]),
     .coarse       (coarse[191:128]),
@@ -183,7 +215,7 @@ module rxbf_top (
 
   rxbf_part u_part3 (
     .smp_w_data   ({48'd0, east_samples[2]}),
-    .smp_w_valid  (east_valid[2]),
+    .smp_w_valid  ({1'b0, east_valid[2]}),
     .smp_e_data   (),
     .smp_e_valid  (),
     .tx_w         (tx_chain[2]),
@@ -193,7 +225,7 @@ module rxbf_top (
     .sum_e        (sum_chain[3]),
     .cnt_e        (count_chain[3]),
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (part_rst_n[3]),
     .pos          (2'd3),
     .foc_bits     (foc_bits[31:24]),
     .coarse       (coarse[255:192]),

@@ -279,9 +279,9 @@ module rxbf_tb;
         sample_queue[0].push_back(cycle);
         sample_queue[1].push_back(cycle);
         if (long_line_count > 0 && line_index == 200)
-          window_start = cycle + 16;
+          window_start = cycle + 17;
         if (long_line_count > 0 && line_index == long_line_count - 200)
-          window_end = cycle + 17;
+          window_end = cycle + 18;
       end
       if (pix_valid === 1'b1 && sample_queue[pix_beam].size() > 0) begin
         latency = cycle - sample_queue[pix_beam].pop_front();
@@ -1298,15 +1298,19 @@ module rxbf_tb;
     stop_traffic = 1'b0;
     stop_laws = 1'b0;
 
-    // laws wait for ready through the reset, and a line starts at the third edge
+    // Laws wait for ready through the reset, and a lone sample is accepted
+    // at the third edge, so it reaches the partitions at the first edge after
+    // their own reset, which ends one edge later than the top's. STATUS is
+    // read before the next line, so DELAY_SAT (from coarse 0) shows that the
+    // partitions took the sample.
     fork
       send_law(1'b1, 5, 50, 1'b1, 0);
       begin
         pulse_reset(1'b1, 1'b1, RST_MIN_NS);
         repeat (2)
           @(posedge clk);
-        line(60, 2);
-        idle_cycles(20);
+        line(1, 2);
+        idle_cycles(30);
       end
       begin
         wait (rst_n === 1'b0);
@@ -1316,7 +1320,9 @@ module rxbf_tb;
         read_until_normal(STATUS_ADDR, data);
       end
     join
-    expect_status(32'hC, 32'hC, "coarse 0 after rst_n is clamped");
+    expect_status(32'hC, 32'hC, "lone sample at the third edge after rst_n");
+    line(60, 3);
+    idle_cycles(20);
 
     // coarse values near the largest from the first commit after the reset,
     // with a line at the commit edge, so every tap before it is masked

@@ -84,7 +84,7 @@ module shift_chains_tb;
 `else
   rxbf_part dut (
     .smp_w_data  (192'd0),
-    .smp_w_valid (1'b0),
+    .smp_w_valid (4'd0),
     .smp_e_data  (),
     .smp_e_valid (),
     .tx_w        (128'd0),

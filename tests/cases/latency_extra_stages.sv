@@ -4,7 +4,7 @@
 
 // Damaged input for the latency count: the pixel stream leaves through four
 // more registers and the transmit bus through one more, so the receive
-// latency is 21 cycles and the transmit latency 7.
+// latency is 22 cycles and the transmit latency 7.
 module latency_extra_stages (
   input  logic [191:0] adc_data,
   input  logic         adc_valid,
