@@ -29,7 +29,7 @@ PART_RTL    := $(addprefix $(RTL_DIR)/, clock_gate.sv \
                sram_2p_256x16.sv part_channel.sv part_interp.sv part_sum.sv rxbf_part.sv)
 PART_ORFS   := $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(PART_CONFIG) WORK_HOME=$(PART)
 
-PART_FLOORPLAN_TCL := $(addprefix flow/scripts/, make_tracks.tcl fastroute.tcl pins.tcl \
+PART_FLOORPLAN_TCL := $(addprefix flow/scripts/, make_tracks.tcl fastroute.tcl pins.tcl fence.tcl \
                       part_floorplan.tcl scan_swap.tcl part_macros.tcl rows.tcl part_pdn.tcl)
 PLACE_TCL          := $(addprefix flow/scripts/, post_global_place.tcl scan_stitch.tcl \
                       port_buffers.tcl connect_supplies.tcl)
@@ -79,7 +79,7 @@ part-views: part-$(VIEWS_STAGE)
 
 # Clock tree, routing and finishing of the repaired placement. The stock tree
 # stage reads 3_place.odb, so the repaired database is copied over it first.
-PART_CTS_TCL   := $(addprefix flow/scripts/, pre_cts.tcl post_cts.tcl)
+PART_CTS_TCL   := $(addprefix flow/scripts/, pre_cts.tcl post_cts.tcl hold_budget.tcl)
 PART_ROUTE_TCL := $(addprefix flow/scripts/, part_route.tcl sram_hold.tcl grt_layers.tcl)
 
 .PHONY: part-cts part-route part-final
@@ -103,12 +103,12 @@ TOP        := $(abspath $(BUILD))/rxbf_top
 TOP_DB     := $(TOP)/results/ihp-sg13g2/rxbf_top/base
 TOP_CONFIG := flow/rxbf_top/config.mk
 TOP_SDC    := constraints/rxbf_top/func.sdc constraints/rxbf_top/scan.sdc
-TOP_RTL    := $(addprefix $(RTL_DIR)/, clock_gate.sv sync_2ff.sv reset_sync.sv \
+TOP_RTL    := $(addprefix $(RTL_DIR)/, clock_gate.sv sync_2ff.sv reset_sync.sv reset_stage.sv \
               sram_1p_256x64.sv law_seq.sv law_load.sv apb_bridge.sv reg_group.sv reg_file.sv \
               coherence.sv rxbf_top.sv)
 TOP_ORFS   := $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) WORK_HOME=$(TOP) PART_VIEWS=$(PART)/views
 
-TOP_FLOORPLAN_TCL := $(addprefix flow/scripts/, make_tracks.tcl layer_rc.tcl fastroute.tcl pins.tcl \
+TOP_FLOORPLAN_TCL := $(addprefix flow/scripts/, make_tracks.tcl layer_rc.tcl fastroute.tcl pins.tcl fence.tcl top_layout.tcl \
                      top_floorplan.tcl scan_swap.tcl top_macros.tcl rows.tcl top_pdn.tcl)
 
 .PHONY: top-synth top-floorplan top-place top-repair
@@ -130,7 +130,7 @@ top-repair: top-place
 	  $(TOP_ORFS) do-3_6_place_repair_timing
 
 TOP_CTS_TCL   := $(PART_CTS_TCL) $(addprefix flow/scripts/, top_pre_cts.tcl top_post_cts.tcl)
-TOP_ROUTE_TCL := $(addprefix flow/scripts/, block_diodes.tcl sram_hold.tcl grt_layers.tcl)
+TOP_ROUTE_TCL := $(addprefix flow/scripts/, top_route.tcl block_diodes.tcl hold_budget.tcl sram_hold.tcl grt_layers.tcl)
 
 .PHONY: top-cts top-route top-eco top-final
 top-cts: top-repair
@@ -150,9 +150,9 @@ top-route: top-cts
 # written as 5_route.odb for the finishing stage.
 top-eco: top-route
 	@$(STAGE) $(TOP)/eco.stamp $(TOP)/route.stamp flow/scripts/eco.tcl flow/scripts/eco_rounds.sh \
-	  $(TOP_CONFIG) $(PART)/views.stamp -- \
+	  flow/scripts/hold_budget.tcl $(TOP_CONFIG) $(PART)/views.stamp -- \
 	  env ECO_SLOW_LIBS="$(TOP_SLOW)" ECO_FAST_LIBS="$(TOP_FAST)" ECO_THREADS=$(NUM_CORES) \
-	      RXBF_ROOT=$(CURDIR) RXBF_MODE=flow OPENROAD=$(OPENROAD) \
+	      RXBF_ROOT=$(CURDIR) RXBF_MODE=flow OPENROAD=$(OPENROAD) PART_VIEWS=$(PART)/views \
 	  flow/scripts/eco_rounds.sh $(TOP_DB)/5_route_routed.odb $(TOP_DB)/5_route_routed.sdc \
 	      $(TOP_DB)/5_route.odb $(TOP)/eco.log
 

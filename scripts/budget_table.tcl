@@ -47,14 +47,14 @@ proc bits {name low high} {
 
 set groups {}
 for {set k 0} {$k < 4} {incr k} {
-    lappend groups [list "sample in, group $k" input [bits smp_w_data [expr {48 * $k}] [expr {48 * $k + 47}]]]
+    set pins [bits smp_w_data [expr {48 * $k}] [expr {48 * $k + 47}]]
+    lappend groups [list "sample in, group $k" input [linsert $pins end "smp_w_valid\[$k\]"]]
 }
 for {set k 0} {$k < 3} {incr k} {
-    lappend groups [list "sample out, group $k" output [bits smp_e_data [expr {48 * $k}] [expr {48 * $k + 47}]]]
+    set pins [bits smp_e_data [expr {48 * $k}] [expr {48 * $k + 47}]]
+    lappend groups [list "sample out, group $k" output [linsert $pins end "smp_e_valid\[$k\]"]]
 }
 lappend groups \
-    {"sample valid in"           input  {smp_w_valid}} \
-    {"sample valid out"          output {smp_e_valid}} \
     {"transmit in"               input  {tx_w[*]}} \
     {"transmit out"              output {tx_e[*]}} \
     {"partial sum and count in"  input  {sum_w[*] cnt_w[*]}} \
@@ -257,6 +257,14 @@ when the capture edge is at the mean clock arrival.
 
 [lindex $tables 1]
 $misses port groups miss their budget in setup or hold.
+
+The tables time mode func. In mode shift the partition's constraints give
+``scan_in`` the 40 ns shift period less its 1.2 ns setup uncertainty and the
+1.85 ns that the partition keeps, so the top may take 36.95 ns, and give
+``scan_en`` and ``scan_out`` half the period, 20 ns, on each side. The top's
+shift constraints put its scan ports at 20 ns, so every position leaves the
+wire from the south edge more than 15 ns. ``make flat-timing`` times every
+path across the partition boundary in mode shift, at both corners.
 
 2 Sources
 =========

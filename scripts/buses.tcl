@@ -26,14 +26,14 @@ for {set k 0} {$k < 4} {incr k} {
 }
 set leg {{port adc_valid}}
 for {set p 0} {$p < 4} {incr p} {
-    lappend leg [list pin u_part$p/smp_w_valid]
+    lappend leg [list pin "u_part$p/smp_w_valid\[[expr {3 - $p}]\]"]
 }
 lappend leg {register u_part3}
 lappend legs "valid to u_part3" $leg
 dict set ::buses sample [dict create \
     title "ADC sample bus" \
     ports {adc_data[*] adc_valid} \
-    pins  {smp_w_data[*] smp_w_valid smp_e_data[*] smp_e_valid} \
+    pins  {smp_w_data[*] smp_w_valid[*] smp_e_data[*] smp_e_valid[*]} \
     legs  $legs]
 
 set leg {{port tx_in[0]}}

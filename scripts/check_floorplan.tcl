@@ -245,7 +245,7 @@ if {$design eq "rxbf_part"} {
     for {set i 0} {$i < 128} {incr i} { lappend pairs "tx_e\[$i\]" "tx_w\[$i\]" }
     for {set i 0} {$i < 24}  {incr i} { lappend pairs "sum_e\[$i\]" "sum_w\[$i\]" }
     for {set i 0} {$i < 5}   {incr i} { lappend pairs "cnt_e\[$i\]" "cnt_w\[$i\]" }
-    lappend pairs smp_e_valid smp_w_valid
+    for {set i 0} {$i < 3}   {incr i} { lappend pairs "smp_e_valid\[$i\]" "smp_w_valid\[$i\]" }
     set misaligned {}
     foreach {east west} $pairs {
         if {[pin_height [$block findBTerm $east]] != [pin_height [$block findBTerm $west]]} {
@@ -260,7 +260,7 @@ if {$design eq "rxbf_part"} {
     for {set i 0} {$i < 192} {incr i} { lappend pairs "adc_data\[$i\]" u_part0 "smp_w_data\[$i\]" }
     for {set i 0} {$i < 128} {incr i} { lappend pairs "tx_in\[$i\]" u_part0 "tx_w\[$i\]" }
     for {set i 0} {$i < 128} {incr i} { lappend pairs "tx_out\[$i\]" u_part3 "tx_e\[$i\]" }
-    lappend pairs adc_valid u_part0 smp_w_valid
+    lappend pairs adc_valid u_part0 {smp_w_valid[0]}
     set misaligned {}
     foreach {port part pin} $pairs {
         set box [[[$block findInst $part] findITerm $pin] getBBox]

@@ -14,6 +14,12 @@ if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
   RELEASE=(--release)
   echo "signoff: release run, signoff run --release at both levels"
 fi
+# SIGNOFF_RECORD=1 also writes the run's figures to runs/signoff.csv, for a
+# run whose flow has changed them.
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  RELEASE+=(--record)
+  echo "signoff: the figures of this run are recorded in runs/signoff.csv"
+fi
 PART_DB=build/rxbf_part/results/ihp-sg13g2/rxbf_part/base
 TOP_DB=build/rxbf_top/results/ihp-sg13g2/rxbf_top/base
 FINAL_NETLISTS="$PWD/$TOP_DB/6_final.v $PWD/$PART_DB/6_final.v"

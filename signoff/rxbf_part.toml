@@ -23,12 +23,22 @@ stage = "layout"
 reason = "scan flops are swapped at the floorplan and stitched by location after global placement; the scan ports stand in the RTL with scan_out tied low"
 
 # Port budgets of the partition, which hold in all four positions. The SDC
-# gives each group of 48 sample bits its own input delay; the entries below
-# bind the least of them.
+# gives each group of 48 sample bits and its valid its own input delay; the
+# entries below bind the least of them.
 [[timing.port]]
 name = ["scan_*"]
 input_pct = [0, 50]
 output_pct = [0, 50]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0, 5.075]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0, 36.95]
 
 [[timing.port]]
 name = ["test_mode"]
@@ -46,24 +56,14 @@ input_ns = [0, 18]
 output_ns = [0, 18]
 
 [[timing.port]]
-name = ["smp_w_data*"]
+name = ["smp_w_data*", "smp_w_valid*"]
 modes = ["func"]
 input_ns = [0, 1.775]
 
 [[timing.port]]
-name = ["smp_w_valid"]
-modes = ["func"]
-input_ns = [0, 4.325]
-
-[[timing.port]]
-name = ["smp_e_data*"]
+name = ["smp_e_data*", "smp_e_valid*"]
 modes = ["func"]
 output_ns = [0, 2.6]
-
-[[timing.port]]
-name = ["smp_e_valid"]
-modes = ["func"]
-output_ns = [0, 1.75]
 
 [[timing.port]]
 name = ["tx_w*"]

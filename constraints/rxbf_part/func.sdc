@@ -67,27 +67,22 @@ set sample_to_register 2.60
 set sample_crossing    0.85
 
 # Group k of 48 bits has k instances to cross before its own sample register,
-# so it arrives k crossings earlier than group 0 in the worst position.
+# so it arrives k crossings earlier than group 0 in the worst position. Each
+# group's valid takes the budgets of its samples.
 for {set group 0} {$group < 4} {incr group} {
     set bits  [bus_bits smp_w_data [expr {48 * $group}] [expr {48 * $group + 47}]]
+    lappend bits [get_ports "smp_w_valid\[$group\]"]
     set delay [expr {$core_budget - $sample_to_register - $group * $sample_crossing}]
     set_input_delay {*}$core -max $delay $bits
     set_input_delay {*}$core -min 0.0    $bits
 }
 for {set group 0} {$group < 3} {incr group} {
     set bits  [bus_bits smp_e_data [expr {48 * $group}] [expr {48 * $group + 47}]]
+    lappend bits [get_ports "smp_e_valid\[$group\]"]
     set delay [expr {$sample_to_register + $group * $sample_crossing}]
     set_output_delay {*}$core -max $delay $bits
     set_output_delay {*}$core -min 0.0    $bits
 }
-
-# The valid feeds this instance's sample logic and, unregistered, the next
-# instance, so it takes group 0's input delay and an output delay that leaves
-# exactly one crossing between the pins.
-set_input_delay  {*}$core -max [expr {$core_budget - $sample_to_register}]   [get_ports smp_w_valid]
-set_input_delay  {*}$core -min 0.0                                           [get_ports smp_w_valid]
-set_output_delay {*}$core -max [expr {$sample_to_register - $sample_crossing}] [get_ports smp_e_valid]
-set_output_delay {*}$core -min 0.0                                           [get_ports smp_e_valid]
 
 # ------------------------------------------------------------------------------
 # West and east: transmit bus and partial-sum chain

@@ -5,8 +5,10 @@
 # ------------------------------------------------------------------------------
 # Clock clk
 # ------------------------------------------------------------------------------
+set core_setup 1.2
+
 create_clock -name clk -period 40.0 [get_ports clk]
-set_clock_uncertainty -setup 1.2  [get_clocks clk]
+set_clock_uncertainty -setup $core_setup [get_clocks clk]
 set_clock_uncertainty -hold  0.05 [get_clocks clk]
 
 # ------------------------------------------------------------------------------

@@ -18,7 +18,7 @@ export PLATFORM        = ihp-sg13g2
 # views of its placed database.
 RTL_DIR ?= $(RXBF_ROOT)/rtl
 export VERILOG_FILES = $(addprefix $(RTL_DIR)/, \
-  clock_gate.sv sync_2ff.sv reset_sync.sv sram_1p_256x64.sv \
+  clock_gate.sv sync_2ff.sv reset_sync.sv reset_stage.sv sram_1p_256x64.sv \
   law_seq.sv law_load.sv apb_bridge.sv reg_group.sv reg_file.sv coherence.sv rxbf_top.sv)
 export SYNTH_HDL_FRONTEND = slang
 
@@ -98,7 +98,8 @@ export CTS_BUF_DISTANCE       = 300
 export PRE_CTS_TCL            = $(RXBF_ROOT)/flow/scripts/top_pre_cts.tcl
 export POST_CTS_TCL           = $(RXBF_ROOT)/flow/scripts/top_post_cts.tcl
 
-# top_post_cts.tcl reads the partition's insertion delay from its slow view.
+# top_post_cts.tcl reads the partition's insertion delay from its slow view,
+# and hold_budget.tcl from both views.
 export PART_VIEWS
 export SKIP_CTS_REPAIR_TIMING = 1
 
@@ -109,9 +110,10 @@ export RXBF_SDC = $(SDC_FILE)
 # ------------------------------------------------------------------------------
 # Routing
 # ------------------------------------------------------------------------------
-# block_diodes.tcl puts an antenna diode beside each gate that a partition
-# drives, then hands over to grt_layers.tcl.
-export PRE_GLOBAL_ROUTE_TCL         = $(RXBF_ROOT)/flow/scripts/block_diodes.tcl
+# top_route.tcl puts an antenna diode beside each gate that a partition
+# drives, sets the routing layers and holds the partition outputs to their
+# hold budget (hold_budget.tcl) for the repair after global routing.
+export PRE_GLOBAL_ROUTE_TCL         = $(RXBF_ROOT)/flow/scripts/top_route.tcl
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 

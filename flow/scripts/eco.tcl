@@ -78,6 +78,10 @@ read_db $eco(db_in)
 read_sdc $eco(sdc)
 set_propagated_clock [all_clocks]
 source $kit/setRC.tcl
+
+# Every hold figure below, before and after, counts the partition outputs at
+# their hold budget.
+source $::env(RXBF_ROOT)/flow/scripts/hold_budget.tcl
 set block [ord::get_db_block]
 
 # The resizer sizes new wires with set_wire_rc, not with the SPEF. These

@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source $::env(RXBF_ROOT)/flow/scripts/pins.tcl
+source $::env(RXBF_ROOT)/flow/scripts/fence.tcl
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -26,6 +27,7 @@ set band_high [expr {$core_y1 - $sram_height - $halo}]
 
 # Sample bits are interleaved by group of 48, so that smp_w_data[i+48] sits
 # one slot above smp_e_data[i] and every feedthrough stays nearly straight.
+# The group valids are interleaved the same way in the middle of the bus.
 set west_samples {}
 set east_samples {}
 for {set bit 0} {$bit < 48} {incr bit} {
@@ -35,8 +37,10 @@ for {set bit 0} {$bit < 48} {incr bit} {
         lappend east_samples [expr {$group < 3 ? "smp_e_data\[$index\]" : ""}]
     }
     if {$bit == 23} {
-        lappend west_samples smp_w_valid
-        lappend east_samples smp_e_valid
+        for {set group 0} {$group < 4} {incr group} {
+            lappend west_samples "smp_w_valid\[$group\]"
+            lappend east_samples [expr {$group < 3 ? "smp_e_valid\[$group\]" : ""}]
+        }
     }
 }
 
@@ -84,3 +88,25 @@ foreach name $south {
 # scan_replace crashes once the power grid exists, so flops are swapped here
 # and stitched by location after global placement.
 source $::env(RXBF_ROOT)/flow/scripts/scan_swap.tcl
+
+# ------------------------------------------------------------------------------
+# Partial-sum output registers
+# ------------------------------------------------------------------------------
+# The sum and count registers are fenced beside their east pins, so that
+# the next instance or the top's east column receives them from a short
+# wire. Placed among the channel logic, they left their path to the pins
+# 0.15 to 0.22 ns over the partition's 1.5 ns share (run T19), while the
+# path into them from sum_w has 5.1 ns.
+set sum_low  1e9
+set sum_high -1e9
+foreach bterm [$block getBTerms] {
+    if {![string match sum_e* [$bterm getName]] && ![string match cnt_e* [$bterm getName]]} continue
+    set box [$bterm getBBox]
+    set sum_low  [expr {min($sum_low, [$box yMin] / double($dbu))}]
+    set sum_high [expr {max($sum_high, [$box yMax] / double($dbu))}]
+}
+if {$sum_high < $sum_low} {
+    error "part_floorplan: no sum_e or cnt_e pins"
+}
+fence sum_east [list [expr {$core_x1 - 40.0}] [expr {$sum_low - 20.0}] $core_x1 [expr {$sum_high + 20.0}]] \
+    {u_sum/sum_e* u_sum/cnt_e*}

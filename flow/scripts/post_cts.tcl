@@ -135,6 +135,7 @@ global_connect
 # only once the tree is marked as built.
 set ::clock_tree_built 1
 source $::env(RXBF_SDC)
+source $::env(RXBF_ROOT)/flow/scripts/hold_budget.tcl
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

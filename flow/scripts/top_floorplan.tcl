@@ -4,6 +4,7 @@
 
 source $::env(RXBF_ROOT)/flow/scripts/pins.tcl
 source $::env(RXBF_ROOT)/flow/scripts/top_layout.tcl
+source $::env(RXBF_ROOT)/flow/scripts/fence.tcl
 
 set layout [::top_layout]
 lassign [dict get $layout u_part0] part0_x part_y
@@ -17,7 +18,7 @@ lassign [dict get $layout core] core_x0 core_y0 core_x1 core_y1
 for {set i 0} {$i < 192} {incr i} {
     place_edge_pin "adc_data\[$i\]" Metal3 west [expr {$part_y + [::part_pin_height "smp_w_data\[$i\]"]}]
 }
-place_edge_pin adc_valid Metal3 west [expr {$part_y + [::part_pin_height smp_w_valid]}]
+place_edge_pin adc_valid Metal3 west [expr {$part_y + [::part_pin_height {smp_w_valid[0]}]}]
 for {set i 0} {$i < 128} {incr i} {
     place_edge_pin "tx_in\[$i\]" Metal5 west [expr {$part_y + [::part_pin_height "tx_w\[$i\]"]}]
 }
@@ -93,39 +94,6 @@ place_south_pins [concat scan_en test_mode [scan_pins 3] scan_in\[16\] scan_out\
 # column the transmit output register and the coherence weighting, each
 # fenced beside the partition row so that the placer keeps them at the edge
 # they serve.
-proc fence {name box patterns} {
-    set block  [ord::get_db_block]
-    set dbu    [$block getDbUnitsPerMicron]
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType INCLUSIVE
-    # Region edges on site and row boundaries, inward, or the placement check
-    # finds cells astride them.
-    lassign $box x0 y0 x1 y1
-    set core [$block getCoreArea]
-    set site_x [expr {[$core xMin] / double($dbu)}]
-    set row_y  [expr {[$core yMin] / double($dbu)}]
-    set x0 [expr {$site_x + ceil(($x0 - $site_x) / 0.48 - 1e-6) * 0.48}]
-    set x1 [expr {$site_x + floor(($x1 - $site_x) / 0.48 + 1e-6) * 0.48}]
-    set y0 [expr {$row_y + ceil(($y0 - $row_y) / 3.78 - 1e-6) * 3.78}]
-    set y1 [expr {$row_y + floor(($y1 - $row_y) / 3.78 + 1e-6) * 3.78}]
-    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
-    set group [odb::dbGroup_create $region $name]
-    set members 0
-    foreach inst [$block getInsts] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$inst getName]]} {
-                $group addInst $inst
-                incr members
-                break
-            }
-        }
-    }
-    if {$members == 0} {
-        error "fence $name: no instance matches $patterns"
-    }
-    puts "fence $name: $members instances"
-}
 
 set part_height [dict get $layout part_height]
 set part3_x     [lindex [dict get $layout u_part3] 0]
@@ -157,9 +125,12 @@ if {$pins_x1 < $pins_x0} {
 # each drives a partition pin and only its load enable and next value come
 # from the law sequencer. Placed by the sequencer's logic, foc_bits[14] drove
 # 1.3 mm of wire from a _1 flop in run T11 and missed the capacitance limit.
+# So does the partition's reset register, which took the reset 2.515 ns
+# outside against the partition's 2.5 ns while one net served all four
+# partitions (run T19).
 for {set k 0} {$k < 4} {incr k} {
     set part_x [lindex [dict get $layout u_part$k] 0]
-    set members [list "u_reg_file/g_part*${k}*.u_group/*"]
+    set members [list "u_reg_file/g_part*${k}*.u_group/*" "g_part_reset*${k}*.u_reset/*"]
     for {set bit [expr {8 * $k}]} {$bit < 8 * $k + 8} {incr bit} {
         lappend members "u_law_seq/foc_bits??${bit}??\$_*"
     }

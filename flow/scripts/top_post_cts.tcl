@@ -428,26 +428,4 @@ foreach net [$block getNets] {
 }
 puts "post_cts: $delayed leaf nets of the east column delayed"
 
-# Useful skew at the product registers
-# The product registers of the coherence weighting capture a whole cycle of
-# the partition count, table look-up and product after u_part3's count
-# register. Flat timing of run T16 read that path at -0.018 ns, while the
-# pixel adder after the product registers kept 2.3 ns. Their clock pins get
-# one more buf_16 stage (about 0.11 ns) than the rest of the leaf net.
-set product_pins [dict create]
-foreach pin [get_pins -quiet {u_coherence/partial_sum*/CLK u_coherence/partial_carry*/CLK}] {
-    set net [get_full_name [get_nets -of_objects $pin]]
-    dict lappend product_pins $net $pin
-}
-if {[dict size $product_pins] == 0} {
-    error "post_cts: no product registers in u_coherence"
-}
-set skewed 0
-dict for {net pins} $product_pins {
-    insert_buffer -buffer_cell sg13g2_buf_16 -net $net -load_pins $pins \
-        -buffer_name "product_skew_$skewed" -net_name "product_skew_net_$skewed"
-    incr skewed
-}
-puts "post_cts: [llength [concat {*}[dict values $product_pins]]] product register clock pins behind $skewed skew buffers"
-
 source $::env(RXBF_ROOT)/flow/scripts/post_cts.tcl
