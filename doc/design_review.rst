@@ -156,7 +156,63 @@ covers its fix.
           fall loads
    =====  ===========================================  ========  ==============================================  ==============================
 
-5 Corrections to the plan
+5 Review of release 1.0
+=======================
+
+Release 1.0 was reviewed by reading its README, the port budget table, the
+run records of runs C11 to T22, the routed pictures, the worst top setup
+path of run T18, the constraints and the ECO script. Items 32 to 38 below
+come from that reading. The changes that followed alter the partition's
+ports and the receive pipeline, so they were reviewed, before their first
+flow run, by reading the requirements, the specification and the change
+alone. Items 39 and 40 come from that review.
+
+.. table:: Review of release 1.0
+
+   =====  ===========================================  ========  ==============================================  ==============================
+   Item   Failing case                                 Severity  Fix                                             Covered by
+   =====  ===========================================  ========  ==============================================  ==============================
+   DR-32  one valid pin crossed every partition in     serious   one valid for each group of 48 sample bits,     run ``test=framing``; budget
+          turn, so the top took 3.06, 2.61 and 2.01              registered in the west column and passed east   table and flat timing of runs
+          ns outside at ``u_part0`` to ``u_part2``               with its group (``smp_w_valid[3:0]``,           C13 and T23
+          against 1.75 ns (run T20)                              ``smp_e_valid[2:0]``), with its group's budgets
+   DR-33  partial sum and count out: inside -0.150     serious   sum and count registers fenced beside the east  bench, mutants and coverage at
+          to -0.217 ns in every position, and at                 pins; the east column registers the final sum   both levels; ``latency-count``;
+          ``u_part3`` the top took 6.03 ns against               and count before the look-up and product, so    top slack and flat timing; budget
+          5.43 ns (run T20)                                      the receive latency is 18 cycles; the useful    table of runs C13 and T23
+                                                                 skew stage of DR-29 is removed
+   DR-34  reset in at ``u_part1``: 2.515 ns outside    minor     a reset register of its own below each          budget table of runs C13 and
+          against 2.5 ns on one net serving all four             partition (``reset_stage``), in the             T23; ``make reset-xcheck``; run
+          partitions (run T20)                                   partition's register group fence                ``test=resets``
+   DR-35  scan in, mode func: the top took 4.37 to     minor     the partition keeps 1.85 ns from ``scan_in``,   budget table of runs C13 and
+          4.92 ns against 3.57 ns, because its                   so the top may take 5.075 ns in mode func and   T23; sign-off port budgets in
+          ``scan_in`` ports carry 50% outside already            36.95 ns in mode shift                          both modes
+   DR-36  hold outside below zero at the east:        serious   the top's hold repair times every partition     budget table in hold at the fast
+          -0.241 ns on transmit out and -0.072 ns on             clock-to-output arc at the view's smallest      corner and flat hold of runs
+          partial sum out at ``u_part3``, -0.171 ns              insertion delay (``hold_budget.tcl``), so the   C13 and T23
+          on scan out at ``u_part2`` (run T20)                   top holds each output to its minimum outside
+                                                                 time of 0
+   DR-37  run T22 timed 6 endpoints and excepted 12    minor     none needed: six antenna diodes that the        endpoint census of the sign-off
+          more than run T20 after the ECO change                 router put on two core reset nets in T22        reports of runs T20 and T22
+                                                                 (``ANTENNA_2`` to ``ANTENNA_6``,                (runs/t22-endpoints.rst)
+                                                                 ``ANTENNA_17``) are timed in mode shift under
+                                                                 the reset bound, and each is counted once by
+                                                                 each of the two reset exceptions
+   DR-38  the last CI trial took 40 min on a loaded    minor     CI_TIME                                         CI_RUN
+          machine, against the 20 min aimed at
+   DR-39  ``scan.sdc`` read ``core_setup``, which      serious   ``shift.sdc`` sets ``core_setup`` too, and      sign-off timing in mode shift of
+          only ``func.sdc`` set, in every mode but               ``scan.sdc`` applies one rule in both modes     run C13
+          shift, so a shift session without
+          ``RXBF_MODE`` would stop on the missing
+          variable
+   DR-40  ``scan_in`` in mode shift: 20 ns outside at  minor     the split of DR-35 in mode shift as well        sign-off port budgets in mode
+          the top's port and 1.35 ns of wire against             (36.95 ns outside); ``scan_out`` needs none,    shift; budget table of runs C13
+          a 20 ns budget; ``scan_out`` at 50% on both            because each partition chain continues in a     and T23 (scan out)
+          levels left no time for the wire                       top segment whose first register is in the
+                                                                 strip, not at the port
+   =====  ===========================================  ========  ==============================================  ==============================
+
+6 Corrections to the plan
 =========================
 
 The plan gave the smallest delay as ``TAPS/2`` samples. With the tap

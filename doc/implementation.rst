@@ -143,12 +143,13 @@ pins are placed by edge as listed below.
    Edge    Layer        Pins, in order from south or west
    ======  ===========  =======================================================
    West    Metal3       ``smp_w_data`` interleaved by group (bit ``i``, then
-                        ``i+48``, ``i+96``, ``i+144``), ``smp_w_valid`` in the
-                        middle, 193 pins at a 3.36 um pitch
+                        ``i+48``, ``i+96``, ``i+144``), ``smp_w_valid[3:0]``
+                        interleaved in the same way in the middle, 196 pins at
+                        a 3.36 um pitch
    West    Metal5       ``tx_w[63:0]``, ``sum_w``, ``cnt_w``, ``tx_w[127:64]``,
                         157 pins at a 3.78 um pitch
    East    Metal3       ``smp_e_data[i]`` level with ``smp_w_data[i]``,
-                        ``smp_e_valid`` level with ``smp_w_valid``
+                        ``smp_e_valid[g]`` level with ``smp_w_valid[g]``
    East    Metal5       ``tx_e``, ``sum_e`` and ``cnt_e`` level with their
                         west counterparts
    South   Metal2, 4    120 pins, alternating layers at a 0.96 um pitch, in the
@@ -332,40 +333,68 @@ listed below, as maximum delays against the mean clock arrival.
    ==========================  =========  ==============  =====================
    Ports                       Delay      Inside budget   Derivation
    ==========================  =========  ==============  =====================
-   ``smp_w_data`` group k      input      2.6 + 0.85k     4.325 - 0.85k
-   ``smp_e_data`` group k      output     see crossing    2.6 + 0.85k
-   ``smp_w_valid``             input      2.6             4.325
-   ``smp_e_valid``             output     0.85 crossing   1.75
+   ``smp_w_data`` group k,     input      2.6 + 0.85k     4.325 - 0.85k
+   ``smp_w_valid[k]``
+   ``smp_e_data`` group k,     output     see crossing    2.6 + 0.85k
+   ``smp_e_valid[k]``
    ``tx_w``                    input      3.3             3.3 + 0.325 channel
    ``tx_e``                    output     3.3             6.925 - 3.3
    ``sum_w``, ``cnt_w``        input      5.1             1.5 + 0.325 channel
    ``sum_e``, ``cnt_e``        output     1.5             6.925 - 1.5
    ``coarse``, ``apod``        input      4.425           2.5 from the strip
-   ``rst_n``                   input      4.425           2.5 from the strip
+   ``rst_n``                   input      4.425           2.5 from the register
+                                                          below the partition
    ``foc_bits``                input      5.425           1.5 from the register
                                                           below the partition
    ``pos``                     input      6.925           0, tied at the top
    ``delay_sat``               output     2.5             6.925 - 2.5
-   scan ports                  both       3.57            50% of the period
+   ``scan_in``                 input      1.85            6.925 - 1.85
+   ``scan_en``, ``scan_out``   both       3.57            50% of the period
    ==========================  =========  ==============  =====================
 
-The valid feeds this instance's sample logic and, unregistered, the next
-instance. It therefore takes group 0's input delay, and its output delay
-leaves exactly one crossing between its pins. Every minimum delay is 0, which
+Each group of 48 sample bits has a valid of its own, which takes the group's
+budgets, because it crosses the same instances through the same feedthrough
+positions. In release 1.0 one valid pin fed each partition in turn and could
+hold no single budget pair, since the output of ``u_part0`` had to leave time
+for three more crossings (3.06 ns outside against 1.75 ns, run T20).
+
+The top's ``scan_in`` ports carry half the period outside as a port budget,
+and their wire from the south edge to a partition took up to 1.35 ns more
+(run T19), so a 50% split held in no position in mode func. The partition
+keeps 1.85 ns from ``scan_in`` to its first scan flop, where its own path
+took at most 1.70 ns, and the top the remaining 5.075 ns. In mode shift
+every scan port takes 50% of the 40 ns period on each side.
+
+The reset reaches each partition from a register below it
+(``reset_stage``). In release 1.0 one net from the synchronizer served all
+four partitions, and ``u_part1`` took 2.515 ns outside against 2.5 ns. The
+register leaves the partition's 4.425 ns for its own reset tree and
+recovery unchanged.
+
+The sum and count leave the partition from registers fenced within 40 um of
+their east pins (``part_floorplan.tcl``). Placed among the channel logic in
+release 1.0, their path to the pins took 0.15 to 0.22 ns more than the
+1.5 ns inside budget. The path into them from ``sum_w`` has 5.1 ns.
+
+Every minimum delay is 0, which
 checks hold against the earliest arrival. In shift mode the functional ports
 take 45% of the 40 ns period each, which leaves the sample feedthrough a
 tenth of it. The inputs are driven by ``sg13g2_buf_2`` and the outputs load
 15 fF, as at the top, but the timing views are written without drivers.
 
-The budgets were checked in all four positions by ``make budget-table``
-with flat timing of runs T12, T16 and T19, which finds some of them missed
-while every crossing path meets setup and hold in run T19. The table it
-writes is the Margay-RXBF partition port budget table (``doc/port_budgets.rst``). The sample valid
-pin cannot hold one budget pair in every position: it enters each partition
-in turn and is used in each, so the output of ``u_part0`` must leave time for
-three more crossings that the output budget of 1.75 ns does not hold, while
-``u_part3``'s input arrives 3.2 ns after the clock, near its 4.325 ns budget.
-The misses are listed in ``signoff/pending`` under ``part-budgets``.
+The budgets are checked in all four positions by ``make budget-table`` with
+flat timing and sign-off's SPEF files, in setup at the slow corner and hold
+at the fast one. The table it writes is the Margay-RXBF partition port budget
+table (``doc/port_budgets.rst``).
+
+For hold the partition promises only that an output changes no earlier than
+its clock arrival at its registers. The top's hold repair therefore times
+every partition clock-to-output arc, at its early side, as the view's
+smallest insertion delay of the corner (``hold_budget.tcl``, before the repair
+after the clock tree, after global routing and in the ECO), so that the top
+itself holds each output to its minimum outside time of 0. In release 1.0 the
+top met hold at the east column only on the partition's own register and
+wire delay (-0.241 ns outside at ``u_part3``'s transmit outputs, run T20).
 
 7.2 Top
 -------

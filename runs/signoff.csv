@@ -1,19 +1,19 @@
 name,figure,value
 rxbf_part,bench_pixels_per_cycle,1
-rxbf_part,bench_rx_latency_cycles,17
+rxbf_part,bench_rx_latency_cycles,18
 rxbf_part,bench_tx_latency_cycles,6
-rxbf_part,cell_area_um2,288816
+rxbf_part,cell_area_um2,288615
 rxbf_part,core_area_um2,995667
 rxbf_part,die_area_um2,1.01304e+06
 rxbf_part,excepted_endpoints,0
 rxbf_part,exceptions,2
-rxbf_part,hold_slack_ns,0.090363
+rxbf_part,hold_slack_ns,0.084382
 rxbf_part,period_ns,7.14
-rxbf_part,power_mw,38.2247
-rxbf_part,setup_slack_ns,0.209167
-rxbf_part,synth_cells,16416
-rxbf_part,timed_endpoints,6634
-rxbf_part,wire_length_um,899925
+rxbf_part,power_mw,38.435
+rxbf_part,setup_slack_ns,0.161572
+rxbf_part,synth_cells,16409
+rxbf_part,timed_endpoints,6638
+rxbf_part,wire_length_um,922608
 rxbf_top,bench_pixels_per_cycle,1
 rxbf_top,bench_rx_latency_cycles,17
 rxbf_top,bench_tx_latency_cycles,6
