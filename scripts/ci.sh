@@ -32,18 +32,36 @@ step() {
 }
 
 # Function: bench, mutants and coverage at both levels
+# The two levels share no files and spend much of their time in
+# single-threaded compiles of the bench, so they run side by side on half
+# the cores each. Each writes its own log, printed once both have ended.
+HALF=$(( CORES / 2 > 0 ? CORES / 2 : 1 ))
+mkdir -p $OUT
 step top-function signoff run signoff/rxbf_top.toml --only lock,design,bench,mutants,coverage \
-  --out $OUT/ci-top -j "$CORES"
+  --out $OUT/ci-top -j "$HALF" > $OUT/ci-top.log 2>&1 &
+top_job=$!
 step part-function signoff run signoff/rxbf_part.toml --only lock,design,bench,mutants,coverage \
-  --out $OUT/ci-part -j "$CORES"
+  --out $OUT/ci-part -j "$HALF" > $OUT/ci-part.log 2>&1 &
+part_job=$!
+wait $top_job
+wait $part_job
+for name in top part; do
+  cat $OUT/ci-$name.log
+  if grep -q "^=== ci step $name-function passed in" $OUT/ci-$name.log; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name-function")
+  fi
+done
 
 # Flow: the partition through global placement and timing repair
-step part-flow make ci-flow
+step part-flow make ci-flow NUM_CORES="$CORES"
 
 # Constraints before routing, on the placed partition and the synthesized top
 step part-early signoff run signoff/rxbf_part.toml --early "$PART_PLACED" \
   --out $OUT/ci-part-early -j "$CORES"
-step top-synth make top-synth PART_VIEWS_FROM=placed
+step top-synth make top-synth PART_VIEWS_FROM=placed NUM_CORES="$CORES"
 step own-sims make ci-sim
 step top-early signoff run signoff/rxbf_top.toml --early "$TOP_SYNTH" \
   --out $OUT/ci-top-early -j "$CORES"

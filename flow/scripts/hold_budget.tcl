@@ -1,21 +1,25 @@
 # ==============================================================================
-# hold_budget.tcl : Partition outputs held to their budget in hold repair
+# hold_budget.tcl : Partition ports held to their budgets in hold repair
 # ==============================================================================
 
 # The partition's budgets promise only that an output changes no earlier
-# than the partition's clock arrival at its registers. The timing view's
-# clock-to-output arcs carry the partition's own register and wire delay on
-# top of that, and the top met hold at the east column only on that
-# surplus (run T19: -0.241 ns outside at u_part3's transmit outputs). For
-# hold repair each such arc is set, at its early side only, to the view's
-# smallest insertion delay of the corner, so the top supplies the rest.
-# The arcs are restored by nothing, because sign-off reads the views anew.
-proc ::view_insertion {lib} {
+# than the partition's clock arrival at its registers, and ask only that an
+# input changes no earlier than that arrival. The timing view's arcs carry
+# the partition's own register, wire and hold figures on top of that, and
+# the top met hold at the east column only on that surplus (run T19: -0.241
+# ns outside at u_part3's transmit outputs). For hold repair each
+# clock-to-output arc is set, at its early side only, to the view's smallest
+# insertion delay of the corner, and each hold check of an input to its
+# largest, so the top itself holds every partition port to its minimum
+# outside time of 0. Nothing restores them, because sign-off reads the views
+# anew.
+proc ::view_insertion {lib kind} {
     set channel [open $lib r]
     set text [read $channel]
     close $channel
-    if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} $text match insertion]} {
-        error "hold_budget: $lib has no min_clock_tree_path"
+    set pattern [string map [list KIND $kind] {KIND_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)}]
+    if {![regexp $pattern $text match insertion]} {
+        error "hold_budget: $lib has no ${kind}_clock_tree_path"
     }
     return $insertion
 }
@@ -28,18 +32,26 @@ foreach inst [get_cells -quiet *] {
 }
 if {[llength $budget_parts] > 0} {
     set held 0
+    set checked 0
     foreach scene {slow fast} {
-        set insertion [::view_insertion $::env(PART_VIEWS)/rxbf_part_$scene.lib]
+        set earliest [::view_insertion $::env(PART_VIEWS)/rxbf_part_$scene.lib min]
+        set latest   [::view_insertion $::env(PART_VIEWS)/rxbf_part_$scene.lib max]
         foreach inst $budget_parts {
-            set name [get_full_name $inst]
-            set outputs [get_pins -quiet -of_objects $inst -filter "direction == output"]
-            foreach pin $outputs {
-                if {[catch {get_timing_edges -from [get_pins $name/clk] -to $pin} arcs] || [llength $arcs] == 0} continue
-                set_assigned_delay -cell -min -scene $scene -from [get_pins $name/clk] -to $pin $insertion
+            set name  [get_full_name $inst]
+            set clock [get_pins $name/clk]
+            foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+                if {[catch {get_timing_edges -from $clock -to $pin} arcs] || [llength $arcs] == 0} continue
+                set_assigned_delay -cell -min -scene $scene -from $clock -to $pin $earliest
                 incr held
             }
+            # Inputs without a hold check (the clock, the feedthroughs) are
+            # refused by the command and left alone.
+            foreach pin [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+                if {[catch {set_assigned_check -hold -scene $scene -from $clock -to $pin $latest}]} continue
+                incr checked
+            }
         }
-        puts [format "hold_budget: %s clock-to-output arcs held at %.3f ns" $scene $insertion]
+        puts [format "hold_budget: %s outputs held from %.3f ns, inputs checked from %.3f ns" $scene $earliest $latest]
     }
-    puts "hold_budget: $held arcs of [llength $budget_parts] partitions"
+    puts "hold_budget: $held clock-to-output arcs and $checked input hold checks of [llength $budget_parts] partitions"
 }

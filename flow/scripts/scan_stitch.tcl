@@ -251,7 +251,11 @@ dict for {clock ends} $chains {
         }
 
         # The last flop drives its own loads too, so scan_out gets a buffer
-        # of its own. An output buffer that drove the port before goes.
+        # of its own. An output buffer that drove the port before goes. The
+        # buffer sits beside the flop, so that the wire to the port loads
+        # the buffer and not the flop's own net: in run T23 the west column
+        # flop ending a chain drove 1.2 mm to scan_out and slowed its sample
+        # bit into u_part0 past the crossing budget.
         set old [$sink getNet]
         $sink disconnect
         set master [[ord::get_db] findMaster sg13g2_buf_2]
@@ -260,7 +264,7 @@ dict for {clock ends} $chains {
         [$buffer findITerm A] connect $net
         [$buffer findITerm X] connect $driven
         $sink connect $driven
-        lassign [::scan_center $sink] x y
+        lassign [::scan_center [lindex $order end]] x y
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         ::scan_drop_driver $old $source_net
