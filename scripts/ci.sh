@@ -31,41 +31,56 @@ step() {
   fi
 }
 
-# Function: bench, mutants and coverage at both levels
-# The two levels share no files and spend much of their time in
-# single-threaded compiles of the bench, so they run side by side on half
-# the cores each. Each writes its own log, printed once both have ended.
+# The CI steps run in three lanes side by side: the function checks of each
+# level (bench, mutants and coverage) on half the cores each, and the flow
+# lane on a third. The function checks share no files and spend much of
+# their time in single-threaded compiles of the bench: with CI_CORES=6 and
+# the two levels side by side the machine was busy on 2.8 cores on average.
 HALF=$(( CORES / 2 > 0 ? CORES / 2 : 1 ))
+SHARE=$(( CORES / 3 > 0 ? CORES / 3 : 1 ))
 mkdir -p $OUT
+
+flow_lane() {
+  # The partition through global placement and timing repair
+  step part-flow make ci-flow NUM_CORES="$SHARE"
+
+  # Constraints before routing, on the placed partition and the synthesized top
+  step part-early signoff run signoff/rxbf_part.toml --early "$PART_PLACED" \
+    --out $OUT/ci-part-early -j "$SHARE"
+  step top-synth make top-synth PART_VIEWS_FROM=placed NUM_CORES="$SHARE"
+  step own-sims make ci-sim
+  step top-early signoff run signoff/rxbf_top.toml --early "$TOP_SYNTH" \
+    --out $OUT/ci-top-early -j "$SHARE"
+}
+
 step top-function signoff run signoff/rxbf_top.toml --only lock,design,bench,mutants,coverage \
   --out $OUT/ci-top -j "$HALF" > $OUT/ci-top.log 2>&1 &
 top_job=$!
 step part-function signoff run signoff/rxbf_part.toml --only lock,design,bench,mutants,coverage \
   --out $OUT/ci-part -j "$HALF" > $OUT/ci-part.log 2>&1 &
 part_job=$!
-wait $top_job
-wait $part_job
-for name in top part; do
-  cat $OUT/ci-$name.log
-  if grep -q "^=== ci step $name-function passed in" $OUT/ci-$name.log; then
-    passed=$((passed + 1))
-  else
-    failed=$((failed + 1))
-    failures+=("$name-function")
-  fi
+flow_lane > $OUT/ci-flow.log 2>&1 &
+flow_job=$!
+wait $top_job $part_job $flow_job
+
+# Each lane's log in turn, and the verdict of every step in it
+for lane in top part flow; do
+  cat $OUT/ci-$lane.log
+  while read -r name verdict; do
+    if [ "$verdict" = passed ]; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+    fi
+  done < <(sed -n 's/^=== ci step \([a-z-]*\) \(passed\|FAILED\) in .*/\1 \2/p' $OUT/ci-$lane.log)
 done
 
-# Flow: the partition through global placement and timing repair
-step part-flow make ci-flow NUM_CORES="$CORES"
-
-# Constraints before routing, on the placed partition and the synthesized top
-step part-early signoff run signoff/rxbf_part.toml --early "$PART_PLACED" \
-  --out $OUT/ci-part-early -j "$CORES"
-step top-synth make top-synth PART_VIEWS_FROM=placed NUM_CORES="$CORES"
-step own-sims make ci-sim
-step top-early signoff run signoff/rxbf_top.toml --early "$TOP_SYNTH" \
-  --out $OUT/ci-top-early -j "$CORES"
-
+# Seven steps in all; a lane that stopped early is a failure too.
+if [ $((passed + failed)) -ne 7 ]; then
+  failed=$((failed + 1))
+  failures+=("only $((passed + failed - 1)) of 7 steps reported")
+fi
 if [ "$failed" -ne 0 ]; then
   echo "ci: failed steps: ${failures[*]}"
 fi

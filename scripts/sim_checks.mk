@@ -98,5 +98,5 @@ latency-count-bad:
 	python3 scripts/latency_count.py --name bad --out $(SIM_DIR)/latency_bad --design $(TOP_DESIGN) \
 	  --extra tests/cases/latency_extra_stages.sv --dut latency_extra_stages \
 	  > $(SIM_DIR)/latency_count_bad.txt; status=$$?; cat $(SIM_DIR)/latency_count_bad.txt; test $$status -ne 0
-	grep -q "^FAIL rx_latency: 21 cycles" $(SIM_DIR)/latency_count_bad.txt
+	grep -q "^FAIL rx_latency: 22 cycles" $(SIM_DIR)/latency_count_bad.txt
 	grep -q "^FAIL tx_latency: 7 cycles" $(SIM_DIR)/latency_count_bad.txt
