@@ -9,9 +9,9 @@
 # the top met hold at the east column only on that surplus (run T19: -0.241
 # ns outside at u_part3's transmit outputs). For hold repair each
 # clock-to-output arc is set, at its early side only, to the view's smallest
-# insertion delay of the corner, and each hold check of an input to its
-# largest, so the top itself holds every partition port to its minimum
-# outside time of 0. Nothing restores them, because sign-off reads the views
+# insertion delay of the corner, and each hold check of an input that the
+# top's own logic drives to its largest, so the top itself holds every
+# partition port to its minimum outside time of 0. Nothing restores them, because sign-off reads the views
 # anew.
 proc ::view_insertion {lib kind} {
     set channel [open $lib r]
@@ -22,6 +22,26 @@ proc ::view_insertion {lib kind} {
         error "hold_budget: $lib has no ${kind}_clock_tree_path"
     }
     return $insertion
+}
+
+# Whether a pin is driven, through buffers only, by another partition
+proc ::from_partition {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    while {$net ne ""} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            return 0
+        }
+        set cell [get_cells -of_objects $driver]
+        if {[get_property $cell ref_name] eq "rxbf_part"} {
+            return 1
+        }
+        if {![get_property [get_lib_cells -of_objects $cell] is_buffer]} {
+            return 0
+        }
+        set net [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+    return 0
 }
 
 set budget_parts {}
@@ -44,9 +64,14 @@ if {[llength $budget_parts] > 0} {
                 set_assigned_delay -cell -min -scene $scene -from $clock -to $pin $earliest
                 incr held
             }
-            # Inputs without a hold check (the clock, the feedthroughs) are
-            # refused by the command and left alone.
+            # An input that another partition drives already has that
+            # partition's output at its budget, and checking both ends at
+            # their extreme insertion delays put 1,402 hold buffers into the
+            # buses between partitions and left setup at -1.10 ns (the first
+            # release run of 1.1). Inputs without a hold check (the clock,
+            # the feedthroughs) are refused by the command and left alone.
             foreach pin [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+                if {[::from_partition $pin]} continue
                 if {[catch {set_assigned_check -hold -scene $scene -from $clock -to $pin $latest}]} continue
                 incr checked
             }
