@@ -1431,12 +1431,18 @@ module rxbf_tb;
     power_up();
     for (int round = 0; round < 2; round++) begin
       // The write address restarts at 0 after rst_n while the SRAMs keep
-      // their words, so the words that a stretch leaves behind show it.
+      // their words, so the words that a stretch leaves behind show it. A
+      // lone sample at the third edge after rst_n then moves the write
+      // address of each partition that takes it, one edge after its own
+      // reset ends.
       if (round == 1) begin
         if (model.write_address == 0)
           line(3, 40);
         pulse_reset(1'b1, 1'b0, RST_MIN_NS);
-        #(120.0);
+        repeat (2)
+          @(posedge clk);
+        line(1, 2);
+        idle_cycles(20);
       end
       write_config(10, 60);
 
