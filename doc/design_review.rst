@@ -165,7 +165,8 @@ path of run T18, the constraints and the ECO script. Items 32 to 38 below
 come from that reading. The changes that followed alter the partition's
 ports and the receive pipeline, so they were reviewed, before their first
 flow run, by reading the requirements, the specification and the change
-alone. Items 39 and 40 come from that review.
+alone. Items 39 and 40 come from that review, and items 41 and 42 from the
+flow runs of the change.
 
 .. table:: Review of release 1.0
 
@@ -175,7 +176,8 @@ alone. Items 39 and 40 come from that review.
    DR-32  one valid pin crossed every partition in     serious   one valid for each group of 48 sample bits,     run ``test=framing``; budget
           turn, so the top took 3.06, 2.61 and 2.01              registered in the west column and passed east   table and flat timing of runs
           ns outside at ``u_part0`` to ``u_part2``               with its group (``smp_w_valid[3:0]``,           C13 and T23
-          against 1.75 ns (run T20)                              ``smp_e_valid[2:0]``), with its group's budgets
+          against 1.75 ns (run T20)                              ``smp_e_valid[2:0]``), with the group's
+          against 1.75 ns (run T20)                              budgets
    DR-33  partial sum and count out: inside -0.150     serious   sum and count registers fenced beside the east  bench, mutants and coverage at
           to -0.217 ns in every position, and at                 pins; the east column registers the final sum   both levels; ``latency-count``;
           ``u_part3`` the top took 6.03 ns against               and count before the look-up and product, so    top slack and flat timing; budget
@@ -187,7 +189,7 @@ alone. Items 39 and 40 come from that review.
    DR-35  scan in, mode func: the top took 4.37 to     minor     the partition keeps 1.85 ns from ``scan_in``,   budget table of runs C13 and
           4.92 ns against 3.57 ns, because its                   so the top may take 5.075 ns in mode func and   T23; sign-off port budgets in
           ``scan_in`` ports carry 50% outside already            36.95 ns in mode shift                          both modes
-   DR-36  hold outside below zero at the east:        serious   the top's hold repair times every partition     budget table in hold at the fast
+   DR-36  hold outside below zero at the east:         serious   the top's hold repair times every partition     budget table in hold at the fast
           -0.241 ns on transmit out and -0.072 ns on             clock-to-output arc at the view's smallest      corner and flat hold of runs
           partial sum out at ``u_part3``, -0.171 ns              insertion delay (``hold_budget.tcl``), so the   C13 and T23
           on scan out at ``u_part2`` (run T20)                   top holds each output to its minimum outside
@@ -198,8 +200,9 @@ alone. Items 39 and 40 come from that review.
                                                                  ``ANTENNA_17``) are timed in mode shift under
                                                                  the reset bound, and each is counted once by
                                                                  each of the two reset exceptions
-   DR-38  the last CI trial took 40 min on a loaded    minor     CI_TIME                                         CI_RUN
-          machine, against the 20 min aimed at
+   DR-38  the last CI trial took 40 min on a loaded    minor     the function checks of the two levels and the   CI trials at 6 threads from
+          machine, against the 20 min aimed at                   flow lane run side by side (``scripts/ci.sh``)  clean clones (runs/README.rst,
+                                                                 with no check dropped: 19 min 33 s              section 3)
    DR-39  ``scan.sdc`` read ``core_setup``, which      serious   ``shift.sdc`` sets ``core_setup`` too, and      sign-off timing in mode shift of
           only ``func.sdc`` set, in every mode but               ``scan.sdc`` applies one rule in both modes     run C13
           shift, so a shift session without
@@ -210,6 +213,16 @@ alone. Items 39 and 40 come from that review.
           a 20 ns budget; ``scan_out`` at 50% on both            because each partition chain continues in a     and T23 (scan out)
           levels left no time for the wire                       top segment whose first register is in the
                                                                  strip, not at the port
+   DR-41  run T23 with sign-off's SPEF files: the      serious   scan stitching puts a chain's output buffer     budget table of a release run,
+          crossing of ``smp_w_data[94]`` in                      beside its last flop, not at the port           not yet made (T25 stopped
+          ``u_part0`` took 0.860 ns against 0.85 ns,                                                             before sign-off)
+          because its west column flop also drove a
+          ``scan_out`` buffer 1.2 mm away
+   DR-42  the first release run of 1.1 held both       serious   the hold budget checks only the inputs that     runs T24 and T25 (setup after
+          ends of every bus between partitions to                the top's own logic drives, since a partition   the clock tree, global route
+          their extreme insertion delays: 1,402 hold             output already carries its budget               and ECO)
+          buffers, setup -1.10 ns after the clock
+          tree and -0.509 ns after the ECO (run T24)
    =====  ===========================================  ========  ==============================================  ==============================
 
 6 Corrections to the plan

@@ -292,8 +292,11 @@ analysis in each mode.
 
 The flow's port buffering runs before the stitching. A chain therefore
 starts at the output of the buffer behind its ``scan_in`` port, and each
-``scan_out`` port gets a buffer of its own, because the last flop also
-drives its functional loads. A ``scan_in`` port that the RTL leaves unread
+``scan_out`` port gets a buffer of its own, placed beside the chain's last
+flop, because that flop also drives its functional loads. In run T23 the
+buffer stood at the port, and a west column flop that ended a chain drove
+1.2 mm of wire to it, which slowed its sample bit into ``u_part0`` past the
+crossing budget. A ``scan_in`` port that the RTL leaves unread
 (``scan_in[16]`` at the top) gets no buffer from the flow, and the stitching
 puts one behind it.
 
@@ -388,13 +391,19 @@ at the fast one. The table it writes is the Margay-RXBF partition port budget
 table (``doc/port_budgets.rst``).
 
 For hold the partition promises only that an output changes no earlier than
-its clock arrival at its registers. The top's hold repair therefore times
-every partition clock-to-output arc, at its early side, as the view's
-smallest insertion delay of the corner (``hold_budget.tcl``, before the repair
-after the clock tree, after global routing and in the ECO), so that the top
-itself holds each output to its minimum outside time of 0. In release 1.0 the
+its clock arrival at its registers, and asks only that an input changes no
+earlier than that. The top's hold repair therefore times every partition
+clock-to-output arc, at its early side, as the view's smallest insertion
+delay of the corner, and the hold check of every input that the top's own
+logic drives as the view's largest (``hold_budget.tcl``, before the repair
+after the clock tree, after global routing and in the ECO). The top itself
+then holds each port to its minimum outside time of 0. In release 1.0 the
 top met hold at the east column only on the partition's own register and
 wire delay (-0.241 ns outside at ``u_part3``'s transmit outputs, run T20).
+An input that another partition drives keeps the view's own check, because
+the driving output already stands at its budget. Holding both ends of those
+buses at the extreme insertion delays put 1,402 hold buffers into them and
+left setup at -1.10 ns after the clock tree (run T24).
 
 7.2 Top
 -------

@@ -287,11 +287,29 @@ below, in ``build/views/LEVEL``.
    fast
    Partition SDC, modes func and    ``rxbf_part_func.sdc``,          ``views``             C11
    shift                            ``rxbf_part_shift.sdc``
-   Partition port budgets           ``doc/port_budgets.rst``         ``budget-table``      T20
+   Partition port budgets           ``doc/port_budgets.rst``         ``budget-table``      T23
    Bus plan                         Margay-RXBF Bus Plan             ``bus-plan``          T20
    Latency counts                   section 11                       ``latency-count``     T20
    Stricter antenna check, top GDS  ``build/stachecks/antenna``      ``antenna-strict``    T20
    ===============================  ===============================  ====================  =====
+
+The partition abstract is used inside ``rxbf_top`` only, but it is handed
+over with its budgets. Its ports changed in two groups after release 1.0,
+as listed below; every other port keeps its name, width and budget. The
+budgets of every port are in the implementation notes, section 7.1, and the
+results in all four positions in the port budget table.
+
+.. table:: Partition ports changed after release 1.0
+
+   ======================  ======  ===============  =====================================================
+   Port                    Dir     Release 1.0      Now
+   ======================  ======  ===============  =====================================================
+   ``smp_w_valid[3:0]``    in      ``smp_w_valid``  bit ``g`` is the valid of sample group ``g`` and takes
+                                                    that group's input budget, 4.325 to 1.775 ns
+   ``smp_e_valid[2:0]``    out     ``smp_e_valid``  ``smp_w_valid[3:1]``, unregistered, with the output
+                                                    budget of sample group ``g``, 2.6 to 4.3 ns
+   ``scan_in[3:0]``        in      3.57 ns          5.075 ns in mode func, 36.95 ns in mode shift
+   ======================  ======  ===============  =====================================================
 
 The top's Liberty views are estimates, because they count each partition
 through the partition's own Liberty view, and the top's SPEF holds the top
@@ -308,15 +326,19 @@ the cycle in which the pixel of that sample index is at ``pix_data``, beyond
 the programmed focusing delay. The transmit latency runs from ``tx_in`` to
 ``tx_out``.
 
-.. table:: Latency, run T20
+.. table:: Latency, run T23
 
    =====================================  ==================  ==================  ==================
    Latency                                Bound               Top netlist count   Testbench
    =====================================  ==================  ==================  ==================
-   Receive, beam 0                        at most 20 cycles   16                  16
-   Receive, beam 1 (the worse beam)       at most 20 cycles   17                  17
+   Receive, beam 0                        at most 20 cycles   17                  17
+   Receive, beam 1 (the worse beam)       at most 20 cycles   18                  18
    Transmit                               exactly 6 cycles    6                   6
    =====================================  ==================  ==================  ==================
+
+Release 1.0 had a receive latency of 17 cycles (beam 1) and 16 (beam 0),
+run T20. The east column's register of the final sum and count adds one
+cycle to both beams.
 
 The pixel stream delivers one pixel per cycle during a line, beam 0 and beam
 1 alternating, with ``pix_valid``, ``pix_beam`` and ``pix_data`` at 0 in

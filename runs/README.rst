@@ -63,6 +63,11 @@ the kit's deck), or of the detailed router where no sign-off ran.
    C12    part    85180a3  6 final      16,416 syn  +0.209    0         +0.090     0          288,816      0
    T21    top     85180a3  6 final      8,403 syn   -0.108    -0.11     +0.066     0          not read     not run
    T22    top     85180a3  6 final      8,403 syn   +0.069    0         +0.065     0          313,822      0
+   C13    part    250dfaa  6 final      16,409 syn  +0.162    0         +0.084     0          288,615      0
+   T23    top     250dfaa  6 final      8,304 syn   +0.162    0         +0.062     0          317,080      0
+   C14    part    b236c3f  6 final      16,409 syn  +0.143    0         +0.089     0          288,680      0
+   T24    top     b236c3f  5 ECO        not kept    -0.509    -5.06     -0.132     0          not read     not run
+   T25    top     4778b39  5 ECO        8,304 syn   -0.475    -4.60     -0.176     0          not read     not run
    =====  ======  =======  ===========  ==========  ========  ========  =========  =========  ===========  ==========
 
 Run T19 is the ECO and final stages of 4b187c5 on T17's routed database in
@@ -74,6 +79,15 @@ clean clone of 03d4701, with ``signoff run --release`` at both levels.
 Runs C12, T21 and T22 were made in the working build after release 1.0,
 with the flow of commit 85180a3 before it was made
 (``c12-t22-diodes.rst``); T21's figures are the ECO's own.
+
+Runs C13 and T23 were made in the working build with the changes after the
+review of release 1.0, before their commits (``c13-t23-budgets.rst``). Runs
+C14 and T24 are the first release run of release 1.1, ``make release`` in a
+clean clone of b236c3f, stopped by its own ECO check with setup at -0.509 ns
+(T24's figures are the ECO's own, with the partition ports at their hold
+budget). Run T25 is the top of 4778b39 built again from the clock tree on
+in that clone, on C14's partition, which stopped in the ECO in the same way
+(``c14-t25-release-attempt.rst``); it is not a clean-clone run.
 
 Run T11 (marked \*) ran the flow of a67be69 without the west column trunk,
 the fences of the focusing-bit and law word registers and the ECO stage,
@@ -112,6 +126,13 @@ The records of the runs that decided something are:
 - ``c12-t22-diodes.rst``: runs C12 to T22 after release 1.0, the diodes at
   the partition SRAM inputs, the ECO's slow-driver buffers and two rounds,
   and the bench lines for sign counts 1, 2, 14 and 15.
+- ``t22-endpoints.rst``: the timed and excepted endpoints of runs T20
+  and T22 compared.
+- ``c13-t23-budgets.rst``: runs C13 and T23, the changed partition ports,
+  the extra register before the coherence product and the hold budget at
+  the top.
+- ``c14-t25-release-attempt.rst``: runs C14 and T24, the first release run
+  of release 1.1 and its ECO failure, and run T25.
 - ``c6-t12-closure.rst``: run C6, the partition at its 52% outline, and
   runs T11 and T12, the top with the register stations, the new scan order,
   the clock tree steps, the fences and the ECO stage.
@@ -178,3 +199,60 @@ with a chance of about 14%, which its 80 writes at seed 10 make near
 certain but not a proof. The draw holds no mutant of the law SRAM enables;
 one with the enable tied to 1 was tried by hand and fails ``test=testmode``,
 while in functional operation it changes no output, by reasoning only.
+
+With the changes after the review of release 1.0 (commits 7b03549 and
+fdaf4c7) the bench expects the receive latency of 18 cycles, and the model
+applies the coherence weight at the edge that loads the product register,
+with the table active before that edge's commit. ``signoff run --only
+bench,mutants,coverage`` at both levels gave 30 of 30 mutants at each level
+(20 of 20 in control logic), lines 99.45% and branches 99.34% at the top,
+lines 98.44% and branches 98.11% at the partition, and the figures 1.0
+pixels per cycle, 18 and 6 cycles. Three damaged copies built by hand were
+run against the bench: every partition's reset two edges late fails
+``test=resets``; one partition's reset one edge late fails only
+``test=testmode`` after commit fdaf4c7; the model's weight one edge late
+fails ``test=framing``, ``test=laws`` and ``test=resets``.
+
+Weaknesses of the bench that these runs showed, not answered by a test:
+
+- After ``rst_n`` every configuration is 0 and so is every pixel until a
+  commit, so the data path right after a reset is checked through
+  ``pix_valid``, ``pix_beam``, ``STATUS`` and the test-mode write address
+  alone (run ``test=apb_rst`` checks 4,491 pixels, 27 of them non-zero).
+- The look-up of the last sample's beam 1 weight comes one edge before the
+  earliest commit, so a look-up one edge later gives the same pixels and no
+  test can tell them apart. The rule allows it.
+- A commit one cycle early shows only in a 16-cycle gap while a commit
+  waits, which run ``test=framing`` alone has.
+- Each test runs at one seed, and only the model comparison checks the
+  timing of each pixel, since the latency figure is a maximum.
+
+3 Continuous integration
+========================
+
+The CI trials below ran ``bash .ci/run`` in a clean clone with an empty
+HOME and ``CI_CORES=6``. Neither ran on an idle machine: a release run of
+the flow on 8 threads ran beside both. The first trial ran the two
+function steps side by side and the rest after them; the second also ran
+the flow lane beside them (``scripts/ci.sh``, commit 9d8e4fc).
+
+.. table:: CI step times at 6 threads, in seconds
+
+   ==============  =============  =============
+   Step            Trial 3        Trial 4
+   ==============  =============  =============
+   top-function    1,173          1,168
+   part-function   1,050          1,071
+   part-flow       302            349
+   part-early      18             33
+   top-synth       33             36
+   own-sims        3 (failed)     77
+   top-early       14             24
+   whole run       25 min 47 s    19 min 33 s
+   ==============  =============  =============
+
+Trial 3 failed its own simulations, because ``latency-count-bad`` still
+looked for the damaged top's 21 cycles, which the extra register made 22
+(fixed in 9d8e4fc). Trial 4 passed all seven steps (``ci: 7 passed, 0
+failed``). The function steps set the length of the run. Before these
+changes the last trial had taken 40 min, with the steps one after another.

@@ -2,9 +2,9 @@
 .. t22-endpoints.rst : Endpoint counts of runs T20 and T22 compared
 .. ==========================================================================
 
-=============================================
+==============================================
 Runs T20 and T22: Timed and Excepted Endpoints
-=============================================
+==============================================
 
 Sign-off's record of run T22 differed from that of run T20 (release 1.0) in
 two figures, with the same RTL and constraints and a changed ECO stage.

@@ -35,21 +35,31 @@ and all own checks to their end (record of release 1.0, section 1). The
 release notes are below. The open items stand in `signoff/pending`; none of
 them is a row of the sign-off command.
 
-**After release 1.0**, main also holds three changes, measured in the
-working build and not yet in a clean-clone run (record of runs C12 to T22):
-a diode at each input of the partition's SRAMs, which takes the stricter
-antenna deck from 2 failing shapes to none on the partition (run C12) and on
-the top (run T22); an ECO that buffers slow drivers on paths under its setup
-margin and runs in two rounds, since the top on C12's views missed setup by
-0.108 ns after a single round (run T21); and bench lines that reach the
-coherence weights of sign counts 1, 2, 14 and 15. Runs C12 and T22 give SIGNOFF PASS
-in the working build (T22's first run failed only the record check against
-release 1.0's figures; with C12's and T22's figures recorded in
-`runs/signoff.csv` it passed), and their own checks pass apart from the bus
-plan, budget table and views, which were not rerun on them.
+**After release 1.0** main holds the changes for release 1.1, which is not
+made yet: one valid for each sample group (partition ports
+`smp_w_valid[3:0]` and `smp_e_valid[2:0]`), the partial sum and count
+registered beside the partition's east pins and once more in the top's east
+column before the coherence product (receive latency 18 cycles, one more
+than release 1.0), a reset register below each partition, a scan_in budget
+split that holds in both modes, and a top hold repair that holds every
+partition port to its hold budget (design review, section 5). In the
+working build (runs C13 and T23, record `runs/c13-t23-budgets.rst`) both
+levels passed every sign-off check but `record`, whose figures were
+release 1.0's, and the top's `levels`, since its run started before the
+partition's had ended; the port budget table met every group
+in all four positions with the flow's SPEF files, and missed two by
+0.010 ns at `u_part0` with sign-off's, from a scan_out buffer that loaded a
+sample bit. The release run that followed (runs C14 and T24, `make release`
+in a clean clone of b236c3f) stopped in the top's ECO at -0.509 ns of setup,
+and the top built again in that clone with the hold budget corrected
+(run T25) stopped there too, at -0.475 ns (record `runs/c14-t25-release-attempt.rst`). The
+partition of that run, C14, gave SIGNOFF PASS (30 passed, lock included) in a
+sign-off run without the release bars. The open items stand in
+`signoff/pending`.
 
-The RTL is frozen at commit 0ebd4ce (specification, section 10); the two
-changes since are listed there with their reasons. The figures below are release 1.0's and come
+The RTL is frozen at commit 0ebd4ce (specification, section 10); the five
+changes since are listed there with their reasons, three of them after
+release 1.0. The figures below are release 1.0's and come
 from runs C11 and T20 (equal to those of runs C10 and T18), unless the row
 names another run. The databases of C11
 and T20 are built from commit 03d4701; the release commit after it changes
@@ -79,16 +89,18 @@ the closure runs: the gate-level `test=abandon` run from a random start,
 flat setup across the levels, the law SRAM antennas and the ECO's
 capacitance check (design review, section 4).
 
-Open: in release 1.0, two gate shapes inside the partition over the
-stricter antenna deck's ratio of 220 (worst 260.8 at the address pins of two
-partition SRAMs, runs C9, T17 and T20), which `signoff` does not see; the
-fix after the release is measured in the working build only (runs C12 and
-T22). Seven partition port-group checks over a budget in some position
-(`doc/port_budgets.rst`, run T20), of which the sample valid chain cannot
-hold a single budget pair in all four positions (run T20; not rerun on
-T22). In release 1.0 the coherence weights of sign counts 1, 2, 14 and 15
-are reached only by random samples; the bench after it reaches them by
-directed lines.
+Open: release 1.1 has no release run yet, and the top of the current flow
+misses setup by 0.543 ns after global routing on the path from
+`sample_valid` into the law sequencer (run T25), which run T23 met with the
+scan_out buffers at the ports (`release-1.1` in `signoff/pending`). The port
+budgets of the changed partition meet every group in all four positions
+with the flow's SPEF files and miss two by 0.010 ns with sign-off's (run
+T23), whose cause the current flow removes but no release run has measured
+(`part-budgets`). In release 1.0, two gate shapes inside the partition are
+over the stricter antenna deck's ratio of 220 (worst 260.8, runs C9, T17
+and T20), which `signoff` does not see; the diodes added after it are
+measured in the working build (runs C12 and T22), not yet in a release run
+(`antenna-strict`).
 
 ## Release 1.0
 
