@@ -202,7 +202,8 @@ flow runs of the change.
                                                                  each of the two reset exceptions
    DR-38  the last CI trial took 40 min on a loaded    minor     the function checks of the two levels and the   CI trials at 6 threads from
           machine, against the 20 min aimed at                   flow lane run side by side (``scripts/ci.sh``)  clean clones (runs/README.rst,
-                                                                 with no check dropped: 19 min 33 s              section 3)
+                                                                 with no check dropped: 23 min 14 s on an idle   section 3)
+                                                                 machine
    DR-39  ``scan.sdc`` read ``core_setup``, which      serious   ``shift.sdc`` sets ``core_setup`` too, and      sign-off timing in mode shift of
           only ``func.sdc`` set, in every mode but               ``scan.sdc`` applies one rule in both modes     run C13
           shift, so a shift session without

@@ -145,8 +145,10 @@ It calls `make ci`, which runs `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the partition through
 global placement and timing repair with its checks (`make ci-flow`), the
 project's own simulations on what CI builds (`make ci-sim`), and `signoff run
---early` on the placed partition and the synthesized top. It ends with a line
-`ci: N passed, N failed`.
+--early` on the placed partition and the synthesized top, the two function
+steps and the flow steps in three lanes side by side. It ends with a line
+`ci: N passed, N failed`. With `CI_CORES=6` on an idle machine it took
+23 min 14 s from a clean clone (`runs/README.rst`, section 3).
 
 ## Building
 
