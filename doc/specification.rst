@@ -106,7 +106,8 @@ the same qualified valid, so they agree. The west column keeps one copy of
 the qualified valid for each group of 48 sample bits, registered from the
 same accept condition, and each copy travels east with its group through the
 same feedthroughs, so a partition's valid has crossed exactly the instances
-that its samples crossed.
+that its samples crossed. One more copy, registered from the same accept
+condition, serves the strip: the law sequencer and the register file.
 
 3.2 Delay line
 --------------
@@ -465,6 +466,9 @@ changes after the freeze are listed in the table below.
    Each partition's reset passes a register  port budget table of run T20: reset took        the partitions leave reset one ``clk``
    of its own below it (``reset_stage``)     2.515 ns outside at ``u_part1`` against 2.5 ns  edge after the top's logic; none at the
                                              on one net serving all four partitions          top ports
+   The strip takes its own copy of the       run T25: setup -0.543 ns after global routing   none at the ports; one more register at
+   qualified valid (``strip_valid``)         from the west column's valid register to the    the top, equal to ``sample_valid`` in
+                                             law sequencer's sample counter in the strip     every cycle
    ========================================  ==============================================  ==========================================
 
 A cycle-accurate reference model in SystemVerilog, written from this

@@ -115,6 +115,22 @@ module rxbf_top (
     end
   end
 
+  // One more copy of the qualified valid serves the strip: the law
+  // sequencer and the register file. Its fan-out there (the sample counter,
+  // the focusing-bit load enable and the commit) would otherwise hang on
+  // the west column's register, over 2 mm from the strip's middle. Keep stops
+  // synthesis from merging it with sample_valid.
+  logic strip_valid;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      strip_valid <= 1'b0;
+    end else begin
+      strip_valid <= sample_accept;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (sample_accept) begin
       west_samples <= adc_data;
@@ -282,7 +298,7 @@ module rxbf_top (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
-    .sample_valid  (sample_valid),
+    .sample_valid  (strip_valid),
     .active_bank   (active_bank),
     .active_length (active_length),
     .read_en       (read_en),
@@ -399,7 +415,7 @@ module rxbf_top (
     .access       (reg_access),
     .rdata        (reg_rdata),
     .error        (reg_error),
-    .sample_valid (sample_valid),
+    .sample_valid (strip_valid),
     .valid_error  (valid_error),
     .law_error    (law_error),
     .delay_sat    (delay_sat),
