@@ -165,7 +165,7 @@ path of run T18, the constraints and the ECO script. Items 32 to 38 below
 come from that reading. The changes that followed alter the partition's
 ports and the receive pipeline, so they were reviewed, before their first
 flow run, by reading the requirements, the specification and the change
-alone. Items 39 and 40 come from that review, and items 41 and 42 from the
+alone. Items 39 and 40 come from that review, and items 41 to 43 from the
 flow runs of the change.
 
 .. table:: Review of release 1.0
@@ -177,7 +177,7 @@ flow runs of the change.
           turn, so the top took 3.06, 2.61 and 2.01              registered in the west column and passed east   table and flat timing of runs
           ns outside at ``u_part0`` to ``u_part2``               with its group (``smp_w_valid[3:0]``,           C13 and T23
           against 1.75 ns (run T20)                              ``smp_e_valid[2:0]``), with the group's
-          against 1.75 ns (run T20)                              budgets
+                                                                 budgets
    DR-33  partial sum and count out: inside -0.150     serious   sum and count registers fenced beside the east  bench, mutants and coverage at
           to -0.217 ns in every position, and at                 pins; the east column registers the final sum   both levels; ``latency-count``;
           ``u_part3`` the top took 6.03 ns against               and count before the look-up and product, so    top slack and flat timing; budget
@@ -224,6 +224,14 @@ flow runs of the change.
           their extreme insertion delays: 1,402 hold             output already carries its budget               and ECO)
           buffers, setup -1.10 ns after the clock
           tree and -0.509 ns after the ECO (run T24)
+   DR-43  run T25: the west column's                   serious   the strip takes a copy of its own               bench, mutants and coverage of
+          ``sample_valid`` drove the sequencer's                 (``strip_valid``), registered from the same     the top; run T26 (setup after
+          sample counter, the focusing-bit load                  accept condition, so only one register's input  the clock tree and global
+          enable and the commit, over 2 mm away in               crosses from the west column                    route); release run T27
+          the strip: setup -0.543 ns after global
+          routing at ``u_law_seq/sample_index[7]``,
+          through seven ``buf_1`` rebuffers, where
+          run T23 had met it
    =====  ===========================================  ========  ==============================================  ==============================
 
 6 Corrections to the plan

@@ -263,6 +263,10 @@ report_parasitic_annotation
 set found [misses]
 set before_times [timing]
 summary before extracted $found $before_times
+# The figures before this round, for the verdict of a later round.
+set channel [open $eco(out)/before_times.txt w]
+puts $channel $before_times
+close $channel
 report_check_types -scenes slow -max_slew -max_capacitance -max_fanout -violators -no_line_splits > $eco(out)/before_checks.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} > $eco(out)/before_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew cap fanout} > $eco(out)/before_hold.rpt
@@ -604,9 +608,24 @@ if {$drc} {
 if {$antennas} {
     lappend problems "$antennas antenna violations"
 }
+if {[llength $problems]} {
+    error "eco: [join $problems {, }]"
+}
 # A slack may shrink while it stays met, but never fall below zero or below
-# a miss that was there before.
-lassign $before_times setup_before tns_before hold_before
+# a miss that was there before. ECO_REFERENCE names the figures of the
+# database that the first round started from, so that the last round is
+# judged against the routed database and not only against its own start.
+set reference $before_times
+set reference_file [setting ECO_REFERENCE none]
+if {$reference_file ne "none"} {
+    set channel [open $reference_file r]
+    set reference [string trim [read $channel]]
+    close $channel
+    if {[llength $reference] != 7} {
+        error "eco: $reference_file holds no seven figures"
+    }
+}
+lassign $reference setup_before tns_before hold_before
 lassign $after_times setup_after tns_after hold_after
 if {$setup_after < min($setup_before, 0.0) - 1e-12 || $tns_after < $tns_before - 1e-12} {
     lappend problems "setup worse"
@@ -614,6 +633,9 @@ if {$setup_after < min($setup_before, 0.0) - 1e-12 || $tns_after < $tns_before -
 if {$hold_after < min($hold_before, 0.0) - 1e-12} {
     lappend problems "hold worse"
 }
+# A round that left slack worse, but its routing clean, exits with status 3
+# and its database stands: the next round reads it extracted and repairs it.
 if {[llength $problems]} {
-    error "eco: [join $problems {, }]"
+    puts "eco: [join $problems {, }] than at the start"
+    exit 3
 }

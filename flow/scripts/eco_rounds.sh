@@ -8,7 +8,12 @@
 # a rerouted net can slow a path that the round found met: in run T21 the
 # first round read the focusing-bit path at +0.066 ns and, once rerouted,
 # at -0.108 ns. The second round starts from the first round's routed and
-# extracted database and repairs what the reroute left.
+# extracted database and repairs what the reroute left. So a first round
+# that routed clean but left a slack worse than at its start (status 3)
+# hands its database on, and the second round is judged against the routed
+# database that the first started from: in run T26 the first round's hold
+# repair read a scan path at +0.061 ns on nets that it had just changed,
+# and the extraction after the reroute read -0.113 ns.
 set -uo pipefail
 routed_db=$1
 routed_sdc=$2
@@ -17,8 +22,8 @@ log=$4
 first_db=${out_db%.odb}_round1.odb
 
 round() {
-  local number=$1 db_in=$2 db_out=$3
-  ECO_DB_IN=$db_in ECO_DB_OUT=$db_out ECO_SDC=$routed_sdc \
+  local number=$1 db_in=$2 db_out=$3 reference=$4
+  ECO_DB_IN=$db_in ECO_DB_OUT=$db_out ECO_SDC=$routed_sdc ECO_REFERENCE=$reference \
     $OPENROAD -exit -no_init flow/scripts/eco.tcl > $log.$number 2>&1
   local status=$?
   grep "^eco:" $log.$number | sed "s/^eco:/eco round $number:/"
@@ -26,4 +31,11 @@ round() {
   return $status
 }
 
-round 1 "$routed_db" "$first_db" && round 2 "$first_db" "$out_db"
+round 1 "$routed_db" "$first_db" none
+status=$?
+if [ $status -eq 3 ]; then
+  echo "eco round 1: routed clean with a slack worse than at its start; round 2 repairs it"
+elif [ $status -ne 0 ]; then
+  exit $status
+fi
+round 2 "$first_db" "$out_db" "${first_db%.odb}_eco/before_times.txt"
