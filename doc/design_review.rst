@@ -165,7 +165,7 @@ path of run T18, the constraints and the ECO script. Items 32 to 38 below
 come from that reading. The changes that followed alter the partition's
 ports and the receive pipeline, so they were reviewed, before their first
 flow run, by reading the requirements, the specification and the change
-alone. Items 39 and 40 come from that review, and items 41 to 43 from the
+alone. Items 39 and 40 come from that review, and items 41 to 45 from the
 flow runs of the change.
 
 .. table:: Review of release 1.0
@@ -232,6 +232,17 @@ flow runs of the change.
           routing at ``u_law_seq/sample_index[7]``,
           through seven ``buf_1`` rebuffers, where
           run T23 had met it
+   DR-44  run T26: the first ECO round met setup but   serious   a first round that routes clean but leaves a    run T26 (hold fast +0.060 ns
+          left hold at -0.113 ns against -0.045 ns               slack worse than at its start hands its         after round 2); release run
+          before it (its repair read +0.061 ns on                database to round 2, which is judged against    T27
+          nets that it had just changed), and its own            the routed database; any other failure still
+          check stopped the stage before round 2                 stops the stage
+   DR-45  runs T26 and T27: scan in, mode func, took   serious   open: the top's flow holds the hold side of     budget table of runs T26 and
+          5.116 to 5.140 ns outside against 5.075 ns             each partition input to its budget              T27
+          at ``u_part1`` to ``u_part3``, because the             (``hold_budget.tcl``) but not its setup side
+          top's hold repair put a ``dlygate4sd3_1``
+          (0.31 ns fast, 0.87 ns slow) on each
+          ``scan_in`` port path
    =====  ===========================================  ========  ==============================================  ==============================
 
 6 Corrections to the plan

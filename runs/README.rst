@@ -231,8 +231,8 @@ Weaknesses of the bench that these runs showed, not answered by a test:
 ========================
 
 The CI trials below ran ``bash .ci/run`` in a clean clone with an empty
-HOME and ``CI_CORES=6``. Trials 3 and 4 did not run on an idle machine: a
-release run of the flow on 8 threads ran beside both. Trial 5 ran with
+HOME and ``CI_CORES=6``. Trials 3, 4 and 6 did not run on an idle machine: a
+release run of the flow on 8 threads ran beside each. Trial 5 ran with
 nothing else on the machine, at commit d0ecd1f, whose bench has the longer
 ``test=testmode`` of commit fdaf4c7. Trial 3 ran the two function steps
 side by side and the rest after them; trials 4 and 5 also ran the flow lane
@@ -240,18 +240,18 @@ beside them (``scripts/ci.sh``, commit 9d8e4fc).
 
 .. table:: CI step times at 6 threads, in seconds
 
-   ==============  =============  =============  =============
-   Step            Trial 3        Trial 4        Trial 5
-   ==============  =============  =============  =============
-   top-function    1,173          1,168          1,388
-   part-function   1,050          1,071          1,333
-   part-flow       302            349            403
-   part-early      18             33             39
-   top-synth       33             36             47
-   own-sims        3 (failed)     77             105
-   top-early       14             24             28
-   whole run       25 min 47 s    19 min 33 s    23 min 14 s
-   ==============  =============  =============  =============
+   ==============  =============  =============  =============  =============
+   Step            Trial 3        Trial 4        Trial 5        Trial 6
+   ==============  =============  =============  =============  =============
+   top-function    1,173          1,168          1,388          1,661
+   part-function   1,050          1,071          1,333          1,505
+   part-flow       302            349            403            504
+   part-early      18             33             39             46
+   top-synth       33             36             47             50
+   own-sims        3 (failed)     77             105            109
+   top-early       14             24             28             26
+   whole run       25 min 47 s    19 min 33 s    23 min 14 s    27 min 49 s
+   ==============  =============  =============  =============  =============
 
 Trial 3 failed its own simulations, because ``latency-count-bad`` still
 looked for the damaged top's 21 cycles, which the extra register made 22
@@ -261,3 +261,7 @@ the idle machine it took 23 min 14 s, within 25 min but over the 20 min
 aimed at. Why trial 5 took longer than trial 4 was not traced; its bench
 differs only in the one test. Before these
 changes the last trial had taken 40 min, with the steps one after another.
+
+Trial 6 ran at commit 051e117 (the strip's valid copy and the ECO rounds)
+beside the second release run of 1.1 (runs C15 and T27, 8 threads), so the
+machine was loaded, and passed all seven steps in 27 min 49 s.

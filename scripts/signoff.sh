@@ -15,7 +15,15 @@ if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
   echo "signoff: release run, signoff run --release at both levels"
 fi
 # SIGNOFF_RECORD=1 also writes the run's figures to runs/signoff.csv, for a
-# run whose flow has changed them.
+# run whose flow has changed them. The sign-off command refuses to record in
+# a release run, which compares its figures with the committed record, so
+# the record is written by a plain sign-off run (make signoff) and committed
+# before the release run; the second release run of 1.1 lost both sign-off
+# runs to that refusal.
+if [ "${SIGNOFF_RECORD:-0}" = 1 ] && [ ${#RELEASE[@]} -gt 0 ]; then
+  echo "signoff: SIGNOFF_RECORD=1 with make release is refused; record with make signoff first"
+  exit 1
+fi
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
   RELEASE+=(--record)
   echo "signoff: the figures of this run are recorded in runs/signoff.csv"
