@@ -30,6 +30,21 @@ if {[info exists ::env(RXBF_CHANNEL_HALO)]} {
         dict set orients [expr {$index % 2}] [$row getOrient]
     }
 
+    # The cut rows end and start on the site grid outside the halo, and the
+    # channel rows start and end on it inside the halo, so one site could be
+    # left between them with no row: no filler reaches it, and in run T27 a
+    # diode on one side and a nand2 or buffer on the other broke the
+    # implant spacing pSD.b at three places. Each channel row is therefore
+    # stretched to meet a cut row within one site of it.
+    set cut_ends   [dict create]
+    set cut_starts [dict create]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend cut_ends   [$box yMin] [$box xMax]
+        dict lappend cut_starts [$box yMin] [$box xMin]
+    }
+    set stretched 0
+
     set count 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
@@ -43,11 +58,31 @@ if {[info exists ::env(RXBF_CHANNEL_HALO)]} {
             set last_row  [expr {int(floor(double([$box yMax] - [$core yMin]) / $site_height)) - 1}]
             for {set index $first_row} {$index <= $last_row} {incr index} {
                 set y [expr {[$core yMin] + $index * $site_height}]
-                odb::dbRow_create $block "channel_row_$count" $site $x0 $y \
-                    [dict get $orients [expr {$index % 2}]] HORIZONTAL $sites $site_width
+                set start $x0
+                set width $sites
+                if {[dict exists $cut_ends $y]} {
+                    foreach end [dict get $cut_ends $y] {
+                        if {$end < $start && $end >= $start - $site_width} {
+                            set width [expr {$width + ($start - $end) / $site_width}]
+                            set start $end
+                            incr stretched
+                        }
+                    }
+                }
+                if {[dict exists $cut_starts $y]} {
+                    set stop [expr {$start + $width * $site_width}]
+                    foreach begin [dict get $cut_starts $y] {
+                        if {$begin > $stop && $begin <= $stop + $site_width} {
+                            set width [expr {$width + ($begin - $stop) / $site_width}]
+                            incr stretched
+                        }
+                    }
+                }
+                odb::dbRow_create $block "channel_row_$count" $site $start $y \
+                    [dict get $orients [expr {$index % 2}]] HORIZONTAL $width $site_width
                 incr count
             }
         }
     }
-    puts "rows: $count channel rows beside the partitions"
+    puts "rows: $count channel rows beside the partitions, $stretched ends stretched to a cut row"
 }
