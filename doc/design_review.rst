@@ -165,7 +165,7 @@ path of run T18, the constraints and the ECO script. Items 32 to 38 below
 come from that reading. The changes that followed alter the partition's
 ports and the receive pipeline, so they were reviewed, before their first
 flow run, by reading the requirements, the specification and the change
-alone. Items 39 and 40 come from that review, and items 41 to 45 from the
+alone. Items 39 and 40 come from that review, and items 41 to 46 from the
 flow runs of the change.
 
 .. table:: Review of release 1.0
@@ -243,6 +243,12 @@ flow runs of the change.
           top's hold repair put a ``dlygate4sd3_1``
           (0.31 ns fast, 0.87 ns slow) on each
           ``scan_in`` port path
+   DR-46  run T27: sign-off's DRC found pSD.b at       serious   channel rows are stretched to meet a cut row    run T28 (DRC of its top GDS)
+          three places at x = 124.5 um, where the                within one site (``rows.tcl``)
+          west column's cut rows end one site before
+          the channel rows start, so no filler
+          reaches that site and cells faced each
+          other across it
    =====  ===========================================  ========  ==============================================  ==============================
 
 6 Corrections to the plan

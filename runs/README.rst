@@ -68,6 +68,9 @@ the kit's deck), or of the detailed router where no sign-off ran.
    C14    part    b236c3f  6 final      16,409 syn  +0.143    0         +0.089     0          288,680      0
    T24    top     b236c3f  5 ECO        not kept    -0.509    -5.06     -0.132     0          not read     not run
    T25    top     4778b39  5 ECO        8,304 syn   -0.475    -4.60     -0.176     0          not read     not run
+   T26    top     c0ac105  6 final      8,305 syn   +0.083    0         +0.060     0          319,815      not run
+   C15    part    051e117  6 final      16,409 syn  +0.143    0         +0.089     0          288,678      0
+   T27    top     051e117  6 final      8,305 syn   +0.083    0         +0.060     0          319,815      3
    =====  ======  =======  ===========  ==========  ========  ========  =========  =========  ===========  ==========
 
 Run T19 is the ECO and final stages of 4b187c5 on T17's routed database in
@@ -88,6 +91,16 @@ clean clone of b236c3f, stopped by its own ECO check with setup at -0.509 ns
 budget). Run T25 is the top of 4778b39 built again from the clock tree on
 in that clone, on C14's partition, which stopped in the ECO in the same way
 (``c14-t25-release-attempt.rst``); it is not a clean-clone run.
+
+Run T26 is the top of c0ac105 built in that clone from synthesis on, on
+C14's partition, with its ECO stage run again at 051e117; its figures are
+those of a sign-off run of selected checks (``t26-strip-valid.rst``).
+Runs C15 and T27 are the second release run of release 1.1, ``make release``
+in a clean clone of 051e117, whose release sign-off runs the sign-off
+command refused; their figures are those of ``SIGNOFF_RECORD=1 make
+signoff`` on the same databases in that clone, without the release bars
+(``c15-t27-release.rst``). Their final databases equal those of C14 and
+T26 byte for byte.
 
 Run T11 (marked \*) ran the flow of a67be69 without the west column trunk,
 the fences of the focusing-bit and law word registers and the ECO stage,
@@ -133,6 +146,11 @@ The records of the runs that decided something are:
   the top.
 - ``c14-t25-release-attempt.rst``: runs C14 and T24, the first release run
   of release 1.1 and its ECO failure, and run T25.
+- ``t26-strip-valid.rst``: run T26, the strip's copy of the qualified
+  valid and the ECO's second round.
+- ``c15-t27-release.rst``: runs C15 and T27, the second release run of
+  release 1.1, its sign-off with the record, the port budget table, the
+  stricter antenna checks and the top's pSD.b markers.
 - ``c6-t12-closure.rst``: run C6, the partition at its 52% outline, and
   runs T11 and T12, the top with the register stations, the new scan order,
   the clock tree steps, the fences and the ECO stage.

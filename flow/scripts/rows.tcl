@@ -32,10 +32,10 @@ if {[info exists ::env(RXBF_CHANNEL_HALO)]} {
 
     # The cut rows end and start on the site grid outside the halo, and the
     # channel rows start and end on it inside the halo, so one site could be
-    # left between them with no row: no filler reaches it, and in run T27 a
-    # diode on one side and a nand2 or buffer on the other broke the
-    # implant spacing pSD.b at three places. Each channel row is therefore
-    # stretched to meet a cut row within one site of it.
+    # left between them with no row: no filler reaches it, and in run T27
+    # cells facing each other across it broke the implant spacing pSD.b at
+    # three places. Each channel row is therefore stretched to meet a cut
+    # row within one site of it.
     set cut_ends   [dict create]
     set cut_starts [dict create]
     foreach row [$block getRows] {

@@ -41,66 +41,92 @@ made yet: one valid for each sample group (partition ports
 registered beside the partition's east pins and once more in the top's east
 column before the coherence product (receive latency 18 cycles, one more
 than release 1.0), a reset register below each partition, a scan_in budget
-split that holds in both modes, and a top hold repair that holds every
-partition port to its hold budget (design review, section 5). In the
-working build (runs C13 and T23, record `runs/c13-t23-budgets.rst`) both
-levels passed every sign-off check but `record`, whose figures were
-release 1.0's, and the top's `levels`, since its run started before the
-partition's had ended; the port budget table met every group
-in all four positions with the flow's SPEF files, and missed two by
-0.010 ns at `u_part0` with sign-off's, from a scan_out buffer that loaded a
-sample bit. The release run that followed (runs C14 and T24, `make release`
-in a clean clone of b236c3f) stopped in the top's ECO at -0.509 ns of setup,
-and the top built again in that clone with the hold budget corrected
-(run T25) stopped there too, at -0.475 ns (record `runs/c14-t25-release-attempt.rst`). The
-partition of that run, C14, gave SIGNOFF PASS (30 passed, lock included) in a
-sign-off run without the release bars. The open items stand in
-`signoff/pending`.
+split that holds in both modes, a top hold repair that holds every
+partition port to its hold budget, a copy of the qualified valid for the
+strip, and an ECO whose second round repairs what the first left (design
+review, section 5).
 
-The RTL is frozen at commit 0ebd4ce (specification, section 10); the five
-changes since are listed there with their reasons, three of them after
-release 1.0. The figures below are release 1.0's and come
-from runs C11 and T20 (equal to those of runs C10 and T18), unless the row
-names another run. The databases of C11
-and T20 are built from commit 03d4701; the release commit after it changes
-records and documents only.
+The second release run of 1.1 (`make release` in a clean clone of commit
+051e117, runs C15 and T27, record `runs/c15-t27-release.rst`) built both
+levels to GDS, but the sign-off command refused both of its release
+sign-off runs at their start, because that invocation also asked it to
+record the figures, which it does only in a run of its own; `scripts/signoff.sh` now refuses
+that combination before anything runs. `SIGNOFF_RECORD=1 make signoff` on
+the same databases in the same clone then gave, without the release bars,
+SIGNOFF PASS for the partition (29 passed, `lock` among them) and SIGNOFF
+FAIL for the top (29 passed; `drc` failed on three pSD.b markers, DR-46),
+wrote `runs/signoff.csv` and ran the own checks, which all passed (scan
+shift through 4 and 17 chains, four-state reset, latency counts, flat
+timing in both modes at both corners, bus plan, measurements). Its final
+databases equal those of runs C14 and T26 byte for byte. The port budget
+table from that run's SPEFs (`doc/port_budgets.rst`) meets every group in
+all four positions, in setup and in hold, except scan in, mode func, at
+`u_part1` to `u_part3` (5.116 to 5.140 ns outside against 5.075 ns,
+design review DR-45): the partition and the top each put a hold delay cell
+on the scan_in path. The stricter antenna deck found no failing shape on
+either GDS of that run (the top has two at a ratio of 201.8 that may stand,
+the partition none). Release 1.1 needs the fixes of DR-45 and DR-46 and a
+release run (`make release` without `SIGNOFF_RECORD`) of the commit that
+carries the record of those fixes' own sign-off run; it is not tagged.
+
+The RTL is frozen at commit 0ebd4ce (specification, section 10); the six
+changes since are listed there with their reasons, four of them after
+release 1.0. The figures below come from runs C15 and T27 (commit 051e117,
+sign-off without the release bars, record of runs C15 and T27), unless the
+row names another run; release 1.0's are in its record
+(`runs/release-1.0.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 7.14 ns | partition setup +0.209 ns; top +0.053 ns; flat across both levels +0.014 ns | C11, T20 |
-| Hold, fast corner | 50 ps uncertainty | partition +0.084 ns; top +0.059 ns; flat +0.014 ns | C11, T20 |
-| Pixels per cycle | 1.0 | 1.0 | bench `test=workload` |
-| Receive latency, worse beam | at most 20 cycles | 17 (bench), 17 (top netlist count) | bench, `make latency-count` on T20 |
-| Transmit latency | exactly 6 cycles | 6 (bench), 6 (top netlist count) | bench, `make latency-count` on T20 |
-| Partition cells | about 18,000 | 16,416 synthesized, 15,701 logic cells | C11 |
-| Top cells | about 10,000 | 8,403 synthesized | T20 |
-| Partition utilization | 52% | 52.0% of the core (288,092 um2 of cells, 230,082 um2 of SRAMs) | C11, `make part-measure` |
-| Channels between instances | at most 40 um | 39.68 um between partitions; columns 39.84 um (west) and 39.68 um (east) | T20, `make top-measure` |
-| Top outline | about 3:1 | 4,450 um x 1,434 um (3.10:1) | T20, `make top-measure` |
-| Partition outline | 1,000,000 to 1,026,000 um2 (locked goal) | 1,000 um x 1,013.04 um, 1,013,040 um2 | C11 |
-| Static IR drop, 1.5% per level | 3% per rail in all | partition VDD 0.053%, VSS 0.072%; top VDD 0.188%, VSS 0.092% | C11, T20 |
-| Clock-pin slew | 150 ps (sign-off) | partition 73 ps, top 83 ps, slow corner (worst) | C11, T20, `make part-clock-slew`, `make top-clock-slew` |
-| Mutants, coverage | sign-off's bars | partition 30 of 30 caught, top 30 of 30 caught; lines 98.4% and 99.4%, branches 98.1% and 99.3% | C11, T20 |
+| Core clock, slow corner | 7.14 ns | partition setup +0.143 ns; top +0.083 ns; flat across both levels +0.083 ns (crossing paths +0.307 ns) | C15, T27 |
+| Hold, fast corner | 50 ps uncertainty | partition +0.089 ns; top +0.060 ns; flat +0.035 ns (crossing paths +0.332 ns) | C15, T27 |
+| Pixels per cycle | 1.0 | 1.0 | bench `test=workload` (sign-off's bench, T27) |
+| Receive latency, worse beam | at most 20 cycles | 18 (bench), 18 (top netlist count) | bench, `make latency-count` on T27 |
+| Transmit latency | exactly 6 cycles | 6 (bench), 6 (top netlist count) | bench, `make latency-count` on T27 |
+| Partition cells | about 18,000 | 16,409 synthesized, 15,692 logic cells | C15 |
+| Top cells | about 10,000 | 8,305 synthesized, 7,868 logic cells | T27 |
+| Partition utilization | 52% | 52.1% of the core (288,678 um2 of cells, 230,082 um2 of SRAMs) | C15 (sign-off's figure) |
+| Channels between instances | at most 40 um | 39.68 um between partitions; columns 39.84 um (west) and 39.68 um (east) | T27, `make top-measure` |
+| Top outline | about 3:1 | 4,450 um x 1,434 um (3.10:1) | T27 |
+| Partition outline | 1,000,000 to 1,026,000 um2 (locked goal) | 1,000 um x 1,013.04 um, 1,013,040 um2 | C15 |
+| Static IR drop, 1.5% per level | 3% per rail in all | partition VDD 0.048%, VSS 0.089%; top VDD 0.120%, VSS 0.085% | C15, T27 |
+| Clock-pin slew | 150 ps (sign-off) | partition 87 ps, top 116 ps, slow corner (worst) | C15, T27, `make part-clock-slew`, `make top-clock-slew` |
+| Mutants, coverage | sign-off's bars | partition 30 of 30 caught, top 30 of 30 caught; lines 98.4% and 99.5%, branches 98.1% and 99.3% | C15, T27 |
+| Top DRC | no violation | 3 violations of pSD.b along the west column's rows (design review DR-46) | T27 |
 
 Closed: both levels' sign-off misses of run T9, the partition outline for
 52%, the scan order, the test-mode specification, the mutant survivors, the
-run order of `make signoff` (design review, section 3), and the misses of
-the closure runs: the gate-level `test=abandon` run from a random start,
-flat setup across the levels, the law SRAM antennas and the ECO's
-capacitance check (design review, section 4).
+run order of `make signoff` (design review, section 3), the misses of the
+closure runs: the gate-level `test=abandon` run from a random start, flat
+setup across the levels, the law SRAM antennas and the ECO's capacitance
+check (design review, section 4); and after release 1.0 the valid, partial
+sum, reset, scan and hold budget items DR-32 to DR-34 and DR-36 to DR-44
+(design review, section 5), among them the path from `sample_valid` into
+the law sequencer (DR-43) and the stricter antenna deck, which found no
+failing shape on either GDS of runs C15 and T27.
 
-Open: release 1.1 has no release run yet, and the top of the current flow
-misses setup by 0.543 ns after global routing on the path from
-`sample_valid` into the law sequencer (run T25), which run T23 met with the
-scan_out buffers at the ports (`release-1.1` in `signoff/pending`). The port
-budgets of the changed partition meet every group in all four positions
-with the flow's SPEF files and miss two by 0.010 ns with sign-off's (run
-T23), whose cause the current flow removes but no release run has measured
-(`part-budgets`). In release 1.0, two gate shapes inside the partition are
-over the stricter antenna deck's ratio of 220 (worst 260.8, runs C9, T17
-and T20), which `signoff` does not see; the diodes added after it are
-measured in the working build (runs C12 and T22), not yet in a release run
-(`antenna-strict`).
+Open (`signoff/pending`): release 1.1 has no release run with the release
+bars (`release-1.1`); scan in, mode func, misses its budget at `u_part1`
+to `u_part3` by up to 0.065 ns (`part-budgets`, DR-45); the top's DRC of
+run T27 failed pSD.b at three places (`top-drc`, DR-46), whose fix in the
+row set-up is in main and was not yet measured by a sign-off DRC when this
+README was written (run T28, see below). The bench weaknesses listed in
+`runs/README.rst`, section 2, stand.
+
+## Release 1.1 (not made)
+
+- Changed at the partition ports: `smp_w_valid[3:0]` and
+  `smp_e_valid[2:0]` in place of one valid each way, and the scan_in
+  budget split (Margay-RXBF Integration Notes, section 10). The top's ports
+  are unchanged.
+- Changed in latency: receive latency 18 cycles (beam 0: 17), one more than
+  release 1.0; transmit latency 6 cycles as before.
+- To build it: when the flow changes the sign-off figures,
+  `SIGNOFF_RECORD=1 make signoff NUM_CORES=8` first, and the
+  `runs/signoff.csv` that it writes committed; then `make release
+  NUM_CORES=8` from a clean clone of that commit, `make views`, and `make
+  budget-table` with the SPEF links that the run leaves (see Release 1.0).
+- Open: DR-45, DR-46 and the release run itself, as listed above.
 
 ## Release 1.0
 
