@@ -71,6 +71,7 @@ the kit's deck), or of the detailed router where no sign-off ran.
    T26    top     c0ac105  6 final      8,305 syn   +0.083    0         +0.060     0          319,815      not run
    C15    part    051e117  6 final      16,409 syn  +0.143    0         +0.089     0          288,678      0
    T27    top     051e117  6 final      8,305 syn   +0.083    0         +0.060     0          319,815      3
+   T28    top     6a77d5c  6 final      8,305 syn   +0.195    0         +0.024     0          317,925      0
    =====  ======  =======  ===========  ==========  ========  ========  =========  =========  ===========  ==========
 
 Run T19 is the ECO and final stages of 4b187c5 on T17's routed database in
@@ -101,6 +102,9 @@ command refused; their figures are those of ``SIGNOFF_RECORD=1 make
 signoff`` on the same databases in that clone, without the release bars
 (``c15-t27-release.rst``). Their final databases equal those of C14 and
 T26 byte for byte.
+Run T28 is the top of 6a77d5c (stretched channel rows) built in the clone
+of T26 from the floorplan on, on C14's partition, with sign-off's DRC and
+timing checks alone (``c15-t27-release.rst``, section 7).
 
 Run T11 (marked \*) ran the flow of a67be69 without the west column trunk,
 the fences of the focusing-bit and law word registers and the ECO stage,
@@ -249,8 +253,8 @@ Weaknesses of the bench that these runs showed, not answered by a test:
 ========================
 
 The CI trials below ran ``bash .ci/run`` in a clean clone with an empty
-HOME and ``CI_CORES=6``. Trials 3, 4 and 6 did not run on an idle machine: a
-release run of the flow on 8 threads ran beside each. Trial 5 ran with
+HOME and ``CI_CORES=6``. Trials 3, 4, 6 and 7 did not run on an idle
+machine: a run of the flow on 8 threads ran beside each. Trial 5 ran with
 nothing else on the machine, at commit d0ecd1f, whose bench has the longer
 ``test=testmode`` of commit fdaf4c7. Trial 3 ran the two function steps
 side by side and the rest after them; trials 4 and 5 also ran the flow lane
@@ -258,18 +262,18 @@ beside them (``scripts/ci.sh``, commit 9d8e4fc).
 
 .. table:: CI step times at 6 threads, in seconds
 
-   ==============  =============  =============  =============  =============
-   Step            Trial 3        Trial 4        Trial 5        Trial 6
-   ==============  =============  =============  =============  =============
-   top-function    1,173          1,168          1,388          1,661
-   part-function   1,050          1,071          1,333          1,505
-   part-flow       302            349            403            504
-   part-early      18             33             39             46
-   top-synth       33             36             47             50
-   own-sims        3 (failed)     77             105            109
-   top-early       14             24             28             26
-   whole run       25 min 47 s    19 min 33 s    23 min 14 s    27 min 49 s
-   ==============  =============  =============  =============  =============
+   ==============  =============  =============  =============  =============  =============
+   Step            Trial 3        Trial 4        Trial 5        Trial 6        Trial 7
+   ==============  =============  =============  =============  =============  =============
+   top-function    1,173          1,168          1,388          1,661          1,330
+   part-function   1,050          1,071          1,333          1,505          1,208
+   part-flow       302            349            403            504            397
+   part-early      18             33             39             46             49
+   top-synth       33             36             47             50             41
+   own-sims        3 (failed)     77             105            109            90
+   top-early       14             24             28             26             26
+   whole run       25 min 47 s    19 min 33 s    23 min 14 s    27 min 49 s    22 min 16 s
+   ==============  =============  =============  =============  =============  =============
 
 Trial 3 failed its own simulations, because ``latency-count-bad`` still
 looked for the damaged top's 21 cycles, which the extra register made 22
@@ -282,4 +286,6 @@ changes the last trial had taken 40 min, with the steps one after another.
 
 Trial 6 ran at commit 051e117 (the strip's valid copy and the ECO rounds)
 beside the second release run of 1.1 (runs C15 and T27, 8 threads), so the
-machine was loaded, and passed all seven steps in 27 min 49 s.
+machine was loaded, and passed all seven steps in 27 min 49 s. Trial 7 ran
+at commit ca830da beside run T28 and its partial sign-off run, and passed
+all seven steps in 22 min 16 s.

@@ -199,8 +199,42 @@ section 4).
 Run T28 builds the top of commit 6a77d5c (the stretched channel rows) with
 ``make -o part-views top-final NUM_CORES=8`` in the clone of run T26, on
 C14's partition and views; its floorplan read ``rows: 2144 channel rows
-beside the partitions, 268 ends stretched to a cut row``. Its results
-follow in this section once it has run.
+beside the partitions, 268 ends stretched to a cut row``. The changed rows
+moved the placement, so T28 is a layout of its own:
+
+.. table:: Run T28 against T27 (flow's and sign-off's figures)
+
+   ==========================================  ====================  ====================
+   Figure                                      T27                   T28
+   ==========================================  ====================  ====================
+   hold buffers after the clock tree           1,001                 799
+   ECO round 1, before (extracted)             setup -0.221 ns,      setup -0.133 ns,
+                                               hold -0.045 ns        hold -0.013 ns
+   ECO round 2, after (extracted)              setup +0.083 ns,      setup +0.195 ns,
+                                               hold +0.060 ns        hold +0.049 ns
+   sign-off setup, slow corner                 +0.083 ns             +0.195 ns
+   sign-off hold, fast corner                  +0.060 ns             +0.024 ns
+   standard-cell area                          319,815 um2           317,925 um2
+   ==========================================  ====================  ====================
+
+In T28 the first ECO round left no slack worse than at its start, so round
+2 started from a clean round 1. ``signoff run signoff/rxbf_top.toml --only
+placement,routing,parasitics,slack,electrical,clocks,corners`` on T28
+passed all seven checks. ``make budget-table`` with T28's sign-off SPEFs
+and C14's (equal to C15's) gave ``budget_table: 0 groups miss their
+budget``: in T28 the top's hold repair put no delay cell on the
+``scan_in`` paths, and scan in took 4.405 to 4.833 ns outside against
+5.075 ns. Whether the top delays those paths thus depends on what the
+repair after the clock tree reads at the partition pins, and DR-45 stays
+open until the flow holds the setup side of the budget as well.
+
+``signoff run signoff/rxbf_top.toml --only drc`` on T28's GDS::
+
+   PASS  drc          3 of 3 items passed, 2282 s
+
+so the stretched rows remove the pSD.b markers of T27 (DR-46). T28 was not
+given the rest of the sign-off checks (bench, mutants, LVS, power, IR and
+others) and is no release run; the checks above were run on T28 alone.
 
 8 Still open
 ============
@@ -208,7 +242,8 @@ follow in this section once it has run.
 - Release 1.1 itself: a release run with the release bars at both levels,
   of a commit that carries the record of its own sign-off run.
 - DR-45: scan in over its budget at ``u_part1`` to ``u_part3``.
-- DR-46: the top's pSD.b markers; the fix is in main (section 4).
+- DR-46 is fixed in main and its DRC passed on run T28 (section 7); no
+  release run has measured it yet.
 - The endpoint figures of T27 against T23 (16,022 timed and 3,604 excepted
   against 16,010 and 3,590) were not traced endpoint by endpoint; T27 adds
   one register with an asynchronous reset (``strip_valid``) and has a

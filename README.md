@@ -65,16 +65,19 @@ all four positions, in setup and in hold, except scan in, mode func, at
 design review DR-45): the partition and the top each put a hold delay cell
 on the scan_in path. The stricter antenna deck found no failing shape on
 either GDS of that run (the top has two at a ratio of 201.8 that may stand,
-the partition none). Release 1.1 needs the fixes of DR-45 and DR-46 and a
-release run (`make release` without `SIGNOFF_RECORD`) of the commit that
-carries the record of those fixes' own sign-off run; it is not tagged.
+the partition none). Release 1.1 needs the fix of DR-45 (DR-46 is fixed
+in main, run T28) and a release run (`make release` without
+`SIGNOFF_RECORD`) of a commit that carries the record of its own sign-off
+run; it is not tagged.
 
 The RTL is frozen at commit 0ebd4ce (specification, section 10); the six
 changes since are listed there with their reasons, four of them after
 release 1.0. The figures below come from runs C15 and T27 (commit 051e117,
 sign-off without the release bars, record of runs C15 and T27), unless the
 row names another run; release 1.0's are in its record
-(`runs/release-1.0.rst`).
+(`runs/release-1.0.rst`). Main after commit 6a77d5c builds a top of its
+own (run T28: setup +0.195 ns, hold +0.024 ns, sign-off's DRC passed;
+other sign-off checks not run on it) on the same partition.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -92,7 +95,7 @@ row names another run; release 1.0's are in its record
 | Static IR drop, 1.5% per level | 3% per rail in all | partition VDD 0.048%, VSS 0.089%; top VDD 0.120%, VSS 0.085% | C15, T27 |
 | Clock-pin slew | 150 ps (sign-off) | partition 87 ps, top 116 ps, slow corner (worst) | C15, T27, `make part-clock-slew`, `make top-clock-slew` |
 | Mutants, coverage | sign-off's bars | partition 30 of 30 caught, top 30 of 30 caught; lines 98.4% and 99.5%, branches 98.1% and 99.3% | C15, T27 |
-| Top DRC | no violation | 3 violations of pSD.b along the west column's rows (design review DR-46) | T27 |
+| Top DRC | no violation | 3 violations of pSD.b along the west column's rows (design review DR-46); 0 with the fix of 6a77d5c | T27; T28 (sign-off DRC alone) |
 
 Closed: both levels' sign-off misses of run T9, the partition outline for
 52%, the scan order, the test-mode specification, the mutant survivors, the
@@ -106,11 +109,13 @@ the law sequencer (DR-43) and the stricter antenna deck, which found no
 failing shape on either GDS of runs C15 and T27.
 
 Open (`signoff/pending`): release 1.1 has no release run with the release
-bars (`release-1.1`); scan in, mode func, misses its budget at `u_part1`
-to `u_part3` by up to 0.065 ns (`part-budgets`, DR-45); the top's DRC of
-run T27 failed pSD.b at three places (`top-drc`, DR-46), whose fix in the
-row set-up is in main and was not yet measured by a sign-off DRC when this
-README was written (run T28, see below). The bench weaknesses listed in
+bars (`release-1.1`); scan in, mode func, missed its budget at `u_part1`
+to `u_part3` by up to 0.065 ns in run T27 and met it in run T28, whose top
+put no hold delay cell on those paths, so the flow does not yet hold it
+(`part-budgets`, DR-45). The top's DRC of run T27 failed pSD.b at three
+places beside the west column (DR-46); the fix in the row set-up
+(6a77d5c) passed sign-off's DRC on run T28, a top built with it, but no
+release run has measured it yet. The bench weaknesses listed in
 `runs/README.rst`, section 2, stand.
 
 ## Release 1.1 (not made)
@@ -126,7 +131,8 @@ README was written (run T28, see below). The bench weaknesses listed in
   `runs/signoff.csv` that it writes committed; then `make release
   NUM_CORES=8` from a clean clone of that commit, `make views`, and `make
   budget-table` with the SPEF links that the run leaves (see Release 1.0).
-- Open: DR-45, DR-46 and the release run itself, as listed above.
+- Open: DR-45, the release run itself, and a release run's measure of
+  DR-46's fix, as listed above.
 
 ## Release 1.0
 
