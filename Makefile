@@ -129,8 +129,13 @@ top-repair: top-place
 	@$(STAGE) $(TOP)/repair.stamp $(TOP)/place.stamp flow/scripts/post_repair.tcl $(TOP_CONFIG) -- \
 	  $(TOP_ORFS) do-3_6_place_repair_timing
 
-TOP_CTS_TCL   := $(PART_CTS_TCL) $(addprefix flow/scripts/, top_pre_cts.tcl top_post_cts.tcl)
-TOP_ROUTE_TCL := $(addprefix flow/scripts/, top_route.tcl block_diodes.tcl hold_budget.tcl sram_hold.tcl grt_layers.tcl)
+# hold_budget.tcl reads the partition's budgets from its constraints at the
+# top (scripts/port_budgets.tcl), so they are inputs of each stage that
+# sources it.
+TOP_BUDGETS   := scripts/port_budgets.tcl $(PART_SDC)
+TOP_CTS_TCL   := $(PART_CTS_TCL) $(addprefix flow/scripts/, top_pre_cts.tcl top_post_cts.tcl) $(TOP_BUDGETS)
+TOP_ROUTE_TCL := $(addprefix flow/scripts/, top_route.tcl block_diodes.tcl hold_budget.tcl sram_hold.tcl grt_layers.tcl) \
+                 $(TOP_BUDGETS)
 
 .PHONY: top-cts top-route top-eco top-final
 top-cts: top-repair
@@ -150,7 +155,7 @@ top-route: top-cts
 # written as 5_route.odb for the finishing stage.
 top-eco: top-route
 	@$(STAGE) $(TOP)/eco.stamp $(TOP)/route.stamp flow/scripts/eco.tcl flow/scripts/eco_rounds.sh \
-	  flow/scripts/hold_budget.tcl $(TOP_CONFIG) $(PART)/views.stamp -- \
+	  flow/scripts/hold_budget.tcl $(TOP_BUDGETS) $(TOP_CONFIG) $(PART)/views.stamp -- \
 	  env ECO_SLOW_LIBS="$(TOP_SLOW)" ECO_FAST_LIBS="$(TOP_FAST)" ECO_THREADS=$(NUM_CORES) \
 	      RXBF_ROOT=$(CURDIR) RXBF_MODE=flow OPENROAD=$(OPENROAD) PART_VIEWS=$(PART)/views \
 	  flow/scripts/eco_rounds.sh $(TOP_DB)/5_route_routed.odb $(TOP_DB)/5_route_routed.sdc \

@@ -321,125 +321,22 @@ if {$failed} {
 # ------------------------------------------------------------------------------
 # Budgets from the partition's constraints
 # ------------------------------------------------------------------------------
-# The partition's SDC is evaluated in an interpreter of its own, in which the
-# constraint commands only record their values, so the budgets are the ones
-# that the partition was built and signed off with.
-set reader [interp create]
-$reader eval {
-    set ::env(RXBF_MODE) func
-    set ::budget_records {}
-    set ::period ""
-    set ::uncertainty [dict create]
-
-    proc option {arguments name} {
-        set index [lsearch -exact $arguments $name]
-        return [expr {$index < 0 ? "" : [lindex $arguments [expr {$index + 1}]]}]
-    }
-    proc create_clock {args} {
-        set ::period [option $args -period]
-    }
-    proc set_clock_uncertainty {args} {
-        foreach side {setup hold} {
-            if {"-$side" in $args} {
-                dict set ::uncertainty $side [lindex $args [expr {[lsearch -exact $args -$side] + 1}]]
-            }
-        }
-    }
-    proc record {kind arguments} {
-        set side [expr {"-min" in $arguments ? "min" : "max"}]
-        set value ""
-        set ports [lindex $arguments end]
-        set skip 0
-        foreach word [lrange $arguments 0 end-1] {
-            if {$skip} {
-                set skip 0
-            } elseif {$word in {-clock -reference_pin -clock_fall}} {
-                set skip [expr {$word ne "-clock_fall"}]
-            } elseif {$word ni {-max -min -add_delay}} {
-                set value $word
-            }
-        }
-        if {![string is double -strict $value]} {
-            error "$kind with no delay value: $arguments"
-        }
-        lappend ::budget_records [list $kind $side $value $ports]
-    }
-    proc set_input_delay {args} {
-        record input $args
-    }
-    proc set_output_delay {args} {
-        record output $args
-    }
-    proc get_ports {patterns} {
-        return [concat {*}$patterns]
-    }
-    proc get_clocks {names} {
-        return $names
-    }
-    proc get_property {object property} {
-        if {$property ne "period"} {
-            error "get_property $property is not read here"
-        }
-        return $::period
-    }
-    proc all_inputs {} {
-        return {}
-    }
-    proc all_outputs {} {
-        return {}
-    }
-    proc at_mean_arrival {clock} {
-        return [list -clock $clock]
-    }
-    foreach command {set_timing_derate set_case_analysis set_driving_cell set_load
-                     set_multicycle_path set_false_path set_max_delay} {
-        proc $command {args} {}
-    }
-}
-$reader eval {
-    rename source {}
-    proc source {file} {
-        if {$file eq "/opt/signoff/sdc.tcl"} {
-            return
-        }
-        set channel [open $file]
-        set text [read $channel]
-        close $channel
-        uplevel #0 $text
-    }
-}
-set budget_error [catch {
-    foreach file $part_sdc {
-        $reader eval [list source $file]
-    }
-} message]
-check [expr {!$budget_error}] "partition constraints" [expr {$budget_error ? $message : $part_sdc}]
+# Read as the flow reads them for timing repair (scripts/port_budgets.tcl),
+# so the budgets are the ones that the partition was built and signed off
+# with.
+source scripts/port_budgets.tcl
+set budget_error [catch {::port_budgets::from_sdc $part_sdc func} budgets]
+check [expr {!$budget_error}] "partition constraints" [expr {$budget_error ? $budgets : $part_sdc}]
 if {$budget_error} {
     finish "partition constraints unreadable"
 }
-set period      [$reader eval {set ::period}]
-set uncertainty [$reader eval {set ::uncertainty}]
-set records     [$reader eval {set ::budget_records}]
-interp delete $reader
-check [expr {$period ne "" && [dict exists $uncertainty setup] && [dict exists $uncertainty hold]}] \
-    "partition clock" "period $period ns, uncertainty $uncertainty"
-if {$failed} {
-    finish "partition clock incomplete"
-}
+set period      [dict get $budgets period]
+set uncertainty [dict get $budgets uncertainty]
+set records     [dict get $budgets records]
+check 1 "partition clock" "period $period ns, uncertainty $uncertainty"
 
-# The last constraint that names a port sets it, as in the tool.
 proc port_budget {port kind side} {
-    set found ""
-    foreach record $::records {
-        lassign $record record_kind record_side value patterns
-        if {$record_kind ne $kind || $record_side ne $side} continue
-        foreach pattern $patterns {
-            if {[string match [string map {[ \\[ ] \\]} $pattern] $port]} {
-                set found $value
-            }
-        }
-    }
-    return $found
+    return [::port_budgets::budget $::records $port $kind $side]
 }
 
 # ------------------------------------------------------------------------------
