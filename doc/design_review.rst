@@ -237,12 +237,12 @@ flow runs of the change.
           before it (its repair read +0.061 ns on                database to round 2, which is judged against    T27
           nets that it had just changed), and its own            the routed database; any other failure still
           check stopped the stage before round 2                 stops the stage
-   DR-45  runs T26 and T27: scan in, mode func, took   serious   open: the top's flow holds the hold side of     budget table of runs T27 and
-          5.116 to 5.140 ns outside against 5.075 ns             each partition input to its budget              T28 (T28: met, no delay cell)
-          at ``u_part1`` to ``u_part3``, because the             (``hold_budget.tcl``) but not its setup side;
-          top's hold repair put a ``dlygate4sd3_1``              in run T28 the repair inserted no delay cell
-          (0.31 ns fast, 0.87 ns slow) on each                   there and every group met
-          ``scan_in`` port path
+   DR-45  runs T26 and T27: scan in, mode func, took   serious   the top's flow holds the setup side of each     run T29 (no delay cell on any
+          5.116 to 5.140 ns outside against 5.075 ns             partition input that it drives to the           ``scan_in`` port path; budget
+          at ``u_part1`` to ``u_part3``, because the             partition's outside budget as well              table: every group met, scan
+          top's hold repair put a ``dlygate4sd3_1``              (``hold_budget.tcl``, budgets read by           in 4.396 to 4.502 ns); release
+          (0.31 ns fast, 0.87 ns slow) on each                   ``scripts/port_budgets.tcl``), so hold repair   run of 1.1
+          ``scan_in`` port path                                  cannot spend the partition's share (32e5e27)
    DR-46  run T27: sign-off's DRC found pSD.b at       serious   channel rows are stretched to meet a cut row    run T28 (sign-off DRC of its
           three places at x = 124.5 um, where the                within one site (``rows.tcl``)                  top GDS: passed)
           west column's cut rows end one site before

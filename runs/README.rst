@@ -72,6 +72,7 @@ the kit's deck), or of the detailed router where no sign-off ran.
    C15    part    051e117  6 final      16,409 syn  +0.143    0         +0.089     0          288,678      0
    T27    top     051e117  6 final      8,305 syn   +0.083    0         +0.060     0          319,815      3
    T28    top     6a77d5c  6 final      8,305 syn   +0.195    0         +0.024     0          317,925      0
+   T29    top     32e5e27  6 final      8,305 syn   +0.064    0         +0.052     0          317,997      0
    =====  ======  =======  ===========  ==========  ========  ========  =========  =========  ===========  ==========
 
 Run T19 is the ECO and final stages of 4b187c5 on T17's routed database in
@@ -105,6 +106,10 @@ T26 byte for byte.
 Run T28 is the top of 6a77d5c (stretched channel rows) built in the clone
 of T26 from the floorplan on, on C14's partition, with sign-off's DRC and
 timing checks alone (``c15-t27-release.rst``, section 7).
+Run T29 is the top of 32e5e27 (the setup side of the partition inputs held
+to their budgets) built in the same clone from the floorplan on, on C14's
+partition, with a whole sign-off run of the top that wrote the top's rows of
+``signoff.csv`` (``t29-budget-setup.rst``).
 
 Run T11 (marked \*) ran the flow of a67be69 without the west column trunk,
 the fences of the focusing-bit and law word registers and the ECO stage,
@@ -155,6 +160,9 @@ The records of the runs that decided something are:
 - ``c15-t27-release.rst``: runs C15 and T27, the second release run of
   release 1.1, its sign-off with the record, the port budget table, the
   stricter antenna checks and the top's pSD.b markers.
+- ``t29-budget-setup.rst``: run T29, the setup side of the partition
+  inputs held to their budgets, the top's sign-off run with the record and
+  the port budget table.
 - ``c6-t12-closure.rst``: run C6, the partition at its 52% outline, and
   runs T11 and T12, the top with the register stations, the new scan order,
   the clock tree steps, the fences and the ECO stage.

@@ -65,10 +65,17 @@ all four positions, in setup and in hold, except scan in, mode func, at
 design review DR-45): the partition and the top each put a hold delay cell
 on the scan_in path. The stricter antenna deck found no failing shape on
 either GDS of that run (the top has two at a ratio of 201.8 that may stand,
-the partition none). Release 1.1 needs the fix of DR-45 (DR-46 is fixed
-in main, run T28) and a release run (`make release` without
-`SIGNOFF_RECORD`) of a commit that carries the record of its own sign-off
-run; it is not tagged.
+the partition none). DR-46 is fixed in main (run T28), and DR-45 too
+(commit 32e5e27: the top's timing repair holds the setup side of each
+partition input that it drives to its budget). Run T29, the top of
+32e5e27 on the same partition (`runs/t29-budget-setup.rst`), put no delay
+cell on any scan_in path; its port budget table meets every group in all
+four positions (scan in 4.396 to 4.502 ns outside against 5.075 ns), and
+its sign-off run passed every check but `levels`, which read a partition
+report made before the top's RTL changed, and wrote the top's rows of
+`runs/signoff.csv` (setup +0.064 ns, hold +0.052 ns). Release 1.1 needs a
+release run (`make release` without `SIGNOFF_RECORD`) of the commit that
+carries that record; it is not tagged.
 
 The RTL is frozen at commit 0ebd4ce (specification, section 10); the six
 changes since are listed there with their reasons, four of them after
@@ -109,14 +116,15 @@ the law sequencer (DR-43) and the stricter antenna deck, which found no
 failing shape on either GDS of runs C15 and T27.
 
 Open (`signoff/pending`): release 1.1 has no release run with the release
-bars (`release-1.1`); scan in, mode func, missed its budget at `u_part1`
-to `u_part3` by up to 0.065 ns in run T27 and met it in run T28, whose top
-put no hold delay cell on those paths, so the flow does not yet hold it
-(`part-budgets`, DR-45). The top's DRC of run T27 failed pSD.b at three
-places beside the west column (DR-46); the fix in the row set-up
-(6a77d5c) passed sign-off's DRC on run T28, a top built with it, but no
-release run has measured it yet. The bench weaknesses listed in
-`runs/README.rst`, section 2, stand.
+bars (`release-1.1`); the port budgets are met in every position by run T29
+(fix of DR-45) but not yet by a release run's table (`part-budgets`). The
+top's DRC of run T27 failed pSD.b at three places beside the west column
+(DR-46); the fix in the row set-up (6a77d5c) passed sign-off's DRC on runs
+T28 and T29, but no release run has measured it yet. The flow does not
+hold the setup side of the partition outputs (the budget table does), and
+times `test_mode`'s static paths against the new input checks (run T29,
+section 4). The bench weaknesses listed in `runs/README.rst`, section 2,
+stand.
 
 ## Release 1.1 (not made)
 
@@ -131,8 +139,8 @@ release run has measured it yet. The bench weaknesses listed in
   `runs/signoff.csv` that it writes committed; then `make release
   NUM_CORES=8` from a clean clone of that commit, `make views`, and `make
   budget-table` with the SPEF links that the run leaves (see Release 1.0).
-- Open: DR-45, the release run itself, and a release run's measure of
-  DR-46's fix, as listed above.
+- Open: the release run itself, and its measure of the fixes of DR-45
+  and DR-46, as listed above.
 
 ## Release 1.0
 
