@@ -80,7 +80,7 @@ shared as 1.5% for the partition and 1.5% for the top level, and sign-off
 measures each level with its supply taken at nominal on its own pins, so the
 whole 3% is taken inside the block. Any drop in the chip's grid up to the
 TopMetal2 pins comes on top of it and must be budgeted by the chip. The
-power of the block is 178 mW at the typical corner in run T27, an
+power of the block is 178 mW at the typical corner in run T30, an
 estimate, because the top level counts each partition with the power of its
 own run.
 
@@ -105,8 +105,8 @@ Interface, section 5.2).
 
 Both clocks are buffered inside the block. The Liberty view gives the
 insertion delay of each clock as ``min_clock_tree_path`` and
-``max_clock_tree_path`` on its clock pin, for ``clk`` 1.88 ns to 2.86 ns at the
-slow corner and 0.86 ns to 1.29 ns at the fast corner in run T27, so that the
+``max_clock_tree_path`` on its clock pin, for ``clk`` 1.98 ns to 2.91 ns at the
+slow corner and 0.91 ns to 1.32 ns at the fast corner in run T30, so that the
 chip's tree can balance
 the block against its neighbours. These figures are estimates, because the
 view counts each partition through its own Liberty view.
@@ -173,7 +173,7 @@ shift both are held at 1, and both clocks run at 25 MHz (40 ns). While
    =========  ========  ================================================  ======
 
 The chain lengths are those that ``make top-scan-shift`` traces and shifts
-through on the final netlists of runs C15 and T27 (1,402 flops in each
+through on the final netlists of runs C16 and T30 (1,402 flops in each
 partition, 8,182 in all with the top's).
 
 8 Programming
@@ -269,29 +269,29 @@ below, in ``build/views/LEVEL``.
    ===============================  ===============================  ====================  =====
    View                             Files                            Make target           Run
    ===============================  ===============================  ====================  =====
-   Top GDS                          ``rxbf_top.gds``                 ``views``             T27
-   Top LEF                          ``rxbf_top.lef``                 ``views``             T27
-   Top Liberty, slow, typical and   ``rxbf_top_slow.lib``,           ``views``             T27
+   Top GDS                          ``rxbf_top.gds``                 ``views``             T30
+   Top LEF                          ``rxbf_top.lef``                 ``views``             T30
+   Top Liberty, slow, typical and   ``rxbf_top_slow.lib``,           ``views``             T30
    fast (estimates)                 ``rxbf_top_typ.lib``,
                                     ``rxbf_top_fast.lib``
-   Top netlist                      ``rxbf_top.v``                   ``views``             T27
-   Top SPEF, slow, typical, fast    ``rxbf_top_CORNER.spef``         ``views``             T27
-   Top SDC, modes func and shift    ``rxbf_top_func.sdc``,           ``views``             T27
+   Top netlist                      ``rxbf_top.v``                   ``views``             T30
+   Top SPEF, slow, typical, fast    ``rxbf_top_CORNER.spef``         ``views``             T30
+   Top SDC, modes func and shift    ``rxbf_top_func.sdc``,           ``views``             T30
                                     ``rxbf_top_shift.sdc``
-   Partition GDS                    ``rxbf_part.gds``                ``views``             C15
-   Partition abstract (LEF)         ``rxbf_part.lef``                ``part-views``,       C15
+   Partition GDS                    ``rxbf_part.gds``                ``views``             C16
+   Partition abstract (LEF)         ``rxbf_part.lef``                ``part-views``,       C16
                                                                      ``views``
-   Partition Liberty, slow,         ``rxbf_part_CORNER.lib``         ``part-views``,       C15
+   Partition Liberty, slow,         ``rxbf_part_CORNER.lib``         ``part-views``,       C16
    typical and fast                                                  ``views``
-   Partition netlist                ``rxbf_part.v``                  ``views``             C15
-   Partition SPEF, slow, typical,   ``rxbf_part_CORNER.spef``        ``views``             C15
+   Partition netlist                ``rxbf_part.v``                  ``views``             C16
+   Partition SPEF, slow, typical,   ``rxbf_part_CORNER.spef``        ``views``             C16
    fast
-   Partition SDC, modes func and    ``rxbf_part_func.sdc``,          ``views``             C15
+   Partition SDC, modes func and    ``rxbf_part_func.sdc``,          ``views``             C16
    shift                            ``rxbf_part_shift.sdc``
-   Partition port budgets           ``doc/port_budgets.rst``         ``budget-table``      T27
-   Bus plan                         Margay-RXBF Bus Plan             ``bus-plan``          T27
-   Latency counts                   section 11                       ``latency-count``     T27
-   Stricter antenna check, top GDS  ``build/stachecks/antenna``      ``antenna-strict``    T27
+   Partition port budgets           ``doc/port_budgets.rst``         ``budget-table``      T30
+   Bus plan                         Margay-RXBF Bus Plan             ``bus-plan``          T30
+   Latency counts                   section 11                       ``latency-count``     T30
+   Stricter antenna check, top GDS  ``build/stachecks/antenna``      ``antenna-strict``    T30
    ===============================  ===============================  ====================  =====
 
 The partition abstract is used inside ``rxbf_top`` only, but it is handed
@@ -327,7 +327,7 @@ the cycle in which the pixel of that sample index is at ``pix_data``, beyond
 the programmed focusing delay. The transmit latency runs from ``tx_in`` to
 ``tx_out``.
 
-.. table:: Latency, run T27
+.. table:: Latency, run T30
 
    =====================================  ==================  ==================  ==================
    Latency                                Bound               Top netlist count   Testbench

@@ -73,6 +73,8 @@ the kit's deck), or of the detailed router where no sign-off ran.
    T27    top     051e117  6 final      8,305 syn   +0.083    0         +0.060     0          319,815      3
    T28    top     6a77d5c  6 final      8,305 syn   +0.195    0         +0.024     0          317,925      0
    T29    top     32e5e27  6 final      8,305 syn   +0.064    0         +0.052     0          317,997      0
+   C16    part    249f48c  6 final      16,409 syn  +0.143    0         +0.089     0          288,678      0
+   T30    top     249f48c  6 final      8,305 syn   +0.112    0         +0.052     0          317,983      0
    =====  ======  =======  ===========  ==========  ========  ========  =========  =========  ===========  ==========
 
 Run T19 is the ECO and final stages of 4b187c5 on T17's routed database in
@@ -110,6 +112,11 @@ Run T29 is the top of 32e5e27 (the setup side of the partition inputs held
 to their budgets) built in the same clone from the floorplan on, on C14's
 partition, with a whole sign-off run of the top that wrote the top's rows of
 ``signoff.csv`` (``t29-budget-setup.rst``).
+Runs C16 and T30 are the third release run of release 1.1, ``make release``
+in a clean clone of 249f48c: SIGNOFF PASS with the release bars at both
+levels, own checks 11 of 12 (flat hold -0.002 ns), so release 1.1 is not
+made (``c16-t30-release.rst``). C16's final database equals C14's byte for
+byte; T30 differs from T29 from detailed placement on.
 
 Run T11 (marked \*) ran the flow of a67be69 without the west column trunk,
 the fences of the focusing-bit and law word registers and the ECO stage,
@@ -163,6 +170,9 @@ The records of the runs that decided something are:
 - ``t29-budget-setup.rst``: run T29, the setup side of the partition
   inputs held to their budgets, the top's sign-off run with the record and
   the port budget table.
+- ``c16-t30-release.rst``: runs C16 and T30, the third release run of
+  release 1.1, its verdicts, the flat hold miss and the detailed placement
+  that did not repeat T29.
 - ``c6-t12-closure.rst``: run C6, the partition at its 52% outline, and
   runs T11 and T12, the top with the register stations, the new scan order,
   the clock tree steps, the fences and the ECO stage.
@@ -261,7 +271,7 @@ Weaknesses of the bench that these runs showed, not answered by a test:
 ========================
 
 The CI trials below ran ``bash .ci/run`` in a clean clone with an empty
-HOME and ``CI_CORES=6``. Trials 3, 4, 6 and 7 did not run on an idle
+HOME and ``CI_CORES=6``. Trials 3, 4 and 6 to 8 did not run on an idle
 machine: a run of the flow on 8 threads ran beside each. Trial 5 ran with
 nothing else on the machine, at commit d0ecd1f, whose bench has the longer
 ``test=testmode`` of commit fdaf4c7. Trial 3 ran the two function steps
@@ -270,18 +280,18 @@ beside them (``scripts/ci.sh``, commit 9d8e4fc).
 
 .. table:: CI step times at 6 threads, in seconds
 
-   ==============  =============  =============  =============  =============  =============
-   Step            Trial 3        Trial 4        Trial 5        Trial 6        Trial 7
-   ==============  =============  =============  =============  =============  =============
-   top-function    1,173          1,168          1,388          1,661          1,330
-   part-function   1,050          1,071          1,333          1,505          1,208
-   part-flow       302            349            403            504            397
-   part-early      18             33             39             46             49
-   top-synth       33             36             47             50             41
-   own-sims        3 (failed)     77             105            109            90
-   top-early       14             24             28             26             26
-   whole run       25 min 47 s    19 min 33 s    23 min 14 s    27 min 49 s    22 min 16 s
-   ==============  =============  =============  =============  =============  =============
+   ==============  =============  =============  =============  =============  =============  =============
+   Step            Trial 3        Trial 4        Trial 5        Trial 6        Trial 7        Trial 8
+   ==============  =============  =============  =============  =============  =============  =============
+   top-function    1,173          1,168          1,388          1,661          1,330          1,486
+   part-function   1,050          1,071          1,333          1,505          1,208          1,390
+   part-flow       302            349            403            504            397            489
+   part-early      18             33             39             46             49             49
+   top-synth       33             36             47             50             41             45
+   own-sims        3 (failed)     77             105            109            90             128
+   top-early       14             24             28             26             26             36
+   whole run       25 min 47 s    19 min 33 s    23 min 14 s    27 min 49 s    22 min 16 s    24 min 54 s
+   ==============  =============  =============  =============  =============  =============  =============
 
 Trial 3 failed its own simulations, because ``latency-count-bad`` still
 looked for the damaged top's 21 cycles, which the extra register made 22
@@ -296,4 +306,6 @@ Trial 6 ran at commit 051e117 (the strip's valid copy and the ECO rounds)
 beside the second release run of 1.1 (runs C15 and T27, 8 threads), so the
 machine was loaded, and passed all seven steps in 27 min 49 s. Trial 7 ran
 at commit ca830da beside run T28 and its partial sign-off run, and passed
-all seven steps in 22 min 16 s.
+all seven steps in 22 min 16 s. Trial 8 ran at commit 249f48c beside the third
+release run of 1.1 (runs C16 and T30), and passed all seven steps in 24 min
+54 s.

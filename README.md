@@ -43,66 +43,60 @@ column before the coherence product (receive latency 18 cycles, one more
 than release 1.0), a reset register below each partition, a scan_in budget
 split that holds in both modes, a top hold repair that holds every
 partition port to its hold budget, a copy of the qualified valid for the
-strip, and an ECO whose second round repairs what the first left (design
-review, section 5).
+strip, an ECO whose second round repairs what the first left, and a top
+timing repair that holds the setup side of each partition input that it
+drives to its budget (design review, section 5).
 
-The second release run of 1.1 (`make release` in a clean clone of commit
-051e117, runs C15 and T27, record `runs/c15-t27-release.rst`) built both
-levels to GDS, but the sign-off command refused both of its release
-sign-off runs at their start, because that invocation also asked it to
-record the figures, which it does only in a run of its own; `scripts/signoff.sh` now refuses
-that combination before anything runs. `SIGNOFF_RECORD=1 make signoff` on
-the same databases in the same clone then gave, without the release bars,
-SIGNOFF PASS for the partition (29 passed, `lock` among them) and SIGNOFF
-FAIL for the top (29 passed; `drc` failed on three pSD.b markers, DR-46),
-wrote `runs/signoff.csv` and ran the own checks, which all passed (scan
-shift through 4 and 17 chains, four-state reset, latency counts, flat
-timing in both modes at both corners, bus plan, measurements). Its final
-databases equal those of runs C14 and T26 byte for byte. The port budget
-table from that run's SPEFs (`doc/port_budgets.rst`) meets every group in
-all four positions, in setup and in hold, except scan in, mode func, at
-`u_part1` to `u_part3` (5.116 to 5.140 ns outside against 5.075 ns,
-design review DR-45): the partition and the top each put a hold delay cell
-on the scan_in path. The stricter antenna deck found no failing shape on
-either GDS of that run (the top has two at a ratio of 201.8 that may stand,
-the partition none). DR-46 is fixed in main (run T28), and DR-45 too
-(commit 32e5e27: the top's timing repair holds the setup side of each
-partition input that it drives to its budget). Run T29, the top of
-32e5e27 on the same partition (`runs/t29-budget-setup.rst`), put no delay
-cell on any scan_in path; its port budget table meets every group in all
-four positions (scan in 4.396 to 4.502 ns outside against 5.075 ns), and
-its sign-off run passed every check but `levels`, which read a partition
-report made before the top's RTL changed, and wrote the top's rows of
-`runs/signoff.csv` (setup +0.064 ns, hold +0.052 ns). Release 1.1 needs a
-release run (`make release` without `SIGNOFF_RECORD`) of the commit that
-carries that record; it is not tagged.
+The third release run of 1.1 (`make release NUM_CORES=8` in a clean clone
+of commit 249f48c, runs C16 and T30, record `runs/c16-t30-release.rst`)
+gave SIGNOFF PASS with the release bars at both levels (partition 30
+passed, top 31 passed, `record` 18 of 18, `drc` passed), and its port
+budget table (`doc/port_budgets.rst`) meets every group of `rxbf_part` in
+all four positions, in setup and in hold (scan in 4.396 to 4.503 ns outside
+against 5.075 ns: the fix of DR-45, commit 32e5e27, measured first in run
+T29). Its own checks ended `signoff: 11 passed, 1 failed`: flat timing
+across both levels found hold -0.002 ns and -0.001 ns at the fast corner
+from `adc_data[97]` and `adc_data[145]` to their west-column registers,
+which the top's own sign-off passed, because flat timing counts the ports'
+input delay from the mean clock arrival over both levels' registers and
+the top from its own (design review DR-47). So `make release` exited 2 and
+release 1.1 is not made and not tagged. The stricter antenna deck found no
+shape on the partition's GDS, and on the top's two that may stand (201.5)
+and two that fail (257.6), inside `u_part2`'s outline (DR-49).
+`runs/signoff.csv` holds C15's partition figures and run T29's top figures
+(T29: the top of 32e5e27 with a sign-off run of its own that wrote them);
+the release run's top differs from T29 from detailed placement on (DR-48),
+and sign-off's `record` found its figures within tolerance of them (setup
++0.112 ns against +0.064 ns). The earlier release runs of 1.1 are recorded in
+`runs/c14-t25-release-attempt.rst` (stopped in the ECO) and
+`runs/c15-t27-release.rst` (sign-off refused with `--record`; pSD.b, DR-46,
+fixed since).
 
 The RTL is frozen at commit 0ebd4ce (specification, section 10); the six
 changes since are listed there with their reasons, four of them after
-release 1.0. The figures below come from runs C15 and T27 (commit 051e117,
-sign-off without the release bars, record of runs C15 and T27), unless the
+release 1.0. The figures below come from runs C16 and T30 (commit 249f48c,
+the third release run of 1.1, sign-off with the release bars), unless the
 row names another run; release 1.0's are in its record
-(`runs/release-1.0.rst`). Main after commit 6a77d5c builds a top of its
-own (run T28: setup +0.195 ns, hold +0.024 ns, sign-off's DRC passed;
-other sign-off checks not run on it) on the same partition.
+(`runs/release-1.0.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 7.14 ns | partition setup +0.143 ns; top +0.083 ns; flat across both levels +0.083 ns (crossing paths +0.307 ns) | C15, T27 |
-| Hold, fast corner | 50 ps uncertainty | partition +0.089 ns; top +0.060 ns; flat +0.035 ns (crossing paths +0.332 ns) | C15, T27 |
-| Pixels per cycle | 1.0 | 1.0 | bench `test=workload` (sign-off's bench, T27) |
-| Receive latency, worse beam | at most 20 cycles | 18 (bench), 18 (top netlist count) | bench, `make latency-count` on T27 |
-| Transmit latency | exactly 6 cycles | 6 (bench), 6 (top netlist count) | bench, `make latency-count` on T27 |
-| Partition cells | about 18,000 | 16,409 synthesized, 15,692 logic cells | C15 |
-| Top cells | about 10,000 | 8,305 synthesized, 7,868 logic cells | T27 |
-| Partition utilization | 52% | 52.1% of the core (288,678 um2 of cells, 230,082 um2 of SRAMs) | C15 (sign-off's figure) |
-| Channels between instances | at most 40 um | 39.68 um between partitions; columns 39.84 um (west) and 39.68 um (east) | T27, `make top-measure` |
-| Top outline | about 3:1 | 4,450 um x 1,434 um (3.10:1) | T27 |
-| Partition outline | 1,000,000 to 1,026,000 um2 (locked goal) | 1,000 um x 1,013.04 um, 1,013,040 um2 | C15 |
-| Static IR drop, 1.5% per level | 3% per rail in all | partition VDD 0.048%, VSS 0.089%; top VDD 0.120%, VSS 0.085% | C15, T27 |
-| Clock-pin slew | 150 ps (sign-off) | partition 87 ps, top 116 ps, slow corner (worst) | C15, T27, `make part-clock-slew`, `make top-clock-slew` |
-| Mutants, coverage | sign-off's bars | partition 30 of 30 caught, top 30 of 30 caught; lines 98.4% and 99.5%, branches 98.1% and 99.3% | C15, T27 |
-| Top DRC | no violation | 3 violations of pSD.b along the west column's rows (design review DR-46); 0 with the fix of 6a77d5c | T27; T28 (sign-off DRC alone) |
+| Core clock, slow corner | 7.14 ns | partition setup +0.143 ns; top +0.112 ns; flat across both levels +0.112 ns (crossing paths +0.897 ns) | C16, T30 |
+| Hold, fast corner | 50 ps uncertainty | partition +0.089 ns; top +0.052 ns; flat -0.002 ns, missed at two ADC inputs of the top (DR-47; crossing paths +0.350 ns) | C16, T30 |
+| Pixels per cycle | 1.0 | 1.0 | bench `test=workload` (sign-off's bench, T30) |
+| Receive latency, worse beam | at most 20 cycles | 18 (bench), 18 (top netlist count) | bench, `make latency-count` on T30 |
+| Transmit latency | exactly 6 cycles | 6 (bench), 6 (top netlist count) | bench, `make latency-count` on T30 |
+| Partition cells | about 18,000 | 16,409 synthesized, 15,692 logic cells | C16 |
+| Top cells | about 10,000 | 8,305 synthesized, 7,868 logic cells | T30 |
+| Partition utilization | 52% | 52.1% of the core (288,678 um2 of cells, 230,082 um2 of SRAMs) | C16 (sign-off's figure) |
+| Channels between instances | at most 40 um | 39.68 um between partitions; columns 39.84 um (west) and 39.68 um (east) | T30, `make top-measure` |
+| Top outline | about 3:1 | 4,450 um x 1,434 um (3.10:1) | T30 |
+| Partition outline | 1,000,000 to 1,026,000 um2 (locked goal) | 1,000 um x 1,013.04 um, 1,013,040 um2 | C16 |
+| Static IR drop, 1.5% per level | 3% per rail in all | partition VDD 0.048%, VSS 0.089%; top VDD 0.104%, VSS 0.098% | C16, T30 |
+| Clock-pin slew | 150 ps (sign-off) | partition 87 ps, top 101 ps, slow corner (worst) | C16, T30, `make part-clock-slew`, `make top-clock-slew` |
+| Mutants, coverage | sign-off's bars | partition 30 of 30 caught, top 30 of 30 caught; lines 98.4% and 99.5%, branches 98.1% and 99.3% | C16, T30 |
+| Top DRC | no violation | 0 (the 3 pSD.b markers of run T27, DR-46, are gone) | T30 |
+| Port budgets of `rxbf_part` | hold in all four positions | every group met in setup and hold | T30, `make budget-table` |
 
 Closed: both levels' sign-off misses of run T9, the partition outline for
 52%, the scan order, the test-mode specification, the mutant survivors, the
@@ -110,21 +104,23 @@ run order of `make signoff` (design review, section 3), the misses of the
 closure runs: the gate-level `test=abandon` run from a random start, flat
 setup across the levels, the law SRAM antennas and the ECO's capacitance
 check (design review, section 4); and after release 1.0 the valid, partial
-sum, reset, scan and hold budget items DR-32 to DR-34 and DR-36 to DR-44
+sum, reset, scan and budget items DR-32 to DR-34 and DR-36 to DR-46
 (design review, section 5), among them the path from `sample_valid` into
-the law sequencer (DR-43) and the stricter antenna deck, which found no
-failing shape on either GDS of runs C15 and T27.
+the law sequencer (DR-43), scan in over its budget (DR-45, measured in the
+release run's budget table), the pSD.b markers (DR-46), and the stricter
+antenna deck, which found no failing shape on either GDS of runs C15 and
+T27 (but two on the top's GDS of run T30, DR-49, open).
 
-Open (`signoff/pending`): release 1.1 has no release run with the release
-bars (`release-1.1`); the port budgets are met in every position by run T29
-(fix of DR-45) but not yet by a release run's table (`part-budgets`). The
-top's DRC of run T27 failed pSD.b at three places beside the west column
-(DR-46); the fix in the row set-up (6a77d5c) passed sign-off's DRC on runs
-T28 and T29, but no release run has measured it yet. The flow does not
-hold the setup side of the partition outputs (the budget table does), and
-times `test_mode`'s static paths against the new input checks (run T29,
-section 4). The bench weaknesses listed in `runs/README.rst`, section 2,
-stand.
+Open (`signoff/pending`): release 1.1 is not made, since its release run
+missed flat hold by 2 ps at two ADC inputs (`release-1.1`, `flat-hold`,
+DR-47); the top's detailed placement did not repeat from run T29 to the
+release run (`placement-repeat`, DR-48), which sign-off's record allowed;
+the stricter antenna deck fails two shapes inside `u_part2` on the top's
+GDS of run T30 (`antenna-strict`, DR-49).
+The flow does not hold the setup side of the partition outputs (the budget
+table does), and times `test_mode`'s static paths against the new input
+checks (`runs/t29-budget-setup.rst`, section 4). The bench weaknesses
+listed in `runs/README.rst`, section 2, stand.
 
 ## Release 1.1 (not made)
 
@@ -139,8 +135,12 @@ stand.
   `runs/signoff.csv` that it writes committed; then `make release
   NUM_CORES=8` from a clean clone of that commit, `make views`, and `make
   budget-table` with the SPEF links that the run leaves (see Release 1.0).
-- Open: the release run itself, and its measure of the fixes of DR-45
-  and DR-46, as listed above.
+- Measured in its third release run (C16 and T30, commit 249f48c):
+  SIGNOFF PASS with the release bars at both levels, every port budget
+  group met in all four positions, DRC clean; own checks 11 of 12.
+- Open: flat hold at two ADC inputs (DR-47), which keeps the release from
+  being made, the detailed placement that did not repeat (DR-48), and two
+  failing shapes of the stricter antenna deck (DR-49).
 
 ## Release 1.0
 
