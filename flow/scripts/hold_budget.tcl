@@ -128,3 +128,101 @@ if {[llength $budget_parts] > 0} {
     puts "hold_budget: $held clock-to-output arcs, $checked input hold checks and $setup_checked input\
           setup checks of [llength $budget_parts] partitions"
 }
+
+# ------------------------------------------------------------------------------
+# Top input ports held from the mean arrival over both levels
+# ------------------------------------------------------------------------------
+# The top's constraints count each input port's minimum delay from the mean
+# clock arrival of the registers that the layout at hand shows. At the top
+# that is the top's own registers, while flat timing of both levels also
+# counts the partitions' registers, which the tree reaches earlier, and two
+# ADC inputs of the release run T30 that the top's sign-off passed missed hold
+# by 0.002 ns in flat timing (design review DR-47). The flow therefore
+# estimates the mean over both levels at the fast corner, from the top's
+# registers, each partition's clock pin and the partition's own register count
+# and mean arrival from that pin (written beside its views by
+# write_views.tcl), and sets the minimum delay of each input port that counts
+# from clk that much earlier, so that hold repair holds the ports to the flat
+# reference. Only the minimum side changes; sign-off reads the constraints
+# anew. scan_en and test_mode, which every sign-off mode holds by case
+# analysis, keep theirs. On T30's routed top with sign-off's parasitics the
+# estimate was 1.171 ns against 1.237 ns over the top's registers, and the
+# shift of 0.066 ns took adc_data[97] from +0.065 ns to -0.001 ns, where flat
+# timing read -0.002 ns.
+proc ::part_arrival {file} {
+    if {![file exists $file]} {
+        error "hold_budget: $file is missing; the partition's views are older than write_views.tcl"
+    }
+    set channel [open $file r]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^registers (\d+)$} $text -> registers] ||
+        ![regexp -line {^mean_ns ([-0-9.]+)$} $text -> mean]} {
+        error "hold_budget: $file has no 'registers' or 'mean_ns' line"
+    }
+    return [list $registers $mean]
+}
+
+proc ::flat_reference {parts scene} {
+    set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+    if {![dict exists $latencies clk]} {
+        error "hold_budget: clock clk reaches no register of the top"
+    }
+    set top_sum 0.0
+    set top_count 0
+    dict for {pin corners} [dict get $latencies clk] {
+        if {![dict exists $corners $scene]} {
+            error "hold_budget: [sta::get_full_name $pin] has no clk arrival at $scene"
+        }
+        set top_sum [expr {$top_sum + [dict get $corners $scene]}]
+        incr top_count
+    }
+    lassign [::part_arrival $::env(PART_VIEWS)/rxbf_part_$scene.arrival] registers mean
+    set part_sum 0.0
+    set part_count 0
+    foreach inst $parts {
+        set pin [get_pins [get_full_name $inst]/clk]
+        set at [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $at clk $scene]} {
+            error "hold_budget: [get_full_name $pin] has no clk arrival at $scene"
+        }
+        set part_sum [expr {$part_sum + $registers * ([dict get $at clk $scene] + [sta::time_ui_sta $mean])}]
+        incr part_count $registers
+    }
+    return [list [sta::time_sta_ui [expr {$top_sum / $top_count}]] $top_count \
+                [sta::time_sta_ui [expr {($top_sum + $part_sum) / ($top_count + $part_count)}]] \
+                [expr {$top_count + $part_count}]]
+}
+
+if {[llength $budget_parts] > 0} {
+    source /opt/signoff/sdc.tcl
+    lassign [::flat_reference $budget_parts fast] top_mean top_count flat_mean flat_count
+    set shift [expr {$top_mean - $flat_mean}]
+    set shifted 0
+    if {$shift > 0.0} {
+        set sdc_file [file tempfile sdc_name .sdc]
+        close $sdc_file
+        write_sdc $sdc_name
+        set channel [open $sdc_name r]
+        set lines [split [read $channel] "\n"]
+        close $channel
+        file delete $sdc_name
+        foreach line $lines {
+            if {![string match "set_input_delay *" $line] || ![string match "* -min *" $line]} continue
+            if {![regexp {^set_input_delay \S+ -clock \[get_clocks \{(\S+)\}\] -min -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$} \
+                      $line -> clock reference ports]} {
+                error "hold_budget: unparsed minimum input delay in the written constraints: $line"
+            }
+            if {$clock ne "clk"} continue
+            foreach port $ports {
+                if {$port in {scan_en test_mode}} continue
+                set_input_delay [expr {-$shift}] -clock clk -min -add_delay \
+                    -reference_pin [get_pins $reference] [get_ports $port]
+                incr shifted
+            }
+        }
+    }
+    puts [format "hold_budget: mean clk arrival at fast %.3f ns over %d top registers, %.3f ns estimated\
+                  over %d of both levels; %d input ports' minimum delays set to %.3f ns" \
+              $top_mean $top_count $flat_mean $flat_count $shifted [expr {min(0.0, -$shift)}]]
+}

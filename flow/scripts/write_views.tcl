@@ -63,3 +63,21 @@ write_timing_model -library_name rxbf_part_$corner $views/rxbf_part_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/rxbf_part.lef
 }
+
+# The mean clock arrival at the partition's registers and their number, from
+# the partition's clock pin, which the view does not carry. The top's flow
+# weighs them with its own registers to estimate the mean arrival over both
+# levels, from which flat timing counts the top's port budgets
+# (hold_budget.tcl).
+# It is measured after the view is written, since the measurement's timing
+# update changed an arc of the fast view by 0.029 ns when it came first.
+lassign [::clock_arrival::measure clk] clock_name clock_pins clock_means
+if {[dict size $clock_means] != 1 || [dict size $clock_pins] == 0} {
+    error "write_views: clock clk reaches no register with a propagated arrival\
+           (means: $clock_means)"
+}
+set channel [open $views/rxbf_part_$corner.arrival w]
+puts $channel "# Written by flow/scripts/write_views.tcl: clock clk at the $corner corner, from the clock pin"
+puts $channel "registers [dict size $clock_pins]"
+puts $channel [format "mean_ns %.6f" [sta::time_sta_ui [lindex $clock_means 1]]]
+close $channel
