@@ -260,6 +260,9 @@ if {$eco(signoff) ne "none"} {
 
 read_extracted before $eco(db_in)
 report_parasitic_annotation
+# The input ports' minimum delays from the mean clock arrival over both
+# levels, on this extraction (hold_budget.tcl)
+::hold_ports_to_flat_reference $::budget_parts
 set found [misses]
 set before_times [timing]
 summary before extracted $found $before_times
@@ -572,6 +575,7 @@ file copy -force $eco(sdc) [file rootname $eco(db_out)].sdc
 # ------------------------------------------------------------------------------
 read_extracted after $eco(db_out)
 report_parasitic_annotation
+::hold_ports_to_flat_reference $::budget_parts
 set found [misses]
 set after_times [timing]
 summary after extracted $found $after_times

@@ -194,35 +194,46 @@ proc ::flat_reference {parts scene} {
                 [expr {$top_count + $part_count}]]
 }
 
-if {[llength $budget_parts] > 0} {
+# Called by the stages that hold the parasitics that the repair is judged
+# on: the tree stage (post_cts.tcl, on placement estimates) and each ECO
+# round (eco.tcl, on its extraction scaled to sign-off's corners). The
+# stage before global routing keeps the value of the tree stage, which its
+# constraints carry: global routing's estimate of the clock wires put the
+# top's mean at 1.664 ns in a trial of this change (1.271 ns at the tree),
+# and its shift of 0.151 ns put 196 hold buffers on the ports, where the
+# tree stage read 0.046 ns and the routed top about 0.066 ns. The minimum
+# delay is always set to the shift below zero, or to zero where the top's
+# mean is the earlier, so that a later stage replaces an earlier value.
+proc ::hold_ports_to_flat_reference {parts} {
     source /opt/signoff/sdc.tcl
-    lassign [::flat_reference $budget_parts fast] top_mean top_count flat_mean flat_count
-    set shift [expr {$top_mean - $flat_mean}]
+    lassign [::flat_reference $parts fast] top_mean top_count flat_mean flat_count
+    set delay [expr {min(0.0, $flat_mean - $top_mean)}]
+    set sdc_file [file tempfile sdc_name .sdc]
+    close $sdc_file
+    write_sdc $sdc_name
+    set channel [open $sdc_name r]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    file delete $sdc_name
     set shifted 0
-    if {$shift > 0.0} {
-        set sdc_file [file tempfile sdc_name .sdc]
-        close $sdc_file
-        write_sdc $sdc_name
-        set channel [open $sdc_name r]
-        set lines [split [read $channel] "\n"]
-        close $channel
-        file delete $sdc_name
-        foreach line $lines {
-            if {![string match "set_input_delay *" $line] || ![string match "* -min *" $line]} continue
-            if {![regexp {^set_input_delay \S+ -clock \[get_clocks \{(\S+)\}\] -min -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$} \
-                      $line -> clock reference ports]} {
-                error "hold_budget: unparsed minimum input delay in the written constraints: $line"
-            }
-            if {$clock ne "clk"} continue
-            foreach port $ports {
-                if {$port in {scan_en test_mode}} continue
-                set_input_delay [expr {-$shift}] -clock clk -min -add_delay \
-                    -reference_pin [get_pins $reference] [get_ports $port]
-                incr shifted
-            }
+    foreach line $lines {
+        if {![string match "set_input_delay *" $line] || ![string match "* -min *" $line]} continue
+        if {![regexp {^set_input_delay \S+ -clock \[get_clocks \{(\S+)\}\] -min -add_delay -reference_pin \[get_pins \{([^\}]+)\}\] \[get_ports \{([^\}]+)\}\]$} \
+                  $line -> clock reference ports]} {
+            error "hold_budget: unparsed minimum input delay in the written constraints: $line"
+        }
+        if {$clock ne "clk"} continue
+        foreach port $ports {
+            if {$port in {scan_en test_mode}} continue
+            set_input_delay $delay -clock clk -min -add_delay -reference_pin [get_pins $reference] [get_ports $port]
+            incr shifted
         }
     }
     puts [format "hold_budget: mean clk arrival at fast %.3f ns over %d top registers, %.3f ns estimated\
                   over %d of both levels; %d input ports' minimum delays set to %.3f ns" \
-              $top_mean $top_count $flat_mean $flat_count $shifted [expr {min(0.0, -$shift)}]]
+              $top_mean $top_count $flat_mean $flat_count $shifted $delay]
+    if {$shifted == 0} {
+        error "hold_budget: no input port counts its minimum delay from clk with a reference pin"
+    }
 }
+set ::budget_parts $budget_parts

@@ -137,6 +137,11 @@ set ::clock_tree_built 1
 source $::env(RXBF_SDC)
 source $::env(RXBF_ROOT)/flow/scripts/hold_budget.tcl
 estimate_parasitics -placement
+# At the top, the input ports' minimum delays from the mean clock arrival
+# over both levels (hold_budget.tcl), on the tree's placement estimates
+if {[llength $::budget_parts] > 0} {
+    ::hold_ports_to_flat_reference $::budget_parts
+}
 report_worst_slack -max
 report_worst_slack -min
 
