@@ -249,27 +249,33 @@ flow runs of the change.
           the channel rows start, so no filler
           reaches that site and cells faced each
           other across it
-   DR-47  release run T30: flat timing found hold      serious   open: the top's flow is to hold its input       flat timing (``make
-          -0.002 ns and -0.001 ns from                           ports to the earlier reference (an estimate of  flat-timing``) of the next
-          ``adc_data[97]`` and ``adc_data[145]`` to              the mean over both levels from the views'       release run
-          their ``west_samples`` registers, which the            insertion delays), or its hold margin on port
-          top's sign-off passed, because flat timing             paths to the 0.115 ns difference
-          counts the port's minimum input delay from
-          the mean clock arrival over both levels'
-          registers (1.122 ns, fast corner) and the
-          top from its own registers' (1.237 ns)
+   DR-47  release run T30: flat timing found hold      serious   the top's flow sets the minimum delay of each   release run T34: flat hold
+          -0.002 ns and -0.001 ns from                           input port that counts from ``clk`` to the      +0.066 ns in modes func and
+          ``adc_data[97]`` and ``adc_data[145]`` to              difference between the top's mean and an        shift, no ``west_samples``
+          their ``west_samples`` registers, which the            estimate of the mean over both levels, from     register among the 20 worst
+          top's sign-off passed, because flat timing             the partition's register count and mean         endpoints; ECO trial T33
+          counts the ports' minimum input delay from             arrival that ``write_views.tcl`` writes
+          the mean clock arrival over both levels'               (``hold_budget.tcl``), at the tree stage and
+          registers, 0.066 ns earlier at the fast                in each ECO round (9613574, 8edf371; a first
+          corner than the top's own (measured on                 version that also set it at global routing was
+          T30's database; the 1.122 ns first quoted              stopped in its ECO, run T32)
+          was the reference register's early arrival)
    DR-48  release run T30: the stock detailed          minor     open: the cause was not found (not the thread   reruns of the stage (record of
           placement's mirroring mirrored 1,579                   count); sign-off's record took the difference   runs C16 and T30, section 2)
           instances from the same database where run             within its tolerance, and four of four reruns
           T29 had 1,580 (one flop's orientation), and            of the stage at 8 threads gave T30's database
           every later stage of the top differed from
           T29
-   DR-49  release run T30: the stricter antenna deck   serious   open: the pins were not traced; the top's       ``make antenna-strict`` of the
-          found 2 gate shapes at a ratio of 257.6 (at            diodes beside the partition inputs              next release run
-          most 220 may stand) inside ``u_part2``'s               (``block_diodes.tcl``) are to cover them
-          outline on the top's GDS, on nets that the
-          top's metal reaches through a partition
-          pin; run T27's GDS had none
+   DR-49  release runs T30 and T34: the stricter       serious   open in release 1.1: a diode just outside the   run T35 (``make
+          antenna deck found 2 gate shapes at a ratio            partition's edge beside each partition input    antenna-strict``: no shape
+          of 257.6 and 258.4 (at most 220 may stand)             that a top cell drives from 50 um or more (443  over a limit); the next
+          inside ``u_part2``'s outline on the top's              in run T35, ``block_diodes.tcl``), after the    release run
+          GDS: the partition's hold delay cells                  release
+          behind its inputs ``coarse[28]`` and
+          ``scan_in[0]``, whose top drivers stand
+          about 200 and 380 um from the pins; the top
+          put diodes only beside the gates that
+          partitions drive (run T27's GDS had none)
    =====  ===========================================  ========  ==============================================  ==============================
 
 6 Corrections to the plan

@@ -416,6 +416,22 @@ keep only a bound of 7.14 ns with no hold check. So do the paths between
 ``clk`` and ``pclk``, which cross only through the APB handshake's two-stage
 synchronizers with held data.
 
+The port budgets count from the mean clock arrival of the registers that a
+layout shows: at the top its own, in flat timing of both levels all of them.
+The tree reaches the partitions' registers earlier, so the mean over both
+levels lies 0.066 ns before the top's at the fast corner (run T30), and an
+input that the top's sign-off held with that much slack missed hold in flat
+timing (design review DR-47). The top's flow therefore sets the minimum
+delay of each input port that counts from ``clk`` to that difference below
+zero, estimated from the top's registers, each partition's clock pin and the
+partition's register count and mean arrival from its clock pin, which
+``write_views.tcl`` writes beside each view (``hold_budget.tcl``, at the
+tree stage on placement estimates and in each ECO round on its extraction;
+the stage before global routing keeps the tree's value). ``scan_en`` and
+``test_mode``, which every sign-off mode holds by case analysis, keep
+theirs. Sign-off reads the constraints anew, so only the repair sees the
+shift.
+
 8 Flow and checks
 =================
 

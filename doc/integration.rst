@@ -80,7 +80,7 @@ shared as 1.5% for the partition and 1.5% for the top level, and sign-off
 measures each level with its supply taken at nominal on its own pins, so the
 whole 3% is taken inside the block. Any drop in the chip's grid up to the
 TopMetal2 pins comes on top of it and must be budgeted by the chip. The
-power of the block is 178 mW at the typical corner in run T30, an
+power of the block is 178 mW at the typical corner in run T34, an
 estimate, because the top level counts each partition with the power of its
 own run.
 
@@ -106,7 +106,7 @@ Interface, section 5.2).
 Both clocks are buffered inside the block. The Liberty view gives the
 insertion delay of each clock as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on its clock pin, for ``clk`` 1.98 ns to 2.91 ns at the
-slow corner and 0.91 ns to 1.32 ns at the fast corner in run T30, so that the
+slow corner and 0.92 ns to 1.32 ns at the fast corner in run T34, so that the
 chip's tree can balance
 the block against its neighbours. These figures are estimates, because the
 view counts each partition through its own Liberty view.
@@ -173,7 +173,7 @@ shift both are held at 1, and both clocks run at 25 MHz (40 ns). While
    =========  ========  ================================================  ======
 
 The chain lengths are those that ``make top-scan-shift`` traces and shifts
-through on the final netlists of runs C16 and T30 (1,402 flops in each
+through on the final netlists of runs C18 and T34 (1,402 flops in each
 partition, 8,182 in all with the top's).
 
 8 Programming
@@ -269,29 +269,29 @@ below, in ``build/views/LEVEL``.
    ===============================  ===============================  ====================  =====
    View                             Files                            Make target           Run
    ===============================  ===============================  ====================  =====
-   Top GDS                          ``rxbf_top.gds``                 ``views``             T30
-   Top LEF                          ``rxbf_top.lef``                 ``views``             T30
-   Top Liberty, slow, typical and   ``rxbf_top_slow.lib``,           ``views``             T30
+   Top GDS                          ``rxbf_top.gds``                 ``views``             T34
+   Top LEF                          ``rxbf_top.lef``                 ``views``             T34
+   Top Liberty, slow, typical and   ``rxbf_top_slow.lib``,           ``views``             T34
    fast (estimates)                 ``rxbf_top_typ.lib``,
                                     ``rxbf_top_fast.lib``
-   Top netlist                      ``rxbf_top.v``                   ``views``             T30
-   Top SPEF, slow, typical, fast    ``rxbf_top_CORNER.spef``         ``views``             T30
-   Top SDC, modes func and shift    ``rxbf_top_func.sdc``,           ``views``             T30
+   Top netlist                      ``rxbf_top.v``                   ``views``             T34
+   Top SPEF, slow, typical, fast    ``rxbf_top_CORNER.spef``         ``views``             T34
+   Top SDC, modes func and shift    ``rxbf_top_func.sdc``,           ``views``             T34
                                     ``rxbf_top_shift.sdc``
-   Partition GDS                    ``rxbf_part.gds``                ``views``             C16
-   Partition abstract (LEF)         ``rxbf_part.lef``                ``part-views``,       C16
+   Partition GDS                    ``rxbf_part.gds``                ``views``             C18
+   Partition abstract (LEF)         ``rxbf_part.lef``                ``part-views``,       C18
                                                                      ``views``
-   Partition Liberty, slow,         ``rxbf_part_CORNER.lib``         ``part-views``,       C16
+   Partition Liberty, slow,         ``rxbf_part_CORNER.lib``         ``part-views``,       C18
    typical and fast                                                  ``views``
-   Partition netlist                ``rxbf_part.v``                  ``views``             C16
-   Partition SPEF, slow, typical,   ``rxbf_part_CORNER.spef``        ``views``             C16
+   Partition netlist                ``rxbf_part.v``                  ``views``             C18
+   Partition SPEF, slow, typical,   ``rxbf_part_CORNER.spef``        ``views``             C18
    fast
-   Partition SDC, modes func and    ``rxbf_part_func.sdc``,          ``views``             C16
+   Partition SDC, modes func and    ``rxbf_part_func.sdc``,          ``views``             C18
    shift                            ``rxbf_part_shift.sdc``
-   Partition port budgets           ``doc/port_budgets.rst``         ``budget-table``      T30
-   Bus plan                         Margay-RXBF Bus Plan             ``bus-plan``          T30
-   Latency counts                   section 11                       ``latency-count``     T30
-   Stricter antenna check, top GDS  ``build/stachecks/antenna``      ``antenna-strict``    T30
+   Partition port budgets           ``doc/port_budgets.rst``         ``budget-table``      T34
+   Bus plan                         Margay-RXBF Bus Plan             ``bus-plan``          T34
+   Latency counts                   section 11                       ``latency-count``     T34
+   Stricter antenna check, top GDS  ``build/stachecks/antenna``      ``antenna-strict``    T34
    ===============================  ===============================  ====================  =====
 
 The partition abstract is used inside ``rxbf_top`` only, but it is handed
@@ -327,7 +327,7 @@ the cycle in which the pixel of that sample index is at ``pix_data``, beyond
 the programmed focusing delay. The transmit latency runs from ``tx_in`` to
 ``tx_out``.
 
-.. table:: Latency, run T30
+.. table:: Latency, run T34
 
    =====================================  ==================  ==================  ==================
    Latency                                Bound               Top netlist count   Testbench

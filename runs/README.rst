@@ -75,6 +75,11 @@ the kit's deck), or of the detailed router where no sign-off ran.
    T29    top     32e5e27  6 final      8,305 syn   +0.064    0         +0.052     0          317,997      0
    C16    part    249f48c  6 final      16,409 syn  +0.143    0         +0.089     0          288,678      0
    T30    top     249f48c  6 final      8,305 syn   +0.112    0         +0.052     0          317,983      0
+   C17    part    9613574  6 final      16,409 syn  not read  not read  not read   0          not read     not run
+   T32    top     9613574  5 ECO        8,305 syn   -0.325    -4.68     -0.124     0          not read     not run
+   T33    top     8edf371  5 ECO        8,305 syn   +0.097    0         -0.003     not run    not read     not run
+   C18    part    8edf371  6 final      16,409 syn  +0.143    0         +0.089     0          288,678      0
+   T34    top     8edf371  6 final      8,305 syn   +0.116    0         +0.066     0          321,098      0
    =====  ======  =======  ===========  ==========  ========  ========  =========  =========  ===========  ==========
 
 Run T19 is the ECO and final stages of 4b187c5 on T17's routed database in
@@ -117,6 +122,15 @@ in a clean clone of 249f48c: SIGNOFF PASS with the release bars at both
 levels, own checks 11 of 12 (flat hold -0.002 ns), so release 1.1 is not
 made (``c16-t30-release.rst``). C16's final database equals C14's byte for
 byte; T30 differs from T29 from detailed placement on.
+
+Run C17 and T32 are the first release run of 9613574, ``make release`` in a
+clean clone, stopped by hand in the top's ECO (T32's figures are the ECO's
+own after its first round). Run T33 is the ECO of 8edf371 on T30's routed
+database, as a trial (figures the ECO's own). Runs C18 and T34 are the
+release run of release 1.1, ``make release`` in a clean clone of 8edf371:
+SIGNOFF PASS with the release bars at both levels and own checks 12 of 12
+(``c18-t34-release.rst``); ``runs/signoff.csv`` holds T34's top figures
+from a sign-off run with ``--record`` on its databases.
 
 Run T11 (marked \*) ran the flow of a67be69 without the west column trunk,
 the fences of the focusing-bit and law word registers and the ECO stage,
@@ -173,15 +187,19 @@ The records of the runs that decided something are:
 - ``c16-t30-release.rst``: runs C16 and T30, the third release run of
   release 1.1, its verdicts, the flat hold miss and the detailed placement
   that did not repeat T29.
+- ``c18-t34-release.rst``: runs C17 to T35, the flat reference of the
+  top's input ports, the stopped release run, the ECO trial, the release
+  run of release 1.1 and the diodes at the partition inputs.
 - ``c6-t12-closure.rst``: run C6, the partition at its 52% outline, and
   runs T11 and T12, the top with the register stations, the new scan order,
   the clock tree steps, the fences and the ECO stage.
 
 The placed layouts are ``rxbf_part_placed.png`` (run P2) and
 ``rxbf_top_placed.png`` (run T5), and the routed ones
-``rxbf_part_routed.png`` (run C10) and ``rxbf_top_routed.png`` (run T18, whose layout run T20 repeats), from
-the flow's final routing images (``make pictures``). Short report excerpts of P2 and T5 (worst
-endpoints and global-route congestion) are in ``excerpts/``.
+``rxbf_part_routed.png`` (run C18) and ``rxbf_top_routed.png`` (run T34), from
+the flow's final routing images (``make pictures``). Short report excerpts
+(worst endpoints, global-route congestion, sign-off summaries) are in
+``excerpts/``, each file named after its run.
 
 2 Testbench and mutants
 =======================
@@ -271,7 +289,7 @@ Weaknesses of the bench that these runs showed, not answered by a test:
 ========================
 
 The CI trials below ran ``bash .ci/run`` in a clean clone with an empty
-HOME and ``CI_CORES=6``. Trials 3, 4 and 6 to 8 did not run on an idle
+HOME and ``CI_CORES=6``. Trials 3, 4 and 6 to 9 did not run on an idle
 machine: a run of the flow on 8 threads ran beside each. Trial 5 ran with
 nothing else on the machine, at commit d0ecd1f, whose bench has the longer
 ``test=testmode`` of commit fdaf4c7. Trial 3 ran the two function steps
@@ -280,18 +298,18 @@ beside them (``scripts/ci.sh``, commit 9d8e4fc).
 
 .. table:: CI step times at 6 threads, in seconds
 
-   ==============  =============  =============  =============  =============  =============  =============
-   Step            Trial 3        Trial 4        Trial 5        Trial 6        Trial 7        Trial 8
-   ==============  =============  =============  =============  =============  =============  =============
-   top-function    1,173          1,168          1,388          1,661          1,330          1,486
-   part-function   1,050          1,071          1,333          1,505          1,208          1,390
-   part-flow       302            349            403            504            397            489
-   part-early      18             33             39             46             49             49
-   top-synth       33             36             47             50             41             45
-   own-sims        3 (failed)     77             105            109            90             128
-   top-early       14             24             28             26             26             36
-   whole run       25 min 47 s    19 min 33 s    23 min 14 s    27 min 49 s    22 min 16 s    24 min 54 s
-   ==============  =============  =============  =============  =============  =============  =============
+   ==============  =============  =============  =============  =============  =============  =============  =============
+   Step            Trial 3        Trial 4        Trial 5        Trial 6        Trial 7        Trial 8        Trial 9
+   ==============  =============  =============  =============  =============  =============  =============  =============
+   top-function    1,173          1,168          1,388          1,661          1,330          1,486          1,107
+   part-function   1,050          1,071          1,333          1,505          1,208          1,390          1,023
+   part-flow       302            349            403            504            397            489            298
+   part-early      18             33             39             46             49             49             28
+   top-synth       33             36             47             50             41             45             35
+   own-sims        3 (failed)     77             105            109            90             128            75
+   top-early       14             24             28             26             26             36             24
+   whole run       25 min 47 s    19 min 33 s    23 min 14 s    27 min 49 s    22 min 16 s    24 min 54 s    18 min 31 s
+   ==============  =============  =============  =============  =============  =============  =============  =============
 
 Trial 3 failed its own simulations, because ``latency-count-bad`` still
 looked for the damaged top's 21 cycles, which the extra register made 22
@@ -308,4 +326,7 @@ machine was loaded, and passed all seven steps in 27 min 49 s. Trial 7 ran
 at commit ca830da beside run T28 and its partial sign-off run, and passed
 all seven steps in 22 min 16 s. Trial 8 ran at commit 249f48c beside the third
 release run of 1.1 (runs C16 and T30), and passed all seven steps in 24 min
-54 s.
+54 s. Trial 9 ran at commit 8edf371 (the flow of release 1.1) beside two
+sign-off runs of the top on 8 and 4 threads (the record run of T34 and
+that of run T35), and passed all seven steps in 18 min 31 s; why it took
+less than the idle trial 5 was not traced.

@@ -17,16 +17,16 @@ rxbf_part,wire_length_um,922615
 rxbf_top,bench_pixels_per_cycle,1
 rxbf_top,bench_rx_latency_cycles,18
 rxbf_top,bench_tx_latency_cycles,6
-rxbf_top,cell_area_um2,317997
+rxbf_top,cell_area_um2,321098
 rxbf_top,core_area_um2,6.21568e+06
 rxbf_top,die_area_um2,6.3813e+06
 rxbf_top,excepted_endpoints,3592
 rxbf_top,exceptions,14
-rxbf_top,hold_slack_ns,0.051806
+rxbf_top,hold_slack_ns,0.066439
 rxbf_top,max_delays_ns,7.14
 rxbf_top,period_ns,7.14
-rxbf_top,power_mw,177.986
-rxbf_top,setup_slack_ns,0.063521
+rxbf_top,power_mw,178.362
+rxbf_top,setup_slack_ns,0.115677
 rxbf_top,synth_cells,8305
 rxbf_top,timed_endpoints,16016
-rxbf_top,wire_length_um,1.77163e+06
+rxbf_top,wire_length_um,1.78297e+06

@@ -20,83 +20,65 @@ budgets in `doc/implementation.rst`. The runs and their records are in
 
 ## Status
 
-**Release 1.0** (tag `v1.0`) is signed off at both levels with the sign-off
-command's release bars: `make release` in a clean clone of commit 03d4701
-with an empty build folder gave SIGNOFF PASS for the partition (run C11)
-and for the top (run T20), and the own checks on their final netlists and
-databases passed (`signoff: 12 passed, 0 failed`): scan shift through 4 and
-17 chains, the four-state reset simulation, the latency count, flat timing
-across both levels with sign-off's SPEFs (setup and hold +0.014 ns), the
-bus plan and the measurements of utilization, channels and outline. The
-flow stages of that run were built in a first invocation whose top sign-off
-was stopped by a stray kill of its compile processes; a second invocation
-at the same commit kept every flow stage and ran both release sign-off runs
-and all own checks to their end (record of release 1.0, section 1). The
-release notes are below. The open items stand in `signoff/pending`; none of
-them is a row of the sign-off command.
+**Release 1.1** (tag `v1.1`) is signed off at both levels with the sign-off
+command's release bars: `make release NUM_CORES=8` in a clean clone of
+commit 8edf371 with an empty build folder, in one invocation from 21:15 to
+23:16 UTC on 2026-12-25 (runs C18 and T34, record
+`runs/c18-t34-release.rst`), gave SIGNOFF PASS for the partition (30
+passed) and for the top (31 passed, `record` 18 of 18, `drc` and `lvs`
+passed), and the own checks on their final netlists and databases passed
+(`signoff: 12 passed, 0 failed`): scan shift through 4 and 17 chains, the
+four-state reset simulation, the latency counts, flat timing across both
+levels with sign-off's SPEFs in modes func and shift at the slow and fast
+corners, the bus plan and the measurements of utilization, channels and
+outline. Its port budget table (`doc/port_budgets.rst`) meets every group of
+`rxbf_part` in all four positions, in setup and in hold. The commits between
+8edf371 and the tag add records and documents only. The release notes are
+below.
 
-**After release 1.0** main holds the changes for release 1.1, which is not
-made yet: one valid for each sample group (partition ports
-`smp_w_valid[3:0]` and `smp_e_valid[2:0]`), the partial sum and count
-registered beside the partition's east pins and once more in the top's east
-column before the coherence product (receive latency 18 cycles, one more
-than release 1.0), a reset register below each partition, a scan_in budget
-split that holds in both modes, a top hold repair that holds every
-partition port to its hold budget, a copy of the qualified valid for the
-strip, an ECO whose second round repairs what the first left, and a top
-timing repair that holds the setup side of each partition input that it
-drives to its budget (design review, section 5).
+Release 1.1 holds the changes after release 1.0 (design review, section 5):
+one valid for each sample group at the partition ports, the partial sum and
+count registered beside the partition's east pins and once more in the top's
+east column (receive latency 18 cycles, one more than release 1.0), a reset
+register below each partition, a scan_in budget split that holds in both
+modes, a top hold repair that holds every partition port to its hold budget
+and the setup side of each partition input that it drives to its budget, a
+two-round ECO, and, new since the third release run (T30), a top flow that
+holds its input ports from the mean clock arrival over both levels, which
+flat timing uses: T30 had missed flat hold by 2 ps at two ADC inputs (DR-47,
+commits 9613574 and 8edf371). A first release run of 9613574 was stopped in
+its ECO (run T32); the earlier release runs of 1.1 are recorded in
+`runs/c14-t25-release-attempt.rst`, `runs/c15-t27-release.rst` and
+`runs/c16-t30-release.rst`.
 
-The third release run of 1.1 (`make release NUM_CORES=8` in a clean clone
-of commit 249f48c, runs C16 and T30, record `runs/c16-t30-release.rst`)
-gave SIGNOFF PASS with the release bars at both levels (partition 30
-passed, top 31 passed, `record` 18 of 18, `drc` passed), and its port
-budget table (`doc/port_budgets.rst`) meets every group of `rxbf_part` in
-all four positions, in setup and in hold (scan in 4.396 to 4.503 ns outside
-against 5.075 ns: the fix of DR-45, commit 32e5e27, measured first in run
-T29). Its own checks ended `signoff: 11 passed, 1 failed`: flat timing
-across both levels found hold -0.002 ns and -0.001 ns at the fast corner
-from `adc_data[97]` and `adc_data[145]` to their west-column registers,
-which the top's own sign-off passed, because flat timing counts the ports'
-input delay from the mean clock arrival over both levels' registers and
-the top from its own (design review DR-47). So `make release` exited 2 and
-release 1.1 is not made and not tagged. The stricter antenna deck found no
-shape on the partition's GDS, and on the top's two that may stand (201.5)
-and two that fail (257.6), inside `u_part2`'s outline (DR-49).
-`runs/signoff.csv` holds C15's partition figures and run T29's top figures
-(T29: the top of 32e5e27 with a sign-off run of its own that wrote them);
-the release run's top differs from T29 from detailed placement on (DR-48),
-and sign-off's `record` found its figures within tolerance of them (setup
-+0.112 ns against +0.064 ns). The earlier release runs of 1.1 are recorded in
-`runs/c14-t25-release-attempt.rst` (stopped in the ECO) and
-`runs/c15-t27-release.rst` (sign-off refused with `--record`; pSD.b, DR-46,
-fixed since).
+**Release 1.0** (tag `v1.0`, runs C11 and T20, record
+`runs/release-1.0.rst`) is signed off in the same way; its notes are below.
 
 The RTL is frozen at commit 0ebd4ce (specification, section 10); the six
 changes since are listed there with their reasons, four of them after
-release 1.0. The figures below come from runs C16 and T30 (commit 249f48c,
-the third release run of 1.1, sign-off with the release bars), unless the
-row names another run; release 1.0's are in its record
-(`runs/release-1.0.rst`).
+release 1.0. The figures below come from runs C18 and T34 (commit 8edf371,
+the release run of 1.1, sign-off with the release bars), unless the row
+names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 7.14 ns | partition setup +0.143 ns; top +0.112 ns; flat across both levels +0.112 ns (crossing paths +0.897 ns) | C16, T30 |
-| Hold, fast corner | 50 ps uncertainty | partition +0.089 ns; top +0.052 ns; flat -0.002 ns, missed at two ADC inputs of the top (DR-47; crossing paths +0.350 ns) | C16, T30 |
-| Pixels per cycle | 1.0 | 1.0 | bench `test=workload` (sign-off's bench, T30) |
-| Receive latency, worse beam | at most 20 cycles | 18 (bench), 18 (top netlist count) | bench, `make latency-count` on T30 |
-| Transmit latency | exactly 6 cycles | 6 (bench), 6 (top netlist count) | bench, `make latency-count` on T30 |
-| Partition cells | about 18,000 | 16,409 synthesized, 15,692 logic cells | C16 |
-| Top cells | about 10,000 | 8,305 synthesized, 7,868 logic cells | T30 |
-| Partition utilization | 52% | 52.1% of the core (288,678 um2 of cells, 230,082 um2 of SRAMs) | C16 (sign-off's figure) |
-| Channels between instances | at most 40 um | 39.68 um between partitions; columns 39.84 um (west) and 39.68 um (east) | T30, `make top-measure` |
-| Top outline | about 3:1 | 4,450 um x 1,434 um (3.10:1) | T30 |
-| Partition outline | 1,000,000 to 1,026,000 um2 (locked goal) | 1,000 um x 1,013.04 um, 1,013,040 um2 | C16 |
-| Static IR drop, 1.5% per level | 3% per rail in all | partition VDD 0.048%, VSS 0.089%; top VDD 0.104%, VSS 0.098% | C16, T30 |
-| Clock-pin slew | 150 ps (sign-off) | partition 87 ps, top 101 ps, slow corner (worst) | C16, T30, `make part-clock-slew`, `make top-clock-slew` |
-| Mutants, coverage | sign-off's bars | partition 30 of 30 caught, top 30 of 30 caught; lines 98.4% and 99.5%, branches 98.1% and 99.3% | C16, T30 |
-| Top DRC | no violation | 0 (the 3 pSD.b markers of run T27, DR-46, are gone) | T30 |
-| Port budgets of `rxbf_part` | hold in all four positions | every group met in setup and hold | T30, `make budget-table` |
+| Core clock, slow corner | 7.14 ns | partition setup +0.143 ns; top +0.116 ns; flat across both levels +0.116 ns (crossing paths +0.896 ns) | C18, T34 |
+| Hold, fast corner | 50 ps uncertainty | partition +0.089 ns; top +0.066 ns; flat across both levels +0.066 ns (crossing paths +0.348 ns) | C18, T34 |
+| Pixels per cycle | 1.0 | 1.0 | bench `test=workload` (sign-off's bench, T34) |
+| Receive latency, worse beam | at most 20 cycles | 18 (bench), 18 (top netlist count) | bench, `make latency-count` on T34 |
+| Transmit latency | exactly 6 cycles | 6 (bench), 6 (top netlist count) | bench, `make latency-count` on T34 |
+| Partition cells | about 18,000 | 16,409 synthesized, 15,692 logic cells | C18 |
+| Top cells | about 10,000 | 8,305 synthesized, 7,868 logic cells | T34 |
+| Partition utilization | 52% | 52.1% of the core (288,678 um2 of cells, 230,082 um2 of SRAMs) | C18 (sign-off's figure) |
+| Channels between instances | at most 40 um | 39.68 um between partitions; columns 39.84 um (west) and 39.68 um (east) | T34, `make top-measure` |
+| Top outline | about 3:1 | 4,450 um x 1,434 um (3.10:1) | T34 |
+| Partition outline | 1,000,000 to 1,026,000 um2 (locked goal) | 1,000 um x 1,013.04 um, 1,013,040 um2 | C18 |
+| Static IR drop, 1.5% per level | 3% per rail in all | partition VDD 0.048%, VSS 0.089%; top VDD 0.104%, VSS 0.098% | C18, T34 |
+| Clock-pin slew | 150 ps (sign-off) | partition 87 ps, top 101 ps, slow corner (worst) | C18, T34, `make part-clock-slew`, `make top-clock-slew` |
+| Mutants, coverage | sign-off's bars | partition 30 of 30 caught, top 30 of 30 caught; lines 98.4% and 99.5%, branches 98.1% and 99.3% | C18, T34 |
+| Top DRC | no violation | 0 | T34 |
+| Port budgets of `rxbf_part` | hold in all four positions | every group met in setup and hold | T34, `make budget-table` |
+| Power, typical corner | no limit (an estimate for the chip) | 178 mW, each partition counted with its own run | T34 |
 
 Closed: both levels' sign-off misses of run T9, the partition outline for
 52%, the scan order, the test-mode specification, the mutant survivors, the
@@ -104,43 +86,50 @@ run order of `make signoff` (design review, section 3), the misses of the
 closure runs: the gate-level `test=abandon` run from a random start, flat
 setup across the levels, the law SRAM antennas and the ECO's capacitance
 check (design review, section 4); and after release 1.0 the valid, partial
-sum, reset, scan and budget items DR-32 to DR-34 and DR-36 to DR-46
+sum, reset, scan and budget items DR-32 to DR-34 and DR-36 to DR-47
 (design review, section 5), among them the path from `sample_valid` into
-the law sequencer (DR-43), scan in over its budget (DR-45, measured in the
-release run's budget table), the pSD.b markers (DR-46), and the stricter
-antenna deck, which found no failing shape on either GDS of runs C15 and
-T27 (but two on the top's GDS of run T30, DR-49, open).
+the law sequencer (DR-43), scan in over its budget (DR-45), the pSD.b
+markers (DR-46) and flat hold at the ADC inputs (DR-47, measured in the
+release run).
 
-Open (`signoff/pending`): release 1.1 is not made, since its release run
-missed flat hold by 2 ps at two ADC inputs (`release-1.1`, `flat-hold`,
-DR-47); the top's detailed placement did not repeat from run T29 to the
-release run (`placement-repeat`, DR-48), which sign-off's record allowed;
-the stricter antenna deck fails two shapes inside `u_part2` on the top's
-GDS of run T30 (`antenna-strict`, DR-49).
-The flow does not hold the setup side of the partition outputs (the budget
-table does), and times `test_mode`'s static paths against the new input
-checks (`runs/t29-budget-setup.rst`, section 4). The bench weaknesses
-listed in `runs/README.rst`, section 2, stand.
+Open (`signoff/pending`): the stricter antenna deck fails two gate shapes
+(ratio 258.4) and finds two that may stand (201.5) inside `u_part2` on the
+top's GDS of release run T34, as in T30: the partition's hold delay cells
+behind its inputs `coarse[28]` and `scan_in[0]`, whose top drivers stand
+about 200 and 380 um away (`antenna-strict`, DR-49); the partition's GDS has
+none. The top's detailed placement does not repeat from run to run
+(`placement-repeat`, DR-48), which sign-off's record allows. The flow does
+not hold the setup side of the partition outputs (the budget table does),
+and times `test_mode`'s static paths against the partition input checks
+(`runs/t29-budget-setup.rst`, section 4). The bench weaknesses listed in
+`runs/README.rst`, section 2, stand.
 
-## Release 1.1 (not made)
+## Release 1.1
+
+Release 1.1 is the commit tagged `v1.1`. Its databases and the verdicts of
+its release run (C18, T34) come from commit 8edf371.
 
 - Changed at the partition ports: `smp_w_valid[3:0]` and
   `smp_e_valid[2:0]` in place of one valid each way, and the scan_in
   budget split (Margay-RXBF Integration Notes, section 10). The top's ports
   are unchanged.
 - Changed in latency: receive latency 18 cycles (beam 0: 17), one more than
-  release 1.0; transmit latency 6 cycles as before.
-- To build it: when the flow changes the sign-off figures,
-  `SIGNOFF_RECORD=1 make signoff NUM_CORES=8` first, and the
-  `runs/signoff.csv` that it writes committed; then `make release
-  NUM_CORES=8` from a clean clone of that commit, `make views`, and `make
-  budget-table` with the SPEF links that the run leaves (see Release 1.0).
-- Measured in its third release run (C16 and T30, commit 249f48c):
-  SIGNOFF PASS with the release bars at both levels, every port budget
-  group met in all four positions, DRC clean; own checks 11 of 12.
-- Open: flat hold at two ADC inputs (DR-47), which keeps the release from
-  being made, the detailed placement that did not repeat (DR-48), and two
-  failing shapes of the stricter antenna deck (DR-49).
+  release 1.0, which the envelope detector sees; transmit latency 6 cycles as
+  before.
+- Delivered: as in release 1.0 (below), with the port budget table met in
+  all four positions, the bus plan and the integration figures of runs C18
+  and T34.
+- How to build: with the tools below, `make release NUM_CORES=8` from a
+  clean clone (about 2 h on 8 threads: 64 min of flow, 56 min of checks);
+  then `make views`, and `make budget-table` with
+  `TOP_SPEF=build/stachecks/signoff_spef/rxbf_top_CORNER.spef` and
+  `PART_SPEF=build/stachecks/signoff_spef/rxbf_part_CORNER.spef`, the links
+  to sign-off's SPEFs that the release run leaves. When a change moves the
+  sign-off figures, `SIGNOFF_RECORD=1 make signoff NUM_CORES=8` first, and the
+  `runs/signoff.csv` that it writes committed.
+- Open: the two failing shapes of the stricter antenna deck inside
+  `u_part2` (DR-49), the detailed placement that does not repeat (DR-48),
+  and the weaknesses listed above.
 
 ## Release 1.0
 
@@ -187,8 +176,9 @@ global placement and timing repair with its checks (`make ci-flow`), the
 project's own simulations on what CI builds (`make ci-sim`), and `signoff run
 --early` on the placed partition and the synthesized top, the two function
 steps and the flow steps in three lanes side by side. It ends with a line
-`ci: N passed, N failed`. With `CI_CORES=6` on an idle machine it took
-23 min 14 s from a clean clone (`runs/README.rst`, section 3).
+`ci: N passed, N failed`. With `CI_CORES=6` it took 18 min 31 s from a
+clean clone of commit 8edf371, beside two sign-off runs, and 23 min 14 s on
+an idle machine at an earlier commit (`runs/README.rst`, section 3).
 
 ## Building
 
