@@ -266,11 +266,11 @@ flow runs of the change.
           T29 had 1,580 (one flop's orientation), and            of the stage at 8 threads gave T30's database
           every later stage of the top differed from
           T29
-   DR-49  release runs T30 and T34: the stricter       serious   open in release 1.1: a diode just outside the   run T35 (``make
-          antenna deck found 2 gate shapes at a ratio            partition's edge beside each partition input    antenna-strict``: no shape
-          of 257.6 and 258.4 (at most 220 may stand)             that a top cell drives from 50 um or more (443  over a limit); the next
-          inside ``u_part2``'s outline on the top's              in run T35, ``block_diodes.tcl``), after the    release run
-          GDS: the partition's hold delay cells                  release
+   DR-49  release runs T30 and T34: the stricter       serious   fixed after release 1.1: a diode just outside   run T35 (``make
+          antenna deck found 2 gate shapes at a ratio            the partition's edge beside each partition      antenna-strict``: no shape
+          of 257.6 and 258.4 (at most 220 may stand)             input that a top cell drives from 50 um or      over a limit; budget table
+          inside ``u_part2``'s outline on the top's              more (``block_diodes.tcl``, 443 in run T35);    met; sign-off of its top); the
+          GDS: the partition's hold delay cells                  not yet in a release run                        next release run
           behind its inputs ``coarse[28]`` and
           ``scan_in[0]``, whose top drivers stand
           about 200 and 380 um from the pins; the top

@@ -80,6 +80,7 @@ the kit's deck), or of the detailed router where no sign-off ran.
    T33    top     8edf371  5 ECO        8,305 syn   +0.097    0         -0.003     not run    not read     not run
    C18    part    8edf371  6 final      16,409 syn  +0.143    0         +0.089     0          288,678      0
    T34    top     8edf371  6 final      8,305 syn   +0.116    0         +0.066     0          321,098      0
+   T35    top     8edf371  6 final      8,305 syn   +0.212    0         +0.068     0          not read     not run
    =====  ======  =======  ===========  ==========  ========  ========  =========  =========  ===========  ==========
 
 Run T19 is the ECO and final stages of 4b187c5 on T17's routed database in
@@ -130,7 +131,11 @@ database, as a trial (figures the ECO's own). Runs C18 and T34 are the
 release run of release 1.1, ``make release`` in a clean clone of 8edf371:
 SIGNOFF PASS with the release bars at both levels and own checks 12 of 12
 (``c18-t34-release.rst``); ``runs/signoff.csv`` holds T34's top figures
-from a sign-off run with ``--record`` on its databases.
+from a sign-off run with ``--record`` on its databases. Run T35 is the top
+of 8edf371 with the partition-input diodes of ``block_diodes.tcl`` in the
+commit after release 1.1, in a clone of its own on a partition equal to
+C18's; its slack is that of a sign-off run that had not finished its other
+checks when recorded (``c18-t34-release.rst``, section 6).
 
 Run T11 (marked \*) ran the flow of a67be69 without the west column trunk,
 the fences of the focusing-bit and law word registers and the ECO stage,

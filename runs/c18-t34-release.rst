@@ -171,12 +171,44 @@ In the release clone, on the release run's databases:
   and 2 at 201.5 that may stand, at (2669.97, 443.06) and (2669.97,
   445.02) um, the places of T30's (section 6).
 
-6 Open
+6 Run T35: diodes at the partition inputs, after the release
+============================================================
+
+Run T35 is the top of 8edf371 with the partition-input diodes of
+``block_diodes.tcl`` (the code of the commit after release 1.1; its comment
+on this run was added after it), ``make top-final NUM_CORES=6`` from the
+floorplan on, in a clone of its own on a partition rebuilt there at 8edf371,
+whose ``6_final.odb``, DEF and netlist equal C18's byte for byte. Each
+partition input that a top cell drives from 50 um or more got a diode just
+outside the partition's edge at its pin (443 diodes), before global
+routing; legalizing moved cells by at most 185.5 um.
+
+- ECO: round 1 from setup -0.189 ns and hold -0.033 ns (fast) to setup
+  +0.170 ns and hold -0.018 ns; round 2 ended at setup +0.171 ns and hold
+  -0.019 ns (fast), +0.142 ns (slow), on three focusing-bit inputs of
+  ``u_part2`` and ``u_part3`` checked against the view's largest insertion
+  delay.
+- ``make antenna-strict`` (1,028 s of KLayout): no gate shape over a limit.
+- ``make budget-table`` with T35's sign-off SPEFs and the partition's of
+  C16: every group met in all four positions; focusing bits in hold 0.080 to
+  0.357 ns outside against 0, scan in 4.395 to 4.658 ns against 5.075 ns.
+- Its sign-off run (``signoff run signoff/rxbf_top.toml``, not a release
+  run, an output folder of its own, 4 jobs) had passed 15 checks when this
+  was written, among them ``slack`` (its reports: setup +0.212 ns in mode
+  func at the slow corner, hold +0.068 ns at the fast corner), ``electrical``,
+  ``antenna``, ``equiv`` and ``parasitics``; ``drc``, ``lvs``, ``bench`` and
+  the rest had not finished, so T35 is not signed off.
+
+The diodes are in main after release 1.1 (DR-49); no release run has them
+yet.
+
+7 Open
 ======
 
 - The stricter antenna deck fails two gate shapes inside ``u_part2`` on the
   top's GDS of the release run (DR-49), so ``antenna-strict`` stays in
-  signoff/pending. The cause is traced: the partition's hold delay cells
+  signoff/pending until a release run with the diodes of section 6. The
+  cause is traced: the partition's hold delay cells
   ``hold3305`` (behind ``coarse[28]``, a Metal2 pin, top driver
   ``u_reg_file/g_part[2].u_group/g_slot[0].active_value[28]`` at
   (2797.44, 302.40) um) and ``hold3396`` (behind ``scan_in[0]``, top driver
