@@ -294,7 +294,7 @@ Weaknesses of the bench that these runs showed, not answered by a test:
 ========================
 
 The CI trials below ran ``bash .ci/run`` in a clean clone with an empty
-HOME and ``CI_CORES=6``. Trials 3, 4 and 6 to 9 did not run on an idle
+HOME and ``CI_CORES=6``. Trials 3, 4 and 6 to 10 did not run on an idle
 machine: a run of the flow on 8 threads ran beside each. Trial 5 ran with
 nothing else on the machine, at commit d0ecd1f, whose bench has the longer
 ``test=testmode`` of commit fdaf4c7. Trial 3 ran the two function steps
@@ -303,18 +303,18 @@ beside them (``scripts/ci.sh``, commit 9d8e4fc).
 
 .. table:: CI step times at 6 threads, in seconds
 
-   ==============  =============  =============  =============  =============  =============  =============  =============
-   Step            Trial 3        Trial 4        Trial 5        Trial 6        Trial 7        Trial 8        Trial 9
-   ==============  =============  =============  =============  =============  =============  =============  =============
-   top-function    1,173          1,168          1,388          1,661          1,330          1,486          1,107
-   part-function   1,050          1,071          1,333          1,505          1,208          1,390          1,023
-   part-flow       302            349            403            504            397            489            298
-   part-early      18             33             39             46             49             49             28
-   top-synth       33             36             47             50             41             45             35
-   own-sims        3 (failed)     77             105            109            90             128            75
-   top-early       14             24             28             26             26             36             24
-   whole run       25 min 47 s    19 min 33 s    23 min 14 s    27 min 49 s    22 min 16 s    24 min 54 s    18 min 31 s
-   ==============  =============  =============  =============  =============  =============  =============  =============
+   ==============  =============  =============  =============  =============  =============  =============  =============  =============
+   Step            Trial 3        Trial 4        Trial 5        Trial 6        Trial 7        Trial 8        Trial 9        Trial 10
+   ==============  =============  =============  =============  =============  =============  =============  =============  =============
+   top-function    1,173          1,168          1,388          1,661          1,330          1,486          1,107          1,230
+   part-function   1,050          1,071          1,333          1,505          1,208          1,390          1,023          1,148
+   part-flow       302            349            403            504            397            489            298            332
+   part-early      18             33             39             46             49             49             28             33
+   top-synth       33             36             47             50             41             45             35             40
+   own-sims        3 (failed)     77             105            109            90             128            75             86
+   top-early       14             24             28             26             26             36             24             25
+   whole run       25 min 47 s    19 min 33 s    23 min 14 s    27 min 49 s    22 min 16 s    24 min 54 s    18 min 31 s    20 min 35 s
+   ==============  =============  =============  =============  =============  =============  =============  =============  =============
 
 Trial 3 failed its own simulations, because ``latency-count-bad`` still
 looked for the damaged top's 21 cycles, which the extra register made 22
@@ -334,4 +334,7 @@ release run of 1.1 (runs C16 and T30), and passed all seven steps in 24 min
 54 s. Trial 9 ran at commit 8edf371 (the flow of release 1.1) beside two
 sign-off runs of the top on 8 and 4 threads (the record run of T34 and
 that of run T35), and passed all seven steps in 18 min 31 s; why it took
-less than the idle trial 5 was not traced.
+less than the idle trial 5 was not traced. Trial 10 ran at commit b2c9dcb
+(release 1.1's flow with the partition-input diodes, which CI does not
+reach) beside the unfinished sign-off run of T35 on 4 jobs, and passed all
+seven steps in 20 min 35 s.

@@ -32,9 +32,11 @@ four-state reset simulation, the latency counts, flat timing across both
 levels with sign-off's SPEFs in modes func and shift at the slow and fast
 corners, the bus plan and the measurements of utilization, channels and
 outline. Its port budget table (`doc/port_budgets.rst`) meets every group of
-`rxbf_part` in all four positions, in setup and in hold. The commits between
-8edf371 and the tag add records and documents only. The release notes are
-below.
+`rxbf_part` in all four positions, in setup and in hold. The stricter
+antenna deck, which is not a check of the release, finds no shape on the
+partition's GDS and two failing ones inside `u_part2` on the top's (DR-49,
+open). The commits between 8edf371 and the tag add records and documents
+only. The release notes are below.
 
 Release 1.1 holds the changes after release 1.0 (design review, section 5):
 one valid for each sample group at the partition ports, the partial sum and
@@ -187,9 +189,10 @@ global placement and timing repair with its checks (`make ci-flow`), the
 project's own simulations on what CI builds (`make ci-sim`), and `signoff run
 --early` on the placed partition and the synthesized top, the two function
 steps and the flow steps in three lanes side by side. It ends with a line
-`ci: N passed, N failed`. With `CI_CORES=6` it took 18 min 31 s from a
-clean clone of commit 8edf371, beside two sign-off runs, and 23 min 14 s on
-an idle machine at an earlier commit (`runs/README.rst`, section 3).
+`ci: N passed, N failed`. With `CI_CORES=6` it took 20 min 35 s from a
+clean clone of commit b2c9dcb and 18 min 31 s at 8edf371, each beside
+sign-off runs, and 23 min 14 s on an idle machine at an earlier commit
+(`runs/README.rst`, section 3).
 
 ## Building
 
