@@ -266,14 +266,14 @@ flow runs of the change.
           T29 had 1,580 (one flop's orientation), and            of the stage at 8 threads gave T30's database
           every later stage of the top differed from
           T29
-   DR-49  release runs T30 and T34: the stricter       serious   fixed after release 1.1: a diode just outside   run T35 (``make
-          antenna deck found 2 gate shapes at a ratio            the partition's edge beside each partition      antenna-strict``: no shape
-          of 257.6 and 258.4 (at most 220 may stand)             input that a top cell drives from 50 um or      over a limit; budget table
-          inside ``u_part2``'s outline on the top's              more (``block_diodes.tcl``, 443 in run T35);    met; sign-off of its top); the
-          GDS: the partition's hold delay cells                  not yet in a release run                        next release run
-          behind its inputs ``coarse[28]`` and
-          ``scan_in[0]``, whose top drivers stand
-          about 200 and 380 um from the pins; the top
+   DR-49  release runs T30 and T34: the stricter       serious   open: a diode just outside the partition's      run T35 (``make
+          antenna deck found 2 gate shapes at a ratio            edge beside each partition input that a top     antenna-strict``: no shape;
+          of 257.6 and 258.4 (at most 220 may stand)             cell drives from 50 um or more (commit          budget table met; sign-off
+          inside ``u_part2``'s outline on the top's              b2c9dcb, 443 diodes) left no shape in run T35,  stopped unfinished); the next
+          GDS: the partition's hold delay cells                  but T35's sign-off DRC found 30,400 TM2Fil.a    release run
+          behind its inputs ``coarse[28]`` and                   markers in one deck where T34's found none,
+          ``scan_in[0]``, whose top drivers stand                not traced, so the step was withdrawn from the
+          about 200 and 380 um from the pins; the top            flow until that is understood
           put diodes only beside the gates that
           partitions drive (run T27's GDS had none)
    =====  ===========================================  ========  ==============================================  ==============================

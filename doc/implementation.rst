@@ -313,12 +313,7 @@ the gates inside through an abstract that carries no antenna values. The
 clock ports get their diodes after the tree is built, since the tree builder
 stops on a diode in the clock net. At the top, ``flow/scripts/block_diodes.tcl``
 puts a diode beside each gate that a partition output drives, before global
-routing, for the same reason, and one just outside the partition's edge
-beside each partition input that a top cell drives from 50 um or more, since
-the gate behind that pin (the partition's hold delay cell) is charged by the
-top's wire: without them the stricter antenna deck failed two such gates in
-``u_part2`` (runs T30 and T34, design review DR-49), with them none (run
-T35).
+routing, for the same reason.
 
 7 Port budgets
 ==============

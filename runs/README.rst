@@ -132,10 +132,10 @@ release run of release 1.1, ``make release`` in a clean clone of 8edf371:
 SIGNOFF PASS with the release bars at both levels and own checks 12 of 12
 (``c18-t34-release.rst``); ``runs/signoff.csv`` holds T34's top figures
 from a sign-off run with ``--record`` on its databases. Run T35 is the top
-of 8edf371 with the partition-input diodes of ``block_diodes.tcl`` in the
-commit after release 1.1, in a clone of its own on a partition equal to
-C18's; its slack is that of a sign-off run that had not finished its other
-checks when recorded (``c18-t34-release.rst``, section 6).
+of 8edf371 with the partition-input diodes of ``block_diodes.tcl`` of
+commit b2c9dcb (taken out again since), in a clone of its own on a partition
+equal to C18's; its slack is that of a sign-off run that was stopped before
+its DRC and other checks ended (``c18-t34-release.rst``, section 6).
 
 Run T11 (marked \*) ran the flow of a67be69 without the west column trunk,
 the fences of the focusing-bit and law word registers and the ECO stage,

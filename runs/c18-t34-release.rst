@@ -193,22 +193,28 @@ routing; legalizing moved cells by at most 185.5 um.
   C16: every group met in all four positions; focusing bits in hold 0.080 to
   0.357 ns outside against 0, scan in 4.395 to 4.658 ns against 5.075 ns.
 - Its sign-off run (``signoff run signoff/rxbf_top.toml``, not a release
-  run, an output folder of its own, 4 jobs) had passed 15 checks when this
-  was written, among them ``slack`` (its reports: setup +0.212 ns in mode
-  func at the slow corner, hold +0.068 ns at the fast corner), ``electrical``,
-  ``antenna``, ``equiv`` and ``parasitics``; ``drc``, ``lvs``, ``bench`` and
-  the rest had not finished, so T35 is not signed off.
+  run, an output folder of its own, 4 jobs) passed 15 checks, among them
+  ``slack`` (its reports: setup +0.212 ns in mode func at the slow corner,
+  hold +0.068 ns at the fast corner), ``electrical``, ``antenna``, ``equiv``
+  and ``parasitics``. Its ``drc`` decks ran far longer than T34's (one over
+  90 min), and the sixth extra deck's report held 30,400 ``TM2Fil.a``
+  markers, where every deck of T34's sign-off run with the record had none.
+  The run was stopped at 01:22 before ``drc``, ``lvs``, ``bench`` and the
+  rest ended, so T35 is not signed off, and whether the diodes cause the
+  markers was not traced (they lie on Metal1 and below; TopMetal2 carries
+  only the grid).
 
-The diodes are in main after release 1.1 (DR-49); no release run has them
-yet.
+The step went into main as commit b2c9dcb after release 1.1 and was taken
+out again for the markers above, so main's flow is that of the release
+until they are understood (DR-49).
 
 7 Open
 ======
 
 - The stricter antenna deck fails two gate shapes inside ``u_part2`` on the
   top's GDS of the release run (DR-49), so ``antenna-strict`` stays in
-  signoff/pending until a release run with the diodes of section 6. The
-  cause is traced: the partition's hold delay cells
+  signoff/pending; the diodes of section 6 removed the shapes but are not
+  in the flow (section 6). The cause is traced: the partition's hold delay cells
   ``hold3305`` (behind ``coarse[28]``, a Metal2 pin, top driver
   ``u_reg_file/g_part[2].u_group/g_slot[0].active_value[28]`` at
   (2797.44, 302.40) um) and ``hold3396`` (behind ``scan_in[0]``, top driver

@@ -56,15 +56,16 @@ its ECO (run T32); the earlier release runs of 1.1 are recorded in
 **Release 1.0** (tag `v1.0`, runs C11 and T20, record
 `runs/release-1.0.rst`) is signed off in the same way; its notes are below.
 
-**After release 1.1** main adds, in the top's flow, a diode just outside the
-partition's edge beside each partition input that a top cell drives from
-50 um or more (DR-49). Run T35, the top of the release's commit with that
-step, placed 443 such diodes, and the stricter antenna deck found no shape
-over a limit on its GDS, where the release run's has two that fail
-(`runs/c18-t34-release.rst`, section 6); its sign-off run had passed
-`slack` (setup +0.212 ns, hold +0.068 ns), `electrical` and `antenna`, and
-not finished `drc` and `lvs`, when this was written. No release run
-has the step yet, so `antenna-strict` stays open.
+**After release 1.1** a diode just outside the partition's edge beside each
+partition input that a top cell drives from 50 um or more (commit b2c9dcb,
+DR-49) was tried in run T35: 443 diodes, and the stricter antenna deck found
+no shape over a limit on its GDS, where the release run's has two that fail.
+T35's sign-off run passed `slack` (setup +0.212 ns, hold +0.068 ns),
+`electrical` and `antenna`, but one of its DRC decks found 30,400 TM2Fil.a
+markers where T34's found none, and it was stopped before its end; the cause
+was not traced, so the step is withdrawn from main's flow again
+(`runs/c18-t34-release.rst`, section 6), and main's flow is that of release
+1.1.
 
 The RTL is frozen at commit 0ebd4ce (specification, section 10); the six
 changes since are listed there with their reasons, four of them after
@@ -109,8 +110,9 @@ Open (`signoff/pending`): the stricter antenna deck fails two gate shapes
 top's GDS of release run T34, as in T30: the partition's hold delay cells
 behind its inputs `coarse[28]` and `scan_in[0]`, whose top drivers stand
 about 200 and 380 um away (`antenna-strict`, DR-49); the partition's GDS has
-none; main's flow now places diodes there (run T35: no shape). The top's
-detailed placement does not repeat from run to run
+none; diodes there removed the shapes in run T35, whose sign-off DRC then
+found markers of its own, so they are not in the flow. The top's detailed
+placement does not repeat from run to run
 (`placement-repeat`, DR-48), which sign-off's record allows. The flow does
 not hold the setup side of the partition outputs (the budget table does),
 and times `test_mode`'s static paths against the partition input checks
