@@ -32,7 +32,7 @@ PART_ORFS   := $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(PART_CONFIG) WORK_HOME=$(PART)
 PART_FLOORPLAN_TCL := $(addprefix flow/scripts/, make_tracks.tcl fastroute.tcl pins.tcl fence.tcl \
                       part_floorplan.tcl scan_swap.tcl part_macros.tcl rows.tcl part_pdn.tcl)
 PLACE_TCL          := $(addprefix flow/scripts/, post_global_place.tcl scan_stitch.tcl \
-                      port_buffers.tcl connect_supplies.tcl)
+                      port_buffers.tcl spares.tcl connect_supplies.tcl)
 
 .PHONY: part-synth part-floorplan part-place part-repair part-views
 part-synth:
@@ -92,9 +92,15 @@ part-route: part-cts
 	@$(STAGE) $(PART)/route.stamp $(PART)/cts.stamp $(PART_ROUTE_TCL) $(PART_CONFIG) -- \
 	  $(PART_ORFS) do-route
 
+# The partition's metal fill leaves out TopMetal2, which the top fills over
+# the partitions (fill_config.py). The platform sets FILL_CONFIG itself, so
+# the copy is named on the command line.
+PART_FILL := $(PART)/fill.json
+
 part-final: part-route
-	@$(STAGE) $(PART)/final.stamp $(PART)/route.stamp $(PART_CONFIG) -- \
-	  $(PART_ORFS) do-final do-gds
+	@$(STAGE) $(PART)/final.stamp $(PART)/route.stamp $(PART_CONFIG) flow/scripts/fill_config.py -- \
+	  bash -c 'python3 flow/scripts/fill_config.py $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $(PART_FILL) TopMetal2 && \
+	           $(PART_ORFS) FILL_CONFIG=$(PART_FILL) do-final do-gds'
 
 # ==============================================================================
 # Top level rxbf_top
@@ -155,7 +161,7 @@ top-route: top-cts
 # written as 5_route.odb for the finishing stage.
 top-eco: top-route
 	@$(STAGE) $(TOP)/eco.stamp $(TOP)/route.stamp flow/scripts/eco.tcl flow/scripts/eco_rounds.sh \
-	  flow/scripts/hold_budget.tcl $(TOP_BUDGETS) $(TOP_CONFIG) $(PART)/views.stamp -- \
+	  flow/scripts/spares.tcl flow/scripts/hold_budget.tcl $(TOP_BUDGETS) $(TOP_CONFIG) $(PART)/views.stamp -- \
 	  env ECO_SLOW_LIBS="$(TOP_SLOW)" ECO_FAST_LIBS="$(TOP_FAST)" ECO_THREADS=$(NUM_CORES) \
 	      RXBF_ROOT=$(CURDIR) RXBF_MODE=flow OPENROAD=$(OPENROAD) PART_VIEWS=$(PART)/views \
 	  flow/scripts/eco_rounds.sh $(TOP_DB)/5_route_routed.odb $(TOP_DB)/5_route_routed.sdc \
@@ -252,6 +258,7 @@ check-floorplan-bad: part-repair
 	grep -q "^FAIL pin side" $(PART)/check_floorplan_bad.txt
 	grep -q "^FAIL scan chains" $(PART)/check_floorplan_bad.txt
 	grep -q "^FAIL outline" $(PART)/check_floorplan_bad.txt
+	grep -q "^FAIL spares" $(PART)/check_floorplan_bad.txt
 
 # ==============================================================================
 # Own checks: simulations, flat timing and measurements

@@ -266,19 +266,94 @@ flow runs of the change.
           T29 had 1,580 (one flop's orientation), and            of the stage at 8 threads gave T30's database
           every later stage of the top differed from
           T29
-   DR-49  release runs T30 and T34: the stricter       serious   open: a diode just outside the partition's      run T35 (``make
-          antenna deck found 2 gate shapes at a ratio            edge beside each partition input that a top     antenna-strict``: no shape;
-          of 257.6 and 258.4 (at most 220 may stand)             cell drives from 50 um or more (commit          budget table met; sign-off
-          inside ``u_part2``'s outline on the top's              b2c9dcb, 443 diodes) left no shape in run T35,  stopped unfinished); the next
-          GDS: the partition's hold delay cells                  but T35's sign-off DRC found 30,400 TM2Fil.a    release run
-          behind its inputs ``coarse[28]`` and                   markers in one deck where T34's found none,
-          ``scan_in[0]``, whose top drivers stand                not traced, so the step was withdrawn from the
-          about 200 and 380 um from the pins; the top            flow until that is understood
-          put diodes only beside the gates that
-          partitions drive (run T27's GDS had none)
+   DR-49  release runs T30 and T34: the stricter       serious   traced and fixed in section 6 (DR-51); the      release run of 1.2
+          antenna deck found 2 gate shapes at a ratio            diode step of commit b2c9dcb, withdrawn for
+          of 257.6 and 258.4 (at most 220 may stand)             T35's DRC markers, comes back once those were
+          inside u_part2's outline on the top's GDS:             traced (DR-52)
+          the partition's hold delay cells behind its
+          inputs coarse[28] and scan_in[0], whose top
+          drivers stand about 200 and 380 um from the
+          pins; the top put diodes only beside the
+          gates that partitions drive (run T27's GDS
+          had none)
    =====  ===========================================  ========  ==============================================  ==============================
 
-6 Corrections to the plan
+6 Review of release 1.1
+=======================
+
+Release 1.1 was followed by two changes: spare cells at both levels, and the
+cause of DR-49 and of run T35's DRC markers. Items 50 to 53 are the findings
+that started them. Before the first flow run, the requirements, the
+specification, the Implementation Notes and the change were read again, and
+concrete cases were worked through them (a spare flop in the scan and clock
+checks, a spare input after each repair, the diode load on the partition's
+inputs, the utilization figure). Items 54 to 60 come from that reading, and
+each was fixed before the run.
+
+.. table:: Review of release 1.1
+
+   =====  ===========================================  ========  ==============================================  ==============================
+   Item   Failing case                                 Severity  Fix                                             Covered by
+   =====  ===========================================  ========  ==============================================  ==============================
+   DR-50  release 1.1 carries no spare cell at either  serious   26 spare groups at each level (inverters,       floorplan check item spares
+          level, so any later logic change, however              NAND2, NOR2, a21oi, o21ai, mux2, buf_2, buf_8   (CI, and check-floorplan-bad);
+          small, needs every layer again                         and a reset flop, on tie-low cells), fixed in   release run of 1.2
+                                                                 place and dont_touch (spares.tcl;
+                                                                 Implementation Notes, section 10)
+   DR-51  cause of DR-49: the tree stage's hold        serious   each partition input's diode is moved to the    make antenna-strict and
+          repair put a delay cell at the pin of                  free place nearest its pin and fixed before     part-antenna-strict on the
+          coarse[28] and scan_in[0], and legalization            global routing (part_route.tcl); the top's      release run of 1.2; input
+          pushed the pins' diodes 57 and 45 um away              diode beside each partition input driven from   diodes figure of make
+          (run C18); on C18's final database 104                 50 um or more comes back, in the fence's group  part-measure
+          inputs had a gate nearer the pin than the              where it lies (block_diodes.tcl); both are
+          diode                                                  kept
+   DR-52  run T35's 30,400 TM2Fil.a markers: the       serious   the partition's metal fill leaves out           fill-overlap in make signoff;
+          partition's GDS file had been rebuilt, so              TopMetal2, which only the top draws             the extra deck on the release
+          sign-off checked the partitions whole, and             (fill_config.py); own check make fill-overlap   GDS drawn whole
+          both levels fill TopMetal2 over the                    on the merged top GDS (fails on T34's GDS and
+          partitions (T34's GDS: 15,708 top fill                 on a damaged one)
+          shapes over them, 38,304 of their own,
+          46,208 overlaps); T34 has the same fault,
+          hidden by the black box that keeps only
+          shapes near its edge
+   DR-53  three committed excerpts held absolute       minor     paths given relative to the checkout            runs/excerpts
+          paths of the machine that ran them
+   DR-54  review: the scan trace counts every dfrbp    serious   the trace counts spare_<g>_flop apart           part-scan-shift on a placed
+          as a flop without scan, so the spare flops             (scan_shift.tcl)                                netlist with spares (record of
+          fail part-scan-shift in CI and                                                                         release 1.2, section 1); CI
+          top-scan-shift in sign-off
+   DR-55  review: a top column group's flop on clk is  serious   the top's column groups hold no flop            release run of 1.2: port
+          clustered with column registers, and the                                                               register skew and slack
+          column clock steps move or delay a leaf
+          only when every sink is a column register,
+          so the leaf would stay on the builder's
+          tree (0.62 ns port register skew in run
+          T11)
+   DR-56  review: the record of T35 said its markers   serious   markers traced (DR-52; all 30,400 inside the    trace of section 1 of the
+          lay on Metal1 and below, against the stated            partition outlines, on TopMetal2 fill); the     record of release 1.2
+          cause, and the diode step came back                    record is corrected
+          untraced
+   DR-57  review: without TopMetal2 fill the           not       sign-off does not run the density deck here     partition sign-off of the
+          partition has no shape on that layer, and              (its report notes that density was not          release run of 1.2
+          its DRC might check that layer's density               checked), and the kit's density deck has only
+                                                                 maxima; the top's fill covers the partitions
+                                                                 on TopMetal2
+   DR-58  review: the top's diodes beside partition    minor     a diode within a fence's span joins that        flow log of the release run of
+          inputs lay in the halo, which has no rows,             fence's group, and the stage reports the        1.2
+          and outside the fence below it, so                     farthest (30.5 um on T34's tree database)
+          legalization moved them up to 185 um (run
+          T35)
+   DR-59  review: the partition's diodes are fixed     minor     make part-measure reports the inputs with a     release run of 1.2
+          before the repair at global routing, which             gate nearer the pin than the diode on the
+          can put a delay cell behind a pin later                final database; the stricter deck on the top's
+                                                                 GDS judges
+   DR-60  review: a spare group is 48.48 um wide, not  minor     figures corrected in the Implementation Notes   Implementation Notes, sections
+          46.56; the 190 by 173 um grid leaves cells                                                             6.2 and 10
+          up to about 130 um from a group; scan_in[0]
+          was at 201.5, not 258.4
+   =====  ===========================================  ========  ==============================================  ==============================
+
+7 Corrections to the plan
 =========================
 
 The plan gave the smallest delay as ``TAPS/2`` samples. With the tap

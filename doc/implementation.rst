@@ -315,6 +315,47 @@ stops on a diode in the clock net. At the top, ``flow/scripts/block_diodes.tcl``
 puts a diode beside each gate that a partition output drives, before global
 routing, for the same reason.
 
+6.2 Partition inputs and the stricter antenna deck
+--------------------------------------------------
+
+The stricter antenna deck (``make antenna-strict``) found gate shapes
+inside ``u_part2`` on the top's GDS of the release runs T30 and T34: the
+partition's hold delay cells behind ``coarse[28]``, at a ratio of 258.4
+against the limit of 200, and behind ``scan_in[0]``, at 201.5, under the 220
+that may stand. The tree stage's hold repair had
+put each delay cell at its pin, and legalization had pushed the pin's diode
+away (in run C18 57 um and 45 um from the pins), so the top's wire into the
+pin charged the delay cell's gate on a lower metal than the one that
+reached the diode. The partition's abstract carries no antenna values, so
+the top cannot see this. Two steps now guard it, and both are kept:
+
+- Inside the partition, ``flow/scripts/part_route.tcl`` moves each input's
+  diode to the free place nearest its pin before global routing and fixes it
+  there, after the tree stage's hold repair, and reports the inputs where a
+  gate stands nearer the pin than the diode. On C18's tree database it
+  placed 467 diodes, at most 13.5 um from the pin, with no gate nearer; on
+  C18's final database, without the step, 104 inputs had a gate nearer the
+  pin than the diode. The repair at global routing can still add a delay
+  cell behind a pin, so ``make part-measure`` reports the same figure on the
+  final database. This protects the partition for any wire that the top
+  brings, as long as the router joins the diode on the pin's own metal.
+- At the top, ``flow/scripts/block_diodes.tcl`` puts a diode just outside
+  the partition's edge beside each partition input that a top cell drives
+  from 50 um or more (443 in run T35), so that a long top wire has its own
+  diode whatever the partition's router did inside. Inputs driven by a
+  neighbouring partition, from under 50 um, are left alone. In run T35 this
+  step alone left no shape over a limit. The halo beside a partition has no
+  rows and the register group fences below the partitions start past it,
+  so a diode inside a fence's span joins that fence's group; on T34's tree
+  database the 443 diodes were then legalized at most 30.5 um from their
+  pins, where T35's had moved up to 185 um.
+
+The partition's step alone has not been measured against the stricter deck
+on a top GDS, and the top's step depends on the top's wire length, so the
+release keeps both. Each diode adds the load of one ``sg13g2_antennanp``
+input to its net, which the views (partition) and the top's timing carry;
+the port budget table is rebuilt from the release run.
+
 7 Port budgets
 ==============
 
@@ -491,7 +532,9 @@ routing and supply pin layers against the locked limits, utilization,
 keep-outs, pin sides and heights, macro orientation, the chain count and
 every scan flop on a chain. ``check-floorplan-bad`` applies
 ``tests/cases/floorplan_bad.tcl`` to the placed partition in memory and
-expects the check to fail.
+expects the check to fail. ``make fill-overlap`` reads the merged top GDS
+and fails where the top's metal fill overlaps a partition's fill or metal
+inside its outline (section 11).
 
 9 Results
 =========
@@ -502,3 +545,160 @@ are listed in the run table and the README. The partition's figures are
 sign-off's. The top's timing rests on the partition's Liberty views, which
 leave out paths inside the partition, so flat timing across both final
 netlists (``make flat-timing``) is reported beside it.
+
+10 Spare cells
+==============
+
+Each level carries spare cells that a metal-only change can wire in, in
+groups named ``spare_<g>_<cell>`` (``flow/scripts/spares.tcl``). A group is
+one row segment of 48.48 um holding the cells below, abutted from west to
+east, and their three tie-low cells. The groups in the top's west and east
+columns hold no flop (34.56 um, 130.64 um2): the column clock steps of the
+top's tree stage move or delay a clock leaf only when every sink on it is a
+column register, and a spare flop clustered with them would hold its leaf
+on the tree builder's own tree.
+
+.. table:: One spare group
+
+   ==================  ======================  =====  ==========
+   Name suffix         Cell                    Count  Area, um2
+   ==================  ======================  =====  ==========
+   ``inv_a, inv_b``    ``sg13g2_inv_1``        2      10.89
+   ``nand_a, nand_b``  ``sg13g2_nand2_1``      2      14.52
+   ``nor_a, nor_b``    ``sg13g2_nor2_1``       2      14.52
+   ``aoi``             ``sg13g2_a21oi_1``      1      9.07
+   ``oai``             ``sg13g2_o21ai_1``      1      9.07
+   ``mux``             ``sg13g2_mux2_1``       1      18.14
+   ``buf``             ``sg13g2_buf_2``        1      9.07
+   ``bufx8``           ``sg13g2_buf_8``        1      23.59
+   ``flop``            ``sg13g2_dfrbp_1``      1      52.62
+   ``tie0`` to         ``sg13g2_tielo``        3      21.77
+   ``tie2``
+   total                                       15     183.26
+   ==================  ======================  =====  ==========
+
+The mix covers the usual small fixes: an inverted or gated enable (inverter,
+NAND, NOR), a term added to a condition (AND-OR and OR-AND inverted), a
+select (mux), a drive fix (buf_2, buf_8) and a missing or extra pipeline
+register with the level's reset (flop).
+
+10.1 Number and place
+---------------------
+
+The groups stand where a logic fix would be needed, at a pitch that puts a
+group within about 130 um of any cell of the region, so that a fix costs
+little more wire than the logic that it changes already has.
+
+.. table:: Spare groups by level and region
+
+   =========  ============  ======  =====================================================
+   Level      Region        Groups  Anchors (lower left, um) and logic served
+   =========  ============  ======  =====================================================
+   partition  west          4       x = 15 at y = 247, 420, 593, 766: west sample
+                                    registers and the west pins' logic
+   partition  middle        18      x = 190, 380, 570, 760 at the same four heights,
+                                    and x = 477 at y = 70 and 940 (the gaps between
+                                    two SRAMs): channel logic, interpolation and
+                                    the SRAM ports
+   partition  east          4       x = 933 at the four heights: partial-sum and count
+                                    registers at the east pins
+   top        west column   4       x = 30 at y = 530, 780, 1,030, 1,280: ADC sample
+                                    registers, ``sample_valid``, ``tx_west``
+   top        east column   4       x = 4,340 at the same heights: the coherence stage
+                                    and ``tx_out``
+   top        strip         18      x = 130 to 4,210 every 240 um, at y = 230 and 330 in
+                                    turn: register groups, law sequencer and loader,
+                                    APB bridge
+   =========  ============  ======  =====================================================
+
+Each anchor takes the nearest row segment that holds the whole group and
+overlaps no macro, fixed cell or blockage. The 26 groups hold 4,765 um2 in
+the partition and 4,344 um2 at the top. That is 1.65% of the partition's
+standard-cell area of run C18 (288,678 um2 routed) and 1.35% of the top's of
+run T34 (321,098 um2), and 1.82% and 1.65% of the placed areas of those
+runs with the spares added, which the floorplan check reads. About 1.5% was
+chosen: the pitch above needs 26 groups a level, and
+the partition's utilization rises by 0.48 points (4,765 um2 of a
+995,667 um2 core), from 52.1% in run C18 to about 52.6%, within the
+specification's 52% by 4 points, while its outline stays the locked one.
+2% would not buy a second group within reach of any region, and under 1%
+would leave regions of the partition with one group.
+
+10.2 Ties and clock
+-------------------
+
+Every spare input is on one of its group's tie-low cells, never floating, and
+a tie cell serves at most eight inputs, Liberty's fanout limit. The flop's
+``RESET_B`` is on tie-low as well, so that the flop is held in reset and its
+output is a known 0 from power-up, with no clock edge. The flop's ``CLK`` is on the level's
+clock root net (the net of port ``clk``) before the tree is built, so that
+the tree builder balances it as a sink like any register: a later change
+that uses it gets a balanced clock and reconnects only ``D``, ``RESET_B``
+(to the level's reset) and ``Q``. A change that needs a gated clock moves
+``CLK`` to the nearest leaf of that gate. No spare output drives a net, and
+no spare is in a scan chain: they are added after the chains are stitched,
+and the flop is a plain one, which a metal-only change can put on a chain
+only by rewiring the chain.
+
+10.3 Insertion and keep
+-----------------------
+
+``flow/scripts/post_global_place.tcl`` calls the insertion at the end of
+global placement, after the scan stitch and the port cells. The cells are
+placed FIRM, so that no later legalization moves them, and the gates, tie
+cells and tie nets are dont_touch, so that no repair sizes, buffers or
+removes them. The flops are not dont_touch, because the tree builder stops
+on a dont_touch sink (ODB-0370); no repair has a path through them, since
+their data input is a constant and their output is unloaded. The top's ECO
+lifts every dont_touch mark after its electrical repair, and then sets the
+spares' marks again.
+
+10.4 Sign-off settings
+----------------------
+
+Before the first flow run with spares, the logic checks of the sign-off
+command (``signoff run signoff/LEVEL.toml --only logic``) were run on the
+final databases of runs C18 and T34 with the 26 groups added and written
+out (record of release 1.2, section 1). Every check passed at both levels.
+Equivalence proved 1,402 of 1,402 registers of the partition's synthesized
+netlist and 2,574 of 2,574 of the top's, and the spare registers were
+neither matched nor refused. The structure check found no unlisted constant
+output or unread input, since it judges the level's ports and the spares'
+pins are none, and it fails an ``[[allow]]`` name that matches no finding.
+The settings therefore hold no ``[[allow]]`` entry for the spares.
+
+10.5 Checks
+-----------
+
+``scripts/check_floorplan.tcl`` holds the spares of the placed level: the
+number of groups against the plan, the groups of each region of the table
+above, each group complete, every input on its group's tie net (or, for the
+flop's clock, on the clock root), no output but a tie cell's connected, every
+spare fixed, and the share of the standard-cell area between 1% and 2%.
+The scan trace (``make part-scan-shift``, ``make top-scan-shift``) counts
+the spare flops apart from the flops that lack a scan input.
+``check-floorplan-bad`` removes the east groups of the partition and
+expects this item to fail. ``scripts/measure.tcl`` reports the cell count
+and area with and without the spares, and the partition's utilization
+without them.
+
+11 Metal fill of the partition
+==============================
+
+The partition draws no TopMetal2, and its metal fill leaves that layer out
+(``flow/scripts/fill_config.py`` writes the platform's fill rules without
+it for the partition's finishing stage). The top draws its TopMetal2 straps
+and fill over the whole die, partitions included. Until release 1.2 both
+levels filled TopMetal2 over the partitions: on T34's GDS the top's fill
+put 15,708 shapes over the four partitions and the partitions held 38,304 of
+their own, overlapping in 46,208 places. Sign-off's DRC of the top treats a
+partition whose sign-off passed on the same GDS file as a black box and
+keeps only its shapes near the rest of the layout, so it saw none of this.
+Run T35's sign-off DRC found the partition's GDS file changed (rebuilt with
+the same content and a new time stamp) and checked the partitions whole:
+its 30,400 ``TM2Fil.a`` markers (filler width under 5 um, where two fills
+overlap out of step) all lie inside the four partition outlines.
+``make fill-overlap`` (``scripts/fill_overlap.py``) now measures the overlap
+of the top's fill with each partition's fill and metal on the merged GDS,
+layer by layer, and runs in ``make signoff``.
+

@@ -200,9 +200,11 @@ routing; legalizing moved cells by at most 185.5 um.
   90 min), and the sixth extra deck's report held 30,400 ``TM2Fil.a``
   markers, where every deck of T34's sign-off run with the record had none.
   The run was stopped at 01:22 before ``drc``, ``lvs``, ``bench`` and the
-  rest ended, so T35 is not signed off, and whether the diodes cause the
-  markers was not traced (they lie on Metal1 and below; TopMetal2 carries
-  only the grid).
+  rest ended, so T35 is not signed off. The markers were traced later
+  (record of release 1.2, section 1): all lie inside the four partition
+  outlines, where the top's and the partitions' TopMetal2 fill overlap, and
+  the diodes do not cause them. The remark first written here, that they
+  lay on Metal1 and below, was wrong.
 
 The step went into main as commit b2c9dcb after release 1.1 and was taken
 out again for the markers above, so main's flow is that of the release

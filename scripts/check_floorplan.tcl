@@ -322,9 +322,12 @@ set scan_flops 0
 foreach inst $cells {
     if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { incr scan_flops }
 }
+# Spare flops (spare_*) stay out of the chains by plan and are checked with
+# the spares below.
 set plain_flops 0
 foreach inst $cells {
     set master [$inst getMaster]
+    if {[string match spare_* [$inst getName]]} continue
     if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm D] ne "NULL" &&
         [$master findMTerm SCD] eq "NULL"} {
         incr plain_flops
@@ -399,6 +402,112 @@ check [expr {$chains == $want_chains && [llength $broken] == 0}] "scan chains" \
     "$chains stitched of $want_chains, broken: $broken"
 check [expr {$stitched == $scan_flops && $plain_flops == 0}] "scan flops" \
     "$stitched of $scan_flops scan flops on chains, $plain_flops flops without scan"
+
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# The plan of the Implementation Notes, section 10: groups named spare_<g>_*,
+# each of twelve spare cells (eleven without the flop in the top's columns)
+# and three tie cells, so many in each region of
+# the level, inputs on tie cells or (a flop's clock) the clock root, no
+# output connected, fixed in place, 1 to 2% of the standard-cell area.
+set spare_kinds {inv_a inv_b nand_a nand_b nor_a nor_b aoi oai mux buf bufx8 flop tie0 tie1 tie2}
+if {$design eq "rxbf_part"} {
+    set spare_plan {west 4 east 4 middle 18}
+} else {
+    set spare_plan {west 4 east 4 strip 18}
+}
+set parts {}
+foreach macro $macros {
+    if {[string match u_part* [$macro getName]]} { lappend parts [$macro getBBox] }
+}
+proc spare_region {x y} {
+    global design core_x0 core_x1 core_y1 parts
+    if {$design eq "rxbf_part"} {
+        if {$x < $core_x0 + 100} { return west }
+        if {$x > $core_x1 - 100} { return east }
+        return middle
+    }
+    set west $core_x1
+    set east $core_x0
+    set bottom $core_y1
+    foreach box $parts {
+        set west   [expr {min($west, [um [$box xMin]])}]
+        set east   [expr {max($east, [um [$box xMax]])}]
+        set bottom [expr {min($bottom, [um [$box yMin]])}]
+    }
+    if {$x < $west} { return west }
+    if {$x > $east} { return east }
+    if {$y < $bottom} { return strip }
+    return other
+}
+set groups [dict create]
+set spare_area 0.0
+set cell_area 0.0
+set bad_spares {}
+set clock_net [[$block findBTerm clk] getNet]
+foreach inst $cells {
+    set box [$inst getBBox]
+    set cell_area [expr {$cell_area + [um [$box getDX]] * [um [$box getDY]]}]
+    set name [$inst getName]
+    if {![regexp {^spare_(\d+)_(\w+)$} $name -> group kind]} continue
+    set spare_area [expr {$spare_area + [um [$box getDX]] * [um [$box getDY]]}]
+    dict lappend groups $group [list $kind [um [$box xMin]] [um [$box yMin]] [um [$box xMax]]]
+    if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} { lappend bad_spares "$name not fixed" }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            # A tie cell drives its group's tie net and nothing else.
+            if {[string match tie* $kind]} {
+                if {$net eq "NULL" || ![string match spare_${group}_lo* [$net getName]]} {
+                    lappend bad_spares "$name output not on its tie net"
+                } else {
+                    foreach load [$net getITerms] {
+                        if {![string match spare_${group}_* [[$load getInst] getName]]} {
+                            lappend bad_spares "$name drives [[$load getInst] getName]"
+                        }
+                    }
+                }
+            } elseif {$net ne "NULL"} {
+                lappend bad_spares "$name/[[$iterm getMTerm] getName] drives [$net getName]"
+            }
+        } elseif {$net eq "NULL"} {
+            lappend bad_spares "$name/[[$iterm getMTerm] getName] floating"
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            if {$net ne $clock_net} { lappend bad_spares "$name/CLK on [$net getName], not the clock root" }
+        } elseif {![string match spare_${group}_lo* [$net getName]]} {
+            lappend bad_spares "$name/[[$iterm getMTerm] getName] on [$net getName]"
+        }
+    }
+}
+set counts [dict create]
+set incomplete {}
+# The top's column groups hold no flop.
+dict for {group members} $groups {
+    set x0 [tcl::mathfunc::min {*}[lmap one $members { lindex $one 1 }]]
+    set x1 [tcl::mathfunc::max {*}[lmap one $members { lindex $one 3 }]]
+    set y  [lindex [lindex $members 0] 2]
+    set region [spare_region [expr {($x0 + $x1) / 2}] $y]
+    dict incr counts $region
+    set want $spare_kinds
+    if {$design eq "rxbf_top" && $region in {west east}} {
+        set want [lsearch -all -inline -not -exact $spare_kinds flop]
+    }
+    if {[lsort [lmap one $members { lindex $one 0 }]] ne [lsort $want]} { lappend incomplete $group }
+}
+set short {}
+set planned 0
+foreach {region want} $spare_plan {
+    incr planned $want
+    set have [expr {[dict exists $counts $region] ? [dict get $counts $region] : 0}]
+    if {$have < $want} { lappend short "$region $have of $want" }
+}
+set share [expr {$cell_area > 0 ? 100.0 * $spare_area / $cell_area : 0}]
+check [expr {[dict size $groups] == $planned && [llength $short] == 0 && [llength $incomplete] == 0 &&
+             [llength $bad_spares] == 0 && $share >= 1.0 && $share <= 2.0}] "spares" \
+    [format "%d groups of %d planned (%s), short: %s, incomplete: %s, %.0f um2 = %.2f%% of the standard-cell area (plan 1 to 2%%), faults: %s" \
+         [dict size $groups] $planned $counts $short $incomplete $spare_area $share [lrange $bad_spares 0 4]]
 
 puts [expr {$failed ? "check_floorplan: $failed FAILED" : "check_floorplan: all passed"}]
 if {$failed} {

@@ -105,3 +105,22 @@ antenna-strict: $(TOP_DB)/6_final.gds
 .PHONY: part-antenna-strict
 part-antenna-strict: $(PART_DB)/6_final.gds
 	ANTENNA_THREADS=$(NUM_CORES) scripts/antenna_strict.sh $< rxbf_part $(STA_CHECKS)/part_antenna
+
+# ------------------------------------------------------------------------------
+# Metal fill across the levels
+# ------------------------------------------------------------------------------
+# The top's fill against the partitions' own fill and metal, inside their
+# outlines, which sign-off's DRC of the top leaves to the partition's black
+# box. The damaged case adds one top fill shape over a partition's fill.
+FILL_PYTHON := $(or $(PYTHON_EXE),python3)
+
+.PHONY: fill-overlap fill-overlap-bad
+fill-overlap: $(TOP_DB)/6_final.gds
+	mkdir -p $(STA_CHECKS)
+	set -o pipefail; $(FILL_PYTHON) scripts/fill_overlap.py $< | tee $(STA_CHECKS)/fill_overlap.txt
+
+fill-overlap-bad: $(TOP_DB)/6_final.gds
+	mkdir -p $(STA_CHECKS)
+	$(FILL_PYTHON) scripts/fill_overlap.py $< --damage > $(STA_CHECKS)/fill_overlap_bad.txt; \
+	  status=$$?; cat $(STA_CHECKS)/fill_overlap_bad.txt; test $$status -ne 0
+	grep -q "^FAIL Metal3" $(STA_CHECKS)/fill_overlap_bad.txt

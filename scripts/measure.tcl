@@ -87,6 +87,61 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
+# Spare cells (spare_*, Implementation Notes, section 10), counted in the
+# utilization and given on their own.
+set spare_count 0
+set spare_area 0.0
+set cell_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [$master isBlock]} continue
+    incr cell_count
+    if {[string match spare_* [$inst getName]]} {
+        incr spare_count
+        set spare_area [expr {$spare_area + [box_area [$inst getBBox]]}]
+    }
+}
+figure 1 "spare cells" [format "%d of %d cells, %.0f of %.0f um2 cell area (%.2f%%); without them %d cells, %.0f um2" \
+    $spare_count $cell_count $spare_area $cell_area [expr {100.0 * $spare_area / $cell_area}] \
+    [expr {$cell_count - $spare_count}] [expr {$cell_area - $spare_area}]] "none"
+if {$design eq "rxbf_part"} {
+    figure 1 "utilization without the spares" \
+        [format "%.1f%%" [expr {100.0 * ($cell_area - $spare_area + $macro_area) / $core_area}]] "none"
+}
+
+# Partition inputs whose nearest gate stands nearer the pin than the diode
+# (Implementation Notes, section 6.2), after every repair. The stricter
+# antenna deck on the top's GDS judges them; this figure says where to look.
+if {$design eq "rxbf_part"} {
+    set behind {}
+    set farthest 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL"} continue
+        set box [$bterm getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+        set diode_at ""
+        set gate_at ""
+        foreach iterm [$net getITerms] {
+            set cell [[$iterm getInst] getBBox]
+            set distance [expr {abs(([$cell xMin] + [$cell xMax]) / 2 - $px) + abs(([$cell yMin] + [$cell yMax]) / 2 - $py)}]
+            if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+                if {$diode_at eq "" || $distance < $diode_at} { set diode_at $distance }
+            } elseif {$gate_at eq "" || $distance < $gate_at} {
+                set gate_at $distance
+            }
+        }
+        if {$diode_at eq "" || ($gate_at ne "" && $gate_at < $diode_at)} {
+            lappend behind [$bterm getName]
+        }
+        if {$diode_at ne ""} { set farthest [expr {max($farthest, $diode_at)}] }
+    }
+    figure 1 "input diodes" [format "farthest %.1f um from its pin; %d inputs with a gate nearer the pin or no diode %s" \
+        [um $farthest] [llength $behind] [lrange $behind 0 4]] "none"
+}
+
 # The specification's 52% counts the SRAMs with the cells, and the
 # implementation notes accept it within 4 points.
 if {$design eq "rxbf_part"} {

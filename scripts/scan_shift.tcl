@@ -122,19 +122,26 @@ proc chain_loads {net} {
 # ------------------------------------------------------------------------------
 # Flops
 # ------------------------------------------------------------------------------
+# Spare flops (spare_<g>_flop) stay off the chains by plan and are counted
+# apart.
 set scan_flops  [dict create]
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     switch [cell_kind [$inst getMaster]] {
         scan {
             dict set scan_flops [$inst getName] [clock_root [$inst findITerm CLK]]
         }
         flop {
-            incr plain_flops
+            if {[regexp {(^|[/.])spare_\d+_flop$} [$inst getName]]} {
+                incr spare_flops
+            } else {
+                incr plain_flops
+            }
         }
     }
 }
-puts "scan trace: [dict size $scan_flops] scan flops, $plain_flops flops without scan"
+puts "scan trace: [dict size $scan_flops] scan flops, $plain_flops flops without scan, $spare_flops spare flops"
 if {$plain_flops > 0} {
     fail "scan flops: $plain_flops flops have no scan input"
 }

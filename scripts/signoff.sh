@@ -77,6 +77,7 @@ step flat-timing  make flat-timing TOP_SPEF=$SPEF/rxbf_top_CORNER.spef PART_SPEF
 step bus-plan     make bus-plan TOP_SPEF=$SPEF/rxbf_top_CORNER.spef PART_SPEF=$SPEF/rxbf_part_CORNER.spef
 step part-measure make part-measure
 step top-measure  make top-measure
+step fill-overlap make fill-overlap
 
 if [ "$failed" -ne 0 ]; then
   echo "signoff: failed steps: ${failures[*]}"

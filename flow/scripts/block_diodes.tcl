@@ -29,6 +29,82 @@ foreach inst [$block getInsts] {
 }
 puts "block_diodes: $count diodes beside gates that partitions drive"
 
+# The same holds the other way: a top wire into a partition input charges
+# the gate behind the pin, which the abstract does not show either. In the
+# release run T30 the stricter antenna deck found two such gates inside
+# u_part2, the partition's hold delay cells at coarse[28] and scan_in[0],
+# at ratios of 257.6 and 201.5, whose top drivers stood about 200 and 380 um
+# from the pins (design review DR-49). Each partition input that a top cell
+# drives from 50 um or more away therefore gets a diode just outside the
+# partition's edge at the pin, so that the router can join it near the
+# pin. Inputs from another partition are driven from under 50 um
+# (912 of 1,864 inputs in T30; 444 of the 952 driven from the top lie
+# farther) and are left alone. In run T35 the step placed 443 diodes, and
+# the stricter deck found no shape over a limit on the top's GDS.
+set reach [expr {50 * [$block getDbUnitsPerMicron]}]
+set diode_width  [$diode getWidth]
+set diode_height [$diode getHeight]
+set input_count 0
+set input_diodes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rxbf_part"} continue
+    set outline [$inst getBBox]
+    foreach pin [$inst getITerms] {
+        if {![$pin isInputSignal]} continue
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set pin_box [$pin getBBox]
+        set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set far 0
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            if {[[[$driver getInst] getMaster] isBlock]} {
+                set far 0
+                break
+            }
+            set box [$driver getBBox]
+            set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]
+            set far [expr {max($far, $distance)}]
+        }
+        if {$far < $reach} continue
+        if {[$pin_box yMin] <= [$outline yMin]} {
+            set x [expr {$px - $diode_width / 2}]
+            set y [expr {[$outline yMin] - $diode_height}]
+        } elseif {[$pin_box yMax] >= [$outline yMax]} {
+            set x [expr {$px - $diode_width / 2}]
+            set y [$outline yMax]
+        } elseif {[$pin_box xMin] <= [$outline xMin]} {
+            set x [expr {[$outline xMin] - $diode_width}]
+            set y [expr {$py - $diode_height / 2}]
+        } elseif {[$pin_box xMax] >= [$outline xMax]} {
+            set x [$outline xMax]
+            set y [expr {$py - $diode_height / 2}]
+        } else {
+            error "block_diodes: [$inst getName]/[[$pin getMTerm] getName] touches no edge of the partition's outline"
+        }
+        set cell [odb::dbInst_create $block $diode "block_input_diode_$input_count"]
+        [$cell findITerm A] connect $net
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        # The halo beside a partition has no rows, and below the partitions
+        # the register group fences start past it: a diode outside the
+        # fence's group could only be legalized beyond the fence.
+        foreach region [$block getRegions] {
+            foreach box [$region getBoundaries] {
+                if {$px >= [$box xMin] && $px <= [$box xMax] &&
+                    $y - $reach / 2 >= [$box yMin] && $y - $reach / 2 <= [$box yMax]} {
+                    set fence [$block findGroup [$region getName]]
+                    if {$fence ne "NULL"} { $fence addInst $cell }
+                }
+            }
+        }
+        lappend input_diodes $cell $px $py
+        incr input_count
+    }
+}
+puts "block_diodes: $input_count diodes beside partition inputs driven from 50 um or more"
+
 global_connect
 
 # Slew, capacitance and fanout once more on placement parasitics, since the
@@ -37,6 +113,15 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement
+
+set farthest 0
+foreach {cell px py} $input_diodes {
+    set box [$cell getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]
+    set farthest [expr {max($farthest, $distance)}]
+}
+puts [format "block_diodes: partition input diodes at most %.1f um from their pins" \
+          [expr {$farthest / double([$block getDbUnitsPerMicron])}]]
 
 # The repair at global route keeps its setup and electrical work, but fixes
 # hold only below zero. With the 0.10 ns margin it put delay cells of 0.8 ns

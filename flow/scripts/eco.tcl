@@ -421,6 +421,10 @@ set_dont_touch $cells
 repair_design -slew_margin $eco(margin) -cap_margin $eco(margin) -verbose
 unset_dont_touch $held
 unset_dont_touch $cells
+# The spares keep their own dont_touch marks (spares.tcl), which the line
+# above lifted with every other net's.
+source $::env(RXBF_ROOT)/flow/scripts/spares.tcl
+::spare_keep
 
 # ------------------------------------------------------------------------------
 # Setup and hold

@@ -88,3 +88,124 @@ foreach {cell pin} [concat $diodes $ties] {
 }
 puts [format "part_route: %d diodes and %d tie cells at two-port SRAM inputs, at most %.1f um from the pin" \
           [expr {[llength $diodes] / 2}] [expr {[llength $ties] / 2}] [expr {$worst / double($dbu)}]]
+
+# Input port diodes at their pins
+# port_buffers.tcl puts a diode at each input pin before any repair, but the
+# tree stage's hold repair then puts delay cells behind some pins, and
+# legalization pushed their diodes away: in run C18 the diode of coarse[28]
+# stood 57 um from its pin and that of scan_in[0] 45 um, with the delay
+# cell's gate between them and the pin. The top's wire into such a pin
+# charges that gate before the router reaches the diode, which the
+# stricter antenna deck found at a ratio of 258.4 on the top's GDS (runs
+# T30 and T34). Each input's diode is therefore moved to the free place
+# nearest its pin and fixed there (FIRM); legalization then moves the other
+# cells. The clock ports' diodes (post_cts.tcl) are moved the same way.
+proc part_route_free {x0 y0 x1 y1 boxes} {
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        if {$x1 > $bx0 && $x0 < $bx1 && $y1 > $by0 && $y0 < $by1} {
+            return 0
+        }
+    }
+    return 1
+}
+
+set fixed {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED COVER} || [[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+}
+set width [$diode getWidth]
+set reach [expr {80 * $dbu}]
+set pin_diodes 0
+set worst 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set cell ""
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+            set cell [$iterm getInst]
+            break
+        }
+    }
+    if {$cell eq ""} {
+        set cell [odb::dbInst_create $block $diode "port_diode_pin_$pin_diodes"]
+        [$cell findITerm A] connect $net
+    }
+    set box [$bterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set near {}
+    foreach one $fixed {
+        lassign $one bx0 by0 bx1 by1
+        if {$bx1 > $px - 2 * $reach && $bx0 < $px + 2 * $reach && $by1 > $py - 2 * $reach && $by0 < $py + 2 * $reach} {
+            lappend near $one
+        }
+    }
+    set best ""
+    foreach row $rows {
+        lassign $row ry rx0 rx1 orient site
+        set dy [expr {abs($ry + $height / 2 - $py)}]
+        if {$dy > $reach} continue
+        for {set step 0} {$step <= 200} {incr step} {
+            set dx [expr {($step % 2 ? -1 : 1) * (($step + 1) / 2) * $site}]
+            set x [expr {$rx0 + round(double($px - $width / 2 + $dx - $rx0) / $site) * $site}]
+            if {$x < $rx0 || $x + $width > $rx1} continue
+            if {![part_route_free $x $ry [expr {$x + $width}] [expr {$ry + $height}] $near]} continue
+            set cost [expr {abs($x + $width / 2 - $px) + $dy}]
+            if {$best eq "" || $cost < [lindex $best 0]} {
+                set best [list $cost $x $ry $orient]
+            }
+            break
+        }
+    }
+    if {$best eq ""} {
+        error "part_route: no free place within 80 um of input [$bterm getName] for its diode"
+    }
+    lassign $best cost x y orient
+    $cell setOrient $orient
+    $cell setLocation $x $y
+    $cell setPlacementStatus FIRM
+    lappend fixed [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+    set worst [expr {max($worst, $cost)}]
+    incr pin_diodes
+}
+global_connect
+detailed_placement
+check_placement
+
+# Inputs where a gate stands nearer the pin than the diode does
+set behind {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set box [$bterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set diode_at ""
+    set gate_at ""
+    foreach iterm [$net getITerms] {
+        set cbox [[$iterm getInst] getBBox]
+        set d [expr {abs(([$cbox xMin] + [$cbox xMax]) / 2 - $px) + abs(([$cbox yMin] + [$cbox yMax]) / 2 - $py)}]
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+            if {$diode_at eq "" || $d < $diode_at} { set diode_at $d }
+        } elseif {$gate_at eq "" || $d < $gate_at} {
+            set gate_at $d
+        }
+    }
+    if {$gate_at ne "" && $gate_at < $diode_at} {
+        lappend behind [$bterm getName]
+    }
+}
+puts [format "part_route: %d input diodes at their pins, at most %.1f um from the pin; %d inputs with a gate nearer the pin than the diode %s" \
+          $pin_diodes [expr {$worst / double($dbu)}] [llength $behind] [lrange $behind 0 9]]

@@ -6,3 +6,7 @@
 # buffer ahead of the feedthrough buffers and the diodes.
 source $::env(RXBF_ROOT)/flow/scripts/scan_stitch.tcl
 source $::env(RXBF_ROOT)/flow/scripts/port_buffers.tcl
+
+# Spare cell groups, after the stitch so that no spare flop joins a chain
+source $::env(RXBF_ROOT)/flow/scripts/spares.tcl
+::spare_insert

@@ -3,8 +3,9 @@
 # ==============================================================================
 
 # Applied to a good placed partition in memory only: one southern SRAM turned
-# upright, one sample pin moved to the south edge, one scan chain cut and
-# the die put back to the outline of run C5.
+# upright, one sample pin moved to the south edge, one scan chain cut, the
+# spare groups of the east region removed and the die put back to the
+# outline of run C5.
 set block [ord::get_db_block]
 set sram  [$block findInst u_ch0/u_sram/u_macro]
 set x0    [[$sram getBBox] xMin]
@@ -19,6 +20,21 @@ place_pin -pin_name {smp_w_data[0]} -layer Metal2 -location {500.16 0} -pin_size
 
 foreach iterm [[[$block findBTerm {scan_in[2]}] getNet] getITerms] {
     $iterm disconnect
+}
+
+set east [expr {[[$block getCoreArea] xMax] - 100 * [$block getDbUnitsPerMicron]}]
+set removed {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getBBox] xMin] > $east} {
+        lappend removed $inst
+    }
+}
+foreach net [$block getNets] {
+    if {[string match spare_* [$net getName]]} { $net setDoNotTouch 0 }
+}
+foreach inst $removed {
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
 }
 
 set die [$block getDieArea]
