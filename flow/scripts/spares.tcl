@@ -90,6 +90,18 @@ proc ::spare_box_free {x0 y0 x1 y1 taken} {
     return 1
 }
 
+proc ::spare_box_aligned {x0 y0 x1 y1 regions} {
+    foreach box $regions {
+        lassign $box bx0 by0 bx1 by1
+        set overlaps [expr {$x1 > $bx0 && $x0 < $bx1 && $y1 > $by0 && $y0 < $by1}]
+        set inside [expr {$x0 >= $bx0 && $x1 <= $bx1 && $y0 >= $by0 && $y1 <= $by1}]
+        if {$overlaps && !$inside} {
+            return 0
+        }
+    }
+    return 1
+}
+
 proc ::spare_insert {} {
     set block  [ord::get_db_block]
     set db     [ord::get_db]
@@ -122,6 +134,14 @@ proc ::spare_insert {} {
         set box [$blockage getBBox]
         lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
+    # A cell astride a placement region's edge fails the placement check
+    # (DPL-0008), so a group lies wholly inside a region or wholly outside.
+    set regions {}
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend regions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
     set rows {}
     foreach row [$block getRows] {
         set box [$row getBBox]
@@ -149,6 +169,7 @@ proc ::spare_insert {} {
                 if {$x < $rx0 || $x + $width > $rx1} continue
                 set y1 [expr {$ry + [$tie getHeight]}]
                 if {![::spare_box_free $x $ry [expr {$x + $width}] $y1 $taken]} continue
+                if {![::spare_box_aligned $x $ry [expr {$x + $width}] $y1 $regions]} continue
                 set cost [expr {abs($x - $ax) + abs($ry - $ay)}]
                 if {$best eq "" || $cost < [lindex $best 0]} {
                     set best [list $cost $x $ry $orient]

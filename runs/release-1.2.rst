@@ -1,0 +1,87 @@
+.. ==========================================================================
+.. release-1.2.rst : spare cells, input diodes and the release runs of 1.2
+.. ==========================================================================
+
+=====================================
+Margay-RXBF Runs C19 to T37 (Release 1.2)
+=====================================
+
+Release 1.2 adds spare cells at both levels and protects the partition's
+inputs against the top's wires (Implementation Notes, sections 6.2, 10 and
+11; design review, section 6). The RTL, the bench, the model and the locked
+limits are those of release 1.1.
+
+1 Before the runs
+=================
+
+1.1 The TM2Fil.a markers of run T35
+-----------------------------------
+
+Run T35's sign-off DRC had checked ``checked.gds`` of 236 cells, where
+T34's had 49: the partition and the SRAMs were drawn in full. Sign-off
+treats a macro as a black box only when a passing report of an earlier run
+holds the SHA-256 of its GDS file, and T35's partition GDS had been written
+again at 22:00 with the same content and a new time stamp, after the
+partition's report of 18:32. The markers were then located on the GDS
+files, with the layout database of KLayout (the deck's own report and the
+cells' shapes, read from Python).
+
+.. table:: TopMetal2 fill on the top's GDS
+
+   ==============================================  ==========  ==========
+   Figure                                          T34         T35
+   ==============================================  ==========  ==========
+   ``TM2Fil.a`` markers (T35's sixth extra deck)   none        30,400
+   of them inside the four partition outlines      none        30,400
+   top fill shapes over the partitions             15,708      15,708
+   partition fill shapes (four instances)          38,304      38,304
+   overlaps of the two fills                       46,208      46,208
+   ==============================================  ==========  ==========
+
+The flow's top GDS of both runs holds the same TopMetal2 fill. On every
+other metal the top puts no fill over the partitions. The markers are
+therefore the two levels' TopMetal2 fill overlapping out of step inside the
+partitions, present in release 1.1 as well, and not the diodes.
+
+1.2 The failing antenna shapes
+------------------------------
+
+On run C18's final partition database the diode of ``coarse[28]`` stood
+57 um from its pin and that of ``scan_in[0]`` 45 um, with the hold delay
+cells ``hold3305`` and ``hold3396`` beside the pins, and 104 of the 467
+inputs had a gate nearer the pin than the diode. The new step of
+``part_route.tcl``, run on C18's tree database, placed the 467 diodes at
+most 13.5 um from their pins with no gate nearer. The top's step of
+``block_diodes.tcl``, run on T34's tree database, placed 443 diodes, 389 of
+them in a register group's fence, at most 30.5 um from their pins.
+
+1.3 Spares on the release databases
+-----------------------------------
+
+``spares.tcl`` was run on the placed and the final databases of runs C18
+and T34, and the checks were run on the results.
+
+.. table:: Checks with spares added to C18 and T34
+
+   ===================================  ===========================================================
+   Check                                Result
+   ===================================  ===========================================================
+   ``signoff run --only logic``,        SIGNOFF PARTIAL, 5 passed (size, structure, equiv,
+   partition (final database)           crossings, rtl); equiv 1,402 of 1,402 registers
+   the same, top                        5 passed; equiv 2,574 of 2,574 registers; structure 0
+                                        unlisted constant outputs and unread inputs, 0 ``[[allow]]``
+                                        names that match no finding
+   ``check_floorplan.tcl``, partition   all passed; spares 26 groups (west 4, middle 18, east 4),
+   (placed database)                    4,765 um2, 1.82% of the cell area; utilization 49.3%
+   the same, top                        spares item passed: 26 groups (west 4, east 4, strip 18),
+                                        4,344 um2, 1.65%; scan chains and scan flops failed, as on
+                                        T34's own placed database (the top's chains start at a
+                                        partition pin, which this check does not follow)
+   ``check-floorplan-bad`` case         spares failed as intended: 22 of 26 groups, east 0 of 4
+   ``make part-scan-shift`` on the      4 chains passed; 1,402 scan flops, 0 flops without scan,
+   placed partition with spares         26 spare flops
+   ``make part-measure`` (final)        utilization 52.6% with the spares, 52.1% without
+   ===================================  ===========================================================
+
+``scripts/fill_overlap.py`` on T34's GDS failed on TopMetal2 (46,208
+overlaps) and passed every other metal.
