@@ -455,8 +455,11 @@ foreach inst $cells {
     dict lappend groups $group [list $kind [um [$box xMin]] [um [$box yMin]] [um [$box xMax]]]
     if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} { lappend bad_spares "$name not fixed" }
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
         set net [$iterm getNet]
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            if {$net eq "NULL"} { lappend bad_spares "$name/[[$iterm getMTerm] getName] without supply" }
+            continue
+        }
         if {[$iterm isOutputSignal]} {
             # A tie cell drives its group's tie net and nothing else.
             if {[string match tie* $kind]} {

@@ -220,8 +220,9 @@ proc ::spare_insert {} {
         lappend placed [list $group $region [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $cells]]
         incr group
     }
-    ::spare_keep
+    # Supplies first: global_connect skips a dont_touch instance (ODB-0383).
     global_connect
+    ::spare_keep
     foreach entry $placed {
         lassign $entry group region x y count
         puts [format "spares: group %d (%s) at (%.2f, %.2f) um, %d cells" $group $region $x $y $count]
