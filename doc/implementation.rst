@@ -697,7 +697,9 @@ keeps only its shapes near the rest of the layout, so it saw none of this.
 Run T35's sign-off DRC found the partition's GDS file changed (rebuilt with
 the same content and a new time stamp) and checked the partitions whole:
 its 30,400 ``TM2Fil.a`` markers (filler width under 5 um, where two fills
-overlap out of step) all lie inside the four partition outlines.
+overlap out of step) all lie inside the four partition outlines, and the
+same deck finds the same 30,400 on T34's merged GDS, which has no diode
+step.
 ``make fill-overlap`` (``scripts/fill_overlap.py``) now measures the overlap
 of the top's fill with each partition's fill and metal on the merged GDS,
 layer by layer, and runs in ``make signoff``.

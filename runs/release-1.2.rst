@@ -31,17 +31,23 @@ cells' shapes, read from Python).
    ==============================================  ==========  ==========
    Figure                                          T34         T35
    ==============================================  ==========  ==========
-   ``TM2Fil.a`` markers (T35's sixth extra deck)   none        30,400
-   of them inside the four partition outlines      none        30,400
+   ``TM2Fil.a`` markers, sign-off's sixth extra    none        30,400
+   deck as sign-off ran it
+   the same deck on the flow's GDS, drawn whole    30,400      30,400
+   of them inside the four partition outlines      30,400      30,400
    top fill shapes over the partitions             15,708      15,708
    partition fill shapes (four instances)          38,304      38,304
    overlaps of the two fills                       46,208      46,208
    ==============================================  ==========  ==========
 
-The flow's top GDS of both runs holds the same TopMetal2 fill. On every
-other metal the top puts no fill over the partitions. The markers are
-therefore the two levels' TopMetal2 fill overlapping out of step inside the
-partitions, present in release 1.1 as well, and not the diodes.
+T34's column was read from its sign-off run with the record (partitions as
+black boxes) and from the same deck file run here on T34's merged GDS with
+KLayout (one thread, 2,297 s), which has no diode step; T35's from its
+stopped sign-off run, which drew the partitions whole. The flow's top GDS of
+both runs holds the same TopMetal2 fill, and on every other metal the top
+puts no fill over the partitions. The markers are therefore the two levels'
+TopMetal2 fill overlapping out of step inside the partitions, present in
+release 1.1 as well, and not the diodes.
 
 1.2 The failing antenna shapes
 ------------------------------

@@ -56,16 +56,18 @@ its ECO (run T32); the earlier release runs of 1.1 are recorded in
 **Release 1.0** (tag `v1.0`, runs C11 and T20, record
 `runs/release-1.0.rst`) is signed off in the same way; its notes are below.
 
-**After release 1.1** a diode just outside the partition's edge beside each
-partition input that a top cell drives from 50 um or more (commit b2c9dcb,
-DR-49) was tried in run T35: 443 diodes, and the stricter antenna deck found
-no shape over a limit on its GDS, where the release run's has two that fail.
-T35's sign-off run passed `slack` (setup +0.212 ns, hold +0.068 ns),
-`electrical` and `antenna`, but one of its DRC decks found 30,400 TM2Fil.a
-markers where T34's found none, and it was stopped before its end; the cause
-was not traced, so the step is withdrawn from main's flow again
-(`runs/c18-t34-release.rst`, section 6), and main's flow is that of release
-1.1.
+**Release 1.2** is in progress (design review, section 6; record
+`runs/release-1.2.rst`): 26 spare cell groups at each level for metal-only
+changes (Implementation Notes, section 10), each partition input's diode
+fixed at its pin and the top's diodes beside partition inputs driven from
+50 um or more (section 6.2, DR-49 and DR-51), and a partition metal fill
+without TopMetal2 (section 11). The 30,400 TM2Fil.a markers of run T35's
+sign-off DRC were traced: the top's and the partitions' TopMetal2 fill
+overlap inside the partitions (DR-52), on release 1.1's GDS as well (the
+same deck on T34's merged GDS found the same 30,400), which sign-off's DRC
+of the top did not see because it checks a signed-off partition as a black
+box. The figures below are still those of release 1.1 until a release run
+of 1.2 is recorded.
 
 The RTL is frozen at commit 0ebd4ce (specification, section 10); the six
 changes since are listed there with their reasons, four of them after
@@ -110,8 +112,9 @@ Open (`signoff/pending`): the stricter antenna deck fails two gate shapes
 top's GDS of release run T34, as in T30: the partition's hold delay cells
 behind its inputs `coarse[28]` and `scan_in[0]`, whose top drivers stand
 about 200 and 380 um away (`antenna-strict`, DR-49); the partition's GDS has
-none; diodes there removed the shapes in run T35, whose sign-off DRC then
-found markers of its own, so they are not in the flow. The top's detailed
+none; the diode steps of release 1.2 (DR-51) are in main's flow and await
+their release run. Release 1.1's GDS has overlapping TopMetal2 fill inside
+the partitions (DR-52), fixed in main's flow. The top's detailed
 placement does not repeat from run to run
 (`placement-repeat`, DR-48), which sign-off's record allows. The flow does
 not hold the setup side of the partition outputs (the budget table does),
