@@ -344,3 +344,30 @@ cycle to both beams.
 The pixel stream delivers one pixel per cycle during a line, beam 0 and beam
 1 alternating, with ``pix_valid``, ``pix_beam`` and ``pix_data`` at 0 in
 every other cycle.
+
+12 Spare cells
+==============
+
+Each level carries 26 groups of spare cells for metal-only changes, in the
+regions listed below. Every spare instance is named ``spare_<g>_<cell>``,
+and its tie-low cells ``spare_<g>_tie0`` to ``spare_<g>_tie2`` drive the
+nets ``spare_<g>_lo0`` to ``spare_<g>_lo2``. The cells are placed FIRM, and
+the gates, tie cells and tie nets carry dont_touch.
+
+.. table:: Spare groups
+
+   =========  ======================================  ======  ==========================================
+   Level      Region                                  Groups  Cells of a group
+   =========  ======================================  ======  ==========================================
+   partition  west edge, channel logic, east edge     4, 18,  2 inv_1, 2 nand2_1, 2 nor2_1, a21oi_1,
+                                                      4       o21ai_1, mux2_1, buf_2, buf_8, dfrbp_1
+   top        west column, east column                4, 4    the same without the flop
+   top        strip below the partitions              18      the same as the partition's
+   =========  ======================================  ======  ==========================================
+
+A change connects a spare's inputs in place of their tie net, and its
+output to the logic. A spare flop's clock pin is already on the level's
+clock root and was balanced by the tree; its ``RESET_B`` is tied low, so
+that it rests in reset, and a change reconnects ``D``, ``RESET_B`` and
+``Q``. The spares are on no scan chain. The placement of each group and the
+reasons for the mix are in the Implementation Notes, section 10.

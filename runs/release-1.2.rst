@@ -1,10 +1,10 @@
 .. ==========================================================================
-.. release-1.2.rst : spare cells, input diodes and the release runs of 1.2
+.. release-1.2.rst : spare cells, input diodes and the runs of release 1.2
 .. ==========================================================================
 
-=====================================
-Margay-RXBF Runs C19 to T37 (Release 1.2)
-=====================================
+=========================================
+Margay-RXBF Runs C19 to T38 (Release 1.2)
+=========================================
 
 Release 1.2 adds spare cells at both levels and protects the partition's
 inputs against the top's wires (Implementation Notes, sections 6.2, 10 and
@@ -91,3 +91,26 @@ and T34, and the checks were run on the results.
 
 ``scripts/fill_overlap.py`` on T34's GDS failed on TopMetal2 (46,208
 overlaps) and passed every other metal.
+
+2 Runs C19 and T36 (stopped)
+============================
+
+Commit 3908b33 was built with ``make signoff NUM_CORES=8 SIGNOFF_RECORD=1``
+in a clean clone, to record the figures that the release run compares.
+
+- C19, the partition, went to its views. ``part_route.tcl`` placed its 467
+  input diodes at most 13.5 um from their pins, with no gate nearer.
+- T36, the top, stopped in its tree stage: ``[WARNING DPL-0008] Region
+  placement check failed (1). spare_19_flop``. Group 19's anchor put the
+  group astride the east edge of ``register_group2``. Commit 558922a keeps
+  each group wholly inside a region or wholly outside, which moved group 19
+  by 4.8 um and left the partition's groups where they were (checked on
+  C18's placed database).
+- Before the top was started again, C19's logs showed ``[WARNING ODB-0383]
+  spare_0_tie0 is marked do not touch and will be skipped in global
+  connections``: 728 supply pins of the spare gates and tie cells were on no
+  net, because ``spares.tcl`` set the dont_touch marks before its
+  ``global_connect``. Commit 5535249 connects the supplies first, and the
+  floorplan check now fails a spare supply pin without a net (it failed on
+  C19's placed database, and passed on the next run's). Both runs were
+  stopped and the build folder emptied.
