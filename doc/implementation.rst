@@ -515,7 +515,9 @@ output on a path under the setup margin whose slow-corner slew exceeds
 the touched nets and routes them again incrementally. It runs in two rounds
 (``flow/scripts/eco_rounds.sh``), the second on the first round's routed
 database, because a rerouted net can slow a path that the round read as met
-(run T21). Each round fails on a routing
+(run T21), and in a third where the second still leaves a miss (run T37,
+where each round's buffer behind a slow driver left the next buf_1
+repeater of the APB broadcast to the register groups as the slow driver). Each round fails on a routing
 or antenna violation and on a slack that falls below zero or below a miss
 that was there before. Before it, the repair at global route aims setup at
 a 0.3 ns margin and hold at none (``block_diodes.tcl``), because the estimate

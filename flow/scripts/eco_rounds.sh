@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ==============================================================================
-# eco_rounds.sh : Two rounds of the ECO on the routed top
+# eco_rounds.sh : Rounds of the ECO on the routed top
 # ==============================================================================
 # Usage: eco_rounds.sh ROUTED_DB ROUTED_SDC OUT_DB LOG_PREFIX
 # The ECO settings other than its databases and SDC come from the
@@ -39,3 +39,16 @@ elif [ $status -ne 0 ]; then
   exit $status
 fi
 round 2 "$first_db" "$out_db" "${first_db%.odb}_eco/before_times.txt"
+status=$?
+[ $status -eq 3 ] || exit $status
+
+# In run T37 the first round's buffer behind a slow driver left a buf_1
+# repeater driving 0.35 pF (setup -0.229 to -1.484 ns), the second buffered
+# that and left the next repeater at 1.25 ns of slew (-0.189 ns). A third
+# round starts from the second's database, judged like the second.
+second_db=${out_db%.odb}_round2.odb
+mv "$out_db" "$second_db"
+rm -rf "${second_db%.odb}_eco"
+mv "${out_db%.odb}_eco" "${second_db%.odb}_eco"
+echo "eco round 2: routed clean with a slack worse than at the start; round 3 repairs it"
+round 3 "$second_db" "$out_db" "${first_db%.odb}_eco/before_times.txt"
