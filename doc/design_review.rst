@@ -288,7 +288,7 @@ specification, the Implementation Notes and the change were read again, and
 concrete cases were worked through them (a spare flop in the scan and clock
 checks, a spare input after each repair, the diode load on the partition's
 inputs, the utilization figure). Items 54 to 60 come from that reading, and
-each was fixed before the run.
+each was fixed before the run. Items 61 to 63 come from the first runs.
 
 .. table:: Review of release 1.1
 
@@ -351,6 +351,27 @@ each was fixed before the run.
           46.56; the 190 by 173 um grid leaves cells                                                             6.2 and 10
           up to about 130 um from a group; scan_in[0]
           was at 201.5, not 258.4
+   DR-61  run T36: a strip spare group astride the     serious   groups lie wholly inside or outside a region;   record of release 1.2, section
+          east edge of register_group2 stopped the               supplies are connected before the marks; the    2; floorplan check (failed on
+          tree stage (DPL-0008); run C19: the spares'            floorplan check fails a spare supply pin on no  C19's placed database)
+          dont_touch marks came before their                     net
+          global_connect, which skips dont_touch
+          instances, so 728 supply pins were on no
+          net
+   DR-62  run T37: the ECO's first round put a buf_8   serious   a third ECO round where the second leaves a     run T37's ECO, then the
+          behind the slow driver of the APB broadcast            slack worse than at the routed start            release run
+          to the register groups and left a buf_1                (eco_rounds.sh)
+          repeater driving 0.35 pF (setup -0.229 to
+          -1.484 ns); the second round left the next
+          repeater at 1.25 ns of slew (-0.189 ns)
+   DR-63  run C20: sign-off read setup -0.348 ns from  serious   the partition's repair at global route aims     release run of 1.2
+          sum_w[0] into the east sum register, where             setup at 0.25 ns (part_route.tcl), as the
+          the flow's final report read -0.11 ns: its             top's aims at 0.3 ns
+          input buffer drives 555 um and the last
+          adder gate 443 um, both at their smallest
+          size; the repair at global route had
+          stopped at -0.042 ns (run C18 had upsized
+          the buffer)
    =====  ===========================================  ========  ==============================================  ==============================
 
 7 Corrections to the plan

@@ -5,6 +5,13 @@
 # Delay cells at SRAM inputs short of hold, then the routing layers
 source $::env(RXBF_ROOT)/flow/scripts/sram_hold.tcl
 
+# The repair at global route aims setup at 0.25 ns. In run C20 it stopped
+# at -0.042 ns, and sign-off read the path from sum_w[0] into the east sum
+# register at -0.348 ns where the flow's final report read -0.11 ns: its
+# input buffer drives 555 um of wire and the last adder gate 443 um, and
+# both were left at their smallest size (run C18 had upsized the buffer).
+set ::env(SETUP_SLACK_MARGIN) 0.25
+
 # Two-port SRAM inputs
 # The SRAMs' abstract carries no antenna values, so the router repairs no
 # antenna at their input pins. The stricter antenna deck found two address
