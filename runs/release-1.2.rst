@@ -114,3 +114,39 @@ in a clean clone, to record the figures that the release run compares.
   floorplan check now fails a spare supply pin without a net (it failed on
   C19's placed database, and passed on the next run's). Both runs were
   stopped and the build folder emptied.
+
+3 Runs C20 and T37 (the record run)
+===================================
+
+Commit 5535249 was built in a clean clone (``make part-views``, then
+``make top-final``, ``NUM_CORES=8``), and sign-off ran with ``--record`` at
+each level, the partition's whole and the top's without its decks (``drc``
+and ``lvs`` give no recorded figure), so that the release run has figures
+to compare.
+
+C20, the partition, gave SIGNOFF FAIL with 28 checks passed: ``slack``
+failed at setup -0.348 ns in mode func at the slow corner, and
+``electrical`` listed one fanout of 9 against 8 (``fanout2591``). The path
+runs from ``sum_w[0]`` into ``u_sum/sum_e[18]``:
+
+.. code-block:: text
+
+     2  110.6209    0.3571    0.2724    3.7562 ^ sum_w[0] (in)
+     2   12.7112    0.1003    0.2630    4.0192 ^ input2020/X (sg13g2_buf_1)
+     ...
+     1  131.9060    1.6897    1.3249    8.1179 ^ u_sum/_1319_/Y (sg13g2_xnor2_1)
+                                       -0.3480   slack (VIOLATED)
+
+The input buffer stands 555 um from its pin and the last adder gate 443 um
+from the register at the east pins, at the same places as in run C18, where
+the repair at global route had upsized the buffer to buf_16 and the path
+met. In C20 that repair stopped at -0.042 ns on two other endpoints and
+left both cells at their smallest size, and the flow's final report read
+the path at -0.11 ns. Commit a1c492f aims the partition's repair at global
+route at 0.25 ns of setup (DR-63).
+
+T37, the top, routed with setup -0.229 ns before its ECO. The ECO's first
+round made the APB broadcast to the register groups worse and its second
+left -0.189 ns, so the ECO failed (DR-62). Commit 9833adb adds a third
+round, and the ECO and the finishing stage were run again on the same
+routed database.

@@ -12,6 +12,13 @@ source $::env(RXBF_ROOT)/flow/scripts/sram_hold.tcl
 # both were left at their smallest size (run C18 had upsized the buffer).
 set ::env(SETUP_SLACK_MARGIN) 0.25
 
+# The same repair holds slew to 1.0 ns, a limit of the flow's alone. In run
+# C21 it upsized that input buffer to buf_16 and read the path met, but the
+# adder gate still drove the 443 um at 1.69 ns of slew, and sign-off read
+# -0.410 ns; 64 output pins of C21 were over 1.0 ns, against none over
+# sign-off's limit.
+set_max_transition 1.0 [current_design]
+
 # Two-port SRAM inputs
 # The SRAMs' abstract carries no antenna values, so the router repairs no
 # antenna at their input pins. The stricter antenna deck found two address
