@@ -29,7 +29,7 @@ PART_RTL    := $(addprefix $(RTL_DIR)/, clock_gate.sv \
                sram_2p_256x16.sv part_channel.sv part_interp.sv part_sum.sv rxbf_part.sv)
 PART_ORFS   := $(ORFS) DESIGN_CONFIG=$(CURDIR)/$(PART_CONFIG) WORK_HOME=$(PART)
 
-PART_FLOORPLAN_TCL := $(addprefix flow/scripts/, make_tracks.tcl fastroute.tcl pins.tcl fence.tcl \
+PART_FLOORPLAN_TCL := $(addprefix flow/scripts/, make_tracks.tcl layer_rc.tcl fastroute.tcl pins.tcl fence.tcl \
                       part_floorplan.tcl scan_swap.tcl part_macros.tcl rows.tcl part_pdn.tcl)
 PLACE_TCL          := $(addprefix flow/scripts/, post_global_place.tcl scan_stitch.tcl \
                       port_buffers.tcl spares.tcl connect_supplies.tcl)

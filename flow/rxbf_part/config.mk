@@ -54,6 +54,12 @@ export DIE_AREA  = 0 0 1000 1013.04
 export CORE_AREA = 4.8 3.78 995.2 1009.26
 
 export MAKE_TRACKS       = $(RXBF_ROOT)/flow/scripts/make_tracks.tcl
+# Wire capacitance fitted to sign-off's extraction, as at the top. With the
+# platform's figures (Metal5 at 0.40 times the extraction) the repair at
+# global route read the 443 um net from the last adder gate into the east
+# sum register under the flow's 1.0 ns slew limit, and sign-off read it at
+# 1.69 ns and the path at -0.313 ns (run C22).
+export LAYER_PARASITICS_FILE = $(RXBF_ROOT)/flow/scripts/layer_rc.tcl
 export FASTROUTE_TCL     = $(RXBF_ROOT)/flow/scripts/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
