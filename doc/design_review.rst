@@ -364,14 +364,18 @@ each was fixed before the run. Items 61 to 63 come from the first runs.
           repeater driving 0.35 pF (setup -0.229 to
           -1.484 ns); the second round left the next
           repeater at 1.25 ns of slew (-0.189 ns)
-   DR-63  run C20: sign-off read setup -0.348 ns from  serious   the partition's repair at global route aims     release run of 1.2
-          sum_w[0] into the east sum register, where             setup at 0.25 ns (part_route.tcl), as the
-          the flow's final report read -0.11 ns: its             top's aims at 0.3 ns
-          input buffer drives 555 um and the last
-          adder gate 443 um, both at their smallest
-          size; the repair at global route had
-          stopped at -0.042 ns (run C18 had upsized
-          the buffer)
+   DR-63  run C20: sign-off read setup -0.348 ns from  serious   the partition estimates wire capacitance with   run C23
+          sum_w[0] into the east sum register, where             the layer figures fitted to sign-off's
+          the flow's final report read -0.11 ns: its             extraction, as the top does (layer_rc.tcl);
+          input buffer drives 555 um and the last                the setup aim and slew limit at global route
+          adder gate 443 um at 1.69 ns of slew, both             stay (part_route.tcl)
+          at their smallest size (run C18 had upsized
+          the buffer); a setup aim of 0.25 ns at
+          global route (C21: -0.410 ns) and a flow
+          slew limit of 1.0 ns there (C22: -0.313 ns)
+          left the gate's net alone, since the
+          platform's layer figures put Metal5 at 0.40
+          times the extraction
    =====  ===========================================  ========  ==============================================  ==============================
 
 7 Corrections to the plan

@@ -121,11 +121,16 @@ outputs then run straight up into its partition, and only the copy of the
 APB access, the commit and the read value cross the strip.
 
 The flow estimates wire parasitics with the platform's layer figures, except
-for the capacitance of Metal2 to Metal5 at the top, which
-``flow/scripts/layer_rc.tcl`` sets from a fit to sign-off's extraction of
-run T9 (runs/rc-correlation.rst). The platform's figure for Metal5 was 0.40
-times the extraction, so the strip's long Metal5 nets were repaired to a
-fraction of their load and missed slew and capacitance at sign-off.
+for the capacitance of Metal2 to Metal5, which ``flow/scripts/layer_rc.tcl``
+sets at both levels from a fit to sign-off's extraction of run T9
+(runs/rc-correlation.rst). The platform's figure for Metal5 was 0.40 times
+the extraction, so the strip's long Metal5 nets were repaired to a fraction
+of their load and missed slew and capacitance at sign-off. The partition
+used the platform's figures until release 1.2, when its 443 um net from the
+last adder gate into the east sum register was left at 1.69 ns of slew
+(runs C20 to C22, design review DR-63). The partition's repair at global
+route also aims setup at 0.25 ns and holds slew to 1.0 ns, a limit of the
+flow's alone (``flow/scripts/part_route.tcl``).
 
 3 Pins
 ======

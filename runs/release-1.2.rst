@@ -150,3 +150,50 @@ round made the APB broadcast to the register groups worse and its second
 left -0.189 ns, so the ECO failed (DR-62). Commit 9833adb adds a third
 round, and the ECO and the finishing stage were run again on the same
 routed database.
+
+The ECO's third round closed the top: setup +0.079 ns and hold +0.012 ns at
+the fast corner by the flow's extraction. T37's sign-off run (with
+``--record``, without ``drc`` and ``lvs``) passed 27 checks, among them
+``slack`` (setup +0.160 ns, hold +0.061 ns), ``electrical``, ``clocks``,
+``antenna``, ``routing``, ``grid``, ``equiv``, ``gatesim``, ``bench``,
+``mutants`` and ``coverage``, and failed only ``levels``, because C20 had
+failed. On T37's GDS:
+
+- ``make antenna-strict`` (1,042 s of KLayout): 0 markers in 31 rules, no
+  gate shape over a limit, where T34 had two that fail.
+- ``make fill-overlap``: every metal passed; TopMetal2 has 15,708 top fill
+  shapes over the partitions and 0 overlaps with partition fill (T34:
+  46,208).
+- ``make fill-overlap-bad``: failed as intended on the damaged Metal3.
+
+.. table:: Figures of T37 against T34
+
+   ======================  ===========  ===========
+   Figure                  T34          T37
+   ======================  ===========  ===========
+   cell area, um2          321,098      328,982
+   setup slack, ns         +0.116       +0.160
+   hold slack, ns          +0.066       +0.061
+   power, mW               178.4        179.1
+   wire length, um         1,782,970    1,799,800
+   timed endpoints         16,016       16,019
+   ======================  ===========  ===========
+
+The cell area grew by 7,884 um2 (2.5%): 4,344 um2 of spares, 443 diodes
+(2,410 um2) and the rest in repair, so the record of release 1.1 could not
+serve the release run's ``record`` check.
+
+4 Runs C21 and C22 (partition setup)
+====================================
+
+Commit a1c492f (C21) aimed the partition's repair at global route at
+0.25 ns of setup. That repair ended at +0.075 ns by its estimate and
+upsized the input buffer of ``sum_w[0]`` to buf_16, but sign-off's timing
+group read -0.410 ns on the same path: the adder gate ``u_sum/_1319_``
+still drove 131.9 fF at 1.69 ns of slew. 64 output pins were over 1.0 ns
+and none over sign-off's limit. Commit 137a6ef (C22) held slew to 1.0 ns in
+that repair, which buffered 32 nets, but not this one, and sign-off read
+-0.313 ns. The repair's estimate uses the platform's layer figures, which
+put Metal5 at 0.40 times the extraction, while the top uses the fit to
+sign-off's extraction. Commit 37e812b gives the partition the same fit
+(run C23).
