@@ -81,6 +81,12 @@ the kit's deck), or of the detailed router where no sign-off ran.
    C18    part    8edf371  6 final      16,409 syn  +0.143    0         +0.089     0          288,678      0
    T34    top     8edf371  6 final      8,305 syn   +0.116    0         +0.066     0          321,098      0
    T35    top     8edf371  6 final      8,305 syn   +0.212    0         +0.068     0          not read     not run
+   C19    part    3908b33  6 final      16,409 syn  not read  not read  not read   0          not read     not run
+   T36    top     3908b33  4 CTS        8,305 syn   not read  not read  not read   not run    not read     not run
+   C20    part    5535249  6 final      16,409 syn  -0.348    not read  +0.083     0          293,203      0
+   T37    top     9833adb  6 final      8,305 syn   +0.160    0         +0.061     0          328,982      not run
+   C21    part    a1c492f  6 final      16,409 syn  -0.410    not read  +0.086     0          not read     not run
+   C22    part    137a6ef  6 final      16,409 syn  -0.313    not read  +0.084     0          not read     not run
    =====  ======  =======  ===========  ==========  ========  ========  =========  =========  ===========  ==========
 
 Run T19 is the ECO and final stages of 4b187c5 on T17's routed database in
@@ -136,6 +142,14 @@ of 8edf371 with the partition-input diodes of ``block_diodes.tcl`` of
 commit b2c9dcb (taken out again since), in a clone of its own on a partition
 equal to C18's; its slack is that of a sign-off run that was stopped before
 its DRC and other checks ended (``c18-t34-release.rst``, section 6).
+
+Runs C19 to C22 and T36 and T37 are the first runs of release 1.2, each in a
+clean clone of its commit (``release-1.2.rst``). C19 (spare supplies on no
+net) and T36 (stopped in the tree stage) were stopped. C20 and T37 are the
+record run: the partition's sign-off whole and the top's without ``drc`` and
+``lvs``, each with ``--record``; T37's ECO was run again with a third round
+(commit 9833adb) on the same routed database. C21 and C22 are the partition
+alone with sign-off's timing group.
 
 Run T11 (marked \*) ran the flow of a67be69 without the west column trunk,
 the fences of the focusing-bit and law word registers and the ECO stage,
@@ -195,6 +209,10 @@ The records of the runs that decided something are:
 - ``c18-t34-release.rst``: runs C17 to T35, the flat reference of the
   top's input ports, the stopped release run, the ECO trial, the release
   run of release 1.1 and the diodes at the partition inputs.
+- ``release-1.2.rst``: runs C19 to T38 of release 1.2, the trace of T35's
+  TM2Fil.a markers, the spares on the release 1.1 databases, the stopped
+  runs, the record run and the partition's setup miss into the east sum
+  register.
 - ``c6-t12-closure.rst``: run C6, the partition at its 52% outline, and
   runs T11 and T12, the top with the register stations, the new scan order,
   the clock tree steps, the fences and the ECO stage.
