@@ -66,8 +66,13 @@ sign-off DRC were traced: the top's and the partitions' TopMetal2 fill
 overlap inside the partitions (DR-52), on release 1.1's GDS as well (the
 same deck on T34's merged GDS found the same 30,400), which sign-off's DRC
 of the top did not see because it checks a signed-off partition as a black
-box. The figures below are still those of release 1.1 until a release run
-of 1.2 is recorded.
+box. On the top of run T37 (built on partition run C20) the stricter antenna
+deck found no shape over a limit, the new `make fill-overlap` found no
+overlap, and sign-off passed every check it ran but `levels`; C20 itself
+missed setup by 0.348 ns into the east sum register (DR-63), and the
+partition now estimates wire capacitance with the layer figures fitted to
+sign-off's extraction, as the top does (run C23 under way). No release run
+of 1.2 has been made; the figures below are those of release 1.1.
 
 The RTL is frozen at commit 0ebd4ce (specification, section 10); the six
 changes since are listed there with their reasons, four of them after
