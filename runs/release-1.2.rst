@@ -197,3 +197,28 @@ that repair, which buffered 32 nets, but not this one, and sign-off read
 put Metal5 at 0.40 times the extraction, while the top uses the fit to
 sign-off's extraction. Commit 37e812b gives the partition the same fit
 (run C23).
+
+5 Runs C23 and T38 (the second record run)
+==========================================
+
+Commit 37e812b was built in a clean clone: the partition to its views,
+sign-off's timing group on it, then the partition's sign-off whole with
+``--record`` beside the top's flow, and the top's sign-off whole with
+``--record``.
+
+C23 met timing in sign-off's timing group: setup +0.198 ns (mode func,
+slow corner), hold +0.083 ns, 42 of 42 items. Its own checks on the final
+database:
+
+.. table:: Partition C23, own checks
+
+   ===================================  ===================================================
+   Check                                Result
+   ===================================  ===================================================
+   ``make part-measure``                utilization 52.5% with the spares, 52.0% without;
+                                        spares 390 of 21,423 cells, 4,765 of 292,743 um2
+                                        (1.63%); input diodes at most 13.5 um from their
+                                        pins, no input with a gate nearer its pin
+   ``make part-scan-shift``             4 chains passed (1,402 scan flops, 26 spare flops
+                                        off the chains)
+   ===================================  ===================================================
