@@ -87,6 +87,8 @@ the kit's deck), or of the detailed router where no sign-off ran.
    T37    top     9833adb  6 final      8,305 syn   +0.160    0         +0.061     0          328,982      not run
    C21    part    a1c492f  6 final      16,409 syn  -0.410    not read  +0.086     0          not read     not run
    C22    part    137a6ef  6 final      16,409 syn  -0.313    not read  +0.084     0          not read     not run
+   C23    part    37e812b  6 final      16,409 syn  +0.198    0         +0.083     0          292,743      0
+   T38    top     37e812b  6 final      8,305 syn   +0.087    0         +0.057     0          328,753      0
    =====  ======  =======  ===========  ==========  ========  ========  =========  =========  ===========  ==========
 
 Run T19 is the ECO and final stages of 4b187c5 on T17's routed database in
@@ -149,7 +151,9 @@ net) and T36 (stopped in the tree stage) were stopped. C20 and T37 are the
 record run: the partition's sign-off whole and the top's without ``drc`` and
 ``lvs``, each with ``--record``; T37's ECO was run again with a third round
 (commit 9833adb) on the same routed database. C21 and C22 are the partition
-alone with sign-off's timing group.
+alone with sign-off's timing group. C23 and T38 are the second record run,
+both levels' sign-off whole with ``--record``: SIGNOFF PASS at both levels
+(not release runs), and ``runs/signoff.csv`` holds their figures.
 
 Run T11 (marked \*) ran the flow of a67be69 without the west column trunk,
 the fences of the focusing-bit and law word registers and the ECO stage,

@@ -222,3 +222,69 @@ database:
    ``make part-scan-shift``             4 chains passed (1,402 scan flops, 26 spare flops
                                         off the chains)
    ===================================  ===================================================
+
+C23's sign-off run, whole and with ``--record``, gave SIGNOFF PASS (29
+passed). ``make part-antenna-strict`` on its GDS found two gate shapes at a
+ratio of 201.2 that may stand (at most 220) and none that fail, at
+(790.77, 163.34) um, above the SRAM of ``u_ch2``; run C18 had none.
+
+T38, the top on C23's views, routed with setup +0.061 ns and hold -0.039 ns
+at the fast corner by the flow's extraction (30 endpoints short, in both
+corners). The ECO's first round left setup -0.117 ns and its second closed
+setup (+0.087 ns) and left hold at -0.038 ns on four ``scan_in`` inputs of
+``u_part1``, which the flow checks against the partition view's largest
+insertion delay (stricter than flat timing, as in runs T34 and T35).
+Sign-off's timing passed. Own checks on T38:
+
+.. table:: Top T38, own checks
+
+   ===================================  ===================================================
+   Check                                Result
+   ===================================  ===================================================
+   ``make flat-timing`` with            func setup +0.087 ns (crossing +0.503 ns), hold
+   sign-off's SPEFs                     +0.057 ns (crossing +0.346 ns); shift setup
+                                        +1.153 ns, hold +0.057 ns; all PASS
+   ``make top-scan-shift``              17 chains passed; 8,182 scan flops, 0 without scan,
+                                        122 spare flops off the chains
+   ``make antenna-strict``              10 markers; two gate shapes that may stand (201.2,
+                                        the partition's shapes above) and none that fail
+   ``make fill-overlap``                all passed; 0 overlaps on every metal
+   ===================================  ===================================================
+
+T38's sign-off run, whole and with ``--record``, gave SIGNOFF PASS (30
+passed, among them ``levels`` on C23's report, ``drc`` and ``lvs``): setup
++0.087 ns, hold +0.057 ns, cell area 328,753 um2, power 178.8 mW. Its sixth
+extra DRC deck found no ``TM2Fil.a`` marker and one ``M4.d`` marker (a
+Metal4 shape under the minimum area) at (145.8 to 146.0, 990.3 to
+990.9) um, just inside the west edge of ``u_part0``, which sign-off counted
+as inside the partition's black box; it was not traced. ``runs/signoff.csv``
+now holds the figures of C23 and T38, for the release run to compare.
+
+.. table:: Figures of C23 and T38 against C18 and T34
+
+   ======================  ===========  ===========  ===========  ===========
+   Figure                  C18          C23          T34          T38
+   ======================  ===========  ===========  ===========  ===========
+   cell area, um2          288,678      292,743      321,098      328,753
+   setup slack, ns         +0.143       +0.198       +0.116       +0.087
+   hold slack, ns          +0.089       +0.083       +0.066       +0.057
+   power, mW               38.4         38.4         178.4        178.8
+   wire length, um         922,615      923,771      1,782,970    1,797,420
+   ======================  ===========  ===========  ===========  ===========
+
+6 Open
+======
+
+- No release run of 1.2 has been made: the next is ``make release
+  NUM_CORES=8`` in a clean clone of the commit that records C23 and T38,
+  then the budget table, views, bus plan, pictures and integration figures
+  from it, and ``runs/signoff.csv`` from a sign-off run with ``--record`` on
+  its databases.
+- The budget table and the bus plan were not rebuilt on C23 and T38.
+- The ``M4.d`` marker at the west edge of ``u_part0`` above was not traced.
+- The partition's GDS has two gate shapes at 201.2 that may stand, above
+  the SRAM of ``u_ch2``, where C18 had none; not traced.
+- The flow's last hold figure of T38 (-0.038 ns on four ``scan_in`` inputs
+  of ``u_part1``) comes from its check against the view's largest insertion
+  delay; sign-off and flat timing passed.
+

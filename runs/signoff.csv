@@ -2,31 +2,31 @@ name,figure,value
 rxbf_part,bench_pixels_per_cycle,1
 rxbf_part,bench_rx_latency_cycles,18
 rxbf_part,bench_tx_latency_cycles,6
-rxbf_part,cell_area_um2,288678
+rxbf_part,cell_area_um2,292743
 rxbf_part,core_area_um2,995667
 rxbf_part,die_area_um2,1.01304e+06
 rxbf_part,excepted_endpoints,0
 rxbf_part,exceptions,2
-rxbf_part,hold_slack_ns,0.088655
+rxbf_part,hold_slack_ns,0.083336
 rxbf_part,period_ns,7.14
-rxbf_part,power_mw,38.4166
-rxbf_part,setup_slack_ns,0.142886
+rxbf_part,power_mw,38.3741
+rxbf_part,setup_slack_ns,0.197714
 rxbf_part,synth_cells,16409
 rxbf_part,timed_endpoints,6638
-rxbf_part,wire_length_um,922615
+rxbf_part,wire_length_um,923771
 rxbf_top,bench_pixels_per_cycle,1
 rxbf_top,bench_rx_latency_cycles,18
 rxbf_top,bench_tx_latency_cycles,6
-rxbf_top,cell_area_um2,321098
+rxbf_top,cell_area_um2,328753
 rxbf_top,core_area_um2,6.21568e+06
 rxbf_top,die_area_um2,6.3813e+06
-rxbf_top,excepted_endpoints,3592
+rxbf_top,excepted_endpoints,3598
 rxbf_top,exceptions,14
-rxbf_top,hold_slack_ns,0.066439
+rxbf_top,hold_slack_ns,0.056797
 rxbf_top,max_delays_ns,7.14
 rxbf_top,period_ns,7.14
-rxbf_top,power_mw,178.362
-rxbf_top,setup_slack_ns,0.115677
+rxbf_top,power_mw,178.767
+rxbf_top,setup_slack_ns,0.086995
 rxbf_top,synth_cells,8305
-rxbf_top,timed_endpoints,16016
-rxbf_top,wire_length_um,1.78297e+06
+rxbf_top,timed_endpoints,16019
+rxbf_top,wire_length_um,1.79742e+06

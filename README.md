@@ -57,22 +57,25 @@ its ECO (run T32); the earlier release runs of 1.1 are recorded in
 `runs/release-1.0.rst`) is signed off in the same way; its notes are below.
 
 **Release 1.2** is in progress (design review, section 6; record
-`runs/release-1.2.rst`): 26 spare cell groups at each level for metal-only
-changes (Implementation Notes, section 10), each partition input's diode
-fixed at its pin and the top's diodes beside partition inputs driven from
-50 um or more (section 6.2, DR-49 and DR-51), and a partition metal fill
-without TopMetal2 (section 11). The 30,400 TM2Fil.a markers of run T35's
-sign-off DRC were traced: the top's and the partitions' TopMetal2 fill
-overlap inside the partitions (DR-52), on release 1.1's GDS as well (the
-same deck on T34's merged GDS found the same 30,400), which sign-off's DRC
-of the top did not see because it checks a signed-off partition as a black
-box. On the top of run T37 (built on partition run C20) the stricter antenna
-deck found no shape over a limit, the new `make fill-overlap` found no
-overlap, and sign-off passed every check it ran but `levels`; C20 itself
-missed setup by 0.348 ns into the east sum register (DR-63), and the
-partition now estimates wire capacitance with the layer figures fitted to
-sign-off's extraction, as the top does (run C23 under way). No release run
-of 1.2 has been made; the figures below are those of release 1.1.
+`runs/release-1.2.rst`). It adds 26 spare cell groups at each level for
+metal-only changes (Implementation Notes, section 10), fixes each partition
+input's diode at its pin and puts the top's diodes beside partition inputs
+driven from 50 um or more (section 6.2, DR-49 and DR-51), leaves TopMetal2
+out of the partition's metal fill (section 11, DR-52), and gives the
+partition the layer capacitance fitted to sign-off's extraction that the top
+already used (DR-63). The 30,400 TM2Fil.a markers of run T35's sign-off DRC
+were the top's and the partitions' TopMetal2 fill overlapping inside the
+partitions, on release 1.1's GDS as well (the same deck found the same
+30,400 on T34's merged GDS), which sign-off's DRC of the top did not see,
+since it checks a signed-off partition as a black box. The record run of
+commit 37e812b (runs C23 and T38, clean clone, not a release run) gave
+SIGNOFF PASS at both levels (partition 29 passed, top 30 passed), flat
+timing +0.087 ns setup and +0.057 ns hold, scan shift through 4 and 17
+chains with the spare flops off them, no failing shape in the stricter
+antenna deck at either level (two at 201.2 that may stand, inside the
+partition), and no fill overlap; `runs/signoff.csv` holds its figures. No
+release run of 1.2 has been made yet, so the table below still gives
+release 1.1's figures.
 
 The RTL is frozen at commit 0ebd4ce (specification, section 10); the six
 changes since are listed there with their reasons, four of them after
@@ -117,9 +120,12 @@ Open (`signoff/pending`): the stricter antenna deck fails two gate shapes
 top's GDS of release run T34, as in T30: the partition's hold delay cells
 behind its inputs `coarse[28]` and `scan_in[0]`, whose top drivers stand
 about 200 and 380 um away (`antenna-strict`, DR-49); the partition's GDS has
-none; the diode steps of release 1.2 (DR-51) are in main's flow and await
-their release run. Release 1.1's GDS has overlapping TopMetal2 fill inside
-the partitions (DR-52), fixed in main's flow. The top's detailed
+none; with the diode steps of release 1.2 (DR-51) the record run T38 has
+no failing shape, and the row stays open until a release run shows the
+same. Release 1.1's GDS has overlapping TopMetal2 fill inside the
+partitions (DR-52), fixed in main's flow. In T38 one M4.d marker at the
+west edge of `u_part0`, which sign-off counted inside the partition's black
+box, was not traced. The top's detailed
 placement does not repeat from run to run
 (`placement-repeat`, DR-48), which sign-off's record allows. The flow does
 not hold the setup side of the partition outputs (the budget table does),
@@ -199,9 +205,9 @@ global placement and timing repair with its checks (`make ci-flow`), the
 project's own simulations on what CI builds (`make ci-sim`), and `signoff run
 --early` on the placed partition and the synthesized top, the two function
 steps and the flow steps in three lanes side by side. It ends with a line
-`ci: N passed, N failed`. With `CI_CORES=6` it took 20 min 35 s from a
-clean clone of commit b2c9dcb and 18 min 31 s at 8edf371, each beside
-sign-off runs, and 23 min 14 s on an idle machine at an earlier commit
+`ci: N passed, N failed`. With `CI_CORES=6` it took 22 min 25 s from a
+clean clone of commit 6f139fa beside a flow run, 20 min 35 s at b2c9dcb and
+18 min 31 s at 8edf371, each beside sign-off runs, and 23 min 14 s on an idle machine at an earlier commit
 (`runs/README.rst`, section 3).
 
 ## Building
