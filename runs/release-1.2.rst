@@ -249,6 +249,10 @@ Sign-off's timing passed. Own checks on T38:
    ``make antenna-strict``              10 markers; two gate shapes that may stand (201.2,
                                         the partition's shapes above) and none that fail
    ``make fill-overlap``                all passed; 0 overlaps on every metal
+   ``make top-measure``                 spares 382 of 17,127 cells, 4,344 of 328,753 um2
+                                        (1.32%); channels 39.68 to 39.84 um; aspect 3.10
+   ``make budget-table`` with           every group of ``rxbf_part`` met in every position,
+   sign-off's SPEFs                     slow and fast corners
    ===================================  ===================================================
 
 T38's sign-off run, whole and with ``--record``, gave SIGNOFF PASS (30
@@ -280,7 +284,10 @@ now holds the figures of C23 and T38, for the release run to compare.
   then the budget table, views, bus plan, pictures and integration figures
   from it, and ``runs/signoff.csv`` from a sign-off run with ``--record`` on
   its databases.
-- The budget table and the bus plan were not rebuilt on C23 and T38.
+- The bus plan was not rebuilt on C23 and T38. ``make budget-table`` with
+  their sign-off SPEFs met every group of ``rxbf_part`` in every position at
+  the slow and fast corners (0 groups miss); the committed table
+  ``doc/port_budgets.rst`` stays that of release 1.1 until the release run.
 - The ``M4.d`` marker at the west edge of ``u_part0`` above was not traced.
 - The partition's GDS has two gate shapes at 201.2 that may stand, above
   the SRAM of ``u_ch2``, where C18 had none; not traced.
