@@ -261,8 +261,21 @@ passed, among them ``levels`` on C23's report, ``drc`` and ``lvs``): setup
 extra DRC deck found no ``TM2Fil.a`` marker and one ``M4.d`` marker (a
 Metal4 shape under the minimum area) at (145.8 to 146.0, 990.3 to
 990.9) um, just inside the west edge of ``u_part0``, which sign-off counted
-as inside the partition's black box; it was not traced. ``runs/signoff.csv``
-now holds the figures of C23 and T38, for the release run to compare.
+as inside the partition's black box. ``runs/signoff.csv`` now holds the
+figures of C23 and T38, for the release run to compare.
+
+The ``M4.d`` marker was traced afterwards on the GDS files with KLayout's
+Python module. It is the partition's own Metal4 shape at the pin
+``smp_w_data[29]`` of ``u_part0`` (partition coordinates 1.34 to 1.565,
+581.975 to 582.685 um), the wire from the pin's Via4 to a Via3. Merged in
+the partition's GDS it covers 0.1486 um2, over the rule's 0.144 um2, and
+the partition's own sign-off DRC passed it. In the top's ``checked.gds``,
+where sign-off draws the partition as a black box, the shape is cut at the
+pin's lower edge (y = 990.26 um at the top), which drops the lower part of
+the Via4's enclosure and leaves 0.139 um2. The marker is therefore a
+figure of the black-box view only: in the partition's GDS, which the top
+places unchanged, the shape is over the minimum area (the top's own shapes
+there were not measured; they could only add to it).
 
 .. table:: Figures of C23 and T38 against C18 and T34
 
@@ -288,7 +301,6 @@ now holds the figures of C23 and T38, for the release run to compare.
   their sign-off SPEFs met every group of ``rxbf_part`` in every position at
   the slow and fast corners (0 groups miss); the committed table
   ``doc/port_budgets.rst`` stays that of release 1.1 until the release run.
-- The ``M4.d`` marker at the west edge of ``u_part0`` above was not traced.
 - The partition's GDS has two gate shapes at 201.2 that may stand, above
   the SRAM of ``u_ch2``, where C18 had none; not traced.
 - The flow's last hold figure of T38 (-0.038 ns on four ``scan_in`` inputs
