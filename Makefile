@@ -233,7 +233,8 @@ pictures: part-final top-final
 
 # CI: the partition through placement and timing repair, then its
 # constraints, macros and supplies, and the floorplan and scan targets.
-.PHONY: ci-flow part-check-placed check-floorplan check-floorplan-bad top-check-floorplan
+.PHONY: ci-flow part-check-placed check-floorplan check-floorplan-bad top-check-floorplan \
+        top-check-floorplan-bad
 ci-flow: part-check-placed check-floorplan check-floorplan-bad
 
 part-check-placed: part-repair
@@ -259,6 +260,15 @@ check-floorplan-bad: part-repair
 	grep -q "^FAIL scan chains" $(PART)/check_floorplan_bad.txt
 	grep -q "^FAIL outline" $(PART)/check_floorplan_bad.txt
 	grep -q "^FAIL spares" $(PART)/check_floorplan_bad.txt
+
+# The top's chains damaged (tests/cases/floorplan_top_bad.tcl): one cut where
+# it leaves a partition, two crossed at a partition's scan_in pins. Outside
+# CI, which builds no top.
+top-check-floorplan-bad: top-repair
+	CHECK_DB=$(TOP_PLACED) CHECK_CONFIG=$(TOP_CONFIG) CHECK_EDIT=tests/cases/floorplan_top_bad.tcl \
+	  $(RUN_OPENROAD) scripts/check_floorplan.tcl > $(TOP)/check_floorplan_bad.txt; \
+	  status=$$?; cat $(TOP)/check_floorplan_bad.txt; test $$status -ne 0
+	grep -q "^FAIL scan chains: 14 stitched of 17, broken: 12 13 6$$" $(TOP)/check_floorplan_bad.txt
 
 # ==============================================================================
 # Own checks: simulations, flat timing and measurements

@@ -361,7 +361,7 @@ proc chain_step {net} {
                 if {$pin eq "SCD"} {
                     return [list flop $inst]
                 } elseif {[[$inst getMaster] getType] eq "BLOCK" && [string match scan_in* $pin]} {
-                    return [list end $iterm]
+                    return [list block $iterm]
                 } elseif {[is_repeater [$inst getMaster]]} {
                     foreach output [$inst getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -376,6 +376,11 @@ proc chain_step {net} {
     return [list none {}]
 }
 
+# At the top, chain 4p + j enters partition u_part<p> at its scan_in[j] and
+# leaves it at scan_out[j], as the RTL connects them; the partition's own
+# flops are traced by the partition's check, so the trace goes on from the
+# partition's scan_out pin. A chain that enters any other block pin, or none
+# where one is due, is broken.
 set chains 0
 set stitched 0
 set broken {}
@@ -384,13 +389,30 @@ foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     set length 0
     set kind none
+    set entered {}
     while {$net ne "NULL" && $length <= $scan_flops} {
         lassign [chain_step $net] kind object
+        if {$kind eq "block"} {
+            set inst [$object getInst]
+            set pin  [[$object getMTerm] getName]
+            lappend entered "[$inst getName]/$pin"
+            if {[llength $entered] > 1} break
+            if {![regexp {^scan_in\[(\d+)\]$} $pin -> part_chain]} break
+            set out [$inst findITerm "scan_out\[$part_chain\]"]
+            if {$out eq "NULL"} break
+            set net [$out getNet]
+            continue
+        }
         if {$kind ne "flop"} break
         incr length
         set net [[$object findITerm Q] getNet]
     }
-    if {$kind eq "end" && $length > 0} {
+    if {$design eq "rxbf_top" && $index < 16} {
+        set due [list "u_part[expr {$index / 4}]/scan_in\[[expr {$index % 4}]\]"]
+    } else {
+        set due {}
+    }
+    if {$kind eq "end" && $length > 0 && $entered eq $due} {
         incr chains
         incr stitched $length
     } else {

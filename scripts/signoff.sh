@@ -78,6 +78,9 @@ step bus-plan     make bus-plan TOP_SPEF=$SPEF/rxbf_top_CORNER.spef PART_SPEF=$S
 step part-measure make part-measure
 step top-measure  make top-measure
 step fill-overlap make fill-overlap
+# The floorplan and scan plan of each placed level, the spares included
+step part-floorplan make check-floorplan
+step top-floorplan  make top-check-floorplan
 
 if [ "$failed" -ne 0 ]; then
   echo "signoff: failed steps: ${failures[*]}"
