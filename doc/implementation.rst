@@ -537,9 +537,14 @@ on a supply pin that reaches no grid. ``scripts/check_floorplan.tcl`` holds
 the placed design and the flow settings to the targets of sections 1 to 6:
 routing and supply pin layers against the locked limits, utilization,
 keep-outs, pin sides and heights, macro orientation, the chain count and
-every scan flop on a chain. ``check-floorplan-bad`` applies
-``tests/cases/floorplan_bad.tcl`` to the placed partition in memory and
-expects the check to fail. ``make fill-overlap`` reads the merged top GDS
+every scan flop on a chain. At the top it follows chain 4p + j into
+``u_part<p>`` at ``scan_in[j]`` and on from that partition's
+``scan_out[j]``, and fails a chain that enters another partition pin or
+none. ``check-floorplan-bad`` applies ``tests/cases/floorplan_bad.tcl`` to
+the placed partition in memory and expects the check to fail;
+``top-check-floorplan-bad`` (outside CI, which builds no top) applies
+``tests/cases/floorplan_top_bad.tcl`` to the placed top, which cuts one
+chain where it leaves a partition and crosses two at a partition's inputs. ``make fill-overlap`` reads the merged top GDS
 and fails where the top's metal fill overlaps a partition's fill or metal
 inside its outline (section 11).
 
