@@ -288,7 +288,8 @@ specification, the Implementation Notes and the change were read again, and
 concrete cases were worked through them (a spare flop in the scan and clock
 checks, a spare input after each repair, the diode load on the partition's
 inputs, the utilization figure). Items 54 to 60 come from that reading, and
-each was fixed before the run. Items 61 to 63 come from the first runs.
+each was fixed before the run. Items 61 to 63 come from the first runs, and
+item 64 from the floorplan check run on them.
 
 .. table:: Review of release 1.1
 
@@ -376,6 +377,13 @@ each was fixed before the run. Items 61 to 63 come from the first runs.
           left the gate's net alone, since the
           platform's layer figures put Metal5 at 0.40
           times the extraction
+   DR-64  top-check-floorplan (outside CI) stopped     minor     the chain is followed into u_part<p> at         top-check-floorplan on T38's
+          each top chain at the first partition pin              scan_in[j] and on from its scan_out[j], and     placed database (17 of 17
+          it met, so it failed 'scan chains' and                 must enter exactly that pin                     chains, 2,574 flops);
+          'scan flops' on every placed top (T34, and             (check_floorplan.tcl)                           top-check-floorplan-bad
+          T34 with spares in the record of release
+          1.2, section 1), a check failing on a good
+          design
    =====  ===========================================  ========  ==============================================  ==============================
 
 7 Corrections to the plan
