@@ -226,6 +226,8 @@ content of its inputs changes.
 | `make part-scan-shift`, `make top-scan-shift` | scan shift through every chain |
 | `make reset-xcheck`, `make latency-count` | four-state reset and latency simulations |
 | `make flat-timing`, `make bus-plan` | flat timing across the levels and the bus plan |
-| `make part-measure`, `make top-measure` | utilization, channels, outline, insertion delay, port-register skew |
+| `make part-measure`, `make top-measure` | utilization, channels, outline, insertion delay, port-register skew, spare cells |
+| `make check-floorplan`, `make top-check-floorplan` | each placed level against the floorplan, scan and spare plan; `check-floorplan-bad` and `top-check-floorplan-bad` show them failing on damaged copies |
+| `make fill-overlap` | the top's metal fill against the partitions' fill and metal inside their outlines (`fill-overlap-bad` on a damaged copy) |
 | `make pictures` | the routed pictures in `runs/` |
 | `make ci` | the CI steps |
