@@ -3,7 +3,7 @@
 .. ==========================================================================
 
 =========================================
-Margay-RXBF Runs C19 to T38 (Release 1.2)
+Margay-RXBF Runs C19 to T39 (Release 1.2)
 =========================================
 
 Release 1.2 adds spare cells at both levels and protects the partition's
@@ -289,7 +289,71 @@ there were not measured; they could only add to it).
    wire length, um         922,615      923,771      1,782,970    1,797,420
    ======================  ===========  ===========  ===========  ===========
 
-6 Open
+6 Release run: C24 and T39
+==========================
+
+``make release NUM_CORES=8`` ran once, uninterrupted, in a clean clone of
+commit 83184cd (the commit that records C23 and T38) with the locked files
+copied in and an empty build folder, from 07:30 to 09:20 UTC on
+2026-12-26: 52 min of flow (partition 16 min, top 36 min) and 58 min of
+checks. It ended with ``signoff: 13 passed, 0 failed`` (excerpt
+``runs/excerpts/t39_release_summary.txt``).
+
+- C24, the partition: every stage's metrics equal C23's, and the final
+  netlist is the same file (same MD5). SIGNOFF PASS rxbf_part, 30 passed
+  with the release bars, ``record`` 17 of 17 against C23's figures: setup
+  +0.198 ns, hold +0.083 ns, cell area 292,743 um2, power 38.4 mW, IR drop
+  VDD 0.048% and VSS 0.247% (C18: 0.089%; the worst point is the hold cell
+  ``hold3846`` at (537.8, 41.4) um, not traced), mutants 30 of 30, lines
+  98.4%, branches 98.1%.
+- T39, the top: every stage's metrics through fill equal T38's, the ECO took
+  the same three rounds, and the final netlist is T38's file (same MD5), so
+  the detailed placement repeated this time at 8 threads (DR-48 stays
+  open). SIGNOFF PASS rxbf_top, 31 passed, among them ``levels``, ``drc``
+  (0 violations, partitions and SRAMs as black boxes) and ``lvs``,
+  ``record`` 18 of 18: setup +0.087 ns, hold +0.057 ns, cell area
+  328,753 um2, power 178.8 mW, IR drop VDD 0.109% and VSS 0.116%,
+  mutants 30 of 30, lines 99.5%, branches 99.3%.
+
+.. table:: Own checks of the release run
+
+   ===================================  ===================================================
+   Check                                Result
+   ===================================  ===================================================
+   ``make part-clock-slew``,            worst 78.1 ps (partition) and 93.1 ps (top) at the
+   ``make top-clock-slew``              slow corner, none over 150 ps
+   ``make part-scan-shift``,            4 and 17 chains passed
+   ``make top-scan-shift``
+   ``make reset-xcheck``                RTL and netlist: 8 outputs in 3 phases, 0 failures
+   ``make latency-count``               0 failures (receive 18 and 17, transmit 6)
+   ``make flat-timing`` with            func setup +0.087 ns (crossing +0.503 ns), hold
+   sign-off's SPEFs                     +0.057 ns (crossing +0.346 ns); shift setup
+                                        +1.153 ns (crossing +1.992 ns), hold +0.057 ns
+   ``make bus-plan``                    8 buses, figures found (``doc/bus_plan.rst``)
+   ``make part-measure``                utilization 52.5% with the spares, 52.0% without;
+                                        spares 390 of 21,423 cells, 4,765 of 292,743 um2
+                                        (1.63%); input diodes at most 13.5 um from their
+                                        pins, no input with a gate nearer its pin
+   ``make top-measure``                 spares 382 of 17,127 cells, 4,344 of 328,753 um2
+                                        (1.32%); channels 39.84 um (west column) and
+                                        39.68 um; aspect 3.10 (4,450 by 1,434 um)
+   ``make fill-overlap``                all passed, no overlap on any metal
+   ===================================  ===================================================
+
+The worst setup paths of both levels at the slow corner in mode func are in
+``runs/excerpts/c24_worst_setup.txt`` (``u_ch3/u_interp/product[14]``,
++0.198 ns) and ``runs/excerpts/t39_worst_setup.txt``
+(``u_coherence/partial_sum[9]`` from ``u_coherence/count_q[2]``,
++0.087 ns), written from sign-off's setup reports by
+``scripts/worst_setup.py``; the congestion after global routing in
+``c24_congestion.txt`` and ``t39_congestion.txt`` (no overflow on any
+layer), flat hold in ``t39_flat_hold.txt``.
+
+After the release run, in the release clone, on its databases:
+
+HANDOFF
+
+7 Open
 ======
 
 - No release run of 1.2 has been made: the next is ``make release
