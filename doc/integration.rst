@@ -80,7 +80,7 @@ shared as 1.5% for the partition and 1.5% for the top level, and sign-off
 measures each level with its supply taken at nominal on its own pins, so the
 whole 3% is taken inside the block. Any drop in the chip's grid up to the
 TopMetal2 pins comes on top of it and must be budgeted by the chip. The
-power of the block is 178 mW at the typical corner in run T34, an
+power of the block is 179 mW at the typical corner in run T39, an
 estimate, because the top level counts each partition with the power of its
 own run.
 
@@ -105,10 +105,10 @@ Interface, section 5.2).
 
 Both clocks are buffered inside the block. The Liberty view gives the
 insertion delay of each clock as ``min_clock_tree_path`` and
-``max_clock_tree_path`` on its clock pin, for ``clk`` 1.98 ns to 2.91 ns at the
-slow corner and 0.92 ns to 1.32 ns at the fast corner in run T34, so that the
-chip's tree can balance
-the block against its neighbours. These figures are estimates, because the
+``max_clock_tree_path`` on its clock pin, for ``clk`` 1.97 ns to 3.02 ns at the
+slow corner and 0.88 ns to 1.35 ns at the fast corner, and for ``pclk`` 0.38 ns
+to 0.40 ns and 0.17 ns to 0.19 ns, in run T39, so that the chip's tree can
+balance the block against its neighbours. These figures are estimates, because the
 view counts each partition through its own Liberty view.
 
 5 Resets
@@ -173,7 +173,7 @@ shift both are held at 1, and both clocks run at 25 MHz (40 ns). While
    =========  ========  ================================================  ======
 
 The chain lengths are those that ``make top-scan-shift`` traces and shifts
-through on the final netlists of runs C18 and T34 (1,402 flops in each
+through on the final netlists of runs C24 and T39 (1,402 flops in each
 partition, 8,182 in all with the top's).
 
 8 Programming
@@ -266,33 +266,35 @@ below, in ``build/views/LEVEL``.
 
 .. table:: Hand-off views
 
-   ===============================  ===============================  ====================  =====
-   View                             Files                            Make target           Run
-   ===============================  ===============================  ====================  =====
-   Top GDS                          ``rxbf_top.gds``                 ``views``             T34
-   Top LEF                          ``rxbf_top.lef``                 ``views``             T34
-   Top Liberty, slow, typical and   ``rxbf_top_slow.lib``,           ``views``             T34
+   ===============================  ===============================  =========================  =====
+   View                             Files                            Make target                Run
+   ===============================  ===============================  =========================  =====
+   Top GDS                          ``rxbf_top.gds``                 ``views``                  T39
+   Top LEF                          ``rxbf_top.lef``                 ``views``                  T39
+   Top Liberty, slow, typical and   ``rxbf_top_slow.lib``,           ``views``                  T39
    fast (estimates)                 ``rxbf_top_typ.lib``,
                                     ``rxbf_top_fast.lib``
-   Top netlist                      ``rxbf_top.v``                   ``views``             T34
-   Top SPEF, slow, typical, fast    ``rxbf_top_CORNER.spef``         ``views``             T34
-   Top SDC, modes func and shift    ``rxbf_top_func.sdc``,           ``views``             T34
+   Top netlist                      ``rxbf_top.v``                   ``views``                  T39
+   Top SPEF, slow, typical, fast    ``rxbf_top_CORNER.spef``         ``views``                  T39
+   Top SDC, modes func and shift    ``rxbf_top_func.sdc``,           ``views``                  T39
                                     ``rxbf_top_shift.sdc``
-   Partition GDS                    ``rxbf_part.gds``                ``views``             C18
-   Partition abstract (LEF)         ``rxbf_part.lef``                ``part-views``,       C18
+   Partition GDS                    ``rxbf_part.gds``                ``views``                  C24
+   Partition abstract (LEF)         ``rxbf_part.lef``                ``part-views``,            C24
                                                                      ``views``
-   Partition Liberty, slow,         ``rxbf_part_CORNER.lib``         ``part-views``,       C18
+   Partition Liberty, slow,         ``rxbf_part_CORNER.lib``         ``part-views``,            C24
    typical and fast                                                  ``views``
-   Partition netlist                ``rxbf_part.v``                  ``views``             C18
-   Partition SPEF, slow, typical,   ``rxbf_part_CORNER.spef``        ``views``             C18
+   Partition netlist                ``rxbf_part.v``                  ``views``                  C24
+   Partition SPEF, slow, typical,   ``rxbf_part_CORNER.spef``        ``views``                  C24
    fast
-   Partition SDC, modes func and    ``rxbf_part_func.sdc``,          ``views``             C18
+   Partition SDC, modes func and    ``rxbf_part_func.sdc``,          ``views``                  C24
    shift                            ``rxbf_part_shift.sdc``
-   Partition port budgets           ``doc/port_budgets.rst``         ``budget-table``      T34
-   Bus plan                         Margay-RXBF Bus Plan             ``bus-plan``          T34
-   Latency counts                   section 11                       ``latency-count``     T34
-   Stricter antenna check, top GDS  ``build/stachecks/antenna``      ``antenna-strict``    T34
-   ===============================  ===============================  ====================  =====
+   Partition port budgets           ``doc/port_budgets.rst``         ``budget-table``           T39
+   Bus plan                         Margay-RXBF Bus Plan             ``bus-plan``               T39
+   Latency counts                   section 11                       ``latency-count``          T39
+   Stricter antenna check, top GDS  ``build/stachecks/antenna``      ``antenna-strict``         T39
+   Stricter antenna check,          ``build/stachecks/``             ``part-antenna-strict``    C24
+   partition GDS                    ``part_antenna``
+   ===============================  ===============================  =========================  =====
 
 The partition abstract is used inside ``rxbf_top`` only, but it is handed
 over with its budgets. Its ports changed in two groups after release 1.0,
@@ -327,7 +329,7 @@ the cycle in which the pixel of that sample index is at ``pix_data``, beyond
 the programmed focusing delay. The transmit latency runs from ``tx_in`` to
 ``tx_out``.
 
-.. table:: Latency, run T34
+.. table:: Latency, run T39
 
    =====================================  ==================  ==================  ==================
    Latency                                Bound               Top netlist count   Testbench
@@ -370,4 +372,7 @@ output to the logic. A spare flop's clock pin is already on the level's
 clock root and was balanced by the tree; its ``RESET_B`` is tied low, so
 that it rests in reset, and a change reconnects ``D``, ``RESET_B`` and
 ``Q``. The spares are on no scan chain. The placement of each group and the
-reasons for the mix are in the Implementation Notes, section 10.
+reasons for the mix are in the Implementation Notes, section 10. In the
+final databases of runs C24 and T39 (``make part-measure``, ``make
+top-measure``) each partition holds 390 spare cells, 4,765 um2 or 1.63% of
+its standard-cell area, and the top 382, 4,344 um2 or 1.32% of its own.
