@@ -266,8 +266,8 @@ flow runs of the change.
           T29 had 1,580 (one flop's orientation), and            of the stage at 8 threads gave T30's database
           every later stage of the top differed from
           T29
-   DR-49  release runs T30 and T34: the stricter       serious   traced and fixed in section 6 (DR-51); the      release run of 1.2
-          antenna deck found 2 gate shapes at a ratio            diode step of commit b2c9dcb, withdrawn for
+   DR-49  release runs T30 and T34: the stricter       serious   traced and fixed in section 6 (DR-51); the      make antenna-strict on release
+          antenna deck found 2 gate shapes at a ratio            diode step of commit b2c9dcb, withdrawn for     run T39: no failing shape
           of 257.6 and 258.4 (at most 220 may stand)             T35's DRC markers, comes back once those were
           inside u_part2's outline on the top's GDS:             traced (DR-52)
           the partition's hold delay cells behind its
@@ -298,20 +298,20 @@ item 64 from the floorplan check run on them.
    =====  ===========================================  ========  ==============================================  ==============================
    DR-50  release 1.1 carries no spare cell at either  serious   26 spare groups at each level (inverters,       floorplan check item spares
           level, so any later logic change, however              NAND2, NOR2, a21oi, o21ai, mux2, buf_2, buf_8   (CI, and check-floorplan-bad);
-          small, needs every layer again                         and a reset flop, on tie-low cells), fixed in   release run of 1.2
-                                                                 place and dont_touch (spares.tcl;
+          small, needs every layer again                         and a reset flop, on tie-low cells), fixed in   release runs C24 and T39: 26
+                                                                 place and dont_touch (spares.tcl;               groups at each level
                                                                  Implementation Notes, section 10)
    DR-51  cause of DR-49: the tree stage's hold        serious   each partition input's diode is moved to the    make antenna-strict and
-          repair put a delay cell at the pin of                  free place nearest its pin and fixed before     part-antenna-strict on the
-          coarse[28] and scan_in[0], and legalization            global routing (part_route.tcl); the top's      release run of 1.2; input
-          pushed the pins' diodes 57 and 45 um away              diode beside each partition input driven from   diodes figure of make
-          (run C18); on C18's final database 104                 50 um or more comes back, in the fence's group  part-measure
+          repair put a delay cell at the pin of                  free place nearest its pin and fixed before     part-antenna-strict on release
+          coarse[28] and scan_in[0], and legalization            global routing (part_route.tcl); the top's      runs T39 and C24: no failing
+          pushed the pins' diodes 57 and 45 um away              diode beside each partition input driven from   shape; input diodes figure of
+          (run C18); on C18's final database 104                 50 um or more comes back, in the fence's group  make part-measure on C24
           inputs had a gate nearer the pin than the              where it lies (block_diodes.tcl); both are
           diode                                                  kept
-   DR-52  run T35's 30,400 TM2Fil.a markers: the       serious   the partition's metal fill leaves out           fill-overlap in make signoff;
-          partition's GDS file had been rebuilt, so              TopMetal2, which only the top draws             the extra deck on the release
-          sign-off checked the partitions whole, and             (fill_config.py); own check make fill-overlap   GDS drawn whole
-          both levels fill TopMetal2 over the                    on the merged top GDS (fails on T34's GDS and
+   DR-52  run T35's 30,400 TM2Fil.a markers: the       serious   the partition's metal fill leaves out           fill-overlap in make signoff
+          partition's GDS file had been rebuilt, so              TopMetal2, which only the top draws             (T39: no overlap); the extra
+          sign-off checked the partitions whole, and             (fill_config.py); own check make fill-overlap   deck on T39's merged GDS: 0
+          both levels fill TopMetal2 over the                    on the merged top GDS (fails on T34's GDS and   TM2Fil.a markers
           partitions (T34's GDS: 15,708 top fill                 on a damaged one)
           shapes over them, 38,304 of their own,
           46,208 overlaps); T34 has the same fault,
@@ -323,10 +323,10 @@ item 64 from the floorplan check run on them.
           as a flop without scan, so the spare flops             (scan_shift.tcl)                                netlist with spares (record of
           fail part-scan-shift in CI and                                                                         release 1.2, section 1); CI
           top-scan-shift in sign-off
-   DR-55  review: a top column group's flop on clk is  serious   the top's column groups hold no flop            release run of 1.2: port
-          clustered with column registers, and the                                                               register skew and slack
-          column clock steps move or delay a leaf
-          only when every sink is a column register,
+   DR-55  review: a top column group's flop on clk is  serious   the top's column groups hold no flop            release run T39: sign-off
+          clustered with column registers, and the                                                               clocks and slack, port
+          column clock steps move or delay a leaf                                                                register skew of make
+          only when every sink is a column register,                                                             top-measure
           so the leaf would stay on the builder's
           tree (0.62 ns port register skew in run
           T11)
@@ -334,19 +334,19 @@ item 64 from the floorplan check run on them.
           lay on Metal1 and below, against the stated            partition outlines, on TopMetal2 fill); the     record of release 1.2
           cause, and the diode step came back                    record is corrected
           untraced
-   DR-57  review: without TopMetal2 fill the           not       sign-off does not run the density deck here     partition sign-off of the
-          partition has no shape on that layer, and              (its report notes that density was not          release run of 1.2
-          its DRC might check that layer's density               checked), and the kit's density deck has only
+   DR-57  review: without TopMetal2 fill the           not       sign-off does not run the density deck here     partition sign-off of release
+          partition has no shape on that layer, and              (its report notes that density was not          run C24: drc passed (density
+          its DRC might check that layer's density               checked), and the kit's density deck has only   not checked, its note)
                                                                  maxima; the top's fill covers the partitions
                                                                  on TopMetal2
-   DR-58  review: the top's diodes beside partition    minor     a diode within a fence's span joins that        flow log of the release run of
-          inputs lay in the halo, which has no rows,             fence's group, and the stage reports the        1.2
-          and outside the fence below it, so                     farthest (30.5 um on T34's tree database)
+   DR-58  review: the top's diodes beside partition    minor     a diode within a fence's span joins that        flow log of release run T39:
+          inputs lay in the halo, which has no rows,             fence's group, and the stage reports the        457 diodes, at most 30.5 um
+          and outside the fence below it, so                     farthest (30.5 um on T34's tree database)       from their pins
           legalization moved them up to 185 um (run
           T35)
-   DR-59  review: the partition's diodes are fixed     minor     make part-measure reports the inputs with a     release run of 1.2
-          before the repair at global routing, which             gate nearer the pin than the diode on the
-          can put a delay cell behind a pin later                final database; the stricter deck on the top's
+   DR-59  review: the partition's diodes are fixed     minor     make part-measure reports the inputs with a     make part-measure on release
+          before the repair at global routing, which             gate nearer the pin than the diode on the       run C24: 0 inputs with a gate
+          can put a delay cell behind a pin later                final database; the stricter deck on the top's  nearer the pin
                                                                  GDS judges
    DR-60  review: a spare group is 48.48 um wide, not  minor     figures corrected in the Implementation Notes   Implementation Notes, sections
           46.56; the 190 by 173 um grid leaves cells                                                             6.2 and 10
@@ -359,8 +359,8 @@ item 64 from the floorplan check run on them.
           global_connect, which skips dont_touch
           instances, so 728 supply pins were on no
           net
-   DR-62  run T37: the ECO's first round put a buf_8   serious   a third ECO round where the second leaves a     run T37's ECO, then the
-          behind the slow driver of the APB broadcast            slack worse than at the routed start            release run
+   DR-62  run T37: the ECO's first round put a buf_8   serious   a third ECO round where the second leaves a     run T37's ECO; T38 and release
+          behind the slow driver of the APB broadcast            slack worse than at the routed start            run T39 closed in two rounds
           to the register groups and left a buf_1                (eco_rounds.sh)
           repeater driving 0.35 pF (setup -0.229 to
           -1.484 ns); the second round left the next

@@ -89,6 +89,8 @@ the kit's deck), or of the detailed router where no sign-off ran.
    C22    part    137a6ef  6 final      16,409 syn  -0.313    not read  +0.084     0          not read     not run
    C23    part    37e812b  6 final      16,409 syn  +0.198    0         +0.083     0          292,743      0
    T38    top     37e812b  6 final      8,305 syn   +0.087    0         +0.057     0          328,753      0
+   C24    part    83184cd  6 final      16,409 syn  +0.198    0         +0.083     0          292,743      0
+   T39    top     83184cd  6 final      8,305 syn   +0.087    0         +0.057     0          328,753      0
    =====  ======  =======  ===========  ==========  ========  ========  =========  =========  ===========  ==========
 
 Run T19 is the ECO and final stages of 4b187c5 on T17's routed database in
@@ -153,7 +155,12 @@ record run: the partition's sign-off whole and the top's without ``drc`` and
 (commit 9833adb) on the same routed database. C21 and C22 are the partition
 alone with sign-off's timing group. C23 and T38 are the second record run,
 both levels' sign-off whole with ``--record``: SIGNOFF PASS at both levels
-(not release runs), and ``runs/signoff.csv`` holds their figures.
+(not release runs). C24 and T39 are the release run of release 1.2,
+``make release`` in a clean clone of 83184cd, with ``signoff run
+--release`` at both levels: SIGNOFF PASS at both levels and own checks 13
+of 13; they repeat C23 and T38 stage by stage (the same final netlists),
+and ``runs/signoff.csv`` holds their figures from sign-off runs with
+``--record`` on their databases.
 
 Run T11 (marked \*) ran the flow of a67be69 without the west column trunk,
 the fences of the focusing-bit and law word registers and the ECO stage,
@@ -213,17 +220,17 @@ The records of the runs that decided something are:
 - ``c18-t34-release.rst``: runs C17 to T35, the flat reference of the
   top's input ports, the stopped release run, the ECO trial, the release
   run of release 1.1 and the diodes at the partition inputs.
-- ``release-1.2.rst``: runs C19 to T38 of release 1.2, the trace of T35's
+- ``release-1.2.rst``: runs C19 to T39 of release 1.2, the trace of T35's
   TM2Fil.a markers, the spares on the release 1.1 databases, the stopped
-  runs, the record run and the partition's setup miss into the east sum
-  register.
+  runs, the record runs, the partition's setup miss into the east sum
+  register and the release run.
 - ``c6-t12-closure.rst``: run C6, the partition at its 52% outline, and
   runs T11 and T12, the top with the register stations, the new scan order,
   the clock tree steps, the fences and the ECO stage.
 
 The placed layouts are ``rxbf_part_placed.png`` (run P2) and
 ``rxbf_top_placed.png`` (run T5), and the routed ones
-``rxbf_part_routed.png`` (run C18) and ``rxbf_top_routed.png`` (run T34), from
+``rxbf_part_routed.png`` (run C24) and ``rxbf_top_routed.png`` (run T39), from
 the flow's final routing images (``make pictures``). Short report excerpts
 (worst endpoints, global-route congestion, sign-off summaries) are in
 ``excerpts/``, each file named after its run.

@@ -307,7 +307,9 @@ checks. It ended with ``signoff: 13 passed, 0 failed`` (excerpt
   ``hold3846`` at (537.8, 41.4) um, not traced), mutants 30 of 30, lines
   98.4%, branches 98.1%.
 - T39, the top: every stage's metrics through fill equal T38's, the ECO took
-  the same three rounds, and the final netlist is T38's file (same MD5), so
+  the same two rounds (the first left setup -0.117 ns, the second +0.087 ns
+  with hold -0.038 ns at the fast corner by the flow's own view check), and
+  the final netlist is T38's file (same MD5), so
   the detailed placement repeated this time at 8 threads (DR-48 stays
   open). SIGNOFF PASS rxbf_top, 31 passed, among them ``levels``, ``drc``
   (0 violations, partitions and SRAMs as black boxes) and ``lvs``,
@@ -351,23 +353,52 @@ layer), flat hold in ``t39_flat_hold.txt``.
 
 After the release run, in the release clone, on its databases:
 
-HANDOFF
+- ``make budget-table`` with the SPEFs of the release sign-off runs: every
+  port group of ``rxbf_part`` met in all four positions, in setup at the
+  slow corner and in hold at the fast corner (``doc/port_budgets.rst`` at
+  this run); scan in 4.280 to 4.762 ns outside against 5.075 ns.
+- ``make views``: the 22 files of the hand-off; ``make pictures``: the
+  routed pictures; the bus plan of the release run's own check is
+  ``doc/bus_plan.rst``.
+- ``make part-antenna-strict`` (366 s of KLayout) and ``make
+  antenna-strict`` (1,015 s): no gate shape that fails at either level;
+  two at a ratio of 201.2 that may stand (at most 220), inside the
+  partition cell at (790.77, 163.34) and (790.77, 165.31) um, which the
+  top's report gives in the partition's own coordinates (excerpt
+  ``runs/excerpts/t39_antenna_strict.txt``). They are the input of the
+  hold delay cell ``u_ch2/u_sram/sram_hold_563749`` ahead of the SRAM's
+  read address, on the net ``u_ch2/net2576``, driven by the wire buffer
+  ``u_ch2/wire2577`` about 110 um west and 105 um north of it, with two
+  more loads near the buffer and no diode; the kit's own antenna deck and
+  sign-off's ``antenna`` pass them. The ``antenna-strict`` row leaves
+  ``signoff/pending``.
+- The kit's extra DRC deck that holds ``TM2Fil.a`` and ``M4.d`` (the sixth
+  of sign-off's extra decks, as sign-off wrote it in run T38's DRC folder),
+  run with KLayout on T39's merged GDS, where the partitions are drawn
+  whole: 0 markers in 88 rules, ``TM2Fil.a`` and ``M4.d`` among them, in
+  444 s (T34's GDS: 30,400 ``TM2Fil.a`` markers). Sign-off's own DRC of a
+  release leaves the kit's extra rules out (its note: over 10,000 cells).
+- ``make check-floorplan`` and ``make top-check-floorplan`` of main (the
+  top's chain trace of DR-64, later than the release commit) on the release
+  run's placed databases: all passed; scan chains 4 of 4 and 17 of 17,
+  scan flops 1,402 and 2,574 on chains; spares 26 of 26 groups at each
+  level (partition west 4, middle 18, east 4; top west 4, east 4, strip
+  18). ``top-check-floorplan-bad`` failed as intended (chains 6, 12 and 13
+  broken), and so did ``check-floorplan-bad``.
+RECORD
 
 7 Open
 ======
 
-- No release run of 1.2 has been made: the next is ``make release
-  NUM_CORES=8`` in a clean clone of the commit that records C23 and T38,
-  then the budget table, views, bus plan, pictures and integration figures
-  from it, and ``runs/signoff.csv`` from a sign-off run with ``--record`` on
-  its databases.
-- The bus plan was not rebuilt on C23 and T38. ``make budget-table`` with
-  their sign-off SPEFs met every group of ``rxbf_part`` in every position at
-  the slow and fast corners (0 groups miss); the committed table
-  ``doc/port_budgets.rst`` stays that of release 1.1 until the release run.
-- The partition's GDS has two gate shapes at 201.2 that may stand, above
-  the SRAM of ``u_ch2``, where C18 had none; not traced.
-- The flow's last hold figure of T38 (-0.038 ns on four ``scan_in`` inputs
+- The detailed placement of the top that did not repeat from T29 to T30
+  (DR-48, ``placement-repeat`` in ``signoff/pending``): T39 repeated T38
+  stage by stage at 8 threads; the cause was not found.
+- The two gate shapes at 201.2 that may stand inside the partition (section
+  6) were traced to their net but not changed: a diode there, or a wire
+  buffer nearer the hold cell, would take them under 200; C18 had none.
+- The partition's VSS drop rose from 0.089% (C18) to 0.247% (C23 and C24),
+  worst at the hold cell ``hold3846`` at (537.8, 41.4) um, well within
+  1.5%; the cause was not traced.
+- The flow's last hold figure of T39 (-0.038 ns on four ``scan_in`` inputs
   of ``u_part1``) comes from its check against the view's largest insertion
   delay; sign-off and flat timing passed.
-

@@ -20,118 +20,117 @@ budgets in `doc/implementation.rst`. The runs and their records are in
 
 ## Status
 
-**Release 1.1** (tag `v1.1`) is signed off at both levels with the sign-off
+**Release 1.2** (tag `v1.2`) is signed off at both levels with the sign-off
 command's release bars: `make release NUM_CORES=8` in a clean clone of
-commit 8edf371 with an empty build folder, in one invocation from 21:15 to
-23:16 UTC on 2026-12-25 (runs C18 and T34, record
-`runs/c18-t34-release.rst`), gave SIGNOFF PASS for the partition (30
-passed) and for the top (31 passed, `record` 18 of 18, `drc` and `lvs`
-passed), and the own checks on their final netlists and databases passed
-(`signoff: 12 passed, 0 failed`): scan shift through 4 and 17 chains, the
-four-state reset simulation, the latency counts, flat timing across both
-levels with sign-off's SPEFs in modes func and shift at the slow and fast
-corners, the bus plan and the measurements of utilization, channels and
-outline. Its port budget table (`doc/port_budgets.rst`) meets every group of
-`rxbf_part` in all four positions, in setup and in hold. The stricter
-antenna deck, which is not a check of the release, finds no shape on the
-partition's GDS and two failing ones inside `u_part2` on the top's (DR-49,
-open). The commits between 8edf371 and the tag add records and documents
-only. The release notes are below.
+commit 83184cd with an empty build folder, in one invocation from 07:30 to
+09:20 UTC on 2026-12-26 (runs C24 and T39, record `runs/release-1.2.rst`,
+section 6), gave SIGNOFF PASS for the partition (30 passed, `record` 17 of
+17) and for the top (31 passed, `record` 18 of 18, `levels`, `drc` and
+`lvs` passed), and the own checks on their final netlists and databases
+passed (`signoff: 13 passed, 0 failed`): scan shift through 4 and 17
+chains, the four-state reset simulation, the latency counts, flat timing
+across both levels with sign-off's SPEFs in modes func and shift at the
+slow and fast corners, the bus plan, the measurements of utilization,
+channels, outline and spares, and the fill overlap check. Its port budget
+table (`doc/port_budgets.rst`) meets every group of `rxbf_part` in all four
+positions, in setup and in hold. The stricter antenna deck finds no failing
+shape on either level's GDS (two gate shapes at 201.2 that may stand, at
+most 220, inside the partition). The commits between 83184cd and the tag
+add records and documents, the excerpt script `scripts/worst_setup.py`,
+and the top's floorplan check that follows the chains through the
+partitions, which passed on the release run's placed databases (DR-64). The
+release notes are below.
 
-Release 1.1 holds the changes after release 1.0 (design review, section 5):
-one valid for each sample group at the partition ports, the partial sum and
-count registered beside the partition's east pins and once more in the top's
-east column (receive latency 18 cycles, one more than release 1.0), a reset
-register below each partition, a scan_in budget split that holds in both
-modes, a top hold repair that holds every partition port to its hold budget
-and the setup side of each partition input that it drives to its budget, a
-two-round ECO, and, new since the third release run (T30), a top flow that
-holds its input ports from the mean clock arrival over both levels, which
-flat timing uses: T30 had missed flat hold by 2 ps at two ADC inputs (DR-47,
-commits 9613574 and 8edf371). A first release run of 9613574 was stopped in
-its ECO (run T32); the earlier release runs of 1.1 are recorded in
-`runs/c14-t25-release-attempt.rst`, `runs/c15-t27-release.rst` and
-`runs/c16-t30-release.rst`.
-
-**Release 1.0** (tag `v1.0`, runs C11 and T20, record
-`runs/release-1.0.rst`) is signed off in the same way; its notes are below.
-
-**Release 1.2** is in progress (design review, section 6; record
-`runs/release-1.2.rst`). It adds 26 spare cell groups at each level for
-metal-only changes (Implementation Notes, section 10), fixes each partition
-input's diode at its pin and puts the top's diodes beside partition inputs
-driven from 50 um or more (section 6.2, DR-49 and DR-51), leaves TopMetal2
-out of the partition's metal fill (section 11, DR-52), and gives the
-partition the layer capacitance fitted to sign-off's extraction that the top
-already used (DR-63). The 30,400 TM2Fil.a markers of run T35's sign-off DRC
-were the top's and the partitions' TopMetal2 fill overlapping inside the
-partitions, on release 1.1's GDS as well (the same deck found the same
-30,400 on T34's merged GDS), which sign-off's DRC of the top did not see,
-since it checks a signed-off partition as a black box. The record run of
-commit 37e812b (runs C23 and T38, clean clone, not a release run) gave
-SIGNOFF PASS at both levels (partition 29 passed, top 30 passed), flat
-timing +0.087 ns setup and +0.057 ns hold, scan shift through 4 and 17
-chains with the spare flops off them, no failing shape in the stricter
-antenna deck at either level (two at 201.2 that may stand, inside the
-partition), and no fill overlap; `runs/signoff.csv` holds its figures. No
-release run of 1.2 has been made yet, so the table below still gives
-release 1.1's figures.
+**Release 1.1** (tag `v1.1`, runs C18 and T34, record
+`runs/c18-t34-release.rst`) and **release 1.0** (tag `v1.0`, runs C11 and
+T20, record `runs/release-1.0.rst`) are signed off in the same way; their
+notes are below.
 
 The RTL is frozen at commit 0ebd4ce (specification, section 10); the six
 changes since are listed there with their reasons, four of them after
-release 1.0. The figures below come from runs C18 and T34 (commit 8edf371,
-the release run of 1.1, sign-off with the release bars), unless the row
+release 1.0. The figures below come from runs C24 and T39 (commit 83184cd,
+the release run of 1.2, sign-off with the release bars), unless the row
 names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 7.14 ns | partition setup +0.143 ns; top +0.116 ns; flat across both levels +0.116 ns (crossing paths +0.896 ns) | C18, T34 |
-| Hold, fast corner | 50 ps uncertainty | partition +0.089 ns; top +0.066 ns; flat across both levels +0.066 ns (crossing paths +0.348 ns) | C18, T34 |
-| Pixels per cycle | 1.0 | 1.0 | bench `test=workload` (sign-off's bench, T34) |
-| Receive latency, worse beam | at most 20 cycles | 18 (bench), 18 (top netlist count) | bench, `make latency-count` on T34 |
-| Transmit latency | exactly 6 cycles | 6 (bench), 6 (top netlist count) | bench, `make latency-count` on T34 |
-| Partition cells | about 18,000 | 16,409 synthesized, 15,692 logic cells | C18 |
-| Top cells | about 10,000 | 8,305 synthesized, 7,868 logic cells | T34 |
-| Partition utilization | 52% | 52.1% of the core (288,678 um2 of cells, 230,082 um2 of SRAMs) | C18 (sign-off's figure) |
-| Channels between instances | at most 40 um | 39.68 um between partitions; columns 39.84 um (west) and 39.68 um (east) | T34, `make top-measure` |
-| Top outline | about 3:1 | 4,450 um x 1,434 um (3.10:1) | T34 |
-| Partition outline | 1,000,000 to 1,026,000 um2 (locked goal) | 1,000 um x 1,013.04 um, 1,013,040 um2 | C18 |
-| Static IR drop, 1.5% per level | 3% per rail in all | partition VDD 0.048%, VSS 0.089%; top VDD 0.104%, VSS 0.098% | C18, T34 |
-| Clock-pin slew | 150 ps (sign-off) | partition 87 ps, top 101 ps, slow corner (worst) | C18, T34, `make part-clock-slew`, `make top-clock-slew` |
-| Mutants, coverage | sign-off's bars | partition 30 of 30 caught, top 30 of 30 caught; lines 98.4% and 99.5%, branches 98.1% and 99.3% | C18, T34 |
-| Top DRC | no violation | 0 | T34 |
-| Port budgets of `rxbf_part` | hold in all four positions | every group met in setup and hold | T34, `make budget-table` |
-| Power, typical corner | no limit (an estimate for the chip) | 178 mW, each partition counted with its own run | T34 |
+| Core clock, slow corner | 7.14 ns | partition setup +0.198 ns; top +0.087 ns; flat across both levels +0.087 ns (crossing paths +0.503 ns) | C24, T39 |
+| Hold, fast corner | 50 ps uncertainty | partition +0.083 ns; top +0.057 ns; flat across both levels +0.057 ns (crossing paths +0.346 ns) | C24, T39 |
+| Pixels per cycle | 1.0 | 1.0 | bench `test=workload` (sign-off's bench, T39) |
+| Receive latency, worse beam | at most 20 cycles | 18 (bench), 18 (top netlist count) | bench, `make latency-count` on T39 |
+| Transmit latency | exactly 6 cycles | 6 (bench), 6 (top netlist count) | bench, `make latency-count` on T39 |
+| Partition cells | about 18,000 | 16,409 synthesized, 15,692 logic cells; 21,423 placed cells with 390 spares (21,033 without) | C24 |
+| Top cells | about 10,000 | 8,305 synthesized, 7,868 logic cells; 17,127 placed cells with 382 spares (16,745 without) | T39 |
+| Partition utilization | 52% | 52.5% of the core with the spares (292,743 um2 of cells, 230,082 um2 of SRAMs), 52.0% without | C24 (sign-off's cell and core areas; `make part-measure`) |
+| Spare cells | (release 1.2) | 26 groups a level; partition 4,765 um2 (1.63% of its cell area), top 4,344 um2 (1.32%) | C24, T39, `make part-measure`, `make top-measure` |
+| Channels between instances | at most 40 um | 39.68 um between partitions; columns 39.84 um (west) and 39.68 um (east) | T39, `make top-measure` |
+| Top outline | about 3:1 | 4,450 um x 1,434 um (3.10:1) | T39 |
+| Partition outline | 1,000,000 to 1,026,000 um2 (locked goal) | 1,000 um x 1,013.04 um, 1,013,040 um2 | C24 |
+| Static IR drop, 1.5% per level | 3% per rail in all | partition VDD 0.048%, VSS 0.247%; top VDD 0.109%, VSS 0.116% | C24, T39 |
+| Clock-pin slew | 150 ps (sign-off) | partition 78 ps, top 93 ps, slow corner (worst) | C24, T39, `make part-clock-slew`, `make top-clock-slew` |
+| Mutants, coverage | sign-off's bars | partition 30 of 30 caught, top 30 of 30 caught; lines 98.4% and 99.5%, branches 98.1% and 99.3% | C24, T39 |
+| Top DRC | no violation | 0 | T39 |
+| Stricter antenna deck | (release 1.2) | no failing shape on either GDS; 2 at 201.2 that may stand (at most 220) inside the partition | C24, T39, `make part-antenna-strict`, `make antenna-strict` |
+| Port budgets of `rxbf_part` | hold in all four positions | every group met in setup and hold | T39, `make budget-table` |
+| Power, typical corner | no limit (an estimate for the chip) | 179 mW, each partition counted with its own run | T39 |
 
 Closed: both levels' sign-off misses of run T9, the partition outline for
 52%, the scan order, the test-mode specification, the mutant survivors, the
 run order of `make signoff` (design review, section 3), the misses of the
-closure runs: the gate-level `test=abandon` run from a random start, flat
-setup across the levels, the law SRAM antennas and the ECO's capacitance
-check (design review, section 4); and after release 1.0 the valid, partial
-sum, reset, scan and budget items DR-32 to DR-34 and DR-36 to DR-47
-(design review, section 5), among them the path from `sample_valid` into
-the law sequencer (DR-43), scan in over its budget (DR-45), the pSD.b
-markers (DR-46) and flat hold at the ADC inputs (DR-47, measured in the
-release run).
+closure runs (section 4), the valid, partial sum, reset, scan and budget
+items DR-32 to DR-34 and DR-36 to DR-47 after release 1.0 (section 5), and
+after release 1.1 (section 6) the missing spare cells (DR-50), the stricter
+antenna deck's two failing shapes inside `u_part2` (DR-49, DR-51), the
+30,400 TM2Fil.a markers of run T35, which were the two levels' TopMetal2
+fill overlapping inside the partitions, in release 1.1's GDS as well
+(DR-52), and the partition's wire estimate that missed sign-off's setup in
+run C20 (DR-63).
 
-Open (`signoff/pending`): the stricter antenna deck fails two gate shapes
-(ratio 258.4) and finds two that may stand (201.5) inside `u_part2` on the
-top's GDS of release run T34, as in T30: the partition's hold delay cells
-behind its inputs `coarse[28]` and `scan_in[0]`, whose top drivers stand
-about 200 and 380 um away (`antenna-strict`, DR-49); the partition's GDS has
-none; with the diode steps of release 1.2 (DR-51) the record run T38 has
-no failing shape, and the row stays open until a release run shows the
-same. Release 1.1's GDS has overlapping TopMetal2 fill inside the
-partitions (DR-52), fixed in main's flow. In T38 one M4.d marker at the
-west edge of `u_part0`, which sign-off counted inside the partition's black
-box, was not traced. The top's detailed
-placement does not repeat from run to run
-(`placement-repeat`, DR-48), which sign-off's record allows. The flow does
-not hold the setup side of the partition outputs (the budget table does),
-and times `test_mode`'s static paths against the partition input checks
-(`runs/t29-budget-setup.rst`, section 4). The bench weaknesses listed in
+Open (`signoff/pending`): the top's detailed placement did not repeat from
+run T29 to T30 (`placement-repeat`, DR-48), which sign-off's record allows;
+T39 repeated T38 stage by stage, and the cause was not found. Not traced:
+the two gate shapes at 201.2 inside the partition (the input of the hold
+delay cell ahead of `u_ch2`'s SRAM read address, on a net without a diode
+from a wire buffer about 110 um west and 105 um north of it), and the rise of the partition's VSS drop from 0.089% (C18) to
+0.247%. The flow does not hold the setup side of the partition outputs (the
+budget table does), and times `test_mode`'s static paths against the
+partition input checks (`runs/t29-budget-setup.rst`, section 4). The flow's
+last hold figure of T39 (-0.038 ns on four `scan_in` inputs of `u_part1`)
+comes from its own check against the partition view's largest insertion
+delay; sign-off and flat timing passed. The bench weaknesses listed in
 `runs/README.rst`, section 2, stand.
+
+## Release 1.2
+
+Release 1.2 is the commit tagged `v1.2`. Its databases and the verdicts of
+its release run (C24, T39) come from commit 83184cd. The RTL, the bench,
+the model, the locked limits and every port are those of release 1.1.
+
+- Spare cells: 26 groups at each level for metal-only changes, each of two
+  inverters, two NAND2, two NOR2, an a21oi, an o21ai, a mux2, a buf_2, a
+  buf_8 and a reset flop (no flop in the top's columns), on tie-low cells,
+  the flop's clock on the clock root; placed after global placement by
+  `flow/scripts/spares.tcl`, fixed and kept from every repair and ECO
+  (Implementation Notes, section 10; Margay-RXBF Integration Notes,
+  section 12).
+- Antenna protection: each partition input's diode is fixed at its pin, and
+  the top puts a diode beside each partition input driven from 50 um or
+  more (Implementation Notes, section 6.2).
+- Metal fill: the partition leaves TopMetal2 to the top's fill, and `make
+  fill-overlap` checks the merged GDS (section 11).
+- Flow: the partition's wire estimate uses the layer figures fitted to
+  sign-off's extraction, a third ECO round at the top where the second
+  leaves a worse slack, and the top's floorplan check follows the scan
+  chains through the partitions.
+- How to build: with the tools below, `make release NUM_CORES=8` from a
+  clean clone (about 1 h 50 min on 8 threads on this machine: 52 min of
+  flow, 58 min of checks); then `make views`, and `make budget-table` with
+  `TOP_SPEF=build/stachecks/signoff_spef/rxbf_top_CORNER.spef` and
+  `PART_SPEF=build/stachecks/signoff_spef/rxbf_part_CORNER.spef`, the links
+  to sign-off's SPEFs that the release run leaves. When a change moves the
+  sign-off figures, `SIGNOFF_RECORD=1 make signoff NUM_CORES=8` first, and the
+  `runs/signoff.csv` that it writes committed.
+- Open: as listed above.
 
 ## Release 1.1
 
