@@ -635,6 +635,11 @@ the partition's utilization rises by 0.48 points (4,765 um2 of a
 specification's 52% by 4 points, while its outline stays the locked one.
 2% would not buy a second group within reach of any region, and under 1%
 would leave regions of the partition with one group.
+In the release run of 1.2 (runs C24 and T39, ``make part-measure`` and
+``make top-measure``) the spares are 390 cells and 1.63% of the partition's
+routed cell area (292,743 um2) and 382 cells and 1.32% of the top's
+(328,753 um2); the partition's utilization is 52.5% with them and 52.0%
+without.
 
 10.2 Ties and clock
 -------------------
