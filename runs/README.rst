@@ -367,3 +367,24 @@ less than the idle trial 5 was not traced. Trial 10 ran at commit b2c9dcb
 (release 1.1's flow with the partition-input diodes, which CI does not
 reach) beside the unfinished sign-off run of T35 on 4 jobs, and passed all
 seven steps in 20 min 35 s.
+
+.. table:: CI step times at 6 threads, in seconds, release 1.2
+
+   ==============  =============  =============  =============
+   Step            Trial 11       Trial 12       Trial 13
+   ==============  =============  =============  =============
+   top-function    1,339          1,055          1,234
+   part-function   1,230          969            1,108
+   part-flow       398            302            346
+   part-early      37             29             30
+   top-synth       56             35             37
+   own-sims        97             70             86
+   top-early       31             22             24
+   whole run       22 min 25 s    17 min 40 s    20 min 38 s
+   ==============  =============  =============  =============
+
+Trial 11 ran at commit 6f139fa (the spares and the partition diodes) beside
+the flow of runs C23 and T38; trial 12 at commit 2f7bcb9 (the top's chain
+trace in the floorplan check) beside the top's flow of release run T39;
+trial 13 at commit 8173eaf beside the top's sign-off run with ``--record``
+on 8 threads. Each passed all seven steps.

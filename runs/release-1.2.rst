@@ -385,7 +385,17 @@ After the release run, in the release clone, on its databases:
   level (partition west 4, middle 18, east 4; top west 4, east 4, strip
   18). ``top-check-floorplan-bad`` failed as intended (chains 6, 12 and 13
   broken), and so did ``check-floorplan-bad``.
-RECORD
+- ``signoff run signoff/rxbf_part.toml --record`` and ``signoff run
+  signoff/rxbf_top.toml --record`` (not release runs, each with its own
+  output folder) on the same databases read ``SIGNOFF PASS rxbf_part: 29
+  passed`` and ``SIGNOFF PASS rxbf_top: 30 passed`` (``record`` not
+  applicable while recording; the top's run, which is not a release, also
+  ran the kit's extra DRC rules with the partitions as black boxes, and
+  ``drc`` passed). They wrote ``runs/signoff.csv`` with the same figures as
+  C23 and T38, so the committed file did not change.
+- CI trials at 2f7bcb9 and 8173eaf (the top's chain trace and the excerpt
+  script, beside the release run and the record runs): ``ci: 7 passed, 0
+  failed`` in 17 min 40 s and 20 min 38 s (runs/README.rst, section 3).
 
 7 Open
 ======

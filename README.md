@@ -204,10 +204,10 @@ global placement and timing repair with its checks (`make ci-flow`), the
 project's own simulations on what CI builds (`make ci-sim`), and `signoff run
 --early` on the placed partition and the synthesized top, the two function
 steps and the flow steps in three lanes side by side. It ends with a line
-`ci: N passed, N failed`. With `CI_CORES=6` it took 22 min 25 s from a
-clean clone of commit 6f139fa beside a flow run, 20 min 35 s at b2c9dcb and
-18 min 31 s at 8edf371, each beside sign-off runs, and 23 min 14 s on an idle machine at an earlier commit
-(`runs/README.rst`, section 3).
+`ci: N passed, N failed`. With `CI_CORES=6` it took 20 min 38 s from a
+clean clone of commit 8173eaf beside a sign-off run, 17 min 40 s at
+2f7bcb9 and 22 min 25 s at 6f139fa, each beside flow runs, and 23 min 14 s
+on an idle machine at an earlier commit (`runs/README.rst`, section 3).
 
 ## Building
 
