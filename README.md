@@ -88,11 +88,12 @@ run C20 (DR-63).
 
 Open (`signoff/pending`): the top's detailed placement did not repeat from
 run T29 to T30 (`placement-repeat`, DR-48), which sign-off's record allows;
-T39 repeated T38 stage by stage, and the cause was not found. Not traced:
-the two gate shapes at 201.2 inside the partition (the input of the hold
-delay cell ahead of `u_ch2`'s SRAM read address, on a net without a diode
-from a wire buffer about 110 um west and 105 um north of it), and the rise of the partition's VSS drop from 0.089% (C18) to
-0.247%. The flow does not hold the setup side of the partition outputs (the
+T39 repeated T38 stage by stage, and the cause was not found. Traced but
+left as they are: the two gate shapes at 201.2 inside the partition, which
+may stand (the input of the hold delay cell ahead of `u_ch2`'s SRAM read
+address, on a net without a diode from a wire buffer about 110 um west and
+105 um north of it). Not traced: the rise of the partition's VSS drop from
+0.089% (C18) to 0.247%, within its 1.5%. The flow does not hold the setup side of the partition outputs (the
 budget table does), and times `test_mode`'s static paths against the
 partition input checks (`runs/t29-budget-setup.rst`, section 4). The flow's
 last hold figure of T39 (-0.038 ns on four `scan_in` inputs of `u_part1`)
