@@ -327,7 +327,8 @@ checks. It ended with ``signoff: 13 passed, 0 failed`` (excerpt
    ``make part-scan-shift``,            4 and 17 chains passed
    ``make top-scan-shift``
    ``make reset-xcheck``                RTL and netlist: 8 outputs in 3 phases, 0 failures
-   ``make latency-count``               0 failures (receive 18 and 17, transmit 6)
+   ``make latency-count``               0 failures; receive 17 (beam 0) and 18 (beam 1),
+                                        transmit 6
    ``make flat-timing`` with            func setup +0.087 ns (crossing +0.503 ns), hold
    sign-off's SPEFs                     +0.057 ns (crossing +0.346 ns); shift setup
                                         +1.153 ns (crossing +1.992 ns), hold +0.057 ns
@@ -368,7 +369,8 @@ After the release run, in the release clone, on its databases:
   ``runs/excerpts/t39_antenna_strict.txt``). They are the input of the
   hold delay cell ``u_ch2/u_sram/sram_hold_563749`` ahead of the SRAM's
   read address, on the net ``u_ch2/net2576``, driven by the wire buffer
-  ``u_ch2/wire2577`` about 110 um west and 105 um north of it, with two
+  ``u_ch2/wire2577`` about 110 um west and 105 um north of it (read on
+  C23's database, whose netlist C24 repeats), with two
   more loads near the buffer and no diode; the kit's own antenna deck and
   sign-off's ``antenna`` pass them. The ``antenna-strict`` row leaves
   ``signoff/pending``.
