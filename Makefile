@@ -259,7 +259,7 @@ check-floorplan-bad: part-repair
 	grep -q "^FAIL pin side" $(PART)/check_floorplan_bad.txt
 	grep -q "^FAIL scan chains" $(PART)/check_floorplan_bad.txt
 	grep -q "^FAIL outline" $(PART)/check_floorplan_bad.txt
-	grep -q "^FAIL spares" $(PART)/check_floorplan_bad.txt
+	grep -q "^FAIL spares: .*spare_0_flop/CLK on spare_0_lo0, not the clock root or its tree" $(PART)/check_floorplan_bad.txt
 
 # The top's chains damaged (tests/cases/floorplan_top_bad.tcl): one cut where
 # it leaves a partition, two crossed at a partition's scan_in pins. Outside

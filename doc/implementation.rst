@@ -690,12 +690,14 @@ The settings therefore hold no ``[[allow]]`` entry for the spares.
 ``scripts/check_floorplan.tcl`` holds the spares of the placed level: the
 number of groups against the plan, the groups of each region of the table
 above, each group complete, every input on its group's tie net (or, for the
-flop's clock, on the clock root), no output but a tie cell's connected, every
-spare fixed, and the share of the standard-cell area between 1% and 2%.
-The scan trace (``make part-scan-shift``, ``make top-scan-shift``) counts
-the spare flops apart from the flops that lack a scan input.
-``check-floorplan-bad`` removes the east groups of the partition and
-expects this item to fail. ``scripts/measure.tcl`` reports the cell count
+flop's clock, on the clock root, or after the tree on a net that the root
+reaches through the tree's buffers), no output but a tie cell's connected,
+every spare fixed, and the share of the standard-cell area between 1% and
+2%. It passed on the placed and the final databases of release runs C24 and
+T39. The scan trace (``make part-scan-shift``, ``make top-scan-shift``)
+counts the spare flops apart from the flops that lack a scan input.
+``check-floorplan-bad`` removes the east groups of the partition and clocks
+one spare flop from its tie net, and expects this item to fail on both. ``scripts/measure.tcl`` reports the cell count
 and area with and without the spares, and the partition's utilization
 without them.
 

@@ -386,7 +386,14 @@ After the release run, in the release clone, on its databases:
   scan flops 1,402 and 2,574 on chains; spares 26 of 26 groups at each
   level (partition west 4, middle 18, east 4; top west 4, east 4, strip
   18). ``top-check-floorplan-bad`` failed as intended (chains 6, 12 and 13
-  broken), and so did ``check-floorplan-bad``.
+  broken), and so did ``check-floorplan-bad``. On the final databases the
+  spares item first failed every spare flop, whose clock pin the tree had
+  moved from the clock root to a leaf; the item now follows a spare flop's
+  clock net back through the tree's buffers to the root (commit after
+  the release commit), and passed on the placed and the final databases of
+  both levels: 26 of 26 groups in each level's regions, 1.63% and 1.32% of
+  the final cell areas. ``check-floorplan-bad`` now also clocks one spare
+  flop from its tie net, which the item fails.
 - ``signoff run signoff/rxbf_part.toml --record`` and ``signoff run
   signoff/rxbf_top.toml --record`` (not release runs, each with its own
   output folder) on the same databases read ``SIGNOFF PASS rxbf_part: 29

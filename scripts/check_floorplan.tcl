@@ -431,7 +431,8 @@ check [expr {$stitched == $scan_flops && $plain_flops == 0}] "scan flops" \
 # The plan of the Implementation Notes, section 10: groups named spare_<g>_*,
 # each of twelve spare cells (eleven without the flop in the top's columns)
 # and three tie cells, so many in each region of
-# the level, inputs on tie cells or (a flop's clock) the clock root, no
+# the level, inputs on tie cells or (a flop's clock) the clock root or its
+# tree, no
 # output connected, fixed in place, 1 to 2% of the standard-cell area.
 set spare_kinds {inv_a inv_b nand_a nand_b nor_a nor_b aoi oai mux buf bufx8 flop tie0 tie1 tie2}
 if {$design eq "rxbf_part"} {
@@ -462,6 +463,24 @@ proc spare_region {x y} {
     if {$x > $east} { return east }
     if {$y < $bottom} { return strip }
     return other
+}
+# Before the tree a spare flop's clock pin is on the clock root; after it,
+# on a net that the root reaches through the tree's buffers and inverters.
+proc on_clock_tree {net root} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        if {$net eq $root} { return 1 }
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq "NULL" || ![is_repeater [[$driver getInst] getMaster]]} { return 0 }
+        set next "NULL"
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal]} { set next [$iterm getNet] }
+        }
+        set net $next
+    }
+    return 0
 }
 set groups [dict create]
 set spare_area 0.0
@@ -500,7 +519,9 @@ foreach inst $cells {
         } elseif {$net eq "NULL"} {
             lappend bad_spares "$name/[[$iterm getMTerm] getName] floating"
         } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-            if {$net ne $clock_net} { lappend bad_spares "$name/CLK on [$net getName], not the clock root" }
+            if {![on_clock_tree $net $clock_net]} {
+                lappend bad_spares "$name/CLK on [$net getName], not the clock root or its tree"
+            }
         } elseif {![string match spare_${group}_lo* [$net getName]]} {
             lappend bad_spares "$name/[[$iterm getMTerm] getName] on [$net getName]"
         }

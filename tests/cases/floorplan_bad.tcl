@@ -4,8 +4,8 @@
 
 # Applied to a good placed partition in memory only: one southern SRAM turned
 # upright, one sample pin moved to the south edge, one scan chain cut, the
-# spare groups of the east region removed and the die put back to the
-# outline of run C5.
+# spare groups of the east region removed, one spare flop clocked from a tie
+# net and the die put back to the outline of run C5.
 set block [ord::get_db_block]
 set sram  [$block findInst u_ch0/u_sram/u_macro]
 set x0    [[$sram getBBox] xMin]
@@ -36,6 +36,12 @@ foreach inst $removed {
     $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
 }
+
+# A west group's spare flop clocked from its tie net instead of the clock.
+set flop [$block findInst spare_0_flop]
+set clk_pin [$flop findITerm CLK]
+$clk_pin disconnect
+$clk_pin connect [$block findNet spare_0_lo0]
 
 set die [$block getDieArea]
 set outline [odb::Rect]
