@@ -389,8 +389,8 @@ After the release run, in the release clone, on its databases:
   broken), and so did ``check-floorplan-bad``. On the final databases the
   spares item first failed every spare flop, whose clock pin the tree had
   moved from the clock root to a leaf; the item now follows a spare flop's
-  clock net back through the tree's buffers to the root (commit after
-  the release commit), and passed on the placed and the final databases of
+  clock net back through the tree's buffers to the root (commit 27ce907,
+  after the release commit), and passed on the placed and the final databases of
   both levels: 26 of 26 groups in each level's regions, 1.63% and 1.32% of
   the final cell areas. ``check-floorplan-bad`` now also clocks one spare
   flop from its tie net, which the item fails.
