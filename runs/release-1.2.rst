@@ -304,7 +304,7 @@ checks. It ended with ``signoff: 13 passed, 0 failed`` (excerpt
   with the release bars, ``record`` 17 of 17 against C23's figures: setup
   +0.198 ns, hold +0.083 ns, cell area 292,743 um2, power 38.4 mW, IR drop
   VDD 0.048% and VSS 0.247% (C18: 0.089%; the worst point is the hold cell
-  ``hold3846`` at (537.8, 41.4) um, not traced), mutants 30 of 30, lines
+  ``hold3846`` at (537.8, 41.4) um, section 7), mutants 30 of 30, lines
   98.4%, branches 98.1%.
 - T39, the top: every stage's metrics through fill equal T38's, the ECO took
   the same two rounds (the first left setup -0.117 ns, the second +0.087 ns
@@ -417,7 +417,16 @@ After the release run, in the release clone, on its databases:
   buffer nearer the hold cell, would take them under 200; C18 had none.
 - The partition's VSS drop rose from 0.089% (C18) to 0.247% (C23 and C24),
   worst at the hold cell ``hold3846`` at (537.8, 41.4) um, well within
-  1.5%; the cause was not traced.
+  1.5%. Read from sign-off's ``VSS.voltage.csv`` of both runs and the
+  grid of both final databases: the grid is the same; in the channel
+  between the two southern SRAMs (x = 445 to 555 um) each VSS rail reaches
+  the grid only through the via stack under the TopMetal1 strap at
+  x = 500 um (VDD through two), and C24 puts the leaf clock buffer
+  ``clkbuf_leaf_186_clk_regs`` and the registers ``coarse_q[59]`` and
+  ``coarse_q[60]`` 40 to 49 um east of it on the rail at y = 41.6 um
+  (2.96 mV there, under 1 mV on the neighbouring rails); C18's worst,
+  1.06 mV, was in the same channel at y = 94.5 um. A second VSS stack in
+  that channel would lower it; not changed in this release.
 - The flow's last hold figure of T39 (-0.038 ns on four ``scan_in`` inputs
   of ``u_part1``) comes from its check against the view's largest insertion
   delay; sign-off and flat timing passed.

@@ -93,8 +93,11 @@ T39 repeated T38 stage by stage, and the cause was not found. Traced but
 left as they are: the two gate shapes at 201.2 inside the partition, which
 may stand (the input of the hold delay cell ahead of `u_ch2`'s SRAM read
 address, on a net without a diode from a wire buffer about 110 um west and
-105 um north of it). Not traced: the rise of the partition's VSS drop from
-0.089% (C18) to 0.247%, within its 1.5%. The flow does not hold the setup side of the partition outputs (the
+105 um north of it). The partition's VSS drop rose from 0.089% (C18) to
+0.247%, within its 1.5%: in the channel between the two southern SRAMs each
+VSS rail reaches the grid through one via stack (x = 500 um; VDD has two),
+and C24 puts a leaf clock buffer and two registers 40 to 49 um east of it on
+one rail; the grid is unchanged. The flow does not hold the setup side of the partition outputs (the
 budget table does), and times `test_mode`'s static paths against the
 partition input checks (`runs/t29-budget-setup.rst`, section 4). The flow's
 last hold figure of T39 (-0.038 ns on four `scan_in` inputs of `u_part1`)
