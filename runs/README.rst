@@ -370,21 +370,25 @@ seven steps in 20 min 35 s.
 
 .. table:: CI step times at 6 threads, in seconds, release 1.2
 
-   ==============  =============  =============  =============
-   Step            Trial 11       Trial 12       Trial 13
-   ==============  =============  =============  =============
-   top-function    1,339          1,055          1,234
-   part-function   1,230          969            1,108
-   part-flow       398            302            346
-   part-early      37             29             30
-   top-synth       56             35             37
-   own-sims        97             70             86
-   top-early       31             22             24
-   whole run       22 min 25 s    17 min 40 s    20 min 38 s
-   ==============  =============  =============  =============
+   ==============  =============  =============  =============  =============
+   Step            Trial 11       Trial 12       Trial 13       Trial 14
+   ==============  =============  =============  =============  =============
+   top-function    1,339          1,055          1,234          1,300
+   part-function   1,230          969            1,108          1,170
+   part-flow       398            302            346            372
+   part-early      37             29             30             34
+   top-synth       56             35             37             44
+   own-sims        97             70             86             84
+   top-early       31             22             24             23
+   whole run       22 min 25 s    17 min 40 s    20 min 38 s    21 min 45 s
+   ==============  =============  =============  =============  =============
 
 Trial 11 ran at commit 6f139fa (the spares and the partition diodes) beside
 the flow of runs C23 and T38; trial 12 at commit 2f7bcb9 (the top's chain
 trace in the floorplan check) beside the top's flow of release run T39;
 trial 13 at commit 8173eaf beside the top's sign-off run with ``--record``
-on 8 threads. Each passed all seven steps.
+on 8 threads; trial 14 at commit ebab6e9 (the spare clock check on final
+databases) with only short sessions of OpenROAD beside it. Each passed all
+seven steps. Trial 14 took longer than trial 12 beside a flow run; the
+function steps set the length, and why they vary from run to run by up to
+a fifth was not traced.

@@ -403,8 +403,9 @@ After the release run, in the release clone, on its databases:
   ``drc`` passed). They wrote ``runs/signoff.csv`` with the same figures as
   C23 and T38, so the committed file did not change.
 - CI trials at 2f7bcb9 and 8173eaf (the top's chain trace and the excerpt
-  script, beside the release run and the record runs): ``ci: 7 passed, 0
-  failed`` in 17 min 40 s and 20 min 38 s (runs/README.rst, section 3).
+  script, beside the release run and the record runs) and at ebab6e9 (the
+  spare clock check on final databases): ``ci: 7 passed, 0 failed`` in
+  17 min 40 s, 20 min 38 s and 21 min 45 s (runs/README.rst, section 3).
 
 7 Open
 ======

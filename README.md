@@ -209,10 +209,10 @@ global placement and timing repair with its checks (`make ci-flow`), the
 project's own simulations on what CI builds (`make ci-sim`), and `signoff run
 --early` on the placed partition and the synthesized top, the two function
 steps and the flow steps in three lanes side by side. It ends with a line
-`ci: N passed, N failed`. With `CI_CORES=6` it took 20 min 38 s from a
-clean clone of commit 8173eaf beside a sign-off run, 17 min 40 s at
-2f7bcb9 and 22 min 25 s at 6f139fa, each beside flow runs, and 23 min 14 s
-on an idle machine at an earlier commit (`runs/README.rst`, section 3).
+`ci: N passed, N failed`. With `CI_CORES=6` it took 21 min 45 s from a
+clean clone of commit ebab6e9 with little else running, 20 min 38 s at
+8173eaf beside a sign-off run, and 17 min 40 s at 2f7bcb9 and 22 min 25 s
+at 6f139fa, each beside flow runs (`runs/README.rst`, section 3).
 
 ## Building
 
