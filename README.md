@@ -38,8 +38,9 @@ shape on either level's GDS (two gate shapes at 201.2 that may stand, at
 most 220, inside the partition). The commits between 83184cd and the tag
 add records and documents, the excerpt script `scripts/worst_setup.py`,
 and the floorplan check that follows the top's chains through the
-partitions (DR-64) and a spare flop's clock through the tree, which passed
-on the release run's placed and final databases. The
+partitions (DR-64) and a spare flop's clock through the tree, with its
+damaged cases and two steps of `make signoff` that run it on both levels;
+it passed on the release run's placed and final databases. The
 release notes are below.
 
 **Release 1.1** (tag `v1.1`, runs C18 and T34, record
