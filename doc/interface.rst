@@ -329,7 +329,8 @@ the table does not name, or a write to a read-only register, completes with
    ==============  ================  ======  ============================================================
    0x000           ``ID``            RO      0x52584246
    0x004           ``CONTROL``       RW      bit 0: write 1 to request a commit; reads ``COMMIT_BUSY``
-   0x008           ``STATUS``        RW1C    sticky bits 3:0, read-only bits 9:8 (section 6.2)
+   0x008           ``STATUS``        RW1C    sticky bits 5:0 (5:4 from release 1.3), read-only bits 9:8
+                                             (section 6.2)
    0x100 + 4i      ``COARSE[i]``     RW      i = 0 to 7; beam ``i / 4``, byte ``j``: channel ``4(i mod 4) + j``
    0x200 + 4i      ``APOD[i]``       RW      i = 0 to 3; byte ``j``: channel ``4i + j``
    0x300 + 4i      ``COHERENCE[i]``  RW      i = 0 to 4; byte ``j``: entry ``4i + j``; word 4 has byte 0 only
@@ -355,9 +356,38 @@ write leaves the bit set.
    2      ``DELAY_SAT0``    sticky  a beam 0 coarse value clamped at a line start, or a beam 0
                                     delay held at its largest
    3      ``DELAY_SAT1``    sticky  the same for beam 1
+   4      ``LAW_END0``      sticky  release 1.3: a line of beam 0 reached a law word that the
+                                    sequencer does not read
+   5      ``LAW_END1``      sticky  release 1.3: the same for beam 1
    8      ``SHADOW_FULL0``  RO      beam 0's shadow bank is complete and waits for a commit
    9      ``SHADOW_FULL1``  RO      the same for beam 1
    =====  ================  ======  ===============================================================
+
+``LAW_END0`` and ``LAW_END1`` tell software that a focusing law is shorter
+than the line that it serves, so that the deeper part of the image is not
+focused. ``LAW_ENDb`` is set by the accepted sample ``n = 16w`` of a line
+when word ``w`` lies at or beyond the length of beam ``b``'s active bank, or
+when ``n`` is beyond 4,095 (specification, sections 3.6 and 3.8). A bank of
+length 0, as every bank is after ``rst_n``, therefore sets the bit at the
+first sample of every line. The bit is set at edge 3 of that sample, counted
+as in the specification, section 4, which is the edge at which the sequencer
+reads the word when it does read it.
+
+A read of ``STATUS`` returns bits 3:0 and 9:8 as they stand in the cycle in
+which the access is performed (section 5.2), and bits 5:4 as they stand in
+the cycle after it. A law end set at the edge that ends the access cycle is
+therefore returned by that read, while an event of bits 3:0 set at that edge
+is returned by the next read. A write that clears a bit takes effect at the
+edge that ends the access cycle, and a law end set at that same edge leaves
+the bit set. Reading the law end bits one cycle later lets the read value
+come straight from the sticky bits, with no register of its own.
+
+In release 1.2 bits 5:4 read as 0 and ignore writes, and ``ID`` is the same
+in both releases. Software need not tell the two apart: on release 1.2 it
+sees no law end, and software written for release 1.2 ignores bits 5:4.
+Where it must know the release, it can commit no law after ``rst_n``, run
+one line, and read ``STATUS``: release 1.3 sets both law end bits, and
+release 1.2 sets neither.
 
 6.3 Commit
 ----------

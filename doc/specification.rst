@@ -231,7 +231,9 @@ focal steps ``4w`` to ``4w + 3``, bit ``16 * (s mod 4) + c`` for step ``s`` and
 channel ``c``. A bank of 256 words covers a line of 4,096 samples. Each bank
 has a length, the number of words of its law. Steps whose word lies at or
 beyond the active bank's length, and all steps of samples beyond 4,095, have
-no bit set.
+no bit set. From release 1.3 the sequencer flags each such word that a line
+reaches, for each beam, in the sticky bits ``LAW_END0`` and ``LAW_END1`` of
+``STATUS`` (interface specification, section 6.2).
 
 Laws arrive on a 64-bit valid and ready stream, framed by ``law_first`` and
 ``law_last``. ``law_beam`` is taken from the word that carries

@@ -30,7 +30,9 @@ if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
 fi
 PART_DB=build/rxbf_part/results/ihp-sg13g2/rxbf_part/base
 TOP_DB=build/rxbf_top/results/ihp-sg13g2/rxbf_top/base
+ECO_DB=build/rxbf_top/results/ihp-sg13g2/rxbf_top/eco
 FINAL_NETLISTS="$PWD/$TOP_DB/6_final.v $PWD/$PART_DB/6_final.v"
+ECO_NETLISTS="$PWD/$ECO_DB/6_final.v $PWD/$PART_DB/6_final.v"
 
 passed=0
 failed=0
@@ -51,15 +53,23 @@ step() {
   fi
 }
 
+# The stricter antenna deck on the ECO's GDS takes about 20 minutes on one
+# thread, so it runs beside the sign-off runs and is waited for at the end.
+mkdir -p $OUT
+make --no-print-directory TOP_VARIANT=eco antenna-strict > $OUT/eco_antenna_strict.log 2>&1 &
+antenna_job=$!
+
 # The flow's clock-pin slew at each corner
 step part-clock-slew make part-clock-slew
 step top-clock-slew  make top-clock-slew
+step eco-clock-slew  make TOP_VARIANT=eco top-clock-slew
 
 # The partition's whole sign-off runs to its end before the top's starts,
 # because the top's levels check reads the partition's verdict when it starts.
 echo "signoff: rxbf_part first, rxbf_top once it has finished"
 step rxbf_part signoff run signoff/rxbf_part.toml "${RELEASE[@]}" --out $OUT/rxbf_part -j "$CORES"
 step rxbf_top  signoff run signoff/rxbf_top.toml "${RELEASE[@]}" --out $OUT/rxbf_top -j "$CORES"
+step rxbf_top_eco signoff run signoff/rxbf_top_eco.toml "${RELEASE[@]}" --out $OUT/rxbf_top_eco -j "$CORES"
 
 # Own checks on the final netlists
 step part-scan    make part-scan-shift
@@ -81,6 +91,35 @@ step fill-overlap make fill-overlap
 # The floorplan and scan plan of each placed level, the spares included
 step part-floorplan make check-floorplan
 step top-floorplan  make top-check-floorplan
+
+# The same own checks on the ECO's top, with its sign-off extraction
+step eco-scan     make TOP_VARIANT=eco top-scan-shift
+step eco-reset    make TOP_VARIANT=eco reset-xcheck RESET_NETLISTS="$ECO_NETLISTS"
+step eco-latency  make TOP_VARIANT=eco latency-count LATENCY_NETLISTS="$ECO_NETLISTS"
+ECO_SPEF=build/stachecks_eco/signoff_spef
+mkdir -p $ECO_SPEF
+ln -sfn "$PWD/$OUT/rxbf_part/parasitics/slow_1p08V_125C.spef" $ECO_SPEF/rxbf_part_slow.spef
+ln -sfn "$PWD/$OUT/rxbf_part/parasitics/fast_1p32V_m40C.spef" $ECO_SPEF/rxbf_part_fast.spef
+ln -sfn "$PWD/$OUT/rxbf_top_eco/parasitics/slow_1p08V_125C.spef" $ECO_SPEF/rxbf_top_slow.spef
+ln -sfn "$PWD/$OUT/rxbf_top_eco/parasitics/fast_1p32V_m40C.spef" $ECO_SPEF/rxbf_top_fast.spef
+step eco-flat-timing make TOP_VARIANT=eco flat-timing TOP_SPEF=$ECO_SPEF/rxbf_top_CORNER.spef \
+  PART_SPEF=$ECO_SPEF/rxbf_part_CORNER.spef
+step eco-bus-plan make TOP_VARIANT=eco bus-plan TOP_SPEF=$ECO_SPEF/rxbf_top_CORNER.spef \
+  PART_SPEF=$ECO_SPEF/rxbf_part_CORNER.spef
+step eco-measure  make TOP_VARIANT=eco top-measure
+step eco-fill-overlap make TOP_VARIANT=eco fill-overlap
+
+echo "=== signoff step eco-antenna: make TOP_VARIANT=eco antenna-strict (started first)"
+started=$SECONDS
+if wait $antenna_job; then
+  passed=$((passed + 1))
+  echo "=== signoff step eco-antenna passed, waited $((SECONDS - started)) s"
+else
+  failed=$((failed + 1))
+  failures+=("eco-antenna")
+  echo "=== signoff step eco-antenna FAILED, waited $((SECONDS - started)) s"
+fi
+cat $OUT/eco_antenna_strict.log
 
 if [ "$failed" -ne 0 ]; then
   echo "signoff: failed steps: ${failures[*]}"
