@@ -308,6 +308,17 @@ eco-route: top-final eco-synth
 	           ECO_FILL=$(ECO_DB)/fill.json \
 	           $(RUN_OPENROAD) eco/law_end.tcl 2>&1 | tee $(TOP)/eco_route.log; exit $${PIPESTATUS[0]}'
 
+# The ECO run again on its own result must stop before any edit, because
+# its nets exist and its spares are in use.
+.PHONY: eco-route-bad
+eco-route-bad: eco-route
+	mkdir -p $(ECO_DB)/bad
+	ECO_BASE=$(ECO_DB)/6_1_fill.odb ECO_OUT=$(ECO_DB)/bad/6_1_fill.odb ECO_THREADS=$(NUM_CORES) \
+	  ECO_FILL=$(ECO_DB)/fill.json $(RUN_OPENROAD) eco/law_end.tcl > $(TOP)/eco_route_bad.log 2>&1; \
+	  status=$$?; tail -3 $(TOP)/eco_route_bad.log; test $$status -ne 0
+	grep -q "law_end: net eco_word_start_n exists already" $(TOP)/eco_route_bad.log
+	test ! -e $(ECO_DB)/bad/6_1_fill.odb
+
 eco-final: eco-route
 	@$(STAGE) $(TOP)/eco_final.stamp $(TOP)/eco_route.stamp $(TOP_CONFIG) -- \
 	  bash -c 'cp $(TOP_BASE)/6_final.sdc $(ECO_DB)/6_final.sdc && \

@@ -386,7 +386,50 @@ item 64 from the floorplan check run on them.
           design
    =====  ===========================================  ========  ==============================================  ==============================
 
-7 Corrections to the plan
+7 Review of release 1.2
+=======================
+
+Release 1.3 adds the ``LAW_END`` status bits as a metal-only change of the
+top from its spare cells. Before the ECO database that sign-off judges was
+made, the requirements, the specification, the interface specification,
+the RTL patch and the ECO plan (run record of release 1.3, section 1, and
+the ECO script) were read by a reviewer who had no part in them, and
+concrete cases were worked through them: the cycle of a set against a
+read, a set and a clear in one cycle, a reused flop's reset and clock, the
+spare inputs after the rewiring, the new nets against the period and the
+antenna rules, and the equivalence of a spare register with the RTL's.
+Routing trials on release 1.2's database had come first. Items 65 to 69
+come from that reading.
+
+.. table:: Review of release 1.2
+
+   =====  ===========================================  ========  ==============================================  ==============================
+   Item   Failing case                                 Severity  Fix                                             Covered by
+   =====  ===========================================  ========  ==============================================  ==============================
+   DR-65  a trial script took out all metal fill and   serious   only the fill of Metal2 and Metal3 is taken     the ECO route's violation
+          put back that of the other layers at its               out, and drawn again with rules of those two    count; sign-off frozen, drc
+          old places, so a rerouted wire on Metal4 or            layers; the other layers keep theirs, which     and antenna of rxbf_top_eco
+          Metal5 could meet a restored fill shape;               the router sees; the global router has no
+          the script did not stop on the router's                capacity above Metal3 for the new nets; the
+          violation count                                        script stops on a nonzero violation count
+   DR-66  after the ECO the net named reg_rdata[4] is  minor     none; sign-off's equivalence compares the       sign-off equiv and rtl of
+          the mux's input, while in the patched RTL              registers' next states, not net names, and      rxbf_top_eco
+          it is the mux's output, so a check that                passed on the trial database
+          matched nets by name would fail
+   DR-67  the script's checks of the tapped nets       minor     the drivers of _068_ and _142_ must read the    the ECO script's checks; sign-
+          passed any NOR2 for _068_ and any NAND3 for            named address, write and decode nets; every     off equiv and electrical of
+          _142_, counted no load against the fanout              changed net is held to 8 loads; each reused     rxbf_top_eco
+          limit of 8, and did not check the flops'               flop's clock must be a clock net
+          clock
+   DR-68  the two sticky flops and the gates before    minor     stated in the Integration Notes with the        scan shift of every chain on
+          them are outside every scan chain, which               faults that scan cannot reach; the spare flops  the ECO's netlist
+          the plan did not say                                   are plain flops
+   DR-69  the interface specification, section 5.2,    minor     section 5.2 names the exception, and the        bench cases of the patched
+          said that every register value is read in              orderings table has rows for a status event     bench
+          the access cycle, which bits 5:4 are not               against a read and against a clear
+   =====  ===========================================  ========  ==============================================  ==============================
+
+8 Corrections to the plan
 =========================
 
 The plan gave the smallest delay as ``TAPS/2`` samples. With the tap

@@ -176,6 +176,16 @@ The chain lengths are those that ``make top-scan-shift`` traces and shifts
 through on the final netlists of runs C24 and T39 (1,402 flops in each
 partition, 8,182 in all with the top's).
 
+Release 1.3 holds ``LAW_END0`` and ``LAW_END1`` in two spare flops
+(``spare_16_flop`` and ``spare_17_flop``), which are plain flops on no
+chain. Scan can neither load nor observe them, so the stuck-at faults of the
+gates that set and clear them, and of the flops themselves, are reached
+only by functional patterns (a line with a short law, then a ``STATUS``
+read). Counted from the pins of the 16 cells of the change, that is 90 of
+their 102 pin faults; the other 12, on the two read multiplexers' select,
+``A1`` and output pins, lie between scan flops. No ATPG is run in this
+project, so these figures are counts of pins and not a fault simulation.
+
 8 Programming
 =============
 
@@ -213,7 +223,12 @@ until the commit swaps that bank. After ``rst_n`` every configuration
 register and both copies are 0 and all banks are empty, so the first line
 needs a setting that has been programmed and committed. ``STATUS`` bits 0 to 3
 (``VALID_ERR``, ``LAW_ERR``, ``DELAY_SAT0``, ``DELAY_SAT1``) are sticky and
-cleared by writing 1.
+cleared by writing 1. From release 1.3, bits 4 and 5 (``LAW_END0``,
+``LAW_END1``) are sticky in the same way and show that a line of that beam
+reached a word beyond its law, so that its deeper samples were not focused
+(Margay-RXBF Interface, section 6.2). Since every bank is empty after
+``rst_n``, both bits are set by the first line after a reset and should be
+cleared once a law has been committed.
 
 9 Port timing
 =============

@@ -225,7 +225,8 @@ while request and synchronized acknowledge are both low. When the ``clk``
 side sees the synchronized request rise, each register group copies the held
 access into registers of its own, all in the same cycle. It performs the
 access in the next cycle, in which a write takes effect and the register
-values are read. In the cycle after that it loads the read data and error
+values are read (from release 1.3, bits 5:4 of ``STATUS`` are read in the
+cycle after it, section 6.2). In the cycle after that it loads the read data and error
 registers (which have no reset) and raises the acknowledge. When the ``pclk``
 side sees the synchronized acknowledge, it completes the access and lowers the request.
 The ``clk`` side lowers the acknowledge once it sees the request low. A new
@@ -302,6 +303,10 @@ register, bank or port.
    APB access and ``presetn``                           The access is abandoned; a write may or may not take effect,
                                                         always with the address and data of that access.
    Access in the first cycle after either reset         Completes as in section 5.3.
+   Status event and a ``STATUS`` read                   Bits 3:0 return events set up to the edge that starts the access
+                                                        cycle; bits 5:4 (release 1.3) also the one set at the edge that
+                                                        ends it (section 6.2).
+   Status event and a clearing write in one cycle       The bit stays set.
    Law stream and ``rst_n``                             The open law is lost; remaining words of it are dropped with
                                                         ``LAW_ERR`` until the next ``law_first``.
    Sample stream and ``rst_n``                          Samples are not taken during reset; the first accepted sample

@@ -100,6 +100,48 @@ proc expect_logic {name master inputs} {
     return $net
 }
 
+# The registers that a net's logic reads, through gates and buffers
+proc cone_registers {net {depth 0}} {
+    if {$depth > 16} {
+        error "law_end: the logic of [$net getName] is deeper than 16 gates"
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        return [list port:[$net getName]]
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+        return [list [$net getName]]
+    }
+    set found {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend found {*}[cone_registers [$iterm getNet] [expr {$depth + 1}]]
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# The registers read must be exactly those named, or with 'some' include
+# them.
+proc expect_cone {net registers {how exact}} {
+    set found [cone_registers $net]
+    set wanted [lsort -unique [lmap name $registers {odb_name $name}]]
+    if {$how eq "exact" && $found ne $wanted} {
+        error "law_end: [$net getName] reads $found, not $wanted"
+    }
+    foreach name $wanted {
+        if {$name ni $found} {
+            error "law_end: [$net getName] does not read $name"
+        }
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Nets that the change joins
 # ------------------------------------------------------------------------------
@@ -123,13 +165,26 @@ foreach beam {0 1} {
     }
 }
 
+foreach beam {0 1} {
+    expect_cone $read_enable($beam) {u_law_seq/valid_late u_law_seq/line_over} some
+}
+expect_cone $word_start_n {u_law_seq/valid_late {u_law_seq/sample_index[0]}} some
+
 # Control station decode: address bits 1:0 = 2 from addr[0] and the
 # inverted addr[1], the upper bits zero, and the access with write
+set station {}
+foreach bit {0 1 2 3 4 5 6 7 8 9} {
+    lappend station "u_reg_file/addr\[$bit\]"
+}
 set address_0      [find_net {u_reg_file/addr[0]}]
 set address_1_n    [expect_logic u_reg_file/_073_ sg13g2_inv_* {u_reg_file/addr[1]}]
 set upper_zero     [expect_logic u_reg_file/_068_ sg13g2_nor2_* {}]
 set access_write_n [expect_logic u_reg_file/_071_ sg13g2_nand2_* {u_reg_file/write}]
 set status_read_n  [expect_logic u_reg_file/_142_ sg13g2_nand3_* {}]
+expect_cone $address_1_n {{u_reg_file/addr[1]}}
+expect_cone $upper_zero [lrange $station 2 end]
+expect_cone $access_write_n {u_apb_bridge/taken u_apb_bridge/performed u_reg_file/write}
+expect_cone $status_read_n [concat $station u_reg_file/write]
 
 # Write data bits 5:4 from the station of the group beside partition 2
 set clear_data(0) [find_net {u_reg_file/g_part[2].u_group/wdata[4]}]
@@ -215,7 +270,12 @@ proc spare {name} {
         set net [$iterm getNet]
         set pin [[$iterm getMTerm] getName]
         if {[$iterm getSigType] in {POWER GROUND}} continue
-        if {$pin eq "CLK"} continue
+        if {$pin eq "CLK"} {
+            if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+                error "law_end: clock pin of spare $name is not on a clock net"
+            }
+            continue
+        }
         if {[$iterm isInputSignal]} {
             if {$net eq "NULL" || ![string match spare_*_lo* [$net getName]]} {
                 error "law_end: input $pin of spare $name is not on a tie net"
@@ -250,20 +310,25 @@ proc new_net {name} {
 # ------------------------------------------------------------------------------
 # Spare mapping
 # ------------------------------------------------------------------------------
-# The decode sits in group 15 beside the control station, each beam's
-# sticky bit in the group beside its read enable (16 and 17), and the read
-# selects in groups 18 and 17 beside the bridge. Each entry: spare, pin,
-# net. New nets are named after their function, and each sticky flop's
-# output after the register that it is in the RTL.
-set low       [new_net eco_status_low]
-set hit_n     [new_net eco_status_hit_n]
-set clear     [new_net eco_status_clear]
+# Each entry: spare, pin, net. New nets are named after their function, and
+# each sticky flop's output after its register in the RTL. Each beam's event
+# gate sits in the group nearest its read enable's driver (15 and 16), and a
+# spare buffer beside the word start's NAND3 takes both events' loads, because
+# the two long new wires on _0179_ itself cost the law SRAM enable path
+# 0.061 ns of setup in the first ECO run. The address decode is in groups 15
+# and 16 beside the control station, the sticky bits in groups 16 and 17,
+# and the read selects in groups 18 and 17 beside the bridge.
+set word_start_copy [new_net eco_word_start_n]
+set low             [new_net eco_status_low]
+set hit_n           [new_net eco_status_hit_n]
+set clear           [new_net eco_status_clear]
 set mapping [list \
-    spare_15_nor_a  A  $address_0   spare_15_nor_a  B  $address_1_n  spare_15_nor_a  Y  $low \
-    spare_15_nand_a A  $upper_zero  spare_15_nand_a B  $low          spare_15_nand_a Y  $hit_n \
-    spare_15_nor_b  A  $hit_n       spare_15_nor_b  B  $access_write_n spare_15_nor_b Y  $clear]
+    spare_16_buf    A  $word_start_n  spare_16_buf    X  $word_start_copy \
+    spare_16_nor_b  A  $address_0     spare_16_nor_b  B  $address_1_n     spare_16_nor_b  Y  $low \
+    spare_15_nand_a A  $upper_zero    spare_15_nand_a B  $low             spare_15_nand_a Y  $hit_n \
+    spare_15_nor_b  A  $hit_n         spare_15_nor_b  B  $access_write_n  spare_15_nor_b  Y  $clear]
 
-foreach beam {0 1} group {16 17} mux_group {18 17} bit {4 5} {
+foreach beam {0 1} event_group {15 16} group {16 17} mux_group {18 17} bit {4 5} {
     set event   [new_net eco_law_end_event$beam]
     set clear_n [new_net eco_law_end_clear_n$beam]
     set next_n  [new_net eco_law_end_next_n$beam]
@@ -273,8 +338,8 @@ foreach beam {0 1} group {16 17} mux_group {18 17} bit {4 5} {
     set flop    spare_${group}_flop
     set reset($beam) [nearest_reset [find_inst $flop]]
     lappend mapping \
-        spare_${group}_nor_a  A  $word_start_n      spare_${group}_nor_a  B  $read_enable($beam) \
-        spare_${group}_nor_a  Y  $event \
+        spare_${event_group}_nor_a A $word_start_copy spare_${event_group}_nor_a B $read_enable($beam) \
+        spare_${event_group}_nor_a Y $event \
         spare_${group}_nand_a A  $clear             spare_${group}_nand_a B  $clear_data($beam) \
         spare_${group}_nand_a Y  $clear_n \
         spare_${group}_aoi    A1 $sticky            spare_${group}_aoi    A2 $clear_n \
@@ -347,6 +412,13 @@ foreach object $held {
     $object setDoNotTouch 1
 }
 
+# Liberty's fanout limit of 8 holds for every changed net
+dict for {name net} $touched {
+    if {[loads_of $net] > 8} {
+        error "law_end: $name has [loads_of $net] loads, over the limit of 8"
+    }
+}
+
 set destroyed 0
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
@@ -366,6 +438,16 @@ global_route -end_incremental
 # finds no access to the spare outputs, which were never routed.
 set_routing_layers -signal Metal2-TopMetal1
 detailed_route -output_drc $out/law_end_drc.rpt -droute_end_iter 64 -verbose 1
+set channel [open $out/law_end_drc.rpt r]
+set report [read $channel]
+close $channel
+set violations [regexp -all -line {^\s*violation type:} $report]
+if {!$violations && [string trim $report] ne ""} {
+    error "law_end: no violation read from the non-empty $out/law_end_drc.rpt"
+}
+if {$violations} {
+    error "law_end: $violations routing violations left, see $out/law_end_drc.rpt"
+}
 set antennas [check_antennas -report_file $out/law_end_antennas.rpt]
 if {$antennas} {
     error "law_end: $antennas antenna violations after routing"

@@ -49,7 +49,7 @@ loads, Liberty's fanout limit.
 1.2 Gate-level patch
 --------------------
 
-The patch has 15 cells. The table below gives each function, the spare
+The patch has 16 cells. The table below gives each function, the spare
 cell that takes it and the nets on its pins.
 
 .. table:: Spare mapping
@@ -57,33 +57,45 @@ cell that takes it and the nets on its pins.
    ======================  =================  ============================  ===============================================
    Function                Spare cell         Place (um)                    Nets
    ======================  =================  ============================  ===============================================
-   address bits 1:0 = 2    spare_15_nor_a     strip, group 15 (x 1,831)     A addr[0], B _073_ (inverted addr[1]),
-                                                                            Y eco_status_low
-   status address          spare_15_nand_a    group 15                      A _068_ (upper bits 0), B eco_status_low,
-                                                                            Y eco_status_hit_n
-   status write            spare_15_nor_b     group 15                      A eco_status_hit_n, B _071_ (inverted
-                                                                            access and write), Y eco_status_clear
-   beam 0 event            spare_16_nor_a     strip, group 16 (x 2,071)     A _0179_, B read_en[0], Y eco_law_end_event0
-   beam 0 clear            spare_16_nand_a    group 16                      A eco_status_clear, B g_part[2] wdata[4],
-                                                                            Y eco_law_end_clear_n0
+   word start copy         spare_16_buf       strip, group 16 (x 2,071)     A _0179_ (inverted word start), X
+                                                                            eco_word_start_n
+   address bits 1:0 = 2    spare_16_nor_b     group 16                      A addr[0], B _073_ (inverted addr[1]), Y
+                                                                            eco_status_low
+   status address          spare_15_nand_a    strip, group 15 (x 1,831)     A _068_ (upper bits 0), B eco_status_low, Y
+                                                                            eco_status_hit_n
+   status write            spare_15_nor_b     group 15                      A eco_status_hit_n, B _071_ (inverted access
+                                                                            and write), Y eco_status_clear
+   beam 0 event            spare_15_nor_a     group 15                      A eco_word_start_n, B read_en[0], Y
+                                                                            eco_law_end_event0
+   beam 0 clear            spare_16_nand_a    group 16                      A eco_status_clear, B g_part[2] wdata[4], Y
+                                                                            eco_law_end_clear_n0
    beam 0 next state       spare_16_aoi       group 16                      A1 law_end_sticky[0], A2 eco_law_end_clear_n0,
                                                                             B1 eco_law_end_event0, Y eco_law_end_next_n0
    beam 0 next state       spare_16_inv_a     group 16                      A eco_law_end_next_n0, Y eco_law_end_next0
-   LAW_END0                spare_16_flop      group 16                      D eco_law_end_next0, RESET_B core reset,
-                                                                            Q u_reg_file/law_end_sticky[0]
-   beam 1 event            spare_17_nor_a     strip, group 17 (x 2,311)     A _0179_, B read_en[1], Y eco_law_end_event1
-   beam 1 clear            spare_17_nand_a    group 17                      A eco_status_clear, B g_part[2] wdata[5],
-                                                                            Y eco_law_end_clear_n1
+   LAW_END0                spare_16_flop      group 16                      D eco_law_end_next0, RESET_B core reset, Q
+                                                                            u_reg_file/law_end_sticky[0]
+   beam 1 event            spare_16_nor_a     group 16                      A eco_word_start_n, B read_en[1], Y
+                                                                            eco_law_end_event1
+   beam 1 clear            spare_17_nand_a    strip, group 17 (x 2,311)     A eco_status_clear, B g_part[2] wdata[5], Y
+                                                                            eco_law_end_clear_n1
    beam 1 next state       spare_17_aoi       group 17                      A1 law_end_sticky[1], A2 eco_law_end_clear_n1,
                                                                             B1 eco_law_end_event1, Y eco_law_end_next_n1
    beam 1 next state       spare_17_inv_a     group 17                      A eco_law_end_next_n1, Y eco_law_end_next1
-   LAW_END1                spare_17_flop      group 17                      D eco_law_end_next1, RESET_B core reset,
-                                                                            Q u_reg_file/law_end_sticky[1]
-   read value bit 5        spare_17_mux       group 17                      A0 law_end_sticky[1], A1 reg_rdata[5],
-                                                                            S _142_, X eco_read_value5
-   read value bit 4        spare_18_mux       strip, group 18 (x 2,551)     A0 law_end_sticky[0], A1 reg_rdata[4],
-                                                                            S _142_, X eco_read_value4
+   LAW_END1                spare_17_flop      group 17                      D eco_law_end_next1, RESET_B core reset, Q
+                                                                            u_reg_file/law_end_sticky[1]
+   read value bit 5        spare_17_mux       group 17                      A0 law_end_sticky[1], A1 reg_rdata[5], S _142_,
+                                                                            X eco_read_value5
+   read value bit 4        spare_18_mux       strip, group 18 (x 2,551)     A0 law_end_sticky[0], A1 reg_rdata[4], S _142_,
+                                                                            X eco_read_value4
    ======================  =================  ============================  ===============================================
+
+Each beam's event gate sits in the group nearest the driver of its read
+enable, and a spare buffer beside the word start's NAND3 (``_0765_``, at x
+= 2,123 um) carries the load of both event gates. In the first ECO run
+(T40, section 3) the two event gates hung on ``_0179_`` itself, whose
+NAND3_1 then drove 82 fF with a slew of 1.12 ns, and the path from
+``u_law_seq/sample_index[2]`` through ``read_en[0]`` to ``u_law_sram0``'s
+``A_MEN`` missed setup by 0.061 ns.
 
 The inverters ``u_apb_bridge/_576_`` and ``_573_``, which took
 ``reg_rdata[4]`` and ``reg_rdata[5]``, take ``eco_read_value4`` and
@@ -93,3 +105,61 @@ nearest core reset net with a free load. Every other pin of the four
 groups stays on its tie cell. The script finds each net and cell by name,
 checks the driver and inputs of each tapped net and that each spare is
 still unused, and stops with an error otherwise.
+
+1.3 Layers
+----------
+
+The global router needs the whole stack, because the partitions' pins lie
+on Metal3 and Metal4 (GRT-0029 stopped a trial with Metal2 to Metal3), and
+the detailed router refuses a layer range that leaves existing wires
+outside it (DRT-0415 on ``apb_paddr[0]``). The script therefore gives the
+global router no capacity above Metal3, so that the new nets run on Metal2
+and Metal3, with vias to the pins on Metal1, and lets the detailed router
+use the flow's range. The fill of Metal2 and Metal3 is taken out before
+routing and drawn again with the platform's rules for those two layers
+only, and the fill of every other layer stays.
+
+2 Routing trials
+================
+
+The script was developed on release 1.2's final top database (run T39,
+release build), at 4 threads. Each trial was judged with sign-off's
+``frozen`` check, run with ``--only frozen`` on a scratch configuration
+that pointed at the trial's database. The trials are listed below.
+
+.. table:: ECO routing trials on run T39's database
+
+   =====  =====================================================  ==============================================
+   Trial  Settings                                               Result
+   =====  =====================================================  ==============================================
+   A      global routing Metal2 to Metal4                        GRT-0029: a partition pin above Metal4
+   B1     Metal2 to TopMetal1, no adjustment                     routed, 0 antenna violations; Via3, Metal4,
+                                                                 Via4 and Metal5 changed (a new net on Metal5)
+   B2     no capacity above Metal3 for global routing            routed, 0 antenna violations; Via3 and Metal4
+                                                                 changed on 8 clock nets, 54 nets rerouted;
+                                                                 equivalence, rtl, structure, crossings passed
+   C      B2, tapped nets keep their wires                       the same changes as B2
+   D      B2, every layer's fill taken out and put back          the same changes as B2 (stopped by an edit of
+                                                                 the script while it ran)
+   E      D, filler cells taken out and put back                 the same changes as B2
+   F      B2, ``detailed_route -no_pin_access``                  DRT-0218: no access to the spare outputs, which
+                                                                 were never routed
+   =====  =====================================================  ==============================================
+
+The changes on Via3 and Metal4 are the taper via stacks at the outputs of
+clock buffers of eight nets (for example
+``clknet_0_u_reg_file/g_part[0].u_group/g_slot[0].pending_clk`` at x =
+543.84 um), moved by one track (0.42 um) in y. The detailed router works out
+pin access again in every run and picks another access point for these
+pins, which are far from the change. Neither the fill nor the filler cells
+cause it (trials D and E). Holding every other net as special wiring in a
+scratch session, and splicing the new nets' wiring back, would keep Via3
+and Metal4, and is left open. The ECO therefore changes Metal1 (via
+landings), Via1, Metal2, Via2 and Metal3 for its own nets, and Via3 and
+Metal4 at those via stacks; Via4 and above, the power grid and TopMetal2
+stay.
+
+The reviewer's reading (design review, section 7) found that trial D's
+fill handling could leave a restored fill shape on a rerouted wire
+(DR-65), so only the fill of Metal2 and Metal3 is touched, and the script
+stops on a nonzero count in the router's violation report.

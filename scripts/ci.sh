@@ -20,8 +20,10 @@ step() {
   local name=$1
   shift
   local started=$SECONDS
+  local status=0
   echo "=== ci step $name: $*"
-  if "$@"; then
+  "$@" || status=$?
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "=== ci step $name passed in $((SECONDS - started)) s"
   else
@@ -29,42 +31,74 @@ step() {
     failures+=("$name")
     echo "=== ci step $name FAILED in $((SECONDS - started)) s"
   fi
+  return "$status"
 }
 
-# The CI steps run in three lanes side by side: the function checks of each
-# level (bench, mutants and coverage) on half the cores each, and the flow
-# lane on a third. The function checks share no files and spend much of
-# their time in single-threaded compiles of the bench: with CI_CORES=6 and
-# the two levels side by side the machine was busy on 2.8 cores on average.
-HALF=$(( CORES / 2 > 0 ? CORES / 2 : 1 ))
-SHARE=$(( CORES / 3 > 0 ? CORES / 3 : 1 ))
+# A step whose input could not be made is not run, and fails.
+not_run() {
+  echo "not run: $*"
+  return 1
+}
+
+# Lanes and their threads
+# The CI steps run in four lanes side by side: the function checks of the
+# partition, the top and the release 1.3 ECO top, and the flow lane. Each
+# function run builds the whole bench three times (bench, coverage and
+# mutants). A build spends about five minutes in one single-threaded compile
+# of the bench's main process, which grows to 5.3 GB, or 7.5 GB with
+# coverage. signoff books min(4, -j) cores for a build and starts another
+# while one core is free, so -j 5 to 8 runs two of a run's three builds at
+# once. The three runs then hold six builds at once, up to 38 GB, and the
+# third build of each follows. At -j 9 all nine builds would start together
+# and need up to 54 GB, more than the machine's 47 GB.
+FUNCTION_JOBS=$(( CORES / 2 > 8 ? 8 : CORES / 2 > 0 ? CORES / 2 : 1 ))
+
+# Global placement's threads spin while they wait for a core. On a loaded
+# machine it took 600 s and 1,010 CPU seconds on 4 threads, and 285 s and
+# 325 CPU seconds on 2.
+FLOW_THREADS=$(( CORES / 6 > 2 ? CORES / 6 : 2 ))
+FUNCTION_CHECKS=lock,design,bench,mutants,coverage
 mkdir -p $OUT
+
+# The ECO's sources are a patched copy, so a patch that no longer applies
+# fails its own step, and the ECO's checks are not run on a stale copy.
+eco_lane() {
+  if step eco-sources make eco-sources; then
+    step eco-function signoff run signoff/rxbf_top_eco.toml --only $FUNCTION_CHECKS \
+      --out $OUT/ci-eco -j "$FUNCTION_JOBS"
+  else
+    step eco-function not_run "make eco-sources failed"
+  fi
+}
 
 flow_lane() {
   # The partition through global placement and timing repair
-  step part-flow make ci-flow NUM_CORES="$SHARE"
+  step part-flow make ci-flow NUM_CORES="$FLOW_THREADS"
 
   # Constraints before routing, on the placed partition and the synthesized top
   step part-early signoff run signoff/rxbf_part.toml --early "$PART_PLACED" \
-    --out $OUT/ci-part-early -j "$SHARE"
-  step top-synth make top-synth PART_VIEWS_FROM=placed NUM_CORES="$SHARE"
+    --out $OUT/ci-part-early -j "$FLOW_THREADS"
+  step top-synth make top-synth PART_VIEWS_FROM=placed NUM_CORES="$FLOW_THREADS"
   step own-sims make ci-sim
   step top-early signoff run signoff/rxbf_top.toml --early "$TOP_SYNTH" \
-    --out $OUT/ci-top-early -j "$SHARE"
+    --out $OUT/ci-top-early -j "$FLOW_THREADS"
 }
 
-step top-function signoff run signoff/rxbf_top.toml --only lock,design,bench,mutants,coverage \
-  --out $OUT/ci-top -j "$HALF" > $OUT/ci-top.log 2>&1 &
-top_job=$!
-step part-function signoff run signoff/rxbf_part.toml --only lock,design,bench,mutants,coverage \
-  --out $OUT/ci-part -j "$HALF" > $OUT/ci-part.log 2>&1 &
-part_job=$!
+lanes=(top eco part flow)
+step top-function signoff run signoff/rxbf_top.toml --only $FUNCTION_CHECKS \
+  --out $OUT/ci-top -j "$FUNCTION_JOBS" > $OUT/ci-top.log 2>&1 &
+lane_pids=($!)
+eco_lane > $OUT/ci-eco.log 2>&1 &
+lane_pids+=($!)
+step part-function signoff run signoff/rxbf_part.toml --only $FUNCTION_CHECKS \
+  --out $OUT/ci-part -j "$FUNCTION_JOBS" > $OUT/ci-part.log 2>&1 &
+lane_pids+=($!)
 flow_lane > $OUT/ci-flow.log 2>&1 &
-flow_job=$!
-wait $top_job $part_job $flow_job
+lane_pids+=($!)
+wait "${lane_pids[@]}"
 
 # Each lane's log in turn, and the verdict of every step in it
-for lane in top part flow; do
+for lane in "${lanes[@]}"; do
   cat $OUT/ci-$lane.log
   while read -r name verdict; do
     if [ "$verdict" = passed ]; then
@@ -76,10 +110,10 @@ for lane in top part flow; do
   done < <(sed -n 's/^=== ci step \([a-z-]*\) \(passed\|FAILED\) in .*/\1 \2/p' $OUT/ci-$lane.log)
 done
 
-# Seven steps in all; a lane that stopped early is a failure too.
-if [ $((passed + failed)) -ne 7 ]; then
+# Nine steps in all; a lane that stopped early is a failure too.
+if [ $((passed + failed)) -ne 9 ]; then
   failed=$((failed + 1))
-  failures+=("only $((passed + failed - 1)) of 7 steps reported")
+  failures+=("only $((passed + failed - 1)) of 9 steps reported")
 fi
 if [ "$failed" -ne 0 ]; then
   echo "ci: failed steps: ${failures[*]}"

@@ -93,6 +93,7 @@ step part-floorplan make check-floorplan
 step top-floorplan  make top-check-floorplan
 
 # The same own checks on the ECO's top, with its sign-off extraction
+step eco-route-bad make eco-route-bad
 step eco-scan     make TOP_VARIANT=eco top-scan-shift
 step eco-reset    make TOP_VARIANT=eco reset-xcheck RESET_NETLISTS="$ECO_NETLISTS"
 step eco-latency  make TOP_VARIANT=eco latency-count LATENCY_NETLISTS="$ECO_NETLISTS"

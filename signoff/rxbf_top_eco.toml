@@ -20,7 +20,7 @@ gds = "build/rxbf_top/results/ihp-sg13g2/rxbf_top/eco/6_final.gds"
 start = "build/rxbf_top/results/ihp-sg13g2/rxbf_top/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only change from 15 spare cells: 38 nets whose pins change, routed on Metal2 and Metal3, and the neighbours that the router moves"
+reason = "a metal-only change from 16 spare cells: 39 nets whose pins change, routed on Metal2 and Metal3, and the neighbours that the router moves"
 
 [[goal]]
 figure = "cells_added"
@@ -38,7 +38,7 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# 38 nets change pins; the router moved 16 more in the trial runs.
+# 39 nets change pins; the router moved 16 more in run T41.
 [[goal]]
 figure = "nets_rerouted"
 max = 60
