@@ -91,6 +91,8 @@ the kit's deck), or of the detailed router where no sign-off ran.
    T38    top     37e812b  6 final      8,305 syn   +0.087    0         +0.057     0          328,753      0
    C24    part    83184cd  6 final      16,409 syn  +0.198    0         +0.083     0          292,743      0
    T39    top     83184cd  6 final      8,305 syn   +0.087    0         +0.057     0          328,753      0
+   T40    top     working  ECO of T39   8,320 syn   -0.061    -0.061    pass       not run    not read     not run
+   T41    top     5d24380  ECO of T39   8,320 syn   +0.087    0         +0.057     not run    328,753      see below
    =====  ======  =======  ===========  ==========  ========  ========  =========  =========  ===========  ==========
 
 Run T19 is the ECO and final stages of 4b187c5 on T17's routed database in
@@ -161,6 +163,16 @@ both levels' sign-off whole with ``--record``: SIGNOFF PASS at both levels
 of 13; they repeat C23 and T38 stage by stage (the same final netlists),
 and ``runs/signoff.csv`` holds their figures from sign-off runs with
 ``--record`` on their databases.
+
+Runs T40 and T41 are the release 1.3 ECO (``eco/law_end.tcl``, record
+``release-1.3.rst``) on T39's final database in the release build of 1.2,
+at 4 and 6 threads, with the patched RTL synthesized (8,320 cells) for
+equivalence. T40 ran the script of 5d24380 before its word start buffer
+(uncommitted), with both event gates on ``_0179_``, and missed setup at
+``u_law_sram0``'s ``A_MEN``; its sign-off run was stopped after
+``routing``. T41 drives them from a spare buffer. Its figures are
+sign-off's with ``--only`` (slack, electrical, frozen, equiv) and, for
+layout, the runs in the record.
 
 Run T11 (marked \*) ran the flow of a67be69 without the west column trunk,
 the fences of the focusing-bit and law word registers and the ECO stage,

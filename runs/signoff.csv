@@ -30,3 +30,19 @@ rxbf_top,setup_slack_ns,0.086995
 rxbf_top,synth_cells,8305
 rxbf_top,timed_endpoints,16019
 rxbf_top,wire_length_um,1.79742e+06
+rxbf_top_eco,bench_pixels_per_cycle,1
+rxbf_top_eco,bench_rx_latency_cycles,18
+rxbf_top_eco,bench_tx_latency_cycles,6
+rxbf_top_eco,cell_area_um2,328753
+rxbf_top_eco,core_area_um2,6.21568e+06
+rxbf_top_eco,die_area_um2,6.3813e+06
+rxbf_top_eco,excepted_endpoints,3602
+rxbf_top_eco,exceptions,14
+rxbf_top_eco,hold_slack_ns,0.056781
+rxbf_top_eco,max_delays_ns,7.14
+rxbf_top_eco,period_ns,7.14
+rxbf_top_eco,power_mw,178.766
+rxbf_top_eco,setup_slack_ns,0.086994
+rxbf_top_eco,synth_cells,8320
+rxbf_top_eco,timed_endpoints,16027
+rxbf_top_eco,wire_length_um,1.80367e+06

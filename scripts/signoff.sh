@@ -68,8 +68,26 @@ step eco-clock-slew  make TOP_VARIANT=eco top-clock-slew
 # because the top's levels check reads the partition's verdict when it starts.
 echo "signoff: rxbf_part first, rxbf_top once it has finished"
 step rxbf_part signoff run signoff/rxbf_part.toml "${RELEASE[@]}" --out $OUT/rxbf_part -j "$CORES"
-step rxbf_top  signoff run signoff/rxbf_top.toml "${RELEASE[@]}" --out $OUT/rxbf_top -j "$CORES"
-step rxbf_top_eco signoff run signoff/rxbf_top_eco.toml "${RELEASE[@]}" --out $OUT/rxbf_top_eco -j "$CORES"
+# Release 1.2's top and the ECO's top both read the partition's verdict
+# and nothing of each other, so they run side by side, on three quarters of
+# the cores each, because much of a run is single-threaded.
+HALF=$(( CORES * 3 / 4 > 0 ? CORES * 3 / 4 : 1 ))
+step rxbf_top signoff run signoff/rxbf_top.toml "${RELEASE[@]}" --out $OUT/rxbf_top -j "$HALF" \
+  > $OUT/rxbf_top.log 2>&1 &
+top_job=$!
+step rxbf_top_eco signoff run signoff/rxbf_top_eco.toml "${RELEASE[@]}" --out $OUT/rxbf_top_eco -j "$HALF" \
+  > $OUT/rxbf_top_eco.log 2>&1 &
+eco_job=$!
+wait $top_job $eco_job
+for level in rxbf_top rxbf_top_eco; do
+  cat $OUT/$level.log
+  if grep -q "^=== signoff step $level passed" $OUT/$level.log; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$level")
+  fi
+done
 
 # Own checks on the final netlists
 step part-scan    make part-scan-shift
