@@ -701,6 +701,17 @@ one spare flop from its tie net, and expects this item to fail on both. ``script
 and area with and without the spares, and the partition's utilization
 without them.
 
+10.6 First use
+--------------
+
+Release 1.3 wires the ``LAW_END`` status bits from 16 cells of the top's
+strip groups 15 to 18, two of them flops, by ``eco/law_end.tcl`` on the top's
+final database (record of release 1.3). The floorplan check's spare item
+describes the spares as placed, before any change, so it is run on the
+placed database and not on the ECO's. The ECO's own sign-off configuration
+holds the used spares to the patched RTL by equivalence, and its frozen
+check holds every cell where it was.
+
 11 Metal fill of the partition
 ==============================
 

@@ -279,35 +279,45 @@ sign-off times them. The netlists contain the antenna diodes, which the SPEF
 routes through, and leave out fill and decap cells. The views are listed
 below, in ``build/views/LEVEL``.
 
+Release 1.3 changes the top only. Its top views are written from the ECO's
+database by ``make TOP_VARIANT=eco views-write`` into
+``build/views_eco/rxbf_top``, from run T43, and differ from release 1.2's in
+the ``LAW_END`` logic of 16 spare cells and its wiring (``STATUS`` bits 5:4;
+the ports, pins, outline and every cell's place are the same). The
+partition's views are release 1.2's (run C25 repeats C24 exactly), and
+``build/views_eco/rxbf_part`` holds the same files. The run column below
+gives the run of release 1.3 that each view comes from; release 1.2's came
+from runs C24 and T39.
+
 .. table:: Hand-off views
 
    ===============================  ===============================  =========================  =====
    View                             Files                            Make target                Run
    ===============================  ===============================  =========================  =====
-   Top GDS                          ``rxbf_top.gds``                 ``views``                  T39
-   Top LEF                          ``rxbf_top.lef``                 ``views``                  T39
-   Top Liberty, slow, typical and   ``rxbf_top_slow.lib``,           ``views``                  T39
+   Top GDS                          ``rxbf_top.gds``                 ``views``                  T43
+   Top LEF                          ``rxbf_top.lef``                 ``views``                  T43
+   Top Liberty, slow, typical and   ``rxbf_top_slow.lib``,           ``views``                  T43
    fast (estimates)                 ``rxbf_top_typ.lib``,
                                     ``rxbf_top_fast.lib``
-   Top netlist                      ``rxbf_top.v``                   ``views``                  T39
-   Top SPEF, slow, typical, fast    ``rxbf_top_CORNER.spef``         ``views``                  T39
-   Top SDC, modes func and shift    ``rxbf_top_func.sdc``,           ``views``                  T39
+   Top netlist                      ``rxbf_top.v``                   ``views``                  T43
+   Top SPEF, slow, typical, fast    ``rxbf_top_CORNER.spef``         ``views``                  T43
+   Top SDC, modes func and shift    ``rxbf_top_func.sdc``,           ``views``                  T43
                                     ``rxbf_top_shift.sdc``
-   Partition GDS                    ``rxbf_part.gds``                ``views``                  C24
-   Partition abstract (LEF)         ``rxbf_part.lef``                ``part-views``,            C24
+   Partition GDS                    ``rxbf_part.gds``                ``views``                  C25
+   Partition abstract (LEF)         ``rxbf_part.lef``                ``part-views``,            C25
                                                                      ``views``
-   Partition Liberty, slow,         ``rxbf_part_CORNER.lib``         ``part-views``,            C24
+   Partition Liberty, slow,         ``rxbf_part_CORNER.lib``         ``part-views``,            C25
    typical and fast                                                  ``views``
-   Partition netlist                ``rxbf_part.v``                  ``views``                  C24
-   Partition SPEF, slow, typical,   ``rxbf_part_CORNER.spef``        ``views``                  C24
+   Partition netlist                ``rxbf_part.v``                  ``views``                  C25
+   Partition SPEF, slow, typical,   ``rxbf_part_CORNER.spef``        ``views``                  C25
    fast
-   Partition SDC, modes func and    ``rxbf_part_func.sdc``,          ``views``                  C24
+   Partition SDC, modes func and    ``rxbf_part_func.sdc``,          ``views``                  C25
    shift                            ``rxbf_part_shift.sdc``
-   Partition port budgets           ``doc/port_budgets.rst``         ``budget-table``           T39
-   Bus plan                         Margay-RXBF Bus Plan             ``bus-plan``               T39
-   Latency counts                   section 11                       ``latency-count``          T39
-   Stricter antenna check, top GDS  ``build/stachecks/antenna``      ``antenna-strict``         T39
-   Stricter antenna check,          ``build/stachecks/``             ``part-antenna-strict``    C24
+   Partition port budgets           ``doc/port_budgets.rst``         ``budget-table``           T43
+   Bus plan                         Margay-RXBF Bus Plan             ``bus-plan``               T43
+   Latency counts                   section 11                       ``latency-count``          T43
+   Stricter antenna check, top GDS  ``build/stachecks_eco/antenna``  ``antenna-strict``         T43
+   Stricter antenna check,          ``build/stachecks/``             ``part-antenna-strict``    C25
    partition GDS                    ``part_antenna``
    ===============================  ===============================  =========================  =====
 
@@ -391,3 +401,12 @@ reasons for the mix are in the Implementation Notes, section 10. In the
 final databases of runs C24 and T39 (``make part-measure``, ``make
 top-measure``) each partition holds 390 spare cells, 4,765 um2 or 1.63% of
 its standard-cell area, and the top 382, 4,344 um2 or 1.32% of its own.
+
+Release 1.3 uses 16 of the top's spare cells for the ``LAW_END`` bits: in
+strip group 15 a NAND2, two NOR2 (one of them the beam 0 event), in group 16
+the buffer, two NOR2, a NAND2, the a21oi, an inverter and the flop, in group
+17 a NAND2, the a21oi, an inverter, the flop and the mux2, and in group 18
+the mux2 (record of release 1.3, section 1.2). The other 288 spare gates
+and flops of the top, and every spare of the partition, are unused. The
+two used flops take ``RESET_B`` from the core reset and keep their clock
+pins on the tree.

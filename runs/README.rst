@@ -330,6 +330,17 @@ Weaknesses of the bench that these runs showed, not answered by a test:
   waits, which run ``test=framing`` alone has.
 - Each test runs at one seed, and only the model comparison checks the
   timing of each pixel, since the latency figure is a maximum.
+- Release 1.3's bench (``eco/law_end.patch``, record of release 1.3,
+  section 4): the interface specification does not fix the access cycle
+  from the pins, so a ``STATUS`` read outside the measured probes is judged
+  against about ten candidate cycles; a clearing write whose candidate
+  cycles include an event leaves that bit unknown until the next read; the
+  probes of a read and of a clear against an event cover one phase of the
+  two clocks; mutant survivor 106 (``u_apb_bridge.taken`` stuck at 0 in
+  ``~taken``) is reached by no access within the specification; and
+  release 1.2's model raises ``DELAY_SAT`` at the accepting edge, ahead of
+  the design, so a read that sees ``SHADOW_FULL`` rise between the two can
+  fail on a correct design (the check was left as it is).
 
 3 Continuous integration
 ========================
@@ -404,3 +415,42 @@ databases) with only short sessions of OpenROAD beside it. Each passed all
 seven steps. Trial 14 took longer than trial 12 beside a flow run; the
 function steps set the length, and why they vary from run to run by up to
 a fifth was not traced.
+
+
+For release 1.3 the ECO's function checks (``signoff run
+signoff/rxbf_top_eco.toml --only lock,design,bench,mutants,coverage`` on
+the copy that ``make eco-sources`` patches) run in a fourth lane, and the
+step count is nine. Each function run builds the whole bench three times
+(bench, coverage, mutants), and each build spends about five minutes in one
+single-threaded compile of the bench's main process (5.3 GB, 7.5 GB with
+coverage); at ``-j 3`` the three builds of a run went one after another.
+Each function run now gets half the cores, at most 8 (``-j 6`` at the
+default 12), so two of its builds run at once, and the flow lane runs on 2
+threads, on which a loaded global placement took 285 s against 600 s on 4.
+Trials 15 and 16 ran at the default 12 cores on a snapshot of the ECO
+files before the bench part of the patch, so the ECO's bench failed;
+trial 17 ran at commit 004a0bf with ``CI_CORES=6``. All three ran beside
+the flow or the release run of 1.3 and a bench or mutant run, with a
+1-minute load of 17 to 23 on 15 cores, so none of them gives the idle
+figure.
+
+.. table:: CI step times, in seconds, release 1.3
+
+   ==============  ===============  ===============  ===============
+   Step            Trial 15         Trial 16         Trial 17
+   ==============  ===============  ===============  ===============
+   top-function    1,328            1,045            1,451
+   eco-sources     0                0                0
+   eco-function    1,307 (failed)   976 (failed)     2,111
+   part-function   1,256            1,072            1,329
+   part-flow       974              574              524
+   part-early      29               132              45
+   top-synth       56               56               44
+   own-sims        108              111              87
+   top-early       20               29               25
+   whole run       22 min 13 s      17 min 56 s      35 min 18 s
+   ==============  ===============  ===============  ===============
+
+Trial 17 passed all nine steps. With the default 12 cores on an idle
+machine the run was estimated at about 14 minutes from the trials' build
+times; that was not measured.

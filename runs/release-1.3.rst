@@ -163,3 +163,107 @@ The reviewer's reading (design review, section 7) found that trial D's
 fill handling could leave a restored fill shape on a rerouted wire
 (DR-65), so only the fill of Metal2 and Metal3 is touched, and the script
 stops on a nonzero count in the router's violation report.
+
+3 ECO runs
+==========
+
+Run T40 was the script with both event gates on ``u_law_seq/_0179_``. Its
+sign-off run (``--record``, stopped after ``routing`` when T41 replaced it)
+failed one setup endpoint:
+
+::
+
+   FAIL  slack  38 of 39 items passed
+         fail setup/func/slow_1p08V_125C: -0.061406 ns, u_law_seq/sample_index[2]$_DFFE_PN0P_/Q
+         to u_law_sram0/u_macro/A_MEN; 1 of 6719 endpoints miss
+
+The path runs through the NAND3_1 ``_0765_``, which with the two new loads
+drove 82 fF at a slew of 1.12 ns and took 1.11 ns, and through
+``read_en[0]``. Run T41 moves the load of both event gates to the spare
+buffer ``spare_16_buf`` beside that NAND3 and puts beam 0's event gate in
+group 15, nearer ``read_en[0]``'s driver. Its sign-off runs (``--only``, in
+three parts: slack, electrical, frozen, equiv, placement; the layout and
+logic checks with ``drc`` and ``lvs``; and the record run) passed every
+check that they ran except the bench's new run ``test=lawend``, whose bench
+was then still being written, and power and IR drop in the layout part,
+whose workload run failed on release 1.2's bench. The own checks on T41's
+databases passed. The table below compares the runs.
+
+.. table:: Release 1.2's top against the ECO runs
+
+   ======================================  ================  ============================  ==============================================
+   Figure                                  T39 (base)        T40                           T41
+   ======================================  ================  ============================  ==============================================
+   setup, func, slow (ns)                  +0.087            -0.061 (u_law_sram0 A_MEN)    +0.087 (u_coherence/count_q[2] to
+                                                                                           partial_sum[9])
+   hold, fast (ns)                         +0.057            passed                        +0.057
+   flat timing, func setup and hold (ns)   +0.087, +0.057    not run                       +0.087, +0.057 (crossing +0.503, +0.346)
+   flat timing, shift setup and hold (ns)  +1.153, +0.057    not run                       +1.142, +0.057
+   cells added, removed, resized, moved                      0, 0, 0, 0                    0, 0, 0, 0
+   nets rerouted                                                                           55 (39 change pins)
+   spare cells used                        0                 15                            16 (groups 15 to 18)
+   wire length (um)                        1,797,422                                       1,803,670
+   power, typical (mW)                     178.8                                           178.8
+   DRC, LVS                                0, passed         stopped                       0, passed
+   antenna (sign-off), stricter deck       passed, 0 fail    not run                       passed, 0 fail and 2 at 201.2 that may stand,
+                                                                                           as T39
+   own checks                              13 of 13          scan, reset, latency,         the same, and flat timing and bus plan passed
+                                                             measure, fill overlap passed
+   ======================================  ================  ============================  ==============================================
+
+The ECO's ``frozen`` check keeps ports, pins, pin order, outline,
+placement, base layers and the clock tree, and the wires, vias and fill of
+Via4 to TopMetal2. T41's changed layers are Metal1 (via landings), Via1,
+Metal2, Via2 and Metal3 for the new nets, and Via3 and Metal4 at the taper
+via stacks of the clock buffers (section 2): seven of the metal masks.
+
+4 Bench and model
+=================
+
+The patched model and bench were written from the interface specification
+by an engineer other than the RTL's author, and are part of
+``eco/law_end.patch``. The model keeps the edge of each law end and judges
+a read's bits 9:8 against one candidate access cycle and bits 5:4 against
+the cycle after it, over every access cycle that the handshake allows. The
+new run ``test=lawend`` covers banks of length 0 after ``rst_n``, clearing
+writes of each bit, reads and clears with the event placed 1 edge before,
+at and 1 edge after the access's closing edge (at one phase of the two
+clocks, which the bench measures), laws of 3 and 6 words against lines of
+48, 49, 96 and 97 samples, laws of 256 and 1 words, lines of 4,096 and
+4,150 samples, ``rst_n`` in mid-line with both bits set, and accesses in
+the first cycle after ``rst_n``. Its runs, from the engineer's own clone:
+
+.. table:: Bench of rxbf_top_eco
+
+   ==========================================  ===============================================
+   Run                                         Result
+   ==========================================  ===============================================
+   bench, patched RTL                          11 of 11 runs passed, about 2.8 s of simulation
+   bench of release 1.2 on release 1.2's RTL   10 of 10 passed
+   mutants                                     30 of 30 caught; control 19 of 20 (survivor
+                                               106: ``u_apb_bridge.taken`` stuck at 0 in
+                                               ``~taken``, release 1.2 logic)
+   coverage                                    lines 99.47%, branches 99.36%; the lines missed
+                                               are in ``part_interp.sv``
+   bit 4 never set                             6 of 11 runs fail
+   the clear wins over an event                ``lawend`` fails at the three writes at the
+                                               clearing edge
+   law end one edge late                       ``lawend`` fails the read-timing probe
+   no law end beyond sample 4,095              ``lawend`` and ``workload`` fail
+   ==========================================  ===============================================
+
+Two earlier versions of the bench missed two ``STATUS`` reads (prdata
+0x130, runs T41's record run and ``eco-bench1``). The cause was in the
+bench: it wrote the coarse values right after ``rst_n``, the writes were
+refused, and release 1.2's model, which raises ``DELAY_SAT`` at the
+accepting edge and ahead of the design, then expected bits 3:0 and 9:8 from
+one logged status while ``SHADOW_FULL0`` rose in between. The bench now
+waits for a normal ``ID`` read first. Commit 004a0bf holds the final bench;
+its model has one more function, unused, than the engineer's last copy.
+The message of 004a0bf, which says that the two reads still miss, was
+written before that was known.
+
+Survivor 106 makes the register stations copy the held access again in
+every cycle while the request stays high. The held registers change only
+at a new request, which needs the synchronized acknowledge low, so no
+access within the specification tells the mutant apart; it stays listed.

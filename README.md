@@ -20,6 +20,23 @@ budgets in `doc/implementation.rst`. The runs and their records are in
 
 ## Status
 
+**Release 1.3** adds the sticky status bits `LAW_END0` and `LAW_END1`
+(`STATUS` bits 4 and 5, Margay-RXBF Interface, section 6.2) to release
+1.2 as a metal-only ECO of the top from its spare cells: `eco/law_end.patch`
+changes a copy of the RTL, model and bench in the build folder, and
+`eco/law_end.tcl` rewires 16 spare cells on release 1.2's final top
+database, with its own sign-off configuration `signoff/rxbf_top_eco.toml`
+(record `runs/release-1.3.rst`). Release 1.3 is not signed off yet:
+its release run (`make release NUM_CORES=8` in a clean clone of commit
+004a0bf, runs C25, T42 and the ECO T43) is in progress, and the figures
+below are still release 1.2's. The ECO's development run T41 on release
+1.2's database passed every sign-off check that was run on it (timing,
+electrical, frozen, equivalence, rtl, structure, crossings, routing, DRC,
+LVS and the rest of the layout checks) and the own checks (scan shift,
+reset, latency, flat timing, bus plan, measurements, fill overlap, the
+stricter antenna deck); the ECO's bench, mutants and coverage passed in
+the engineer's clone and in CI trial 17.
+
 **Release 1.2** (tag `v1.2`) is signed off at both levels with the sign-off
 command's release bars: `make release NUM_CORES=8` in a clean clone of
 commit 83184cd with an empty build folder, in one invocation from 07:30 to
@@ -105,6 +122,38 @@ last hold figure of T39 (-0.038 ns on four `scan_in` inputs of `u_part1`)
 comes from its own check against the partition view's largest insertion
 delay; sign-off and flat timing passed. The bench weaknesses listed in
 `runs/README.rst`, section 2, stand.
+
+## Release 1.3
+
+Release 1.3 is release 1.2 with the `LAW_END` status bits, made as a
+metal-only change of release 1.2's routed top. The partition, the ports,
+every other register, the latencies and every base layer are those of
+release 1.2, and `make` still builds release 1.2's databases first.
+
+- The change: `STATUS` bits 4 (`LAW_END0`) and 5 (`LAW_END1`) are set when
+  a line of that beam reaches a law word that the sequencer does not read
+  (at or beyond the active bank's length, or beyond sample 4,095). They are
+  sticky like bits 0 to 3, and a read returns them one cycle newer than
+  bits 3:0, which lets them be read straight from the sticky flops
+  (Margay-RXBF Interface, section 6.2, which also says how software tells
+  the releases apart).
+- Spares used: 16 cells of the strip groups 15 to 18 beside the control
+  station, the law sequencer and the APB bridge, two of them flops
+  (`spare_16_flop`, `spare_17_flop`), with the mapping in
+  `runs/release-1.3.rst`, section 1.2. Left: 288 of the top's 304 spare
+  gates and flops (382 cells with their tie cells), 16 of its 18 spare
+  flops, and all of the partition's.
+- Layers changed: Metal1 (via landings), Via1, Metal2, Via2 and Metal3 for
+  the new nets, and Via3 and Metal4 at the taper via stacks of a few clock
+  buffers, which the router moves by one track (seven metal masks); Via4
+  to TopMetal2, the power grid and the base layers are unchanged
+  (sign-off's `frozen`, run T41).
+- Test: the two new flops are on no scan chain; the faults that this
+  leaves to functional patterns are counted in the Margay-RXBF Integration
+  Notes, section 7.
+- Open: the release run of 1.3; Via3 and Metal4 change at the clock
+  buffers' taper vias, which holding the other nets as special wiring
+  would avoid; mutant survivor 106; T39's worst setup path (below).
 
 ## Release 1.2
 
@@ -205,15 +254,16 @@ scripts use.
     bash .ci/run
 
 It calls `make ci`, which runs `signoff run --only
-lock,design,bench,mutants,coverage` at both levels, the partition through
-global placement and timing repair with its checks (`make ci-flow`), the
-project's own simulations on what CI builds (`make ci-sim`), and `signoff run
---early` on the placed partition and the synthesized top, the two function
-steps and the flow steps in three lanes side by side. It ends with a line
-`ci: N passed, N failed`. With `CI_CORES=6` it took 21 min 45 s from a
-clean clone of commit ebab6e9 with little else running, 20 min 38 s at
-8173eaf beside a sign-off run, and 17 min 40 s at 2f7bcb9 and 22 min 25 s
-at 6f139fa, each beside flow runs (`runs/README.rst`, section 3).
+lock,design,bench,mutants,coverage` at both levels and on the release 1.3
+ECO's patched copy (`make eco-sources`, `signoff/rxbf_top_eco.toml`), the
+partition through global placement and timing repair with its checks
+(`make ci-flow`), the project's own simulations on what CI builds (`make
+ci-sim`), and `signoff run --early` on the placed partition and the
+synthesized top, in four lanes side by side (nine steps). It ends with a
+line `ci: N passed, N failed`. At commit 004a0bf with `CI_CORES=6` beside
+the release run of 1.3 it passed all nine steps in 35 min 18 s; the
+default of 12 cores on an idle machine was estimated at about 14 minutes
+and not measured (`runs/README.rst`, section 3).
 
 ## Building
 
@@ -224,8 +274,8 @@ content of its inputs changes.
 |---|---|
 | `make part-final`, `make top-final` | each level through routing, fill and GDS; the top through its ECO stage (`make top-eco`) |
 | `make part-views` | partition LEF, GDS and Liberty views, one corner a session |
-| `make signoff` | both levels to GDS, the clock-slew reports, `signoff run` at the partition and then at the top, then the own checks |
-| `make release` | the same with `signoff run --release` at both levels |
+| `make signoff` | both levels to GDS and the ECO, the clock-slew reports, `signoff run` at the partition and then at release 1.2's top and the ECO's top side by side, then the own checks on both tops |
+| `make release` | the same with `signoff run --release` at every level |
 | `make views`, `make budget-table` | the hand-off views of both levels in `build/views`, the partition's port budgets in all four positions (`doc/port_budgets.rst`) |
 | `make part-clock-slew`, `make top-clock-slew`, `make antenna-strict`, `make part-antenna-strict` | worst clock-pin slew at three corners, the stricter antenna check of the top GDS and of the partition GDS |
 | `make part-scan-shift`, `make top-scan-shift` | scan shift through every chain |
@@ -235,4 +285,7 @@ content of its inputs changes.
 | `make check-floorplan`, `make top-check-floorplan` | each placed level against the floorplan, scan and spare plan; `check-floorplan-bad` and `top-check-floorplan-bad` show them failing on damaged copies |
 | `make fill-overlap` | the top's metal fill against the partitions' fill and metal inside their outlines (`fill-overlap-bad` on a damaged copy) |
 | `make pictures` | the routed pictures in `runs/` |
+| `make eco-sources`, `make eco-synth` | the release 1.3 patch applied to a copy of the RTL, model and bench in `build/eco/src`, and that RTL synthesized as the top is (for equivalence) |
+| `make eco-route`, `make eco-final` | the ECO script on the top's final database (flow variant `eco`), then its final report and GDS; `eco-route-bad` shows the script stopping on its own result |
+| `make TOP_VARIANT=eco TARGET` | an own check or the views on the ECO's top (`top-scan-shift`, `reset-xcheck`, `latency-count`, `flat-timing`, `bus-plan`, `top-measure`, `fill-overlap`, `antenna-strict`, `views-write`, `budget-table`) |
 | `make ci` | the CI steps |
