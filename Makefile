@@ -226,11 +226,13 @@ top-clock-slew: top-final
 
 # Routed pictures for runs/, from the flow's own final routing image
 .PHONY: pictures
-pictures: part-final top-final
+pictures: part-final top-final eco-final
 	convert $(PART)/reports/ihp-sg13g2/rxbf_part/base/final_routing.webp.png \
 	  -resize 700x700 -colors 128 runs/rxbf_part_routed.png
 	convert $(TOP)/reports/ihp-sg13g2/rxbf_top/base/final_routing.webp.png \
 	  -resize 1400x1400 -colors 128 runs/rxbf_top_routed.png
+	convert $(TOP)/reports/ihp-sg13g2/rxbf_top/eco/final_routing.webp.png \
+	  -resize 1400x1400 -colors 128 runs/rxbf_top_eco_routed.png
 
 # CI: the partition through placement and timing repair, then its
 # constraints, macros and supplies, and the floorplan and scan targets.

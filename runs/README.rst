@@ -242,8 +242,9 @@ The records of the runs that decided something are:
 
 The placed layouts are ``rxbf_part_placed.png`` (run P2) and
 ``rxbf_top_placed.png`` (run T5), and the routed ones
-``rxbf_part_routed.png`` (run C24) and ``rxbf_top_routed.png`` (run T39), from
-the flow's final routing images (``make pictures``). Short report excerpts
+``rxbf_part_routed.png`` (run C24), ``rxbf_top_routed.png`` (run T39) and
+``rxbf_top_eco_routed.png`` (the ECO of release 1.3, run T43), from the
+flow's final routing images (``make pictures``). Short report excerpts
 (worst endpoints, global-route congestion, sign-off summaries) are in
 ``excerpts/``, each file named after its run.
 

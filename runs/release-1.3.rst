@@ -267,3 +267,22 @@ Survivor 106 makes the register stations copy the held access again in
 every cycle while the request stays high. The held registers change only
 at a new request, which needs the synchronized acknowledge low, so no
 access within the specification tells the mutant apart; it stays listed.
+
+6 Open
+======
+
+- Via3 and Metal4 change at the taper via stacks of a few clock buffers
+  (section 2). Holding every net but the ECO's as special wiring in a
+  scratch session and splicing the new wiring back would keep both layers,
+  and was not tried.
+- T39's worst setup path at the top, ``u_coherence/count_q[2]`` to
+  ``partial_sum[9]`` (+0.087 ns in T39 and T41), holds the top's whole
+  margin. The register's output runs through five ``sg13g2_buf_1``
+  fanout buffers in series (``fanout4353``, ``fanout4345``, ``fanout4341``,
+  ``fanout4340``, ``fanout4339``: 2.07 ns, slews up to 0.63 ns) and later
+  through ``fanout3035`` (0.60 ns), a chain that the flow's repair built
+  from the smallest buffer. The base is frozen in this release, so a
+  larger buffer or a copy of the register is left to a later change.
+- Mutant survivor 106 and the bench weaknesses of section 4 and of the run
+  table's section 2.
+- DR-48 (placement repeatability) keeps its row in ``signoff/pending``.

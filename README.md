@@ -10,7 +10,7 @@ The design has two levels: four instances of the hardened partition
 `rxbf_part` (four channels and four two-port SRAMs each) and the top level
 `rxbf_top` (law memories, sequencer, coherence weighting, APB registers).
 
-![Top level, routed](runs/rxbf_top_routed.png)
+![Top level, routed, release 1.3](runs/rxbf_top_eco_routed.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the review findings and their tests in
