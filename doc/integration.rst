@@ -354,7 +354,7 @@ the cycle in which the pixel of that sample index is at ``pix_data``, beyond
 the programmed focusing delay. The transmit latency runs from ``tx_in`` to
 ``tx_out``.
 
-.. table:: Latency, run T39
+.. table:: Latency, runs T39 and T43 (the same counts)
 
    =====================================  ==================  ==================  ==================
    Latency                                Bound               Top netlist count   Testbench

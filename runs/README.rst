@@ -93,6 +93,9 @@ the kit's deck), or of the detailed router where no sign-off ran.
    T39    top     83184cd  6 final      8,305 syn   +0.087    0         +0.057     0          328,753      0
    T40    top     working  ECO of T39   8,320 syn   -0.061    -0.061    pass       not run    not read     not run
    T41    top     5d24380  ECO of T39   8,320 syn   +0.087    0         +0.057     not run    328,753      see below
+   C25    part    004a0bf  6 final      16,409 syn  +0.198    0         +0.083     0          292,743      0
+   T42    top     004a0bf  6 final      8,305 syn   +0.087    0         +0.057     0          328,753      0
+   T43    top     004a0bf  ECO of T42   8,320 syn   +0.087    0         +0.057     not read   328,753      0
    =====  ======  =======  ===========  ==========  ========  ========  =========  =========  ===========  ==========
 
 Run T19 is the ECO and final stages of 4b187c5 on T17's routed database in
@@ -173,6 +176,12 @@ equivalence. T40 ran the script of 5d24380 before its word start buffer
 ``routing``. T41 drives them from a spare buffer. Its figures are
 sign-off's with ``--only`` (slack, electrical, frozen, equiv) and, for
 layout, the runs in the record.
+
+Runs C25, T42 and T43 are the release run of release 1.3, ``make release``
+in a clean clone of 004a0bf, with ``signoff run --release`` on the
+partition, release 1.2's top and the ECO's top: SIGNOFF PASS at all three
+(``release-1.3.rst``, section 5). C25 and T42 repeat C24 and T39 exactly
+(the same final netlists), and T43 repeats T41's ECO.
 
 Run T11 (marked \*) ran the flow of a67be69 without the west column trunk,
 the fences of the focusing-bit and law word registers and the ECO stage,

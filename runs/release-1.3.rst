@@ -159,7 +159,7 @@ landings), Via1, Metal2, Via2 and Metal3 for its own nets, and Via3 and
 Metal4 at those via stacks; Via4 and above, the power grid and TopMetal2
 stay.
 
-The reviewer's reading (design review, section 7) found that trial D's
+The review of release 1.2 (design review, section 7) found that trial D's
 fill handling could leave a restored fill shape on a rerouted wire
 (DR-65), so only the fill of Metal2 and Metal3 is touched, and the script
 stops on a nonzero count in the router's violation report.
@@ -220,8 +220,8 @@ via stacks of the clock buffers (section 2): seven of the metal masks.
 4 Bench and model
 =================
 
-The patched model and bench were written from the interface specification
-by an engineer other than the RTL's author, and are part of
+The patched model and bench were written
+apart from the RTL, from the interface specification alone, and are part of
 ``eco/law_end.patch``. The model keeps the edge of each law end and judges
 a read's bits 9:8 against one candidate access cycle and bits 5:4 against
 the cycle after it, over every access cycle that the handshake allows. The
@@ -231,7 +231,7 @@ at and 1 edge after the access's closing edge (at one phase of the two
 clocks, which the bench measures), laws of 3 and 6 words against lines of
 48, 49, 96 and 97 samples, laws of 256 and 1 words, lines of 4,096 and
 4,150 samples, ``rst_n`` in mid-line with both bits set, and accesses in
-the first cycle after ``rst_n``. Its runs, from the engineer's own clone:
+the first cycle after ``rst_n``. Its runs, in a separate checkout:
 
 .. table:: Bench of rxbf_top_eco
 
@@ -259,7 +259,7 @@ refused, and release 1.2's model, which raises ``DELAY_SAT`` at the
 accepting edge and ahead of the design, then expected bits 3:0 and 9:8 from
 one logged status while ``SHADOW_FULL0`` rose in between. The bench now
 waits for a normal ``ID`` read first. Commit 004a0bf holds the final bench;
-its model has one more function, unused, than the engineer's last copy.
+its model has one more function, unused, than the last working copy.
 The message of 004a0bf, which says that the two reads still miss, was
 written before that was known.
 
@@ -267,6 +267,53 @@ Survivor 106 makes the register stations copy the held access again in
 every cycle while the request stays high. The held registers change only
 at a new request, which needs the synchronized acknowledge low, so no
 access within the specification tells the mutant apart; it stays listed.
+
+5 Release run
+=============
+
+``make release NUM_CORES=8`` ran once, uninterrupted, in a clean clone of
+commit 004a0bf with the locked files copied in and an empty build folder,
+from 13:56:51 UTC on 2026-12-26 (runs C25, T42 and T43). It built the
+partition and release 1.2's top again, then the ECO from the top's final
+database, and ran ``scripts/signoff.sh`` with the release bars: the
+partition first, then release 1.2's top and the ECO's top side by side on
+6 threads each. C25 and T42 repeat C24 and T39 exactly (the same final
+netlists of both levels, as did a rebuild of 4fdfd0e at 11:19 to 12:46),
+and the ECO routed T43 as it had T41 (39 nets touched, 23 wires destroyed,
+no violation left).
+
+.. table:: Sign-off of the release run of 1.3
+
+   ================  ==================================================  ==========================================
+   Level             Verdict                                             Notes
+   ================  ==================================================  ==========================================
+   ``rxbf_part``     SIGNOFF PASS, 30 passed, ``record`` 17 of 17        1,594 s
+   ``rxbf_top``      SIGNOFF PASS, 31 passed, ``record`` 18 of 18,       release 1.2's top, 2,041 s
+                     ``drc`` and ``lvs`` passed
+   ``rxbf_top_eco``  SIGNOFF PASS, 32 passed, ``record`` 18 of 18,       frozen 13 of 13 (0 cells added, removed,
+                     ``frozen``, ``equiv``, ``drc``, ``lvs`` passed      resized or moved; 55 nets rerouted);
+                                                                         mutants 100% and control 95% (survivor
+                                                                         106); setup +0.087 ns, hold +0.057 ns;
+                                                                         2,604 s
+   ================  ==================================================  ==========================================
+
+The own checks of ``scripts/signoff.sh`` passed (``signoff: 26 passed, 0
+failed``, ``make release rc 0`` at 17:00:50, 3 h 4 min in all): the clock
+slew of each level (worst 93.1 ps), scan shift through 4 and 17 chains on
+release 1.2's top and on the ECO's top, the four-state reset simulation
+and the latency counts (17, 18 and 6 cycles) on both, flat timing with
+sign-off's SPEFs (ECO's top: func setup +0.087 ns and hold +0.057 ns,
+shift +1.142 ns and +0.057 ns), the bus plan, the measurements, the fill
+overlap, the floorplan checks of the placed levels, ``eco-route-bad``, and
+the stricter antenna deck on the ECO's GDS (no failing shape, the same two
+partition shapes at 201.2 that may stand, ``runs/excerpts/t43_antenna_strict.txt``).
+
+The port budget table (``make TOP_VARIANT=eco budget-table`` with the
+release run's sign-off SPEFs of the partition and of the ECO's top) meets
+every group of ``rxbf_part`` in all four positions, in setup and in hold,
+and was committed as ``doc/port_budgets.rst``. The ECO's views (22 files
+in ``build/views_eco``) were written from the release build by ``make
+TOP_VARIANT=eco views-write`` while the sign-off ran.
 
 6 Open
 ======

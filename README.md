@@ -20,22 +20,28 @@ budgets in `doc/implementation.rst`. The runs and their records are in
 
 ## Status
 
-**Release 1.3** adds the sticky status bits `LAW_END0` and `LAW_END1`
+**Release 1.3** (tag `v1.3`) adds the sticky status bits `LAW_END0` and `LAW_END1`
 (`STATUS` bits 4 and 5, Margay-RXBF Interface, section 6.2) to release
 1.2 as a metal-only ECO of the top from its spare cells: `eco/law_end.patch`
 changes a copy of the RTL, model and bench in the build folder, and
 `eco/law_end.tcl` rewires 16 spare cells on release 1.2's final top
 database, with its own sign-off configuration `signoff/rxbf_top_eco.toml`
-(record `runs/release-1.3.rst`). Release 1.3 is not signed off yet:
-its release run (`make release NUM_CORES=8` in a clean clone of commit
-004a0bf, runs C25, T42 and the ECO T43) is in progress, and the figures
-below are still release 1.2's. The ECO's development run T41 on release
-1.2's database passed every sign-off check that was run on it (timing,
-electrical, frozen, equivalence, rtl, structure, crossings, routing, DRC,
-LVS and the rest of the layout checks) and the own checks (scan shift,
-reset, latency, flat timing, bus plan, measurements, fill overlap, the
-stricter antenna deck); the ECO's bench, mutants and coverage passed in
-the engineer's clone and in CI trial 17.
+(record `runs/release-1.3.rst`).
+
+Release 1.3 is signed off with the sign-off command's release bars:
+`make release NUM_CORES=8` in a clean clone of commit 004a0bf with an empty
+build folder, in one invocation from 13:56 UTC on 2026-12-26 (runs C25,
+T42 and the ECO T43, record `runs/release-1.3.rst`, section 5), gave
+SIGNOFF PASS for the partition (30 passed, `record` 17 of 17), for release
+1.2's top (31 passed, `record` 18 of 18) and for the ECO's top
+`rxbf_top_eco` (32 passed, `record` 18 of 18; `frozen` with 0 cells added,
+removed, resized or moved and 55 nets rerouted; equivalence with the
+patched RTL proved; DRC and LVS passed). The own checks passed on the final netlists and databases of the partition, release 1.2's top and the ECO's top (`signoff: 26 passed, 0 failed`, 3 h 4 min in all): scan shift through 4 and 17 chains, the four-state reset simulation, the latency counts (17, 18 and 6 cycles), flat timing across both levels with sign-off's SPEFs (ECO's top: func +0.087 / +0.057 ns, shift +1.142 / +0.057 ns), the bus plan, the measurements, the fill overlap, the ECO script stopping on its own result, and the stricter antenna deck on the ECO's GDS (no failing shape). C25 and T42
+repeat C24 and T39 exactly, and T43 differs from T42 only in the ECO. Its
+port budget table meets every group of `rxbf_part` in all four positions.
+The commits after 004a0bf add the records, documents, the budget table and
+the ECO's picture, and the `pictures` target that writes it; its release
+notes are below.
 
 **Release 1.2** (tag `v1.2`) is signed off at both levels with the sign-off
 command's release bars: `make release NUM_CORES=8` in a clean clone of
@@ -67,9 +73,11 @@ notes are below.
 
 The RTL is frozen at commit 0ebd4ce (specification, section 10); the six
 changes since are listed there with their reasons, four of them after
-release 1.0. The figures below come from runs C24 and T39 (commit 83184cd,
-the release run of 1.2, sign-off with the release bars), unless the row
-names another run.
+release 1.0, and release 1.3's change is a patch on a copy (`eco/`). The
+figures below come from runs C24 and T39 (commit 83184cd, the release run
+of 1.2), which the release run of 1.3 repeated exactly (C25, T42), unless
+the row names another run; the rows marked 1.3 come from the ECO's top,
+run T43 (commit 004a0bf), whose other figures equal T39's.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -92,6 +100,11 @@ names another run.
 | Stricter antenna deck | (release 1.2) | no failing shape on either GDS; 2 at 201.2 that may stand (at most 220) inside the partition | C24, T39, `make part-antenna-strict`, `make antenna-strict` |
 | Port budgets of `rxbf_part` | hold in all four positions | every group met in setup and hold | T39, `make budget-table` |
 | Power, typical corner | no limit (an estimate for the chip) | 179 mW, each partition counted with its own run | T39 |
+| 1.3: metal-only change | no cell added, removed, resized or moved; base layers kept | 0, 0, 0, 0; base layers, clock tree, pins and placement kept; 16 spare cells used; 55 nets rerouted; Metal1 to Metal4 and Via1 to Via3 changed | T43 (sign-off `frozen`) |
+| 1.3: timing of the ECO's top | as the top | setup +0.087 ns, hold +0.057 ns; flat across both levels func +0.087 / +0.057 ns, shift +1.142 / +0.057 ns | T43 |
+| 1.3: equivalence with the patched RTL | proved | passed (6 of 6 items), and `rtl` | T43 |
+| 1.3: bench, mutants, coverage of the patched RTL | sign-off's bars | 11 runs passed; mutants 30 of 30, control 19 of 20; lines 99.5%, branches 99.4% | T43 |
+| 1.3: stricter antenna deck, ECO's GDS | no failing shape | no failing shape; the same 2 gate shapes at 201.2 inside the partition that may stand (at most 220) as in T39 | T43, `make TOP_VARIANT=eco antenna-strict` |
 
 Closed: both levels' sign-off misses of run T9, the partition outline for
 52%, the scan order, the test-mode specification, the mutant survivors, the
