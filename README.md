@@ -164,9 +164,18 @@ release 1.2, and `make` still builds release 1.2's databases first.
 - Test: the two new flops are on no scan chain; the faults that this
   leaves to functional patterns are counted in the Margay-RXBF Integration
   Notes, section 7.
-- Open: the release run of 1.3; Via3 and Metal4 change at the clock
-  buffers' taper vias, which holding the other nets as special wiring
-  would avoid; mutant survivor 106; T39's worst setup path (below).
+- How to build: `make release NUM_CORES=8` from a clean clone (3 h 4 min
+  on this machine: the flow of both levels and the ECO, then the three
+  sign-off runs and 26 own checks); then `make TOP_VARIANT=eco views-write`,
+  and `make TOP_VARIANT=eco budget-table` with
+  `TOP_SPEF=build/stachecks_eco/signoff_spef/rxbf_top_CORNER.spef` and
+  `PART_SPEF=build/stachecks_eco/signoff_spef/rxbf_part_CORNER.spef`.
+- Open: Via3 and Metal4 change at the clock buffers' taper vias, which
+  holding the other nets as special wiring would avoid; mutant survivor 106
+  (release 1.2 logic, reached by no access within the specification); the
+  worst setup path of the top, through five `buf_1` fanout buffers in
+  series (`runs/release-1.3.rst`, section 6); the CI time on an idle
+  machine with the fourth lane was not measured.
 
 ## Release 1.2
 
