@@ -226,13 +226,11 @@ top-clock-slew: top-final
 
 # Routed pictures for runs/, from the flow's own final routing image
 .PHONY: pictures
-pictures: part-final top-final eco-final
+pictures: part-final top-final
 	convert $(PART)/reports/ihp-sg13g2/rxbf_part/base/final_routing.webp.png \
 	  -resize 700x700 -colors 128 runs/rxbf_part_routed.png
 	convert $(TOP)/reports/ihp-sg13g2/rxbf_top/base/final_routing.webp.png \
 	  -resize 1400x1400 -colors 128 runs/rxbf_top_routed.png
-	convert $(TOP)/reports/ihp-sg13g2/rxbf_top/eco/final_routing.webp.png \
-	  -resize 1400x1400 -colors 128 runs/rxbf_top_eco_routed.png
 
 # CI: the partition through placement and timing repair, then its
 # constraints, macros and supplies, and the floorplan and scan targets.
@@ -274,68 +272,6 @@ top-check-floorplan-bad: top-repair
 	grep -q "^FAIL scan chains: 14 stitched of 17, broken: 12 13 6$$" $(TOP)/check_floorplan_bad.txt
 
 # ==============================================================================
-# Release 1.3: the LAW_END status bits as a metal-only ECO of the top
-# ==============================================================================
-# The RTL, model and bench of release 1.2 stay as they are; eco/law_end.patch
-# changes a copy of them in the build folder. The patched RTL is synthesized
-# as the top is, for equivalence, and eco/law_end.tcl wires the change from
-# the spare cells of the top's final database into the flow variant eco,
-# whose final report and GDS the flow then writes.
-ECO_SRC     := $(abspath $(BUILD))/eco/src
-ECO_PATCH   := eco/law_end.patch
-ECO_SYN     := $(abspath $(BUILD))/rxbf_top_eco
-ECO_DB      := $(TOP)/results/ihp-sg13g2/rxbf_top/eco
-ECO_ORFS    := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) \
-               DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) PART_VIEWS=$(PART)/views
-ECO_SOURCES := $(wildcard rtl/*.sv) model/rxbf_model.sv tb/rxbf_tb.sv
-
-.PHONY: eco-sources eco-synth eco-route eco-final
-eco-sources:
-	@$(STAGE) $(ECO_SRC).stamp $(ECO_PATCH) $(ECO_SOURCES) -- \
-	  bash -c 'rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r rtl model tb $(ECO_SRC)/ && \
-	           patch -s -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)'
-
-eco-synth: eco-sources part-views
-	@$(STAGE) $(ECO_SYN)/synth.stamp $(ECO_SRC).stamp $(TOP_SDC) $(TOP_CONFIG) $(PART)/views.stamp -- \
-	  bash -c 'mkdir -p $(ECO_SYN) && flow/scripts/flow_sdc.sh $(TOP_SDC) > $(ECO_SYN)/flow.sdc && \
-	           $(ECO_ORFS) WORK_HOME=$(ECO_SYN) RTL_DIR=$(ECO_SRC)/rtl do-yosys-canonicalize do-yosys'
-
-eco-route: top-final eco-synth
-	@$(STAGE) $(TOP)/eco_route.stamp $(TOP)/final.stamp $(ECO_SYN)/synth.stamp eco/law_end.tcl \
-	  flow/scripts/fill_config.py $(TOP_CONFIG) -- \
-	  bash -c 'mkdir -p $(ECO_DB) && cp $(TOP_BASE)/6_final.sdc $(ECO_DB)/6_1_fill.sdc && \
-	           python3 flow/scripts/fill_config.py $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json $(ECO_DB)/fill.json \
-	             Metal1 Metal4 Metal5 TopMetal1 TopMetal2 && \
-	           ECO_BASE=$(TOP_BASE)/6_final.odb ECO_OUT=$(ECO_DB)/6_1_fill.odb ECO_THREADS=$(NUM_CORES) \
-	           ECO_FILL=$(ECO_DB)/fill.json \
-	           $(RUN_OPENROAD) eco/law_end.tcl 2>&1 | tee $(TOP)/eco_route.log; exit $${PIPESTATUS[0]}'
-
-# The ECO run again on its own result must stop before any edit, because
-# its nets exist and its spares are in use.
-.PHONY: eco-route-bad
-eco-route-bad: eco-route
-	mkdir -p $(ECO_DB)/bad
-	ECO_BASE=$(ECO_DB)/6_1_fill.odb ECO_OUT=$(ECO_DB)/bad/6_1_fill.odb ECO_THREADS=$(NUM_CORES) \
-	  ECO_FILL=$(ECO_DB)/fill.json $(RUN_OPENROAD) eco/law_end.tcl > $(TOP)/eco_route_bad.log 2>&1; \
-	  status=$$?; tail -3 $(TOP)/eco_route_bad.log; test $$status -ne 0
-	grep -q "law_end: net eco_word_start_n exists already" $(TOP)/eco_route_bad.log
-	test ! -e $(ECO_DB)/bad/6_1_fill.odb
-
-eco-final: eco-route
-	@$(STAGE) $(TOP)/eco_final.stamp $(TOP)/eco_route.stamp $(TOP_CONFIG) -- \
-	  bash -c 'cp $(TOP_BASE)/6_final.sdc $(ECO_DB)/6_final.sdc && \
-	           $(ECO_ORFS) WORK_HOME=$(TOP) FLOW_VARIANT=eco do-6_report do-gds'
-
-# The own checks of the ECO's top run with TOP_VARIANT=eco, which points
-# TOP_DB at the ECO's databases and gives the checks build folders and a
-# design file of their own. No flow stage of the top is run so.
-TOP_VARIANT ?= base
-ifneq ($(TOP_VARIANT),base)
-TOP_DB      := $(TOP)/results/ihp-sg13g2/rxbf_top/$(TOP_VARIANT)
-CHECKS_TAG  := _$(TOP_VARIANT)
-endif
-
-# ==============================================================================
 # Own checks: simulations, flat timing and measurements
 # ==============================================================================
 include scripts/sim_checks.mk
@@ -359,13 +295,13 @@ ci-sim:
 # checks on the final netlists and databases. It takes hours and runs
 # outside CI.
 .PHONY: signoff
-signoff: part-views top-final eco-final
+signoff: part-views top-final
 	scripts/signoff.sh
 
 # The same, with the sign-off command's release bars at both levels: the
 # release run, from a clean clone with an empty build folder.
 .PHONY: release
-release: part-views top-final eco-final
+release: part-views top-final
 	SIGNOFF_RELEASE=1 scripts/signoff.sh
 
 # ==============================================================================

@@ -24,7 +24,7 @@
       "rtl/law_load.sv",
       "rtl/apb_bridge.sv",
       "rtl/reg_group.sv",
-    "rtl/reg_file.sv",
+      "rtl/reg_file.sv",
       "rtl/coherence.sv",
       "rtl/rxbf_top.sv",
       "model/rxbf_model.sv",
@@ -44,7 +44,8 @@
       "+test=resets +seed=7",
       "+test=random +seed=8",
       "+test=testmode +seed=9",
-      "+test=abandon +seed=10"
+      "+test=abandon +seed=10",
+      "+test=lawend +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

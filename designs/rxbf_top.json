@@ -42,7 +42,8 @@
       "+test=resets +seed=7",
       "+test=random +seed=8",
       "+test=testmode +seed=9",
-      "+test=abandon +seed=10"
+      "+test=abandon +seed=10",
+      "+test=lawend +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

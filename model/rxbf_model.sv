@@ -35,6 +35,7 @@ module rxbf_model #(
   localparam int VALID_ERR  = 0;
   localparam int LAW_ERR    = 1;
   localparam int DELAY_SAT0 = 2;
+  localparam int LAW_END0   = 4;
 
   localparam logic [31:0] ID_VALUE = 32'h5258_4246;
 
@@ -42,6 +43,10 @@ module rxbf_model #(
   // sees it, so reads accept the model's status from this many cycles before
   // the access started.
   localparam int STATUS_LAG = 8;
+
+  // The access cycle is not fixed by the pins, so a read is judged against
+  // every edge that the handshake allows, widened by this many cycles.
+  localparam int ACCESS_MARGIN = 1;
 
   localparam real PCLK_NS  = 20.0;
   localparam int  LOG_SIZE = 256;
@@ -142,6 +147,10 @@ module rxbf_model #(
   logic [3:0]  sticky;
   logic [3:0]  sticky_unknown;
   int          last_event [4];
+  logic [1:0]  law_end;
+  logic [1:0]  law_end_unknown;
+  int          law_end_edge [2];
+  int          status_write_latency = -1;
   int          last_commit;
   int          last_status_write;
   bit          in_reset;
@@ -172,6 +181,7 @@ module rxbf_model #(
   int          stage_read_address [PIPE][2][16];
   int          stage_phase [PIPE][2][16];
   bit          stage_law_read [PIPE][2];
+  bit          stage_law_end [PIPE][2];
   int          stage_law_address [PIPE];
 
   // law banks
@@ -216,12 +226,16 @@ module rxbf_model #(
   // --------------------------------------------------------------------------
 
   function automatic logic [31:0] status_word();
-    return {22'd0, shadow_full[1], shadow_full[0], 4'd0, sticky};
+    return {22'd0, shadow_full[1], shadow_full[0], 2'd0, law_end, sticky};
+  endfunction
+
+  function automatic logic [31:0] unknown_word();
+    return {26'd0, law_end_unknown, sticky_unknown};
   endfunction
 
   function automatic void note_status(int stamp);
     int last = (log_count + LOG_SIZE - 1) % LOG_SIZE;
-    logic [31:0] unknown = {28'd0, sticky_unknown};
+    logic [31:0] unknown = unknown_word();
     if (log_count > 0 && log_status[last] == status_word() && log_unknown[last] == unknown
         && log_control[last] == {31'd0, busy})
       return;
@@ -236,6 +250,14 @@ module rxbf_model #(
     sticky[bit_index] = 1'b1;
     sticky_unknown[bit_index] = 1'b0;
     last_event[bit_index] = stamp;
+  endfunction
+
+  // The law end bits have exact timing, so they keep the edge of their
+  // latest event rather than a stamp.
+  function automatic void raise_law_end(int beam, int edge_index);
+    law_end[beam] = 1'b1;
+    law_end_unknown[beam] = 1'b0;
+    law_end_edge[beam] = edge_index;
   endfunction
 
   // Address decode: 0 none, 1 ID, 2 CONTROL, 3 STATUS, 4 COARSE, 5 APOD, 6 COHERENCE
@@ -304,6 +326,10 @@ module rxbf_model #(
     sticky_unknown = '0;
     for (int i = 0; i < 4; i++)
       last_event[i] = -1000;
+    law_end = '0;
+    law_end_unknown = '0;
+    for (int b = 0; b < 2; b++)
+      law_end_edge[b] = -1000;
     last_commit = -1000;
     last_accept = -1000;
     sample_index = 0;
@@ -396,9 +422,11 @@ module rxbf_model #(
     end
 
     // law words, read with the sample that starts each group of four steps
-    for (int b = 0; b < 2; b++)
+    for (int b = 0; b < 2; b++) begin
       stage_law_read[s][b] = sample_index % 16 == 0 && sample_index < 4096
                              && sample_index / 16 < active_len[b];
+      stage_law_end[s][b]  = sample_index % 16 == 0 && !stage_law_read[s][b];
+    end
     stage_law_address[s] = sample_index / 16;
   endtask
 
@@ -409,7 +437,8 @@ module rxbf_model #(
   // A sample accepted at edge t is written and its law word read at t + 2,
   // beam 0 reads at t + 3 and beam 1 at t + 4, and its pixels load the
   // output register at t + 16 and t + 17. test_mode holds every SRAM enable
-  // off, and a macro that is not read keeps its last output word.
+  // off, and a macro that is not read keeps its last output word. A law
+  // word that is not read sets its law end bit at t + 2, in test mode too.
   function automatic int stage_at(int edge_index, int age);
     int s = ((edge_index - age) % PIPE + PIPE) % PIPE;
     if (stage_valid[s] && stage_edge[s] == edge_index - age)
@@ -430,6 +459,8 @@ module rxbf_model #(
         end
       end
       for (int b = 0; b < 2; b++) begin
+        if (stage_law_end[s][b])
+          raise_law_end(b, edge_index);
         if (stage_law_read[s][b]) begin
           bit sel = active_sel[b];
           if (!test_mode) begin
@@ -636,17 +667,66 @@ module rxbf_model #(
   // APB accesses, checked at completion
   // --------------------------------------------------------------------------
 
-  function automatic bit read_matches(int kind, int index, logic [31:0] data, int first, bit allow_before_reset);
+  // Edges that can end the access cycle of an access whose setup phase
+  // started in model cycle start_cycle. The request rises at a pclk edge
+  // after that, and two synchronizer stages pass before the copy, so the
+  // earliest is the fourth clk edge after the start. The acknowledge loads
+  // at the edge after, passes two pclk stages before apb_pready, and the
+  // bench checks 20 ns after it sees apb_pready, so that edge lies at least
+  // 50 ns before the check.
+  function automatic void access_edges(int start_cycle, output int earliest, output int latest);
+    earliest = start_cycle + 4 - ACCESS_MARGIN;
+    latest   = int'(cycle) - 2 - $rtoi(50.0 / clk_ns) + ACCESS_MARGIN;
+  endfunction
+
+  // status in the cycle of one stamp, from the newest entry at or before it
+  function automatic bit status_at(int stamp, output logic [31:0] value, output logic [31:0] unknown);
+    int start = (log_count > LOG_SIZE) ? log_count - LOG_SIZE : 0;
+    value   = '0;
+    unknown = '1;
+    for (int i = log_count - 1; i >= start; i--) begin
+      int k = i % LOG_SIZE;
+      if (log_cycle[k] <= stamp) begin
+        value   = log_status[k];
+        unknown = log_unknown[k];
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Bits 9:8 as they stand in the access cycle and bits 5:4 as they stand
+  // in the cycle after it, for one access cycle that the handshake allows.
+  function automatic bit law_end_matches(logic [31:0] data, int start_cycle);
+    int earliest;
+    int latest;
+    access_edges(start_cycle, earliest, latest);
+    for (int e = earliest; e <= latest; e++) begin
+      logic [31:0] during;
+      logic [31:0] during_unknown;
+      logic [31:0] after;
+      logic [31:0] after_unknown;
+      if (status_at(e, during, during_unknown) && status_at(e + 1, after, after_unknown)
+          && data[9:8] == during[9:8] && ((data[5:4] ^ after[5:4]) & ~after_unknown[5:4]) == 2'b00)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit read_matches(int kind, int index, logic [31:0] data, int first, int start_cycle,
+                                      bit allow_before_reset);
     case (kind)
       1: return data == ID_VALUE;
       2, 3: begin
         int start = (log_count > LOG_SIZE) ? log_count - LOG_SIZE : 0;
+        // the law end bits have a stricter check of their own below
+        logic [31:0] own = (kind == 2) ? 32'hFFFF_FFFF : ~32'h30;
         for (int i = log_count - 1; i >= start; i--) begin
           int          k = i % LOG_SIZE;
           logic [31:0] expected = (kind == 2) ? log_control[k] : log_status[k];
-          logic [31:0] care = (kind == 2) ? 32'hFFFF_FFFF : ~log_unknown[k];
+          logic [31:0] care = (kind == 2) ? 32'hFFFF_FFFF : ~log_unknown[k] & own;
           if ((data & care) == (expected & care))
-            return 1'b1;
+            return kind == 2 || law_end_matches(data, start_cycle);
           if (log_cycle[k] <= first)
             return 1'b0;
         end
@@ -660,6 +740,8 @@ module rxbf_model #(
     endcase
   endfunction
 
+  // A law end bit that is still unknown has had no event since the write
+  // that left it so, because every event sets it.
   function automatic void learn_unknown(logic [31:0] data, int first);
     for (int i = 0; i < 4; i++) begin
       if (sticky_unknown[i] && last_event[i] < first) begin
@@ -667,10 +749,16 @@ module rxbf_model #(
         sticky_unknown[i] = 1'b0;
       end
     end
+    for (int b = 0; b < 2; b++) begin
+      if (law_end_unknown[b]) begin
+        law_end[b] = data[LAW_END0 + b];
+        law_end_unknown[b] = 1'b0;
+      end
+    end
     note_status(int'(cycle));
   endfunction
 
-  function automatic string apply_write(int kind, int index, logic [31:0] data, int start_cycle);
+  function automatic string apply_write(int kind, int index, logic [31:0] data, int start_cycle, int latency);
     int now = int'(cycle);
     case (kind)
       2: begin
@@ -692,6 +780,9 @@ module rxbf_model #(
         end
       end
       3: begin
+        int earliest;
+        int latest;
+        int clear_edge = start_cycle + latency;
         last_status_write = now;
         for (int i = 0; i < 4; i++) begin
           if (data[i]) begin
@@ -700,6 +791,29 @@ module rxbf_model #(
             end else begin
               sticky[i] = 1'b0;
               sticky_unknown[i] = 1'b0;
+            end
+          end
+        end
+
+        // A law end at the clearing edge or later leaves the bit set. Without
+        // a measured access cycle, an event among the allowed clearing edges
+        // leaves the bit unknown until the next read.
+        access_edges(start_cycle, earliest, latest);
+        if (latency >= 0 && (clear_edge < earliest || clear_edge > latest))
+          return $sformatf("bench discipline: measured clearing edge %0d outside edges %0d to %0d",
+                           clear_edge, earliest, latest);
+        for (int b = 0; b < 2; b++) begin
+          if (data[LAW_END0 + b]) begin
+            if (latency >= 0) begin
+              law_end[b] = law_end_edge[b] >= clear_edge;
+              law_end_unknown[b] = 1'b0;
+            end else if (law_end_edge[b] > latest) begin
+              law_end_unknown[b] = 1'b0;
+            end else if (law_end_edge[b] < earliest) begin
+              law_end[b] = 1'b0;
+              law_end_unknown[b] = 1'b0;
+            end else begin
+              law_end_unknown[b] = 1'b1;
             end
           end
         end
@@ -726,10 +840,12 @@ module rxbf_model #(
     bit      disturbed = fell || !rst_n || rst_rise_time >= start_time - alive_ns
                          || preset_rise_time >= start_time - 5.0 * PCLK_NS;
     int      first = int'(start_cycle) - STATUS_LAG;
+    int      latency = status_write_latency;
     bit      refuse;
     bit      either;
     string   what;
 
+    status_write_latency = -1;
     if (write)
       what = $sformatf("write 0x%03h", addr);
     else
@@ -756,7 +872,7 @@ module rxbf_model #(
       bit expect_error = (kind == 0);
       if (error != expect_error)
         return $sformatf("%s: expected pslverr %0b, got %0b", what, expect_error, error);
-      if (!read_matches(kind, index, rdata, first, fell))
+      if (!read_matches(kind, index, rdata, first, start_cycle, fell))
         return $sformatf("%s: prdata 0x%08h is not a value that the register held during the access", what, rdata);
       if (kind == 3)
         learn_unknown(rdata, first);
@@ -783,7 +899,7 @@ module rxbf_model #(
     // a write acknowledged before rst_n was cleared by it
     if (fell)
       return "";
-    return apply_write(kind, index, wdata, start_cycle);
+    return apply_write(kind, index, wdata, start_cycle, latency);
   endfunction
 
   // A write abandoned by presetn may or may not have taken effect. The bench
@@ -813,6 +929,9 @@ module rxbf_model #(
     for (int i = 0; i < 4; i++)
       if (wdata[i])
         sticky_unknown[i] = 1'b1;
+    for (int b = 0; b < 2; b++)
+      if (wdata[LAW_END0 + b])
+        law_end_unknown[b] = 1'b1;
     note_status(int'(cycle));
   endfunction
 
@@ -830,6 +949,16 @@ module rxbf_model #(
 
   function automatic int line_sample();
     return sample_index;
+  endfunction
+
+  function automatic logic [1:0] law_end_bits();
+    return law_end;
+  endfunction
+
+  // The bench measures the access cycle at one phase of the two clocks and
+  // passes it on for the next STATUS write at that phase.
+  function automatic void expect_status_write_latency(int cycles);
+    status_write_latency = cycles;
   endfunction
 
 endmodule

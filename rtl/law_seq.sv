@@ -15,7 +15,8 @@ module law_seq (
   output logic [7:0]   read_addr,
   input  logic [255:0] sram_rdata,
 
-  output logic [31:0]  foc_bits
+  output logic [31:0]  foc_bits,
+  output logic [1:0]   law_end
 );
 
   // ------------------------------------------------------------------------
@@ -65,6 +66,9 @@ module law_seq (
   for (genvar b = 0; b < 2; b++) begin : g_read
     assign read_en[b] = word_start & ~line_over & ({1'b0, read_addr} < active_length[9*b +: 9]);
   end
+
+  // A word that the sequencer does not read ends the beam's law
+  assign law_end = {2{word_start}} & ~read_en;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -20,7 +20,8 @@ module reg_group #(
   input  logic                               commit,
 
   output logic [(SLOTS-1)*32+LAST_WIDTH-1:0] active,
-  output logic [31:0]                        read_value
+  output logic [31:0]                        read_value,
+  output logic [31:0]                        station_wdata
 );
 
   // ------------------------------------------------------------------------
@@ -44,6 +45,8 @@ module reg_group #(
       wdata <= held_wdata;
     end
   end
+
+  assign station_wdata = wdata;
 
   // ------------------------------------------------------------------------
   // Pending and active copies

@@ -287,6 +287,7 @@ module rxbf_top (
   logic [1:0]   active_bank;
   logic [17:0]  active_length;
   logic [1:0]   read_en;
+  logic [1:0]   law_end;
   logic [7:0]   read_addr;
   logic [3:0]   sram_en;
   logic [3:0]   sram_we;
@@ -304,7 +305,8 @@ module rxbf_top (
     .read_en       (read_en),
     .read_addr     (read_addr),
     .sram_rdata    (sram_rdata),
-    .foc_bits      (foc_bits)
+    .foc_bits      (foc_bits),
+    .law_end       (law_end)
   );
 
   law_load u_law_load (
@@ -420,6 +422,7 @@ module rxbf_top (
     .law_error    (law_error),
     .delay_sat    (delay_sat),
     .shadow_full  (shadow_full),
+    .law_end      (law_end),
     .commit       (commit),
     .coarse       (coarse),
     .apod         (apod),

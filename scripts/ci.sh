@@ -41,16 +41,14 @@ not_run() {
 }
 
 # Lanes and their threads
-# The CI steps run in four lanes side by side: the function checks of the
-# partition, the top and the release 1.3 ECO top, and the flow lane. Each
-# function run builds the whole bench three times (bench, coverage and
-# mutants). A build spends about five minutes in one single-threaded compile
-# of the bench's main process, which grows to 5.3 GB, or 7.5 GB with
-# coverage. signoff books min(4, -j) cores for a build and starts another
-# while one core is free, so -j 5 to 8 runs two of a run's three builds at
-# once. The three runs then hold six builds at once, up to 38 GB, and the
-# third build of each follows. At -j 9 all nine builds would start together
-# and need up to 54 GB, more than the machine's 47 GB.
+# The CI steps run in three lanes side by side: the function checks of the
+# partition and of the top, and the flow lane. Each function run builds the
+# whole bench three times (bench, coverage and mutants). A build spends about
+# five minutes in one single-threaded compile of the bench's main process,
+# which grows to 5.3 GB, or 7.5 GB with coverage. signoff books min(4, -j)
+# cores for a build and starts another while one core is free, so -j 5 to 8
+# runs two of a run's three builds at once, and the two runs hold four
+# builds at once, up to 26 GB.
 FUNCTION_JOBS=$(( CORES / 2 > 8 ? 8 : CORES / 2 > 0 ? CORES / 2 : 1 ))
 
 # Global placement's threads spin while they wait for a core. On a loaded
@@ -59,17 +57,6 @@ FUNCTION_JOBS=$(( CORES / 2 > 8 ? 8 : CORES / 2 > 0 ? CORES / 2 : 1 ))
 FLOW_THREADS=$(( CORES / 6 > 2 ? CORES / 6 : 2 ))
 FUNCTION_CHECKS=lock,design,bench,mutants,coverage
 mkdir -p $OUT
-
-# The ECO's sources are a patched copy, so a patch that no longer applies
-# fails its own step, and the ECO's checks are not run on a stale copy.
-eco_lane() {
-  if step eco-sources make eco-sources; then
-    step eco-function signoff run signoff/rxbf_top_eco.toml --only $FUNCTION_CHECKS \
-      --out $OUT/ci-eco -j "$FUNCTION_JOBS"
-  else
-    step eco-function not_run "make eco-sources failed"
-  fi
-}
 
 flow_lane() {
   # The partition through global placement and timing repair
@@ -84,12 +71,10 @@ flow_lane() {
     --out $OUT/ci-top-early -j "$FLOW_THREADS"
 }
 
-lanes=(top eco part flow)
+lanes=(top part flow)
 step top-function signoff run signoff/rxbf_top.toml --only $FUNCTION_CHECKS \
   --out $OUT/ci-top -j "$FUNCTION_JOBS" > $OUT/ci-top.log 2>&1 &
 lane_pids=($!)
-eco_lane > $OUT/ci-eco.log 2>&1 &
-lane_pids+=($!)
 step part-function signoff run signoff/rxbf_part.toml --only $FUNCTION_CHECKS \
   --out $OUT/ci-part -j "$FUNCTION_JOBS" > $OUT/ci-part.log 2>&1 &
 lane_pids+=($!)
@@ -110,10 +95,10 @@ for lane in "${lanes[@]}"; do
   done < <(sed -n 's/^=== ci step \([a-z-]*\) \(passed\|FAILED\) in .*/\1 \2/p' $OUT/ci-$lane.log)
 done
 
-# Nine steps in all; a lane that stopped early is a failure too.
-if [ $((passed + failed)) -ne 9 ]; then
+# Seven steps in all; a lane that stopped early is a failure too.
+if [ $((passed + failed)) -ne 7 ]; then
   failed=$((failed + 1))
-  failures+=("only $((passed + failed - 1)) of 9 steps reported")
+  failures+=("only $((passed + failed - 1)) of 7 steps reported")
 fi
 if [ "$failed" -ne 0 ]; then
   echo "ci: failed steps: ${failures[*]}"

@@ -4,7 +4,7 @@
 
 # Included by the Makefile after scripts/sta_checks.mk, whose settings, flat
 # Liberty lists and netlist rules it uses.
-VIEWS         := $(abspath $(BUILD))/views$(CHECKS_TAG)
+VIEWS         := $(abspath $(BUILD))/views
 PART_ABSTRACT ?= $(PART)/views
 HANDOFF_RUN   := timeout $(STA_LIMIT) $(OPENROAD) -exit -no_init -threads $(NUM_CORES)
 HANDOFF_STA   := timeout $(STA_LIMIT) $(STA) -no_splash -threads $(NUM_CORES) -exit

@@ -30,9 +30,7 @@ if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
 fi
 PART_DB=build/rxbf_part/results/ihp-sg13g2/rxbf_part/base
 TOP_DB=build/rxbf_top/results/ihp-sg13g2/rxbf_top/base
-ECO_DB=build/rxbf_top/results/ihp-sg13g2/rxbf_top/eco
 FINAL_NETLISTS="$PWD/$TOP_DB/6_final.v $PWD/$PART_DB/6_final.v"
-ECO_NETLISTS="$PWD/$ECO_DB/6_final.v $PWD/$PART_DB/6_final.v"
 
 passed=0
 failed=0
@@ -53,41 +51,21 @@ step() {
   fi
 }
 
-# The stricter antenna deck on the ECO's GDS takes about 20 minutes on one
+# The stricter antenna deck on the top's GDS takes about 20 minutes on one
 # thread, so it runs beside the sign-off runs and is waited for at the end.
 mkdir -p $OUT
-make --no-print-directory TOP_VARIANT=eco antenna-strict > $OUT/eco_antenna_strict.log 2>&1 &
+make --no-print-directory antenna-strict > $OUT/antenna_strict.log 2>&1 &
 antenna_job=$!
 
 # The flow's clock-pin slew at each corner
 step part-clock-slew make part-clock-slew
 step top-clock-slew  make top-clock-slew
-step eco-clock-slew  make TOP_VARIANT=eco top-clock-slew
 
 # The partition's whole sign-off runs to its end before the top's starts,
 # because the top's levels check reads the partition's verdict when it starts.
 echo "signoff: rxbf_part first, rxbf_top once it has finished"
 step rxbf_part signoff run signoff/rxbf_part.toml "${RELEASE[@]}" --out $OUT/rxbf_part -j "$CORES"
-# Release 1.2's top and the ECO's top both read the partition's verdict
-# and nothing of each other, so they run side by side, on three quarters of
-# the cores each, because much of a run is single-threaded.
-HALF=$(( CORES * 3 / 4 > 0 ? CORES * 3 / 4 : 1 ))
-step rxbf_top signoff run signoff/rxbf_top.toml "${RELEASE[@]}" --out $OUT/rxbf_top -j "$HALF" \
-  > $OUT/rxbf_top.log 2>&1 &
-top_job=$!
-step rxbf_top_eco signoff run signoff/rxbf_top_eco.toml "${RELEASE[@]}" --out $OUT/rxbf_top_eco -j "$HALF" \
-  > $OUT/rxbf_top_eco.log 2>&1 &
-eco_job=$!
-wait $top_job $eco_job
-for level in rxbf_top rxbf_top_eco; do
-  cat $OUT/$level.log
-  if grep -q "^=== signoff step $level passed" $OUT/$level.log; then
-    passed=$((passed + 1))
-  else
-    failed=$((failed + 1))
-    failures+=("$level")
-  fi
-done
+step rxbf_top signoff run signoff/rxbf_top.toml "${RELEASE[@]}" --out $OUT/rxbf_top -j "$CORES"
 
 # Own checks on the final netlists
 step part-scan    make part-scan-shift
@@ -110,35 +88,17 @@ step fill-overlap make fill-overlap
 step part-floorplan make check-floorplan
 step top-floorplan  make top-check-floorplan
 
-# The same own checks on the ECO's top, with its sign-off extraction
-step eco-route-bad make eco-route-bad
-step eco-scan     make TOP_VARIANT=eco top-scan-shift
-step eco-reset    make TOP_VARIANT=eco reset-xcheck RESET_NETLISTS="$ECO_NETLISTS"
-step eco-latency  make TOP_VARIANT=eco latency-count LATENCY_NETLISTS="$ECO_NETLISTS"
-ECO_SPEF=build/stachecks_eco/signoff_spef
-mkdir -p $ECO_SPEF
-ln -sfn "$PWD/$OUT/rxbf_part/parasitics/slow_1p08V_125C.spef" $ECO_SPEF/rxbf_part_slow.spef
-ln -sfn "$PWD/$OUT/rxbf_part/parasitics/fast_1p32V_m40C.spef" $ECO_SPEF/rxbf_part_fast.spef
-ln -sfn "$PWD/$OUT/rxbf_top_eco/parasitics/slow_1p08V_125C.spef" $ECO_SPEF/rxbf_top_slow.spef
-ln -sfn "$PWD/$OUT/rxbf_top_eco/parasitics/fast_1p32V_m40C.spef" $ECO_SPEF/rxbf_top_fast.spef
-step eco-flat-timing make TOP_VARIANT=eco flat-timing TOP_SPEF=$ECO_SPEF/rxbf_top_CORNER.spef \
-  PART_SPEF=$ECO_SPEF/rxbf_part_CORNER.spef
-step eco-bus-plan make TOP_VARIANT=eco bus-plan TOP_SPEF=$ECO_SPEF/rxbf_top_CORNER.spef \
-  PART_SPEF=$ECO_SPEF/rxbf_part_CORNER.spef
-step eco-measure  make TOP_VARIANT=eco top-measure
-step eco-fill-overlap make TOP_VARIANT=eco fill-overlap
-
-echo "=== signoff step eco-antenna: make TOP_VARIANT=eco antenna-strict (started first)"
+echo "=== signoff step top-antenna: make antenna-strict (started first)"
 started=$SECONDS
 if wait $antenna_job; then
   passed=$((passed + 1))
-  echo "=== signoff step eco-antenna passed, waited $((SECONDS - started)) s"
+  echo "=== signoff step top-antenna passed, waited $((SECONDS - started)) s"
 else
   failed=$((failed + 1))
-  failures+=("eco-antenna")
-  echo "=== signoff step eco-antenna FAILED, waited $((SECONDS - started)) s"
+  failures+=("top-antenna")
+  echo "=== signoff step top-antenna FAILED, waited $((SECONDS - started)) s"
 fi
-cat $OUT/eco_antenna_strict.log
+cat $OUT/antenna_strict.log
 
 if [ "$failed" -ne 0 ]; then
   echo "signoff: failed steps: ${failures[*]}"

@@ -2,8 +2,8 @@
 # sim_checks.mk : Scan shift, reset and latency simulations
 # ==============================================================================
 
-SIM_DIR     := $(abspath $(BUILD))/simchecks$(CHECKS_TAG)
-TOP_DESIGN  := designs/rxbf_top$(CHECKS_TAG).json
+SIM_DIR     := $(abspath $(BUILD))/simchecks
+TOP_DESIGN  := designs/rxbf_top.json
 KIT_CELLS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 KIT_SRAMS   := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 KIT_LEFS    := $(FLOW_HOME)/platforms/ihp-sg13g2/lef

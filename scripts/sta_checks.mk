@@ -5,7 +5,7 @@
 # Included by the Makefile, which defines BUILD, PART_DB, TOP_DB and the
 # Liberty lists PART_SLOW, PART_FAST, TOP_SLOW and TOP_FAST.
 STA        ?= sta
-STA_CHECKS := $(abspath $(BUILD))/stachecks$(CHECKS_TAG)
+STA_CHECKS := $(abspath $(BUILD))/stachecks
 STA_LIMIT  := 3600
 STA_RUN    := timeout $(STA_LIMIT) $(STA) -no_splash -threads 4 -exit
 STA_OR_RUN := timeout $(STA_LIMIT) $(OPENROAD) -exit -no_init -threads 4

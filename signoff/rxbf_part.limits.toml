@@ -28,9 +28,10 @@ uncertainty_ns = [0.05, 1.2]
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
-# Outline for the specified 52% utilization: 287,800 um2 of cells at RTL
-# freeze and four SRAMs of 57,521 um2, within about one point either way
+# Outline for the specified 52% utilization with four SRAMs of 57,521 um2:
+# 287,800 um2 of cells at RTL freeze (about 1,013,000 um2), and room for
+# the 160 MHz grade's cell area from about 276,000 to 305,000 um2
 [[goal]]
 figure = "die_area_um2"
-min = 1000000
-max = 1026000
+min = 990000
+max = 1046000

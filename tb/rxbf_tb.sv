@@ -1483,6 +1483,286 @@ module rxbf_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Law end status bits
+  // --------------------------------------------------------------------------
+
+  // STATUS read back to back from sample first of the line on, and with
+  // clear set a clearing write between the reads
+  task automatic line_polled(int count, int first, bit clear = 1'b0);
+    fork
+      line(count, 40);
+      begin
+        wait (line_open && model.line_sample() >= first);
+        while (line_open) begin
+          apb_read_only(STATUS_ADDR);
+          if (clear && line_open)
+            apb_write(STATUS_ADDR, 32'h30 & {26'd0, 2'(rnd()), 4'd0});
+        end
+      end
+    join
+    idle_cycles(20);
+  endtask
+
+  // The phase between clk and pclk repeats after the common multiple of
+  // their periods, and so does the handshake's timing of an access that
+  // starts at the same phase with the handshake idle. Each slot starts at
+  // one falling edge of pclk at that phase.
+  localparam int OFFSETS = 12;
+
+  realtime slot_ns;
+  realtime slot_base;
+  int      slot_number = 0;
+
+  task automatic start_slots();
+    longint clk_ps = 2 * longint'(period_ns * 500.0);
+    longint common_ps = clk_ps / gcd(clk_ps, 20000) * 20000;
+    slot_ns = common_ps / 1000.0;
+    if (slot_ns > 20000.0)
+      mismatch($sformatf("clk and pclk phases repeat only every %0.0f ns", slot_ns));
+    @(negedge pclk);
+    slot_base = $realtime;
+  endtask
+
+  // Waits until 1 ns before the next slot that leaves at least 3 us for the
+  // handshake to settle.
+  task automatic to_next_slot();
+    realtime start;
+    do begin
+      slot_number++;
+      start = slot_base + slot_number * slot_ns;
+    end while (start - $realtime < 3000.0);
+    #(start - $realtime - 1.0);
+  endtask
+
+  // Coarse values in range, committed with no complete law, so that the
+  // banks keep length 0 and a line start raises no delay status. The model
+  // raises DELAY_SAT some cycles ahead of the design, and a read that sees
+  // SHADOW_FULL0 rise in those cycles would match no logged status.
+  task automatic coarse_in_range();
+    logic [31:0] data;
+    read_until_normal(ID_ADDR, data);
+    for (int i = 0; i < 8; i++)
+      apb_write(config_addr(i), 32'h0A0A_0A0A);
+    commit_idle();
+  endtask
+
+  // A line start, and with law a one-word law for beam 0, accepted at the
+  // edge offset cycles after the model cycle at the start of the access.
+  task automatic events_in_access(int offset, bit law);
+    int start_cycle;
+    wait (apb_psel === 1'b1);
+    start_cycle = int'(model.cycle);
+    if (offset < 1)
+      mismatch($sformatf("bench discipline: event offset %0d in the access", offset));
+    while (int'(model.cycle) < start_cycle + offset)
+      @(negedge clk);
+    adc_valid = 1'b1;
+    adc_data  = random_samples();
+    if (law) begin
+      law_valid = 1'b1;
+      law_data  = {rnd(), rnd()};
+      law_beam  = 1'b0;
+      law_first = 1'b1;
+      law_last  = 1'b1;
+    end
+    @(negedge clk);
+    adc_valid = 1'b0;
+    law_valid = 1'b0;
+  endtask
+
+  // The access cycle of a STATUS read at the slot phase, from SHADOW_FULL0
+  // rising at the edge after a law_last transfer. The same edge accepts a
+  // line start for banks of length 0, whose law end bits therefore set one
+  // edge after SHADOW_FULL0. Bits 5:4 are read one cycle later than bits
+  // 9:8, so each read must return the three bits equal. The result is the
+  // number of cycles from the start of the access to the edge that ends its
+  // access cycle.
+  task automatic measure_access_cycle(output int latency);
+    logic [31:0] data;
+    bit          error;
+    bit          full [OFFSETS + 1];
+    int          last_full = 0;
+
+    latency = -1;
+    for (int offset = 1; offset <= OFFSETS; offset++) begin
+      pulse_reset(1'b1, 1'b0, RST_MIN_NS);
+      coarse_in_range();
+      to_next_slot();
+      fork
+        apb_read(STATUS_ADDR, data, error);
+        events_in_access(offset, 1'b1);
+      join
+      full[offset] = data[8];
+      if (error || data[9] !== 1'b0 || data[5:4] !== {2{data[8]}})
+        mismatch($sformatf("read with a law_last transfer and a line start %0d cycles into it: STATUS 0x%08h, pslverr %0b",
+                           offset, data, error));
+      if (data[8] === 1'b1)
+        last_full = offset;
+    end
+    pulse_reset(1'b1, 1'b0, RST_MIN_NS);
+    coarse_in_range();
+
+    for (int offset = 1; offset <= OFFSETS; offset++)
+      if (full[offset] !== (offset <= last_full))
+        mismatch($sformatf("SHADOW_FULL0 seen at offsets up to %0d but not at %0d", last_full, offset));
+    if (last_full == 0 || last_full == OFFSETS)
+      mismatch($sformatf("no access cycle found among offsets 1 to %0d", OFFSETS));
+    else
+      latency = last_full + 2;
+    $display("access cycle %0d cycles after the start of the access", latency);
+  endtask
+
+  // A write that clears the law end bits given by clear, at the slot phase,
+  // with a line start whose law end sets delta edges after the clearing edge.
+  task automatic clear_at_event(int latency, int delta, logic [31:0] clear);
+    logic [1:0] expected = delta >= 0 ? 2'b11 : ~clear[5:4];
+    line(1, 40);
+    idle_cycles(4);
+    to_next_slot();
+    model.expect_status_write_latency(latency);
+    fork
+      apb_write(STATUS_ADDR, clear);
+      events_in_access(latency - 2 + delta, 1'b0);
+    join
+    idle_cycles(10);
+    expect_status(32'h30, {26'd0, expected, 4'd0},
+                  $sformatf("write 0x%02h with a law end %0d edges after its clearing edge", clear, delta));
+  endtask
+
+  task automatic test_law_end();
+    logic [31:0] data;
+    bit          error;
+    bit          abandoned;
+    int          latency;
+
+    power_up();
+    write_config(1, 100);
+    commit_idle();
+
+    // every bank has length 0 after rst_n, so each line start sets both bits
+    expect_status(32'h30, 32'h00, "no line since rst_n");
+    line_polled(40, 0);
+    expect_status(32'h30, 32'h30, "line with banks of length 0");
+    apb_write(STATUS_ADDR, 32'hCF);
+    expect_status(32'h30, 32'h30, "write of 0 to the law end bits");
+    apb_write(STATUS_ADDR, 32'h10);
+    expect_status(32'h30, 32'h20, "LAW_END0 cleared");
+    apb_write(STATUS_ADDR, 32'h20);
+    expect_status(32'h30, 32'h00, "LAW_END1 cleared");
+    line(1, 40);
+    line(1, 3);
+    line(2, 3);
+    idle_cycles(20);
+    expect_status(32'h30, 32'h30, "lines of one and two samples");
+
+    // read timing, then clearing writes at and around a law end
+    start_slots();
+    measure_access_cycle(latency);
+    if (latency > 0) begin
+      clear_at_event(latency, -1, 32'h30);
+      clear_at_event(latency, 0, 32'h30);
+      clear_at_event(latency, 1, 32'h30);
+      clear_at_event(latency, -1, 32'h10);
+      clear_at_event(latency, 0, 32'h10);
+      clear_at_event(latency, -1, 32'h20);
+      clear_at_event(latency, 0, 32'h20);
+    end
+
+    // laws of 3 and 6 words, shorter than the line for one beam or both
+    write_config(1, 100);
+    send_law(1'b0, 3, 50);
+    send_law(1'b1, 6, 50);
+    commit_idle();
+    apb_write(STATUS_ADDR, 32'h30);
+    line(48, 40);
+    idle_cycles(20);
+    expect_status(32'h30, 32'h00, "line of 48 samples, laws of 3 and 6 words");
+    line(49, 40);
+    idle_cycles(20);
+    expect_status(32'h30, 32'h10, "line of 49 samples, laws of 3 and 6 words");
+    apb_write(STATUS_ADDR, 32'h30);
+    line(96, 40);
+    idle_cycles(20);
+    expect_status(32'h30, 32'h10, "line of 96 samples, laws of 3 and 6 words");
+    line(97, 40);
+    idle_cycles(20);
+    expect_status(32'h30, 32'h30, "line of 97 samples, laws of 3 and 6 words");
+    apb_write(STATUS_ADDR, 32'h30);
+    line_polled(200, 0);
+    line_polled(300, 20, 1'b1);
+
+    // rst_n in mid-line with both bits set; the line goes on after it
+    fork
+      line(300, 40);
+      begin
+        wait (line_open && model.line_sample() >= 110);
+        expect_status(32'h30, 32'h30, "line before rst_n");
+        pulse_reset(1'b1, 1'b0, RST_MIN_NS);
+        read_until_normal(STATUS_ADDR, data);
+      end
+    join
+    idle_cycles(20);
+    expect_status(32'h30, 32'h30, "line after rst_n, banks of length 0");
+
+    // rst_n in mid-line, the line ending in the reset
+    keep_line = 1'b1;
+    fork
+      line(1, 40);
+      begin
+        wait (line_open && model.line_sample() >= 60);
+        fork
+          pulse_reset(1'b1, 1'b0, RST_MIN_NS);
+          begin
+            #(10.0);
+            keep_line = 1'b0;
+          end
+        join
+        read_until_normal(STATUS_ADDR, data);
+        if (data[5:4] !== 2'b00)
+          mismatch($sformatf("STATUS 0x%08h after rst_n in mid-line", data));
+      end
+    join
+
+    // a clearing write from the first cycle after rst_n, while a lone sample
+    // at the third edge sets both bits
+    pulse_reset(1'b1, 1'b0, RST_MIN_NS);
+    fork
+      begin
+        repeat (2)
+          @(posedge clk);
+        line(1, 2);
+      end
+      apb_access(1'b1, STATUS_ADDR, 32'h30, error, data, abandoned);
+    join
+    read_until_normal(STATUS_ADDR, data);
+    if (error && data[5:4] !== 2'b11)
+      mismatch($sformatf("STATUS 0x%08h after a refused clearing write", data));
+    idle_cycles(20);
+
+    // a full law for beam 0 and one word for beam 1
+    write_config(1, 100);
+    send_law(1'b0, 256, 30, 1'b1, 0);
+    send_law(1'b1, 1, 30);
+    commit_idle();
+    apb_write(STATUS_ADDR, 32'h30);
+    line(16, 40);
+    idle_cycles(20);
+    expect_status(32'h30, 32'h00, "line of 16 samples, laws of 256 and 1 words");
+    line_polled(100, 0);
+    expect_status(32'h30, 32'h20, "line of 100 samples, laws of 256 and 1 words");
+
+    // lines of 4,096 samples and beyond, with full laws
+    send_law(1'b1, 256, 30, 1'b1, 0);
+    commit_idle();
+    apb_write(STATUS_ADDR, 32'h30);
+    line(4096, 40);
+    idle_cycles(20);
+    expect_status(32'h30, 32'h00, "line of 4,096 samples, full laws");
+    line_polled(4150, 4060);
+    expect_status(32'h30, 32'h30, "line of 4,150 samples, full laws");
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
 
@@ -1516,6 +1796,7 @@ module rxbf_tb;
       "resets":   test_resets();
       "testmode": test_mode_lines();
       "abandon":  test_abandoned_writes();
+      "lawend":   test_law_end();
       default: begin
         $display("BENCH FAIL unknown test %s", test);
         $finish;

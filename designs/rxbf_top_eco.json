@@ -1,56 +1,0 @@
-{
-  "top": "rxbf_top",
-  "files": [
-    "build/eco/src/rtl/clock_gate.sv",
-    "build/eco/src/rtl/sync_2ff.sv",
-    "build/eco/src/rtl/reset_sync.sv",
-    "build/eco/src/rtl/reset_stage.sv",
-    "build/eco/src/rtl/sram_2p_256x16.sv",
-    "build/eco/src/rtl/sram_1p_256x64.sv",
-    "build/eco/src/rtl/part_interp.sv",
-    "build/eco/src/rtl/part_channel.sv",
-    "build/eco/src/rtl/part_sum.sv",
-    "build/eco/src/rtl/rxbf_part.sv",
-    "build/eco/src/rtl/law_seq.sv",
-    "build/eco/src/rtl/law_load.sv",
-    "build/eco/src/rtl/apb_bridge.sv",
-    "build/eco/src/rtl/reg_group.sv",
-    "build/eco/src/rtl/reg_file.sv",
-    "build/eco/src/rtl/coherence.sv",
-    "build/eco/src/rtl/rxbf_top.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {"port": "clk", "period_ns": 7.14, "target_ns": 7.14},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
-  ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
-  "bench": {
-    "top": "rxbf_tb",
-    "files": ["build/eco/src/model/rxbf_model.sv", "build/eco/src/tb/rxbf_tb.sv"],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload +seed=1",
-      "+test=laws +seed=2",
-      "+test=limits +seed=3",
-      "+test=framing +seed=4",
-      "+test=apb_rst +seed=5",
-      "+test=apb_prst +seed=6",
-      "+test=resets +seed=7",
-      "+test=random +seed=8",
-      "+test=testmode +seed=9",
-      "+test=abandon +seed=10",
-      "+test=lawend +seed=11"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/eco/src/model/rxbf_model.sv",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x16_c2_bm_bist", "rxbf_part"],
-  "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/rxbf_top/config.mk", "sdc": ["constraints/rxbf_top/func.sdc"]},
-  "goal": {"figure": "bench_pixels_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
-}

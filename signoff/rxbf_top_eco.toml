@@ -1,100 +1,0 @@
-include = "signoff/rxbf_top.limits.toml"
-design = "designs/rxbf_top_eco.json"
-name = "rxbf_top_eco"
-
-# Release 1.3: the LAW_END status bits as a metal-only change of release
-# 1.2's routed top, wired from its spare cells (eco/law_end.tcl). The
-# synthesized netlist is the patched RTL, synthesized as the top is, for
-# equivalence.
-[files]
-synth = "build/rxbf_top_eco/results/ihp-sg13g2/rxbf_top/base/1_2_yosys.v"
-odb = "build/rxbf_top/results/ihp-sg13g2/rxbf_top/eco/6_final.odb"
-gds = "build/rxbf_top/results/ihp-sg13g2/rxbf_top/eco/6_final.gds"
-
-# Every cell, the clock tree, the pins and the outline stay, and so do the
-# wires, vias and fill of Metal5 and above. The new nets run on Metal2 and
-# Metal3 (with vias to the pins on Metal1), and the router moves the taper
-# via stacks at a few clock buffers by one track, which changes Via3 and
-# Metal4 there.
-[frozen]
-start = "build/rxbf_top/results/ihp-sg13g2/rxbf_top/base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "a metal-only change from 16 spare cells: 39 nets whose pins change, routed on Metal2 and Metal3, and the neighbours that the router moves"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# 39 nets change pins; the router moved 16 more in run T41.
-[[goal]]
-figure = "nets_rerouted"
-max = 60
-
-[[mode]]
-name = "func"
-sdc = ["constraints/rxbf_top/func.sdc", "constraints/rxbf_top/scan.sdc"]
-vars = { RXBF_MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/rxbf_top/shift.sdc", "constraints/rxbf_top/scan.sdc"]
-vars = { RXBF_MODE = "shift" }
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped at the floorplan and stitched by location after global placement; each clk chain runs from its scan_in port through a partition chain, as the RTL connects them, and then through a top segment to its scan_out port, so the scan_out ports are driven by the stitching; the scan ports stand in the RTL with scan_out[16] tied low and scan_in[16] unread"
-
-[[macro]]
-name = "rxbf_part"
-lef = "build/rxbf_part/views/rxbf_part.lef"
-gds = "build/rxbf_part/results/ihp-sg13g2/rxbf_part/base/6_final.gds"
-lib = { slow = "build/rxbf_part/views/rxbf_part_slow.lib", typical = "build/rxbf_part/views/rxbf_part_typ.lib", fast = "build/rxbf_part/views/rxbf_part_fast.lib" }
-
-# The interface ignores the byte offset of the word-aligned registers.
-[[allow]]
-what = "unread_input"
-names = ["apb_paddr[0]", "apb_paddr[1]"]
-reason = "registers are 32-bit words at word-aligned byte addresses, and apb_paddr[1:0] is ignored as the interface specifies"
-
-# Crossings between clk and pclk, and the asynchronous resets
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_bridge.request", "u_apb_bridge.acknowledge", "u_apb_bridge.alive"]
-reason = "four-phase request and acknowledge of the APB bridge, and the clk side's out-of-reset flag, each through a two-stage synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2"]
-reason = "rst_n is asserted asynchronously and released through the two-stage reset synchronizer of clk"
-
-[[crossing]]
-scheme = "reset"
-from = ["presetn"]
-to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
-reason = "presetn is asserted asynchronously and released through the two-stage reset synchronizer of pclk"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_bridge.reg_addr", "u_apb_bridge.reg_wdata", "u_apb_bridge.reg_write"]
-reason = "the access is held in pclk registers (held_addr, held_wdata and held_write, which synthesis names after the bridge outputs that they drive) that load only while request and acknowledge are low, and each register group's copy in the clk domain takes it on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_bridge.read_data", "u_apb_bridge.read_error"]
-reason = "read data and error are held in clk registers until the acknowledge falls, and the pclk side takes them on the synchronized acknowledge"
