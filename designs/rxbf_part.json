@@ -10,7 +10,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.14, "target_ns": 7.14}
+    {"port": "clk", "period_ns": 6.25, "target_ns": 6.25}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {

@@ -21,7 +21,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.14, "target_ns": 7.14},
+    {"port": "clk", "period_ns": 6.25, "target_ns": 6.25},
     {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

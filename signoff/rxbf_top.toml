@@ -6,6 +6,12 @@ synth = "build/rxbf_top/results/ihp-sg13g2/rxbf_top/base/1_2_yosys.v"
 odb = "build/rxbf_top/results/ihp-sg13g2/rxbf_top/base/6_final.odb"
 gds = "build/rxbf_top/results/ihp-sg13g2/rxbf_top/base/6_final.gds"
 
+# The 160 MHz grade: 6.25 ns at the slow corner, within the specification's
+# longest period of 7.14 ns
+[[goal]]
+figure = "period_ns"
+max = 6.25
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rxbf_top/func.sdc", "constraints/rxbf_top/scan.sdc"]

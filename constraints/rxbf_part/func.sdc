@@ -17,8 +17,17 @@ if {$mode ni {func flow views}} {
 # ------------------------------------------------------------------------------
 # Clock clk
 # ------------------------------------------------------------------------------
-set core_period 7.14
-set core_setup  0.215
+# The 160 MHz grade's 6.25 ns is the default, and RXBF_PERIOD=7.14 times the
+# same layout as the 140 MHz grade. Every budget below is a share of the
+# period, so one layout serves both grades.
+set core_period 6.25
+if {[info exists ::env(RXBF_PERIOD)] && $::env(RXBF_PERIOD) ne ""} {
+    set core_period $::env(RXBF_PERIOD)
+}
+if {$core_period ni {6.25 7.14}} {
+    error "func.sdc: RXBF_PERIOD is $core_period, expected 6.25 or 7.14"
+}
+set core_setup 0.215
 
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup $core_setup [get_clocks clk]
@@ -63,8 +72,8 @@ proc bus_bits {name low high} {
 # ------------------------------------------------------------------------------
 # West and east: sample bus
 # ------------------------------------------------------------------------------
-set sample_to_register 2.60
-set sample_crossing    0.85
+set sample_to_register [expr {0.364 * $core_period}]
+set sample_crossing    [expr {0.119 * $core_period}]
 
 # Group k of 48 bits has k instances to cross before its own sample register,
 # so it arrives k crossings earlier than group 0 in the worst position. Each
@@ -87,9 +96,9 @@ for {set group 0} {$group < 3} {incr group} {
 # ------------------------------------------------------------------------------
 # West and east: transmit bus and partial-sum chain
 # ------------------------------------------------------------------------------
-set channel_wire 0.325
-set tx_pin_side  3.30
-set sum_out_side 1.50
+set channel_wire [expr {0.0455 * $core_period}]
+set tx_pin_side  [expr {0.462 * $core_period}]
+set sum_out_side [expr {0.210 * $core_period}]
 
 set tx_in  [bus_bits tx_w 0 127]
 set tx_out [bus_bits tx_e 0 127]
@@ -108,9 +117,9 @@ set_output_delay {*}$core -min 0.0                                    $sum_out
 # ------------------------------------------------------------------------------
 # South: configuration, focusing bits, reset and status
 # ------------------------------------------------------------------------------
-set strip_config 2.50
-set strip_step   1.50
-set strip_status 2.50
+set strip_config [expr {0.350 * $core_period}]
+set strip_step   [expr {0.210 * $core_period}]
+set strip_status [expr {0.350 * $core_period}]
 
 set config_in [get_ports {coarse[*] apod[*] rst_n}]
 set_input_delay  {*}$core -max $strip_config $config_in

@@ -15,7 +15,17 @@ if {$mode ni {func flow}} {
 # ------------------------------------------------------------------------------
 # Clocks clk and pclk
 # ------------------------------------------------------------------------------
-create_clock -name clk  -period 7.14 [get_ports clk]
+# The 160 MHz grade's 6.25 ns is the default. RXBF_PERIOD=7.14 times the same
+# layout as the 140 MHz grade, whose budgets are the same shares of its period.
+set grade_period 6.25
+if {[info exists ::env(RXBF_PERIOD)] && $::env(RXBF_PERIOD) ne ""} {
+    set grade_period $::env(RXBF_PERIOD)
+}
+if {$grade_period ni {6.25 7.14}} {
+    error "func.sdc: RXBF_PERIOD is $grade_period, expected 6.25 or 7.14"
+}
+
+create_clock -name clk  -period $grade_period [get_ports clk]
 create_clock -name pclk -period 20.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.215 [get_clocks clk]
 set_clock_uncertainty -setup 0.6   [get_clocks pclk]
@@ -95,7 +105,7 @@ set_output_delay {*}$apb -min 0.0 $apb_out
 # rst_n and presetn assert asynchronously and are synchronized on each clock,
 # so only a bound on their wire to the synchronizers is kept, with no hold.
 set resets [get_ports {rst_n presetn}]
-set_max_delay 7.14 -ignore_clock_latency -from $resets
+set_max_delay $core_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # ------------------------------------------------------------------------------
@@ -105,7 +115,7 @@ set_false_path -hold -from $resets
 # synchronizers, and the held address, data and read data are stable while
 # they are sampled, so each path between the clocks is bounded by one core
 # period and has no hold check.
-set_max_delay 7.14 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 7.14 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

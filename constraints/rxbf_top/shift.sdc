@@ -55,9 +55,10 @@ set_output_delay {*}$apb  -min 0.0  $apb_out
 # Asynchronous resets
 # ------------------------------------------------------------------------------
 # With test_mode high the reset pins drive the registers directly, still
-# asynchronously, so only a bound on their wires is kept, with no hold.
+# asynchronously, so only a bound on their wires is kept, with no hold. The
+# bounds are those of functional mode at the 160 MHz grade.
 set resets [get_ports {rst_n presetn}]
-set_max_delay 7.14 -ignore_clock_latency -from $resets
+set_max_delay 6.25 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # ------------------------------------------------------------------------------
@@ -66,7 +67,7 @@ set_false_path -hold -from $resets
 # The APB handshake crosses through two-stage synchronizers with held data,
 # as in functional mode, so each path between the clocks keeps its bound and
 # has no hold check.
-set_max_delay 7.14 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 7.14 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 6.25 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 6.25 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
