@@ -372,6 +372,17 @@ if {$bus_file ne ""} {
     puts "flat_timing: bus slack and stations in $bus_file"
 }
 
+# Failing endpoints by class
+# FLAT_MAP names a file for every failing endpoint of this check, grouped by
+# the register or port group that starts and ends its worst path (bit
+# indices and the leaf cell's own name dropped).
+set map_file [setting FLAT_MAP]
+if {$map_file ne ""} {
+    source [file join [file dirname [info script]] endpoint_map.tcl]
+    set count [write_endpoint_map $map_file $flat(delay) "flat_timing $flat(mode) $flat(corner) $flat(check_type)"]
+    puts "flat_timing: $count failing endpoints by class in $map_file"
+}
+
 set notes "parasitics $flat(parasitics)"
 if {$flat(clocks) eq "ideal"} {
     append notes ", clocks ideal"

@@ -56,6 +56,8 @@ step() {
 mkdir -p $OUT
 make --no-print-directory antenna-strict > $OUT/antenna_strict.log 2>&1 &
 antenna_job=$!
+make --no-print-directory part-antenna-strict > $OUT/part_antenna_strict.log 2>&1 &
+part_antenna_job=$!
 
 # The flow's clock-pin slew at each corner
 step part-clock-slew make part-clock-slew
@@ -80,6 +82,7 @@ for level in rxbf_part rxbf_top; do
   ln -sfn "$PWD/$OUT/$level/parasitics/fast_1p32V_m40C.spef" $SPEF/${level}_fast.spef
 done
 step flat-timing  make flat-timing TOP_SPEF=$SPEF/rxbf_top_CORNER.spef PART_SPEF=$SPEF/rxbf_part_CORNER.spef
+step flat-timing-140 make flat-timing-140 TOP_SPEF=$SPEF/rxbf_top_CORNER.spef PART_SPEF=$SPEF/rxbf_part_CORNER.spef
 step bus-plan     make bus-plan TOP_SPEF=$SPEF/rxbf_top_CORNER.spef PART_SPEF=$SPEF/rxbf_part_CORNER.spef
 step part-measure make part-measure
 step top-measure  make top-measure
@@ -99,6 +102,17 @@ else
   echo "=== signoff step top-antenna FAILED, waited $((SECONDS - started)) s"
 fi
 cat $OUT/antenna_strict.log
+echo "=== signoff step part-antenna: make part-antenna-strict (started first)"
+started=$SECONDS
+if wait $part_antenna_job; then
+  passed=$((passed + 1))
+  echo "=== signoff step part-antenna passed, waited $((SECONDS - started)) s"
+else
+  failed=$((failed + 1))
+  failures+=("part-antenna")
+  echo "=== signoff step part-antenna FAILED, waited $((SECONDS - started)) s"
+fi
+cat $OUT/part_antenna_strict.log
 
 if [ "$failed" -ne 0 ]; then
   echo "signoff: failed steps: ${failures[*]}"

@@ -45,12 +45,13 @@ $(STA_CHECKS)/placed/rxbf_top.v: $(TOP_DB)/3_6_place_repair_timing.odb scripts/f
 # One session for each mode and corner. Every session runs, and the target
 # fails if one of them fails. $(1) is the output folder, $(2) the design,
 # $(3) the netlists, $(4) the level's SPEF, $(5) the partition's SPEF and
-# $(6) the parasitics switch. The flow extracts one SPEF for both corners, and
-# the word CORNER in a SPEF path stands for slow or fast, so that the
-# extraction of each corner can be read instead.
+# $(6) the parasitics switch, $(7) the modes (func and shift if empty) and
+# $(8) the period of clk in func (the SDC's own if empty). The flow extracts
+# one SPEF for both corners, and the word CORNER in a SPEF path stands for
+# slow or fast, so that the extraction of each corner can be read instead.
 define flat_sessions
 	@mkdir -p $(1); status=0; \
-	for mode in func shift; do for corner in slow fast; do \
+	for mode in $(or $(7),func shift); do for corner in slow fast; do \
 	  rm -f $(1)/$${mode}_$$corner.bus; \
 	  if [ $$corner = slow ]; then libs="$(if $(filter rxbf_part,$(2)),$(PART_SLOW),$(FLAT_SLOW))"; \
 	  else libs="$(if $(filter rxbf_part,$(2)),$(PART_FAST),$(FLAT_FAST))"; fi; \
@@ -59,15 +60,20 @@ define flat_sessions
 	  FLAT_SPEF=$(subst CORNER,$$corner,$(4)) FLAT_PART_SPEF=$(subst CORNER,$$corner,$(5)) \
 	  FLAT_PARASITICS=$(6) FLAT_OUT=$(1) \
 	  FLAT_BUS_SLACK=$(if $(filter rxbf_top,$(2)),$(1)/$${mode}_$$corner.bus) \
+	  FLAT_MAP=$(1)/$${mode}_$$corner.map RXBF_PERIOD=$(8) \
 	    $(STA_RUN) scripts/flat_timing.tcl > $(1)/$${mode}_$$corner.txt 2>&1 || status=1; \
 	  grep -h "^flat_timing $$mode $$corner" $(1)/$${mode}_$$corner.txt || \
 	    echo "flat_timing $$mode $$corner: no summary, see $(1)/$${mode}_$$corner.txt"; \
 	done; done; exit $$status
 endef
 
-.PHONY: flat-timing flat-timing-part flat-timing-placed flat-timing-bad
+.PHONY: flat-timing flat-timing-140 flat-timing-part flat-timing-placed flat-timing-bad
 flat-timing: $(STA_CHECKS)/top/rxbf_top.v $(STA_CHECKS)/part/rxbf_part.v
 	$(call flat_sessions,$(STA_CHECKS)/flat,rxbf_top,$^,$(TOP_SPEF),$(PART_SPEF),extracted)
+
+# The same layout timed as the 140 MHz grade (7.14 ns) in func
+flat-timing-140: $(STA_CHECKS)/top/rxbf_top.v $(STA_CHECKS)/part/rxbf_part.v
+	$(call flat_sessions,$(STA_CHECKS)/flat-140,rxbf_top,$^,$(TOP_SPEF),$(PART_SPEF),extracted,func,7.14)
 
 # The partition alone, as its own top with its own constraints
 flat-timing-part: $(STA_CHECKS)/part/rxbf_part.v
