@@ -39,7 +39,7 @@ table says signed. The ports are listed below by edge.
    South  ``apb_prdata[31:0]``    out     APB read data; 0 outside the cycle of ``apb_pready``
    South  ``apb_pready``          out     APB ready, high for one ``pclk`` cycle per access
    South  ``apb_pslverr``         out     APB error; 0 outside the cycle of ``apb_pready``
-   South  ``clk``                 in      core clock, 140 MHz
+   South  ``clk``                 in      core clock, 140 MHz or 160 MHz by speed grade
    South  ``pclk``                in      APB clock, 50 MHz, asynchronous to ``clk``
    South  ``rst_n``               in      core reset, active low, asynchronous assertion
    South  ``presetn``             in      APB reset, active low, asynchronous assertion
@@ -48,6 +48,46 @@ table says signed. The ports are listed below by edge.
    South  ``scan_in[16:0]``       in      scan chain inputs; chain 16 is the ``pclk`` chain
    South  ``scan_out[16:0]``      out     scan chain outputs
    =====  ======================  ======  ===================================================================
+
+The timing of each port is given below for both speed grades (Margay-RXBF
+Receive Beamformer, section 11), in mode ``func`` at the slow corner. A
+budget is the input or output delay taken outside the block, against the mean
+clock arrival at the block's registers. The budgets of the ``clk`` ports are
+shares of the ``clk`` period P (7.14 ns or 6.25 ns), and those of the
+``pclk`` ports are shares of the 20 ns ``pclk`` period. The least delay
+outside is 0 at every port, for hold. The figures are rounded to the nearest
+picosecond.
+
+.. table:: Port budgets of ``rxbf_top``, mode ``func``
+
+   ===============  ================================================  =====  =========  =============  ============  ============
+   Group            Ports                                             Dir    Clock      Share          140 MHz, ns   160 MHz, ns
+   ===============  ================================================  =====  =========  =============  ============  ============
+   samples          ``adc_data``, ``adc_valid``                       in     ``clk``    0.40 P         2.856         2.500
+   transmit in      ``tx_in``                                         in     ``clk``    0.50 P         3.570         3.125
+   transmit out     ``tx_out``                                        out    ``clk``    0.50 P         3.570         3.125
+   pixels           ``pix_data``, ``pix_beam``, ``pix_valid``         out    ``clk``    0.45 P         3.213         2.813
+   law stream in    ``law_data``, ``law_beam``, ``law_first``,        in     ``clk``    0.50 P         3.570         3.125
+                    ``law_last``, ``law_valid``
+   law stream out   ``law_ready``                                     out    ``clk``    0.50 P         3.570         3.125
+   APB in           ``apb_psel``, ``apb_penable``, ``apb_pwrite``,    in     ``pclk``   0.50 x 20 ns   10.000        10.000
+                    ``apb_paddr``, ``apb_pwdata``
+   APB out          ``apb_prdata``, ``apb_pready``, ``apb_pslverr``   out    ``pclk``   0.50 x 20 ns   10.000        10.000
+   scan in          ``scan_en``, ``scan_in[15:0]``                    in     ``clk``    0.50 P         3.570         3.125
+   scan out         ``scan_out[15:0]``                                out    ``clk``    0.50 P         3.570         3.125
+   scan, chain 16   ``scan_in[16]``, ``scan_out[16]``                 both   ``pclk``   0.50 x 20 ns   10.000        10.000
+   test mode        ``test_mode``                                     in     ``clk``    0              0.000         0.000
+   ===============  ================================================  =====  =========  =============  ============  ============
+
+``rst_n`` and ``presetn`` have no input delay. The path from each of them to
+its synchronizers, and every path between ``clk`` and ``pclk``, is bounded by
+one ``clk`` period (7.14 ns or 6.25 ns) and has no hold check. The setup
+uncertainty is 0.215 ns on ``clk`` in both grades and 0.6 ns on ``pclk``, and
+the hold uncertainty is 0.05 ns. Case analysis holds ``scan_en`` and
+``test_mode`` in mode ``func``, so their budgets act only where they are not
+held. In mode ``shift`` the functional and scan ports take 20 ns, half the
+40 ns shift period, and the bounds on the resets and between the clocks stay
+at 6.25 ns.
 
 While ``test_mode`` is high and ``scan_en`` is low, the block runs as in
 functional operation, except that the reset pins act without their
@@ -101,6 +141,53 @@ drives in the next instance.
    South  ``scan_in[3:0]``        in      scan chain inputs
    South  ``scan_out[3:0]``       out     scan chain outputs
    =====  ======================  ======  ===================================================================
+
+The partition's budgets hold in all four positions and are given below for
+both speed grades, in mode ``func`` at the slow corner. As at the top, each
+budget is the input or output delay outside the partition, against the mean
+clock arrival at the partition's registers, and the least delay outside is 0.
+P is the ``clk`` period and u the 0.215 ns setup uncertainty. Each group of
+48 sample bits takes the budget of its valid bit. Group ``g`` crosses ``g``
+instances, this one included, before it reaches its own sample register, so
+its budget is ``g`` crossings of 0.119 P shorter than that of group 0
+(Margay-RXBF Receive Beamformer, section 8). The figures are rounded to the
+nearest picosecond, and the shares are exact.
+
+.. table:: Port budgets of ``rxbf_part``, mode ``func``
+
+   ============================================  ====  ================  ============  ============
+   Ports                                         Dir   Share             140 MHz, ns   160 MHz, ns
+   ============================================  ====  ================  ============  ============
+   ``smp_w_data[47:0]``, ``smp_w_valid[0]``      in    P - u - 0.364 P   4.326         3.760
+   ``smp_w_data[95:48]``, ``smp_w_valid[1]``     in    P - u - 0.483 P   3.476         3.016
+   ``smp_w_data[143:96]``, ``smp_w_valid[2]``    in    P - u - 0.602 P   2.627         2.273
+   ``smp_w_data[191:144]``, ``smp_w_valid[3]``   in    P - u - 0.721 P   1.777         1.529
+   ``smp_e_data[47:0]``, ``smp_e_valid[0]``      out   0.364 P           2.599         2.275
+   ``smp_e_data[95:48]``, ``smp_e_valid[1]``     out   0.483 P           3.449         3.019
+   ``smp_e_data[143:96]``, ``smp_e_valid[2]``    out   0.602 P           4.298         3.763
+   ``tx_w``                                      in    0.5075 P          3.624         3.172
+   ``tx_e``                                      out   P - u - 0.462 P   3.626         3.148
+   ``sum_w``, ``cnt_w``                          in    0.2555 P          1.824         1.597
+   ``sum_e``, ``cnt_e``                          out   P - u - 0.210 P   5.426         4.723
+   ``coarse``, ``apod``, ``rst_n``               in    0.350 P           2.499         2.188
+   ``foc_bits``                                  in    0.210 P           1.499         1.313
+   ``pos``                                       in    0.25 ns           0.250         0.250
+   ``delay_sat``                                 out   P - u - 0.350 P   4.426         3.848
+   ``scan_in``                                   in    P - u - 1.85 ns   5.075         4.185
+   ``scan_en``                                   in    0.50 P            3.570         3.125
+   ``scan_out``                                  out   0.50 P            3.570         3.125
+   ``test_mode``                                 in    0                 0.000         0.000
+   ============================================  ====  ================  ============  ============
+
+The partition keeps 0.364 P from ``smp_w_data`` to its sample register,
+setup included, 0.462 P from ``clk`` to ``tx_e``, 0.210 P from ``clk`` to
+``sum_e`` and ``cnt_e``, 0.350 P from ``clk`` to ``delay_sat`` and 1.85 ns
+from ``scan_in`` to its first scan flop. The wire of a 40 um channel takes
+0.0455 P of each ``tx_w``, ``sum_w`` and ``cnt_w`` budget. Case analysis
+holds ``scan_en`` and ``test_mode`` in mode ``func``, and ``pos`` is tied at
+the top. In mode ``shift`` the functional ports take 18 ns, 45% of the 40 ns shift period, ``scan_en``
+and ``scan_out`` take 20 ns, and ``scan_in`` takes 36.95 ns, the period less
+the 1.2 ns setup uncertainty of that mode and the 1.85 ns inside.
 
 The partition's timing at its ports is fixed, so that the top and the other
 instances can rely on it. If ``smp_w_valid[0]`` is high in cycle ``c``, the
@@ -262,8 +349,9 @@ The minimum length of ``rst_n`` lets the ``pclk`` side see the core in reset
 any waiting request before the ``clk`` side's request synchronizer leaves
 reset, so no request from before the reset is performed after it. The minimum
 length of ``presetn`` lets the ``clk`` side see the request fall and lower its
-acknowledge (3 ``clk`` edges, 21.4 ns) before the ``pclk`` side leaves reset,
-so no acknowledge from before the reset completes an access after it.
+acknowledge (3 ``clk`` edges, 21.4 ns at 140 MHz and 18.75 ns at 160 MHz)
+before the ``pclk`` side leaves reset, so no acknowledge from before the reset
+completes an access after it.
 
 The first rising edge of ``clk`` at which a sample can be accepted is the
 third after ``rst_n`` rises. The partitions leave reset at that edge, one
@@ -361,9 +449,9 @@ write leaves the bit set.
    2      ``DELAY_SAT0``    sticky  a beam 0 coarse value clamped at a line start, or a beam 0
                                     delay held at its largest
    3      ``DELAY_SAT1``    sticky  the same for beam 1
-   4      ``LAW_END0``      sticky  release 1.3: a line of beam 0 reached a law word that the
-                                    sequencer does not read
-   5      ``LAW_END1``      sticky  release 1.3: the same for beam 1
+   4      ``LAW_END0``      sticky  from release 1.3: a line of beam 0 reached a law word that
+                                    the sequencer does not read
+   5      ``LAW_END1``      sticky  from release 1.3: the same for beam 1
    8      ``SHADOW_FULL0``  RO      beam 0's shadow bank is complete and waits for a commit
    9      ``SHADOW_FULL1``  RO      the same for beam 1
    =====  ================  ======  ===============================================================
@@ -387,12 +475,18 @@ edge that ends the access cycle, and a law end set at that same edge leaves
 the bit set. Reading the law end bits one cycle later lets the read value
 come straight from the sticky bits, with no register of its own.
 
+From release 2.0 the two law end bits are part of the RTL and are ordinary
+scan flops. Release 1.3 built them from spare cells by a metal-only change.
+Software sees exactly the same bits in both releases, with the same read
+timing, at either speed grade.
+
 In release 1.2 bits 5:4 read as 0 and ignore writes, and ``ID`` is the same
-in both releases. Software need not tell the two apart: on release 1.2 it
-sees no law end, and software written for release 1.2 ignores bits 5:4.
+in every release. Software need not tell the releases apart: on release 1.2
+it sees no law end, and software written for release 1.2 ignores bits 5:4.
 Where it must know the release, it can commit no law after ``rst_n``, run
-one line, and read ``STATUS``: release 1.3 sets both law end bits, and
-release 1.2 sets neither.
+one line, and read ``STATUS``: releases 1.3 and 2.0 set both law end bits,
+and release 1.2 sets neither. Release 2.0 reads like release 1.3, so no
+register tells those two releases apart, nor the two speed grades.
 
 6.3 Commit
 ----------

@@ -10,15 +10,17 @@ Margay-RXBF Receive Beamformer
 ========
 
 Margay-RXBF is the receive beamformer of the phased-array flaw-detector ASIC.
-Sixteen channels of 12-bit samples arrive on the west edge at 70 MS/s, with
-``adc_valid`` asserted in every other cycle of the 140 MHz core clock. Two
-receive beams are formed from the same samples. Each beam has, for each
-channel, a delay that starts at a programmed coarse value and grows by a
-quarter sample wherever the focusing law sets a bit. The delayed samples are
-interpolated, weighted by a per-channel apodization, summed, and scaled by a
-sign-coherence weight. One 16-bit pixel leaves the east edge in every cycle
-of a line, beam 0 and beam 1 alternating. A 128-bit transmit bus of the pulser
-drivers passes through the block from west to east in exactly 6 cycles.
+Sixteen channels of 12-bit samples arrive on the west edge, with
+``adc_valid`` asserted in every other cycle of the core clock. The block runs
+at 140 MHz or at 160 MHz, two speed grades of one layout (section 11), so the
+samples arrive at 70 MS/s or 80 MS/s. Two receive beams are formed from the
+same samples. Each beam has, for each channel, a delay that starts at a
+programmed coarse value and grows by a quarter sample wherever the focusing
+law sets a bit. The delayed samples are interpolated, weighted by a
+per-channel apodization, summed, and scaled by a sign-coherence weight. One
+16-bit pixel leaves the east edge in every cycle of a line, beam 0 and beam 1
+alternating. A 128-bit transmit bus of the pulser drivers passes through the
+block from west to east in exactly 6 cycles.
 
 The block has two levels. The top level ``rxbf_top`` holds four instances of
 the hardened partition ``rxbf_part`` (``u_part0`` to ``u_part3``, west to
@@ -59,16 +61,18 @@ the first accepted sample reaches every partition out of reset.
 
 .. table:: Clocks and resets
 
-   ===========  ==========================================  ===============  ====================
-   Name         Function                                    Mode ``func``    Mode ``shift``
-   ===========  ==========================================  ===============  ====================
-   ``clk``      core clock, also the scan shift clock       7.14 ns          40 ns
-   ``pclk``     APB clock, asynchronous to ``clk``          20 ns            40 ns, own chain
-   ``rst_n``    core reset, active low                      synchronized     bypassed
-   ``presetn``  APB reset, active low                       synchronized     bypassed
-   ===========  ==========================================  ===============  ====================
+   ===========  ==========================================  ====================  ====================
+   Name         Function                                    Mode ``func``         Mode ``shift``
+   ===========  ==========================================  ====================  ====================
+   ``clk``      core clock, also the scan shift clock       7.14 ns or 6.25 ns    40 ns
+   ``pclk``     APB clock, asynchronous to ``clk``          20 ns                 40 ns, own chain
+   ``rst_n``    core reset, active low                      synchronized          bypassed
+   ``presetn``  APB reset, active low                       synchronized          bypassed
+   ===========  ==========================================  ====================  ====================
 
-There is no divided or generated clock. In mode ``func`` case analysis holds
+The ``clk`` period of mode ``func`` is 7.14 ns in the 140 MHz grade and
+6.25 ns in the 160 MHz grade, and one layout serves both (section 11). There
+is no divided or generated clock. In mode ``func`` case analysis holds
 ``scan_en`` and ``test_mode`` at 0, and in mode ``shift`` at 1. While
 ``test_mode`` is high each reset synchronizer is bypassed, so the reset pins
 drive the registers directly, and every SRAM enable is held off.
@@ -217,9 +221,10 @@ The top weights the final sum ``S`` (24 bits) by the entry ``T[N]`` of the
 
 where ``T[N]`` is unsigned. The product has 32 bits and the pixel is its bits
 31:16, rounded and saturated. Each accepted sample ``n`` gives two pixels,
-beam 0 first. The east column registers ``S`` and ``N`` as they leave
-``u_part3``, looks ``T[N]`` up and forms the product as two carry-save rows in
-the next cycle, and adds the rows into the pixel register in the cycle after.
+beam 0 first. As ``S`` and ``N`` leave ``u_part3``, the east column looks
+``T[N]`` up and registers ``S`` with that entry. It forms the product as two
+carry-save rows in the next cycle, and adds the rows into the pixel register
+in the cycle after.
 
 3.6 Focusing laws
 -----------------
@@ -258,9 +263,9 @@ sample has been accepted in the 16 previous cycles. A sample accepted at that
 edge already uses the new configuration. A commit therefore needs a gap of at
 least 17 cycles from one accepted sample to the next, and a commit requested
 during a line takes effect in the first such gap after it. The last stage that
-reads the configuration is the look-up of ``T[N]`` at edge 17 of section 4,
-which for a sample accepted at edge 1 comes one edge before the earliest
-commit, 17 edges later. While a commit is
+reads the configuration is the look-up of ``T[N]``, registered at edge 16 of
+section 4 (edge 17 up to release 1.3), which for a sample accepted at edge 1
+comes two edges before the earliest commit, 17 edges later. While a commit is
 pending, writes to the pending copies are refused with ``apb_pslverr``, so a
 commit never mixes two sets of writes, and the ``COMMIT_BUSY`` bit shows that
 it is still waiting.
@@ -273,18 +278,19 @@ The sequencer in the top counts the accepted samples of each line. For sample
 or beyond the bank's length. For sample ``n`` with ``n mod 4 = 2`` it loads
 the focusing bits of step ``n / 4`` (rounded down) for each partition into a
 register below that partition, which drives the partition's ``foc_bits``.
-The load takes place at the clock edge after the one at which the top accepts
-that sample, so the load enable starts from the qualified valid register.
+The bits and the load enable are first registered in the strip at the clock
+edge after the one at which the top accepts that sample, and the registers
+below the partitions load at the next edge, so the wire from the strip to
+each partition has a whole cycle.
 Bit ``4b + j`` of ``foc_bits`` of partition ``k`` is the bit of beam ``b`` and
 channel ``4k + j``.
 
 A partition samples ``foc_bits`` at the clock edge after the one at which the
 top accepts sample ``n = 4m`` (``m >= 1``), and applies the bits to sample
-``n``. The top changes ``foc_bits`` only at the edges after those at which it
-accepts samples with ``n mod 4 = 2``. Within a line the value is therefore
-stable from 3 cycles before the partition's sampling edge until 3 cycles after
-it. The
-partition asserts in simulation that ``foc_bits`` does not change in the
+``n``. The top changes ``foc_bits`` only at the second edges after those at
+which it accepts samples with ``n mod 4 = 2``. Within a line the value is
+therefore stable from 2 cycles before the partition's sampling edge until 4
+cycles after it. The partition asserts in simulation that ``foc_bits`` does not change in the
 2 cycles before and the 2 cycles after each sampling edge.
 
 3.9 Transmit bus
@@ -324,7 +330,7 @@ the first rising edge of ``clk`` after the sample is at ``adc_data``.
    11         four-channel sum and count
    12 to 14   alignment, ``pos`` = 3
    15         partial sum, east output of ``u_part3``
-   16         final sum and count, top east column
+   16         final sum and coherence weight, top east column
    17         coherence product, top east column
    18         pixel output register
    =========  =====================================================
@@ -397,24 +403,36 @@ and no tree net drives more than the kit's fanout limit of 8.
 The sample bus is the longest data path. It leaves the west-column register,
 crosses three partitions through feedthroughs and reaches the sample register
 of ``u_part3``, about 3.3 mm away. The budget below holds in all four
-positions.
+positions and in both grades. The partition's segments are shares of the
+``clk`` period P. The top keeps the rest of the period, less the 0.215 ns
+setup uncertainty, for the segment from the west column, so the segments add
+up to P - 0.215 ns.
 
 .. table:: Sample bus budget
 
-   ==============================================  ===========================
-   Segment                                         Budget
-   ==============================================  ===========================
-   clock to output and west column to ``u_part0``  0.6 ns
-   one partition crossing with its channel          0.85 ns
-   ``smp_w_data`` pin to sample register            2.6 ns, setup included
-   total for ``u_part3``                           5.75 ns of 6.7 ns available
-   ==============================================  ===========================
+   ======================================================  ==================  ==========  ==========
+   Segment                                                 Share               140 MHz     160 MHz
+   ======================================================  ==================  ==========  ==========
+   clock to output and west column to ``u_part0``          0.279 P - 0.215 ns  1.777 ns    1.529 ns
+   one partition crossing with its channel                 0.119 P             0.850 ns    0.744 ns
+   ``smp_w_data`` pin to sample register, setup included   0.364 P             2.599 ns    2.275 ns
+   total for ``u_part3``                                   P - 0.215 ns        6.925 ns    6.035 ns
+   ======================================================  ==================  ==========  ==========
 
-The 6.7 ns available is the 7.14 ns period less the 3% setup uncertainty and
-the 5% derate. All other boundary paths run from a register to the next
-instance's register: the partial-sum chain and the transmit bus between
-neighbours, and the strip registers to the partitions for ``coarse``,
-``apod`` and ``foc_bits``.
+The budgets are checked against delays that carry the 5% late derate, so
+without derate the path may take about 6.60 ns at 140 MHz and 5.75 ns at
+160 MHz. The three crossings and the segment to the sample register take
+5.148 ns of the total at 140 MHz and 4.506 ns at 160 MHz. The segment from the west column is a
+clock-to-output delay and a wire, which do not shrink with the period. The
+plan of releases 1.x gave it 0.6 ns, which puts the whole path at 5.748 ns of
+6.925 ns at 140 MHz and at 5.106 ns of 6.035 ns at 160 MHz. The partition's
+port budgets that follow from these shares are listed in Margay-RXBF
+Interface, section 2.
+
+All other boundary paths run from a register to the next instance's
+register: the partial-sum chain and the transmit bus between neighbours, and
+the strip registers to the partitions for ``coarse``, ``apod`` and
+``foc_bits``.
 
 9 Units
 =======
@@ -447,7 +465,8 @@ file.
 
 The RTL is frozen at commit 0ebd4ce. A later change to ``rtl/`` needs a reason
 from a report, a review finding or a failing test, named in its commit. The
-changes after the freeze are listed in the table below.
+changes after the freeze are listed in the table below, and the last four
+are those of release 2.0.
 
 .. table:: Changes after the RTL freeze
 
@@ -471,6 +490,25 @@ changes after the freeze are listed in the table below.
    The strip takes its own copy of the       run T25: setup -0.543 ns after global routing   none at the ports; one more register at
    qualified valid (``strip_valid``)         from the west column's valid register to the    the top, equal to ``sample_valid`` in
                                              law sequencer's sample counter in the strip     every cycle
+   Release 1.3's patch is part of the RTL:   release 1.3 built the two bits from spare       none beyond release 1.3
+   the sticky bits ``LAW_END0`` and          cells as a metal-only ECO, and release 2.0
+   ``LAW_END1`` (Margay-RXBF Interface,      makes them ordinary RTL with scan flops
+   section 6.2)
+   Each tap of a channel's interpolator      run M1, release 1.3's final databases timed     none at the ports, and the products are
+   takes its own copy of the beam select     at 6.25 ns: the one beam select                 formed in the same cycle as before
+   and of the phase (``part_channel``,       (``valid_pipe[5]``) and ``phase_product``
+   ``beam_product`` and ``phase_product``,   registers drove every tap's multiplexer and
+   kept by a keep attribute)                 coefficient through chains of fanout
+                                             buffers and missed by up to 0.69 ns
+   The coherence unit registers the 8-bit    run M1: the registered count drove the          none at the ports, latency unchanged, and
+   weight that it looks up, instead of the   look-up and 256 partial-product bits            the entry in use changes only at a commit,
+   5-bit count (``coherence``,               through fanout buffers and missed 6.25 ns       with the pipeline empty (section 3.7)
+   ``weight_q``)                             by 0.80 ns
+   The strip registers the focusing bits     run M1: from the sequencer's word registers     none at the ports; ``foc_bits`` change one
+   and their load enable before the          and sample counter to the registers below       edge later, 2 cycles before the sampling
+   registers below the partitions            the partitions, across up to 3 mm, setup        edge (section 3.8)
+   (``law_seq``, ``foc_next_q`` and          missed 6.25 ns by 0.59 ns
+   ``foc_load_q``)
    ========================================  ==============================================  ==========================================
 
 A cycle-accurate reference model in SystemVerilog, written from this
@@ -479,3 +517,68 @@ specification and the interface specification, predicts every pixel,
 testbench compares the RTL with it in every cycle and also serves the
 partition level, where every copy of the partition is tested in place. Its
 runs are listed with the cases they cover in the design review table.
+
+11 The 160 MHz grade
+====================
+
+Release 2.0 adds a second speed grade, in which ``clk`` runs at 160 MHz
+(6.25 ns) at the slow corner, for ADCs at 80 MS/s with ``adc_valid`` asserted
+in every other cycle. The 140 MHz grade of releases 1.x (7.14 ns, 70 MS/s)
+stays, and one layout serves both grades. Release 2.0 has the function of
+release 1.3. The ``LAW_END0`` and ``LAW_END1`` bits, which release 1.3 built
+from spare cells, are ordinary scan flops in the RTL, and software sees
+exactly what it sees on release 1.3 (Margay-RXBF Interface, section 6.2).
+
+The two grades are compared below. P is the ``clk`` period and u the setup
+uncertainty of ``clk``. The budgets of the top's ports are input and output
+delays outside the block. Each partition figure is the time kept inside the
+partition, or outside it between the strip or the neighbouring instance and
+the pin, as the item says. The budget of each partition port is given in
+Margay-RXBF Interface, section 2.
+
+.. table:: Speed grades
+
+   =====================================================  ==============  =================  =================
+   Item                                                   Share           140 MHz            160 MHz
+   =====================================================  ==============  =================  =================
+   ``clk`` period, mode ``func``                          P               7.14 ns            6.25 ns
+   sample rate, ``adc_valid`` every other cycle                           70 MS/s            80 MS/s
+   setup uncertainty of ``clk``                           u               0.215 ns (3.0%)    0.215 ns (3.4%)
+   hold uncertainty                                                       0.050 ns           0.050 ns
+   ``pclk`` period, ``clk`` period in mode ``shift``                      20 ns, 40 ns       20 ns, 40 ns
+   ADC input                                              0.40 P          2.856 ns           2.500 ns
+   transmit input and output                              0.50 P          3.570 ns           3.125 ns
+   pixel output                                           0.45 P          3.213 ns           2.813 ns
+   law stream input and output                            0.50 P          3.570 ns           3.125 ns
+   APB input and output                                   0.50 x 20 ns    10.000 ns          10.000 ns
+   scan ports on ``clk`` in mode ``func``                 0.50 P          3.570 ns           3.125 ns
+   bound between ``clk`` and ``pclk``, reset pins         P               7.140 ns           6.250 ns
+   partition: sample pin to sample register, inside       0.364 P         2.599 ns           2.275 ns
+   partition: one crossing with its channel               0.119 P         0.850 ns           0.744 ns
+   channel wire between instances                         0.0455 P        0.325 ns           0.284 ns
+   partition: clock to ``tx_e``, inside                   0.462 P         3.299 ns           2.888 ns
+   partition: clock to ``sum_e`` and ``cnt_e``, inside    0.210 P         1.499 ns           1.313 ns
+   strip to ``coarse``, ``apod`` and ``rst_n``, outside   0.350 P         2.499 ns           2.188 ns
+   strip to ``foc_bits``, outside                         0.210 P         1.499 ns           1.313 ns
+   partition: clock to ``delay_sat``, inside              0.350 P         2.499 ns           2.188 ns
+   partition: ``scan_in`` to first scan flop, inside      1.85 ns         1.850 ns           1.850 ns
+   =====================================================  ==============  =================  =================
+
+One layout serves both grades because every budget is a share of the period,
+and the figures that do not scale (the 0.215 ns setup uncertainty and the
+1.85 ns that the partition keeps for ``scan_in``) take a larger part of the
+shorter period. Every path, inside and outside each port, therefore has less
+time at 6.25 ns than at 7.14 ns, and hold checks do not depend on the period.
+A layout that meets its constraints at 6.25 ns meets them at 7.14 ns too. The
+constraints of mode ``func`` take 6.25 ns, and the 140 MHz grade is timed
+with the same constraints at 7.14 ns. The setup uncertainty is more than 3%
+of either period.
+
+Everything else stands in both grades: one pixel per cycle, a receive latency
+of at most 20 cycles, a transmit latency of exactly 6 cycles with one
+register in each instance, 52% partition utilization, channels of at most
+40 um between instances, a static IR drop of 1.5% at each level, and a top
+outline of about 3:1. The receive latency was measured at 18 cycles for the
+worse beam in releases 1.1 to 1.3 (section 4), and the RTL changes of
+release 2.0 (section 10) change no latency. The layout of release 2.0 has
+not yet been timed at 6.25 ns, so this section gives budgets only.

@@ -17,25 +17,31 @@ module coherence (
 );
 
   // ------------------------------------------------------------------------
-  // Sum and count register
+  // Sum and weight register
   // ------------------------------------------------------------------------
 
-  // The sum and count of u_part3 are registered beside its east edge before
-  // the look-up and the product, which with the wire from the partition
-  // took more than the partition's output budget leaves the top.
+  // The sum of u_part3 is registered beside its east edge before the
+  // product, which with the wire from the partition took more than the
+  // partition's output budget leaves the top. The look-up by the count is
+  // made ahead of the same register, because the registered count drove
+  // the look-up and all 256 partial-product bits through a chain of fanout
+  // buffers and missed the 160 MHz grade by 0.8 ns (run M1).
+  logic [7:0]  weight;
   logic [23:0] sum_q;
-  logic [4:0]  count_q;
+  logic [7:0]  weight_q;
+
+  // The count never exceeds 16.
+  assign weight = count[4] ? weights[135:128] : weights[8*count[3:0] +: 8];
 
   always_ff @(posedge clk) begin
-    sum_q   <= sum;
-    count_q <= count;
+    sum_q    <= sum;
+    weight_q <= weight;
   end
 
   // ------------------------------------------------------------------------
   // Product
   // ------------------------------------------------------------------------
 
-  logic [7:0]       weight;
   logic [31:0]      sum_wide;
   logic [8:0][31:0] rows;
   logic [31:0]      partial_sum;
@@ -43,15 +49,13 @@ module coherence (
   logic [31:0]      full_product;
   logic [15:0]      rounded;
 
-  // The count never exceeds 16.
-  assign weight   = count_q[4] ? weights[135:128] : weights[8*count_q[3:0] +: 8];
   assign sum_wide = {{8{sum_q[23]}}, sum_q};
 
   // Partial products of the unsigned weight, and the rounding constant 2^15
   // as a ninth row
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      rows[i] = weight[i] ? (sum_wide << i) : 32'd0;
+      rows[i] = weight_q[i] ? (sum_wide << i) : 32'd0;
     end
     rows[8] = 32'h0000_8000;
   end
@@ -63,9 +67,9 @@ module coherence (
     compress = {carry << 1, a ^ b ^ c};
   endfunction
 
-  // The look-up and a carry-save tree from nine rows to two fill one cycle,
-  // and one carry-propagate add fills the next. The look-up with a whole
-  // 24 x 8 multiply missed the period by 0.7 ns at placement.
+  // A carry-save tree from nine rows to two fills one cycle, and one
+  // carry-propagate add fills the next. A whole 24 x 8 multiply with the
+  // look-up missed the period by 0.7 ns at placement.
   logic [5:0][31:0] level1;
   logic [3:0][31:0] level2;
   logic [2:0][31:0] level3;

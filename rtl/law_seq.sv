@@ -117,11 +117,17 @@ module law_seq (
   // Focusing bits
   // ------------------------------------------------------------------------
 
-  // The bits of step n / 4 load at the edge after the one that accepts
-  // sample n with n mod 4 = 2, so the load enable starts from the
-  // qualified valid register and has a whole cycle to reach every partition.
+  // The bits of step n / 4 are selected at the edge after the one that
+  // accepts sample n with n mod 4 = 2, and load into the registers below
+  // the partitions one edge later. The selection and its load enable are
+  // registered in the strip first, because beam 1's words lie in the east
+  // half and partition 0's bits in the west, and one cycle of both missed
+  // the 160 MHz grade by 0.59 ns (run M1). The partitions sample the bits
+  // two edges after the load.
   logic        foc_load;
   logic [31:0] foc_next;
+  logic        foc_load_q;
+  logic [31:0] foc_next_q;
 
   assign foc_load = sample_valid & valid_later & (sample_index[1:0] == 2'd1);
 
@@ -130,11 +136,19 @@ module law_seq (
     assign foc_next[8*k + 4 +: 4] = step_bits[1][4*k +: 4];
   end
 
+  always_ff @(posedge clk) begin
+    foc_next_q <= foc_next;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      foc_bits <= 32'd0;
-    end else if (foc_load) begin
-      foc_bits <= foc_next;
+      foc_load_q <= 1'b0;
+      foc_bits   <= 32'd0;
+    end else begin
+      foc_load_q <= foc_load;
+      if (foc_load_q) begin
+        foc_bits <= foc_next_q;
+      end
     end
   end
 

@@ -176,28 +176,50 @@ module part_channel #(
   end
 
   // ------------------------------------------------------------------------
-  // Phase to the interpolator
+  // Beam and phase to the interpolator
   // ------------------------------------------------------------------------
 
   logic [1:0] phase_read;
   logic [1:0] phase_wait;
-  logic [1:0] phase_product;
 
   // The delay state may move on to sample n + 1 before the products of
   // sample n, so each beam's phase is taken in its read cycle.
   always_ff @(posedge clk) begin
-    phase_read    <= read_valid[1] ? phase[1] : phase[0];
-    phase_wait    <= phase_read;
-    phase_product <= phase_wait;
+    phase_read <= read_valid[1] ? phase[1] : phase[0];
+    phase_wait <= phase_read;
   end
 
-  // Beam 0 reaches the products in the cycle in which beam 1 loads its window.
+  // Beam 0 reaches the products in the cycle in which beam 1 loads its
+  // window, so the beam select is window_valid[1] of that cycle. Each tap
+  // gets its own copy of the beam select and the phase, because one
+  // register for all four taps drove 64 loads through a chain of fanout
+  // buffers at the product register (run M1). keep stops synthesis from
+  // merging the copies.
+  logic [TAPS-1:0]      beam_product;
+  logic [TAPS-1:0][1:0] phase_product;
+
+  for (genvar j = 0; j < TAPS; j++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        beam_product[j] <= 1'b0;
+      end else begin
+        beam_product[j] <= window_valid[0];
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      phase_product[j] <= phase_wait;
+    end
+  end
+
   part_interp #(
     .TAPS (TAPS)
   ) u_interp (
     .clk      (clk),
     .window   (window),
-    .beam0    (window_valid[1]),
+    .beam0    (beam_product),
     .phase    (phase_product),
     .apod     (apod),
     .weighted (weighted),

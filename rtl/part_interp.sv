@@ -7,8 +7,8 @@ module part_interp #(
 ) (
   input  logic                       clk,
   input  logic [1:0][TAPS-1:0][11:0] window,
-  input  logic                       beam0,
-  input  logic [1:0]                 phase,
+  input  logic [TAPS-1:0]            beam0,
+  input  logic [TAPS-1:0][1:0]       phase,
   input  logic [7:0]                 apod,
   output logic [19:0]                weighted,
   output logic                       positive
@@ -57,11 +57,10 @@ module part_interp #(
   logic [TAPS-1:0][8:0]  factor;
   logic [TAPS-1:0][18:0] product;
 
-  assign taps = beam0 ? window[0] : window[1];
-
   always_comb begin
     for (int j = 0; j < TAPS; j++) begin
-      factor[j] = 9'(coefficient(int'(phase), j));
+      taps[j]   = beam0[j] ? window[0][j] : window[1][j];
+      factor[j] = 9'(coefficient(int'(phase[j]), j));
     end
   end
 

@@ -40,8 +40,14 @@ export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export OPENROAD_HIERARCHICAL   = 0
 export ABC_AREA                = 1
-export ABC_CLOCK_PERIOD_IN_PS  = 7140
+export ABC_CLOCK_PERIOD_IN_PS  = 6250
 export REMOVE_ABC_BUFFERS      = 1
+
+# Repair's fanout trees of buf_1 took 1.5 to 2 ns on the worst paths of
+# both levels at the slow corner (run M1, slews up to 0.6 ns a stage), so
+# the weakest buffer is left out and the trees are built from buf_2 and up.
+export DONT_USE_CELLS         += sg13g2_buf_1
+export MIN_BUF_CELL_AND_PORTS  = sg13g2_buf_2 A X
 
 # ------------------------------------------------------------------------------
 # Floorplan

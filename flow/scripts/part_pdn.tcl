@@ -23,6 +23,13 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0  -pitch 60.0 -offset 15.0 \
     -extend_to_boundary
+
+# In the channel between the two southern SRAMs the pattern above leaves
+# VDD two straps (x = 467.8 and 527.8 um) and VSS one (497.8 um), and the
+# VSS drop rose to 0.247% there in run C24. One more VSS strap midway
+# between 497.8 and 527.8 um gives VSS a second via stack to each rail.
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 60.0 -offset 510.0 \
+    -nets VSS -number_of_straps 1 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # ------------------------------------------------------------------------------
