@@ -429,7 +429,61 @@ come from that reading.
           the access cycle, which bits 5:4 are not               against a read and against a clear
    =====  ===========================================  ========  ==============================================  ==============================
 
-8 Corrections to the plan
+8 Review of release 1.3
+=======================
+
+Release 2.0 times one layout at 6.25 ns for a 160 MHz grade. Before the
+first routed run, the requirements, the specification with its section on
+the grade, the interface specification, the map of run M1 and the planned
+RTL, constraint and flow changes were read by a reviewer who had no part in
+them, and six cases were worked through them: an SRAM output register with
+the macro's clock arrival, the sample bus in all four positions, a
+duplicated or pipelined register's reset, scan, equivalence and latency, the
+crossings' bounds, hold after the new trees, and the 140 MHz budgets from the
+same layout. Items 70 to 76 come from that reading. Three were not adopted,
+each for the reason given.
+
+.. table:: Review of release 1.3
+
+   =====  ===========================================  ========  ==============================================  ==============================
+   Item   Failing case                                 Severity  Fix                                             Covered by
+   =====  ===========================================  ========  ==============================================  ==============================
+   DR-70  the law SRAM's read at 6.25 ns: 5.49 ns      serious   the finding added the 5% derate to a delay      flat timing at 6.25 ns, slow
+          from clock to A_DOUT, a 0.27 ns wire                   that already holds it (5.494 ns is the derated  corner, law SRAM to word
+          buffer and the word register clocked                   arc), which leaves 0.17 ns for wire and skew    register, after the first
+          0.14 ns before the macro missed by                     instead of none; the word register stays at     tree and at sign-off
+          0.269 ns (run M1); the plan left the                   the macro's pins with no buffer, and the
+          clock arrival to the first tree                        macro's clock arrival is set no later than the
+                                                                 register's; a two-cycle read with a multicycle
+                                                                 path is the fallback if that does not reach
+   DR-71  the top's SDC was said to read               serious   not adopted: ``core_period`` is set from the    signoff run --early on the
+          ``core_period`` without setting it, so                 created clock's period right after the clocks,  top in CI
+          read_sdc would stop at 6.25 ns                         a line outside the reviewed diff, and every
+                                                                 budget and bound follows it
+   DR-72  the partition's sum_w to sum_e path took     serious   the channel keeps 1.5% of the period instead    partition sign-off and the
+          4.615 ns inside against the 4.438 ns that              of 4.55%, because 40 um of wire takes a few     port budget table at 6.25 ns;
+          the budgets leave at 6.25 ns (-0.177 ns,               picoseconds; sum_w becomes 22.5% (1.406 ns)     flat partial-sum slack
+          run M1), while the flat chain met with                 and tx_w 47.7% (2.981 ns) of the period
+          +0.212 ns, so the split was wrong
+   DR-73  the specification's west-column segment of   serious   section 8 gives the measured split; the         the port budget table at
+          0.6 ns disagrees with run M1: the sample               sample group 3 budget at ``u_part0``            6.25 ns, group 3 at
+          path to ``u_part3`` took 5.979 ns, so the              (1.528 ns) is judged by the budget table, and   ``u_part0``; the bus plan's
+          west segment takes at least 1.47 ns of its             run M1's record no longer blames the ADC        sample slack
+          1.529 ns; the record blamed the ADC input              budget, because the bus is register to
+          budget for a register-to-register path                 register
+   DR-74  the new VSS strap was said to land at        minor     not adopted: the floorplan database of run      the partition's ir check at
+          542.8 um, beside a VDD strap                           C26 has VSS TopMetal1 straps at 497.8, 512.8    sign-off
+                                                                 and 557.8 um and VDD at 467.8 and 527.8 um
+   DR-75  the APB copy and access paths (-0.566 and    minor     fallback stated: a copy-enable register in      flat timing of the first top
+          -0.434 ns in run M1) were left to the first            each group, one more clk cycle an access,       placement at 6.25 ns
+          placement without a fallback                           within the handshake
+   DR-76  the partition's scan_out budget was said to  minor     not adopted: every top chain runs from the      top port budgets in func and
+          leave the top no time where a chain ends               partition's scan_out through a top segment of   shift at sign-off
+          at a partition pin                                     flops to its port, so no partition scan_out
+                                                                 drives a top port
+   =====  ===========================================  ========  ==============================================  ==============================
+
+9 Corrections to the plan
 =========================
 
 The plan gave the smallest delay as ``TAPS/2`` samples. With the tap

@@ -165,9 +165,9 @@ nearest picosecond, and the shares are exact.
    ``smp_e_data[47:0]``, ``smp_e_valid[0]``      out   0.364 P           2.599         2.275
    ``smp_e_data[95:48]``, ``smp_e_valid[1]``     out   0.483 P           3.449         3.019
    ``smp_e_data[143:96]``, ``smp_e_valid[2]``    out   0.602 P           4.298         3.763
-   ``tx_w``                                      in    0.5075 P          3.624         3.172
+   ``tx_w``                                      in    0.477 P           3.406         2.981
    ``tx_e``                                      out   P - u - 0.462 P   3.626         3.148
-   ``sum_w``, ``cnt_w``                          in    0.2555 P          1.824         1.597
+   ``sum_w``, ``cnt_w``                          in    0.225 P           1.607         1.406
    ``sum_e``, ``cnt_e``                          out   P - u - 0.210 P   5.426         4.723
    ``coarse``, ``apod``, ``rst_n``               in    0.350 P           2.499         2.188
    ``foc_bits``                                  in    0.210 P           1.499         1.313
@@ -183,7 +183,7 @@ The partition keeps 0.364 P from ``smp_w_data`` to its sample register,
 setup included, 0.462 P from ``clk`` to ``tx_e``, 0.210 P from ``clk`` to
 ``sum_e`` and ``cnt_e``, 0.350 P from ``clk`` to ``delay_sat`` and 1.85 ns
 from ``scan_in`` to its first scan flop. The wire of a 40 um channel takes
-0.0455 P of each ``tx_w``, ``sum_w`` and ``cnt_w`` budget. Case analysis
+0.015 P of each ``tx_w``, ``sum_w`` and ``cnt_w`` budget. Case analysis
 holds ``scan_en`` and ``test_mode`` in mode ``func``, and ``pos`` is tied at
 the top. In mode ``shift`` the functional ports take 18 ns, 45% of the 40 ns shift period, ``scan_en``
 and ``scan_out`` take 20 ns, and ``scan_in`` takes 36.95 ns, the period less

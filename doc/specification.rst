@@ -422,12 +422,13 @@ up to P - 0.215 ns.
 The budgets are checked against delays that carry the 5% late derate, so
 without derate the path may take about 6.60 ns at 140 MHz and 5.75 ns at
 160 MHz. The three crossings and the segment to the sample register take
-5.148 ns of the total at 140 MHz and 4.506 ns at 160 MHz. The segment from the west column is a
-clock-to-output delay and a wire, which do not shrink with the period. The
-plan of releases 1.x gave it 0.6 ns, which puts the whole path at 5.748 ns of
-6.925 ns at 140 MHz and at 5.106 ns of 6.035 ns at 160 MHz. The partition's
-port budgets that follow from these shares are listed in Margay-RXBF
-Interface, section 2.
+5.148 ns of the total at 140 MHz and 4.506 ns at 160 MHz. The segment from
+the west column is a clock-to-output delay and a wire, which do not shrink
+with the period. The plan of releases 1.x gave it 0.6 ns, but the layout of
+release 1.3 timed at 6.25 ns (run M1) took 5.979 ns from the west column to
+``u_part3``'s sample register, so that segment with its clock skew took at
+least 1.47 ns of its 1.529 ns. The partition's port budgets that follow from
+these shares are listed in Margay-RXBF Interface, section 2.
 
 All other boundary paths run from a register to the next instance's
 register: the partial-sum chain and the transmit bus between neighbours, and
@@ -555,7 +556,7 @@ Margay-RXBF Interface, section 2.
    bound between ``clk`` and ``pclk``, reset pins         P               7.140 ns           6.250 ns
    partition: sample pin to sample register, inside       0.364 P         2.599 ns           2.275 ns
    partition: one crossing with its channel               0.119 P         0.850 ns           0.744 ns
-   channel wire between instances                         0.0455 P        0.325 ns           0.284 ns
+   channel wire between instances                         0.015 P         0.107 ns           0.094 ns
    partition: clock to ``tx_e``, inside                   0.462 P         3.299 ns           2.888 ns
    partition: clock to ``sum_e`` and ``cnt_e``, inside    0.210 P         1.499 ns           1.313 ns
    strip to ``coarse``, ``apod`` and ``rst_n``, outside   0.350 P         2.499 ns           2.188 ns

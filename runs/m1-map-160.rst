@@ -61,10 +61,11 @@ Four causes account for every failing class.
   macro (-0.27 ns, 26 endpoints).
 
 The sample bus, which the plan expected at about -0.4 ns, met 6.25 ns with
-+0.056 ns. The plan's figure subtracted the whole change of period from
-the 140 MHz crossing slack of +0.503 ns, but that slack was the worst path
-through ``u_part0``'s pins (a ``scan_in`` path), and the 40% input budget of
-``adc_data`` shrinks with the period as well.
++0.056 ns, so its register-to-register path from the west column to
+``u_part3`` took 5.979 ns of the 6.035 ns after uncertainty. The plan took
+the 140 MHz crossing slack of +0.503 ns as the sample bus's, but that was
+the worst path through ``u_part0``'s pins, a ``scan_in`` path; the sample
+bus had about +0.95 ns at 7.14 ns and lost the whole 0.89 ns.
 
 3 Fixes
 =======

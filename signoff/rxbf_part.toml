@@ -75,7 +75,7 @@ output_ns = [0, 2.275]
 [[timing.port]]
 name = ["tx_w*"]
 modes = ["func"]
-input_ns = [0, 3.171]
+input_ns = [0, 2.981]
 
 [[timing.port]]
 name = ["tx_e*"]
@@ -85,7 +85,7 @@ output_ns = [0, 3.147]
 [[timing.port]]
 name = ["sum_w*", "cnt_w*"]
 modes = ["func"]
-input_ns = [0, 1.596]
+input_ns = [0, 1.406]
 
 [[timing.port]]
 name = ["sum_e*", "cnt_e*"]

@@ -96,7 +96,10 @@ for {set group 0} {$group < 3} {incr group} {
 # ------------------------------------------------------------------------------
 # West and east: transmit bus and partial-sum chain
 # ------------------------------------------------------------------------------
-set channel_wire [expr {0.0455 * $core_period}]
+# A channel is 40 um of wire, a few picoseconds, so the channel keeps 1.5%
+# and the rest goes to the partition side (review finding DR-72: the sum_w
+# to sum_e path took 4.615 ns inside against 4.438 ns at 4.55%).
+set channel_wire [expr {0.015 * $core_period}]
 set tx_pin_side  [expr {0.462 * $core_period}]
 set sum_out_side [expr {0.210 * $core_period}]
 

@@ -146,7 +146,12 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Timing repair
+# At 6.25 ns the repair strung 92 rebuffer cells in chains on the partition's
+# sum_w inputs (setup -0.199 ns, TNS -1.216 ns after it), and removing the
+# chains gave -0.126 ns and -0.344 ns with hold unchanged (run C26), so
+# post_repair.tcl removes them here as after the placement's repair.
 repair_timing_helper
+source $::env(RXBF_ROOT)/flow/scripts/post_repair.tcl
 
 # Repair buffers join no fence group, so those that landed inside a fence
 # join its group, or the detailed placer can find no room for them there.
