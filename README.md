@@ -1,28 +1,57 @@
 # Margay-RXBF
 
 Margay-RXBF is the 16-channel sign-coherence receive beamformer of a
-phased-array flaw-detector ASIC, in IHP SG13G2 at 140 MHz. Sixteen channels of
-12-bit samples at 70 MS/s enter on the west edge. Two receive beams are formed
-with dynamic focusing laws, polyphase interpolation, apodization and
-sign-coherence weighting, and one 16-bit pixel leaves the east edge in every
-cycle of a line. A 128-bit transmit bus passes through in exactly 6 cycles.
-The design has two levels: four instances of the hardened partition
-`rxbf_part` (four channels and four two-port SRAMs each) and the top level
-`rxbf_top` (law memories, sequencer, coherence weighting, APB registers).
+phased-array flaw-detector ASIC, in IHP SG13G2. Sixteen channels of 12-bit
+samples enter on the west edge, with a valid sample in every other cycle of
+the core clock. Two receive beams are formed with dynamic focusing laws,
+polyphase interpolation, apodization and sign-coherence weighting, and one
+16-bit pixel leaves the east edge in every cycle of a line. A 128-bit
+transmit bus passes through in exactly 6 cycles. The design has two levels:
+four instances of the hardened partition `rxbf_part` (four channels and four
+two-port SRAMs each) and the top level `rxbf_top` (law memories, sequencer,
+coherence weighting, APB registers). Releases 1.x run at 140 MHz (7.14 ns);
+release 2.0 adds a 160 MHz grade (6.25 ns) from one layout that serves both.
 
 ![Top level, routed, release 1.3](runs/rxbf_top_eco_routed.png)
 
-The specification is `doc/specification.rst`, the ports and registers are in
-`doc/interface.rst`, the review findings and their tests in
-`doc/design_review.rst`, and the floorplan, power grid, clock tree, scan and
-budgets in `doc/implementation.rst`. The runs and their records are in
-`runs/`.
+The specification is `doc/specification.rst` (section 11 for the 160 MHz
+grade), the ports and registers are in `doc/interface.rst`, the review
+findings and their tests in `doc/design_review.rst`, and the floorplan,
+power grid, clock tree, scan and budgets in `doc/implementation.rst`. The
+runs and their records are in `runs/`.
 
 ## Status
 
+**Release 2.0** (the 160 MHz grade) is in progress and not signed off. Its
+sources hold release 1.3's function in the RTL, the grade's constraints and
+the RTL and flow changes of the closure so far; no layout of it has been
+signed off, and the figures in the table below are still those of release
+1.3 at 140 MHz. Done so far:
+
+- Release 1.3's patch is folded into `rtl/`, `model/` and `tb/`; the bench
+  equals the locked release 1.3 bench, and both designs run its eleven runs,
+  `test=lawend` included. On that RTL (commit 539b992), bench, mutants and
+  coverage passed at both levels. The ECO flow of release 1.3 is retired
+  from main, and the open items moved to `tb/pending`.
+- Constraints: `clk` at 6.25 ns in mode `func` at both levels, every
+  partition budget a share of the period (`RXBF_PERIOD=7.14` times the same
+  layout as the 140 MHz grade), and a `period_ns` goal of at most 6.25 ns in
+  both sign-off configurations.
+- Run M1 timed release 1.3's layout at 6.25 ns: flat setup -0.803 ns on 540
+  endpoints in 43 classes, hold +0.057 ns, and the sample bus +0.056 ns
+  (`runs/m1-map-160.rst`). Its causes were fanout of single select
+  registers, the focusing bits' distance, the APB access paths, the law
+  SRAM's read and repair's `buf_1` trees.
+- The plan was reviewed before the first routed run (design review,
+  section 8, DR-70 to DR-76).
+
+Open: the closure runs at 6.25 ns, the release run, and everything listed
+under release 2.0 below.
+
 **Release 1.3** (tag `v1.3`) adds the sticky status bits `LAW_END0` and `LAW_END1`
 (`STATUS` bits 4 and 5, Margay-RXBF Interface, section 6.2) to release
-1.2 as a metal-only ECO of the top from its spare cells: `eco/law_end.patch`
+1.2 as a metal-only ECO of the top from its spare cells. In the tree of its
+release commit, `eco/law_end.patch`
 changes a copy of the RTL, model and bench in the build folder, and
 `eco/law_end.tcl` rewires 16 spare cells on release 1.2's final top
 database, with its own sign-off configuration `signoff/rxbf_top_eco.toml`
@@ -71,10 +100,11 @@ release notes are below.
 T20, record `runs/release-1.0.rst`) are signed off in the same way; their
 notes are below.
 
-The RTL is frozen at commit 0ebd4ce (specification, section 10); the six
-changes since are listed there with their reasons, four of them after
-release 1.0, and release 1.3's change is a patch on a copy (`eco/`). The
-figures below come from runs C24 and T39 (commit 83184cd, the release run
+The RTL is frozen at commit 0ebd4ce (specification, section 10); the changes
+since are listed there with their reasons, six up to release 1.2, release
+1.3's patch (a copy in `eco/` of its release commit, folded into the RTL
+for release 2.0) and the closure changes of release 2.0. The table below
+gives release 1.3 at 140 MHz. Its figures come from runs C24 and T39 (commit 83184cd, the release run
 of 1.2), which the release run of 1.3 repeated exactly (C25, T42), unless
 the row names another run; the rows marked 1.3 come from the ECO's top,
 run T43 (commit 004a0bf), whose other figures equal T39's.
@@ -118,7 +148,7 @@ fill overlapping inside the partitions, in release 1.1's GDS as well
 (DR-52), and the partition's wire estimate that missed sign-off's setup in
 run C20 (DR-63).
 
-Open (`signoff/pending`): the top's detailed placement did not repeat from
+Open (`tb/pending`, `signoff/pending` up to release 1.3): the top's detailed placement did not repeat from
 run T29 to T30 (`placement-repeat`, DR-48), which sign-off's record allows;
 T39 repeated T38 stage by stage, and the cause was not found. Traced but
 left as they are: the two gate shapes at 201.2 inside the partition, which
@@ -164,12 +194,10 @@ release 1.2, and `make` still builds release 1.2's databases first.
 - Test: the two new flops are on no scan chain; the faults that this
   leaves to functional patterns are counted in the Margay-RXBF Integration
   Notes, section 7.
-- How to build: `make release NUM_CORES=8` from a clean clone (3 h 4 min
-  on this machine: the flow of both levels and the ECO, then the three
-  sign-off runs and 26 own checks); then `make TOP_VARIANT=eco views-write`,
-  and `make TOP_VARIANT=eco budget-table` with
-  `TOP_SPEF=build/stachecks_eco/signoff_spef/rxbf_top_CORNER.spef` and
-  `PART_SPEF=build/stachecks_eco/signoff_spef/rxbf_part_CORNER.spef`.
+- How to build: release 1.3 is built from its release commit 82d2588 (tag
+  `v1.3`) with that commit's README: `make release NUM_CORES=8` in a clean
+  clone of it (3 h 4 min on this machine). Main no longer holds the ECO
+  flow, because release 2.0 carries the change in its RTL.
 - Open: Via3 and Metal4 change at the clock buffers' taper vias, which
   holding the other nets as special wiring would avoid; mutant survivor 106
   (release 1.2 logic, reached by no access within the specification); the
@@ -276,16 +304,11 @@ scripts use.
     bash .ci/run
 
 It calls `make ci`, which runs `signoff run --only
-lock,design,bench,mutants,coverage` at both levels and on the release 1.3
-ECO's patched copy (`make eco-sources`, `signoff/rxbf_top_eco.toml`), the
-partition through global placement and timing repair with its checks
-(`make ci-flow`), the project's own simulations on what CI builds (`make
-ci-sim`), and `signoff run --early` on the placed partition and the
-synthesized top, in four lanes side by side (nine steps). It ends with a
-line `ci: N passed, N failed`. At commit 004a0bf with `CI_CORES=6` beside
-the release run of 1.3 it passed all nine steps in 35 min 18 s; the
-default of 12 cores on an idle machine was estimated at about 14 minutes
-and not measured (`runs/README.rst`, section 3).
+lock,design,bench,mutants,coverage` at both levels, the partition through
+global placement and timing repair with its checks (`make ci-flow`), the
+project's own simulations on what CI builds (`make ci-sim`), and `signoff
+run --early` on the placed partition and the synthesized top, in three lanes
+side by side (seven steps). It ends with a line `ci: N passed, N failed`.
 
 ## Building
 
@@ -296,18 +319,15 @@ content of its inputs changes.
 |---|---|
 | `make part-final`, `make top-final` | each level through routing, fill and GDS; the top through its ECO stage (`make top-eco`) |
 | `make part-views` | partition LEF, GDS and Liberty views, one corner a session |
-| `make signoff` | both levels to GDS and the ECO, the clock-slew reports, `signoff run` at the partition and then at release 1.2's top and the ECO's top side by side, then the own checks on both tops |
+| `make signoff` | both levels to GDS, the clock-slew reports, `signoff run` at the partition and then at the top, then the own checks |
 | `make release` | the same with `signoff run --release` at every level |
 | `make views`, `make budget-table` | the hand-off views of both levels in `build/views`, the partition's port budgets in all four positions (`doc/port_budgets.rst`) |
 | `make part-clock-slew`, `make top-clock-slew`, `make antenna-strict`, `make part-antenna-strict` | worst clock-pin slew at three corners, the stricter antenna check of the top GDS and of the partition GDS |
 | `make part-scan-shift`, `make top-scan-shift` | scan shift through every chain |
 | `make reset-xcheck`, `make latency-count` | four-state reset and latency simulations |
-| `make flat-timing`, `make bus-plan` | flat timing across the levels and the bus plan |
+| `make flat-timing`, `make flat-timing-140`, `make bus-plan` | flat timing across the levels at 6.25 ns in both modes, at 7.14 ns in `func`, and the bus plan; each session also lists its failing endpoints by class (`.map`) |
 | `make part-measure`, `make top-measure` | utilization, channels, outline, insertion delay, port-register skew, spare cells |
 | `make check-floorplan`, `make top-check-floorplan` | each placed level against the floorplan, scan and spare plan; `check-floorplan-bad` and `top-check-floorplan-bad` show them failing on damaged copies |
 | `make fill-overlap` | the top's metal fill against the partitions' fill and metal inside their outlines (`fill-overlap-bad` on a damaged copy) |
 | `make pictures` | the routed pictures in `runs/` |
-| `make eco-sources`, `make eco-synth` | the release 1.3 patch applied to a copy of the RTL, model and bench in `build/eco/src`, and that RTL synthesized as the top is (for equivalence) |
-| `make eco-route`, `make eco-final` | the ECO script on the top's final database (flow variant `eco`), then its final report and GDS; `eco-route-bad` shows the script stopping on its own result |
-| `make TOP_VARIANT=eco TARGET` | an own check or the views on the ECO's top (`top-scan-shift`, `reset-xcheck`, `latency-count`, `flat-timing`, `bus-plan`, `top-measure`, `fill-overlap`, `antenna-strict`, `views-write`, `budget-table`) |
 | `make ci` | the CI steps |
