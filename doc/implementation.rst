@@ -710,7 +710,19 @@ final database (record of release 1.3). The floorplan check's spare item
 describes the spares as placed, before any change, so it is run on the
 placed database and not on the ECO's. The ECO's own sign-off configuration
 holds the used spares to the patched RTL by equivalence, and its frozen
-check holds every cell where it was.
+check holds every cell where it was. Release 2.0 carries the change in its
+RTL, so its spares are all unused again, and release 1.3's ECO flow is kept
+only in the tree of its release commit.
+
+The router of release 1.3's ECO moved the taper via stacks of a few clock
+buffers by one track, which changed Via3 and Metal4 there, because the
+spares' outputs had never been routed and their pins were reached for the
+first time in the ECO. The next metal-only change should route each spare's
+output pin to a short stub on Metal2 in the flow itself, before the clock
+tree is routed, so that every spare pin has an access point that the routed
+database already holds, or else hold the clock nets as special wiring while
+the change is routed (the method the sign-off help gives for holding whole
+masks). Either keeps Via3 and above unchanged. Neither was tried.
 
 11 Metal fill of the partition
 ==============================
