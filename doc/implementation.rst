@@ -19,30 +19,34 @@ figure in this document names the run that produced it.
 1.1 Outline
 -----------
 
-The partition is 1,000 um by 1,013.04 um. Its core is inset by 4.8 um and
+The partition is 1,000 um by 1,031.94 um. Its core is inset by 4.8 um and
 3.78 um (one site and one row), which leaves room for the edge pins, and
-holds 266 rows. The outline follows from the specification's 52%
-utilization and the cell area at the RTL freeze, as shown below.
+holds 271 rows. The outline follows from the specification's 52%
+utilization and the cell area of the 160 MHz grade, as shown below.
 
 .. table:: Partition area
 
-   ==============================================  ==============
-   Quantity                                        Area
-   ==============================================  ==============
-   standard cells after routing (run C5)           287,810 um2
-   four RM_IHPSG13_2P_256x16_c2_bm_bist            230,084 um2
-   cells and SRAMs                                 517,894 um2
-   core, 990.4 um by 1,005.48 um                   995,827 um2
-   ==============================================  ==============
+   ==================================================  ==============
+   Quantity                                            Area
+   ==================================================  ==============
+   standard cells after routing at 6.25 ns (run C26)   301,285 um2
+   of which spare cells                                4,765 um2
+   four RM_IHPSG13_2P_256x16_c2_bm_bist                230,082 um2
+   cells and SRAMs without the spares                  526,602 um2
+   core, 990.4 um by 1,024.38 um                       1,014,546 um2
+   ==================================================  ==============
 
 The outline of runs C1 to C5 (1,000 um by 980 um) gave 53.8% after routing,
-so the partition grew by 33.04 um in height, which brings the same cells to
-52.0%. Height was chosen over width. A taller partition widens the middle
+so the partition grew by 33.04 um in height to 1,013.04 um, which brought the
+cells of release 1.x to 52.0%. At 6.25 ns the cells took 53.4% of that core
+with the spares and 52.9% without (run C26), so the partition grew by five
+more rows (18.9 um), which gives 51.9% without the spares and 52.4% with
+them. Height was chosen over width. A taller partition widens the middle
 band, which carries every east-west bus (144 sample feedthroughs, the
 128-bit transmit bus, the partial sum and count) and their pins, while a
 wider one would lengthen every sample, transmit and sum crossing of the
 partition against its port budget, and the sample bus to ``u_part3`` crosses
-three partitions. The top grows by the same 34 um in height and keeps its
+three partitions. The top grows by the same height each time and keeps its
 width, so the channels between partitions are unchanged.
 
 1.2 SRAMs and middle band
@@ -74,7 +78,7 @@ row, 150 um wide, also take cells.
 2 Top floorplan
 ===============
 
-The top die is 4,450 um by 1,434 um with its core inset by about 15 um. The
+The top die is 4,450 um by 1,452.9 um with its core inset by about 15 um. The
 four partitions stand upright in one row along the north edge of the core,
 and the strip below them holds the law SRAMs and the top logic. The widths
 across the die add up as follows.

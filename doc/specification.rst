@@ -353,24 +353,25 @@ the throughput nor the latency.
 6 Floorplan
 ===========
 
-The partition outline is 1,000 um by 1,013.04 um, sized for 52% utilization
-with about 288,000 um2 of standard cells and 230,000 um2 of SRAM. The four
-SRAMs sit in its corners, the northern pair in R0 and the southern pair in MX,
-so that all SRAM pins face a band across the middle. The band carries the
-channel logic and every east-west bus, so no bus crosses an SRAM. The south
-pins lie in the gap between the southern SRAMs. Each channel's read data
-register is placed at its SRAM's pins, because the SRAM's clock-to-output
-delay is 5.15 ns at the slow corner.
+The partition outline is 1,000 um by 1,031.94 um, sized for 52% utilization
+with about 301,000 um2 of standard cells at the 160 MHz grade and 230,000 um2
+of SRAM. The four SRAMs sit in its corners, the northern pair in R0 and the
+southern pair in MX, so that all SRAM pins face a band across the middle. The
+band carries the channel logic and every east-west bus, so no bus crosses an
+SRAM. The south pins lie in the gap between the southern SRAMs. Each
+channel's read data register is placed at its SRAM's pins, because the
+SRAM's clock-to-output delay is 5.15 ns at the slow corner.
 
-The routed partition holds 287,810 um2 of standard cells and four SRAMs of
-57,520 um2 each (419.95 um by 136.97 um), 517,892 um2 in all (run C5). At
-52% utilization that needs a core of 995,946 um2. The outline is 1,000 um by
-1,013.04 um (1,013,040 um2 of die), and its core of 995,667 um2 holds
-266 rows and was filled to 52.0% in run C6. The partition grew in height
-from the 980 um of runs C1 to C5 (53.8%), which widens the middle band and
-leaves every crossing as long.
+At 6.25 ns the routed partition held 301,285 um2 of standard cells, 4,765 um2
+of them spares, and four SRAMs of 57,520 um2 each (419.95 um by 136.97 um),
+run C26. At 52% utilization without the spares that needs a core of about
+1,012,700 um2. The outline is 1,000 um by 1,031.94 um (1,031,940 um2 of die),
+and its core of 1,014,546 um2 holds 271 rows. Release 1.x had 266 rows
+(1,000 um by 1,013.04 um) for 287,810 um2 of cells. The partition grew in
+height each time, which widens the middle band and leaves every crossing as
+long.
 
-The top outline is 4,450 um by 1,434 um, close to 3:1. The four
+The top outline is 4,450 um by 1,452.9 um, close to 3:1. The four
 partitions stand in one row with 40 um channels between them and beside both
 columns. A west column of about 90 um holds the sample and transmit input
 registers. An east column of about 130 um holds the transmit output register,

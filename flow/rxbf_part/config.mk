@@ -55,9 +55,10 @@ export MIN_BUF_CELL_AND_PORTS  = sg13g2_buf_2 A X
 # The outline gives 52% utilization (doc/implementation.rst, section 2). It
 # grew in height from 980 um, which widens the middle band that carries the
 # east-west buses and leaves every sample, transmit and sum crossing as long.
-# The core is 266 rows of 3.78 um.
-export DIE_AREA  = 0 0 1000 1013.04
-export CORE_AREA = 4.8 3.78 995.2 1009.26
+# At 6.25 ns the cells took 53.4% of the 266-row core (run C26), so the core
+# is 271 rows of 3.78 um.
+export DIE_AREA  = 0 0 1000 1031.94
+export CORE_AREA = 4.8 3.78 995.2 1028.16
 
 export MAKE_TRACKS       = $(RXBF_ROOT)/flow/scripts/make_tracks.tcl
 # Wire capacitance fitted to sign-off's extraction, as at the top. With the

@@ -55,8 +55,10 @@ export MIN_BUF_CELL_AND_PORTS  = sg13g2_buf_2 A X
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-export DIE_AREA  = 0 0 4450 1434
-export CORE_AREA = 14.88 15.12 4435.2 1421.28
+# The partitions stand at the top of the core, above the strip and its
+# channel, so the die grows with the partition's height (1031.94 um).
+export DIE_AREA  = 0 0 4450 1452.9
+export CORE_AREA = 14.88 15.12 4435.2 1440.18
 
 export MAKE_TRACKS           = $(RXBF_ROOT)/flow/scripts/make_tracks.tcl
 export LAYER_PARASITICS_FILE = $(RXBF_ROOT)/flow/scripts/layer_rc.tcl
