@@ -96,7 +96,16 @@ the kit's deck), or of the detailed router where no sign-off ran.
    C25    part    004a0bf  6 final      16,409 syn  +0.198    0         +0.083     0          292,743      0
    T42    top     004a0bf  6 final      8,305 syn   +0.087    0         +0.057     0          328,753      0
    T43    top     004a0bf  ECO of T42   8,320 syn   +0.087    0         +0.057     not read   328,753      0
+   P3     part    cad5358  3_6 placed   19,737      -0.060    -0.181    -0.003     0          493,656      none
+   C26    part    67af727  6 final      16,040 syn  +0.198    0         +0.093     0          301,285      0 (router)
+   T44    top     67af727  3_6 placed   13,305      -0.075    -0.426    +0.002     0          4,693,742    none
+   C27    part    fe5cb69  6 final      16,040 syn  +0.124    0         +0.094     0          301,341      0 (router)
    =====  ======  =======  ===========  ==========  ========  ========  =========  =========  ===========  ==========
+
+Runs P3 to C27 are release 2.0's at 6.25 ns (``c26-c27-grade.rst``); their
+slack is the flow's own, and run M1 (``m1-map-160.rst``) timed release 1.3's
+databases at 6.25 ns without a flow run. T44 ran on 4 threads in a build
+folder of its own, on a partition placed there.
 
 Run T19 is the ECO and final stages of 4b187c5 on T17's routed database in
 the working build, with ``signoff run --only electrical,slack,record``.

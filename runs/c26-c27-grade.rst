@@ -1,0 +1,86 @@
+.. ==========================================================================
+.. c26-c27-grade.rst : first partition runs at 6.25 ns
+.. ==========================================================================
+
+=================================================
+Margay-RXBF Runs P3, C26, C27 and T44: 6.25 ns
+=================================================
+
+These are the first flow runs of release 2.0 at 6.25 ns, on 8 threads in
+the working build (T44 on 4 threads in a build folder of its own). Slack is
+the flow's own, with placement estimates at stage 3_6 and the flow's
+extraction after routing, mode ``func`` with the scan controls free, 5%
+derates and 0.215 ns of setup uncertainty.
+
+1 Placement (P3)
+================
+
+Run P3 placed the partition of commit cad5358 (without the second VSS
+strap). Setup at the slow corner was -0.060 ns (TNS -0.181 ns) and hold at
+the fast corner -0.003 ns, with no global-route overflow. The worst path was
+``sum_w[0]`` to ``u_sum/sum_e[18]``: 2.58 ns of adder and a ``xnor2_1``
+driving 69 fF to the east sum register at a slew of 0.90 ns (0.746 ns). The
+classes of run M1 inside the partition, the per-tap selects into
+``u_interp/product``, were gone to within 0.03 ns.
+
+2 Tree stage of C26
+===================
+
+After the tree the repair reached -0.033 ns, and detailed placement then left
+-0.199 ns (TNS -1.216 ns). The worst path ran from ``sum_w[0]`` through 24
+``rebuffer`` cells of ``buf_2`` in series, 2.6 ns in all:
+
+::
+
+     1    0.007    0.039    0.119    6.579 v u_sum/rebuffer3289/X (sg13g2_buf_2)
+     1    0.062    0.823    0.681    7.260 ^ u_sum/_1344_/X (sg13g2_xor2_1)
+                   0.824    0.024    7.284 ^ u_sum/sum_e[1]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                                    -0.199   slack (VIOLATED)
+
+The placement stage already removes chained rebuffer cells
+(``post_repair.tcl``); the tree stage's repair did not. Removed on the tree
+stage's database, the 92 chained cells gave -0.126 ns (TNS -0.344 ns) with
+hold unchanged at +0.141 ns, so ``post_cts.tcl`` now sources
+``post_repair.tcl`` after its repair, and the stage is rebuilt when that
+script changes.
+
+3 Routed partition (C26, C27)
+=============================
+
+C26 is commit 67af727 (the review's channel share included), routed to GDS.
+It met 6.25 ns in the flow but filled the 266-row core to 53.4% (52.9%
+without the spares), against the specification's 52%, so the outline grew
+by five rows for C27 (commit fe5cb69; Implementation Notes, section 1.1).
+
+.. table:: Routed partition at 6.25 ns
+
+   ====  =======  ==========  =========  ==========  ===========  ============  ==================
+   Run   Commit   Setup (ns)  Hold (ns)  Cells       Cell area    Utilization   Die (um2)
+   ====  =======  ==========  =========  ==========  ===========  ============  ==================
+   C26   67af727  +0.198      +0.093     21,094      301,285 um2  53.4%         1,013,040
+   C27   fe5cb69  +0.124      +0.094     21,103      301,341 um2  52.4%         1,031,940
+   ====  =======  ==========  =========  ==========  ===========  ============  ==================
+
+Cell area is the standard-cell area of the final database, spares
+included. Neither run had an antenna violation after routing. C27's
+sign-off run is recorded in section 5.
+
+4 Top placement trial (T44)
+===========================
+
+Run T44 placed the top of commit 67af727 on a partition placed in the same
+build, with the timing views of that placed partition
+(``PART_VIEWS_FROM=placed``, as in CI). Setup at the slow corner was
+-0.075 ns (TNS -0.426 ns), hold +0.002 ns, with no overflow; 13,305 cells,
+8,344 of them logic. Every class of run M1 at the top had gone (coherence,
+focusing bits, APB copy and access), and two remained:
+
+- ``u_law_sram3/u_macro/A_WEN`` from ``u_law_seq/sample_index[3]``:
+  -0.070 ns, through an ``o21ai_1`` driving 116 fF (1.39 ns).
+- The law SRAMs' read into the word registers: -0.045 ns with an ideal clock,
+  5.514 ns to ``A_DOUT[62]`` into 50 fF and a ``buf_8`` wire buffer of
+  0.20 ns (review finding DR-70).
+
+The trial's tree stage is not a result: from placed partition views, which
+hold no tree, the top's tree put the partition registers at 13.9 ns and
+setup at -13.9 ns. CI builds such views only for the top's synthesis.
