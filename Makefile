@@ -80,7 +80,7 @@ part-views: part-$(VIEWS_STAGE)
 # Clock tree, routing and finishing of the repaired placement. The stock tree
 # stage reads 3_place.odb, so the repaired database is copied over it first.
 PART_CTS_TCL   := $(addprefix flow/scripts/, pre_cts.tcl post_cts.tcl post_repair.tcl hold_budget.tcl)
-PART_ROUTE_TCL := $(addprefix flow/scripts/, part_route.tcl sram_hold.tcl grt_layers.tcl)
+PART_ROUTE_TCL := $(addprefix flow/scripts/, part_route.tcl sram_hold.tcl sum_buffers.tcl grt_layers.tcl)
 
 .PHONY: part-cts part-route part-final
 part-cts: part-repair

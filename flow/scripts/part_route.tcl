@@ -2,8 +2,10 @@
 # part_route.tcl : Partition steps before global routing
 # ==============================================================================
 
-# Delay cells at SRAM inputs short of hold, then the routing layers
+# Delay cells at SRAM inputs short of hold, buffers at the drivers of the
+# partial-sum registers, then the routing layers
 source $::env(RXBF_ROOT)/flow/scripts/sram_hold.tcl
+source $::env(RXBF_ROOT)/flow/scripts/sum_buffers.tcl
 
 # The repair at global route aims setup at 0.25 ns. In run C20 it stopped
 # at -0.042 ns, and sign-off read the path from sum_w[0] into the east sum
