@@ -361,6 +361,26 @@ Weaknesses of the bench that these runs showed, not answered by a test:
   the design, so a read that sees ``SHADOW_FULL`` rise between the two can
   fail on a correct design (the check was left as it is).
 
+Release 2.0 (commits 539b992 and cad5358): on release 1.3's function folded
+into the RTL, ``signoff run --only lock,design,bench,mutants,coverage``
+passed at both levels, and again on the RTL of the closure (per-tap selects,
+coherence weight register, focusing-bit registers in the strip), with 1.0
+pixels per cycle and 18 and 6 cycles. At 6.25 ns the top's draw left mutant
+91 (``launch`` inverted for ``held_wdata``) a survivor again: the ``clk``
+side copies the held access at its third edge after the request, at most
+18.75 ns later, always before the next ``pclk`` edge, and an APB master
+holds ``PWDATA`` from the setup phase, so no access within the interface
+specification reaches it at 6.25 ns. ``test=abandon`` had caught it by
+chance at 7.14 ns. The extra bench ``tests/apb_abandon_tb.sv``
+(``apb_abandon_tb``, written from the interface specification, sections 5.1
+to 5.4 and 6.1, by an engineer other than the RTL's author) writes and
+abandons accesses by ``presetn`` over 896 phases of the two clocks, and its
+two runs at the 140 MHz grade catch mutant 91 (``--only mutants``); its run
+at 6.25 ns passes on the design and on the damaged copy alike. It fails on
+a hand-made copy with that condition inverted (BENCH FAIL at 140 MHz). An
+extra bench does not count at a release, so the release's mutant check
+still lists 91 as a survivor, within the bars, with 106.
+
 3 Continuous integration
 ========================
 

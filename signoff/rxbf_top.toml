@@ -12,6 +12,12 @@ gds = "build/rxbf_top/results/ihp-sg13g2/rxbf_top/base/6_final.gds"
 figure = "period_ns"
 max = 6.25
 
+# Writes abandoned by presetn, also in the 140 MHz grade
+[[extra_bench]]
+top      = "apb_abandon_tb"
+files    = ["tests/apb_abandon_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +grade=140", "+seed=3 +grade=140"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rxbf_top/func.sdc", "constraints/rxbf_top/scan.sdc"]
