@@ -84,3 +84,53 @@ focusing bits, APB copy and access), and two remained:
 The trial's tree stage is not a result: from placed partition views, which
 hold no tree, the top's tree put the partition registers at 13.9 ns and
 setup at -13.9 ns. CI builds such views only for the top's synthesis.
+
+5 Sign-off of C27 and the sum registers (C28)
+=============================================
+
+``signoff run signoff/rxbf_part.toml`` on C27 gave SIGNOFF FAIL with 28
+checks passed and one failed: ``slack`` 41 of 42, setup in mode ``func`` at
+the slow corner -0.041 ns, where the flow had read +0.124 ns. DRC and LVS
+passed. The path is the partial-sum chain again, ``sum_w[1]`` through the
+adder to the fenced east register:
+
+::
+
+     1    6.9889    0.0423    0.1475    6.0047 ^ u_sum/rebuffer3759/X (sg13g2_buf_2)
+     1    5.6340    0.0641    0.0696    6.0743 v u_sum/_1295_/Y (sg13g2_nand2_2)
+     1   89.5680    1.1637    0.9439    7.0182 ^ u_sum/_1296_/Y (sg13g2_xnor2_1)
+                    1.1640    0.0163    7.0345 ^ u_sum/sum_e[21]$_DFF_P_/D (sg13g2_sdfrbpq_1)
+                                       -0.0409   slack (VIOLATED)
+
+The last adder gate drives the whole wire to the register at the east pins,
+89.6 fF at 1.16 ns of slew, and the flow's estimate of that wire is lower
+than sign-off's maximum RC (1.12 times nominal). Run C28 (commit a29de52)
+puts a ``buf_8`` beside the driver of each partial-sum register farther
+than 150 um, before global routing, and keeps it from the repair
+(``flow/scripts/sum_buffers.tcl``, 29 registers). On C27's tree-stage
+database the estimate of the worst sum path went from +0.02 to +0.58 ns,
+with hold at +0.28 ns.
+
+C28 was built from synthesis in a build folder of its own, which is the
+working build from then on. Its flow read setup +0.156 ns and hold
++0.094 ns, at 52.4% (531,628 um2 of cells and SRAMs). Its sign-off run, with
+``--record``, is in section 7.
+
+6 Top at 6.25 ns (T45)
+======================
+
+Run T45 is the top of commit fe5cb69 on C27's views, through the ECO stage
+to GDS. After the tree the repair and the removal of 33 chained rebuffer
+cells left -0.15 ns (TNS -1.73 ns); the repair at global route, which aims
+0.3 ns, ended with the law SRAMs' word registers worst. The ECO stage read
+setup +0.038 ns and hold -0.041 ns before its first round, buffered eight
+law SRAM outputs among 271 new cells, and left setup +0.045 ns and the
+flow's own hold check of the partition inputs at -0.041 ns (18 ends), which
+judges them against the largest insertion delay of the partition view.
+
+``signoff run signoff/rxbf_top.toml --only timing`` on T45 passed all eight
+checks: setup +0.045 ns and hold +0.063 ns at 6.25 ns, 16,176 timed
+endpoints, 14 exceptions. The worst setup paths are the law SRAMs' reads and
+the reset to the coherence group's registers; every class of run M1 is met.
+The top stays to be built on C28 (run T46), because the partition's views
+changed.

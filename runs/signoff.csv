@@ -2,18 +2,18 @@ name,figure,value
 rxbf_part,bench_pixels_per_cycle,1
 rxbf_part,bench_rx_latency_cycles,18
 rxbf_part,bench_tx_latency_cycles,6
-rxbf_part,cell_area_um2,292743
-rxbf_part,core_area_um2,995667
-rxbf_part,die_area_um2,1.01304e+06
+rxbf_part,cell_area_um2,301341
+rxbf_part,core_area_um2,1.01438e+06
+rxbf_part,die_area_um2,1.03194e+06
 rxbf_part,excepted_endpoints,0
 rxbf_part,exceptions,2
-rxbf_part,hold_slack_ns,0.083336
-rxbf_part,period_ns,7.14
-rxbf_part,power_mw,38.3741
-rxbf_part,setup_slack_ns,0.197714
-rxbf_part,synth_cells,16409
-rxbf_part,timed_endpoints,6638
-rxbf_part,wire_length_um,923771
+rxbf_part,hold_slack_ns,0.077336
+rxbf_part,period_ns,6.25
+rxbf_part,power_mw,46.8935
+rxbf_part,setup_slack_ns,-0.040926
+rxbf_part,synth_cells,16036
+rxbf_part,timed_endpoints,6830
+rxbf_part,wire_length_um,922079
 rxbf_top,bench_pixels_per_cycle,1
 rxbf_top,bench_rx_latency_cycles,18
 rxbf_top,bench_tx_latency_cycles,6
