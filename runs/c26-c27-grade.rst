@@ -134,3 +134,41 @@ endpoints, 14 exceptions. The worst setup paths are the law SRAMs' reads and
 the reset to the coherence group's registers; every class of run M1 is met.
 The top stays to be built on C28 (run T46), because the partition's views
 changed.
+
+7 Sign-off of C28
+=================
+
+``signoff run signoff/rxbf_part.toml --record`` on C28 in the working build
+gave SIGNOFF PASS with 29 checks passed, the ``period_ns`` goal of 6.25 ns
+met, and wrote the partition's rows of ``runs/signoff.csv``
+(``runs/excerpts/c28_signoff_summary.txt``; the five worst setup paths in
+``runs/excerpts/c28_worst_setup.txt``). The second VSS strap of the southern
+channel took the VSS drop from 0.247% (C24) to 0.063%.
+
+.. table:: Partition at sign-off, release 1.3 and C28
+
+   ==============================  ==============  ==============
+   Figure                          C24 (7.14 ns)   C28 (6.25 ns)
+   ==============================  ==============  ==============
+   setup, slow corner              +0.198 ns       +0.137 ns
+   hold, fast corner               +0.083 ns       +0.080 ns
+   standard-cell area              292,743 um2     301,546 um2
+   utilization, SRAMs included     52.5%           52.4%
+   die area                        1,013,040 um2   1,031,940 um2
+   IR drop VDD, VSS                0.048%, 0.247%  0.058%, 0.063%
+   power, workload, typical        not compared    46.9 mW
+   synthesized cells               16,409          16,036
+   ==============================  ==============  ==============
+
+The worst setup path is now a tap product (+0.137 ns), the partial-sum path
+has +0.21 ns or more, and the SRAM read into ``read_sample`` +0.152 ns. The
+own checks on C28 passed: the stricter antenna deck found no gate shape
+over a limit and none that may stand (release 1.3 had two at 201.2), scan
+shift through all 4 chains, the measurements (39 figures) and the floorplan
+check. Partition power at 46.9 mW is that of sign-off's workload at
+6.25 ns, at the typical corner.
+
+C28 was built a second time from the floorplan in the working build, because
+the stage stamps hash the names of their inputs and the build folder had
+moved; the routed and filled databases came out identical (the same hash of
+5_2_route.odb and 6_1_fill.odb, and the same final figures).

@@ -2,18 +2,18 @@ name,figure,value
 rxbf_part,bench_pixels_per_cycle,1
 rxbf_part,bench_rx_latency_cycles,18
 rxbf_part,bench_tx_latency_cycles,6
-rxbf_part,cell_area_um2,301341
+rxbf_part,cell_area_um2,301546
 rxbf_part,core_area_um2,1.01438e+06
 rxbf_part,die_area_um2,1.03194e+06
 rxbf_part,excepted_endpoints,0
 rxbf_part,exceptions,2
-rxbf_part,hold_slack_ns,0.077336
+rxbf_part,hold_slack_ns,0.080009
 rxbf_part,period_ns,6.25
-rxbf_part,power_mw,46.8935
-rxbf_part,setup_slack_ns,-0.040926
+rxbf_part,power_mw,46.9341
+rxbf_part,setup_slack_ns,0.136875
 rxbf_part,synth_cells,16036
 rxbf_part,timed_endpoints,6830
-rxbf_part,wire_length_um,922079
+rxbf_part,wire_length_um,921940
 rxbf_top,bench_pixels_per_cycle,1
 rxbf_top,bench_rx_latency_cycles,18
 rxbf_top,bench_tx_latency_cycles,6
