@@ -101,15 +101,16 @@ the kit's deck), or of the detailed router where no sign-off ran.
    T44    top     67af727  3_6 placed   13,305      -0.075    -0.426    +0.002     0          4,693,742    none
    C27    part    fe5cb69  6 final      16,040 syn  -0.041    -0.041    +0.094     0          301,341      0
    T45    top     fe5cb69  6 final      not read    +0.045    0         +0.063     0          not read     not run
-   C28    part    a29de52  6 final      16,040 syn  +0.156    0         +0.094     0          301,546      0 (router)
+   C28    part    a29de52  6 final      16,036 syn  +0.137    0         +0.080     0          301,546      0
+   T46    top     a29de52  6 final      8,072 syn   +0.077    0         +0.063     0          342,657      0
    =====  ======  =======  ===========  ==========  ========  ========  =========  =========  ===========  ==========
 
 Runs P3 to C27 are release 2.0's at 6.25 ns (``c26-c27-grade.rst``); their
 slack is the flow's own, and run M1 (``m1-map-160.rst``) timed release 1.3's
 databases at 6.25 ns without a flow run. T44 ran on 4 threads in a build
-folder of its own, on a partition placed there. C27's figures are its
-sign-off run's (DRC and LVS included); T45's slack is that of ``signoff run
---only timing``, on C27's views.
+folder of its own, on a partition placed there. C27's, C28's and T46's
+figures are their sign-off runs' (DRC and LVS included); T45's slack is
+that of ``signoff run --only timing``, on C27's views.
 
 Run T19 is the ECO and final stages of 4b187c5 on T17's routed database in
 the working build, with ``signoff run --only electrical,slack,record``.

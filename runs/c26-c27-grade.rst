@@ -172,3 +172,72 @@ C28 was built a second time from the floorplan in the working build, because
 the stage stamps hash the names of their inputs and the build folder had
 moved; the routed and filled databases came out identical (the same hash of
 5_2_route.odb and 6_1_fill.odb, and the same final figures).
+
+8 Top on C28 (T46)
+==================
+
+Run T46 is the top of commit a29de52 on C28's views, through the ECO stage
+to GDS, in the working build. After the tree the repair and the removal of
+33 chained rebuffer cells left -0.29 ns (TNS -1.13 ns); the repair at global
+route ended at +0.041 ns against its 0.3 ns aim, with the law SRAMs' word
+registers worst. The ECO stage's first round read setup +0.038 ns and hold
+-0.085 ns, and left one endpoint at -0.417 ns with a fanout over the limit,
+so its second round repaired them: setup +0.077 ns, and the flow's own hold
+check of the partition inputs at -0.077 ns on 28 endpoints, which judges
+them against the largest insertion delay of the partition view.
+
+``signoff run signoff/rxbf_top.toml --record`` gave SIGNOFF PASS with 30
+checks passed (``levels`` on C28's verdict, DRC and LVS included), the
+``period_ns`` goal of 6.25 ns met, and wrote the top's rows of
+``runs/signoff.csv`` (``runs/excerpts/t46_signoff_summary.txt``, worst setup
+paths in ``runs/excerpts/t46_worst_setup.txt``). The worst path is the law
+SRAM's read into ``u_law_seq/g_word[1].bank1_word[62]`` at +0.077 ns, which
+review finding DR-70 asked for; no multicycle path was needed.
+
+.. table:: Top at sign-off, release 1.3 and T46
+
+   ==============================  ==============  ==============
+   Figure                          T39 (7.14 ns)   T46 (6.25 ns)
+   ==============================  ==============  ==============
+   setup, slow corner              +0.087 ns       +0.077 ns
+   hold, fast corner               +0.057 ns       +0.063 ns
+   standard-cell area              328,753 um2     342,657 um2
+   synthesized cells               8,305           8,072
+   IR drop VDD, VSS                0.109%, 0.116%  0.103%, 0.113%
+   power, workload, typical        179 mW          218 mW
+   mutants                         30 of 30        30 of 30
+   control mutants                 not read        19 of 20 (18)
+   lines, branches                 99.5%, 99.3%    99.5%, 99.4%
+   ==============================  ==============  ==============
+
+The control count in brackets is that of the design's own bench alone,
+which binds at a release (survivors 91 and 106). The own checks on C28 and
+T46 passed: scan shift through 17 chains of the
+top's final netlist, the four-state reset simulation, the latency count
+(receive 18 cycles, transmit 6), the measurements (61 figures; outline
+3.06:1 at 4,450 um by 1,453 um, channels 39.68 to 39.84 um, spares 1.59%),
+the floorplan check (17 of 17 chains, 2,612 scan flops), the fill overlap,
+the stricter antenna deck on the top's GDS (no shape over a limit, none that
+may stand), the clock-pin slew (top 103.7 ps and partition 86.5 ps at the
+slow corner), and flat timing across both levels with sign-off's SPEFs
+(``runs/excerpts/t46_flat_timing.txt``).
+
+.. table:: Flat timing of T46 on C28
+
+   =================================  ==================  =============
+   Session                            Worst slack         Crossing
+   =================================  ==================  =============
+   6.25 ns, func, setup, slow         +0.077 ns           +0.179 ns
+   6.25 ns, func, hold, fast          +0.063 ns           +0.323 ns
+   6.25 ns, shift, setup, slow        +0.821 ns           +1.871 ns
+   6.25 ns, shift, hold, fast         +0.063 ns           +0.323 ns
+   7.14 ns, func, setup, slow         +0.967 ns           +1.069 ns
+   7.14 ns, func, hold, fast          +0.063 ns           +0.323 ns
+   =================================  ==================  =============
+
+The sample bus has +0.456 ns in the flat session at 6.25 ns (run M1:
++0.056 ns on release 1.3's layout), the partial-sum chain +0.179 ns and the
+focusing bits +3.25 ns. ``make budget-table`` with sign-off's SPEFs met
+every group of ``rxbf_part`` in all four positions at both corners
+(``doc/port_budgets.rst``). These runs are in the working build, not a
+release run; the release run of 2.0 is still to be made.

@@ -12,7 +12,7 @@ two-port SRAMs each) and the top level `rxbf_top` (law memories, sequencer,
 coherence weighting, APB registers). Releases 1.x run at 140 MHz (7.14 ns);
 release 2.0 adds a 160 MHz grade (6.25 ns) from one layout that serves both.
 
-![Top level, routed, release 1.3](runs/rxbf_top_eco_routed.png)
+![Top level, routed, release 2.0 at 6.25 ns (run T46)](runs/rxbf_top_routed.png)
 
 The specification is `doc/specification.rst` (section 11 for the 160 MHz
 grade), the ports and registers are in `doc/interface.rst`, the review
@@ -22,31 +22,47 @@ runs and their records are in `runs/`.
 
 ## Status
 
-**Release 2.0** (the 160 MHz grade) is in progress and not signed off. Its
-sources hold release 1.3's function in the RTL, the grade's constraints and
-the RTL and flow changes of the closure so far; no layout of it has been
-signed off, and the figures in the table below are still those of release
-1.3 at 140 MHz. Done so far:
+**Release 2.0** (the 160 MHz grade) is closed in the working build and not
+yet released. Both levels gave SIGNOFF PASS at 6.25 ns with the `period_ns`
+goal met, in `signoff run --record` on runs C28 (partition, 29 passed) and
+T46 (top, 30 passed, DRC and LVS included), both at commit a29de52, and
+their figures are in `runs/signoff.csv`. The own checks passed on those
+databases (`runs/c26-c27-grade.rst`, sections 7 and 8). The release run
+(`make release NUM_CORES=8` in a clean clone with an empty build folder),
+the views, bus plan, latency counts and integration notes rebuilt from it,
+and the tag `v2.0` are still to be made. The figures below come from C28
+and T46 unless the row names another run.
 
-- Release 1.3's patch is folded into `rtl/`, `model/` and `tb/`; the bench
-  equals the locked release 1.3 bench, and both designs run its eleven runs,
-  `test=lawend` included. On that RTL (commit 539b992), bench, mutants and
-  coverage passed at both levels. The ECO flow of release 1.3 is retired
-  from main, and the open items moved to `tb/pending`.
-- Constraints: `clk` at 6.25 ns in mode `func` at both levels, every
-  partition budget a share of the period (`RXBF_PERIOD=7.14` times the same
-  layout as the 140 MHz grade), and a `period_ns` goal of at most 6.25 ns in
-  both sign-off configurations.
-- Run M1 timed release 1.3's layout at 6.25 ns: flat setup -0.803 ns on 540
-  endpoints in 43 classes, hold +0.057 ns, and the sample bus +0.056 ns
-  (`runs/m1-map-160.rst`). Its causes were fanout of single select
-  registers, the focusing bits' distance, the APB access paths, the law
-  SRAM's read and repair's `buf_1` trees.
-- The plan was reviewed before the first routed run (design review,
-  section 8, DR-70 to DR-76).
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, slow corner | 6.25 ns (160 MHz grade) | partition setup +0.137 ns; top +0.077 ns; flat across both levels +0.077 ns (crossing paths +0.179 ns) | C28, T46 |
+| Same layout at 7.14 ns | 140 MHz grade | flat setup +0.967 ns, hold +0.063 ns | T46, `make flat-timing-140` |
+| Hold, fast corner | 50 ps uncertainty | partition +0.080 ns; top +0.063 ns; flat +0.063 ns | C28, T46 |
+| Pixels per cycle | 1.0 | 1.0 | bench `test=workload` at 6.25 ns |
+| Receive latency, worse beam | at most 20 cycles | 18 (bench), 18 (top netlist count) | bench, `make latency-count` on T46 |
+| Transmit latency | exactly 6 cycles | 6 (bench), 6 (top netlist count) | bench, `make latency-count` on T46 |
+| Partition cells | about 18,000 | 16,036 synthesized, 15,364 logic cells; 21,113 placed with 390 spares | C28 |
+| Top cells | about 10,000 | 8,072 synthesized, 7,635 logic cells; 17,152 placed with 382 spares | T46 |
+| Partition utilization | 52% | 52.4% with the spares (301,546 um2 of cells, 230,082 um2 of SRAMs), 51.9% without | C28, `make part-measure` |
+| Partition outline | 990,000 to 1,046,000 um2 (locked goal) | 1,000 um x 1,031.94 um, 1,031,940 um2 | C28 |
+| Top outline, channels | about 3:1, at most 40 um | 4,450 um x 1,452.9 um (3.06:1); channels 39.68 to 39.84 um | T46, `make top-measure` |
+| Static IR drop, 1.5% per level | 3% per rail in all | partition VDD 0.058%, VSS 0.063%; top VDD 0.103%, VSS 0.113% | C28, T46 |
+| Clock-pin slew | 150 ps | partition 86.5 ps, top 103.7 ps, slow corner | `make part-clock-slew`, `make top-clock-slew` |
+| Mutants, coverage | sign-off's bars | 30 of 30 at each level (top control 19 of 20, 18 by the main bench alone); lines 98.5% and 99.5%, branches 98.2% and 99.4% | C28, T46 |
+| DRC, LVS | no violation | 0 at both levels; LVS passed | C28, T46 |
+| Stricter antenna deck | no failing shape | none over a limit and none that may stand, at either level | `make part-antenna-strict`, `make antenna-strict` |
+| Port budgets of `rxbf_part` | hold in all four positions | every group met at both corners at 6.25 ns | T46, `make budget-table` |
+| Spare cells | 26 groups a level, unused | partition 4,765 um2 (1.58%), top 4,344 um2 (1.27%), all unused | C28, T46 |
+| Power, typical corner, 160 MHz | no limit (an estimate for the chip) | top 218 mW with each partition counted with its own run; partition 46.9 mW | T46, C28 |
 
-Open: the closure runs at 6.25 ns, the release run, and everything listed
-under release 2.0 below.
+Done for release 2.0 so far: release 1.3's patch folded into `rtl/`,
+`model/` and `tb/` (bench, mutants and coverage passed on it at both levels,
+commit 539b992), the ECO flow retired from main, the open items in
+`tb/pending`, the grade's constraints and goals, the map of run M1
+(`runs/m1-map-160.rst`), the review of the plan (design review, section 8,
+DR-70 to DR-76), and the closure runs P3 to T46 (`runs/c26-c27-grade.rst`).
+Open: the release run and everything made from it, and the items under
+release 2.0 below.
 
 **Release 1.3** (tag `v1.3`) adds the sticky status bits `LAW_END0` and `LAW_END1`
 (`STATUS` bits 4 and 5, Margay-RXBF Interface, section 6.2) to release
@@ -104,8 +120,8 @@ The RTL is frozen at commit 0ebd4ce (specification, section 10); the changes
 since are listed there with their reasons, six up to release 1.2, release
 1.3's patch (a copy in `eco/` of its release commit, folded into the RTL
 for release 2.0) and the closure changes of release 2.0. The table below
-gives release 1.3 at 140 MHz. Its figures come from runs C24 and T39 (commit 83184cd, the release run
-of 1.2), which the release run of 1.3 repeated exactly (C25, T42), unless
+gives release 1.3 at 140 MHz. Its figures come from runs C24 and T39
+(commit 83184cd, the release run of 1.2), which the release run of 1.3 repeated exactly (C25, T42), unless
 the row names another run; the rows marked 1.3 come from the ECO's top,
 run T43 (commit 004a0bf), whose other figures equal T39's.
 
@@ -165,6 +181,50 @@ last hold figure of T39 (-0.038 ns on four `scan_in` inputs of `u_part1`)
 comes from its own check against the partition view's largest insertion
 delay; sign-off and flat timing passed. The bench weaknesses listed in
 `runs/README.rst`, section 2, stand.
+
+## Release 2.0
+
+Release 2.0 is a 160 MHz grade (6.25 ns at the slow corner, for 80 MS/s
+ADCs with `adc_valid` in every other cycle) from one layout that also
+serves the 140 MHz grade, because every port budget is a share of the
+period (specification, section 11; Margay-RXBF Interface, sections 1 and
+2). It carries release 1.3's function in its RTL.
+
+- Function: `STATUS` bits 4 and 5 (`LAW_END0`, `LAW_END1`) are ordinary RTL
+  and scan flops; software sees exactly what it sees on release 1.3.
+- RTL changes, with their reasons from run M1 (specification, section 10):
+  a beam select and a phase register for each interpolator tap (one
+  register drove all four taps through `buf_1` fanout chains, -0.69 ns);
+  the coherence weight looked up ahead of its register (the registered
+  count drove the look-up and 256 partial-product bits, -0.80 ns); the
+  focusing bits and their load enable registered in the strip before the
+  registers below the partitions (up to 3 mm in one cycle, -0.59 ns), so
+  `foc_bits` change one edge later, still 2 cycles before the sampling
+  edge. No pipeline stage was added, and every latency is that of release
+  1.3 (receive 18 cycles for the worse beam, transmit 6).
+- Flow changes: `sg13g2_buf_1` left out of both flows, chained rebuffer
+  cells removed after the tree stage's repair, a `buf_8` beside the driver
+  of each partial-sum register, a second VSS strap in the partition's
+  southern channel, the partition outline at 271 rows (1,000 um by
+  1,031.94 um, 52.4%) and the top at 4,450 um by 1,452.9 um.
+- Constraints: the channel's share of the partition's `sum_w` and `tx_w`
+  budgets cut to 1.5% of the period (review finding DR-72).
+- Verification: the extra bench `tests/apb_abandon_tb.sv` catches mutant
+  91, which no access within the specification reaches at 6.25 ns, at the
+  140 MHz grade.
+- How to build: `make release NUM_CORES=8` from a clean clone, then `make
+  views` and `make budget-table` with
+  `TOP_SPEF=build/stachecks/signoff_spef/rxbf_top_CORNER.spef` and
+  `PART_SPEF=build/stachecks/signoff_spef/rxbf_part_CORNER.spef`. The
+  release run has not been made yet.
+- Open: the release run and all that is made from it (views, bus plan,
+  latency counts and integration notes; the Margay-RXBF Integration Notes
+  still describe release 1.3); `placement-repeat` (DR-48) in `tb/pending`;
+  mutant survivors 91 (caught only by the extra bench, at 140 MHz, which
+  does not count at a release) and 106, and the bench weaknesses of
+  `runs/README.rst`, section 2; the flow's own hold check of the partition
+  inputs read -0.077 ns on 28 endpoints of T46, stricter than sign-off
+  (+0.063 ns) and flat timing (+0.063 ns), which passed.
 
 ## Release 1.3
 
