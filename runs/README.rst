@@ -498,3 +498,25 @@ figure.
 Trial 17 passed all nine steps. With the default 12 cores on an idle
 machine the run was estimated at about 14 minutes from the trials' build
 times; that was not measured.
+
+For release 2.0 the ECO lane is retired, the step count is seven, and the
+top's function run builds the extra bench ``apb_abandon_tb`` as well. Trial
+18 ran ``bash .ci/run`` in a clean clone of commit 935de45 beside the
+checkout, with an empty HOME and the default of 12 cores, on an idle
+machine (nothing else ran; 1-minute load 0.5 at its start). It passed all
+seven steps in 18 min 48 s, within the 20 minutes aimed at.
+
+.. table:: CI step times, in seconds, release 2.0
+
+   ==============  ===============
+   Step            Trial 18
+   ==============  ===============
+   top-function    1,123
+   part-function   1,028
+   part-flow       273
+   part-early      32
+   top-synth       34
+   own-sims        65
+   top-early       21
+   whole run       18 min 48 s
+   ==============  ===============

@@ -369,6 +369,8 @@ global placement and timing repair with its checks (`make ci-flow`), the
 project's own simulations on what CI builds (`make ci-sim`), and `signoff
 run --early` on the placed partition and the synthesized top, in three lanes
 side by side (seven steps). It ends with a line `ci: N passed, N failed`.
+At commit 935de45, on an idle machine with the default 12 cores, it passed
+all seven steps in 18 min 48 s (trial 18, `runs/README.rst`, section 3).
 
 ## Building
 
