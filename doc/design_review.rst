@@ -448,10 +448,10 @@ each for the reason given.
    =====  ===========================================  ========  ==============================================  ==============================
    Item   Failing case                                 Severity  Fix                                             Covered by
    =====  ===========================================  ========  ==============================================  ==============================
-   DR-70  the law SRAM's read at 6.25 ns: 5.49 ns      serious   the finding added the 5% derate to a delay      flat timing at 6.25 ns, slow
-          from clock to A_DOUT, a 0.27 ns wire                   that already holds it (5.494 ns is the derated  corner, law SRAM to word
-          buffer and the word register clocked                   arc), which leaves 0.17 ns for wire and skew    register, after the first
-          0.14 ns before the macro missed by                     instead of none; the word register stays at     tree and at sign-off
+   DR-70  the law SRAM's read at 6.25 ns: 5.49 ns      serious   the finding added the 5% derate to a delay      sign-off of run T46: the law
+          from clock to A_DOUT, a 0.27 ns wire                   that already holds it (5.494 ns is the derated  SRAM read is the top's worst
+          buffer and the word register clocked                   arc), which leaves 0.17 ns for wire and skew    path at +0.077 ns, with no
+          0.14 ns before the macro missed by                     instead of none; the word register stays at     multicycle path
           0.269 ns (run M1); the plan left the                   the macro's pins with no buffer, and the
           clock arrival to the first tree                        macro's clock arrival is set no later than the
                                                                  register's; a two-cycle read with a multicycle
@@ -460,10 +460,10 @@ each for the reason given.
           ``core_period`` without setting it, so                 created clock's period right after the clocks,  top in CI
           read_sdc would stop at 6.25 ns                         a line outside the reviewed diff, and every
                                                                  budget and bound follows it
-   DR-72  the partition's sum_w to sum_e path took     serious   the channel keeps 1.5% of the period instead    partition sign-off and the
-          4.615 ns inside against the 4.438 ns that              of 4.55%, because 40 um of wire takes a few     port budget table at 6.25 ns;
-          the budgets leave at 6.25 ns (-0.177 ns,               picoseconds; sum_w becomes 22.5% (1.406 ns)     flat partial-sum slack
-          run M1), while the flat chain met with                 and tx_w 47.7% (2.981 ns) of the period
+   DR-72  the partition's sum_w to sum_e path took     serious   the channel keeps 1.5% of the period instead    sign-off of C28 and the port
+          4.615 ns inside against the 4.438 ns that              of 4.55%, because 40 um of wire takes a few     budget table of T46 (every
+          the budgets leave at 6.25 ns (-0.177 ns,               picoseconds; sum_w becomes 22.5% (1.406 ns)     group met); flat partial-sum
+          run M1), while the flat chain met with                 and tx_w 47.7% (2.981 ns) of the period         slack +0.179 ns
           +0.212 ns, so the split was wrong
    DR-73  the specification's west-column segment of   serious   section 8 gives the measured split; the         the port budget table at
           0.6 ns disagrees with run M1: the sample               sample group 3 budget at ``u_part0``            6.25 ns, group 3 at
