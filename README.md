@@ -25,8 +25,10 @@ runs and their records are in `runs/`.
 **Release 2.0** (the 160 MHz grade) is closed in the working build and not
 yet released. Both levels gave SIGNOFF PASS at 6.25 ns with the `period_ns`
 goal met, in `signoff run --record` on runs C28 (partition, 29 passed) and
-T46 (top, 30 passed, DRC and LVS included), both at commit a29de52, and
-their figures are in `runs/signoff.csv`. The own checks passed on those
+T46 (top, 30 passed, DRC and LVS included), both built from the RTL and
+flow of commit a29de52 (the later commits add records, documents and the
+top's extra bench, which its sign-off ran), and their figures are in
+`runs/signoff.csv`. The own checks passed on those
 databases (`runs/c26-c27-grade.rst`, sections 7 and 8). The release run
 (`make release NUM_CORES=8` in a clean clone with an empty build folder),
 the views, bus plan, latency counts and integration notes rebuilt from it,
