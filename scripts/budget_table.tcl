@@ -278,7 +278,7 @@ The mean clock arrival at each partition's registers is listed below.
 [join $means "\n"]
     }]]
     close $channel
-    puts "budget_table: $misses groups miss their budget"
+    check [expr {$misses == 0}] groups "$misses port groups miss their budget in setup or hold"
     finish "table in $out"
 }
 

@@ -84,6 +84,7 @@ done
 step flat-timing  make flat-timing TOP_SPEF=$SPEF/rxbf_top_CORNER.spef PART_SPEF=$SPEF/rxbf_part_CORNER.spef
 step flat-timing-140 make flat-timing-140 TOP_SPEF=$SPEF/rxbf_top_CORNER.spef PART_SPEF=$SPEF/rxbf_part_CORNER.spef
 step bus-plan     make bus-plan TOP_SPEF=$SPEF/rxbf_top_CORNER.spef PART_SPEF=$SPEF/rxbf_part_CORNER.spef
+step budget-table make budget-table TOP_SPEF=$SPEF/rxbf_top_CORNER.spef PART_SPEF=$SPEF/rxbf_part_CORNER.spef
 step part-measure make part-measure
 step top-measure  make top-measure
 step fill-overlap make fill-overlap

@@ -63,6 +63,34 @@ foreach net [$block getNets] {
 puts "port_buffers: $feedthroughs feedthroughs buffered"
 
 # ------------------------------------------------------------------------------
+# Partial-sum inputs
+# ------------------------------------------------------------------------------
+# The placer put the input buffers of sum_w and cnt_w beside the adder, 530 to
+# 630 um east of their pins (run C28). That wire then counts against the west
+# neighbour's output, and the port budget table read 1.64 to 1.89 ns outside
+# against the 1.406 ns budget. A buf_8 at each pin takes the wire instead.
+set sum_driver [$db findMaster sg13g2_buf_8]
+set sum_inputs 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^(sum_w|cnt_w)\[} [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set iterms [$net getITerms]
+    set master [expr {[llength $iterms] == 1 ? [[[lindex $iterms 0] getInst] getMaster] : "NULL"}]
+    if {$master eq "NULL" || ![string match sg13g2_buf_* [$master getName]]} {
+        error "port_buffers: [$bterm getName] does not drive exactly one input buffer"
+    }
+    set inst [[lindex $iterms 0] getInst]
+    $inst swapMaster $sum_driver
+    lassign [::port_center $bterm] x y
+    $inst setLocation $x $y
+    incr sum_inputs
+}
+if {[$block findBTerm {sum_w[0]}] ne "NULL" && $sum_inputs != 29} {
+    error "port_buffers: $sum_inputs partial-sum input buffers, expected 29"
+}
+puts "port_buffers: $sum_inputs partial-sum input buffers at their pins"
+
+# ------------------------------------------------------------------------------
 # Input diodes
 # ------------------------------------------------------------------------------
 # Clock ports get theirs after the tree is built (post_cts.tcl), because the
