@@ -460,11 +460,13 @@ each for the reason given.
           ``core_period`` without setting it, so                 created clock's period right after the clocks,  top in CI
           read_sdc would stop at 6.25 ns                         a line outside the reviewed diff, and every
                                                                  budget and bound follows it
-   DR-72  the partition's sum_w to sum_e path took     serious   the channel keeps 1.5% of the period instead    sign-off of C28 and the port
-          4.615 ns inside against the 4.438 ns that              of 4.55%, because 40 um of wire takes a few     budget table of T46 (every
-          the budgets leave at 6.25 ns (-0.177 ns,               picoseconds; sum_w becomes 22.5% (1.406 ns)     group met); flat partial-sum
-          run M1), while the flat chain met with                 and tx_w 47.7% (2.981 ns) of the period         slack +0.179 ns
-          +0.212 ns, so the split was wrong
+   DR-72  the partition's sum_w to sum_e path took     serious   the channel keeps 1.5% of the period instead    sign-off of C28 (met); the port
+          4.615 ns inside against the 4.438 ns that              of 4.55%, because 40 um of wire takes a few     budget table of T46 missed
+          the budgets leave at 6.25 ns (-0.177 ns,               picoseconds; sum_w becomes 22.5% (1.406 ns)     sum_w outside (1.64 to 1.89 ns,
+          run M1), while the flat chain met with                 and tx_w 47.7% (2.981 ns) of the period         input buffers 530 to 630 um
+          +0.212 ns, so the split was wrong                                                                      inside), buffers at the pins
+                                                                                                                 from commit 818e5a5; flat
+                                                                                                                 partial-sum slack +0.179 ns
    DR-73  the specification's west-column segment of   serious   section 8 gives the measured split; the         the port budget table at
           0.6 ns disagrees with run M1: the sample               sample group 3 budget at ``u_part0``            6.25 ns, group 3 at
           path to ``u_part3`` took 5.979 ns, so the              (1.528 ns) is judged by the budget table, and   ``u_part0``; the bus plan's

@@ -238,6 +238,15 @@ slow corner), and flat timing across both levels with sign-off's SPEFs
 The sample bus has +0.456 ns in the flat session at 6.25 ns (run M1:
 +0.056 ns on release 1.3's layout), the partial-sum chain +0.179 ns and the
 focusing bits +3.25 ns. ``make budget-table`` with sign-off's SPEFs met
-every group of ``rxbf_part`` in all four positions at both corners
-(``doc/port_budgets.rst``). These runs are in the working build, not a
-release run; the release run of 2.0 is still to be made.
+every group of ``rxbf_part`` in all four positions at both corners except
+the partial sum and count inputs, which took 1.687, 1.885 and 1.636 ns
+outside at ``u_part1`` to ``u_part3`` against 1.406 ns (inside slack +0.96
+to +1.00 ns). The table step wrote the miss into ``doc/port_budgets.rst``
+but passed, and this record first said that every group was met. The cause
+is the place of the input buffers of ``sum_w`` and ``cnt_w``, which the
+placer had put beside the adder, 530 to 630 um east of their pins, so that
+the wire inside the partition (0.123 pF on ``sum_w[1]``) counts outside,
+where the table measures up to the first cell. From commit 818e5a5 each of
+these 29 inputs has a ``buf_8`` at its pin (``port_buffers.tcl``), and the
+table step fails on a missing group, as it did on the data of C28 and T46.
+These runs are in the working build, not a release run.

@@ -29,7 +29,10 @@ T46 (top, 30 passed, DRC and LVS included), both built from the RTL and
 flow of commit a29de52 (the later commits add records, documents and the
 top's extra bench, which its sign-off ran), and their figures are in
 `runs/signoff.csv`. The own checks passed on those
-databases (`runs/c26-c27-grade.rst`, sections 7 and 8). The release run
+databases (`runs/c26-c27-grade.rst`, sections 7 and 8), except the port
+budget table, which missed the partial sum and count inputs (table below);
+commit 818e5a5 puts their input buffers at the partition's pins, so the
+layout of C28 and T46 is not the one to be released. The release run
 (`make release NUM_CORES=8` in a clean clone with an empty build folder),
 the views, bus plan, latency counts and integration notes rebuilt from it,
 and the tag `v2.0` are still to be made. The figures below come from C28
@@ -53,7 +56,7 @@ and T46 unless the row names another run.
 | Mutants, coverage | sign-off's bars | 30 of 30 at each level (top control 19 of 20, 18 by the main bench alone); lines 98.5% and 99.5%, branches 98.2% and 99.4% | C28, T46 |
 | DRC, LVS | no violation | 0 at both levels; LVS passed | C28, T46 |
 | Stricter antenna deck | no failing shape | none over a limit and none that may stand, at either level | `make part-antenna-strict`, `make antenna-strict` |
-| Port budgets of `rxbf_part` | hold in all four positions | every group met at both corners at 6.25 ns | T46, `make budget-table` |
+| Port budgets of `rxbf_part` | hold in all four positions | every group met at both corners at 6.25 ns except the partial sum and count inputs at `u_part1` to `u_part3` (1.636 to 1.885 ns outside against 1.406 ns; input buffers 530 to 630 um inside the partition, at the pins from commit 818e5a5) | T46, `make budget-table` |
 | Spare cells | 26 groups a level, unused | partition 4,765 um2 (1.58%), top 4,344 um2 (1.27%), all unused | C28, T46 |
 | Power, typical corner, 160 MHz | no limit (an estimate for the chip) | top 218 mW with each partition counted with its own run; partition 46.9 mW | T46, C28 |
 
