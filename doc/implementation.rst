@@ -54,8 +54,8 @@ width, so the channels between partitions are unchanged.
 
 Each channel's SRAM sits in a corner of the core, flush with its edges. The
 macro pins lie along one long edge, so the southern pair is mirrored and the
-northern pair upright, and all pins face the middle band. The placement is
-listed below (in um).
+northern pair upright, and all pins face the middle band. The placement of
+run C28 is listed below (in um).
 
 .. table:: Partition SRAM placement
 
@@ -63,15 +63,15 @@ listed below (in um).
    Instance                   Orientation  Lower left            Upper right
    =========================  ===========  ====================  ===================
    ``u_ch0.u_sram.u_macro``   MX           (4.80, 3.78)          (424.75, 140.75)
-   ``u_ch1.u_sram.u_macro``   R0           (4.80, 872.29)        (424.75, 1009.26)
+   ``u_ch1.u_sram.u_macro``   R0           (4.80, 891.19)        (424.75, 1028.16)
    ``u_ch2.u_sram.u_macro``   MX           (575.09, 3.78)        (995.04, 140.75)
-   ``u_ch3.u_sram.u_macro``   R0           (575.09, 872.29)      (995.04, 1009.26)
+   ``u_ch3.u_sram.u_macro``   R0           (575.09, 891.19)      (995.04, 1028.16)
    =========================  ===========  ====================  ===================
 
 The rows are cut 20 um around every SRAM, so no cell stands in the halo and
 the routes into the macro pins have room. The read data registers are placed
 by the placer at the halo's edge in front of the pins. The middle band
-between the halos runs from y = 160.75 um to y = 852.29 um and holds the
+between the halos runs from y = 160.75 um to y = 871.19 um and holds the
 channel logic and every east-west bus. The two gaps between the SRAMs of one
 row, 150 um wide, also take cells.
 
@@ -97,13 +97,14 @@ across the die add up as follows.
 
 The partition origins are placed on the routing grid (0.48 um across,
 0.42 um up), so that each top pin lines up with the partition pin that it
-faces, and each channel is up to 0.48 um narrower than 40 um. The partitions
-occupy y = 408.24 um to 1,421.28 um. The strip below holds the four
-RM_IHPSG13_1P_256x64_c2_bm_bist macros along the south edge of the core, in
-MX with their pins facing north, with equal gaps of 256.48 um between them and
-beside the core edges, and the 274 um between the strip's macros and the
-partitions holds the strip logic. ``u_law_sram0`` and ``u_law_sram1`` (beam 0) lie in
-the west half, ``u_law_sram2`` and ``u_law_sram3`` (beam 1) in the east half.
+faces, and each channel is up to 0.48 um narrower than 40 um. The
+partitions occupy y = 408.24 um to 1,440.18 um (run T46). The strip below
+holds the four RM_IHPSG13_1P_256x64_c2_bm_bist macros along the south edge
+of the core, in MX with their pins facing north, with equal gaps of
+256.48 um between them and beside the core edges, and the 274 um between the
+strip's macros and the partitions holds the strip logic. ``u_law_sram0`` and
+``u_law_sram1`` (beam 0) lie in the west half, ``u_law_sram2`` and
+``u_law_sram3`` (beam 1) in the east half.
 The rows are cut 20 um around every macro. The channels beside the
 partitions then get rows back from 5 um out to the halo, 30 um of each
 40 um channel, because the clock tree places buffers at the partitions'
@@ -126,11 +127,11 @@ APB access, the commit and the read value cross the strip.
 
 The flow estimates wire parasitics with the platform's layer figures, except
 for the capacitance of Metal2 to Metal5, which ``flow/scripts/layer_rc.tcl``
-sets at both levels from a fit to sign-off's extraction of run T9
-(runs/rc-correlation.rst). The platform's figure for Metal5 was 0.40 times
-the extraction, so the strip's long Metal5 nets were repaired to a fraction
-of their load and missed slew and capacitance at sign-off. The partition
-used the platform's figures until release 1.2, when its 443 um net from the
+sets at both levels from a fit to sign-off's extraction of run T9 (run
+record RC Correlation of the Top). The platform's figure for Metal5 was 0.40
+times the extraction, so the strip's long Metal5 nets were repaired to a
+fraction of their load and missed slew and capacitance at sign-off. The
+partition used the platform's figures until release 1.2, when its 443 um net from the
 last adder gate into the east sum register was left at 1.69 ns of slew
 (runs C20 to C22, design review DR-63). The partition's repair at global
 route also aims setup at 0.25 ns and holds slew to 1.0 ns, a limit of the
@@ -156,7 +157,7 @@ pins are placed by edge as listed below.
                         interleaved in the same way in the middle, 196 pins at
                         a 3.36 um pitch
    West    Metal5       ``tx_w[63:0]``, ``sum_w``, ``cnt_w``, ``tx_w[127:64]``,
-                        157 pins at a 3.78 um pitch
+                        157 pins at a 4.2 um pitch
    East    Metal3       ``smp_e_data[i]`` level with ``smp_w_data[i]``,
                         ``smp_e_valid[g]`` level with ``smp_w_valid[g]``
    East    Metal5       ``tx_e``, ``sum_e`` and ``cnt_e`` level with their
@@ -199,6 +200,7 @@ straps of each grid are listed below.
    =========  ==========================  =========  ========  =======  =======
    partition  rows                        Metal1     0.44 um   rails
    partition  whole partition, pins       TopMetal1  4.0 um    60 um    15 um
+   partition  VSS, southern SRAM gap      TopMetal1  4.0 um    single   510 um
    partition  over each SRAM              Metal5     2.0 um    10 um    4 um
    top        rows                        Metal1     0.44 um   rails
    top        strip, columns, channels    TopMetal1  2.0 um    20 um    5 um
@@ -210,11 +212,16 @@ The SRAM supply pins run upright on Metal4, so the Metal5 straps of the macro
 grids cross them and are joined down to Metal4 and up to TopMetal1. The
 partition's TopMetal1 straps are its supply pins. At the top they are joined
 to the TopMetal2 straps by a macro grid with connections only, and the top's
-own TopMetal1 straps stop at the partition outlines. The IR-drop limit is
-1.5% for each level, as the specification states, and sign-off's static
-analysis passed it at both levels (runs C4 and T7). The law SRAMs' Metal5
-straps are 4 um wide at a 20 um pitch, because pdngen placed no TopVia1 in
-the 2 um by 2 um crossings of 2 um straps with the top's TopMetal1 straps.
+own TopMetal1 straps stop at the partition outlines. In the 150 um gap
+between the southern SRAMs the regular pattern leaves VDD two straps and VSS
+one, and the VSS drop rose to 0.247% there (run C24). One more VSS strap,
+midway between that VSS strap and the next VDD strap, gives each VSS rail in
+the gap a second via stack. The IR-drop limit is 1.5% for each level, as the
+specification states. Sign-off's static analysis gave the partition 0.058%
+on VDD and 0.063% on VSS (run C28), and the top 0.103% and 0.113% (run
+T46). The law SRAMs' Metal5 straps are 4 um wide at a 20 um pitch, because
+pdngen placed no TopVia1 in the 2 um by 2 um crossings of 2 um straps with
+the top's TopMetal1 straps.
 
 5 Clock tree
 ============
@@ -248,25 +255,38 @@ from its driver a buf_16 beside it (the macro tree's leaves for the
 partitions and the law word clock gates stood up to 1.2 mm away). The flow
 reports the worst clock-pin slew of each routed level at the slow, typical
 and fast corners (``make part-clock-slew``, ``make top-clock-slew``) before
-sign-off, against sign-off's 150 ps.
+sign-off, against sign-off's 150 ps. At the slow corner the worst was 86.5 ps
+in run C28 and 103.7 ps in run T46.
 
 After the tree, the hook reads the SDC again with the tree marked as built,
 so that the port budgets count from the mean clock arrival, and repairs setup
 and hold with the hold margin of each level (0.15 ns in the partition, where
 sign-off's extraction read the SRAM data pins up to 0.025 ns worse than the
-flow's, and 0.10 ns at the top). In the partition, ``sram_hold.tcl`` then
-puts a delay cell at each SRAM input with less than 0.30 ns of estimated
-hold slack before global routing, because the flow's repair could not reach
-those pins after routing (RSZ-0064), and ``part_route.tcl`` puts an
-antenna diode on each SRAM input net, or moves the net's tie cell, into the
-nearest row beyond the SRAM's pin edge, because the SRAM abstract carries no
-antenna values and the router therefore protects no SRAM pin (run C12). At
-the top the repair at global route
-fixes hold only below zero, because with the 0.10 ns margin its delay cells
-for hold misses that routing did not confirm cost the pixel path 1.5 ns
-(run T6), and ``block_diodes.tcl`` repairs slew, capacitance and fanout once
-more before global routing and puts delay cells at the law SRAMs' inputs
-short of hold.
+flow's, and 0.10 ns at the top). At both levels ``post_cts.tcl`` then
+removes chained rebuffer cells with ``post_repair.tcl``, as after the
+placement's repair. At 6.25 ns the tree stage's repair strung 92 of them in
+chains on the partition's ``sum_w`` inputs, with setup at -0.199 ns after
+it, and without them the same database gave -0.126 ns with hold unchanged
+(run C26).
+
+In the partition, ``sram_hold.tcl`` puts a delay cell at each SRAM input
+with less than 0.30 ns of estimated hold slack before global routing,
+because the flow's repair could not reach those pins after routing
+(RSZ-0064). ``sum_buffers.tcl`` then puts a buf_8 beside the driver of each
+partial-sum and count register that lies farther than 150 um from it, and
+marks the buffer dont_touch so that the repair keeps it. The registers are
+fenced at the east pins, so the last adder gate drives the whole wire to
+them. In run C27 sign-off read an xnor2_1 driving 89.6 fF at 1.16 ns of slew
+into ``sum_e[21]`` (setup -0.041 ns), where the flow had read a setup slack
+of +0.124 ns. Run C28 buffered 29 registers in this way. ``part_route.tcl``
+then puts an antenna diode on each SRAM input net, or moves the net's tie
+cell, into the nearest row beyond the SRAM's pin edge, because the SRAM
+abstract carries no antenna values and the router therefore protects no
+SRAM pin (run C12). At the top the repair at global route fixes hold only
+below zero, because with the 0.10 ns margin its delay cells for hold misses
+that routing did not confirm cost the pixel path 1.5 ns (run T6), and
+``block_diodes.tcl`` repairs slew, capacitance and fanout once more before
+global routing and puts delay cells at the law SRAMs' inputs short of hold.
 
 6 Scan
 ======
@@ -346,8 +366,9 @@ the top cannot see this. Two steps now guard it, and both are kept:
   C18's final database, without the step, 104 inputs had a gate nearer the
   pin than the diode. The repair at global routing can still add a delay
   cell behind a pin, so ``make part-measure`` reports the same figure on the
-  final database. This protects the partition for any wire that the top
-  brings, as long as the router joins the diode on the pin's own metal.
+  final database, which in run C28 had its farthest diode 13.5 um from the
+  pin and no gate nearer. This protects the partition for any wire that the
+  top brings, as long as the router joins the diode on the pin's own metal.
 - At the top, ``flow/scripts/block_diodes.tcl`` puts a diode just outside
   the partition's edge beside each partition input that a top cell drives
   from 50 um or more (443 in run T35), so that a long top wire has its own
@@ -359,11 +380,13 @@ the top cannot see this. Two steps now guard it, and both are kept:
   database the 443 diodes were then legalized at most 30.5 um from their
   pins, where T35's had moved up to 185 um.
 
-The partition's step alone has not been measured against the stricter deck
-on a top GDS, and the top's step depends on the top's wire length, so the
-release keeps both. Each diode adds the load of one ``sg13g2_antennanp``
-input to its net, which the views (partition) and the top's timing carry;
-the port budget table is rebuilt from the release run.
+On the GDS of runs C28 and T46 the stricter deck found no shape over a limit
+and none that may stand, at either level. The partition's step alone has
+not been measured against the stricter deck on a top GDS, and the top's step
+depends on the top's wire length, so the release keeps both. Each diode
+adds the load of one ``sg13g2_antennanp`` input to its net, which the views
+(partition) and the top's timing carry, and the port budget table is rebuilt
+from the release run.
 
 7 Port budgets
 ==============
@@ -371,39 +394,46 @@ the port budget table is rebuilt from the release run.
 7.1 Partition
 -------------
 
-The partition budgets hold in all four positions. They split the 6.925 ns
-left after the 0.215 ns setup uncertainty, and the internal share of each
+The partition budgets hold in all four positions and in both grades. Each
+is a share of the ``clk`` period P, so that one layout serves both
+(specification, section 11). The constraints of mode func take P = 6.25 ns,
+and ``RXBF_PERIOD=7.14`` times the same layout as the 140 MHz grade. The
+budgets split the P - u left after the setup uncertainty u of 0.215 ns
+(6.925 ns at 7.14 ns, 6.035 ns at 6.25 ns), and the inside share of each
 segment is what the partition's own paths may take, derate and setup
 included. The sample bus follows the specification, section 8: a crossing
-takes 0.85 ns pin to pin and the path from ``smp_w_data`` to the sample
-register 2.6 ns. Group ``k`` of 48 sample bits (``smp_w_data[48k+47:48k]``)
-has ``k`` instances to cross before its own sample register, so it may arrive
+with its channel takes 0.119 P pin to pin (0.850 ns and 0.744 ns), and the
+path from ``smp_w_data`` to the sample register 0.364 P (2.599 ns and
+2.275 ns). Group ``k`` of 48 sample bits (``smp_w_data[48k+47:48k]``) has
+``k`` instances to cross before its own sample register, so it may arrive
 ``k`` crossings earlier than group 0 in the worst position. The budgets are
-listed below, as maximum delays against the mean clock arrival.
+listed below as maximum delays outside the partition against the mean clock
+arrival, rounded to the picosecond as in Margay-RXBF Interface, section 2.
 
 .. table:: Partition port budgets (func)
 
-   ==========================  =========  ==============  =====================
-   Ports                       Delay      Inside budget   Derivation
-   ==========================  =========  ==============  =====================
-   ``smp_w_data`` group k,     input      2.6 + 0.85k     4.325 - 0.85k
-   ``smp_w_valid[k]``
-   ``smp_e_data`` group k,     output     see crossing    2.6 + 0.85k
-   ``smp_e_valid[k]``
-   ``tx_w``                    input      3.3             3.3 + 0.325 channel
-   ``tx_e``                    output     3.3             6.925 - 3.3
-   ``sum_w``, ``cnt_w``        input      5.1             1.5 + 0.325 channel
-   ``sum_e``, ``cnt_e``        output     1.5             6.925 - 1.5
-   ``coarse``, ``apod``        input      4.425           2.5 from the strip
-   ``rst_n``                   input      4.425           2.5 from the register
-                                                          below the partition
-   ``foc_bits``                input      5.425           1.5 from the register
-                                                          below the partition
-   ``pos``                     input      6.925           0, tied at the top
-   ``delay_sat``               output     2.5             6.925 - 2.5
-   ``scan_in``                 input      1.85            6.925 - 1.85
-   ``scan_en``, ``scan_out``   both       3.57            50% of the period
-   ==========================  =========  ==============  =====================
+   ============================================  ====  ===============  ===========  ===========  ===============================================
+   Ports                                         Dir   Budget           140 MHz, ns  160 MHz, ns  Derivation
+   ============================================  ====  ===============  ===========  ===========  ===============================================
+   ``smp_w_data[47:0]``, ``smp_w_valid[0]``      in    P - u - 0.364 P  4.326        3.760        0.364 P inside to the sample register
+   ``smp_w_data[95:48]``, ``smp_w_valid[1]``     in    P - u - 0.483 P  3.476        3.016        one crossing of 0.119 P more
+   ``smp_w_data[143:96]``, ``smp_w_valid[2]``    in    P - u - 0.602 P  2.627        2.273        two crossings more
+   ``smp_w_data[191:144]``, ``smp_w_valid[3]``   in    P - u - 0.721 P  1.777        1.529        three crossings more
+   ``smp_e_data[47:0]``, ``smp_e_valid[0]``      out   0.364 P          2.599        2.275        group 0 of the next instance
+   ``smp_e_data[95:48]``, ``smp_e_valid[1]``     out   0.483 P          3.449        3.019        group 1 of the next instance
+   ``smp_e_data[143:96]``, ``smp_e_valid[2]``    out   0.602 P          4.298        3.763        group 2 of the next instance
+   ``tx_w``                                      in    0.477 P          3.406        2.981        0.462 P in the west neighbour, 0.015 P channel
+   ``tx_e``                                      out   P - u - 0.462 P  3.626        3.148        0.462 P inside from the clock
+   ``sum_w``, ``cnt_w``                          in    0.225 P          1.607        1.406        0.210 P in the west neighbour, 0.015 P channel
+   ``sum_e``, ``cnt_e``                          out   P - u - 0.210 P  5.426        4.723        0.210 P inside from the clock
+   ``coarse``, ``apod``, ``rst_n``               in    0.350 P          2.499        2.188        from the registers below the partition
+   ``foc_bits``                                  in    0.210 P          1.499        1.313        from the registers below the partition
+   ``pos``                                       in    0.25 ns          0.250        0.250        tie cell beside the pin
+   ``delay_sat``                                 out   P - u - 0.350 P  4.426        3.848        0.350 P inside from the clock
+   ``scan_in``                                   in    P - u - 1.85 ns  5.075        4.185        1.85 ns inside to the first scan flop
+   ``scan_en``, ``scan_out``                     both  0.50 P           3.570        3.125        half the period on each side
+   ``test_mode``                                 in    0                0.000        0.000        set before a test and then held
+   ============================================  ====  ===============  ===========  ===========  ===============================================
 
 Each group of 48 sample bits has a valid of its own, which takes the group's
 budgets, because it crosses the same instances through the same feedthrough
@@ -411,23 +441,37 @@ positions. In release 1.0 one valid pin fed each partition in turn and could
 hold no single budget pair, since the output of ``u_part0`` had to leave time
 for three more crossings (3.06 ns outside against 1.75 ns, run T20).
 
+A channel between instances is 40 um of wire, which takes a few picoseconds,
+so it keeps 0.015 P of each ``tx_w``, ``sum_w`` and ``cnt_w`` budget
+(0.107 ns and 0.094 ns), and the rest goes to the partition. The first
+constraints of release 2.0 kept 4.55% of the period for it, the share of the
+0.325 ns of releases 1.x, which at 6.25 ns left 4.438 ns inside for the path
+from ``sum_w``, where run M1 read 4.615 ns (design review DR-72). The
+partition now keeps 0.775 P - u from ``sum_w`` and ``cnt_w`` (5.319 ns and
+4.629 ns) and 0.523 P - u from ``tx_w`` (3.519 ns and 3.054 ns).
+
 The top's ``scan_in`` ports carry half the period outside as a port budget,
 and their wire from the south edge to a partition took up to 1.35 ns more
 (run T19), so a 50% split held in no position in mode func. The partition
 keeps 1.85 ns from ``scan_in`` to its first scan flop, where its own path
-took at most 1.70 ns, and the top the remaining 5.075 ns. In mode shift
-every scan port takes 50% of the 40 ns period on each side.
+took at most 1.70 ns, and the top the rest of P - u. That share does not
+scale with the period, so it is a larger part of 6.25 ns than of 7.14 ns. In
+mode shift the partition keeps the same 1.85 ns, so ``scan_in`` takes
+36.95 ns outside, the 40 ns period less that mode's setup uncertainty of
+1.2 ns and the 1.85 ns, and ``scan_en`` and ``scan_out`` take half the
+period, 20 ns, on each side.
 
 The reset reaches each partition from a register below it
 (``reset_stage``). In release 1.0 one net from the synchronizer served all
-four partitions, and ``u_part1`` took 2.515 ns outside against 2.5 ns. The
-register leaves the partition's 4.425 ns for its own reset tree and
-recovery unchanged.
+four partitions, and ``u_part1`` took 2.515 ns outside against its 2.5 ns.
+The register leaves the partition 0.650 P - u for its own reset tree and
+recovery (4.426 ns and 3.848 ns).
 
 The sum and count leave the partition from registers fenced within 40 um of
 their east pins (``part_floorplan.tcl``). Placed among the channel logic in
 release 1.0, their path to the pins took 0.15 to 0.22 ns more than the
-1.5 ns inside budget. The path into them from ``sum_w`` has 5.1 ns.
+1.5 ns inside budget of that release. The path into them from ``sum_w`` has
+the 0.775 P - u given above.
 
 Every minimum delay is 0, which
 checks hold against the earliest arrival. In shift mode the functional ports
@@ -437,8 +481,13 @@ tenth of it. The inputs are driven by ``sg13g2_buf_2`` and the outputs load
 
 The budgets are checked in all four positions by ``make budget-table`` with
 flat timing and sign-off's SPEF files, in setup at the slow corner and hold
-at the fast one. The table it writes is the Margay-RXBF partition port budget
-table (``doc/port_budgets.rst``).
+at the fast one, and the table that it writes is the port budget table
+(rxbf_part Port Budgets). On the databases of runs C28 and T46 at 6.25 ns
+every group met its budget in hold. In setup every group met except the
+partial sum and count inputs of ``u_part1`` to ``u_part3``, which took
+1.636 to 1.885 ns outside against their 1.406 ns, while the partition's own
+paths from those pins had +0.961 ns or more of slack against the 4.629 ns
+inside. The whole partial-sum chain had +0.179 ns in flat timing (run T46).
 
 For hold the partition promises only that an output changes no earlier than
 its clock arrival at its registers, and asks only that an input changes no
@@ -458,13 +507,16 @@ left setup at -1.10 ns after the clock tree (run T24).
 7.2 Top
 -------
 
-The top budgets are the specification's: ADC input 40%, transmit input and
-output 50%, pixel output 45%, law stream 50%, APB 50% of the ``pclk``
-period, and scan 50% of the period of the clock of each chain. In shift mode
-every port takes 50% of 40 ns. ``rst_n`` and ``presetn`` are asynchronous and
-keep only a bound of 7.14 ns with no hold check. So do the paths between
-``clk`` and ``pclk``, which cross only through the APB handshake's two-stage
-synchronizers with held data.
+The top budgets are the specification's, as shares of the period of each
+port's clock: ADC input 40%, transmit input and output 50%, pixel output
+45%, law stream 50%, APB 50% of the ``pclk`` period, and scan 50% of the
+period of the clock of each chain. Margay-RXBF Interface, section 1, gives
+them for both grades. In shift mode every port takes 50% of 40 ns.
+``rst_n`` and ``presetn`` are asynchronous and keep only a bound of one
+``clk`` period with no hold check, 7.14 ns or 6.25 ns by grade in mode func
+and 6.25 ns in mode shift. So do the paths between ``clk`` and ``pclk``,
+which cross only through the APB handshake's two-stage synchronizers with
+held data.
 
 The port budgets count from the mean clock arrival of the registers that a
 layout shows: at the top its own, in flat timing of both levels all of them.
@@ -556,11 +608,27 @@ inside its outline (section 11).
 =========
 
 The results of each run, with their worst paths and the changes that
-followed, are kept in the run records. The latest routed runs of both levels
-are listed in the run table and the README. The partition's figures are
-sign-off's. The top's timing rests on the partition's Liberty views, which
-leave out paths inside the partition, so flat timing across both final
-netlists (``make flat-timing``) is reported beside it.
+followed, are kept in the run records. The latest routed runs of both levels,
+C28 and T46 at 6.25 ns, are listed in the run table and the README. The
+partition's figures are sign-off's. The top's timing rests on the
+partition's Liberty views, which leave out paths inside the partition, so
+flat timing across both final netlists (``make flat-timing``) is reported
+beside it, and ``make flat-timing-140`` times the same layout in mode func at
+7.14 ns for the 140 MHz grade. The timing of runs C28 and T46 is listed
+below, setup at the slow corner and hold at the fast one, with sign-off's
+SPEF files in the flat sessions.
+
+.. table:: Timing of runs C28 and T46
+
+   ==============================================  ==========  ==========
+   Check                                           Setup       Hold
+   ==============================================  ==========  ==========
+   partition sign-off, 6.25 ns (run C28)           +0.137 ns   +0.080 ns
+   top sign-off, 6.25 ns (run T46)                 +0.077 ns   +0.063 ns
+   flat across both levels, func, 6.25 ns          +0.077 ns   +0.063 ns
+   flat across both levels, shift, 40 ns           +0.821 ns   +0.063 ns
+   flat across both levels, func, 7.14 ns          +0.967 ns   +0.063 ns
+   ==============================================  ==========  ==========
 
 10 Spare cells
 ==============
@@ -640,10 +708,13 @@ specification's 52% by 4 points, while its outline stays the locked one.
 2% would not buy a second group within reach of any region, and under 1%
 would leave regions of the partition with one group.
 In the release run of 1.2 (runs C24 and T39, ``make part-measure`` and
-``make top-measure``) the spares are 390 cells and 1.63% of the partition's
+``make top-measure``) the spares were 390 cells and 1.63% of the partition's
 routed cell area (292,743 um2) and 382 cells and 1.32% of the top's
-(328,753 um2); the partition's utilization is 52.5% with them and 52.0%
-without.
+(328,753 um2), and the partition's utilization was 52.5% with them and 52.0%
+without. At 6.25 ns the same spares are 1.58% of the partition's routed cell
+area (301,546 um2, run C28) and 1.27% of the top's (342,657 um2, run T46),
+and the partition's utilization is 52.4% with them and 51.9% without, in
+the core of 271 rows (section 1.1).
 
 10.2 Ties and clock
 -------------------
@@ -698,8 +769,9 @@ flop's clock, on the clock root, or after the tree on a net that the root
 reaches through the tree's buffers), no output but a tie cell's connected,
 every spare fixed, and the share of the standard-cell area between 1% and
 2%. It passed on the placed and the final databases of release runs C24 and
-T39. The scan trace (``make part-scan-shift``, ``make top-scan-shift``)
-counts the spare flops apart from the flops that lack a scan input.
+T39, and on the placed databases of runs C28 and T46. The scan trace
+(``make part-scan-shift``, ``make top-scan-shift``) counts the spare flops
+apart from the flops that lack a scan input.
 ``check-floorplan-bad`` removes the east groups of the partition and clocks
 one spare flop from its tie net, and expects this item to fail on both. ``scripts/measure.tcl`` reports the cell count
 and area with and without the spares, and the partition's utilization
@@ -748,5 +820,7 @@ same deck finds the same 30,400 on T34's merged GDS, which has no diode
 step.
 ``make fill-overlap`` (``scripts/fill_overlap.py``) now measures the overlap
 of the top's fill with each partition's fill and metal on the merged GDS,
-layer by layer, and runs in ``make signoff``.
+layer by layer, and runs in ``make signoff``. On T46's merged GDS the top's
+fill put 16,016 TopMetal2 shapes over the partitions and overlapped no
+partition fill or metal on any layer.
 

@@ -240,7 +240,7 @@ first cell pin inside the partition for an input, and from the last cell pin
 inside to the capture edge for an output, with the setup uncertainty counted
 outside. The inside slack is what the partition's own paths leave against the
 budget. A path that passes through to an east pin is judged inside from the
-budget of its west pin to that of its east pin, the crossing of 0.85 ns. Both
+budget of its west pin to that of its east pin, the crossing of 0.119 of the period. Both
 figures come from the worst path through each pin, and each cell gives the
 worst pin of the group, as outside time and inside slack in ns. A group
 misses when the outside time exceeds its budget, or the inside slack is

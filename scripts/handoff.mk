@@ -13,13 +13,13 @@ HANDOFF_STA   := timeout $(STA_LIMIT) $(STA) -no_splash -threads $(NUM_CORES) -e
 # Views
 # ------------------------------------------------------------------------------
 # GDS, LEF, Liberty at three corners, netlist, SPEF at three corners and SDC
-# of both modes, for each level.
+# of both modes, and of mode func at the 140 MHz grade, for each level.
 VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func shift
 VIEW_FILES    = $(foreach level,rxbf_part rxbf_top, \
                   $(addprefix $(VIEWS)/$(level)/$(level), .gds .lef .v \
                     $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) \
-                    $(foreach mode,$(VIEW_MODES),_$(mode).sdc)))
+                    $(foreach mode,$(VIEW_MODES),_$(mode).sdc) _func_140.sdc))
 
 HANDOFF_TOP_LIBS = $(filter-out %/rxbf_part_slow.lib,$(TOP_SLOW)) $(PART_ABSTRACT)/rxbf_part_slow.lib
 
@@ -38,6 +38,10 @@ define level_sessions
 	    $(HANDOFF_RUN) -log $(VIEWS)/logs/$(1)_$$mode.log scripts/handoff_views.tcl > /dev/null || \
 	    { echo "views: $(1) $$mode failed, see $(VIEWS)/logs/$(1)_$$mode.log"; exit 1; }; \
 	done
+	@echo "views: $(1) func at 7.14 ns"
+	@VIEW_LEVEL=$(1) VIEW_MODE=func RXBF_PERIOD=7.14 VIEW_DB=$(2) VIEW_DIR=$(VIEWS)/$(1) $(3) \
+	  $(HANDOFF_RUN) -log $(VIEWS)/logs/$(1)_func_140.log scripts/handoff_views.tcl > /dev/null || \
+	  { echo "views: $(1) func at 7.14 ns failed, see $(VIEWS)/logs/$(1)_func_140.log"; exit 1; }
 endef
 
 .PHONY: views views-write

@@ -54,8 +54,14 @@ if {$mode ne ""} {
     read_sdc constraints/$level/$mode.sdc
     read_sdc constraints/$level/scan.sdc
     set_propagated_clock [all_clocks]
-    write_sdc -no_timestamp $views/${level}_$mode.sdc
-    puts "handoff_views: $views/${level}_$mode.sdc"
+
+    # The 140 MHz grade's SDC (RXBF_PERIOD=7.14) is written beside the default
+    set grade ""
+    if {[info exists ::env(RXBF_PERIOD)] && $::env(RXBF_PERIOD) eq "7.14"} {
+        set grade _140
+    }
+    write_sdc -no_timestamp $views/${level}_$mode$grade.sdc
+    puts "handoff_views: $views/${level}_$mode$grade.sdc"
     exit
 }
 
