@@ -298,6 +298,60 @@ remove_fillers
 global_route -start_incremental
 
 # ------------------------------------------------------------------------------
+# SRAM clocks
+# ------------------------------------------------------------------------------
+# A law SRAM's read takes 5.5 ns of the 6.25 ns at the slow corner, so its
+# clock must not arrive after the word registers'. post_cts.tcl hangs each
+# SRAM clock pin on the earliest leaf near it by the placement estimate,
+# and in run T47 u_law_sram2 came out 0.07 ns after the registers of
+# g_word[1] once routed, so its read missed by 0.08 ns. An SRAM whose read
+# is under the setup margin moves from its leaf net up to the net ahead of
+# the leaf's buffer, which arrives earlier by that buffer's delay. Its inputs
+# gain hold from that and lose setup, where they have nanoseconds to spare.
+set sram_clock_nets {}
+set sram_moves 0
+set fanout_limit 8
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || ![string match RM_IHPSG13_* [$master getName]]} continue
+    set paths [find_timing_paths -path_delay max -from [get_cells [$inst getName]] -group_path_count 1]
+    if {[llength $paths] == 0} continue
+    set slack [get_property [lindex $paths 0] slack]
+    if {$slack >= $eco(setup_margin)} continue
+    set clock_pin [$inst findITerm A_CLK]
+    set leaf [$clock_pin getNet]
+    set driver ""
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        puts "eco: [$inst getName] read at [format %.3f $slack] ns, its clock leaf has no buffer to pass"
+        continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    set sinks 0
+    foreach iterm [$parent getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr sinks
+        }
+    }
+    if {$sinks >= $fanout_limit} {
+        puts "eco: [$inst getName] read at [format %.3f $slack] ns, [$parent getName] has no room"
+        continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    dict set sram_clock_nets [$leaf getName] $leaf
+    dict set sram_clock_nets [$parent getName] $parent
+    incr sram_moves
+    puts [format "eco: %s read at %.3f ns, clock moved from %s to %s" \
+              [$inst getName] $slack [$leaf getName] [$parent getName]]
+}
+puts "eco: $sram_moves SRAM clock pins moved up the tree"
+
+# ------------------------------------------------------------------------------
 # Unbuffered input ports
 # ------------------------------------------------------------------------------
 # Each input port that meets a gate other than a buffer gets a buffer beside
@@ -421,6 +475,25 @@ set_dont_touch $cells
 repair_design -slew_margin $eco(margin) -cap_margin $eco(margin) -verbose
 unset_dont_touch $held
 unset_dont_touch $cells
+
+# A standard-cell output that repair_design leaves over its capacitance
+# limit gets a buf_8 beside it for all its loads. In run T47 the Q of
+# u_reg_file/u_coherence_group/read_value[0] stayed at its 0.30 pF limit
+# through both rounds, with repair_design reporting the violation and
+# inserting nothing.
+set cap_buffers 0
+foreach name [dict keys [dict get [misses] max_capacitance]] {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal]} continue
+    set box [$iterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}] \
+                      [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [get_pins $name]] \
+        -location $location -buffer_name eco_cap_buffer_$cap_buffers -net_name eco_cap_net_$cap_buffers
+    puts "eco: $name over its capacitance limit after repair_design, buffered"
+    incr cap_buffers
+}
+puts "eco: $cap_buffers outputs left over their capacitance limit buffered"
 # The spares keep their own dont_touch marks (spares.tcl), which the line
 # above lifted with every other net's.
 source $::env(RXBF_ROOT)/flow/scripts/spares.tcl
@@ -526,6 +599,7 @@ dict for {name kind} $changed {
         dict set touched [$net getName] $net
     }
 }
+set touched [dict merge $touched $sram_clock_nets]
 set destroyed 0
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
