@@ -321,10 +321,19 @@ foreach inst [$block getInsts] {
     set clock_pin [$inst findITerm A_CLK]
     set leaf [$clock_pin getNet]
     set driver ""
+    set branches 0
     foreach iterm [$leaf getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
+        } elseif {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]
+                  && [[[$iterm getInst] findITerm X] getNet] ne "NULL"} {
+            incr branches
         }
+    }
+    # A pin moved once (an earlier round) sits on a branch net, and stays
+    if {$branches} {
+        puts "eco: [$inst getName] read at [format %.3f $slack] ns, its clock is already on a branch net"
+        continue
     }
     if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
         puts "eco: [$inst getName] read at [format %.3f $slack] ns, its clock leaf has no buffer to pass"
