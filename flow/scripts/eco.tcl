@@ -479,6 +479,17 @@ foreach net $targets {
         lappend cells [get_cells -of_objects $pin]
     }
 }
+
+# Standard-cell outputs over their capacitance limit, with their loads
+set cap_misses {}
+foreach name [dict keys [dict get $found max_capacitance]] {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal]} continue
+    set net [get_nets -of_objects [get_pins $name]]
+    lappend cap_misses [list $name [get_full_name $net] \
+                            [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]]
+}
+
 set_dont_touch $held
 set_dont_touch $cells
 repair_design -slew_margin $eco(margin) -cap_margin $eco(margin) -verbose
@@ -488,21 +499,27 @@ unset_dont_touch $cells
 # A standard-cell output that repair_design leaves over its capacitance
 # limit gets a buf_8 beside it for all its loads. In run T47 the Q of
 # u_reg_file/u_coherence_group/read_value[0] stayed at its 0.30 pF limit
-# through both rounds, with repair_design reporting the violation and
-# inserting nothing.
+# through both rounds: repair_design reported the violation and inserted
+# nothing, and its own estimate of the net then read under the limit, so
+# the pins are taken from the extracted misses and judged by their loads.
 set cap_buffers 0
-foreach name [dict keys [dict get [misses] max_capacitance]] {
+foreach miss $cap_misses {
+    lassign $miss name net_name loads
+    set pin [get_pins $name]
+    set net [get_nets -of_objects $pin]
+    if {[get_full_name $net] ne $net_name
+        || [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] != $loads} continue
     set iterm [$block findITerm $name]
-    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal]} continue
     set box [$iterm getBBox]
     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}] \
                       [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]]
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [get_pins $name]] \
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
         -location $location -buffer_name eco_cap_buffer_$cap_buffers -net_name eco_cap_net_$cap_buffers
-    puts "eco: $name over its capacitance limit after repair_design, buffered"
+    puts "eco: $name over its capacitance limit, left by repair_design, buffered"
     incr cap_buffers
 }
 puts "eco: $cap_buffers outputs left over their capacitance limit buffered"
+
 # The spares keep their own dont_touch marks (spares.tcl), which the line
 # above lifted with every other net's.
 source $::env(RXBF_ROOT)/flow/scripts/spares.tcl
