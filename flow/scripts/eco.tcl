@@ -482,10 +482,14 @@ foreach net $targets {
 
 # Standard-cell outputs over their capacitance limit, with their loads
 set cap_misses {}
+# The report's names are unescaped, so the database's iterm is found
+# through the timer (findITerm missed read_value[0] in trial E3).
 foreach name [dict keys [dict get $found max_capacitance]] {
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal]} continue
-    set net [get_nets -of_objects [get_pins $name]]
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    set net [get_nets -of_objects $pin]
     lappend cap_misses [list $name [get_full_name $net] \
                             [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]]
 }
@@ -509,8 +513,7 @@ foreach miss $cap_misses {
     set net [get_nets -of_objects $pin]
     if {[get_full_name $net] ne $net_name
         || [llength [get_pins -quiet -of_objects $net -filter "direction==input"]] != $loads} continue
-    set iterm [$block findITerm $name]
-    set box [$iterm getBBox]
+    set box [[sta::sta_to_db_pin $pin] getBBox]
     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $microns}] \
                       [expr {([$box yMin] + [$box yMax]) / 2.0 / $microns}]]
     insert_buffer -buffer_cell sg13g2_buf_8 -net $net \
