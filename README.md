@@ -211,7 +211,14 @@ period (specification, section 11; Margay-RXBF Interface, sections 1 and
   cells removed after the tree stage's repair, a `buf_8` beside the driver
   of each partial-sum register, a second VSS strap in the partition's
   southern channel, the partition outline at 271 rows (1,000 um by
-  1,031.94 um, 52.4%) and the top at 4,450 um by 1,452.9 um.
+  1,031.94 um, 52.4%) and the top at 4,450 um by 1,452.9 um. After runs
+  C28 and T46: a `buf_8` at each partial-sum input pin of the partition
+  (the port budget table of T46 had missed those inputs, because their
+  buffers stood 530 to 630 um inside), and in the top's ECO stage an SRAM
+  whose read is under the setup margin takes its clock from the net ahead
+  of its leaf buffer (run T47 had missed by 0.087 ns on the read of
+  `u_law_sram2`), and an output left over its capacitance limit gets a
+  `buf_8` (record `runs/release-2.0.rst`, section 1).
 - Constraints: the channel's share of the partition's `sum_w` and `tx_w`
   budgets cut to 1.5% of the period (review finding DR-72).
 - Verification: the extra bench `tests/apb_abandon_tb.sv` catches mutant
