@@ -20,7 +20,7 @@ rxbf_top,bench_tx_latency_cycles,6
 rxbf_top,cell_area_um2,342657
 rxbf_top,core_area_um2,6.29922e+06
 rxbf_top,die_area_um2,6.4654e+06
-rxbf_top,excepted_endpoints,3602
+rxbf_top,excepted_endpoints,3606
 rxbf_top,exceptions,14
 rxbf_top,hold_slack_ns,0.062652
 rxbf_top,max_delays_ns,6.25
@@ -28,7 +28,7 @@ rxbf_top,period_ns,6.25
 rxbf_top,power_mw,217.592
 rxbf_top,setup_slack_ns,0.076936
 rxbf_top,synth_cells,8072
-rxbf_top,timed_endpoints,16176
+rxbf_top,timed_endpoints,16178
 rxbf_top,wire_length_um,1.87601e+06
 rxbf_top_eco,bench_pixels_per_cycle,1
 rxbf_top_eco,bench_rx_latency_cycles,18
