@@ -451,11 +451,13 @@ each for the reason given.
    DR-70  the law SRAM's read at 6.25 ns: 5.49 ns      serious   the finding added the 5% derate to a delay      sign-off of run T46: the law
           from clock to A_DOUT, a 0.27 ns wire                   that already holds it (5.494 ns is the derated  SRAM read is the top's worst
           buffer and the word register clocked                   arc), which leaves 0.17 ns for wire and skew    path at +0.077 ns, with no
-          0.14 ns before the macro missed by                     instead of none; the word register stays at     multicycle path
-          0.269 ns (run M1); the plan left the                   the macro's pins with no buffer, and the
-          clock arrival to the first tree                        macro's clock arrival is set no later than the
-                                                                 register's; a two-cycle read with a multicycle
-                                                                 path is the fallback if that does not reach
+          0.14 ns before the macro missed by                     instead of none; the word register stays at     multicycle path; run T47
+          0.269 ns (run M1); the plan left the                   the macro's pins with no buffer, and the        missed it by 0.08 ns with
+          clock arrival to the first tree                        macro's clock arrival is set no later than the  ``u_law_sram2`` clocked
+                                                                 register's; a two-cycle read with a multicycle  0.07 ns late, and from
+                                                                 path is the fallback if that does not reach     commit 89f6a61 the ECO moves
+                                                                                                                 such a clock up the tree
+                                                                                                                 (release run T48: +0.052 ns)
    DR-71  the top's SDC was said to read               serious   not adopted: ``core_period`` is set from the    signoff run --early on the
           ``core_period`` without setting it, so                 created clock's period right after the clocks,  top in CI
           read_sdc would stop at 6.25 ns                         a line outside the reviewed diff, and every

@@ -10,8 +10,11 @@ Margay-RXBF Integration Notes
 =======
 
 Margay-RXBF is the 16-channel receive beamformer of the flaw-detector ASIC,
-delivered as one hard macro ``rxbf_top`` in IHP SG13G2 with a core clock of
-140 MHz. It contains four instances of the hardened partition ``rxbf_part``
+delivered as one hard macro ``rxbf_top`` in IHP SG13G2. From release 2.0
+one layout serves two speed grades, with a core clock of 160 MHz (6.25 ns)
+or 140 MHz (7.14 ns), because every port budget is a share of the clock
+period and the 160 MHz grade is the harder case (Margay-RXBF Receive
+Beamformer, section 11). It contains four instances of the hardened partition ``rxbf_part``
 (``u_part0`` to ``u_part3``, west to east), the law memories and the top
 logic, and it is integrated as a single block with its own GDS, LEF and
 Liberty views. Its function is specified in the Margay-RXBF Receive
@@ -19,7 +22,7 @@ Beamformer specification, and its ports and registers in the Margay-RXBF
 Interface. This document gives what the chip needs to place, connect, time
 and program the block.
 
-The outline is a rectangle of 4,450 um by 1,434 um (specification,
+The outline is a rectangle of 4,450 um by 1,452.9 um (specification,
 section 6), the ``SIZE`` of the LEF view. The block is placed in R0, with its west edge facing
 the ADC interface block, its east edge facing the pulser drivers and the
 envelope detector, and its south edge facing the law source and the APB
@@ -80,9 +83,11 @@ shared as 1.5% for the partition and 1.5% for the top level, and sign-off
 measures each level with its supply taken at nominal on its own pins, so the
 whole 3% is taken inside the block. Any drop in the chip's grid up to the
 TopMetal2 pins comes on top of it and must be budgeted by the chip. The
-power of the block is 179 mW at the typical corner in run T39, an
-estimate, because the top level counts each partition with the power of its
-own run.
+power of the block is 219 mW at the typical corner with ``clk`` at
+160 MHz in run T48, an estimate, because the top level counts each
+partition with the power of its own run (47.1 mW in run C30).
+No figure was measured at 140 MHz, where the switching power of the ``clk``
+domain is lower in proportion to the clock.
 
 4 Clocks
 ========
@@ -95,20 +100,22 @@ Interface, section 5.2).
 
 .. table:: Clocks
 
-   ========  ============================  =========  ==========  =================  ================
-   Clock     Function                      Mode func  Mode shift  Setup uncertainty  Hold uncertainty
-   ========  ============================  =========  ==========  =================  ================
-   ``clk``   core clock, scan chains 0     7.14 ns    40 ns       0.215 ns (3%)      0.05 ns
-             to 15
-   ``pclk``  APB clock, scan chain 16      20 ns      40 ns       0.6 ns             0.05 ns
-   ========  ============================  =========  ==========  =================  ================
+   ========  ============================  ===================  ==========  =================  ================
+   Clock     Function                      Mode func            Mode shift  Setup uncertainty  Hold uncertainty
+   ========  ============================  ===================  ==========  =================  ================
+   ``clk``   core clock, scan chains 0     6.25 ns (160 MHz     40 ns       0.215 ns           0.05 ns
+             to 15                         grade) or 7.14 ns
+                                           (140 MHz grade)
+   ``pclk``  APB clock, scan chain 16      20 ns                40 ns       0.6 ns             0.05 ns
+   ========  ============================  ===================  ==========  =================  ================
 
 Both clocks are buffered inside the block. The Liberty view gives the
 insertion delay of each clock as ``min_clock_tree_path`` and
-``max_clock_tree_path`` on its clock pin, for ``clk`` 1.97 ns to 3.02 ns at the
-slow corner and 0.88 ns to 1.35 ns at the fast corner, and for ``pclk`` 0.38 ns
-to 0.40 ns and 0.17 ns to 0.19 ns, in run T39, so that the chip's tree can
-balance the block against its neighbours. These figures are estimates, because the
+``max_clock_tree_path`` on its clock pin, for ``clk`` 0.98 ns to 2.96 ns at the
+slow corner and 0.45 ns to 1.42 ns at the fast corner, and for ``pclk`` 0.39 ns to 0.40 ns
+and 0.18 ns to 0.19 ns, in run T48, so that the chip's tree can
+balance the block against its neighbours. The tree is the same in both
+grades. These figures are estimates, because the
 view counts each partition through its own Liberty view.
 
 5 Resets
@@ -166,25 +173,21 @@ shift both are held at 1, and both clocks run at 25 MHz (40 ns). While
    =========  ========  ================================================  ======
    Chain      Clock     Path                                              Flops
    =========  ========  ================================================  ======
-   0 to 15    ``clk``   ``scan_in[4p+j]``, chain j of ``u_part<p>``,      505
+   0 to 15    ``clk``   ``scan_in[4p+j]``, chain j of ``u_part<p>``,      518
                         top segment, ``scan_out[4p+j]`` (chain 4p + j)    to
-                                                                          507
+                                                                          519
    16         ``pclk``  ``scan_in[16]`` to ``scan_out[16]``               84
    =========  ========  ================================================  ======
 
 The chain lengths are those that ``make top-scan-shift`` traces and shifts
-through on the final netlists of runs C24 and T39 (1,402 flops in each
-partition, 8,182 in all with the top's).
+through on the final netlists of runs C30 and T48 (1,442 flops in each
+partition, 8,380 in all with the top's). The per-tap beam and phase
+registers of release 2.0 (Margay-RXBF Receive Beamformer, section 10) made
+each partition's chains longer than in release 1.3 (1,402 flops a partition).
 
-Release 1.3 holds ``LAW_END0`` and ``LAW_END1`` in two spare flops
-(``spare_16_flop`` and ``spare_17_flop``), which are plain flops on no
-chain. Scan can neither load nor observe them, so the stuck-at faults of the
-gates that set and clear them, and of the flops themselves, are reached
-only by functional patterns (a line with a short law, then a ``STATUS``
-read). Counted from the pins of the 16 cells of the change, that is 90 of
-their 102 pin faults; the other 12, on the two read multiplexers' select,
-``A1`` and output pins, lie between scan flops. No ATPG is run in this
-project, so these figures are counts of pins and not a fault simulation.
+From release 2.0 the ``LAW_END0`` and ``LAW_END1`` flops are ordinary scan
+flops of chain 6, so scan loads and observes them like the other
+``STATUS`` bits. In release 1.3 they were spare flops on no chain.
 
 8 Programming
 =============
@@ -236,37 +239,55 @@ cleared once a law has been committed.
 The block is timed with the budgets below at each edge, as maximum delays
 outside the block against the mean arrival of the clock at the block's own
 registers. The chip therefore times its side of each port against the
-block's clock insertion delay in the Liberty view. Every minimum delay is 0.
-Inputs are driven by ``sg13g2_buf_2`` and outputs load 15 fF, and a 5%
-derate applies to cells and wires.
+block's clock insertion delay in the Liberty view. The budgets of the
+``clk`` ports are shares of the period, so each grade has its own figures
+from the same layout. Every minimum delay is 0. Inputs are driven by
+``sg13g2_buf_2`` and outputs load 15 fF, and a 5% derate applies to cells
+and wires.
 
 .. table:: Port budgets, mode func
 
-   =====  ===========================================================  ========  ======  ==============================
-   Edge   Ports                                                        Clock     Dir     Delay outside the block
-   =====  ===========================================================  ========  ======  ==============================
-   West   ``adc_data``, ``adc_valid``                                  ``clk``   in      2.856 ns (40%)
-   West   ``tx_in``                                                    ``clk``   in      3.57 ns (50%)
-   East   ``tx_out``                                                   ``clk``   out     3.57 ns (50%)
-   East   ``pix_data``, ``pix_beam``, ``pix_valid``                    ``clk``   out     3.213 ns (45%)
-   South  ``law_data``, ``law_beam``, ``law_first``, ``law_last``,     ``clk``   in      3.57 ns (50%)
+   =====  ===========================================================  ========  ======  ============  ============  ============
+   Edge   Ports                                                        Clock     Dir     Share         160 MHz       140 MHz
+   =====  ===========================================================  ========  ======  ============  ============  ============
+   West   ``adc_data``, ``adc_valid``                                  ``clk``   in      40%           2.500 ns      2.856 ns
+   West   ``tx_in``                                                    ``clk``   in      50%           3.125 ns      3.570 ns
+   East   ``tx_out``                                                   ``clk``   out     50%           3.125 ns      3.570 ns
+   East   ``pix_data``, ``pix_beam``, ``pix_valid``                    ``clk``   out     45%           2.813 ns      3.213 ns
+   South  ``law_data``, ``law_beam``, ``law_first``, ``law_last``,     ``clk``   in      50%           3.125 ns      3.570 ns
           ``law_valid``
-   South  ``law_ready``                                                ``clk``   out     3.57 ns (50%)
-   South  ``apb_psel``, ``apb_penable``, ``apb_pwrite``,               ``pclk``  in      10.0 ns (50%)
+   South  ``law_ready``                                                ``clk``   out     50%           3.125 ns      3.570 ns
+   South  ``apb_psel``, ``apb_penable``, ``apb_pwrite``,               ``pclk``  in      50% of 20 ns  10.0 ns       10.0 ns
           ``apb_paddr``, ``apb_pwdata``
-   South  ``apb_prdata``, ``apb_pready``, ``apb_pslverr``              ``pclk``  out     10.0 ns (50%)
-   South  ``scan_en``, ``scan_in[15:0]``                               ``clk``   in      3.57 ns (50%)
-   South  ``scan_out[15:0]``                                           ``clk``   out     3.57 ns (50%)
-   South  ``scan_in[16]``                                              ``pclk``  in      10.0 ns (50%)
-   South  ``scan_out[16]``                                             ``pclk``  out     10.0 ns (50%)
-   South  ``rst_n``, ``presetn``                                       none      in      7.14 ns to the synchronizers,
-                                                                                         no hold check
-   =====  ===========================================================  ========  ======  ==============================
+   South  ``apb_prdata``, ``apb_pready``, ``apb_pslverr``              ``pclk``  out     50% of 20 ns  10.0 ns       10.0 ns
+   South  ``scan_en``, ``scan_in[15:0]``                               ``clk``   in      50%           3.125 ns      3.570 ns
+   South  ``scan_out[15:0]``                                           ``clk``   out     50%           3.125 ns      3.570 ns
+   South  ``scan_in[16]``                                              ``pclk``  in      50% of 20 ns  10.0 ns       10.0 ns
+   South  ``scan_out[16]``                                             ``pclk``  out     50% of 20 ns  10.0 ns       10.0 ns
+   South  ``rst_n``, ``presetn``                                       none      in      one period    6.25 ns       7.14 ns
+   =====  ===========================================================  ========  ======  ============  ============  ============
+
+The path from ``rst_n`` or ``presetn`` to its synchronizers is bounded by
+one ``clk`` period and has no hold check. The block meets these budgets
+with the slack below, from flat timing of
+both levels' final netlists with sign-off's parasitics (``make
+flat-timing`` and ``make flat-timing-140`` on the same databases).
+
+.. table:: Worst slack of each grade, mode func
+
+   ========  ==================  ==================  =====
+   Grade     Setup, slow corner  Hold, fast corner   Run
+   ========  ==================  ==================  =====
+   160 MHz   +0.052 ns           +0.061 ns           T48
+   140 MHz   +0.942 ns           +0.061 ns           T48
+   ========  ==================  ==================  =====
 
 In mode shift every port takes 20 ns, half of the 40 ns period. The SDC of
-each mode is delivered with the views (section 10). The budgets of the
-partition's ports in each of its four positions are in the port budget table
-of the hand-off.
+each mode is delivered with the views (section 10), and sets the 160 MHz
+grade. The 140 MHz grade is the same SDC with the ``clk`` period set to
+7.14 ns (``RXBF_PERIOD``), since every ``clk`` budget and bound follows the
+period. The budgets of the partition's ports in each of its four positions
+are in the port budget table of the hand-off.
 
 10 Hand-off views
 =================
@@ -276,56 +297,54 @@ flow of both levels to GDS first. Every Liberty view and SPEF file is written
 in a session of its own corner. The SPEF of the slow corner carries 1.12
 times the extracted capacitance and that of the fast corner 0.88 times, as
 sign-off times them. The netlists contain the antenna diodes, which the SPEF
-routes through, and leave out fill and decap cells. The views are listed
-below, in ``build/views/LEVEL``.
-
-Release 1.3 changes the top only. Its top views are written from the ECO's
-database by ``make TOP_VARIANT=eco views-write`` into
-``build/views_eco/rxbf_top``, from run T43, and differ from release 1.2's in
-the ``LAW_END`` logic of 16 spare cells and its wiring (``STATUS`` bits 5:4;
-the ports, pins, outline and every cell's place are the same). The
-partition's views are release 1.2's (run C25 repeats C24 exactly), and
-``build/views_eco/rxbf_part`` holds the same files. The run column below
-gives the run of release 1.3 that each view comes from; release 1.2's came
-from runs C24 and T39.
+routes through, and leave out fill and decap cells. One set of views serves
+both grades. Only the SDC of mode func differs, and it is written for each
+grade. The views are listed below, in ``build/views/LEVEL``, with the run of
+release 2.0 that each comes from. They come from the release run of commit
+ca98b4f, whose partition passed sign-off with the release bars and whose
+top failed only its comparison with the recorded figures (run record
+Margay-RXBF Release 2.0: Release Run, section 4), so they are not yet
+signed off.
 
 .. table:: Hand-off views
 
-   ===============================  ===============================  =========================  =====
+   ===============================  ===============================  =========================  ========
    View                             Files                            Make target                Run
-   ===============================  ===============================  =========================  =====
-   Top GDS                          ``rxbf_top.gds``                 ``views``                  T43
-   Top LEF                          ``rxbf_top.lef``                 ``views``                  T43
-   Top Liberty, slow, typical and   ``rxbf_top_slow.lib``,           ``views``                  T43
+   ===============================  ===============================  =========================  ========
+   Top GDS                          ``rxbf_top.gds``                 ``views``                  T48
+   Top LEF                          ``rxbf_top.lef``                 ``views``                  T48
+   Top Liberty, slow, typical and   ``rxbf_top_slow.lib``,           ``views``                  T48
    fast (estimates)                 ``rxbf_top_typ.lib``,
                                     ``rxbf_top_fast.lib``
-   Top netlist                      ``rxbf_top.v``                   ``views``                  T43
-   Top SPEF, slow, typical, fast    ``rxbf_top_CORNER.spef``         ``views``                  T43
-   Top SDC, modes func and shift    ``rxbf_top_func.sdc``,           ``views``                  T43
-                                    ``rxbf_top_shift.sdc``
-   Partition GDS                    ``rxbf_part.gds``                ``views``                  C25
-   Partition abstract (LEF)         ``rxbf_part.lef``                ``part-views``,            C25
+   Top netlist                      ``rxbf_top.v``                   ``views``                  T48
+   Top SPEF, slow, typical, fast    ``rxbf_top_CORNER.spef``         ``views``                  T48
+   Top SDC, mode func at 160 MHz,   ``rxbf_top_func.sdc``,           ``views``                  T48
+   mode func at 140 MHz, mode       ``rxbf_top_func_140.sdc``,
+   shift                            ``rxbf_top_shift.sdc``
+   Partition GDS                    ``rxbf_part.gds``                ``views``                  C30
+   Partition abstract (LEF)         ``rxbf_part.lef``                ``part-views``,            C30
                                                                      ``views``
-   Partition Liberty, slow,         ``rxbf_part_CORNER.lib``         ``part-views``,            C25
+   Partition Liberty, slow,         ``rxbf_part_CORNER.lib``         ``part-views``,            C30
    typical and fast                                                  ``views``
-   Partition netlist                ``rxbf_part.v``                  ``views``                  C25
-   Partition SPEF, slow, typical,   ``rxbf_part_CORNER.spef``        ``views``                  C25
+   Partition netlist                ``rxbf_part.v``                  ``views``                  C30
+   Partition SPEF, slow, typical,   ``rxbf_part_CORNER.spef``        ``views``                  C30
    fast
-   Partition SDC, modes func and    ``rxbf_part_func.sdc``,          ``views``                  C25
-   shift                            ``rxbf_part_shift.sdc``
-   Partition port budgets           ``doc/port_budgets.rst``         ``budget-table``           T43
-   Bus plan                         Margay-RXBF Bus Plan             ``bus-plan``               T43
-   Latency counts                   section 11                       ``latency-count``          T43
-   Stricter antenna check, top GDS  ``build/stachecks_eco/antenna``  ``antenna-strict``         T43
-   Stricter antenna check,          ``build/stachecks/``             ``part-antenna-strict``    C25
+   Partition SDC, as the top's      ``rxbf_part_func.sdc``,          ``views``                  C30
+                                    ``rxbf_part_func_140.sdc``,
+                                    ``rxbf_part_shift.sdc``
+   Partition port budgets           ``doc/port_budgets.rst``         ``budget-table``           T48
+   Bus plan                         Margay-RXBF Bus Plan             ``bus-plan``               T48
+   Latency counts                   section 11                       ``latency-count``          T48
+   Stricter antenna check, top GDS  ``build/stachecks/antenna``      ``antenna-strict``         T48
+   Stricter antenna check,          ``build/stachecks/``             ``part-antenna-strict``    C30
    partition GDS                    ``part_antenna``
-   ===============================  ===============================  =========================  =====
+   ===============================  ===============================  =========================  ========
 
 The partition abstract is used inside ``rxbf_top`` only, but it is handed
 over with its budgets. Its ports changed in two groups after release 1.0,
 as listed below; every other port keeps its name, width and budget. The
-budgets of every port are in the implementation notes, section 7.1, and the
-results in all four positions in the port budget table.
+budgets of every port are in the Margay-RXBF Interface, section 2, for both
+grades, and the results in all four positions in the port budget table.
 
 .. table:: Partition ports changed after release 1.0
 
@@ -333,10 +352,13 @@ results in all four positions in the port budget table.
    Port                    Dir     Release 1.0      Now
    ======================  ======  ===============  =====================================================
    ``smp_w_valid[3:0]``    in      ``smp_w_valid``  bit ``g`` is the valid of sample group ``g`` and takes
-                                                    that group's input budget, 4.325 to 1.775 ns
+                                                    that group's input budget, 3.760 to 1.529 ns at
+                                                    160 MHz (4.326 to 1.777 ns at 140 MHz)
    ``smp_e_valid[2:0]``    out     ``smp_e_valid``  ``smp_w_valid[3:1]``, unregistered, with the output
-                                                    budget of sample group ``g``, 2.6 to 4.3 ns
-   ``scan_in[3:0]``        in      3.57 ns          5.075 ns in mode func, 36.95 ns in mode shift
+                                                    budget of sample group ``g``, 2.275 to 3.763 ns at
+                                                    160 MHz (2.599 to 4.298 ns at 140 MHz)
+   ``scan_in[3:0]``        in      3.57 ns          4.185 ns in mode func at 160 MHz (5.075 ns at
+                                                    140 MHz), 36.95 ns in mode shift
    ======================  ======  ===============  =====================================================
 
 The top's Liberty views are estimates, because they count each partition
@@ -354,7 +376,7 @@ the cycle in which the pixel of that sample index is at ``pix_data``, beyond
 the programmed focusing delay. The transmit latency runs from ``tx_in`` to
 ``tx_out``.
 
-.. table:: Latency, runs T39 and T43 (the same counts)
+.. table:: Latency, run T48
 
    =====================================  ==================  ==================  ==================
    Latency                                Bound               Top netlist count   Testbench
@@ -364,9 +386,10 @@ the programmed focusing delay. The transmit latency runs from ``tx_in`` to
    Transmit                               exactly 6 cycles    6                   6
    =====================================  ==================  ==================  ==================
 
-Release 1.0 had a receive latency of 17 cycles (beam 1) and 16 (beam 0),
-run T20. The east column's register of the final sum and count adds one
-cycle to both beams.
+The latencies are counted in cycles, so they are the same in both grades.
+Release 2.0 keeps those of release 1.3. Release 1.0 had a receive latency
+of 17 cycles (beam 1) and 16 (beam 0), run T20. The east column's register
+of the final sum and count adds one cycle to both beams.
 
 The pixel stream delivers one pixel per cycle during a line, beam 0 and beam
 1 alternating, with ``pix_valid``, ``pix_beam`` and ``pix_data`` at 0 in
@@ -398,15 +421,7 @@ clock root and was balanced by the tree; its ``RESET_B`` is tied low, so
 that it rests in reset, and a change reconnects ``D``, ``RESET_B`` and
 ``Q``. The spares are on no scan chain. The placement of each group and the
 reasons for the mix are in the Implementation Notes, section 10. In the
-final databases of runs C24 and T39 (``make part-measure``, ``make
-top-measure``) each partition holds 390 spare cells, 4,765 um2 or 1.63% of
-its standard-cell area, and the top 382, 4,344 um2 or 1.32% of its own.
-
-Release 1.3 uses 16 of the top's spare cells for the ``LAW_END`` bits: in
-strip group 15 a NAND2, two NOR2 (one of them the beam 0 event), in group 16
-the buffer, two NOR2, a NAND2, the a21oi, an inverter and the flop, in group
-17 a NAND2, the a21oi, an inverter, the flop and the mux2, and in group 18
-the mux2 (record of release 1.3, section 1.2). The other 288 spare gates
-and flops of the top, and every spare of the partition, are unused. The
-two used flops take ``RESET_B`` from the core reset and keep their clock
-pins on the tree.
+final databases of runs C30 and T48 (``make part-measure``, ``make
+top-measure``) each partition holds 390 spare cells, 4,765 um2 or 1.58% of its standard-cell area, and the top 382 spare cells, 4,344 um2 or 1.27% of its own standard-cell area.
+Every spare of both levels is unused in release 2.0, which carries release
+1.3's ``LAW_END`` logic in its RTL.

@@ -103,6 +103,10 @@ the kit's deck), or of the detailed router where no sign-off ran.
    T45    top     fe5cb69  6 final      not read    +0.045    0         +0.063     0          not read     not run
    C28    part    a29de52  6 final      16,036 syn  +0.137    0         +0.080     0          301,546      0
    T46    top     a29de52  6 final      8,072 syn   +0.077    0         +0.063     0          342,657      0
+   C29    part    818e5a5  6 final      16,036 syn  +0.176    0         +0.094     0          302,515      0 (router)
+   T47    top     818e5a5  6 final      8,072 syn   -0.087    -0.36     -0.090     0          342,468      0 (router)
+   C30    part    ca98b4f  6 final      16,036 syn  +0.064    0         +0.077     0          302,515      0
+   T48    top     ca98b4f  6 final      8,072 syn   +0.052    0         +0.057     0          342,566      0
    =====  ======  =======  ===========  ==========  ========  ========  =========  =========  ===========  ==========
 
 Runs P3 to C27 are release 2.0's at 6.25 ns (``c26-c27-grade.rst``); their
@@ -111,6 +115,14 @@ databases at 6.25 ns without a flow run. T44 ran on 4 threads in a build
 folder of its own, on a partition placed there. C27's, C28's and T46's
 figures are their sign-off runs' (DRC and LVS included); T45's slack is
 that of ``signoff run --only timing``, on C27's views.
+
+Runs C29 and T47 are the first release run of 2.0, in a clean clone of
+818e5a5, stopped before the top's sign-off; their figures are the flow's
+own (T47's after its ECO rounds, hold by the flow's check of the partition
+inputs). Runs C30 and T48 are the release run of 2.0, ``make release`` in
+a clean clone of ca98b4f, with ``signoff run --release`` at both levels;
+C30 repeats C29 exactly and T48 repeats T47 up to its ECO stage
+(``release-2.0.rst``).
 
 Run T19 is the ECO and final stages of 4b187c5 on T17's routed database in
 the working build, with ``signoff run --only electrical,slack,record``.
@@ -504,19 +516,23 @@ top's function run builds the extra bench ``apb_abandon_tb`` as well. Trial
 18 ran ``bash .ci/run`` in a clean clone of commit 935de45 beside the
 checkout, with an empty HOME and the default of 12 cores, on an idle
 machine (nothing else ran; 1-minute load 0.5 at its start). It passed all
-seven steps in 18 min 48 s, within the 20 minutes aimed at.
+seven steps in 18 min 48 s, within the 20 minutes aimed at. Trial 19 ran
+at commit df53b6a (the partial-sum input buffers, which ``ci-flow``
+places) with ``CI_CORES=6`` beside the release run of ca98b4f on 8
+threads, and passed all seven steps in 40 min 22 s, a loaded machine's
+time and not the idle figure.
 
 .. table:: CI step times, in seconds, release 2.0
 
-   ==============  ===============
-   Step            Trial 18
-   ==============  ===============
-   top-function    1,123
-   part-function   1,028
-   part-flow       273
-   part-early      32
-   top-synth       34
-   own-sims        65
-   top-early       21
-   whole run       18 min 48 s
-   ==============  ===============
+   ==============  ===============  ===============
+   Step            Trial 18         Trial 19
+   ==============  ===============  ===============
+   top-function    1,123            2,416
+   part-function   1,028            2,208
+   part-flow       273              424
+   part-early      32               46
+   top-synth       34               54
+   own-sims        65               118
+   top-early       21               30
+   whole run       18 min 48 s      40 min 22 s
+   ==============  ===============  ===============
