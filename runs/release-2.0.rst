@@ -128,8 +128,8 @@ insertion delay, as in T46 (-0.077 ns), where sign-off and flat timing read
 commit ca98b4f with the locked files as committed and an empty build
 folder, from 01:01 UTC on 2026-12-27: 85 min of flow (partition 26 min,
 top 59 min, with a CI trial beside it for 40 min), then the sign-off runs
-(partition 38 min, top 44 min) and the own checks, of which ``make fill-overlap`` and the floorplan
-checks were still running when this record was written (excerpts
+(partition 38 min, top 44 min) and the own checks, and ended at 04:35 with ``signoff: 17 passed, 2
+failed`` (the top's sign-off and the port budget table; excerpts
 ``runs/excerpts/c30_signoff_summary.txt`` and ``t48_signoff_summary.txt``).
 
 - C30, the partition: the final netlist is C29's file (same MD5). SIGNOFF
@@ -197,8 +197,10 @@ databases, are listed below.
    ``make part-antenna-strict``,        partition: no gate shape over a limit; top: 0
    ``make antenna-strict``              that fail, 4 at a ratio of 201.0 that may stand
                                         (at most 220), at (109.64, 571.80 to 573.76) um
-   ``make fill-overlap``, floorplan     still running when this record was written
-   checks
+   ``make fill-overlap``                passed, no overlap on any metal (16,016 top
+                                        TopMetal2 fill shapes over the partitions)
+   ``make check-floorplan``,            passed; top: 17 of 17 chains, 2,612 scan flops,
+   ``make top-check-floorplan``         26 of 26 spare groups
    ===================================  ===================================================
 
 After the release run, in its clone: ``make views-write NUM_CORES=4`` wrote

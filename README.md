@@ -33,11 +33,11 @@ alone: 30 checks passed, among them `goals` (`period_ns` 6.25), `levels`,
 `excepted_endpoints` read 3,606 against the 3,602 recorded from run T46,
 because the ECO stage of T48 differs from T46's (`runs/signoff.csv` had not
 been recorded again after the ECO changes of section 1 of that record).
-Of the own checks of the run, the port budget table failed on one group
-(below), and the clock-pin slew, scan shift, reset, latency counts, flat
-timing in both modes and grades, bus plan, measurements and the stricter
-antenna deck passed; the fill overlap and floorplan checks were still
-running at this commit. The
+The run ended with `signoff: 17 passed, 2 failed` (the top's sign-off
+and the port budget table, which failed on one group, below); the
+clock-pin slew, scan shift, reset, latency counts, flat timing in both
+modes and grades, bus plan, measurements, fill overlap, floorplan checks
+and the stricter antenna deck passed. The
 figures below come from C30 and T48 unless the row names another run.
 
 | Target | Specification | Measured | Run |
