@@ -3,6 +3,8 @@
 # ==============================================================================
 
 SHELL     := /bin/bash
+# A recipe that pipes a check into tee or grep ends with the check's status.
+.SHELLFLAGS := -o pipefail -c
 NUM_CORES := 8
 BUILD     ?= build
 RTL_DIR   ?= rtl
@@ -208,13 +210,14 @@ top-report: top-repair
 	grep -A10 "GRT-0096" $(TOP)/placed_report.txt
 
 # Worst clock-pin slew of each routed level at the slow, typical and fast
-# corners, one session a corner, with the flow's extraction
+# corners, one session a corner, with the flow's extraction. A pin over
+# 150 ps at any corner fails the target.
 define clock_slew
-	@set -o pipefail; for corner in slow typ fast; do \
+	@{ status=0; for corner in slow typ fast; do \
 	  SLEW_CORNER=$$corner SLEW_MACROS="$(2)" SLEW_VIEWS=$(3) SLEW_DB=$(1)/6_final.odb \
 	  SLEW_SDC=$(1)/6_final.sdc SLEW_SPEF=$(1)/6_final.spef \
-	    $(RUN_OPENROAD) flow/scripts/clock_slew.tcl | grep "^clock_slew" || exit 1; \
-	done | tee $(4)
+	    $(RUN_OPENROAD) flow/scripts/clock_slew.tcl | grep "^clock_slew" || status=1; \
+	done; exit $$status; } | tee $(4)
 endef
 
 .PHONY: part-clock-slew top-clock-slew

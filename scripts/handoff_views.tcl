@@ -82,10 +82,11 @@ puts "handoff_views: $views/${level}_$corner.spef"
 # ------------------------------------------------------------------------------
 if {$level eq "rxbf_top"} {
     # write_timing_model counts an input's driving cell into every arc, so the
-    # constraints are read with set_driving_cell left out.
+    # constraints are read with set_driving_cell left out, and in mode views,
+    # which leaves scan_en free so that the view carries its checks.
     proc set_driving_cell {args} {}
     set ::clock_tree_built 1
-    set ::env(RXBF_MODE) func
+    set ::env(RXBF_MODE) views
     read_sdc constraints/rxbf_top/func.sdc
     read_sdc constraints/rxbf_top/scan.sdc
     set_propagated_clock [all_clocks]

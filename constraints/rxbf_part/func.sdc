@@ -5,7 +5,8 @@
 # The physical flow reads this file with RXBF_MODE=flow, which leaves the scan
 # controls free so that shift paths get hold repair too. The partition's
 # timing views are written with RXBF_MODE=views, without drivers, which the
-# views would otherwise count into every arc.
+# views would otherwise count into every arc, and with scan_en free, so that
+# they carry its setup and hold checks.
 set mode func
 if {[info exists ::env(RXBF_MODE)]} {
     set mode $::env(RXBF_MODE)
@@ -44,9 +45,11 @@ set_timing_derate -late  1.05 -net_delay
 # ------------------------------------------------------------------------------
 # Mode control
 # ------------------------------------------------------------------------------
-if {$mode ne "flow"} {
+if {$mode eq "func"} {
     # Functional mode: scan shift and the test bypasses are off.
     set_case_analysis 0 [get_ports {scan_en test_mode}]
+} elseif {$mode eq "views"} {
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # ------------------------------------------------------------------------------

@@ -27,7 +27,8 @@ set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 
 # The flow times the scan controls at the core period. scan_en settles within
 # a shift period (40 ns, five core periods), so its paths take five cycles
-# there; sign-off holds it by case analysis in func and at 40 ns in shift.
+# there, with the hold check of one cycle. Sign-off holds it by case analysis
+# in func and times it in shift, at half the 40 ns period.
 if {[info exists ::env(RXBF_MODE)] && $::env(RXBF_MODE) eq "flow"} {
     set_multicycle_path 5 -setup -from [get_ports scan_en]
     set_multicycle_path 4 -hold  -from [get_ports scan_en]

@@ -3,13 +3,15 @@
 # ==============================================================================
 
 # The physical flow reads this file with RXBF_MODE=flow, which leaves the scan
-# controls free so that shift paths get hold repair too.
+# controls free so that shift paths get hold repair too. The top's timing
+# views are written with RXBF_MODE=views, with scan_en free, so that they
+# carry its setup and hold checks.
 set mode func
 if {[info exists ::env(RXBF_MODE)]} {
     set mode $::env(RXBF_MODE)
 }
-if {$mode ni {func flow}} {
-    error "func.sdc: RXBF_MODE is $mode, expected func or flow"
+if {$mode ni {func flow views}} {
+    error "func.sdc: RXBF_MODE is $mode, expected func, flow or views"
 }
 
 # ------------------------------------------------------------------------------
@@ -48,6 +50,8 @@ set_timing_derate -late  1.05 -net_delay
 if {$mode eq "func"} {
     # Functional mode: scan shift and the test bypasses are off.
     set_case_analysis 0 [get_ports {scan_en test_mode}]
+} elseif {$mode eq "views"} {
+    set_case_analysis 0 [get_ports test_mode]
 }
 
 # ------------------------------------------------------------------------------

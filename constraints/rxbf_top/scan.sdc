@@ -33,10 +33,27 @@ set_input_delay  {*}$apb -min 0.0 [get_ports {scan_in[16]}]
 set_output_delay {*}$apb -max $apb_scan [get_ports {scan_out[16]}]
 set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[16]}]
 
+# scan_en reaches the registers of both clocks, and the tester sets it in
+# step with each. So it takes its budget against pclk too, and each clock's
+# registers are timed from that clock's delay alone: timed from the other
+# clock's, its path would fall under the bound between the clocks below,
+# which is meant for the synchronized crossings and would read the 20 ns
+# outside against 6.25 ns in mode shift. Mode func holds scan_en by case
+# analysis, and the top's timing views (mode views) are written with it
+# free.
+set scan_mode [expr {[info exists ::env(RXBF_MODE)] ? $::env(RXBF_MODE) : "func"}]
+if {$scan_mode in {shift views}} {
+    set_input_delay {*}$apb -max $apb_scan -add_delay [get_ports scan_en]
+    set_input_delay {*}$apb -min 0.0 -add_delay [get_ports scan_en]
+    set_false_path -from [get_clocks clk]  -through [get_ports scan_en] -to [get_clocks pclk]
+    set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+}
+
 # The flow times the scan controls at the core period. scan_en settles within
 # a shift period (40 ns, five core periods), so its paths take five cycles
-# there; sign-off holds it by case analysis in func and at 40 ns in shift.
-if {[info exists ::env(RXBF_MODE)] && $::env(RXBF_MODE) eq "flow"} {
+# there, with the hold check of one cycle. Sign-off holds it by case analysis
+# in func and times it in shift, at half the 40 ns period.
+if {$scan_mode eq "flow"} {
     set_multicycle_path 5 -setup -from [get_ports scan_en]
     set_multicycle_path 4 -hold  -from [get_ports scan_en]
 

@@ -21,8 +21,10 @@ set_timing_derate -late  1.05 -net_delay
 # ------------------------------------------------------------------------------
 # Mode control
 # ------------------------------------------------------------------------------
-# Shift mode: every register shifts and the test bypasses are on.
-set_case_analysis 1 [get_ports {scan_en test_mode}]
+# Shift mode: the test bypasses are on. scan_en is left free, so that its
+# paths to the scan flops and clock gates are timed against its budget, and
+# every register is timed both shifting and capturing.
+set_case_analysis 1 [get_ports test_mode]
 
 # ------------------------------------------------------------------------------
 # Drivers and loads

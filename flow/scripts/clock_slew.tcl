@@ -54,3 +54,7 @@ foreach offender [lrange [lsort -real -decreasing -index 0 $offenders] 0 9] {
 }
 puts [format "clock_slew %s: worst %.1f ps at %s, %d of %d clock pins over %.0f ps" \
           $corner [expr {$worst * 1000.0}] $worst_pin $over $pins [expr {$limit * 1000.0}]]
+if {$over > 0} {
+    puts "clock_slew $corner: FAIL"
+    exit 1
+}

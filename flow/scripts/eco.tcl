@@ -308,6 +308,11 @@ global_route -start_incremental
 # is under the setup margin moves from its leaf net up to the net ahead of
 # the leaf's buffer, which arrives earlier by that buffer's delay. Its inputs
 # gain hold from that and lose setup, where they have nanoseconds to spare.
+# The net ahead spans several leaves, and in run T48 the move left
+# u_law_sram3's clock pin at 195 ps of slew at the slow corner, over the
+# 150 ps limit, so a pin moves only where that net's slew at the leaf buffer
+# leaves the SRAM's pin and wire 30 ps.
+set eco(sram_clock_slew) [setting ECO_SRAM_CLOCK_SLEW 0.12]
 set sram_clock_nets {}
 set sram_moves 0
 set fanout_limit 8
@@ -348,6 +353,12 @@ foreach inst [$block getInsts] {
     }
     if {$sinks >= $fanout_limit} {
         puts "eco: [$inst getName] read at [format %.3f $slack] ns, [$parent getName] has no room"
+        continue
+    }
+    set feed_slew [get_property [get_pins [$driver getName]/A] slew_max]
+    if {$feed_slew > $eco(sram_clock_slew)} {
+        puts [format "eco: %s read at %.3f ns, %s has %.3f ns of slew at %s" \
+                  [$inst getName] $slack [$parent getName] $feed_slew [$driver getName]]
         continue
     }
     $clock_pin disconnect

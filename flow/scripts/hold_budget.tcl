@@ -144,8 +144,8 @@ if {[llength $budget_parts] > 0} {
 # write_views.tcl), and sets the minimum delay of each input port that counts
 # from clk that much earlier, so that hold repair holds the ports to the flat
 # reference. Only the minimum side changes; sign-off reads the constraints
-# anew. scan_en and test_mode, which every sign-off mode holds by case
-# analysis, keep theirs. On T30's routed top with sign-off's parasitics the
+# anew. test_mode, which every sign-off mode holds by case analysis, keeps
+# its own. On T30's routed top with sign-off's parasitics the
 # estimate was 1.171 ns against 1.237 ns over the top's registers, and the
 # shift of 0.066 ns took adc_data[97] from +0.065 ns to -0.001 ns, where flat
 # timing read -0.002 ns.
@@ -224,7 +224,7 @@ proc ::hold_ports_to_flat_reference {parts} {
         }
         if {$clock ne "clk"} continue
         foreach port $ports {
-            if {$port in {scan_en test_mode}} continue
+            if {$port eq "test_mode"} continue
             set_input_delay $delay -clock clk -min -add_delay -reference_pin [get_pins $reference] [get_ports $port]
             incr shifted
         }
