@@ -143,7 +143,11 @@ After ``rst_n`` rises, the first
 sample can be accepted at the third rising edge of ``clk``, and
 ``law_ready`` rises at that edge. APB accesses complete with ``apb_pslverr``
 until the core's out-of-reset state has crossed into ``pclk``. After
-``presetn`` rises, the first access can start at the third ``pclk`` edge.
+``presetn`` rises, the setup phase of the first access can be sampled at the
+third ``pclk`` edge or later. An access whose setup phase is sampled at the
+third edge completes with ``apb_pslverr``, because ``presetn`` also clears
+the synchronizer that carries the core's reset state into ``pclk``, and one
+sampled at the fourth edge or later completes normally.
 
 6 Transmit bus at power-up
 ==========================
@@ -193,10 +197,10 @@ flops of chain 6, so scan loads and observes them like the other
 =============
 
 The laws and the configuration are written into shadow and pending copies
-and take effect together at a commit, so that a beam's coarse delays and its
-law always change on the same line. The register map is given in the
-Margay-RXBF Interface, section 6, and the law stream in section 4. The
-sequence below loads a new setting.
+and take effect together at a commit, so that a beam's coarse values and a
+law completed before the commit request take effect on the same line. The
+register map is given in the Margay-RXBF Interface, section 6, and the law
+stream in section 4. The sequence below loads a new setting.
 
 .. table:: Programming sequence
 
@@ -212,7 +216,8 @@ sequence below loads a new setting.
          per transfer at most every second cycle. ``law_beam`` is read with ``law_first``. A law
          that ends with ``law_last`` completes the beam's shadow bank, and ``SHADOW_FULL0`` or
          ``SHADOW_FULL1`` (``STATUS`` bits 8 and 9) reads 1.
-   4     Write 1 to ``CONTROL`` bit 0 to request the commit.
+   4     Once ``SHADOW_FULL0`` or ``SHADOW_FULL1`` reads 1 for each beam whose law was sent in
+         step 3, write 1 to ``CONTROL`` bit 0 to request the commit.
    5     Leave a gap of at least 17 cycles of ``clk`` between two accepted samples. The commit
          takes effect at the first edge at which it is pending and no sample has been accepted in
          the 16 cycles before, and the sample accepted at that edge already uses the new setting.

@@ -195,12 +195,16 @@ sample register captures the sample at the end of cycle ``c``. The sum and
 count for beam 0 of that sample are at ``sum_e`` and ``cnt_e`` in cycle
 ``c + 10 + pos``, and those for beam 1 in the cycle after. ``sum_w`` and
 ``cnt_w`` are added in the cycle before they leave at ``sum_e``, so instance
-``k`` takes the sums of instance ``k - 1`` in step with its own. ``tx_e`` in
-cycle ``c + 1`` equals ``tx_w`` in cycle ``c``. ``foc_bits`` is sampled at the
-end of the cycle in which ``smp_w_valid[0]`` is high for a sample ``n = 4m`` of
-the line, ``m >= 1``. ``coarse`` and ``apod`` are registered at the
-partition's pins, so a change at the end of cycle ``c`` is used from cycle
-``c + 1`` on. They change only at a commit, with the pipeline empty.
+``k`` takes the sums of instance ``k - 1`` in step with its own.
+``delay_sat[b]`` is high for one cycle, in cycle ``c + 2``, when a delay of
+beam ``b`` of the sample with ``smp_w_valid[0]`` high in cycle ``c`` is
+clamped at the line start or held at its largest, in one channel or several.
+``tx_e`` in cycle ``c + 1`` equals ``tx_w`` in cycle ``c``. ``foc_bits`` is
+sampled at the end of the cycle in which ``smp_w_valid[0]`` is high for a
+sample ``n = 4m`` of the line, ``m >= 1``. ``coarse`` and ``apod`` are
+registered at the partition's pins, so a change at the end of cycle ``c`` is
+used from cycle ``c + 1`` on. They change only at a commit, with the pipeline
+empty.
 
 3 Sample and pixel streams
 ==========================
@@ -255,8 +259,10 @@ when its target is a complete shadow bank. The target is the shadow bank of
 ``law_beam`` for a word with ``law_first``, and the shadow bank of the open
 law's beam for any other word of a framed law. A word for a complete shadow
 bank waits, with ``law_ready`` low, until a commit swaps that bank (section
-6.3). The held word is processed no earlier than the rising edge after the
-commit. A word outside a framed law never waits.
+6.3). The held word is processed at the rising edge after the commit. A word
+outside a framed law never waits. After ``rst_n`` the first SRAM of each
+beam's pair (``u_law_sram0`` for beam 0, ``u_law_sram2`` for beam 1) holds
+the active bank.
 
 4.3 Framing
 -----------
@@ -298,31 +304,35 @@ output, high for one cycle at the end of each access, with ``apb_prdata``
 (read data, 0 for a write) and ``apb_pslverr`` valid in that cycle. While the
 core is out of reset, an access completes within 8 ``pclk`` cycles of the
 start of its access phase. While the ``clk`` logic is in reset, every access
-completes with ``apb_pslverr`` in the cycle after its access phase starts, or
-within 3 cycles for an access that was already waiting.
+completes with ``apb_pslverr``, unless its acknowledge was seen before
+(section 5.4). ``apb_pready`` is then high in the cycle after the later of two
+``pclk`` edges: the first edge that samples its access phase (``apb_psel``
+and ``apb_penable`` high) and the third edge after ``rst_n`` falls.
 
 5.2 Handshake
 -------------
 
 The ``pclk`` side passes each access to the ``clk`` side with a four-phase
 request and acknowledge handshake. Each of the two signals crosses through a
-two-stage synchronizer. The held address, write data and direction registers
-have no reset and load only in the ``pclk`` edge at which the request rises,
-while request and synchronized acknowledge are both low. When the ``clk``
-side sees the synchronized request rise, each register group copies the held
-access into registers of its own, all in the same cycle. It performs the
+two-stage synchronizer. The request rises at the first ``pclk`` edge that
+samples ``apb_psel`` and ``apb_penable`` high with the synchronized
+acknowledge low. The held address, write data and direction registers have
+no reset and load only at that edge. When the ``clk`` side sees the
+synchronized request rise, each register group copies the held access into
+registers of its own, all in the same cycle. It performs the
 access in the next cycle, in which a write takes effect and the register
 values are read (from release 1.3, bits 5:4 of ``STATUS`` are read in the
 cycle after it, section 6.2). In the cycle after that it loads the read data and error
 registers (which have no reset) and raises the acknowledge. When the ``pclk``
 side sees the synchronized acknowledge, it completes the access and lowers the request.
-The ``clk`` side lowers the acknowledge once it sees the request low. A new
-request rises only while the synchronized acknowledge is low. A register
-``alive`` in the ``clk`` domain, cleared by the core reset and set in every
-cycle after it, crosses into ``pclk`` through a two-stage synchronizer. While
-its synchronized value is 0 the ``pclk`` side completes every access at once
-with ``apb_pslverr`` and lowers a waiting request, and the ``clk`` side never
-acknowledges.
+The ``clk`` side lowers the acknowledge once it sees the request low. A
+register ``alive`` in the ``clk`` domain, cleared by the core reset and set in
+every cycle after it, crosses into ``pclk`` through a two-stage synchronizer.
+While its synchronized value is 0 the ``pclk`` side completes every access at
+once with ``apb_pslverr``, raises no request and lowers a waiting request, and
+the ``clk`` side never acknowledges. An access that completes in this way
+without having raised its request has no effect. The outcome for an access
+whose request was already raised is given in section 5.4.
 
 5.3 Resets
 ----------
@@ -360,11 +370,12 @@ reaches them out of reset. ``law_ready`` rises at that edge, so the first
 law word can be transferred at the fourth. The
 first access that completes normally after ``rst_n`` rises waits until the
 synchronized ``alive`` is 1 in ``pclk``; until then accesses complete with
-``apb_pslverr``. The first ``pclk`` edge at which an access can start after
-``presetn`` rises is the third. The synchronizer of ``alive`` is cleared by
-``presetn`` too, so accesses in the first two cycles after that edge complete
-with ``apb_pslverr``, and ``apb_prdata`` is 0 in every access that completes
-with ``apb_pslverr``.
+``apb_pslverr``. After ``presetn`` rises, the setup phase of the first access
+can be sampled at the third ``pclk`` edge or later. An access whose setup
+phase is sampled at the third edge completes with ``apb_pslverr``, because
+``presetn`` clears the synchronizer of ``alive`` too, and one sampled at the
+fourth edge or later completes normally. ``apb_prdata`` is 0 in every access
+that completes with ``apb_pslverr``.
 
 5.4 Requests that meet
 ----------------------
@@ -456,15 +467,19 @@ write leaves the bit set.
    9      ``SHADOW_FULL1``  RO      the same for beam 1
    =====  ================  ======  ===============================================================
 
+Counted as in the specification, section 4, ``VALID_ERR`` is set at edge 2 of
+the dropped sample, ``LAW_ERR`` at the edge that processes the word
+(section 4.1), and ``DELAY_SAT0`` or ``DELAY_SAT1`` at edge 4 of the sample
+whose delay is clamped at the line start or held at its largest.
+
 ``LAW_END0`` and ``LAW_END1`` tell software that a focusing law is shorter
 than the line that it serves, so that the deeper part of the image is not
 focused. ``LAW_ENDb`` is set by the accepted sample ``n = 16w`` of a line
 when word ``w`` lies at or beyond the length of beam ``b``'s active bank, or
 when ``n`` is beyond 4,095 (specification, sections 3.6 and 3.8). A bank of
 length 0, as every bank is after ``rst_n``, therefore sets the bit at the
-first sample of every line. The bit is set at edge 3 of that sample, counted
-as in the specification, section 4, which is the edge at which the sequencer
-reads the word when it does read it.
+first sample of every line. The bit is set at edge 3 of that sample, which is
+the edge at which the sequencer reads the word when it does read it.
 
 A read of ``STATUS`` returns bits 3:0 and 9:8 as they stand in the cycle in
 which the access is performed (section 5.2), and bits 5:4 as they stand in

@@ -249,8 +249,9 @@ beam complete. A word for a complete shadow bank waits in the input holding
 register, with ``law_ready`` low, until the bank is swapped.
 
 Complete shadow banks are swapped in by a commit, together with the
-configuration registers, so that a beam's coarse values and its law always
-take effect on the same line. A law-only update also uses a commit.
+configuration registers, so that a beam's coarse values and a law completed
+before the commit request take effect on the same line. A law-only update
+also uses a commit.
 
 3.7 Configuration and commit
 ----------------------------
