@@ -131,7 +131,7 @@ top-floorplan: top-synth
 	  $(TOP_ORFS) do-floorplan
 
 top-place: top-floorplan
-	@$(STAGE) $(TOP)/place.stamp $(TOP)/floorplan.stamp $(PLACE_TCL) $(TOP_CONFIG) -- \
+	@$(STAGE) $(TOP)/place.stamp $(TOP)/floorplan.stamp $(PLACE_TCL) flow/scripts/sum_outputs.tcl $(TOP_CONFIG) -- \
 	  $(TOP_ORFS) do-place
 
 top-repair: top-place

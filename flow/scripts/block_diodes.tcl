@@ -18,8 +18,13 @@ foreach inst [$block getInsts] {
             if {![$sink isInputSignal]} continue
             set gate [$sink getInst]
             if {[[$gate getMaster] isBlock]} continue
+            # The nets of u_part3's partial sums are kept from the repair
+            # (sum_outputs.tcl), and a kept net takes no new pin.
+            set kept [$net isDoNotTouch]
+            $net setDoNotTouch 0
             set cell [odb::dbInst_create $block $diode "block_diode_$count"]
             [$cell findITerm A] connect $net
+            $net setDoNotTouch $kept
             lassign [$gate getLocation] x y
             $cell setLocation $x $y
             $cell setPlacementStatus PLACED

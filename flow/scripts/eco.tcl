@@ -585,6 +585,40 @@ puts "eco: $slow_buffers slow drivers on paths under the setup margin buffered"
 repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $eco(hold_margin) -verbose
 
+# Scan data pins left under the hold margin
+# A register that drives a partition input can also drive the next flop's
+# scan data pin. repair_timing delays both loads together, and the
+# partition's setup budget then breaks: in run T49 a dlygate4sd3_1 behind
+# u_law_seq/foc_bits[24] took u_part3/foc_bits[0] to -0.262 ns of setup, and
+# the next round left the scan pin of active_value[13] at -0.071 ns of hold.
+# Each scan data pin still under the margin gets a delay cell of its own,
+# where its setup slack allows.
+# The paths are read out first, since a later timing query frees them.
+set short_pins {}
+foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100 \
+                  -slack_max $eco(hold_margin)] {
+    lappend short_pins [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+set scan_delays 0
+set microns [$block getDbUnitsPerMicron]
+foreach item $short_pins {
+    lassign $item name hold
+    set pin [get_pins $name]
+    if {[get_property $pin lib_pin_name] ne "SCD"} continue
+    set setup [get_property $pin slack_max]
+    if {$setup < 1.0} {
+        puts [format "eco: %s at %.3f ns of hold, its setup slack of %.3f ns leaves no room" $name $hold $setup]
+        continue
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin \
+        -location [list [expr {$x / double($microns)}] [expr {$y / double($microns)}]] \
+        -buffer_name eco_scan_delay_$scan_delays -net_name eco_scan_delay_net_$scan_delays
+    puts [format "eco: %s at %.3f ns of hold gets a delay cell" $name $hold]
+    incr scan_delays
+}
+puts "eco: $scan_delays scan data pins delayed"
+
 # ------------------------------------------------------------------------------
 # Legalization
 # ------------------------------------------------------------------------------
@@ -609,18 +643,20 @@ foreach inst $locked {
 }
 check_placement
 
+# repair_timing legalizes as it goes, and in run T49 its hold repair moved
+# 22 unchanged cells, so those count as changed and their nets are routed
+# again.
 set moved 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $changed $name] || ![dict exists $placed $name]} continue
     if {[lindex [dict get $placed $name] 1] ne [$inst getLocation]} {
+        dict set changed $name moved
         incr moved
     }
 }
-if {$moved} {
-    error "eco: $moved unchanged cells moved in legalization"
-}
-set counts {new 0 resized 0}
+puts "eco: $moved unchanged cells moved by the repair"
+set counts {new 0 resized 0 moved 0}
 dict for {name kind} $changed {
     dict incr counts $kind
 }
