@@ -52,6 +52,14 @@ scheme = "synchroniser"
 from = ["u_apb_bridge.request", "u_apb_bridge.acknowledge", "u_apb_bridge.alive"]
 reason = "four-phase request and acknowledge of the APB bridge, and the clk side's out-of-reset flag, each through a two-stage synchronizer"
 
+# In mode shift scan_en is timed, not held, so the crossing search runs with
+# test_mode high, where the reset pins bypass their synchronizers.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "with test_mode high the reset synchronizers are bypassed and rst_n and presetn drive the registers directly, as asynchronous resets (specification, section 2, table of clocks and resets)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]

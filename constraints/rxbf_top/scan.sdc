@@ -33,20 +33,15 @@ set_input_delay  {*}$apb -min 0.0 [get_ports {scan_in[16]}]
 set_output_delay {*}$apb -max $apb_scan [get_ports {scan_out[16]}]
 set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[16]}]
 
-# scan_en reaches the registers of both clocks, and the tester sets it in
-# step with each. So it takes its budget against pclk too, and each clock's
-# registers are timed from that clock's delay alone: timed from the other
-# clock's, its path would fall under the bound between the clocks below,
-# which is meant for the synchronized crossings and would read the 20 ns
-# outside against 6.25 ns in mode shift. Mode func holds scan_en by case
-# analysis, and the top's timing views (mode views) are written with it
-# free.
+# scan_en also reaches the registers of chain 16 on pclk. Timed from its clk
+# delay, those paths would fall under the bound between the clocks, which is
+# meant for the synchronized crossings and would hold the 20 ns outside to
+# 6.25 ns, so in mode shift they are bounded by the shift period instead, as
+# the flow bounds them below.
 set scan_mode [expr {[info exists ::env(RXBF_MODE)] ? $::env(RXBF_MODE) : "func"}]
-if {$scan_mode in {shift views}} {
-    set_input_delay {*}$apb -max $apb_scan -add_delay [get_ports scan_en]
-    set_input_delay {*}$apb -min 0.0 -add_delay [get_ports scan_en]
-    set_false_path -from [get_clocks clk]  -through [get_ports scan_en] -to [get_clocks pclk]
-    set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk]
+if {$scan_mode eq "shift"} {
+    set_max_delay [get_property [get_clocks pclk] period] -ignore_clock_latency \
+        -from [get_ports scan_en] -to [get_clocks pclk]
 }
 
 # The flow times the scan controls at the core period. scan_en settles within
