@@ -253,10 +253,11 @@ own tree with room (``tx_out[66]`` hung 560 um from its driver in run T9 and
 saw 241 ps of clock slew), and gives each clock sink farther than 400 um
 from its driver a buf_16 beside it (the macro tree's leaves for the
 partitions and the law word clock gates stood up to 1.2 mm away). The flow
-reports the worst clock-pin slew of each routed level at the slow, typical
-and fast corners (``make part-clock-slew``, ``make top-clock-slew``) before
-sign-off, against sign-off's 150 ps. At the slow corner the worst was 86.5 ps
-in run C28 and 103.7 ps in run T46.
+measures the worst clock-pin slew of each routed level, SRAM and partition
+clock pins included, at the slow, typical and fast corners (``make
+part-clock-slew``, ``make top-clock-slew``) before sign-off, and fails on a
+pin over 150 ps. At the slow corner the worst was 82.2 ps in run C31 and
+125.1 ps in run T50, at ``u_law_sram2``'s clock pin.
 
 After the tree, the hook reads the SDC again with the tree marked as built,
 so that the port budgets count from the mean clock arrival, and repairs setup
@@ -316,8 +317,11 @@ below.
    =========  ===========  =====  =================================================
 
 In the flow the SDC leaves ``scan_en`` and ``test_mode`` free, so that shift
-paths get hold repair with the functional ones. Sign-off holds them by case
-analysis in each mode.
+paths get hold repair with the functional ones. Sign-off holds ``test_mode``
+by case analysis in each mode and ``scan_en`` in mode func. In mode shift
+``scan_en`` is timed against its 20 ns budget to every scan flop and clock
+gate, at the top against both clocks, and the timing views of both levels
+carry its checks.
 
 The flow's port buffering runs before the stitching. A chain therefore
 starts at the output of the buffer behind its ``scan_in`` port, and each
@@ -342,7 +346,13 @@ the gates inside through an abstract that carries no antenna values. The
 clock ports get their diodes after the tree is built, since the tree builder
 stops on a diode in the clock net. At the top, ``flow/scripts/block_diodes.tcl``
 puts a diode beside each gate that a partition output drives, before global
-routing, for the same reason.
+routing, for the same reason. The partial-sum and count outputs of
+``u_part0`` to ``u_part2`` drive a channel's wire and the buf_8 at the next
+partition's pin, so the top gives each of the 29 outputs of ``u_part3`` a
+buf_8 just outside its pin as well (``flow/scripts/sum_outputs.tcl``), and
+keeps the net between them from the repair. Without it they drove the
+coherence weighting across the east column, and the port budget table read
+them 0.080 ns late inside (run T48).
 
 6.2 Partition inputs and the stricter antenna deck
 --------------------------------------------------
@@ -529,10 +539,9 @@ zero, estimated from the top's registers, each partition's clock pin and the
 partition's register count and mean arrival from its clock pin, which
 ``write_views.tcl`` writes beside each view (``hold_budget.tcl``, at the
 tree stage on placement estimates and in each ECO round on its extraction;
-the stage before global routing keeps the tree's value). ``scan_en`` and
-``test_mode``, which every sign-off mode holds by case analysis, keep
-theirs. Sign-off reads the constraints anew, so only the repair sees the
-shift.
+the stage before global routing keeps the tree's value). ``test_mode``,
+which every sign-off mode holds by case analysis, keeps its own. Sign-off
+reads the constraints anew, so only the repair sees the shift.
 
 8 Flow and checks
 =================
@@ -573,7 +582,16 @@ their limits or within 10% of them, repairs the other slew, capacitance and
 fanout misses with a 10% margin, puts a buf_8 behind each standard-cell
 output on a path under the setup margin whose slow-corner slew exceeds
 0.8 ns, then repairs setup and hold with margins of 0.06 ns, legalizes with every unchanged cell locked, destroys the wires of
-the touched nets and routes them again incrementally. It runs in two rounds
+the touched nets and routes them again incrementally. An SRAM whose read is
+under the setup margin takes its clock from the net ahead of its leaf
+buffer, where that net has at most 0.12 ns of slew at the leaf buffer, and
+an output that the repair leaves over its capacitance limit gets a buf_8 at
+its driver. The repair delays all the failing loads of a driver together, so
+a register that drives both a partition input and the next scan flop broke
+the partition's setup budget (run T49). A scan data pin still under the hold
+margin after the repair therefore gets a delay cell of its own, where its
+setup slack is 1 ns or more. Cells that the repair's own legalization moves
+are routed again with the new ones. It runs in two rounds
 (``flow/scripts/eco_rounds.sh``), the second on the first round's routed
 database, because a rerouted net can slow a path that the round read as met
 (run T21), and in a third where the second still leaves a miss (run T37,
@@ -589,7 +607,9 @@ the routed extraction (run T13).
 ``check_setup`` reports (unconstrained endpoints, unclocked registers,
 missing input delays, loops), on a macro outside the core, off the
 manufacturing grid or overlapping another, on an illegal cell placement and
-on a supply pin that reaches no grid. ``scripts/check_floorplan.tcl`` holds
+on a supply pin that reaches no grid. Make runs every recipe with
+``pipefail``, so a check that is piped into ``tee`` ends make with its own
+status. ``scripts/check_floorplan.tcl`` holds
 the placed design and the flow settings to the targets of sections 1 to 6:
 routing and supply pin layers against the locked limits, utilization,
 keep-outs, pin sides and heights, macro orientation, the chain count and
@@ -609,25 +629,27 @@ inside its outline (section 11).
 
 The results of each run, with their worst paths and the changes that
 followed, are kept in the run records. The latest routed runs of both levels,
-C28 and T46 at 6.25 ns, are listed in the run table and the README. The
+C31 and T50 at 6.25 ns, are listed in the run table and the README. The
 partition's figures are sign-off's. The top's timing rests on the
 partition's Liberty views, which leave out paths inside the partition, so
 flat timing across both final netlists (``make flat-timing``) is reported
 beside it, and ``make flat-timing-140`` times the same layout in mode func at
-7.14 ns for the 140 MHz grade. The timing of runs C28 and T46 is listed
+7.14 ns for the 140 MHz grade. The timing of runs C31 and T50 is listed
 below, setup at the slow corner and hold at the fast one, with sign-off's
-SPEF files in the flat sessions.
+SPEF files in the flat sessions. Mode shift times ``scan_en`` as well.
 
-.. table:: Timing of runs C28 and T46
+.. table:: Timing of runs C31 and T50
 
    ==============================================  ==========  ==========
    Check                                           Setup       Hold
    ==============================================  ==========  ==========
-   partition sign-off, 6.25 ns (run C28)           +0.137 ns   +0.080 ns
-   top sign-off, 6.25 ns (run T46)                 +0.077 ns   +0.063 ns
-   flat across both levels, func, 6.25 ns          +0.077 ns   +0.063 ns
-   flat across both levels, shift, 40 ns           +0.821 ns   +0.063 ns
-   flat across both levels, func, 7.14 ns          +0.967 ns   +0.063 ns
+   partition sign-off, 6.25 ns (run C31)           +0.064 ns   +0.077 ns
+   top sign-off, 6.25 ns (run T50)                 +0.010 ns   +0.056 ns
+   flat across both levels, func, 6.25 ns          +0.010 ns   +0.046 ns
+   flat across both levels, shift, 40 ns           +1.345 ns   +0.046 ns
+   flat across both levels, func, 7.14 ns          +0.900 ns   +0.046 ns
+   ``scan_en`` in the partition, shift, 40 ns      +15.058 ns  +0.301 ns
+   ``scan_en`` at the top, shift, 40 ns            +12.171 ns  +0.317 ns
    ==============================================  ==========  ==========
 
 10 Spare cells

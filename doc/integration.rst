@@ -83,9 +83,9 @@ shared as 1.5% for the partition and 1.5% for the top level, and sign-off
 measures each level with its supply taken at nominal on its own pins, so the
 whole 3% is taken inside the block. Any drop in the chip's grid up to the
 TopMetal2 pins comes on top of it and must be budgeted by the chip. The
-power of the block is 219 mW at the typical corner with ``clk`` at
-160 MHz in run T48, an estimate, because the top level counts each
-partition with the power of its own run (47.1 mW in run C30).
+power of the block is 218 mW at the typical corner with ``clk`` at
+160 MHz in run T50, an estimate, because the top level counts each
+partition with the power of its own run (47.1 mW in run C31).
 No figure was measured at 140 MHz, where the switching power of the ``clk``
 domain is lower in proportion to the clock.
 
@@ -111,9 +111,9 @@ Interface, section 5.2).
 
 Both clocks are buffered inside the block. The Liberty view gives the
 insertion delay of each clock as ``min_clock_tree_path`` and
-``max_clock_tree_path`` on its clock pin, for ``clk`` 0.98 ns to 2.96 ns at the
-slow corner and 0.45 ns to 1.42 ns at the fast corner, and for ``pclk`` 0.39 ns to 0.40 ns
-and 0.18 ns to 0.19 ns, in run T48, so that the chip's tree can
+``max_clock_tree_path`` on its clock pin, for ``clk`` 0.95 ns to 2.99 ns at the
+slow corner and 0.45 ns to 1.35 ns at the fast corner, and for ``pclk`` 0.38 ns to 0.41 ns
+and 0.18 ns to 0.20 ns, in run T50, so that the chip's tree can
 balance the block against its neighbours. The tree is the same in both
 grades. These figures are estimates, because the
 view counts each partition through its own Liberty view.
@@ -184,7 +184,7 @@ shift both are held at 1, and both clocks run at 25 MHz (40 ns). While
    =========  ========  ================================================  ======
 
 The chain lengths are those that ``make top-scan-shift`` traces and shifts
-through on the final netlists of runs C30 and T48 (1,442 flops in each
+through on the final netlists of runs C31 and T50 (1,442 flops in each
 partition, 8,380 in all with the top's). The per-tap beam and phase
 registers of release 2.0 (Margay-RXBF Receive Beamformer, section 10) made
 each partition's chains longer than in release 1.3 (1,402 flops a partition).
@@ -283,8 +283,8 @@ flat-timing`` and ``make flat-timing-140`` on the same databases).
    ========  ==================  ==================  =====
    Grade     Setup, slow corner  Hold, fast corner   Run
    ========  ==================  ==================  =====
-   160 MHz   +0.052 ns           +0.061 ns           T48
-   140 MHz   +0.942 ns           +0.061 ns           T48
+   160 MHz   +0.010 ns           +0.046 ns           T50
+   140 MHz   +0.900 ns           +0.046 ns           T50
    ========  ==================  ==================  =====
 
 In mode shift every port takes 20 ns, half of the 40 ns period. The SDC of
@@ -304,44 +304,46 @@ times the extracted capacitance and that of the fast corner 0.88 times, as
 sign-off times them. The netlists contain the antenna diodes, which the SPEF
 routes through, and leave out fill and decap cells. One set of views serves
 both grades. Only the SDC of mode func differs, and it is written for each
-grade. The views are listed below, in ``build/views/LEVEL``, with the run of
-release 2.0 that each comes from. They come from the release run of commit
-ca98b4f, whose partition passed sign-off with the release bars and whose
-top failed only its comparison with the recorded figures (run record
-Margay-RXBF Release 2.0: Release Run, section 4), so they are not yet
-signed off.
+grade. The Liberty views of both levels carry the setup and hold checks of
+``scan_en``, the top's against both clocks. The views are listed below, in
+``build/views/LEVEL``, with the run that each comes from. They come from
+runs C31 and T50 of commit 1e724e5 in the working build, whose partition
+passed sign-off and whose top failed only the sign-off's limit on the
+longest ``set_max_delay`` (7.14 ns), which the 40 ns bound of ``scan_en``
+into the ``pclk`` chain in mode shift exceeds (run record Margay-RXBF Runs
+C31, T49 and T50, section 5), so they are not yet signed off.
 
 .. table:: Hand-off views
 
    ===============================  ===============================  =========================  ========
    View                             Files                            Make target                Run
    ===============================  ===============================  =========================  ========
-   Top GDS                          ``rxbf_top.gds``                 ``views``                  T48
-   Top LEF                          ``rxbf_top.lef``                 ``views``                  T48
-   Top Liberty, slow, typical and   ``rxbf_top_slow.lib``,           ``views``                  T48
+   Top GDS                          ``rxbf_top.gds``                 ``views``                  T50
+   Top LEF                          ``rxbf_top.lef``                 ``views``                  T50
+   Top Liberty, slow, typical and   ``rxbf_top_slow.lib``,           ``views``                  T50
    fast (estimates)                 ``rxbf_top_typ.lib``,
                                     ``rxbf_top_fast.lib``
-   Top netlist                      ``rxbf_top.v``                   ``views``                  T48
-   Top SPEF, slow, typical, fast    ``rxbf_top_CORNER.spef``         ``views``                  T48
-   Top SDC, mode func at 160 MHz,   ``rxbf_top_func.sdc``,           ``views``                  T48
+   Top netlist                      ``rxbf_top.v``                   ``views``                  T50
+   Top SPEF, slow, typical, fast    ``rxbf_top_CORNER.spef``         ``views``                  T50
+   Top SDC, mode func at 160 MHz,   ``rxbf_top_func.sdc``,           ``views``                  T50
    mode func at 140 MHz, mode       ``rxbf_top_func_140.sdc``,
    shift                            ``rxbf_top_shift.sdc``
-   Partition GDS                    ``rxbf_part.gds``                ``views``                  C30
-   Partition abstract (LEF)         ``rxbf_part.lef``                ``part-views``,            C30
+   Partition GDS                    ``rxbf_part.gds``                ``views``                  C31
+   Partition abstract (LEF)         ``rxbf_part.lef``                ``part-views``,            C31
                                                                      ``views``
-   Partition Liberty, slow,         ``rxbf_part_CORNER.lib``         ``part-views``,            C30
+   Partition Liberty, slow,         ``rxbf_part_CORNER.lib``         ``part-views``,            C31
    typical and fast                                                  ``views``
-   Partition netlist                ``rxbf_part.v``                  ``views``                  C30
-   Partition SPEF, slow, typical,   ``rxbf_part_CORNER.spef``        ``views``                  C30
+   Partition netlist                ``rxbf_part.v``                  ``views``                  C31
+   Partition SPEF, slow, typical,   ``rxbf_part_CORNER.spef``        ``views``                  C31
    fast
-   Partition SDC, as the top's      ``rxbf_part_func.sdc``,          ``views``                  C30
+   Partition SDC, as the top's      ``rxbf_part_func.sdc``,          ``views``                  C31
                                     ``rxbf_part_func_140.sdc``,
                                     ``rxbf_part_shift.sdc``
-   Partition port budgets           ``doc/port_budgets.rst``         ``budget-table``           T48
-   Bus plan                         Margay-RXBF Bus Plan             ``bus-plan``               T48
-   Latency counts                   section 11                       ``latency-count``          T48
-   Stricter antenna check, top GDS  ``build/stachecks/antenna``      ``antenna-strict``         T48
-   Stricter antenna check,          ``build/stachecks/``             ``part-antenna-strict``    C30
+   Partition port budgets           ``doc/port_budgets.rst``         ``budget-table``           T50
+   Bus plan                         Margay-RXBF Bus Plan             ``bus-plan``               T50
+   Latency counts                   section 11                       ``latency-count``          T50
+   Stricter antenna check, top GDS  ``build/stachecks/antenna``      ``antenna-strict``         T50
+   Stricter antenna check,          ``build/stachecks/``             ``part-antenna-strict``    C31
    partition GDS                    ``part_antenna``
    ===============================  ===============================  =========================  ========
 
@@ -381,7 +383,7 @@ the cycle in which the pixel of that sample index is at ``pix_data``, beyond
 the programmed focusing delay. The transmit latency runs from ``tx_in`` to
 ``tx_out``.
 
-.. table:: Latency, run T48
+.. table:: Latency, run T50
 
    =====================================  ==================  ==================  ==================
    Latency                                Bound               Top netlist count   Testbench
@@ -426,7 +428,7 @@ clock root and was balanced by the tree; its ``RESET_B`` is tied low, so
 that it rests in reset, and a change reconnects ``D``, ``RESET_B`` and
 ``Q``. The spares are on no scan chain. The placement of each group and the
 reasons for the mix are in the Implementation Notes, section 10. In the
-final databases of runs C30 and T48 (``make part-measure``, ``make
+final databases of runs C31 and T50 (``make part-measure``, ``make
 top-measure``) each partition holds 390 spare cells, 4,765 um2 or 1.58% of its standard-cell area, and the top 382 spare cells, 4,344 um2 or 1.27% of its own standard-cell area.
 Every spare of both levels is unused in release 2.0, which carries release
 1.3's ``LAW_END`` logic in its RTL.

@@ -73,7 +73,8 @@ the first accepted sample reaches every partition out of reset.
 The ``clk`` period of mode ``func`` is 7.14 ns in the 140 MHz grade and
 6.25 ns in the 160 MHz grade, and one layout serves both (section 11). There
 is no divided or generated clock. In mode ``func`` case analysis holds
-``scan_en`` and ``test_mode`` at 0, and in mode ``shift`` at 1. While
+``scan_en`` and ``test_mode`` at 0. In mode ``shift`` it holds ``test_mode``
+at 1, and ``scan_en`` is timed against its budget. While
 ``test_mode`` is high each reset synchronizer is bypassed, so the reset pins
 drive the registers directly, and every SRAM enable is held off.
 

@@ -107,6 +107,9 @@ the kit's deck), or of the detailed router where no sign-off ran.
    T47    top     818e5a5  6 final      8,072 syn   -0.087    -0.36     -0.090     0          342,468      0 (router)
    C30    part    ca98b4f  6 final      16,036 syn  +0.064    0         +0.077     0          302,515      0
    T48    top     ca98b4f  6 final      8,072 syn   +0.052    0         +0.057     0          342,566      0
+   C31    part    a3c7576  6 final      16,036 syn  +0.064    0         +0.077     0          302,515      0
+   T49    top     a3c7576  6 final      8,072 syn   +0.010    0         +0.056     0          not read     not run
+   T50    top     1e724e5  6 final      8,072 syn   +0.010    0         +0.056     0          339,168      0
    =====  ======  =======  ===========  ==========  ========  ========  =========  =========  ===========  ==========
 
 Runs P3 to C27 are release 2.0's at 6.25 ns (``c26-c27-grade.rst``); their
@@ -123,6 +126,15 @@ inputs). Runs C30 and T48 are the release run of 2.0, ``make release`` in
 a clean clone of ca98b4f, with ``signoff run --release`` at both levels;
 C30 repeats C29 exactly and T48 repeats T47 up to its ECO stage
 (``release-2.0.rst``).
+
+Runs C31, T49 and T50 were made in the working build after the release run
+of 2.0 (``c31-t50-scan-enable.rst``). C31 is the partition of a3c7576 and
+gives C30's sign-off figures. T49 is the top of a3c7576, reached through
+fixes of that commit in the same build; its slack is that of ``signoff run
+--only exceptions,constrained,crossings,slack``. T50 is the top of 1e724e5,
+built again from synthesis, and repeats T49 stage by stage; C31 and T50 are
+signed off with ``SIGNOFF_RECORD=1 make signoff`` (partition SIGNOFF PASS,
+top SIGNOFF FAIL on ``sdc`` alone).
 
 Run T19 is the ECO and final stages of 4b187c5 on T17's routed database in
 the working build, with ``signoff run --only electrical,slack,record``.
@@ -274,12 +286,17 @@ The records of the runs that decided something are:
 - ``c6-t12-closure.rst``: run C6, the partition at its 52% outline, and
   runs T11 and T12, the top with the register stations, the new scan order,
   the clock tree steps, the fences and the ECO stage.
+- ``release-2.0.rst``: runs C29 to T48, the partial-sum input buffers, the
+  ECO's SRAM clocks and the release run of 2.0.
+- ``c31-t50-scan-enable.rst``: runs C31 to T50, the status of the checks in
+  make, ``scan_en`` at sign-off and in the views, and the top's partial-sum
+  output buffers.
 
 The placed layouts are ``rxbf_part_placed.png`` (run P2) and
 ``rxbf_top_placed.png`` (run T5), and the routed ones
-``rxbf_part_routed.png`` (run C24), ``rxbf_top_routed.png`` (run T39) and
-``rxbf_top_eco_routed.png`` (the ECO of release 1.3, run T43), from the
-flow's final routing images (``make pictures``). Short report excerpts
+``rxbf_part_routed.png`` (run C31), ``rxbf_top_routed.png`` (run T50) and
+``t47_routed.png`` (run T47), from the flow's final routing images (``make
+pictures``). Short report excerpts
 (worst endpoints, global-route congestion, sign-off summaries) are in
 ``excerpts/``, each file named after its run.
 

@@ -2,34 +2,34 @@ name,figure,value
 rxbf_part,bench_pixels_per_cycle,1
 rxbf_part,bench_rx_latency_cycles,18
 rxbf_part,bench_tx_latency_cycles,6
-rxbf_part,cell_area_um2,301546
+rxbf_part,cell_area_um2,302515
 rxbf_part,core_area_um2,1.01438e+06
 rxbf_part,die_area_um2,1.03194e+06
 rxbf_part,excepted_endpoints,0
 rxbf_part,exceptions,2
-rxbf_part,hold_slack_ns,0.080009
+rxbf_part,hold_slack_ns,0.076714
 rxbf_part,period_ns,6.25
-rxbf_part,power_mw,46.9341
-rxbf_part,setup_slack_ns,0.136875
+rxbf_part,power_mw,47.1286
+rxbf_part,setup_slack_ns,0.064435
 rxbf_part,synth_cells,16036
-rxbf_part,timed_endpoints,6830
-rxbf_part,wire_length_um,921940
+rxbf_part,timed_endpoints,8280
+rxbf_part,wire_length_um,922295
 rxbf_top,bench_pixels_per_cycle,1
 rxbf_top,bench_rx_latency_cycles,18
 rxbf_top,bench_tx_latency_cycles,6
-rxbf_top,cell_area_um2,342657
+rxbf_top,cell_area_um2,339168
 rxbf_top,core_area_um2,6.29922e+06
 rxbf_top,die_area_um2,6.4654e+06
-rxbf_top,excepted_endpoints,3606
-rxbf_top,exceptions,14
-rxbf_top,hold_slack_ns,0.062652
-rxbf_top,max_delays_ns,6.25
+rxbf_top,excepted_endpoints,3856
+rxbf_top,exceptions,15
+rxbf_top,hold_slack_ns,0.056252
+rxbf_top,max_delays_ns,46.25
 rxbf_top,period_ns,6.25
-rxbf_top,power_mw,217.592
-rxbf_top,setup_slack_ns,0.076936
+rxbf_top,power_mw,217.981
+rxbf_top,setup_slack_ns,0.01021
 rxbf_top,synth_cells,8072
-rxbf_top,timed_endpoints,16178
-rxbf_top,wire_length_um,1.87601e+06
+rxbf_top,timed_endpoints,18830
+rxbf_top,wire_length_um,1.7891e+06
 rxbf_top_eco,bench_pixels_per_cycle,1
 rxbf_top_eco,bench_rx_latency_cycles,18
 rxbf_top_eco,bench_tx_latency_cycles,6

@@ -37,9 +37,11 @@ set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[16]}]
 # delay, those paths would fall under the bound between the clocks, which is
 # meant for the synchronized crossings and would hold the 20 ns outside to
 # 6.25 ns, so in mode shift they are bounded by the shift period instead, as
-# the flow bounds them below.
-set scan_mode [expr {[info exists ::env(RXBF_MODE)] ? $::env(RXBF_MODE) : "func"}]
-if {$scan_mode eq "shift"} {
+# the flow bounds them below. The flops are swapped for scan flops at the
+# floorplan, and before that the bound would match no path.
+set scan_mode  [expr {[info exists ::env(RXBF_MODE)] ? $::env(RXBF_MODE) : "func"}]
+set scan_flops [get_cells -quiet -filter "ref_name =~ sg13g2_sdf*" *]
+if {$scan_mode eq "shift" && [llength $scan_flops] > 0} {
     set_max_delay [get_property [get_clocks pclk] period] -ignore_clock_latency \
         -from [get_ports scan_en] -to [get_clocks pclk]
 }

@@ -22,57 +22,82 @@ runs and their records are in `runs/`.
 
 ## Status
 
-**Release 2.0** (the 160 MHz grade) is not yet released. Its release run,
-`make release NUM_CORES=8` in a clean clone of commit ca98b4f with an
-empty build folder, in one invocation from 01:01 UTC on 2026-12-27 (runs
-C30 and T48, record `runs/release-2.0.rst`, section 2), gave SIGNOFF PASS
-for the partition (30 passed with the release bars, `record` 17 of 17,
-`goals` with `period_ns` 6.25) and SIGNOFF FAIL for the top on `record`
-alone: 30 checks passed, among them `goals` (`period_ns` 6.25), `levels`,
-`drc`, `lvs` and `slack` (setup +0.052 ns, hold +0.057 ns), and
-`excepted_endpoints` read 3,606 against the 3,602 recorded from run T46,
-because the ECO stage of T48 differs from T46's (`runs/signoff.csv` had not
-been recorded again after the ECO changes of section 1 of that record).
-The run ended with `signoff: 17 passed, 2 failed` (the top's sign-off
-and the port budget table, which failed on one group, below); the
-clock-pin slew, scan shift, reset, latency counts, flat timing in both
-modes and grades, bus plan, measurements, fill overlap, floorplan checks
-and the stricter antenna deck passed. The
-figures below come from C30 and T48 unless the row names another run.
+**Release 2.0** (the 160 MHz grade) is not yet released. Its release run
+(runs C30 and T48 at commit ca98b4f, record `runs/release-2.0.rst`) failed
+the top's `record` and the port budget table. Since then `scan_en` is timed
+in mode shift at both levels and carried in the timing views of both
+levels, the placed-design and floorplan checks end make with their own
+status, the top buffers the partial-sum outputs of `u_part3`, and the top's
+ECO leaves an SRAM clock pin on its leaf where the net ahead is too slow
+and gives a scan data pin short of hold a delay cell of its own (record
+`runs/c31-t50-scan-enable.rst`). Both levels were laid out again and signed
+off in the working build with `SIGNOFF_RECORD=1 make signoff NUM_CORES=8`
+at commit 1e724e5 (runs C31 and T50, not a release run), whose figures
+`runs/signoff.csv` now holds:
+
+- The partition: SIGNOFF PASS, 29 passed (C31 repeats C30's sign-off
+  figures; its timed endpoints rose from 6,830 to 8,280 with the 1,450
+  paths from `scan_en`).
+- The top: SIGNOFF FAIL on the `sdc` check alone, 29 passed, among them
+  `slack` (setup +0.010 ns, hold +0.056 ns), `crossings`, `constrained`,
+  `exceptions`, `drc`, `lvs` and `goals` (`period_ns` 6.25). The locked
+  limits allow no `set_max_delay` over 7.14 ns, and in mode shift the path
+  from `scan_en` into the 84 flops of chain 16 on `pclk` is bounded by the
+  40 ns shift period, since its 20 ns outside against `clk` alone exceed
+  7.14 ns. The item stands in `tb/pending` (`rxbf_top:sdc:limits/shift`),
+  and with it the top reads SIGNOFF OPEN: 30 passed,
+  `record` 18 of 18 against the figures just recorded, `sdc` open (a
+  second sign-off run of T50, with the row). It is not signed off until the
+  limit allows the shift period in mode shift.
+- The own checks passed (`signoff: 18 passed, 1 failed`, the failed step
+  being the top's sign-off; 1 h 18 min): the clock-pin slew of both levels,
+  scan shift through 4 and 17 chains, the four-state reset simulation, the
+  latency counts (17, 18 and 6 cycles), flat timing in both modes and
+  grades, the bus plan, the port budget table (every group met in all four
+  positions), the measurements, the fill overlap, the floorplan checks of
+  both levels and the stricter antenna deck.
+
+The next commit after 1e724e5 sets that bound only where the netlist holds
+scan flops, because CI's early check of the synthesized top, which has
+none yet, failed `exceptions` on it; with it, sign-off's timing checks on
+T50 read the same figures. The figures below come from C31 and T50 unless
+the row names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 6.25 ns (160 MHz grade) | partition setup +0.064 ns; top +0.052 ns; flat across both levels +0.052 ns (crossing paths +0.350 ns) | C30, T48 |
-| Same layout at 7.14 ns | 140 MHz grade | flat setup +0.942 ns, hold +0.061 ns | T48, `make flat-timing-140` |
-| Hold, fast corner | 50 ps uncertainty | partition +0.077 ns; top +0.057 ns; flat +0.061 ns | C30, T48 |
+| Core clock, slow corner | 6.25 ns (160 MHz grade) | partition setup +0.064 ns; top +0.010 ns (the read of `u_law_sram3`); flat across both levels +0.010 ns (crossing paths +0.813 ns) | C31, T50 |
+| Same layout at 7.14 ns | 140 MHz grade | flat setup +0.900 ns, hold +0.046 ns | T50, `make flat-timing-140` |
+| Hold, fast corner | 50 ps uncertainty | partition +0.077 ns; top +0.056 ns; flat +0.046 ns | C31, T50 |
+| `scan_en`, mode shift | 20 ns of the 40 ns period outside | partition setup +15.058 ns, hold +0.301 ns over 1,450 endpoints; top setup +12.171 ns, hold +0.317 ns over 2,653 (84 of them on `pclk`, +13.476 ns against the 40 ns bound) | C31, T50, `runs/excerpts/t50_scan_en_slack.txt` |
 | Pixels per cycle | 1.0 | 1.0 | bench `test=workload` at 6.25 ns |
-| Receive latency, worse beam | at most 20 cycles | 18 (bench), 18 (top netlist count) | bench, `make latency-count` on T48 |
-| Transmit latency | exactly 6 cycles | 6 (bench), 6 (top netlist count) | bench, `make latency-count` on T48 |
-| Partition cells | about 18,000 | 16,036 synthesized, 15,364 logic cells; 21,135 placed with 390 spares | C30 |
-| Top cells | about 10,000 | 8,072 synthesized, 7,635 logic cells; 17,084 placed with 382 spares | T48 |
-| Partition utilization | 52% | 52.5% with the spares (302,515 um2 of cells, 230,082 um2 of SRAMs), 52.0% without | C30, `make part-measure` |
-| Partition outline | 990,000 to 1,046,000 um2 (locked goal) | 1,000 um x 1,031.94 um, 1,031,940 um2 | C30 |
-| Top outline, channels | about 3:1, at most 40 um | 4,450 um x 1,452.9 um (3.06:1); channels 39.68 to 39.84 um | T48, `make top-measure` |
-| Static IR drop, 1.5% per level | 3% per rail in all | partition VDD 0.063%, VSS 0.052%; top VDD 0.122%, VSS 0.112% | C30, T48 |
-| Clock-pin slew | 150 ps | partition 82.2 ps; top 194.9 ps at `u_law_sram3`'s clock pin by the flow's extraction (160.6 ps typical), which the ECO moved, and sign-off's `clocks` check 53.9 ps over the register clock pins at the typical corner | `make part-clock-slew`, `make top-clock-slew`, T48 |
-| Mutants, coverage | sign-off's bars | 30 of 30 at each level (top control 18 of 20); lines 98.5% and 99.5%, branches 98.2% and 99.4% | C30, T48 |
-| DRC, LVS | no violation | 0 at both levels; LVS passed | C30, T48 |
-| Stricter antenna deck | no failing shape | none over a limit that fails at either level; 4 gate shapes in the top at a ratio of 201.0 that may stand (at most 220), at (109.64, 571.80 to 573.76) um, none in the partition | `make part-antenna-strict`, `make antenna-strict` on C30, T48 |
-| Port budgets of `rxbf_part` | hold in all four positions | every group met at both corners at 6.25 ns but the partial sum and count outputs at `u_part3`, the top's east column, with -0.080 ns of inside slack at the slow corner (T46: +0.001 ns; the other positions +0.554 to +0.559 ns; not traced further); the partial sum and count inputs, which missed in T46, take 0.807 to 1.287 ns outside against 1.406 ns | T48, `make budget-table` |
-| Spare cells | 26 groups a level, unused | partition 4,765 um2 (1.58%), top 4,344 um2 (1.27%), all unused | C30, T48 |
-| Power, typical corner, 160 MHz | no limit (an estimate for the chip) | top 218.6 mW with each partition counted with its own run; partition 47.1 mW | T48, C30 |
+| Receive latency, worse beam | at most 20 cycles | 18 (bench), 18 (top netlist count) | bench, `make latency-count` on T50 |
+| Transmit latency | exactly 6 cycles | 6 (bench), 6 (top netlist count) | bench, `make latency-count` on T50 |
+| Partition cells | about 18,000 | 16,036 synthesized, 15,364 logic cells; 21,135 placed with 390 spares | C31 |
+| Top cells | about 10,000 | 8,072 synthesized, 7,635 logic cells; 16,795 placed with 382 spares | T50 |
+| Partition utilization | 52% | 52.5% with the spares (302,515 um2 of cells, 230,082 um2 of SRAMs), 52.0% without | C31, `make part-measure` |
+| Partition outline | 990,000 to 1,046,000 um2 (locked goal) | 1,000 um x 1,031.94 um, 1,031,940 um2 | C31 |
+| Top outline, channels | about 3:1, at most 40 um | 4,450 um x 1,452.9 um (3.06:1); channels 39.68 to 39.84 um | T50, `make top-measure` |
+| Static IR drop, 1.5% per level | 3% per rail in all | partition VDD 0.063%, VSS 0.052%; top VDD 0.098%, VSS 0.154% | C31, T50 |
+| Clock-pin slew | 150 ps | partition 82.2 ps, top 125.1 ps at `u_law_sram2`'s clock pin, slow corner, every clock pin by the flow's extraction; sign-off's `clocks` check 45.3 ps over the register clock pins at the typical corner | `make part-clock-slew`, `make top-clock-slew`, C31, T50 |
+| Mutants, coverage | sign-off's bars | 30 of 30 at each level (top control 19 of 20); lines 98.5% and 99.5%, branches 98.2% and 99.4% | C31, T50 |
+| DRC, LVS | no violation | 0 at both levels; LVS passed | C31, T50 |
+| Stricter antenna deck | no failing shape | none over a limit that fails at either level; 2 gate shapes in the top at a ratio of 200.3 that may stand (at most 220), at (4,088.01, 299.84) and (4,087.12, 301.44) um, none in the partition | `make part-antenna-strict`, `make antenna-strict` on C31, T50 |
+| Port budgets of `rxbf_part` | hold in all four positions | every group met at both corners at 6.25 ns in all four positions; the partial sum and count outputs of `u_part3` keep +0.573 ns inside (T48: -0.080 ns), and their inputs take 0.754 to 1.330 ns outside against 1.406 ns | T50, `make budget-table` |
+| Spare cells | 26 groups a level, unused | partition 4,765 um2 (1.58%), top 4,344 um2 (1.28%), all unused | C31, T50 |
+| Power, typical corner, 160 MHz | no limit (an estimate for the chip) | top 218.0 mW with each partition counted with its own run; partition 47.1 mW | T50, C31 |
 
 Closed for release 2.0: release 1.3's patch folded into `rtl/`, `model/`
 and `tb/` (bench, mutants and coverage passed on it at both levels, commit
-539b992), the ECO flow of release 1.3 retired from main, the open items in
-`tb/pending`, the grade's constraints and goals, the map of run M1
-(`runs/m1-map-160.rst`), the review of the plan (design review, section 8,
-DR-70 to DR-76), the closure runs P3 to T46 (`runs/c26-c27-grade.rst`),
-the partial-sum input buffers and the ECO's SRAM clocks after them
-(`runs/release-2.0.rst`, section 1), and from the release run's databases
-the views, port budget table, bus plan, latency counts and integration
-notes. Open: the top's sign-off with the release bars, and the items
-listed under release 2.0 below.
+539b992), the ECO flow of release 1.3 retired from main, the grade's
+constraints and goals, the map of run M1 (`runs/m1-map-160.rst`), the
+review of the plan (design review, section 8, DR-70 to DR-76), the closure
+runs P3 to T46 (`runs/c26-c27-grade.rst`), the partial-sum input buffers
+and the ECO's SRAM clocks (`runs/release-2.0.rst`, section 1), and in runs
+C31 and T50 the status of the placed-design and floorplan checks in make,
+`scan_en` in sign-off, flat timing and the views, the clock-pin slew of
+the ECO's SRAM clock move, and the partial-sum outputs of `u_part3` in the
+port budget table. Open: the `sdc` item above, the release run, and the
+items listed under release 2.0 below.
 
 **Release 1.3** (tag `v1.3`) adds the sticky status bits `LAW_END0` and `LAW_END1`
 (`STATUS` bits 4 and 5, Margay-RXBF Interface, section 6.2) to release
@@ -223,9 +248,19 @@ period (specification, section 11; Margay-RXBF Interface, sections 1 and
   whose read is under the setup margin takes its clock from the net ahead
   of its leaf buffer (run T47 had missed by 0.087 ns on the read of
   `u_law_sram2`), and an output left over its capacitance limit gets a
-  `buf_8` (record `runs/release-2.0.rst`, section 1).
+  `buf_8` (record `runs/release-2.0.rst`, section 1). After the release
+  run: a `buf_8` beside each partial-sum output pin of `u_part3` at the top
+  (`flow/scripts/sum_outputs.tcl`), the ECO's SRAM clock move only where
+  the net ahead of the leaf has at most 0.12 ns of slew at the leaf buffer,
+  a delay cell of its own for a scan data pin that the ECO's hold repair
+  leaves short, the clock-pin slew targets failing over 150 ps, and make
+  running every recipe with `pipefail` (record
+  `runs/c31-t50-scan-enable.rst`).
 - Constraints: the channel's share of the partition's `sum_w` and `tx_w`
-  budgets cut to 1.5% of the period (review finding DR-72).
+  budgets cut to 1.5% of the period (review finding DR-72). `scan_en` is
+  timed in mode shift at both levels, bounded into the `pclk` chain by the
+  shift period, and the views of both levels are written with it free, so
+  that they carry its checks.
 - Verification: the extra bench `tests/apb_abandon_tb.sv` catches mutant
   91, which no access within the specification reaches at 6.25 ns, at the
   140 MHz grade.
@@ -235,24 +270,25 @@ period (specification, section 11; Margay-RXBF Interface, sections 1 and
   Integration Notes, which give each grade's slack and the power at
   160 MHz.
 - How to build: with the tools below, `make release NUM_CORES=8` from a
-  clean clone (the run of ca98b4f took about 3 h 35 min on this machine, beside
-  other work); it runs the port budget table as a step. Then `make views`. When a change moves the
-  sign-off figures, `SIGNOFF_RECORD=1 make signoff NUM_CORES=8` first, and
-  the `runs/signoff.csv` that it writes committed.
-- Open: `placement-repeat` (DR-48) in `tb/pending`; mutant survivors 91
-  (caught only by the extra bench, at 140 MHz, which does not count at a
-  release) and 106, and the bench weaknesses of `runs/README.rst`, section
-  2; the flow's own hold check of the partition inputs, which read
-  -0.090 ns at the fast corner in T48, stricter than sign-off and flat
-  timing, which passed; the stage stamps hash their inputs' path names, so a
-  build folder that moves is rebuilt from the floorplan; the release run
-  itself: the top failed `record` (section 2 of `runs/release-2.0.rst`),
-  the ECO's move of `u_law_sram3`'s clock pin left 194.9 ps of slew on it
-  by the flow's extraction at the slow corner, over 150 ps (sign-off's
-  `clocks` check judges register clock pins only and passed), and
-  `runs/signoff.csv` still holds T46's and C28's figures but for T48's
-  endpoint counts. Next: fix the SRAM clock move, record both levels,
-  `make release` again, then tag `v2.0`.
+  clean clone (the run of ca98b4f took about 3 h 35 min on this machine,
+  beside other work); it runs the port budget table as a step. Then `make
+  views`. When a change moves the sign-off figures, `SIGNOFF_RECORD=1 make
+  signoff NUM_CORES=8` first, and the `runs/signoff.csv` that it writes
+  committed (in the working build, C31 took 11 min of flow, T50 25 min,
+  and the sign-off run with the own checks 1 h 18 min).
+- Open: `rxbf_top:sdc:limits/shift` in `tb/pending` (the locked limit on
+  `set_max_delay` against the bound of `scan_en` into the `pclk` chain, see
+  the status above); `placement-repeat` (DR-48) in `tb/pending`; mutant
+  survivors 91 (caught only by the extra bench, at 140 MHz, which does not
+  count at a release) and 106, and the bench weaknesses of
+  `runs/README.rst`, section 2; the flow's own hold check of the partition
+  inputs, which read -0.042 ns at the fast corner in T50 (`u_part3`'s
+  `scan_in[2]`), stricter than sign-off and flat timing, which passed; the
+  top's setup margin, +0.010 ns on the read of `u_law_sram3`, whose clock
+  the ECO left on its leaf because the net ahead had 0.131 ns of slew at
+  the leaf buffer; the stage stamps hash their inputs' path names, so a
+  build folder that moves is rebuilt from the floorplan; and the release
+  run of 2.0 itself, and the tag `v2.0` after it.
 
 ## Release 1.3
 
@@ -412,7 +448,7 @@ content of its inputs changes.
 | `make signoff` | both levels to GDS, the clock-slew reports, `signoff run` at the partition and then at the top, then the own checks |
 | `make release` | the same with `signoff run --release` at every level |
 | `make views`, `make budget-table` | the hand-off views of both levels in `build/views`, the partition's port budgets in all four positions (`doc/port_budgets.rst`) |
-| `make part-clock-slew`, `make top-clock-slew`, `make antenna-strict`, `make part-antenna-strict` | worst clock-pin slew at three corners, the stricter antenna check of the top GDS and of the partition GDS |
+| `make part-clock-slew`, `make top-clock-slew`, `make antenna-strict`, `make part-antenna-strict` | worst clock-pin slew at three corners (failing over 150 ps), the stricter antenna check of the top GDS and of the partition GDS |
 | `make part-scan-shift`, `make top-scan-shift` | scan shift through every chain |
 | `make reset-xcheck`, `make latency-count` | four-state reset and latency simulations |
 | `make flat-timing`, `make flat-timing-140`, `make bus-plan` | flat timing across the levels at 6.25 ns in both modes, at 7.14 ns in `func`, and the bus plan; each session also lists its failing endpoints by class (`.map`) |
