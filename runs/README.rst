@@ -110,6 +110,7 @@ the kit's deck), or of the detailed router where no sign-off ran.
    C31    part    a3c7576  6 final      16,036 syn  +0.064    0         +0.077     0          302,515      0
    T49    top     a3c7576  6 final      8,072 syn   +0.010    0         +0.056     0          not read     not run
    T50    top     1e724e5  6 final      8,072 syn   +0.010    0         +0.056     0          339,168      0
+   T51    top     96d20e1  6 final      8,072 syn   as T50    as T50    as T50     0          as T50       as T50
    =====  ======  =======  ===========  ==========  ========  ========  =========  =========  ===========  ==========
 
 Runs P3 to C27 are release 2.0's at 6.25 ns (``c26-c27-grade.rst``); their
@@ -134,7 +135,8 @@ fixes of that commit in the same build; its slack is that of ``signoff run
 --only exceptions,constrained,crossings,slack``. T50 is the top of 1e724e5,
 built again from synthesis, and repeats T49 stage by stage; C31 and T50 are
 signed off with ``SIGNOFF_RECORD=1 make signoff`` (partition SIGNOFF PASS,
-top SIGNOFF FAIL on ``sdc`` alone).
+top SIGNOFF FAIL on ``sdc`` alone). T51 is the top of 96d20e1, built again
+from synthesis; its final netlist and database are T50's files.
 
 Run T19 is the ECO and final stages of 4b187c5 on T17's routed database in
 the working build, with ``signoff run --only electrical,slack,record``.
@@ -537,19 +539,21 @@ seven steps in 18 min 48 s, within the 20 minutes aimed at. Trial 19 ran
 at commit df53b6a (the partial-sum input buffers, which ``ci-flow``
 places) with ``CI_CORES=6`` beside the release run of ca98b4f on 8
 threads, and passed all seven steps in 40 min 22 s, a loaded machine's
-time and not the idle figure.
+time and not the idle figure. Trial 20 ran at commit 96d20e1 (``scan_en``
+timed in mode shift, make with ``pipefail``) with ``CI_CORES=6`` beside run
+T51 on 8 threads, and passed all seven steps in 15 min 46 s.
 
 .. table:: CI step times, in seconds, release 2.0
 
-   ==============  ===============  ===============
-   Step            Trial 18         Trial 19
-   ==============  ===============  ===============
-   top-function    1,123            2,416
-   part-function   1,028            2,208
-   part-flow       273              424
-   part-early      32               46
-   top-synth       34               54
-   own-sims        65               118
-   top-early       21               30
-   whole run       18 min 48 s      40 min 22 s
-   ==============  ===============  ===============
+   ==============  ===============  ===============  ===============
+   Step            Trial 18         Trial 19         Trial 20
+   ==============  ===============  ===============  ===============
+   top-function    1,123            2,416            941
+   part-function   1,028            2,208            871
+   part-flow       273              424              187
+   part-early      32               46               21
+   top-synth       34               54               23
+   own-sims        65               118              50
+   top-early       21               30               15
+   whole run       18 min 48 s      40 min 22 s      15 min 46 s
+   ==============  ===============  ===============  ===============

@@ -116,7 +116,11 @@ each a fix of that commit:
 
 T50 is the top of 1e724e5 (the constraints of section 2), built again from
 synthesis because the flow reads ``scan.sdc``. Every stage repeats T49:
-the routed wire lengths and the ECO's log are the same.
+the routed wire lengths and the ECO's log are the same. T51 is the top of
+96d20e1 (the bound of section 2 set only where scan flops exist), built
+again from synthesis in the same way: its final netlist and database are
+T50's files byte for byte, and its GDS has the same records but for the
+dates in the library and structure headers.
 
 .. table:: ECO rounds of T49 and T50 (flow's extraction, 0.06 ns margins)
 

@@ -57,10 +57,11 @@ at commit 1e724e5 (runs C31 and T50, not a release run), whose figures
   positions), the measurements, the fill overlap, the floorplan checks of
   both levels and the stricter antenna deck.
 
-The next commit after 1e724e5 sets that bound only where the netlist holds
-scan flops, because CI's early check of the synthesized top, which has
-none yet, failed `exceptions` on it; with it, sign-off's timing checks on
-T50 read the same figures. The figures below come from C31 and T50 unless
+Commit 96d20e1 sets that bound only where the netlist holds scan flops,
+because CI's early check of the synthesized top, which has none yet, failed
+`exceptions` on it. The top built again at 96d20e1 (run T51) gave T50's
+final netlist and database byte for byte, and its GDS but for the dates in
+its headers, so the sign-off figures of T50 stand for it. The figures below come from C31 and T50 unless
 the row names another run.
 
 | Target | Specification | Measured | Run |
