@@ -69,6 +69,11 @@ flow_lane() {
   step own-sims make ci-sim
   step top-early signoff run signoff/rxbf_top.toml --early "$TOP_SYNTH" \
     --out $OUT/ci-top-early -j "$FLOW_THREADS"
+
+  # The bench at TAPS 2 and 3, and on a damaged coefficient of TAPS 2. Its
+  # three builds run side by side, each mostly one single-threaded compile
+  # of about 4.4 GB; they start once the flow steps above have finished.
+  step taps-bench make --no-print-directory --output-sync=target -j 2 taps-bench taps-bench-bad
 }
 
 lanes=(top part flow)
@@ -95,10 +100,10 @@ for lane in "${lanes[@]}"; do
   done < <(sed -n 's/^=== ci step \([a-z-]*\) \(passed\|FAILED\) in .*/\1 \2/p' $OUT/ci-$lane.log)
 done
 
-# Seven steps in all; a lane that stopped early is a failure too.
-if [ $((passed + failed)) -ne 7 ]; then
+# Eight steps in all; a lane that stopped early is a failure too.
+if [ $((passed + failed)) -ne 8 ]; then
   failed=$((failed + 1))
-  failures+=("only $((passed + failed - 1)) of 7 steps reported")
+  failures+=("only $((passed + failed - 1)) of 8 steps reported")
 fi
 if [ "$failed" -ne 0 ]; then
   echo "ci: failed steps: ${failures[*]}"

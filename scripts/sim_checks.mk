@@ -100,3 +100,22 @@ latency-count-bad:
 	  > $(SIM_DIR)/latency_count_bad.txt; status=$$?; cat $(SIM_DIR)/latency_count_bad.txt; test $$status -ne 0
 	grep -q "^FAIL rx_latency: 22 cycles" $(SIM_DIR)/latency_count_bad.txt
 	grep -q "^FAIL tx_latency: 7 cycles" $(SIM_DIR)/latency_count_bad.txt
+
+# ==============================================================================
+# The bench at TAPS 2 and 3
+# ==============================================================================
+# The testbench and model with every partition at TAPS 2 and then 3, which
+# the sign-off command's bench at the default TAPS of 4 does not reach.
+TAPS_JOBS ?= 4
+.PHONY: taps-bench taps-bench-bad
+taps-bench:
+	python3 scripts/taps_bench.py --out $(SIM_DIR)/taps --taps 2 3 --jobs $(TAPS_JOBS)
+
+# One coefficient of TAPS 2 changed: tap 0 of phase 3 is 31/128, not 32/128.
+taps-bench-bad:
+	mkdir -p $(SIM_DIR)
+	python3 scripts/taps_bench.py --out $(SIM_DIR)/taps_bad --taps 2 --jobs $(TAPS_JOBS) \
+	  --mutate 'rtl/part_interp.sv:pick(tap,  32,  96,:pick(tap,  31,  96,' \
+	  > $(SIM_DIR)/taps_bench_bad.txt; status=$$?; cat $(SIM_DIR)/taps_bench_bad.txt; test $$status -ne 0
+	grep -q "^FAIL TAPS 2 +test=workload " $(SIM_DIR)/taps_bench_bad.txt
+	! grep -q "^FAIL build" $(SIM_DIR)/taps_bench_bad.txt
