@@ -70,10 +70,12 @@ flow_lane() {
   step top-early signoff run signoff/rxbf_top.toml --early "$TOP_SYNTH" \
     --out $OUT/ci-top-early -j "$FLOW_THREADS"
 
-  # The bench at TAPS 2 and 3, and on a damaged coefficient of TAPS 2. Its
-  # three builds run side by side, each mostly one single-threaded compile
-  # of about 4.4 GB; they start once the flow steps above have finished.
-  step taps-bench make --no-print-directory --output-sync=target -j 2 taps-bench taps-bench-bad
+  # The bench at TAPS 2 and 3. Its two builds run side by side, each mostly
+  # one single-threaded compile that grows to about 7.7 GB, and start once
+  # the flow steps above have finished. The damaged design's check (make
+  # taps-bench-bad) runs in make signoff, since with its build beside these
+  # two the memory in use reached 42.6 of the machine's 47 GB (CI trial 21).
+  step taps-bench make --no-print-directory taps-bench
 }
 
 lanes=(top part flow)

@@ -58,6 +58,10 @@ make --no-print-directory antenna-strict > $OUT/antenna_strict.log 2>&1 &
 antenna_job=$!
 make --no-print-directory part-antenna-strict > $OUT/part_antenna_strict.log 2>&1 &
 part_antenna_job=$!
+# The bench at TAPS 2 on a damaged coefficient must fail; its build takes
+# about 10 minutes, mostly on one core, and CI runs taps-bench itself.
+make --no-print-directory taps-bench-bad > $OUT/taps_bench_bad.log 2>&1 &
+taps_bad_job=$!
 
 # The flow's clock-pin slew at each corner
 step part-clock-slew make part-clock-slew
@@ -114,6 +118,17 @@ else
   echo "=== signoff step part-antenna FAILED, waited $((SECONDS - started)) s"
 fi
 cat $OUT/part_antenna_strict.log
+echo "=== signoff step taps-bench-bad: make taps-bench-bad (started first)"
+started=$SECONDS
+if wait $taps_bad_job; then
+  passed=$((passed + 1))
+  echo "=== signoff step taps-bench-bad passed, waited $((SECONDS - started)) s"
+else
+  failed=$((failed + 1))
+  failures+=("taps-bench-bad")
+  echo "=== signoff step taps-bench-bad FAILED, waited $((SECONDS - started)) s"
+fi
+cat $OUT/taps_bench_bad.log
 
 if [ "$failed" -ne 0 ]; then
   echo "signoff: failed steps: ${failures[*]}"
