@@ -417,6 +417,48 @@ a hand-made copy with that condition inverted (BENCH FAIL at 140 MHz). An
 extra bench does not count at a release, so the release's mutant check
 still lists 91 as a survivor, within the bars, with 106.
 
+The sign-off command builds the bench with ``rxbf_part`` at its default
+``TAPS`` of 4, where the coefficient tables of ``TAPS`` 2 and 3 are switched
+off: its coverage does not count such code, and a mutant in it changes no
+output at ``TAPS`` 4, so its mutant check replaces one. A fault in those
+tables therefore passed every CI test at commit 1f8fd08: tap 0 of phase 3
+at ``TAPS`` 2 set to 31/128 instead of 32/128 (``rtl/part_interp.sv``,
+line 33). ``make taps-bench`` (``scripts/taps_bench.py``, commits f7fff07
+and b62bc1d) builds the bench, ``tb/rxbf_tb.sv`` unchanged, with every
+partition and the model at ``TAPS`` 2 and then 3, from copies of
+``rtl/rxbf_part.sv`` and ``model/rxbf_model.sv`` in which only the default
+of ``TAPS`` differs (Verilator 5.046 stops on a ``defparam`` path of more
+than one dot, and Icarus Verilog 13 does not compile the bench), and runs
+its tests at 6.25 ns. CI runs it as the step ``taps-bench``. ``make
+taps-bench-bad`` builds the bench at ``TAPS`` 2 with that one coefficient
+changed and must fail ``test=workload``; ``make signoff`` runs it beside
+its sign-off runs. In CI trial 21 (section 3, commit f7fff07, which ran
+both in CI) the two correct designs passed 10 runs each, with
+``test=resets``' one expectation set aside as below, and the damaged one
+failed 7 of its 10: ``workload``, ``laws``, ``framing``, ``resets``,
+``random``, ``testmode`` and ``lawend``, each on a pixel (first: cycle
+1808, expected 1422, seen 1423); ``apb_rst``, ``apb_prst`` and ``abandon``
+passed on it. Each build took 9 to 14 minutes, most of it one
+single-threaded compile at ``-O0`` of the bench's main process, one
+coroutine of 184 MB of C++, which grew to 7.7 GB in the one build measured.
+
+What this check leaves out, written here as it stands:
+
+- ``test=limits`` is not run at ``TAPS`` 2 and 3. Its ``STATUS``
+  expectations are those of the clamps at ``TAPS`` 4 (integer delays 1 to
+  252), while at ``TAPS`` 2 they run from 0 to 253 and at ``TAPS`` 3 from 0
+  to 252 (Margay-RXBF Receive Beamformer, section 3.3). Run by hand at
+  ``TAPS`` 2 and at 3 it stopped after 20 mismatches; at ``TAPS`` 2 each was
+  a ``STATUS`` read of ``DELAY_SAT`` after coarse values 0 or 253, none a
+  pixel. No test aims at the clamps of ``TAPS`` 2 and 3; whether the other
+  tests' coarse values reach them was not measured.
+- ``test=resets`` expects ``DELAY_SAT`` from a lone sample at coarse 0, which
+  is in range at ``TAPS`` 2 and 3. That one mismatch is set aside by its
+  exact text and printed; any other mismatch fails the run.
+- The check does not build ``TAPS`` 4, which the sign-off command's bench
+  runs. No mutant draw was run at ``TAPS`` 2 or 3; the one damaged design
+  that the check has been seen to fail on is the coefficient above.
+
 3 Continuous integration
 ========================
 
@@ -557,3 +599,33 @@ T51 on 8 threads, and passed all seven steps in 15 min 46 s.
    top-early       21               30               15
    whole run       18 min 48 s      40 min 22 s      15 min 46 s
    ==============  ===============  ===============  ===============
+
+The step ``taps-bench`` (section 2) was added as the flow lane's last step,
+so the step count is eight. Trials 21 and 22 ran ``bash .ci/run`` in a
+clean clone with an empty HOME and the default of 12 cores, with nothing
+else running on the machine, and sampled the memory in use every 5
+seconds. Trial 21, at commit f7fff07, ran ``make taps-bench
+taps-bench-bad`` in that step, three builds side by side: it passed all
+eight steps in 25 min 8 s, and the memory in use reached 42.6 GB of 47 GB
+while the three builds finished beside the function lanes. From commit
+b62bc1d CI runs ``make taps-bench`` alone and ``make signoff`` runs
+``taps-bench-bad``; trial 22, at b62bc1d, passed all eight steps in 22 min
+29 s, over the 20 minutes aimed at, with at most 35.4 GB in use. Why
+``part-flow`` took 436 and 448 s, against 273 s in trial 18 at the same
+core count, was not traced.
+
+.. table:: CI step times, in seconds, with the bench at TAPS 2 and 3
+
+   ==============  ===============  ===============
+   Step            Trial 21         Trial 22
+   ==============  ===============  ===============
+   top-function    1,257            1,329
+   part-function   1,295            1,334
+   part-flow       436              448
+   part-early      37               44
+   top-synth       41               55
+   own-sims        114              101
+   top-early       39               31
+   taps-bench      834              664
+   whole run       25 min 8 s       22 min 29 s
+   ==============  ===============  ===============

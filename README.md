@@ -264,7 +264,15 @@ period (specification, section 11; Margay-RXBF Interface, sections 1 and
   that they carry its checks.
 - Verification: the extra bench `tests/apb_abandon_tb.sv` catches mutant
   91, which no access within the specification reaches at 6.25 ns, at the
-  140 MHz grade.
+  140 MHz grade. `make taps-bench` runs the bench with every partition and
+  the model at `TAPS` 2 and then 3, whose coefficient tables the sign-off
+  command's bench at `TAPS` 4 does not reach, and `make taps-bench-bad`
+  shows it failing on tap 0 of phase 3 at `TAPS` 2 set to 31/128; CI runs
+  the first and `make signoff` the second (`runs/README.rst`, section 2,
+  which also lists what the check leaves out: `test=limits` is not run at
+  `TAPS` 2 and 3, and one expectation of `test=resets` is set aside, both
+  written for the clamps of `TAPS` 4, so no test aims at the clamps of
+  `TAPS` 2 and 3).
 - Delivered: the views of both levels from one layout (`make views`, 24
   files in `build/views`, with the SDC of mode `func` for each grade), the
   port budget table, the bus plan, the latency counts and the Margay-RXBF
@@ -431,11 +439,13 @@ scripts use.
 It calls `make ci`, which runs `signoff run --only
 lock,design,bench,mutants,coverage` at both levels, the partition through
 global placement and timing repair with its checks (`make ci-flow`), the
-project's own simulations on what CI builds (`make ci-sim`), and `signoff
-run --early` on the placed partition and the synthesized top, in three lanes
-side by side (seven steps). It ends with a line `ci: N passed, N failed`.
-At commit 935de45, on an idle machine with the default 12 cores, it passed
-all seven steps in 18 min 48 s (trial 18, `runs/README.rst`, section 3).
+project's own simulations on what CI builds (`make ci-sim`), `signoff run
+--early` on the placed partition and the synthesized top, and the bench
+with every partition and the model at `TAPS` 2 and 3 (`make taps-bench`),
+in three lanes side by side (eight steps). It ends with a line `ci: N
+passed, N failed`. At commit b62bc1d, on an idle machine with the default
+12 cores, it passed all eight steps in 22 min 29 s (trial 22,
+`runs/README.rst`, section 3).
 
 ## Building
 
@@ -452,6 +462,7 @@ content of its inputs changes.
 | `make part-clock-slew`, `make top-clock-slew`, `make antenna-strict`, `make part-antenna-strict` | worst clock-pin slew at three corners (failing over 150 ps), the stricter antenna check of the top GDS and of the partition GDS |
 | `make part-scan-shift`, `make top-scan-shift` | scan shift through every chain |
 | `make reset-xcheck`, `make latency-count` | four-state reset and latency simulations |
+| `make taps-bench`, `make taps-bench-bad` | the bench and model with every partition at `TAPS` 2 and then 3, which the sign-off command's bench at `TAPS` 4 does not reach; the second fails on one coefficient of `TAPS` 2 changed |
 | `make flat-timing`, `make flat-timing-140`, `make bus-plan` | flat timing across the levels at 6.25 ns in both modes, at 7.14 ns in `func`, and the bus plan; each session also lists its failing endpoints by class (`.map`) |
 | `make part-measure`, `make top-measure` | utilization, channels, outline, insertion delay, port-register skew, spare cells |
 | `make check-floorplan`, `make top-check-floorplan` | each placed level against the floorplan, scan and spare plan; `check-floorplan-bad` and `top-check-floorplan-bad` show them failing on damaged copies |
